@@ -1,0 +1,25 @@
+// Simulation model of fakeram7_64x256
+
+// The kit's own model is not used: the project needs replace-on-write, the
+// old word on the output during a write, and an output that holds while the
+// macro is not enabled.
+module fakeram7_64x256 (
+  input  wire           clk,
+  input  wire           ce_in,
+  input  wire           we_in,
+  input  wire [5:0]     addr_in,
+  input  wire [255:0]   wd_in,
+  output reg  [255:0]   rd_out
+);
+
+  reg [255:0] mem [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule

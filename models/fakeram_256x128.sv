@@ -1,0 +1,25 @@
+// Simulation model of fakeram_256x128
+
+// The kit's own model is not used: the project needs replace-on-write, the
+// old word on the output during a write, and an output that holds while the
+// macro is not enabled.
+module fakeram_256x128 (
+  input  wire           clk,
+  input  wire           ce_in,
+  input  wire           we_in,
+  input  wire [7:0]     addr_in,
+  input  wire [127:0]   wd_in,
+  output reg  [127:0]   rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
