@@ -1,0 +1,1269 @@
+==================================
+Syros-BFD interface specification
+==================================
+
+Syros-BFD runs the periodic part of BFD (RFC 5880) for up to 2,048 sessions carried
+over MPLS, SR-MPLS and VXLAN tunnels. The engine (``bfd_top``) contains ``NUM_SLICES``
+identical slices (``bfd_slice``, instances ``u_slice0`` to ``u_slice7`` when there are
+eight) of 256 sessions each,
+and a spine that parses received frames, sends each BFD control record to its slice
+over a broadcast record bus, merges the slices' transmit frames onto one output stream
+and queues session events for protection switching. Configuration arrives in band on
+the receive stream, and its responses leave on the transmit stream.
+
+This document specifies everything that can be observed at the ports of ``bfd_top``
+and ``bfd_slice`` and through their configuration tables. You can write a testbench or
+a reference model from it without reading the RTL. Where two requests can meet on one
+address or resource, the outcome is given, or the order is stated to be free.
+
+Numbers in this document are decimal unless written as ``0x`` hexadecimal. A field
+``[h:l]`` counts bits from 0 at the least significant end. Byte 0 of a frame is the
+first byte on the wire, and multi-byte fields inside frames are in network order (most
+significant byte first).
+
+Ports
+=====
+
+The engine has one clock and one reset. Inputs are sampled on the rising edge of
+``clk``, outputs change only after a rising edge, and no output depends combinationally
+on an input.
+
+bfd_top
+-------
+
+The sizing parameter is ``NUM_SLICES`` (default 8, allowed 6 to 8). The scan width is
+M = ``NUM_SLICES`` x 12 + 8.
+
+=============== ===== ====== ======================================================
+Port            Dir   Width  Function
+=============== ===== ====== ======================================================
+``clk``         in    1      core clock, 1.0 GHz
+``rst_n``       in    1      synchronous reset, active low
+``rx_tdata``    in    256    receive stream data, byte i in ``[8i+7:8i]``
+``rx_tkeep``    in    32     receive byte qualifiers
+``rx_tlast``    in    1      last beat of a frame
+``rx_tvalid``   in    1      receive beat valid
+``rx_tready``   out   1      the engine accepts the beat
+``tx_tdata``    out   256    transmit stream data
+``tx_tkeep``    out   32     transmit byte qualifiers
+``tx_tlast``    out   1      last beat of a frame
+``tx_tvalid``   out   1      transmit beat valid
+``tx_tready``   in    1      the receiver accepts the beat
+``evt_data``    out   16     session event (see `Events`_)
+``evt_valid``   out   1      event valid
+``evt_ready``   in    1      protection switching accepts the event
+``tick``        in    1      time-base pulse, one cycle every 2^k microseconds
+``scan_en``     in    1      scan shift enable, 0 in functional mode
+``scan_in``     in    M      scan chain inputs
+``scan_out``    out   M      scan chain outputs
+=============== ===== ====== ======================================================
+
+Scan bit k of the top for k < ``NUM_SLICES`` x 12 connects to chain (k mod 12) of slice
+(k / 12). The remaining 8 bits are the top's chains. In functional mode ``scan_en``
+must be 0 and ``scan_out`` carries no information.
+
+bfd_slice
+---------
+
+The slice ports lie on the slice's spine-facing edge, in the order of this table.
+The slice has no parameter, so all eight instances are identical.
+
+=================== ===== ====== ==================================================
+Port                Dir   Width  Function
+=================== ===== ====== ==================================================
+``txs_data``        out   256    transmit stream data
+``txs_keep``        out   32     transmit byte qualifiers
+``txs_last``        out   1      last beat of a frame
+``txs_user``        out   1      the beat is a configuration response payload
+``txs_valid``       out   1      transmit beat valid
+``txs_ready``       in    1      the spine accepts the beat
+``rec_valid``       in    1      record bus item valid for this slice
+``rec_op``          in    2      item operation (see `Record bus`_)
+``rec_bucket0``     in    8      hash way 0 bucket
+``rec_bucket1``     in    8      hash way 1 bucket
+``rec_data``        in    192    record or configuration command
+``rec_meta``        in    28     encapsulation and tunnel check value
+``crd_return``      out   1      one pulse per freed record credit
+``clk``             in    1      core clock
+``rst_n``           in    1      synchronous reset, active low
+``tick``            in    1      time-base pulse from the spine
+``evs_data``        out   13     session event, without the slice number
+``evs_valid``       out   1      event valid
+``evs_ready``       in    1      the spine accepts the event
+``scan_en``         in    1      scan shift enable
+``scan_in``         in    12     scan chain inputs
+``scan_out``        out   12     scan chain outputs
+=================== ===== ====== ==================================================
+
+The record bus (``rec_valid`` to ``rec_meta``) is 239 bits wide. Inside ``bfd_top`` one
+flop bank drives ``rec_op`` to ``rec_meta``, ``tick`` and ``rst_n`` of all slices,
+while ``rec_valid`` is separate for each slice.
+
+Clock and reset
+---------------
+
+``clk`` is the only clock. All flops in the engine are clocked on its rising edge, and
+nothing in the engine is asynchronous. In the rest of this document an *edge* is a
+rising edge of ``clk``, and a signal is *sampled at edge e* when the flops clocked by
+edge e capture it. A transfer on a stream happens at the edge that samples both valid
+and ready high.
+
+``rst_n`` is synchronous and active low at both levels. Its staging, its minimum length
+and the first cycle in which each port accepts a transfer are given in `Reset`_.
+
+Stream conventions
+------------------
+
+The receive stream ``rx_``, the transmit stream ``tx_`` and the slice stream ``txs_``
+follow AXI4-Stream:
+
+* ``tdata[8i+7:8i]`` is byte i of the beat, and byte 0 of beat 0 is the first byte of
+  the frame.
+* All beats of a frame except the last carry 32 bytes. The last beat carries the
+  bytes whose ``tkeep`` bits are set, and these bits are contiguous from bit 0.
+* Once valid is asserted, the data, keep, last and user signals stay unchanged and
+  valid stays high until the transfer happens.
+* The readies that the engine drives, ``rx_tready`` at the top and ``txs_ready`` and
+  ``evs_ready`` of each slice inside it, depend only on registers. Your testbench
+  must accept ready falling in any cycle, including in the middle of a frame.
+* Frames are never interleaved on ``tx_`` or ``txs_``.
+
+The receive side uses only the ``tkeep`` of the last beat, as the count of its leading
+ones. The ``tkeep`` bits of other beats are ignored. A frame carries no FCS, and frames
+of any length are accepted, including frames shorter than 64 bytes.
+
+The event ports ``evt_`` and ``evs_`` use the same valid and ready rules with one word
+per transfer.
+
+The record bus has no ready. The spine sends an item to a slice only while it holds a
+credit for that slice, and the slice returns credits on ``crd_return`` (see
+`Record credits`_). The slice must keep all items it receives.
+
+``tick`` is a one-cycle pulse. A pulse that lasts n cycles counts as n ticks.
+
+Formats
+=======
+
+Receive frames
+--------------
+
+The receive side walks the headers of each frame and sorts it into one of the classes
+below. The outer Ethernet header is 14 bytes, or 18 bytes when bytes 12 and 13 hold
+0x8100 (one VLAN tag). The EtherType that selects the class follows the tag. Let e be
+the length of the outer Ethernet header (14 or 18).
+
+============= ============ ===============================================================
+Class         EtherType    Headers after the outer Ethernet header
+============= ============ ===============================================================
+MPLS          0x8847       1 to 8 label stack entries, the last with S = 1, then IPv4 or
+                           IPv6, then UDP with destination port 3784, then BFD
+VXLAN         0x0800 or    outer IPv4 or IPv6, UDP with destination port 4789, the 8-byte
+              0x86DD       VXLAN header, inner Ethernet (14 bytes, no tag), inner IPv4 or
+                           IPv6, UDP with destination port 3784, then BFD
+configuration 0x88B5       the configuration command (see `Configuration frames`_), only
+                           without a VLAN tag
+============= ============ ===============================================================
+
+SR-MPLS frames are MPLS frames. The walk applies these rules:
+
+* The S bit of a label stack entry is bit 0 of its third byte. The header after the
+  bottom-of-stack entry is IPv4 when its first nibble is 4 and IPv6 when it is 6.
+* An IPv4 header must have IHL 5 and protocol 17. An IPv6 header must have next header
+  17. The IP and UDP checksums, the TTL and hop limit, the IPv4 flags and fragment
+  offset and the IP length fields are not checked.
+* The VXLAN header must have its I flag (bit 3 of its first byte) set. The inner
+  EtherType must be 0x0800 or 0x86DD and must agree with the inner IP version.
+* The BFD control packet starts 8 bytes after the start of the innermost UDP header.
+  Bytes after the 24th byte of the control packet are accepted and ignored.
+
+The deepest frame that the walk accepts is VXLAN over IPv6 with inner IPv6 and an outer
+VLAN tag. Its control packet occupies bytes 136 to 159, so all records end in beats 0
+to 4. A few control packet offsets follow.
+
+========================================== ================ ===================
+Frame                                      Packet bytes     Completing beat
+========================================== ================ ===================
+MPLS, 1 label, IPv4                        46 to 69         2
+MPLS, 8 labels, IPv6, VLAN tag             98 to 121        3
+VXLAN, IPv4 outer and inner                92 to 115        3
+VXLAN, IPv6 outer and inner, VLAN tag      136 to 159       4
+========================================== ================ ===================
+
+The *completing beat* of a frame is the beat that holds the last byte of its control
+packet, or byte 47 of a configuration frame. Everything that the receive side decides
+about a frame is known at its completing beat, and beats after it are accepted and
+discarded.
+
+Each MPLS or VXLAN frame that passes the walk is then checked against RFC 5880, section
+6.8.6, in this order. The first failing check decides the frame's outcome.
+
+1. The version is 1, the A bit is 0 (authentication is not supported), the M bit is 0,
+   the detect multiplier is not 0, My Discriminator is not 0, and the length field is
+   at least 24 and at most the innermost UDP length minus 8. Otherwise the frame is
+   dropped.
+2. Your Discriminator is not 0. Otherwise a frame with state Down or AdminDown is
+   punted to the control plane (see `Punts`_), and a frame with state Init or Up is
+   dropped.
+3. Bits [2:0] of Your Discriminator name a slice below ``NUM_SLICES``. Otherwise the
+   frame is dropped.
+
+Each frame that ends on ``rx_`` is counted in ``rx_frames`` and in one of the counters
+below, which are top registers.
+
+=========================== ======================================================
+Counter                     Frames
+=========================== ======================================================
+``records_forwarded``       the record was sent to its slice
+``config_frames``           a valid configuration frame (its command is answered)
+``punts``                   punted with Your Discriminator 0
+``punt_drops``              a punt refused by the rate limit
+``drop_malformed``          the frame ends before its completing byte, a label stack
+                            has no S bit in 8 entries, or a configuration frame has a
+                            version other than 1
+``drop_unsupported``        any other EtherType, a VLAN tag before 0x88B5 or 0x8100,
+                            an IP header or UDP port outside the rules above, a VXLAN
+                            header without the I flag, a wrong inner EtherType
+``drop_check``              failed check 1
+``drop_zero_disc``          Your Discriminator 0 with state Init or Up
+``drop_slice``              failed check 3
+=========================== ======================================================
+
+Record bus
+----------
+
+The spine sends two kinds of items to a slice: records (``rec_op`` = 0) and
+configuration commands (``rec_op`` = 1 write, 2 read). ``rec_op`` = 3 is never sent, and
+a slice that receives it drops the item and returns its credit.
+
+Record
+~~~~~~
+
+A record carries the 24-byte control packet in ``rec_data``, packet byte 0 in
+``rec_data[191:184]`` and byte 23 in ``rec_data[7:0]``. The two interval fields are
+converted to ticks by the top. The Desired Min TX Interval and the Required Min RX
+Interval fields each hold ceil(us / 2^k), saturated at 2^23 - 1, in their low 24 bits,
+with the upper 8 bits zero, where k is the top register ``tick_shift``. The Required Min
+Echo RX Interval is passed unchanged.
+
+================ ========= =================================================
+Bits             Width     Field
+================ ========= =================================================
+[191:189]        3         version (always 1)
+[188:184]        5         diagnostic
+[183:182]        2         state
+[181]            1         P (poll)
+[180]            1         F (final)
+[179]            1         C
+[178]            1         A (always 0)
+[177]            1         D
+[176]            1         M (always 0)
+[175:168]        8         detect multiplier
+[167:160]        8         length
+[159:128]        32        My Discriminator
+[127:96]         32        Your Discriminator
+[95:64]          32        Desired Min TX Interval, ticks
+[63:32]          32        Required Min RX Interval, ticks
+[31:0]           32        Required Min Echo RX Interval, microseconds
+================ ========= =================================================
+
+``rec_meta`` describes the encapsulation.
+
+========= ======= =================================================================
+Bits      Width   Field
+========= ======= =================================================================
+[27:26]   2       encapsulation: 0 MPLS, 1 VXLAN
+[25]      1       1 when the innermost IP header is IPv6
+[24]      1       0
+[23:0]    24      check value, the bottom-of-stack label (zero-extended) for MPLS
+                  or the VNI for VXLAN
+========= ======= =================================================================
+
+Configuration item
+~~~~~~~~~~~~~~~~~~
+
+A configuration item carries one slice command. ``rec_meta`` is 0.
+
+============= ======= ======================================
+Bits          Width   Field
+============= ======= ======================================
+[191:188]     4       table
+[187:176]     12      index
+[175:160]     16      tag
+[159:128]     32      aux
+[127:0]       128     data
+============= ======= ======================================
+
+Bucket hash
+~~~~~~~~~~~
+
+``rec_bucket0`` and ``rec_bucket1`` are computed by the top from a 32-bit key, which is
+Your Discriminator for a record and aux for a configuration item. Each is a CRC-8 over
+the four key bytes, most significant byte first, with initial value 0, no reflection and
+no final XOR. ``rec_bucket0`` uses the polynomial 0x07 (x^8 + x^2 + x + 1) and
+``rec_bucket1`` the polynomial 0x1D (x^8 + x^4 + x^3 + x^2 + 1). The slice of a record is
+Your Discriminator bits [2:0], so the control plane places a session in slice s by
+choosing a local discriminator whose bits [2:0] equal s.
+
+============== ======= =============== ===============
+Key            Slice   ``rec_bucket0`` ``rec_bucket1``
+============== ======= =============== ===============
+0x00000001     1       0x07            0x1D
+0x00000008     0       0x38            0xE8
+0x12345678     0       0x1C            0x76
+0x80000003     3       0x38            0x12
+0xDEADBEEF     7       0xCA            0xEA
+0xFFFFFFFF     7       0xDE            0x2D
+============== ======= =============== ===============
+
+Configuration frames
+--------------------
+
+A configuration frame has EtherType 0x88B5 at bytes 12 and 13, no VLAN tag, the version
+1 in byte 14, and at least 48 bytes. Byte 15 and the Ethernet addresses are ignored.
+The frame carries one command in bytes 16 to 47, and bytes after 47 are ignored.
+
+========= ======= ==================================================================
+Bytes     Width   Field
+========= ======= ==================================================================
+16        8       target: slice number 0 to ``NUM_SLICES`` - 1, or 0xFF for the top
+17        8       op: 1 write, 2 read
+18        8       table
+19        8       reserved
+20 to 21  16      index
+22 to 23  16      tag, returned in the response
+24 to 27  32      aux
+28 to 43  128     data (byte 28 holds data bits [127:120])
+44 to 47  32      reserved
+========= ======= ==================================================================
+
+The top answers a command itself, with status 5 and source 0xFF, when the target is
+neither a present slice nor 0xFF, the op is not 1 or 2, the table is above 15, or the
+index is above 4095. It sends all other slice commands to their slices as a configuration
+item with the op, table, index, tag, aux and data of the command, and with the bucket
+hash of aux. Commands to 0xFF address the top registers. Each command produces one response.
+
+Response status
+~~~~~~~~~~~~~~~
+
+======== ============ ============================================================
+Status   Name         Meaning
+======== ============ ============================================================
+0        OK_WAY0      done, for hash commands in way 0
+1        OK_WAY1      done in way 1 (hash commands only)
+2        FULL         both buckets occupied (insert), or not found (delete)
+3        DUPLICATE    the discriminator is already present (insert)
+4        INVALID      a value outside its legal range, nothing changed
+5        ERROR        unknown table or target, index out of range, a write to a
+                      read-only table or a read of a write-only one, or a tunnel
+                      word that no template can answer. Nothing changed
+======== ============ ============================================================
+
+A response with status 2, 4 or 5 carries zero data.
+
+Slice tables
+~~~~~~~~~~~~
+
+======= ================= ======== ============ ===============================================
+Table   Name              Index    Ops          Effect
+======= ================= ======== ============ ===============================================
+0       ``STATE``         session  write, read  the session's state word
+1       ``TUNNEL``        session  write, read  the session's tunnel word
+2       ``TEMPLATE_LO``   ignored  write, read  the 16-byte staging register
+3       ``TEMPLATE``      row      write, read  one 32-byte template row
+4       ``HASH_INSERT``   ignored  write        insert a hash entry
+5       ``HASH_DELETE``   ignored  write        delete a hash entry
+6       ``HASH_ENTRY``    entry    write, read  one hash entry, written directly
+7       ``PROFILE``       0 to 15  write, read  one entry of the profile table
+8       ``REGISTER``      register write, read  slice registers and counters
+9       ``WHEEL``         slot     read         half of a wheel slot's due mask
+======= ================= ======== ============ ===============================================
+
+Tables 10 to 15 give status 5. An index outside the table's range gives status 5. A
+write response returns the command's data as written, and a read response returns the
+value read, both in the response's data field, except where the table says otherwise.
+
+**STATE.** A write takes its mode from aux[1:0]:
+
+======== =================== ==============================================================
+aux[1:0] Mode                Effect
+======== =================== ==============================================================
+0        full                the data replaces the state word
+1        profile change      only the profile is taken from the data (see `Profiles`_)
+2        remote              only ``remote_disc`` is taken from the data
+3        none                status 4
+======== =================== ==============================================================
+
+A STATE write that leaves ``enable`` at 1 arms the session in the next wheel slot
+(see `Timer wheel`_) and sets ``armed_slot`` to that slot, so the value of
+``armed_slot`` in a full write is replaced. A STATE read returns the word.
+
+The state word has 128 bits. The engine does not change the reserved bit.
+
+=========== ======= ======================= ==================================================
+Bits        Width   Field                   Meaning
+=========== ======= ======================= ==================================================
+[0]         1       ``enable``              the session is active (when 0, it is never woken
+                                            and its records are ignored)
+[2:1]       2       ``state``               local session state
+[7:3]       5       ``diag``                local diagnostic
+[8]         1       ``poll``                a Poll Sequence is in progress
+[9]         1       ``final``               send F on the next transmit
+[41:10]     32      ``remote_disc``         bfd.RemoteDiscr
+[64:42]     23      ``remote_min_rx``       remote Required Min RX Interval, ticks
+[88:65]     24      ``deadline``            detect deadline, tick time, used in Init and Up
+[112:89]    24      ``next_tx``             next transmit time, tick time
+[118:113]   6       ``armed_slot``          wheel slot that holds the session's live bit
+[122:119]   4       ``profile``             profile in use
+[126:123]   4       ``prev_profile``        profile before the last change, used while
+                                            ``poll`` is 1
+[127]       1       reserved                stored as written
+=========== ======= ======================= ==================================================
+
+The fields add up to 1 + 2 + 5 + 1 + 1 + 32 + 23 + 24 + 24 + 6 + 4 + 4 + 1 = 128 bits.
+States are 0 AdminDown, 1 Down, 2 Init and 3 Up, as in RFC 5880, section 4.1. You create
+a session with a full write of ``enable`` = 1, ``state`` = Down, ``remote_disc`` = 0 and
+``remote_min_rx`` = 1 (the initial bfd.RemoteMinRxInterval of RFC 5880, section 6.8.1).
+
+**TUNNEL.** The tunnel word holds the per-session fields of the transmit frame. Its
+layout depends on ``kind``. The word has 128 bits, and the reserved bits are stored and
+returned.
+
+=========== ======= =================== ==========================================================
+Bits        Width   Field               Meaning
+=========== ======= =================== ==========================================================
+[127:96]    32      ``local_disc``      bfd.LocalDiscr, sent as My Discriminator
+[95:91]     5       ``template``        header template 0 to 31
+[90:89]     2       ``kind``            0 MPLS over IPv4, 1 MPLS over IPv6, 2 VXLAN over
+                                        outer IPv4, 3 VXLAN over outer IPv6
+[88]        1       ``vlan``            the template's outer Ethernet header has a VLAN tag
+=========== ======= =================== ==========================================================
+
+For MPLS (``kind`` 0 and 1):
+
+=========== ======= =================== ==========================================================
+Bits        Width   Field               Meaning
+=========== ======= =================== ==========================================================
+[87:85]     3       ``depth``           label stack depth of the template minus 1 (1 to 8
+                                        entries)
+[84:82]     3       ``label_count``     number of outermost labels overwritten, 0 to 4
+[81:62]     20      ``label0``          outermost label
+[61:42]     20      ``label1``          second label
+[41:22]     20      ``label2``          third label
+[21:2]      20      ``label3``          fourth label
+[1:0]       2       reserved
+=========== ======= =================== ==========================================================
+
+For VXLAN (``kind`` 2 and 3):
+
+=========== ======= =================== ==========================================================
+Bits        Width   Field               Meaning
+=========== ======= =================== ==========================================================
+[87]        1       ``inner_ipv6``      the inner IP header is IPv6
+[86:63]     24      ``vni``             VNI
+[62:31]     32      ``outer_dst``       outer IPv4 destination, used with ``kind`` 2 only
+[30:15]     16      ``outer_sport``     outer UDP source port
+[14:0]      15      reserved
+=========== ======= =================== ==========================================================
+
+Both layouts have 40 common bits and 88 bits for the encapsulation, 128 in all. A
+TUNNEL write whose ``label_count`` is above 4 or above ``depth`` + 1 gives status 5.
+The template length follows from the tunnel word (see `Transmit frames`_), so any
+other tunnel word fits a template of at most 128 bytes.
+
+**TEMPLATE_LO and TEMPLATE.** A template holds the first L bytes of a frame, from the
+outer Ethernet header up to and including the innermost IP header (L at most 128). It
+is stored as four 32-byte rows. Row r (0 to 127) holds bytes 32 x r[1:0] to
+32 x r[1:0] + 31 of template r[6:2]. A TEMPLATE_LO write loads the 16 data bytes (command
+bytes 28 to 43, in order) into the staging register, and a TEMPLATE write to row r
+stores the staging register as row bytes 0 to 15 and the command's 16 data bytes as row bytes
+16 to 31. Reset does not clear the staging register. A TEMPLATE read returns row bytes 0
+to 15 when aux[0] is 0 and bytes 16 to 31 when aux[0] is 1, in data bytes 28 to 43 of
+the command layout (the first row byte in data bits [127:120]). A TEMPLATE_LO read
+returns the staging register in the same order. Template bytes beyond L are not sent.
+
+**HASH_INSERT, HASH_DELETE and HASH_ENTRY.** Each slice has two hash ways of 256
+entries, way 0 indexed by ``rec_bucket0`` and way 1 by ``rec_bucket1``. An entry has 64
+bits, and an entry whose discriminator is 0 is empty.
+
+=========== ======= =================== =====================================================
+Bits        Width   Field               Meaning
+=========== ======= =================== =====================================================
+[63:32]     32      discriminator       local discriminator, 0 for an empty entry
+[31:24]     8       session             session index in the slice
+[23:0]      24      check               expected label or VNI
+=========== ======= =================== =====================================================
+
+The entry has 32 + 8 + 24 = 64 bits. A HASH_INSERT write takes the discriminator from
+aux, the session from data[31:24] and the check value from data[23:0]. It reads way 0 at ``rec_bucket0`` and way 1 at
+``rec_bucket1``, and its outcome is the first that applies:
+
+1. When aux is 0, the status is 4.
+2. When either entry holds aux, the status is 3, nothing is written, and the data
+   returns that entry (the one in way 0 when both hold it).
+3. When the way 0 entry is empty, the entry is written there with status 0.
+4. When the way 1 entry is empty, the entry is written there with status 1.
+5. When both are occupied, the status is 2 and nothing is written.
+
+The response data of an insert that writes is the 64-bit entry written, in data[63:0].
+
+A HASH_DELETE write with aux = 0 gives status 4. Otherwise it clears (writes all zeros
+to) the entry that holds aux, way 0 first, and returns status 0 or 1 for the way with
+the old entry in data[63:0], or status 2 when neither way holds aux.
+
+HASH_ENTRY addresses one entry directly, with the way in index[8] and the bucket in
+index[7:0], and index[11:9] must be 0. A write stores data[63:0] without any check, and
+a read returns the entry in data[63:0].
+
+**PROFILE.** The profile table holds the local parameters of a session, 16 entries
+shared by the slice's sessions.
+
+=========== ======= =========================== ==========================================
+Bits        Width   Field                       Meaning
+=========== ======= =========================== ==========================================
+[127:96]    32      ``tx_us``                   Desired Min TX Interval sent, microseconds
+[95:64]     32      ``rx_us``                   Required Min RX Interval sent, microseconds
+[63:40]     24      ``tx_ticks``                desired min TX, ticks, 1 to 2^23 - 1
+[39:16]     24      ``rx_ticks``                required min RX, ticks, 0 to 2^23 - 1
+[15:8]      8       ``detect_mult``             Detect Mult sent, 1 to 255
+[7:0]       8       reserved                    read as 0
+=========== ======= =========================== ==========================================
+
+The entry has 32 + 32 + 24 + 24 + 8 + 8 = 128 bits, of which the slice stores 118. A
+PROFILE write with a value outside these ranges gives status 4 and changes nothing.
+The control plane must keep each ticks field consistent with its microsecond field and
+with ``tick_shift``. Reset does not change the profile table.
+
+**REGISTER.** The slice registers. Each counter has 32 bits, wraps, resets to 0 and is
+cleared by a write whatever the data. A read returns the value in data[31:0].
+
+====== ======================== ====== ======================================================
+Index  Name                     Reset  Meaning
+====== ======================== ====== ======================================================
+0      ``down_tx_ticks``        125000 transmit interval in ticks while not Up, 1 to
+                                       2^23 - 1 (status 4 otherwise)
+1      ``wheel_error``          0      1 once the wheel backlog has reached 32. A write
+                                       clears it
+2      ``rx_records``           0      records that hit in the lookup
+3      ``lookup_misses``        0      records that missed in the lookup
+4      ``rx_ignored``           0      records of a session with ``enable`` 0 or in
+                                       AdminDown
+5      ``tx_frames``            0      control frames sent on ``txs_``
+6      ``events``               0      events queued
+7      ``room_rearms``          0      expiries re-armed one slot later for lack of event
+                                       or transmit room
+8      ``backlog_errors``       0      ticks that found the backlog at 32 or more
+9      ``detect_expiries``      0      sessions taken Down by detect expiry
+10     ``wheel_backlog``        0      read only: slots counted but not yet loaded
+====== ======================== ====== ======================================================
+
+Indexes above 10 give status 5, and so does a write to index 10.
+
+**WHEEL.** A read of slot index (0 to 63) returns bits [127:0] of its due mask when
+aux[0] is 0 and bits [255:128] when aux[0] is 1, with session s in bit s. Writes give
+status 5.
+
+Top registers
+~~~~~~~~~~~~~
+
+Commands with target 0xFF must use table 8. Any other table gives status 5.
+
+====== ======================== ====== ======================================================
+Index  Name                     Reset  Meaning
+====== ======================== ====== ======================================================
+0      ``tick_shift``           3      k, the tick is 2^k microseconds, 0 to 6
+1      ``cp_mac``               0      destination address of local frames, data[47:0]
+2      ``engine_mac``           0      source address of local frames, data[47:0]
+3      ``punt_interval``        1024   cycles per punt token, 1 to 65535
+4      ``num_slices``           fixed  read only, the value of ``NUM_SLICES``
+16     ``rx_frames``            0      frames received on ``rx_``
+17     ``records_forwarded``    0      see `Receive frames`_
+18     ``config_frames``        0
+19     ``drop_malformed``       0
+20     ``drop_unsupported``     0
+21     ``drop_check``           0
+22     ``drop_zero_disc``       0
+23     ``punts``                0
+24     ``punt_drops``           0
+25     ``drop_slice``           0
+26     ``tx_frames``            0      frames sent on ``tx_``, local frames included
+27     ``evt_events``           0      events sent on ``evt_``
+32+s   ``credits``              0      read only, record credits held for slice s (0 to 4)
+====== ======================== ====== ======================================================
+
+Counters follow the slice's rules. A write outside a register's range gives status 4.
+Other indexes, including the credits of absent slices, give status 5, and so does a
+write to a read-only register.
+
+Local frames
+------------
+
+Frames that the engine sends to the control plane are local frames of exactly two beats
+(64 bytes) with ``tkeep`` all ones. Beat 1 is the payload.
+
+========= ====================================================================
+Bytes     Beat 0
+========= ====================================================================
+0 to 5    destination, ``cp_mac``
+6 to 11   source, ``engine_mac``
+12 to 13  EtherType 0x88B5
+14        version 1
+15        kind: 1 configuration response, 2 punt
+16        source: the slice number, or 0xFF for the top
+17 to 31  zero
+========= ====================================================================
+
+Configuration responses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ====================================================================
+Bytes     Payload of a response
+========= ====================================================================
+0 to 1    tag of the command
+2         table of the command
+3         status
+4 to 5    index of the command
+6 to 7    zero
+8 to 11   aux of the command
+12 to 27  data (byte 12 holds data bits [127:120])
+28 to 31  zero
+========= ====================================================================
+
+A slice sends only the payload, as a one-beat frame on ``txs_`` with ``txs_user`` = 1,
+``txs_last`` = 1 and ``txs_keep`` all ones. The top's output stage inserts beat 0 with
+kind 1 and the slice number as source.
+
+Punts
+~~~~~
+
+========= ====================================================================
+Bytes     Payload of a punt
+========= ====================================================================
+0 to 23   the control packet as received (intervals in microseconds)
+24 to 27  ``rec_meta`` in bits [27:0], upper bits zero
+28 to 31  zero
+========= ====================================================================
+
+Punts have source 0xFF. A token bucket limits them. It holds at most 4 tokens and is
+full after reset, it gains one token every ``punt_interval`` cycles, and a punt that
+finds no token is dropped and counted in ``punt_drops``.
+
+Events
+------
+
+An event is raised for each change of a session's state. A slice sends
+``evs_data[12:0]`` = {session[7:0], new_state[1:0], cause[2:0]}, and the top sends
+``evt_data[15:0]`` = {slice[2:0], session[7:0], new_state[1:0], cause[2:0]}.
+
+====== ==================================================================================
+Cause  Change
+====== ==================================================================================
+0      a received packet moved the session up (Down to Init, Down to Up, Init to Up)
+1      the detect time expired (Init or Up to Down)
+2      a full STATE write changed the state
+3      the remote signalled Down or AdminDown (Init or Up to Down)
+====== ==================================================================================
+
+Causes 4 to 7 are not used.
+
+Behaviour
+=========
+
+A slice processes the items it receives in a pipeline of seven register stages, named
+after the edges that load them. R1 captures the item at the slice pins. R2 reads both
+hash ways, and R3 registers the lookup result, after which the item enters the 4-entry
+record buffer or passes straight on. R4 reads the session's state word, R5 registers it
+with the agreed interval, R6 registers the detect-time product and the next state, and R7
+writes the state word back. The timer wheel wakes sessions for transmit and detect
+expiry, and these expiries share the single port of the state memory with the receives.
+
+Session set-up
+--------------
+
+Tunnel words, templates and profiles are not cleared by reset, so you write them before
+you enable a session that uses them. A session in slice s is set up with these
+commands, in this order:
+
+1. A PROFILE write, unless a suitable profile exists.
+2. TEMPLATE_LO and TEMPLATE writes for the rows of its template, unless the template
+   exists.
+3. A TUNNEL write with its local discriminator, whose bits [2:0] equal s.
+4. A HASH_INSERT write of the local discriminator, the session and the check value.
+5. A full STATE write that enables the session in Down, as described under STATE.
+
+The session then transmits Down packets every ``down_tx_ticks`` with Your Discriminator
+0. When the remote's packets arrive with Your Discriminator 0, they are punted, and the
+control plane writes the remote discriminator with a STATE write in remote mode. The
+session's packets then carry it, the remote can look the session up, and the first
+packet from the remote that names this session also sets ``remote_disc`` here. From
+then on the state machine below brings the session Up without the control plane. A
+session is removed with a HASH_DELETE write and a full STATE write with ``enable`` = 0.
+
+Lookup
+------
+
+At R2 the slice reads way 0 at ``rec_bucket0`` and way 1 at ``rec_bucket1``. A way hits
+when its entry's discriminator equals Your Discriminator, is not 0, and its check value
+equals ``rec_meta[23:0]``. When both ways hit, way 0 is used. A record that hits is
+counted in ``rx_records`` and enters the buffer with the entry's session. A record that
+misses is dropped at R3, counted in ``lookup_misses``, and its credit is returned.
+
+The encapsulation in ``rec_meta[27:26]`` is not compared. A VXLAN frame whose VNI
+equals the bottom label of an MPLS session, and whose Your Discriminator names that
+session, is therefore accepted as that session's packet.
+
+Configuration items enter the buffer in bus order, whatever their table. The hash items
+(tables 4 to 6) do their hash read at their R2 and their hash write at their R3,
+so hash reads and writes follow the order of the bus.
+
+Receive update
+--------------
+
+A record of session s is applied to s's state word w. The values of ``now`` and the
+wheel are those sampled at R7. When ``enable`` is 0 or ``state`` is AdminDown, nothing
+is written, no event is raised and the record is counted in ``rx_ignored``. Otherwise
+the update follows RFC 5880, section 6.8.6:
+
+1. ``remote_disc`` takes My Discriminator, and ``remote_min_rx`` takes bits [22:0] of
+   the Required Min RX Interval in ticks.
+2. If F is 1, ``poll`` becomes 0. If P is 1, ``final`` becomes 1.
+3. ``state`` and ``diag`` change as the table below shows, which follows the state
+   machine of RFC 5880, section 6.2. A change to Down also clears ``poll``.
+4. ``deadline`` becomes now + product (see `Detect time`_), modulo 2^24.
+5. If the state changed or P is 1, ``next_tx`` becomes now, so the session transmits at
+   its next wake.
+6. If the new wake slot lies nearer than ``armed_slot``, the session is re-armed there
+   (see `Timer wheel`_).
+
+The D bit and the Required Min Echo RX Interval are ignored, because demand mode and the
+echo function are not supported.
+
+============== ================ =========== ======== =======
+Local state    Received state   New state   diag     Event
+============== ================ =========== ======== =======
+Down           AdminDown        Down        kept     none
+Down           Down             Init        kept     cause 0
+Down           Init             Up          kept     cause 0
+Down           Up               Down        kept     none
+Init           AdminDown        Down        3        cause 3
+Init           Down             Init        kept     none
+Init           Init or Up       Up          kept     cause 0
+Up             AdminDown        Down        3        cause 3
+Up             Down             Down        3        cause 3
+Up             Init or Up       Up          kept     none
+============== ================ =========== ======== =======
+
+Detect time
+~~~~~~~~~~~
+
+The agreed interval is max(local required min RX, the record's Desired Min TX Interval),
+both in ticks. The local required min RX is ``rx_ticks`` of ``profile``, or, while
+``poll`` is 1 after step 2, the larger of the ``rx_ticks`` of ``profile`` and
+``prev_profile``. The product is the record's detect multiplier times the agreed
+interval, saturated at 2^23 - 1 ticks.
+
+Profiles
+~~~~~~~~
+
+A profile change (a STATE write with aux[1:0] = 1 and a new profile n) works as RFC 5880,
+section 6.8.3 asks:
+
+* When n equals ``profile``, the word changes only by its re-arm.
+* When the session is Up and ``poll`` is 0, ``prev_profile`` takes the old ``profile``,
+  ``profile`` becomes n, ``poll`` becomes 1 and ``next_tx`` becomes now, so a packet
+  with P set leaves at the next wake.
+* When the session is Up and ``poll`` is already 1, ``profile`` becomes n and
+  ``prev_profile`` keeps the profile that the remote last acknowledged.
+* In any other state, ``profile`` and ``prev_profile`` both become n and ``poll``
+  becomes 0.
+
+While ``poll`` is 1, detection uses the larger ``rx_ticks`` of the two profiles and
+transmission the smaller ``tx_ticks``, so a live session is never taken Down by reducing
+its required min RX. The packet fields that the engine advertises always come from
+``profile``. A received F bit ends the poll. The remote's Desired Min TX Interval is not
+stored, because each record brings it.
+
+Time base
+---------
+
+``tick`` is a pulse every 2^k microseconds, and the top register ``tick_shift`` must hold
+the same k. Each slice counts ticks in a 24-bit counter ``now``, which is 0 after reset.
+A tick sampled at the top port at edge e increments ``now`` in all slices, and the new
+value is sampled from edge e + 4 on. A tick sampled at a slice's ``tick`` pin at
+edge e is counted in the value sampled from edge e + 2 on.
+
+Times are compared as signed 24-bit differences, so a time t has come when
+(now - t) mod 2^24 is below 2^23. Intervals and products are saturated at 2^23 - 1
+ticks before it is added, and that limit is the longest supported detect time. A longer
+negotiated detect time is shortened to it.
+
+=========== ========== ==============================
+k           Tick       Longest detect time
+=========== ========== ==============================
+0           1 us       8.39 s
+1           2 us       16.8 s
+2           4 us       33.6 s
+3           8 us       67.1 s (default)
+4           16 us      134 s
+5           32 us      268 s
+6           64 us      537 s
+=========== ========== ==============================
+
+Timer wheel
+-----------
+
+The wheel has 64 slots, each a 256-bit due mask with one bit per session. It keeps a
+24-bit time W of the slot it loaded last, which is 0 after reset, and the backlog
+B = now - W counts the slots that have come but are not yet loaded.
+
+When the scan register is empty, B is above 0 and the memory clear after reset is done,
+the wheel increments W and moves the due mask of slot W[5:0] into the scan register,
+leaving that slot's mask zero. It then wakes the sessions whose bits are set, lowest
+session first, at most one every 4 cycles, and each wake clears its bit in the scan
+register. Ticks that arrive during a scan only increase B. Each tick after which B is 32
+or more sets ``wheel_error`` and counts in ``backlog_errors``, and the wheel keeps
+loading slots in order, never skipping one.
+
+A session is re-armed into slot c by setting its bit there, and its state word records
+c in ``armed_slot``. A re-arm is issued on the edge of the state write that records
+it, so at most one re-arm is issued per cycle. A re-arm is never lost. Two re-arms to
+one slot both set their bits, and when slot c is loaded while a re-arm to c is still in
+flight, the bit is set in the scan register and woken in that scan.
+
+The slot of a re-arm is c = (W + offset) mod 64 with offset = clamp(D + B, 1, 63), where
+D = target - now is the signed wake distance in ticks. W, B and now are taken at the
+edge that decides the re-arm, R7 of an issue or E3 of an expiry. The target is ``next_tx`` in Down and AdminDown, and whichever of ``next_tx`` and
+``deadline`` comes first in Init and Up. Because the offset is at least 1, a session is
+never re-armed into the slot that is being scanned, and because it is at most 63 a
+session is woken at least once in 63 slots.
+
+A STATE write with ``enable`` = 1 re-arms with offset 1. A receive re-arms only when the
+new slot is nearer than ``armed_slot``, measured as (x - W) mod 64, and the distance 0
+(``armed_slot`` is the slot being scanned) counts as nearest. An expiry always re-arms.
+
+A wake of session s in slot X is live when s's word, as ordered in `Ordering`_, has
+``enable`` = 1 and ``armed_slot`` = X. Any other wake is stale and writes nothing.
+
+Expiry
+------
+
+A live wake of session s is decided on s's word with the ``now`` and W sampled at its
+decision (E3, see `Ordering`_), in this order:
+
+1. Detect, when the session is Init or Up and its ``deadline`` has come. If the expiry
+   holds no event reservation (see `Event path`_), it writes only ``armed_slot``,
+   re-armed with offset 1, counts in ``room_rearms`` and does nothing else. Otherwise ``state`` becomes Down, ``diag`` 1,
+   ``remote_disc`` 0 (RFC 5880, section 6.8.1), ``poll`` and ``final`` 0, and
+   ``next_tx`` now, an event with cause 1 is raised and ``detect_expiries`` counts.
+2. Transmit, when ``next_tx`` has come on the word after step 1. If ``remote_min_rx`` is 0,
+   no frame is sent and ``next_tx`` becomes now + interval (RFC 5880, section 6.8.7). If
+   the transmit request queue is full, ``next_tx`` is kept, the re-arm offset is 1 and
+   ``room_rearms`` counts. Otherwise a frame is requested, ``final`` becomes 0 and
+   ``next_tx`` becomes now + interval - jitter.
+3. Re-arm as `Timer wheel`_ describes, and write the word.
+
+A detect does not wait for transmit room, so a blocked transmit stream cannot delay it.
+
+The interval is max(tx, ``remote_min_rx``). While the session is Up, tx is ``tx_ticks``
+of ``profile``, or while ``poll`` is 1 the smaller ``tx_ticks`` of ``profile`` and
+``prev_profile``. In the other states tx is ``down_tx_ticks``.
+
+The jitter follows RFC 5880, section 6.8.7. With v = interval and L = bits [22:0] of the
+slice's LFSR, the jitter is (v >> 2) & L, or (v >> 3) + ((v >> 3) & L) when
+``detect_mult`` of ``profile`` is 1. The LFSR has 24 bits, resets to 0xA5A5A5 and steps
+once for each frame requested, after its value is used, as
+lfsr = {lfsr[22:0], lfsr[23] ^ lfsr[22] ^ lfsr[21] ^ lfsr[16]}.
+
+Transmit frames
+---------------
+
+A requested frame is built from the session's tunnel word and template, the profile,
+and the state word as it stands after step 1 of its expiry. The frame is the first L
+template bytes with the per-session fields below overwritten, then an 8-byte UDP header,
+then the 24-byte control packet, L + 32 bytes in all (70 to 160 bytes, 3 to 5 beats).
+
+With e = 14 + 4 x ``vlan``, the template length L is:
+
+* MPLS: e + 4 x (``depth`` + 1) + 20, or + 40 with ``kind`` 1.
+* VXLAN: e + 20 (40 with ``kind`` 3) + 8 + 8 + 14 + 20 (40 with ``inner_ipv6``).
+
+The builder overwrites these fields, at byte offsets within the frame:
+
+============================== ============================ =====================================
+Header                         Field (offset, bytes)        Value
+============================== ============================ =====================================
+MPLS label entry i, i below    label, bits [31:12] of the   ``label0`` to ``label3``
+``label_count``                entry at e + 4i              (TC, S and TTL from the template)
+VXLAN outer IPv4 at e          total length (e + 2, 2)      L - e + 32
+VXLAN outer IPv4 at e          destination (e + 16, 4)      ``outer_dst``, ``kind`` 2
+VXLAN outer IPv4 at e          checksum (e + 10, 2)         computed
+VXLAN outer IPv6 at e          payload length (e + 4, 2)    L - e - 8
+VXLAN outer UDP at u           source port (u, 2)           ``outer_sport``
+VXLAN outer UDP at u           length (u + 4, 2)            L - u + 32
+VXLAN outer UDP at u           checksum (u + 6, 2)          0
+VXLAN header at u + 8          VNI (u + 12, 3)              ``vni``
+Innermost IPv4 at h            total length (h + 2, 2)      52
+Innermost IPv4 at h            checksum (h + 10, 2)         computed
+Innermost IPv6 at h            payload length (h + 4, 2)    32
+============================== ============================ =====================================
+
+Here u = e + 20 for an outer IPv4 header and e + 40 for IPv6, and h = L - 20 for an
+innermost IPv4 header and L - 40 for IPv6. An IPv4 checksum is computed over the 20-byte
+header as sent, with its checksum field taken as 0. The other template bytes are sent
+unchanged, including the Ethernet addresses, the VLAN tag, the labels below
+``label_count``, the IP addresses (except ``outer_dst``), TTL and hop limit, and the
+inner Ethernet header.
+
+The appended UDP header has source port 49152 + session, destination port 3784 and
+length 32. Its checksum is computed over both IP versions, from the pseudo-header of the
+innermost IP header (its addresses, protocol 17 and length 32) and the 32 UDP bytes, and
+0xFFFF is sent in place of a computed 0.
+
+The control packet has these fields.
+
+===================== ===============================================================
+Field                 Value
+===================== ===============================================================
+version               1
+diagnostic, state     ``diag``, ``state``
+P                     ``poll`` and not ``final``
+F                     ``final``
+C                     1
+A, D, M               0
+detect multiplier     ``detect_mult`` of ``profile``
+length                24
+My Discriminator      ``local_disc``
+Your Discriminator    ``remote_disc``
+Desired Min TX        ``tx_us`` of ``profile`` while Up, otherwise 1,000,000
+Required Min RX       ``rx_us`` of ``profile``
+Required Min Echo RX  0
+===================== ===============================================================
+
+A frame is counted in ``tx_frames`` when its last beat leaves ``txs_``.
+
+Ordering
+========
+
+The state port
+--------------
+
+The state memory of a slice has one port, which serves one access per edge. The items at
+the head of the record buffer *issue* one at a time, and each issue owns two edges of
+the port, R4 to read the state word and R7 = R4 + 3 to write it. All items issue
+this way, including configuration items that do not touch the state memory. An
+item issues at R4 when all of these hold:
+
+* it is at the head of the buffer, and its R1 was at least 3 edges earlier,
+* at least 4 edges have passed since the previous issue,
+* for a record or a STATE item, an event entry is free (see `Event path`_),
+* for a configuration item, the slice has room for its response.
+
+An expiry has three stages. E1 is the edge that reads the state word, E2 = E1 + 1
+registers it, and E3 = E1 + 2 decides and loads the result into a one-entry write buffer.
+The write buffer writes the word back (and issues the expiry's re-arm) on the first edge
+after E3 that no issue owns. An expiry reads on an edge that no issue owns and that does
+not drain the write buffer, at most once every 4 cycles. A receive issue therefore does not
+wait for an expiry, and when records arrive faster than one every 4 cycles the slice
+completes one receive and one expiry every 4 cycles.
+
+Operations on one session take effect in the order of their state reads, and each
+operation sees the results of the operations on that session that read before it. Three
+forwarding rules give this:
+
+* An expiry that reads s while an issue of s is between its R4 and R7 holds its word at
+  E2 and takes the issue's R7 word on the R7 edge. It waits 2 cycles at most, so a
+  flood of records to one session cannot hold back its expiries.
+* An issue whose R5 loads s while the write buffer holds an expiry word of s, or while
+  one enters it on that edge, takes the expiry's word.
+* An expiry that reads s while the write buffer holds s takes the buffer's word.
+
+Two issues of one session need no forwarding, because the second one's R4 comes at
+least one edge after the first one's R7.
+
+Receive against expiry
+----------------------
+
+The table gives the outcome for a record of session s with R1 at edge t that waits in
+no queue (R4 = t + 3, R7 = t + 6), against an expiry of s that reads at E1. The example
+assumes that s is Up with its deadline already come and that the record carries state
+Up. If the expiry goes first, the session ends Down with one event of cause 1, and the
+receive then updates ``remote_disc`` and ``deadline`` of the Down session. If the receive
+goes first, the session stays Up with its deadline refreshed, no event is raised, and
+the expiry only transmits if ``next_tx`` has come.
+
+============ ============ ============== ==========================================================
+E1           Edge         Applied first  How the second operation sees the first
+============ ============ ============== ==========================================================
+R1 - 3       t - 3        expiry         the word is written back before R4, or taken from
+                                         the write buffer at R5
+R1 - 2       t - 2        expiry         as above
+R1 - 1       t - 1        expiry         as above
+R1           t            expiry         the write buffer holds the word at R5
+R2           t + 1        expiry         the word enters the write buffer at R4 and is taken at R5
+R3           t + 2        expiry         the word enters the write buffer at R5 and is taken on
+                                         that edge
+R4           t + 3        (none)         not possible, the issue owns the port. The expiry reads
+                                         at t + 4
+R5           t + 4        receive        the expiry holds at E2 and takes the R7 word, E3 = t + 7
+R6           t + 5        receive        the expiry's E2 load at R7 takes the R7 word, E3 = t + 7
+R7           t + 6        (none)         not possible, the issue owns the port. The expiry reads
+                                         at t + 7 or later
+R7 + 1       t + 7        receive        the expiry reads the written word
+============ ============ ============== ==========================================================
+
+For a record that waited in the buffer, read the table with t = R4 - 3. The wait itself
+does not change the order, which depends only on the two state reads. In particular,
+an expiry that reads s while a record of s waits in the buffer is applied first.
+
+Configuration against receive and expiry
+----------------------------------------
+
+STATE items are issues, so the table above holds for them in the place of the record.
+A full write replaces the word in either order. An expiry that was applied first keeps
+the frame and event it produced, and the bit it re-armed becomes stale, because the
+write re-arms the session. An expiry that reads after the write's R4 decides on the
+written word. Issues of one slice, records and configuration items alike, take effect
+in bus order.
+
+A PROFILE write or a ``down_tx_ticks`` write takes effect at its R7. Later issues
+use the new values, and an expiry that reads after that R7 does too. For an expiry that
+reads before it, the order is free.
+
+A frame that is requested after the response of a TUNNEL, TEMPLATE_LO or TEMPLATE write
+has left ``txs_`` uses the new contents. For a frame requested earlier the order is free,
+and its template rows may come from either side of the write. You should disable a
+session (``enable`` = 0) before you rewrite its tunnel word or its template.
+
+A WHEEL read returns the memory word, which may or may not include a re-arm in flight
+and does not include the scan register. For that read the order is free.
+
+Top registers against traffic
+-----------------------------
+
+A ``tick_shift`` write applies to the records whose completing beat is accepted at
+least 8 cycles after the completing beat of the write. For records closer to the write
+the order is free. A change of ``cp_mac`` or ``engine_mac`` applies to the local frames
+whose beat 0 is sent after the write's response, and a change of
+``punt_interval`` applies from the next token on.
+
+Transmit merge
+--------------
+
+The top merges the slices' frames and its local frames onto ``tx_`` one whole frame
+at a time. When all slices have frames waiting, each slice gets an equal share of the
+frames. Frames from one slice leave in the order the slice sent them, and the responses
+of one slice therefore follow the order of its commands. Between slices, and between
+slices and the top's local frames, the order is free, so the control plane should match
+responses by their tag.
+
+Hash items against records
+--------------------------
+
+Hash items do their read at R2 and their write at R3, and the spine leaves the cycle
+after a configuration item to a slice empty for that slice. A record that follows a hash
+item on the bus therefore sees its write, and a record ahead of it does not. A record
+that has already hit and waits in the buffer is applied even when a HASH_DELETE of its
+discriminator follows it.
+
+An insert into a pair of buckets that are both occupied returns status 2 and changes
+nothing. No entry is ever moved between ways.
+
+Wheel requests
+--------------
+
+=============================================== ==================================================
+Requests                                        Outcome
+=============================================== ==================================================
+two re-arms to one slot, any cycles apart       both bits are set
+a re-arm and a load of its slot                 the bit is woken in that slot's scan, whichever
+                                                comes first
+a re-arm and the scan of another slot           the bit waits in its slot
+a tick during a scan                            counted in the backlog, the next slot loads when
+                                                the scan register is empty
+a re-arm and a wake of the same session         ordered by the state reads, the wake is stale
+                                                when the re-arm changed ``armed_slot``
+=============================================== ==================================================
+
+Record credits
+--------------
+
+Each slice has a record buffer of 4 entries, and the spine holds 4 credits for it, one
+per entry. The spine sends an item to a slice only while it holds a credit for that
+slice, and it sends no item in the cycle after a configuration item to the same
+slice. A credit is returned when its entry leaves the buffer (at its issue) or when the
+item is dropped before the buffer (a lookup miss or ``rec_op`` 3). For a free at edge f,
+``crd_return`` is sampled high at edge f + 2. When frees coincide, one pulse is sent per
+cycle, oldest first. Because each item that the spine sends has an entry, no item is
+lost when the slice stops issuing, for example while ``evt_ready`` is held low.
+
+Items to one slice reach it in the order in which their completing beats were accepted
+on ``rx_``, records and configuration items alike. For items to different slices the
+order is free. An item that waits for credit waits ahead of T5 (see `Latency`_) and
+holds the items behind it, so the receive pipeline fills and ``rx_tready`` falls.
+
+Event path
+----------
+
+No event is ever dropped. Each slice has an 8-entry event FIFO, and the top has a
+32-entry event queue. An entry of the slice FIFO is reserved for each issue of a
+record or a STATE item, and for each expiry at its read when an entry is free. The
+reservation is used at R7 or E3 when the operation changes the state and released
+otherwise. An issue of a record or a STATE item waits until an entry is neither occupied
+nor reserved. An expiry that detects without a reservation re-arms one slot later, as
+`Expiry`_ describes.
+
+A slice queues its events in the order of the edges that raise them (R7 of an issue, E3
+of an expiry), and when both fall on one edge, the issue's event comes first. The events
+of one session therefore follow the order of its state reads. Each slice's events leave
+``evt_`` in that order, and the order between slices is free.
+
+Backpressure
+------------
+
+Any ready may be held low for any time, and nothing is lost.
+
+=================== ====================================================================================
+Port held low       Effect
+=================== ====================================================================================
+``tx_tready``       The slices' 8-beat output FIFOs fill, then their 4-entry transmit request queues.
+                    Due transmits are postponed by one slot at a time and counted in ``room_rearms``.
+                    Detects go on. Configuration responses wait, so configuration items stop at the
+                    head of their buffers and hold the records behind them.
+``txs_ready``       As ``tx_tready``, for one slice.
+``evt_ready``       The top queue fills, then the slices' FIFOs. Receives stop issuing, records wait in
+                    the buffers and then ahead of T5, and ``rx_tready`` falls. Detects are postponed one
+                    slot at a time. Transmits go on.
+``evs_ready``       As ``evt_ready``, for one slice.
+credits             The spine stops sending to the slice, and its items wait ahead of T5.
+``rx_tvalid`` low   Nothing waits. The engine accepts any gap between beats.
+=================== ====================================================================================
+
+Punts and the top's own responses wait in the top while ``tx_tready`` is low, and the
+receive side stops when they cannot be queued. When a ready rises again, the queued
+items leave in their order. ``rx_tready`` also falls whenever the receive pipeline is
+full, and during reset.
+
+Latency
+=======
+
+A latency is the number of register stages on a path, and each stage is named after the
+edge that loads it. The receive path of the top has six stages, T1 to T6, and the slice
+path has seven, R1 to R7.
+
+========= ==================================================================
+Edge      Stage
+========= ==================================================================
+T1        captures the completing beat at the ``rx_`` pins
+T2, T3    extract the record from a two-beat window
+T4        computes the slice and the buckets
+T5        transports the item to the bank and checks its credit
+T6        the bank drives ``rec_*`` to the slices
+R1        captures the item at the slice pins, T1 + 6
+R2        reads both hash ways
+R3        registers the lookup result, the item enters the buffer
+R4        reads the state word (the issue)
+R5        registers the word and the agreed interval
+R6        registers the detect-time product and the next state
+R7        writes the state word, R1 + 6
+========= ==================================================================
+
+The top latency is 6 (T1 to T6). An item whose completing beat transfers on ``rx_`` at
+edge T1 is sampled at the slice pins at edge T1 + 6. This holds when the spine holds a
+credit for it, no item ahead of it waits, and the bank did not load a configuration item
+for the same slice at edge T1 + 4. Records and configuration items have the same
+latency.
+
+The slice latency is 7 (R1 to R7). A record sampled at the slice
+pins at edge R1 that finds the buffer empty and an event entry free, with no issue at
+edges R1 to R3, is written back at edge R1 + 6. An access at R1 + 7 or later reads the new word. A record that finds
+n items ahead of it in the buffer at its R3 (n = 0 to 3), or an issue at R1 to R3, is
+written back at the latest at edge R1 + 9 + 4n, so at edge R1 + 21 at most. This bound
+holds while the items ahead of it can issue, that is, while the event path and the
+transmit path have room.
+
+A latency test measures these edges at the following points, for slice n:
+
+========================= ================================================================
+Edge                      Observed at
+========================= ================================================================
+T1                        ``rx_tvalid`` and ``rx_tready`` of ``bfd_top`` high on the
+                          completing beat
+R1                        ``u_slice<n>.rec_valid`` high with the item's ``rec_data``
+R7                        ``u_slice<n>.u_state_port.u_state_mem``: ``ce`` and ``we`` high,
+                          ``addr`` the session, ``wdata`` the new word
+========================= ================================================================
+
+The spine sustains one beat per cycle on ``rx_`` and on ``tx_``. A slice completes one
+receive and one expiry every 4 cycles, and its transmit builder one frame of up to 4
+beats every 4 cycles. A 5-beat frame leaves at the stream's rate.
+
+Reset
+=====
+
+``rst_n`` resets the whole engine at the top port and one slice at the slice port.
+
+======================= ===================================================================
+Level                   What ``rst_n`` does
+======================= ===================================================================
+``bfd_top``             Two staging flops delay it before it reaches the top's logic. A
+                        flop in the bank then drives it to the ``rst_n`` of all slices.
+``bfd_slice``           Two staging flops delay it before it reaches the slice's logic.
+                        After it ends, the slice clears its state memory, both hash ways
+                        and the wheel, then returns its 4 credits.
+======================= ===================================================================
+
+A reset returns each control register, counter, queue, FIFO, credit and pipeline stage
+to its reset value, the top registers and slice registers to the values in their tables,
+``now`` and W to 0, and the LFSR to its seed. The clear writes zeros to the 256 state
+words, the 256 entries of each hash way and the 64 wheel slots, one address per cycle in
+all three memories at once, in 256 cycles. Tunnel words, templates, the staging register
+and the profile table are not changed by a reset. After a reset all sessions are idle,
+and the control plane must create the sessions again.
+
+Minimum length
+--------------
+
+``rst_n`` must be sampled low on at least 8 consecutive edges at either level. Four are
+needed at the top. If rst_n is first sampled low at edge a and first sampled high again
+at edge b, the top's logic is held in reset on edges a + 2 to b + 1, and the slices'
+logic on edges a + 5 to b + 4. The top samples a slice's outputs with values from
+before the reset up to edge a + 5, so the top must still be in reset at edge a + 5,
+which needs b - a >= 4. Each pipeline stage and skid buffer has a valid bit that is
+reset, so no longer flush is needed. The other four edges of the minimum are margin, so that a staging flop
+added at either level during layout keeps the rule valid. A slice driven alone needs
+one edge for its logic and is given the same minimum.
+
+First accepted transfers
+------------------------
+
+Edges are counted from edge 0, the first edge that samples ``rst_n`` high after the
+reset. No port accepts a transfer while the logic behind it is in reset.
+
+================================== ===================== =========================
+Event                              At the top port       At a slice port
+================================== ===================== =========================
+first edge the logic runs          2                     2
+first ``rx_`` transfer             3                     (none)
+first tick counted                 sampled at 3          sampled at 2
+slices' ``rst_n`` sampled high     3                     0
+memory clear writes                (not visible)         2 to 257
+``crd_return`` sampled high        (not visible)         259, 260, 261, 262
+first item at the slice pins       (not visible)         260 (R1)
+================================== ===================== =========================
+
+At the top level the slices' clear runs on edges 5 to 260. Items accepted on ``rx_``
+before the clear ends wait ahead of T5 for their credit and are processed when the slice
+is ready, so a frame in the first accepted cycle (edge 3) is handled like any other.
+With rst_n first sampled low at edge a (a negative count), ``rx_tready``, ``tx_tvalid``
+and ``evt_valid`` are sampled low at edges a + 3 to 2. ``txs_valid``, ``evs_valid`` and
+``crd_return`` of a slice are sampled low from edge a + 3 of the slice's count until its
+first response, event or credit. A slice ignores ``rec_valid`` while in reset.
+
+Frames in flight
+----------------
+
+A reset discards everything in flight. Beats already accepted on ``rx_`` are lost, and
+the next beat accepted after the reset is taken as the first beat of a frame, so the
+sender of ``rx_`` must restart on a frame boundary. A frame being sent on ``tx_`` is cut
+without ``tlast``, so the receiver of ``tx_`` must be reset together with the engine.
+Items and responses in flight are lost, and a command whose response had not left gets
+none. Events that had not left ``evt_`` are lost.

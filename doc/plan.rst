@@ -1,0 +1,256 @@
+Syros-BFD implementation plan
+=============================
+
+Syros-BFD runs BFD (RFC 5880) for 2,048 asynchronous sessions carried over MPLS, SR-MPLS and VXLAN
+tunnels. It is built as eight identical hardened session slices of 256 sessions each, placed around a
+dispatch spine. The spine parses received frames, sends each BFD control record to its slice over one
+broadcast record bus, merges the slices' transmit streams onto one output stream, and queues session
+events for protection switching. The kit is ASAP7 and the core clock runs at 1.0 GHz. What you see at the
+ports and registers is specified in :doc:`interface`; this document gives the structure, the floorplan,
+the clocking and the budgets, and derives the main sizes.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - slice
+     - ``bfd_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - 24,000
+     - 7 SRAMs
+   * - top
+     - ``bfd_top``
+     - 1
+     - 14,000
+     - 8 slices (56 SRAMs)
+
+The slice count is the parameter ``NUM_SLICES`` of ``bfd_top`` (planned 8, allowed 6 to 8), with 256
+sessions in each slice. It is set once, after the first synthesis, to the value that brings the total
+nearest 206,000 cells. No slice parameter differs between instances, so one hardened slice serves all
+eight places.
+
+There is one clock, ``core_clk`` on port ``clk``, and two modes: ``func`` at 1.000 ns and ``shift`` at
+10.000 ns with ``scan_en`` held at 1. The reset ``rst_n`` is active low and synchronous, because nothing
+in the engine is asynchronous.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Placed in
+   * - ``rx_parse``
+     - Input registers, encapsulation walk, extraction of the 24-byte record, stateless RFC 5880 checks,
+       the zero-discriminator punt, conversion of intervals to ticks
+     - west region
+   * - ``cfg_parse``
+     - Configuration frames to record-bus items, top registers and counters, local frames to the control
+       plane
+     - west region
+   * - ``rx_hash``
+     - Your Discriminator to slice number and two bucket indices
+     - west region
+   * - ``rec_bank``
+     - Per-slice credits, arbitration of records and configuration items, the flop bank that drives the
+       record bus, ``tick`` and ``rst_n`` to every slice
+     - spine centre
+   * - ``tx_merge``
+     - One node per column, packet-atomic and weighted so that every slice gets an equal share, and the
+       output stage ``tx_out``
+     - spine and west region
+   * - ``evt_queue``
+     - Events from the slices, a 32-entry queue, the ``evt_`` output
+     - spine, north-west
+
+The receive path from the top port to the slice pins is six register stages. T1 captures the beat at the
+west pins, T2 and T3 shift the record out of a two-beat window, T4 hashes, T5 is the transport stage into
+the bank with the credit check, and T6 is the bank itself.
+
+Slice units
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``sl_rx_in``
+     - Pin registers, the 4-entry record buffer after the lookup, credit return
+   * - ``sl_lookup``
+     - Reads both hash ways on arrival and compares, executes the hash configuration items
+   * - ``sl_rx_update``
+     - RFC 5880 receive state machine, Poll and Final, detect-time product and deadline
+   * - ``sl_state_port``
+     - The single port of the state SRAM: issue rules, write buffer and forwarding between receives and
+       expiries of one session
+   * - ``sl_wheel``
+     - 64-slot timer wheel of 256-bit due masks, slot scan and re-arm
+   * - ``sl_expiry``
+     - Transmit or detect decision for each woken session
+   * - ``sl_tx_build``
+     - Template fill, appended UDP header and control packet, lengths and checksums, 8-beat output FIFO
+   * - ``sl_cfg``
+     - Configuration access to every memory and counter, the profile table, the memory clear after reset
+   * - ``sl_evt``
+     - 8-entry event FIFO with reservations
+
+The receive pipeline in the slice counts edges from R1, the edge that captures the record at the slice
+pins. R2 reads both hash ways, R3 registers the hit and the session index, R4 reads the state word, R5
+registers it with the agreed interval, R6 registers the detect-time product and the next state, and R7
+writes the state word back. A receive issues at most once every 4 cycles and owns its R4 read and R7
+write. An expiry reads in any other cycle, decides in the next one, and parks its result in a one-entry
+write buffer that drains in the next free cycle, so one receive and one expiry complete every 4 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Size (um)
+     - Per slice
+     - Use
+   * - ``sram_256x128``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2
+     - session state, session tunnel fields
+   * - ``sram_64x256``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 3
+     - two template halves, timer wheel
+   * - ``sram_256x64``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2
+     - hash ways
+
+The macros have typical timing views only, so they carry a 10% derate: the 218 ps access becomes 240 ps
+and the 50 ps setup and hold become 55 ps. The kit's simulation models do not serve, because two of them
+OR new data into the word and the third is an empty stub. The project's own models under ``models/``
+replace the word on a write, return the old word during a write, and hold the output while the macro is
+not enabled.
+
+Clock gates (``ICGx1_ASAP7_75t_R`` behind ``clock_gate``) serve the transmit builder's wide registers,
+the wheel scan register and the configuration registers, with their test enable on ``scan_en``.
+
+Floorplan
+---------
+
+Utilization here is the standard-cell area of the scan-inserted netlist with taps, plus the macro area,
+over the core area.
+
+Slice
+~~~~~
+
+The slice is about 192 x 127 um (1.5:1). Its ports lie on the north edge and the SRAMs stand along the
+south edge in four columns, each macro's pin edge (west in R0) facing a channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column, west to east
+     - Macros (orientation)
+     - Channel it faces
+   * - A, at the west edge
+     - template halves, stacked (MY)
+     - A: transmit builder
+   * - B
+     - tunnel fields (R0) back to back with state (MY)
+     - A and B
+   * - C
+     - hash way 0 (R0) back to back with hash way 1 (MY)
+     - B: lookup, state port, receive update, expiry; C
+   * - D, at the east edge
+     - wheel (R0)
+     - C: wheel
+
+The columns are 33.25 + 33.44 + 33.44 + 33.25 = 133.4 um wide together. Flush with the west and east
+edges, they leave three channels of (192 - 133.4) / 3 = 19.5 um. The band between the macros and the north
+edge holds the pin registers, the record buffer, the transmit FIFO and the event FIFO, each below its own
+pins. The pins run from west to east in one order: ``txs_``, ``rec_`` (centred on the edge), ``crd_``,
+``clk``, ``rst_n``, ``tick``, ``evs_``, ``scan_``.
+
+Top
+~~~
+
+The top is about 897 x 299 um (3:1). A west region of about 93 um holds the receive and transmit pin
+registers, ``rx_parse``, ``cfg_parse``, ``rx_hash`` and the transmit output stage. East of it, four
+columns of slices sit on each side of a 45 um spine: 93 + 4 x 192 + 3 x 12 = 897 um, and 2 x 127 + 45 =
+299 um. The south row is placed R0 and the north row MX, so that both face the spine with one pin order.
+The channels between columns are 12 um, and the slices are flush with the die's north and south edges.
+The spine carries the record bus both ways from the bank at its centre, one transmit stream and one event
+chain westward between the column nodes, and the scan wires to the east edge. Its west half carries about
+900 east-west wires on M2, M4 and M6, which is why it is 45 um and not narrower.
+
+Clocking
+--------
+
+The top's tree enters at ``clk`` on the west edge and runs east along the spine. Each slice clock pin is
+a sink with the slice's own insertion delay, so that the slice's port registers and the spine registers
+that they talk to are clocked within 30 ps. Inside the slice the SRAM clock pins hang on a branch about
+40 ps later than the registers that drive them. The 55 ps hold at every SRAM input is then met without a
+buffer chain on each of the 1,216 SRAM inputs, and the read paths pay for it out of their spare time.
+
+The reset is staged twice in the top and twice in each slice. Scan uses muxed-D flops (SDFH, which invert)
+in chains of at most 600 flops stitched by location: N chains per slice and the rest at the top. The top's
+``scan_in`` and ``scan_out`` ports are 8N plus the top's own chains.
+
+Power
+-----
+
+The slice grid uses M1 rails and M5 and M6 straps, and its supply pins are its M6 straps. The top's mesh
+is on M8 and M9 and reaches the slices' M6 pins and its own rails through M7 by via stacks. The top is fed
+where the chip grid meets its M9 straps, under 16 um pads 50 um apart for each rail. The 3% static drop
+limit is shared out as 1.0% inside the slice and 2.0% from the feed points to the slice pins, with 2 mW at
+each SRAM, because the two levels' drops add. Signal routing is M1 to M6 in the slice and M1 to M7 at the
+top.
+
+Budgets
+-------
+
+A 650 ps slice input budget leaves 1000 - 650 - 30 = 320 ps for the path from the pin to the first
+register inside the slice, so every record-bus bit is registered at the pin. On the top side, 650 ps
+covers the bank's clock-to-output (about 100 ps), 320 um of buffered wire to the farthest ``rec_`` pin
+(about 250 ps at SS), branching, OCV and the clock arrival difference between the bank and each slice,
+and leaves about 150 ps of margin. The slice's scan ports carry the top's 3.0 ns plus up to 700 um of
+spine wire, so their first budget is 3.7 ns.
+
+SRAM read paths get the 240 ps access plus 55 ps setup, which leaves about 675 ps for logic, wire and
+uncertainty. Standard cells are RVT and LVT, with SLVT used only where repair needs it, at most 32% of
+cells.
+
+.. list-table:: Slice port budgets, version 1 (func)
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget
+   * - ``rec_*``, ``tick``, ``rst_n``
+     - in
+     - 650 ps
+   * - ``crd_return``
+     - out
+     - 650 ps
+   * - ``txs_*``, ``evs_*``
+     - out
+     - 500 ps
+   * - ``txs_ready``, ``evs_ready``
+     - in
+     - 500 ps
+   * - ``scan_*`` (shift)
+     - in and out
+     - 3.7 ns
