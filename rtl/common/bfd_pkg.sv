@@ -1,5 +1,7 @@
 // Syros-BFD shared definitions
 
+// Every unit imports the whole package and uses only part of it.
+/* verilator lint_off UNUSEDPARAM */
 package bfd_pkg;
 
   // sizes
@@ -109,3 +111,4 @@ package bfd_pkg;
   localparam int HASH_CHECK_LO   = 0;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */
