@@ -1,0 +1,149 @@
+# Syros-BFD implementation
+
+FLOW_THREADS ?= 8
+BUILD ?= build/flow
+export FLOW_THREADS
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+
+# Kit views for synthesis: slow corner, RVT and LVT, macros last
+KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_CELL_LIBS = $(foreach vt,RVT LVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(KIT_LIB)/asap7sc7p5t_$(group)))
+SRAM_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeram7_64x256.lib
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+COMMON_RTL = rtl/common/bfd_pkg.sv $(filter-out rtl/common/bfd_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SLICE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL ?= $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+SLICE = $(BUILD)/bfd_slice
+TOP = $(BUILD)/bfd_top
+
+.PHONY: slice top slice-synth top-synth slice-views slice-equiv slice-early top-early \
+	check-floorplan check-floorplan-fails check-design-fails check-slvt check-slvt-fails ci images clean-slice clean-top
+
+slice: $(SLICE)/6_detail.odb
+top: $(TOP)/6_detail.odb
+
+# Synthesis of one level: $(1) build folder, $(2) top, $(3) RTL, $(4) more
+# Liberty, $(5) black boxes
+define synthesize
+	mkdir -p $(1)/synth
+	SYNTH_TOP=$(2) SYNTH_OUT=$(1)/synth SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(KIT_CELL_LIBS) $(4)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(5)" \
+	SYNTH_FILES="$(3)" SYNTH_SDC=constraints/$(2).sdc SIGNOFF_SDC_DIR=/opt/signoff \
+	$(SYNTH) > $(1)/synth/synth.log 2>&1 || (tail -20 $(1)/synth/synth.log; exit 1)
+	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(1)/synth/synth.log
+endef
+
+$(SLICE)/synth/synth.v: $(SLICE_RTL) constraints/bfd_slice.sdc tools/synth.tcl
+	$(call synthesize,$(SLICE),bfd_slice,$(SLICE_RTL),$(SRAM_LIBS),)
+
+$(TOP)/synth/synth.v: $(TOP_RTL) constraints/bfd_top.sdc tools/synth.tcl $(SLICE)/views/bfd_slice_ss.lib
+	$(call synthesize,$(TOP),bfd_top,$(TOP_RTL),$(SLICE)/views/bfd_slice_ss.lib,bfd_slice)
+
+slice-synth: $(SLICE)/synth/synth.v
+top-synth: $(TOP)/synth/synth.v
+
+# Layout stages, each a target that starts from the database of the one
+# before: $(1) level, $(2) stage, $(3) the stage before, $(4) script
+LEVEL_DIR_bfd_slice = $(SLICE)
+LEVEL_DIR_bfd_top = $(TOP)
+FLOW_SLICE_VIEWS = $(SLICE)/views
+export FLOW_SLICE_VIEWS
+
+define stage
+$$(LEVEL_DIR_$(1))/$(2).odb: $(3) flow/$(1)/$(4).tcl flow/$(1)/setup.tcl flow/lib.tcl flow/kit.tcl constraints/$(1).sdc
+	FLOW_RESULTS=$$(LEVEL_DIR_$(1)) FLOW_NETLIST=$$(LEVEL_DIR_$(1))/synth/synth.v \
+	$$(PNR) flow/$(1)/$(4).tcl -log $$(LEVEL_DIR_$(1))/$(2).log > /dev/null 2>&1 \
+		|| (grep -E "^(check|Error)" $$(LEVEL_DIR_$(1))/$(2).log; tail -5 $$(LEVEL_DIR_$(1))/$(2).log; exit 1)
+	grep -E "^(flow|floorplan|check):" $$(LEVEL_DIR_$(1))/$(2).log
+endef
+
+$(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),1_floorplan,$$(LEVEL_DIR_$(level))/synth/synth.v,floorplan)))
+$(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),2_pdn,$$(LEVEL_DIR_$(level))/1_floorplan.odb,pdn)))
+$(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),3_scan,$$(LEVEL_DIR_$(level))/2_pdn.odb,scan_swap)))
+$(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),4_global,$$(LEVEL_DIR_$(level))/3_scan.odb,global_place)))
+$(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),5_stitch,$$(LEVEL_DIR_$(level))/4_global.odb,scan_stitch)))
+$(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),6_detail,$$(LEVEL_DIR_$(level))/5_stitch.odb,detail_place)))
+$(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),7_clock,$$(LEVEL_DIR_$(level))/6_detail.odb,clock)))
+$(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),8_route,$$(LEVEL_DIR_$(level))/7_clock.odb,route)))
+
+# Stage targets by name: slice-floorplan, top-global and so on
+STAGE_NAMES = floorplan:1_floorplan pdn:2_pdn scan:3_scan global:4_global stitch:5_stitch detail:6_detail \
+	clock:7_clock route:8_route
+$(foreach pair,$(STAGE_NAMES),$(eval slice-$(word 1,$(subst :, ,$(pair))): $(SLICE)/$(word 2,$(subst :, ,$(pair))).odb))
+$(foreach pair,$(STAGE_NAMES),$(eval top-$(word 1,$(subst :, ,$(pair))): $(TOP)/$(word 2,$(subst :, ,$(pair))).odb))
+.PHONY: $(foreach pair,$(STAGE_NAMES),slice-$(word 1,$(subst :, ,$(pair))) top-$(word 1,$(subst :, ,$(pair))))
+
+# Slice abstract for the top, one session a corner, from a driving-cell
+# free SDC. The views come from the routed slice, since before the tree
+# the clock pin carries the load of every register.
+SLICE_VIEW_STAGE ?= 8_route
+$(SLICE)/views/bfd_slice_%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/bfd_slice/views.tcl
+	FLOW_CORNER=$* FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE) FLOW_RESULTS=$(SLICE) \
+	$(PNR) flow/bfd_slice/views.tcl -log $(SLICE)/views_$*.log > /dev/null 2>&1 \
+		|| (tail -30 $(SLICE)/views_$*.log; exit 1)
+	grep -E "^flow:" $(SLICE)/views_$*.log
+
+slice-views: $(SLICE)/views/bfd_slice_ss.lib $(SLICE)/views/bfd_slice_ff.lib $(SLICE)/views/bfd_slice_tt.lib
+
+# Layout pictures from the DEF of the last stage
+$(BUILD)/%.png: $(BUILD)/%/6_detail.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$*/6_detail.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.2 \
+	IMAGE_LEFS="$(if $(filter bfd_top,$*),$(SLICE)/views/bfd_slice.lef)" openroad -no_init -exit flow/image.tcl > $(BUILD)/$*_image.log 2>&1
+
+images: $(BUILD)/bfd_slice.png $(BUILD)/bfd_top.png
+
+# Equivalence of the stitched slice netlist with the RTL
+$(SLICE)/equiv/report.json: $(SLICE)/5_stitch.odb
+	$(EQUIV) bfd_slice $(SLICE)/5_stitch.v $(SLICE)/synth/stages $(SLICE)/equiv "$(KIT_CELL_LIBS) $(SRAM_LIBS)" $(SLICE_RTL)
+
+slice-equiv: $(SLICE)/equiv/report.json
+
+# Early sign-off: the slice on its placed DEF, the top on its netlist
+slice-early: $(SLICE)/5_stitch.odb
+	signoff run signoff/bfd_slice.toml --early $(SLICE)/5_stitch.def
+
+top-early: $(TOP)/synth/synth.v slice-views
+	signoff run signoff/bfd_top.toml --early $(TOP)/synth/synth.v
+
+# Floorplan and scan targets, and the check's own failure on a bad floorplan
+check-floorplan: $(SLICE)/6_detail.odb
+	python3 scripts/check_floorplan.py $(SLICE)/6_detail.def
+
+check-floorplan-fails:
+	mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py tests/cases/bfd_slice_bad_floorplan.def > $(BUILD)/bad_floorplan.log; then \
+		echo "floorplan check passed a bad floorplan"; exit 1; \
+	else \
+		grep -c FAIL $(BUILD)/bad_floorplan.log | xargs echo "floorplan check: bad floorplan refused, faults:"; \
+	fi
+
+# SLVT share of the routed slice, and the script's own failure
+check-slvt: $(SLICE)/8_route.odb
+	python3 scripts/slvt_share.py $(SLICE)/8_route.def
+
+check-slvt-fails:
+	@if python3 scripts/slvt_share.py tests/cases/bfd_slice_slvt_heavy.def; then \
+		echo "SLVT check passed a bad layout"; exit 1; \
+	fi
+
+# The design check's own failure on a damaged slice
+check-design-fails: $(SLICE)/6_detail.odb
+	FLOW_RESULTS=$(SLICE) $(PNR) tests/design_check_faults.tcl -log $(SLICE)/design_check_faults.log > /dev/null 2>&1 \
+		|| (grep -E "^(test|check)" $(SLICE)/design_check_faults.log; exit 1)
+	grep -E "^test:" $(SLICE)/design_check_faults.log
+
+# Flow checks for every landing
+ci: slice-equiv slice-early check-floorplan check-floorplan-fails check-design-fails check-slvt-fails top-early
+
+clean-slice:
+	rm -rf $(SLICE)
+
+clean-top:
+	rm -rf $(TOP)

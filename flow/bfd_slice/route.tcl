@@ -1,0 +1,35 @@
+# Slice routing
+
+source [file dirname [info script]]/setup.tcl
+flow::read_timing $block_libs
+flow::open_stage 7_clock
+set ::clock_tree_built 1
+flow::read_constraints $constraints
+source $kit_dir/setRC.tcl
+set_dont_use $kit_dont_use
+unset_dont_use $kit_hold_cells
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Leave room on the lower layers at the SRAM pins and channel mouths
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M6 0.2
+
+global_route -congestion_report_file $flow::results/8_route_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+detailed_route -output_drc $flow::results/8_route_drc.rpt
+filler_placement $kit_fillers
+global_connect
+check_placement
+
+# Save the routed database before extraction, which drops the router's
+# patches
+flow::save_stage 8_route
+file copy -force $flow::results/8_route.def $flow::results/final.def

@@ -1,0 +1,68 @@
+# Slice settings
+
+source [file dirname [info script]]/../lib.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set block_name bfd_slice
+set constraints [list $flow::root/constraints/bfd_slice.sdc]
+
+# SRAM views. The fakeram macros have one typical view, which serves
+# every corner with the derate of the SDC.
+set sram_lefs {}
+set sram_libs {}
+foreach {lef lib} [kit_sram_views] {
+    lappend sram_lefs $lef
+    lappend sram_libs $lib
+}
+set block_libs [dict create ss $sram_libs ff $sram_libs]
+
+# Outline at a starting utilization of 52%. The first synthesis gives
+# 6,006 um2 of cells by their LEF sizes, scan flops add 805 um2 (11,047
+# flops from 1.08 to 1.35 um wide), taps about 170 um2 and the seven SRAMs
+# 8,882 um2, so the core needs 30,512 um2. At 1.5:1 that is 214.056 x
+# 142.56 um (3964 sites by 528 rows), and the die adds 1.08 um at the west
+# and east edges and 2.16 um (eight rows, a whole number of M4 tracks) at
+# the south and north edges: 216.216 x 146.88 um.
+set die_width 216.216
+set die_height 146.88
+set core_margin {2.16 2.16 1.08 1.08}
+
+# Macro columns along the south edge, west to east. Each column gives its
+# name, whether its SRAMs are stacked from the south edge or placed side
+# by side, and their masters, instance patterns and orientations. Pins
+# face the channels: R0 has them on the west edge, MY on the east edge.
+set macro_columns {
+    A stack {
+        {fakeram7_64x256 *template_mem0* MY}
+        {fakeram7_64x256 *template_mem1* MY}
+    }
+    B side {
+        {fakeram_256x128 *tunnel_mem* R0}
+        {fakeram_256x128 *state_mem* MY}
+    }
+    C side {
+        {fakeram_256x64 *hash_mem0* R0}
+        {fakeram_256x64 *hash_mem1* MY}
+    }
+    D stack {
+        {fakeram7_64x256 *wheel_mem* R0}
+    }
+}
+set macro_halo 2.0
+
+# Pins on the north edge, west to east, with rec_ centred on the edge
+set pin_layer M5
+set pin_pitch 0.192
+set pin_groups_west {txs_data* txs_keep* txs_last txs_user txs_valid txs_ready}
+set pin_groups_centre {rec_valid rec_op* rec_bucket0* rec_bucket1* rec_data* rec_meta*}
+set pin_groups_east {crd_return clk rst_n tick evs_data* evs_valid evs_ready scan_en scan_in* scan_out*}
+
+# Taps and routing
+set tap_distance 25
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Placement and scan
+set place_density 0.62
+set scan_band 5.4
+set scan_max_length 600

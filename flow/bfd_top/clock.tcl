@@ -1,0 +1,31 @@
+# Top clock tree
+
+source [file dirname [info script]]/setup.tcl
+flow::read_timing $block_libs
+flow::open_stage 6_detail
+flow::read_constraints $constraints
+source $kit_dir/setRC.tcl
+set_dont_use $kit_dont_use
+unset_dont_use $kit_hold_cells
+set_wire_rc -clock -layer M5
+
+# The tree runs east along the spine from clk on the west edge. Each
+# slice clock pin is a sink with the insertion delay of its view, so that
+# the spine registers and the slice port registers they talk to are
+# clocked within 30 ps.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# Port budgets now count from the built tree
+set ::clock_tree_built 1
+flow::read_constraints $constraints
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin 5
+detailed_placement
+check_placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+flow::check_design
+flow::save_stage 7_clock

@@ -1,0 +1,353 @@
+# Flow procedures shared by both levels
+
+namespace eval flow {
+    variable root [file normalize [file dirname [info script]]/..]
+    variable results $::env(FLOW_RESULTS)
+    variable unmatched {}
+}
+source $flow::root/flow/kit.tcl
+
+# Read the kit and the block's own macros
+proc flow::read_physical {macro_lefs} {
+    global kit_tech_lef kit_cell_lefs
+    read_lef $kit_tech_lef
+    foreach lef $kit_cell_lefs {
+        read_lef $lef
+    }
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+}
+
+# Read the timing views of the slow and fast corners, with the block's
+# own views of each corner. Cell Liberty goes first, since the first file
+# read sets the units.
+proc flow::read_timing {block_libs} {
+    define_corners ss ff
+    foreach corner {ss ff} {
+        foreach vt {RVT LVT SLVT} {
+            foreach file [kit_liberty [string toupper $corner] $vt] {
+                read_liberty -corner $corner $file
+            }
+        }
+        foreach file [dict get $block_libs $corner] {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+# Read the SDC, noting every query in it that matches nothing. The queries
+# are wrapped in both namespaces, since read_sdc may run the file in either.
+proc flow::read_constraints {files} {
+    set flow::unmatched {}
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        foreach space {:: ::sta::} {
+            rename $space$query ${space}loose_$query
+            proc $space$query args [string map [list @QUERY@ $query @SPACE@ $space] {
+                set found [@SPACE@loose_@QUERY@ {*}$args]
+                if {![llength $found] && "-quiet" ni $args} {
+                    lappend ::flow::unmatched "@QUERY@ $args"
+                }
+                return $found
+            }]
+        }
+    }
+    try {
+        foreach file $files {
+            read_sdc $file
+        }
+    } finally {
+        foreach query $queries {
+            foreach space {:: ::sta::} {
+                rename $space$query {}
+                rename ${space}loose_$query $space$query
+            }
+        }
+    }
+    foreach query $flow::unmatched {
+        puts "constraint matches nothing: $query"
+    }
+}
+
+# Open the database of the stage before
+proc flow::open_stage {previous} {
+    read_db $flow::results/$previous.odb
+    puts "flow: opened $previous"
+}
+
+proc flow::save_stage {stage} {
+    write_db $flow::results/$stage.odb
+    write_def $flow::results/$stage.def
+    puts "flow: saved $stage"
+}
+
+# Make the kit's routing tracks
+proc flow::make_tracks {} {
+    global kit_tracks kit_m2_offsets
+    dict for {layer grid} $kit_tracks {
+        lassign $grid x_offset x_pitch y_offset y_pitch
+        ::make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+    }
+    foreach offset $kit_m2_offsets {
+        ::make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
+    }
+}
+
+# Round down to a grid in microns
+proc flow::snap {value grid} {
+    expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+# The one instance of a master whose name fits the pattern
+proc flow::find_macro {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# Port names in the order of the patterns, buses by index
+proc flow::ordered_ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set group {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set name [$bterm getName]
+            if {[string match $pattern $name] && [$bterm getSigType] eq "SIGNAL" && $name ni $names} {
+                lappend group $name
+            }
+        }
+        if {![llength $group]} {
+            error "no port matches $pattern"
+        }
+        lappend names {*}[lsort -dictionary $group]
+    }
+    return $names
+}
+
+# Place ports at an even pitch along one edge of the die, from start to
+# end (x on the north and south edges, y on the west and east edges)
+proc flow::place_pin_row {names edge layer start end} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set across [dict get [dict create \
+        north [$die yMax] south [$die yMin] east [$die xMax] west [$die xMin]] $edge]
+    set across [expr {$across / double($dbu)}]
+    set count [llength $names]
+    set pitch [expr {$count > 1 ? ($end - $start) / ($count - 1) : 0.0}]
+    set index 0
+    foreach name $names {
+        set along [expr {$start + $index * $pitch}]
+        set location [expr {$edge in {north south} ? [list $along $across] : [list $across $along]}]
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+    return $pitch
+}
+
+# Swap every plain flop for its muxed-D scan twin. The twin has more pins,
+# so the instance is made again under its own name.
+proc flow::swap_scan_flops {enable_port} {
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm $enable_port] getNet]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
+            continue
+        }
+        set scan [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $scan $name]
+        dict for {pin net} $nets {
+            [$inst findITerm $pin] connect $net
+        }
+        [$inst findITerm SE] connect $enable
+        incr count
+    }
+    puts "flow: $count flops swapped to scan flops"
+    return $count
+}
+
+# Stitch the scan flops into chains by location. The chains are those
+# scan_in[k] that the RTL leaves unread; at the top the others run through
+# the slices. Flops are ordered along bands, west to east and back, and cut
+# into equal chains, each from scan_in[k] to scan_out[k].
+proc flow::stitch_scan_chains {band max_length} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set chains {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} {
+            lappend chains $chain
+        }
+    }
+    set chains [lsort -integer $chains]
+    set chain_count [llength $chains]
+    if {!$chain_count} {
+        error "no free scan_in port to start a chain"
+    }
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set row [expr {int($y / $band)}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend flops [list $row $key $inst]
+    }
+    set flops [lsort -real -index 1 $flops]
+    set flops [lsort -integer -index 0 $flops]
+    set total [llength $flops]
+    set length [expr {($total + $chain_count - 1) / $chain_count}]
+    if {$length > $max_length} {
+        error "chains of $length flops exceed $max_length"
+    }
+
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set chain [lindex $chains $index]
+        set members [lrange $flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+        set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        if {$source eq "NULL"} {
+            set source [odb::dbNet_create $block "scan_in_$chain"]
+            [$block findBTerm "scan_in\[$chain\]"] connect $source
+        }
+        foreach member $members {
+            set inst [lindex $member 2]
+            [$inst findITerm SI] connect $source
+            set source [[$inst findITerm QN] getNet]
+        }
+
+        # Replace the RTL's tie on scan_out[k] by the chain's last flop
+        set sink [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        foreach iterm [$sink getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tie [$iterm getInst]
+                $iterm disconnect
+                if {[string match TIE* [[$tie getMaster] getName]]} {
+                    odb::dbInst_destroy $tie
+                }
+            }
+        }
+        set last [lindex $members end 2]
+        set out [[$last findITerm QN] getNet]
+        foreach bterm [$sink getBTerms] {
+            $bterm disconnect
+            $bterm connect $out
+        }
+        if {![llength [$sink getITerms]]} {
+            odb::dbNet_destroy $sink
+        }
+        puts "flow: chain $chain has [llength $members] flops"
+    }
+}
+
+# Fail on what the flow must never carry forward: an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply pin. Before stitching, the scan inputs of the flops
+# are open and are left out, and before legalization only the grid's own
+# shapes are checked, since cells are not yet on the rails.
+proc flow::check_design {args} {
+    set options [dict merge {-stitched 1 -legal 1} $args]
+    set stitched [dict get $options -stitched]
+    set faults {}
+    foreach query $flow::unmatched {
+        lappend faults "constraint matches nothing: $query"
+    }
+
+    # Timing set-up, after a first update so that library warnings go to
+    # the log and not into the report
+    report_tns
+    with_output_to_variable report {
+        check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    }
+    set open_scan 0
+    foreach line [split $report "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^Warning: There (are|is) \d+ unconstrained endpoints?} $line]} continue
+        if {!$stitched && [string match */SI $line]} {
+            incr open_scan
+            continue
+        }
+        lappend faults "timing set-up: $line"
+    }
+    if {$open_scan} {
+        puts "check: $open_scan scan inputs wait for stitching"
+    }
+
+    # Macros inside the core, on the site grid, apart from each other
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isPlaced]} {
+            lappend faults "macro $name is not placed"
+            continue
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "macro $name lies outside the core"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "macro $name overlaps [$other getName]"
+            }
+        }
+        lappend macros $inst
+    }
+
+    # Supply pins of every instance on a supply net
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$net isSpecial]} {
+                incr open
+                if {$open <= 10} {
+                    lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+                }
+            }
+        }
+    }
+    if {$open > 10} {
+        lappend faults "[expr {$open - 10}] more supply pins are not connected"
+    }
+
+    # Grid of each supply net in one piece, reaching every instance
+    set scope [expr {[dict get $options -legal] ? {} : {-floorplanning}}]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+        if {[catch {check_power_grid -net [$net getName] {*}$scope} connected] || !$connected} {
+            lappend faults "supply net [$net getName] is not connected throughout"
+        }
+    }
+
+    foreach fault $faults {
+        puts "check: $fault"
+    }
+    if {[llength $faults]} {
+        error "design check failed with [llength $faults] faults"
+    }
+    puts "check: constraints, macros and supplies pass"
+}

@@ -1,0 +1,42 @@
+# bfd_top: the engine, eight slices around the dispatch spine
+include = "signoff/bfd_top.limits.toml"
+design = "designs/bfd_top.json"
+
+[files]
+synth = "build/flow/bfd_top/synth/synth.v"
+def = "build/flow/bfd_top/final.def"
+gds = "build/flow/bfd_top/final.gds"
+
+# The hardened slice, by its placed abstract
+[[macro]]
+name = "bfd_slice"
+lef = "build/flow/bfd_slice/views/bfd_slice.lef"
+gds = "build/flow/bfd_slice/final.gds"
+lib = { slow = "build/flow/bfd_slice/views/bfd_slice_ss.lib", typical = "build/flow/bfd_slice/views/bfd_slice_tt.lib", fast = "build/flow/bfd_slice/views/bfd_slice_ff.lib" }
+
+# SRAMs inside the slices, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfd_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfd_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the top's own scan_out bits low"
