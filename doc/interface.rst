@@ -2,10 +2,10 @@
 Syros-BFD interface specification
 ==================================
 
-Syros-BFD runs the periodic part of BFD (RFC 5880) for up to 2,048 sessions carried
+Syros-BFD runs the periodic part of BFD (RFC 5880) for 1,536 sessions carried
 over MPLS, SR-MPLS and VXLAN tunnels. The engine (``bfd_top``) contains ``NUM_SLICES``
-identical slices (``bfd_slice``, instances ``u_slice0`` to ``u_slice7`` when there are
-eight) of 256 sessions each,
+identical slices (``bfd_slice``, instance ``g_slice[n].u_slice`` for slice n, six of
+them as built) of 256 sessions each,
 and a spine that parses received frames, sends each BFD control record to its slice
 over a broadcast record bus, merges the slices' transmit frames onto one output stream
 and queues session events for protection switching. Configuration arrives in band on
@@ -31,8 +31,10 @@ on an input.
 bfd_top
 -------
 
-The sizing parameter is ``NUM_SLICES`` (default 8, allowed 6 to 8). The scan width is
-M = ``NUM_SLICES`` x 12 + 8.
+The sizing parameter is ``NUM_SLICES`` (default 6, allowed 6 to 8). The engine is built
+with 6, the value that brings the total cell count nearest the planned 206,000 (see the
+implementation plan). The scan width is
+M = ``NUM_SLICES`` x 19 + 14.
 
 =============== ===== ====== ======================================================
 Port            Dir   Width  Function
@@ -58,15 +60,15 @@ Port            Dir   Width  Function
 ``scan_out``    out   M      scan chain outputs
 =============== ===== ====== ======================================================
 
-Scan bit k of the top for k < ``NUM_SLICES`` x 12 connects to chain (k mod 12) of slice
-(k / 12). The remaining 8 bits are the top's chains. In functional mode ``scan_en``
+Scan bit k of the top for k < ``NUM_SLICES`` x 19 connects to chain (k mod 19) of slice
+(k / 19). The remaining 14 bits are the top's chains. In functional mode ``scan_en``
 must be 0 and ``scan_out`` carries no information.
 
 bfd_slice
 ---------
 
 The slice ports lie on the slice's spine-facing edge, in the order of this table.
-The slice has no parameter, so all eight instances are identical.
+The slice has no parameter, so all its instances are identical.
 
 =================== ===== ====== ==================================================
 Port                Dir   Width  Function
@@ -91,8 +93,8 @@ Port                Dir   Width  Function
 ``evs_valid``       out   1      event valid
 ``evs_ready``       in    1      the spine accepts the event
 ``scan_en``         in    1      scan shift enable
-``scan_in``         in    12     scan chain inputs
-``scan_out``        out   12     scan chain outputs
+``scan_in``         in    19     scan chain inputs
+``scan_out``        out   19     scan chain outputs
 =================== ===== ====== ==================================================
 
 The record bus (``rec_valid`` to ``rec_meta``) is 239 bits wide. Inside ``bfd_top`` one
@@ -1187,8 +1189,8 @@ Edge                      Observed at
 ========================= ================================================================
 T1                        ``rx_tvalid`` and ``rx_tready`` of ``bfd_top`` high on the
                           completing beat
-R1                        ``u_slice<n>.rec_valid`` high with the item's ``rec_data``
-R7                        ``u_slice<n>.u_state_port.u_state_mem``: ``ce`` and ``we`` high,
+R1                        ``g_slice[n].u_slice.rec_valid`` high with the item's ``rec_data``
+R7                        ``g_slice[n].u_slice.u_state_port.u_state_mem``: ``ce`` and ``we`` high,
                           ``addr`` the session, ``wdata`` the new word
 ========================= ================================================================
 
@@ -1247,7 +1249,7 @@ first tick counted                 sampled at 3          sampled at 2
 slices' ``rst_n`` sampled high     3                     0
 memory clear writes                (not visible)         2 to 257
 ``crd_return`` sampled high        (not visible)         259, 260, 261, 262
-first item at the slice pins       (not visible)         260 (R1)
+first item at the slice pins       (not visible)         262 (R1)
 ================================== ===================== =========================
 
 At the top level the slices' clear runs on edges 5 to 260. Items accepted on ``rx_``

@@ -6,8 +6,8 @@ package bfd_pkg;
 
   // sizes
   localparam int SESSIONS          = 256;
-  localparam int SLICE_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS   = 8;
+  localparam int SLICE_SCAN_CHAINS = 19;
+  localparam int TOP_SCAN_CHAINS   = 14;
   localparam int RECORD_CREDITS    = 4;
   localparam int TIME_BITS         = 24;
   localparam int INTERVAL_MAX      = (1 << 23) - 1;

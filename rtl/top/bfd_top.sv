@@ -3,7 +3,7 @@
 module bfd_top
   import bfd_pkg::*;
 #(
-  parameter int NUM_SLICES = 8,
+  parameter int NUM_SLICES = 6,
   localparam int SCAN_CHAINS = NUM_SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS
 ) (
   input  logic                   clk,
