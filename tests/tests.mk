@@ -1,0 +1,89 @@
+# Latency probe and four-state reset check
+
+include tools/sim.mk
+
+TESTS_BUILD ?= build/tests
+TESTS_TIMEOUT ?= 120
+VERILATOR ?= verilator
+
+TESTS_MODELS = $(sort $(wildcard models/*.sv))
+TESTS_COMMON = rtl/common/bfd_pkg.sv $(filter-out rtl/common/bfd_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+TESTS_SLICE_RTL = $(TESTS_MODELS) $(TESTS_COMMON) $(sort $(wildcard rtl/slice/*.sv))
+TESTS_TOP_RTL = $(TESTS_SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+.PHONY: latency latency-fault latency-verilator xcheck xcheck-slice xcheck-top xcheck-fault
+
+# Run a bench and pass only on its PASS line: $(1) log, $(2) word, $(3) arguments
+define bench_pass
+	@mkdir -p $(dir $(1))
+	@echo "tests: running $(notdir $(basename $(1)))"
+	@start=$$(date +%s); \
+	timeout $(TESTS_TIMEOUT) $(3) > $(1) 2>&1; status=$$?; \
+	grep -E "^(FIGURE |$(2) FAIL)" $(1); \
+	if [ $$status -eq 0 ] && grep -qx "$(2) PASS" $(1) && ! grep -q "$(2) FAIL" $(1); then \
+		echo "$(2) PASS $(notdir $(basename $(1))) in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -n 8 $(1); \
+		echo "tests: $(notdir $(basename $(1))) failed with exit $$status, log in $(1)"; exit 1; \
+	fi
+endef
+
+# Run a bench on a bad input and pass only when it fails as expected:
+# $(1) log, $(2) expected failure line, $(3) arguments
+define bench_fails
+	@mkdir -p $(dir $(1))
+	@echo "tests: running $(notdir $(basename $(1))), which must fail"
+	@timeout $(TESTS_TIMEOUT) $(3) > $(1) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^$(2)" $(1); then \
+		grep -m 3 "^$(2)" $(1); \
+		echo "tests: $(notdir $(basename $(1))) failed as expected"; \
+	else \
+		tail -n 8 $(1); \
+		echo "tests: $(notdir $(basename $(1))) was not caught (exit $$status), log in $(1)"; exit 1; \
+	fi
+endef
+
+# Latency probe on the engine
+latency:
+	$(call bench_pass,$(TESTS_BUILD)/latency/latency.log,LATENCY,\
+		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(TESTS_TOP_RTL) tests/latency/latency_tb.sv)
+
+latency-verilator:
+	@mkdir -p $(TESTS_BUILD)/latency-verilator
+	@echo "tests: building latency_tb in Verilator"
+	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 \
+		--top-module latency_tb -Mdir $(TESTS_BUILD)/latency-verilator/obj -o latency_tb \
+		$(TESTS_TOP_RTL) tests/latency/latency_tb.sv > $(TESTS_BUILD)/latency-verilator/build.log 2>&1 \
+		|| (tail -n 20 $(TESTS_BUILD)/latency-verilator/build.log; exit 1)
+	$(call bench_pass,$(TESTS_BUILD)/latency-verilator/latency.log,LATENCY,\
+		$(TESTS_BUILD)/latency-verilator/obj/latency_tb)
+
+# One more register stage at the slice pins, in a copy of the RTL
+LATENCY_FAULT = $(TESTS_BUILD)/latency-fault
+latency-fault:
+	@rm -rf $(LATENCY_FAULT)
+	@mkdir -p $(LATENCY_FAULT)
+	@cp --parents $(TESTS_TOP_RTL) $(LATENCY_FAULT)
+	@sed -i 's/^module sl_rx_in\b/module sl_rx_in_base/' $(LATENCY_FAULT)/rtl/slice/sl_rx_in.sv
+	@grep -q "^module sl_rx_in_base" $(LATENCY_FAULT)/rtl/slice/sl_rx_in.sv \
+		|| (echo "tests: sl_rx_in not found in the copy of the RTL"; exit 1)
+	$(call bench_fails,$(LATENCY_FAULT)/latency.log,LATENCY FAIL slice_latency_cycles,\
+		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(addprefix $(LATENCY_FAULT)/,$(TESTS_TOP_RTL)) \
+		tests/cases/latency_extra_stage.sv tests/latency/latency_tb.sv)
+
+# Four-state reset check of one slice and of the engine
+xcheck: xcheck-slice xcheck-top
+
+xcheck-slice:
+	$(call bench_pass,$(TESTS_BUILD)/xcheck/xcheck_slice.log,XCHECK,\
+		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) xcheck_slice_tb $(TESTS_SLICE_RTL) tests/xcheck/xcheck_slice_tb.sv)
+
+xcheck-top:
+	$(call bench_pass,$(TESTS_BUILD)/xcheck/xcheck_top.log,XCHECK,\
+		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) xcheck_top_tb $(TESTS_TOP_RTL) tests/xcheck/xcheck_top_tb.sv)
+
+# An unknown evs_ready while an event is offered must be seen
+xcheck-fault:
+	$(call bench_fails,$(TESTS_BUILD)/xcheck-fault/xcheck_slice.log,XCHECK FAIL evs_valid,\
+		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) xcheck_slice_tb $(SIM_TOP) xcheck_unknown_ready \
+		$(TESTS_SLICE_RTL) tests/xcheck/xcheck_slice_tb.sv tests/cases/xcheck_unknown_ready.sv)
