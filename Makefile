@@ -6,6 +6,8 @@ export FLOW_THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tests/tests.mk
+include tests/scan/scan.mk
 
 .DELETE_ON_ERROR:
 
@@ -97,7 +99,12 @@ $(BUILD)/%.png: $(BUILD)/%/6_detail.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$*/6_detail.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.2 \
 	IMAGE_LEFS="$(if $(filter bfd_top,$*),$(SLICE)/views/bfd_slice.lef)" openroad -no_init -exit flow/image.tcl > $(BUILD)/$*_image.log 2>&1
 
-images: $(BUILD)/bfd_slice.png $(BUILD)/bfd_top.png
+# The placed top, with the slices by their abstract
+$(TOP)/bfd_top.png: $(TOP)/6_detail.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/6_detail.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.2 \
+	IMAGE_LEFS=$(SLICE)/views/bfd_slice.lef openroad -no_init -exit flow/image.tcl > $(TOP)/image.log 2>&1
+
+images: $(BUILD)/bfd_slice.png $(TOP)/bfd_top.png
 
 # Equivalence of the stitched slice netlist with the RTL
 $(SLICE)/equiv/report.json: $(SLICE)/5_stitch.odb
@@ -111,6 +118,12 @@ slice-early: $(SLICE)/5_stitch.odb
 
 top-early: $(TOP)/synth/synth.v slice-views
 	signoff run signoff/bfd_top.toml --early $(TOP)/synth/synth.v
+
+# The same on the placed top
+top-early-placed: $(TOP)/6_detail.odb
+	signoff run signoff/bfd_top.toml --early $(TOP)/6_detail.def
+
+.PHONY: top-early-placed
 
 # Floorplan and scan targets, and the check's own failure on a bad floorplan
 check-floorplan: $(SLICE)/6_detail.odb
@@ -140,7 +153,8 @@ check-design-fails: $(SLICE)/6_detail.odb
 	grep -E "^test:" $(SLICE)/design_check_faults.log
 
 # Flow checks for every landing
-ci: slice-equiv slice-early check-floorplan check-floorplan-fails check-design-fails check-slvt-fails top-early
+ci:
+	scripts/ci.sh
 
 clean-slice:
 	rm -rf $(SLICE)

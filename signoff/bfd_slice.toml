@@ -1,4 +1,4 @@
-# bfd_slice: one session slice, hardened and placed eight times
+# bfd_slice: one session slice, hardened once and placed in every slice position
 include = "signoff/bfd_slice.limits.toml"
 design = "designs/bfd_slice.json"
 

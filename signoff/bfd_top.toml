@@ -1,4 +1,4 @@
-# bfd_top: the engine, eight slices around the dispatch spine
+# bfd_top: the engine, its slices around the dispatch spine
 include = "signoff/bfd_top.limits.toml"
 design = "designs/bfd_top.json"
 

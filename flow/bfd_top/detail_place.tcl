@@ -7,6 +7,13 @@ flow::read_constraints $constraints
 source $kit_dir/setRC.tcl
 set_dont_use [concat $kit_dont_use *_ASAP7_75t_SL]
 
+# Drop the fences of global placement. Repair buffers join no fence, and
+# the legalizer would push them out of every fenced box in the spine,
+# far from the nets they serve.
+foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Buffer the high-fanout nets, scan_en among them, and repair slew and
 # capacitance
 estimate_parasitics -placement

@@ -9,31 +9,65 @@ read_verilog $::env(FLOW_NETLIST)
 link_design $block_name
 flow::read_constraints $constraints
 
-# Make the die, rows and tracks. The core is the die, since the slices
-# stand flush with its edges.
-initialize_floorplan -site $kit_site -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
-flow::make_tracks
-
-# Place the slices by query, numbered as the RTL numbers them, either as
-# u_slice3 or as the third copy of a generate loop (g_slice[3].u_slice)
+# Find the slices, numbered as the RTL numbers them, either as u_slice3
+# or as the third copy of a generate loop (g_slice[3].u_slice)
 set slices {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "bfd_slice" && [regexp {slice\\?\[?(\d+)} [$inst getName] -> number]} {
         dict lappend slices $number $inst
     }
 }
+set slice_count [dict size $slices]
+for {set number 0} {$number < $slice_count} {incr number} {
+    if {![dict exists $slices $number] || [llength [dict get $slices $number]] != 1} {
+        error "expected one bfd_slice numbered $number"
+    }
+}
+set slice_columns [expr {($slice_count + 1) / 2}]
+
+# Derive the outline. Slice origins sit on the least common grid of the
+# sites and the M5 tracks (0.432 um on ASAP7), which puts every slice pin
+# on a top track. The column pitch is the widest on that grid that keeps
+# the channels within the limit. Two rows face the spine, so the die is
+# two slices and the spine high. The plan's 3:1 outline held for four
+# columns, and three columns give about 2.3:1.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set slice_master [[ord::get_db] findMaster bfd_slice]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $kit_site]
+    if {$site ne "NULL"} break
+}
+set site_width [$site getWidth]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set track_pitch [expr {round([lindex [dict get $kit_tracks M5] 1] * $dbu)}]
+set grid $site_width
+while {$grid % $track_pitch} {
+    incr grid $site_width
+}
+set grid [expr {$grid / double($dbu)}]
+set slice_pitch [flow::snap [expr {$slice_width + $channel_limit}] $grid]
+set channel [expr {$slice_pitch - $slice_width}]
+set die_width [expr {$west_region + ($slice_columns - 1) * $slice_pitch + $slice_width}]
+set die_height [expr {2 * $slice_height + [flow::snap $spine_height $row_height]}]
+puts "floorplan: $slice_count slices in $slice_columns columns, pitch [format %.3f $slice_pitch] um, channels [format %.3f $channel] um"
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um ([format %.2f [expr {$die_width / $die_height}]]:1)"
+
+# Make the die, rows and tracks. The core is the die, since the slices
+# stand flush with its edges.
+initialize_floorplan -site $kit_site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+flow::make_tracks
+
+# Place the slices. Column c holds slice 2c (south, R0) and slice 2c+1
+# (north, MX), both with their pins on the spine.
 for {set column 0} {$column < $slice_columns} {incr column} {
     set x [expr {$west_region + $column * $slice_pitch}]
     foreach {number y orientation} [list \
             [expr {2 * $column}] 0.0 R0 \
             [expr {2 * $column + 1}] [expr {$die_height - $slice_height}] MX] {
-        if {![dict exists $slices $number] || [llength [dict get $slices $number]] != 1} {
-            error "expected one bfd_slice numbered $number"
-        }
+        if {$number >= $slice_count} continue
         set inst [dict get $slices $number]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         puts "floorplan: [$inst getName] at [format %.3f $x] [format %.3f $y] $orientation"

@@ -11,19 +11,14 @@ set slice_views $::env(FLOW_SLICE_VIEWS)
 set slice_lef $slice_views/bfd_slice.lef
 set block_libs [dict create ss $slice_views/bfd_slice_ss.lib ff $slice_views/bfd_slice_ff.lib]
 
-# Outline. Two rows of 146.88 um slices face a 45.09 um spine, so the die
-# is 338.85 um high (1255 rows). Slice origins sit on a 0.432 um grid,
-# common to the sites and the M5 tracks, which puts every slice pin on a
-# top track: a 93.312 um west region, then columns 228.096 um apart
-# (11.88 um channels), 993.816 um in all.
-set die_width 993.816
-set die_height 338.85
+# Outline. The floorplan derives the die from the slice abstract and the
+# number of bfd_slice instances. The west region holds the receive and
+# transmit pin registers and the parsers, and the spine between the two
+# slice rows carries about 900 east-west wires in its west half on M2, M4
+# and M6.
 set west_region 93.312
-set slice_pitch 228.096
-
-# Slice columns, west to east. Column c holds slice 2c (south, R0) and
-# slice 2c+1 (north, MX), both with their pins on the spine.
-set slice_columns 4
+set spine_height 45.09
+set channel_limit 12.0
 set slice_halo 1.0
 
 # Pins: packet pipeline, clock and reset on the west edge, events and
@@ -41,7 +36,9 @@ set tap_distance 25
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Placement and scan
+# Placement and scan. The event queue takes a band of 60 rows at the
+# north end of the west region, which its cells fill to about a quarter.
 set place_density 0.60
+set queue_band 16.2
 set scan_band 5.4
 set scan_max_length 600

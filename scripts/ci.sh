@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+missed=()
+
+# run one check and count it: name, then the command
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+    tail -n 25 "$out/$name.log"
+    echo "ci: $name FAILED in $((SECONDS - start)) s, log in $out/$name.log"
+  fi
+}
+
+# pass only on a sign-off verdict that is not FAIL or ERROR
+signoff_check() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log.run" 2>&1
+  local status=$?
+  cat "$log.run"
+  [ $status -eq 0 ] && tail -n 1 "$log.run" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
+}
+
+# sign-off checks that need only the sources
+check lock signoff lock
+for level in bfd_slice bfd_top; do
+  check "$level-function" signoff_check "$out/$level-function" signoff/$level.toml \
+    --only lock,design,bench,mutants --out build/signoff/ci-$level-function -j 6
+done
+
+# the project's own simulations
+check latency make latency
+check latency-fault make latency-fault
+check xcheck make xcheck
+check xcheck-fault make xcheck-fault
+check scan-slice make scan-slice
+check scan-fault make scan-fault
+
+# the slice flow through placement, equivalence, early sign-off
+check slice-equiv make slice-equiv
+check slice-early make slice-early
+check top-early make top-early
+
+# the floorplan and scan targets, and the project's checks on bad inputs
+check check-floorplan make check-floorplan
+check check-floorplan-fails make check-floorplan-fails
+check check-design-fails make check-design-fails
+check check-slvt-fails make check-slvt-fails
+
+# summary
+if [ $failed -ne 0 ]; then
+  echo "ci: missed: ${missed[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
