@@ -37,15 +37,29 @@
   "bench": {
     "top": "bfd_slice_tb",
     "files": [
+      "model/bfd_layout_pkg.sv",
+      "model/bfd_frame_pkg.sv",
+      "model/bfd_slice_model_pkg.sv",
+      "tb/bfd_tb_pkg.sv",
       "tb/bfd_slice_tb.sv"
     ],
     "inc": [],
     "plusargs": [
-      "+test=smoke"
+      "+test=basic",
+      "+test=hazard",
+      "+test=fields",
+      "+test=memories",
+      "+test=buffer",
+      "+test=poll",
+      "+test=hash",
+      "+test=flood",
+      "+test=wheel",
+      "+test=resets",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/bfd_slice_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
