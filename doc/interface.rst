@@ -961,11 +961,20 @@ item issues at R4 when all of these hold:
 
 An expiry has three stages. E1 is the edge that reads the state word, E2 = E1 + 1
 registers it, and E3 = E1 + 2 decides and loads the result into a one-entry write buffer.
-The write buffer writes the word back (and issues the expiry's re-arm) on the first edge
-after E3 that no issue owns. An expiry reads on an edge that no issue owns and that does
-not drain the write buffer, at most once every 4 cycles. A receive issue therefore does not
-wait for an expiry, and when records arrive faster than one every 4 cycles the slice
-completes one receive and one expiry every 4 cycles.
+The write buffer completes ``next_tx`` and ``armed_slot`` on the two edges after E3, so
+the word is complete at E1 + 4. The buffer writes the word back (and issues the
+expiry's re-arm) on the first edge after E1 + 4 that no issue owns. An expiry reads on an
+edge that no issue owns and that does not drain the write buffer, at most once every 4
+cycles. When records arrive faster than one every 4 cycles the slice completes one
+receive and one expiry every 4 cycles.
+
+An issue of a record or a STATE item for session s is held while an expiry of s has read
+and its word is not yet complete in the write buffer, that is, on edges E1 + 1 to E1 + 4.
+It issues on the first later edge that meets the other conditions, and takes the
+expiry's word at R5. An issue of a session that no expiry holds never waits for an
+expiry. The hold delays such a record's write-back by at most 5 edges beyond the bounds
+in `Latency`_, and changes no outcome: the operation that reads first is still applied
+first.
 
 Operations on one session take effect in the order of their state reads, and each
 operation sees the results of the operations on that session that read before it. Three
@@ -976,7 +985,8 @@ forwarding rules give this:
   flood of records to one session cannot hold back its expiries.
 * An issue whose R5 loads s while the write buffer holds an expiry word of s, or while
   one enters it on that edge, takes the expiry's word.
-* An expiry that reads s while the write buffer holds s takes the buffer's word.
+* An expiry of s does not read while the write buffer holds s. It reads after the buffer
+  has drained, so it sees the written word.
 
 Two issues of one session need no forwarding, because the second one's R4 comes at
 least one edge after the first one's R7.
@@ -1012,7 +1022,10 @@ R7           t + 6        (none)         not possible, the issue owns the port. 
 R7 + 1       t + 7        receive        the expiry reads the written word
 ============ ============ ============== ==========================================================
 
-For a record that waited in the buffer, read the table with t = R4 - 3. The wait itself
+For E1 from t - 1 to t + 2 the record's issue is held until E1 + 5 at the earliest, as the
+state port rules say, so its R4 to R7 come later than the table's t + 3 to t + 6. The
+order is the one given. For a record that waited in the buffer, read the table with
+t = R4 - 3. The wait itself
 does not change the order, which depends only on the two state reads. In particular,
 an expiry that reads s while a record of s waits in the buffer is applied first.
 
