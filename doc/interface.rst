@@ -1189,7 +1189,7 @@ latency.
 
 The slice latency is 7 (R1 to R7). A record sampled at the slice
 pins at edge R1 that finds the buffer empty and an event entry free, with no issue at
-edges R1 to R3, is written back at edge R1 + 6. An access at R1 + 7 or later reads the new word. A record that finds
+edges R1 to R3 and no expiry of its session in flight, is written back at edge R1 + 6. An access at R1 + 7 or later reads the new word. A record that finds
 n items ahead of it in the buffer at its R3 (n = 0 to 3), or an issue at R1 to R3, is
 written back at the latest at edge R1 + 9 + 4n, so at edge R1 + 21 at most. This bound
 holds while the items ahead of it can issue, that is, while the event path and the

@@ -6,7 +6,7 @@ tunnels. It is built as eight identical hardened session slices of 256 sessions 
 dispatch spine. The spine parses received frames, sends each BFD control record to its slice over one
 broadcast record bus, merges the slices' transmit streams onto one output stream, and queues session
 events for protection switching. The kit is ASAP7 and the core clock runs at 1.0 GHz. What you see at the
-ports and registers is specified in :doc:`interface`; this document gives the structure, the floorplan,
+ports and registers is specified in the *Syros-BFD interface specification*; this document gives the structure, the floorplan,
 the clocking and the budgets, and derives the main sizes.
 
 Levels
