@@ -46,11 +46,19 @@
   "bench": {
     "top": "bfd_top_tb",
     "files": [
-      "tb/bfd_top_tb.sv"
+      "tb/engine/bfd_engine_pkg.sv",
+      "tb/engine/bfd_top_tb.sv"
     ],
     "inc": [],
     "plusargs": [
-      "+test=smoke"
+      "+test=encaps",
+      "+test=malformed",
+      "+test=config",
+      "+test=bringup",
+      "+test=recovery",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,217 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan.
+Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A
+second set of cases, found by reading the plan against the requirements, was taken in the same way. The
+last column names the test or run that covers each fix; a fix whose test does not pass yet is listed
+under "Open" at the end.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A record for session s reaches R1 at edge t and an expiry reads s at t+2, before the index is in R3.
+       The expiry's word enters the write buffer at t+3, the receive's R4, so nothing forwards it, and R7
+       writes a word built from the old copy. The session loses its armed slot and never wakes again.
+     - high
+     - Operations on one session apply in the order of their state reads, with forwarding in both
+       directions, including a word that enters the write buffer on the edge on which the receive's R5
+       loads.
+     - Slice bench ``+test=hazard`` (every relative cycle from R1 - 3 to R7 + 1); RTL assertion in
+       the slice core that no write of s is built from a word older than the last write of s.
+   * - O2
+     - At RFC 5880 widths the state word needs about 193 bits, against 128, and a deadline in
+       microseconds cannot be added to a tick count.
+     - high
+     - The word keeps only learned and changing fields, with intervals in ticks and a 4-bit profile index
+       into a 16-entry table of local parameters. Received intervals are converted to ticks in the top.
+     - Field layout tables in the interface specification; slice bench ``+test=fields`` (every field
+       written and read back at its extremes).
+   * - O3
+     - Two engines on one tunnel both send Down with Your Discriminator 0 and both drop it, so neither
+       leaves Down. After a detect expiry the remote discriminator is zero again and the same deadlock
+       follows.
+     - high
+     - Down and AdminDown records with Your Discriminator 0 are punted to the control plane, rate-limited
+       and counted. Init and Up ones are dropped (RFC 5880, section 6.8.6). A detect expiry clears the
+       remote discriminator.
+     - Top bench ``+test=bringup`` (both ends at zero, punt, configuration write) and ``+test=recovery``.
+   * - O4
+     - The kit's 256x128 and 256x64 models OR new data into the word, so Down never overwrites Up and a
+       deleted hash entry stays valid. The 64x256 model is an empty stub.
+     - medium
+     - The project's own replace-on-write model of each macro; the kit's models are never loaded.
+     - Slice bench ``+test=memories`` (ones then zeros through configuration); ``make xcheck``.
+   * - O5
+     - Under a flood a record waits about 12 cycles in a 4-entry buffer before its lookup, and an expiry
+       meanwhile applies Down ahead of a packet that had already arrived.
+     - medium
+     - The lookup runs on arrival (R2, R3), so every waiting record carries its session, and the queued
+       bound is stated beside the 7 cycles.
+     - ``make latency`` (unqueued and with the buffer filled); slice bench ``+test=buffer``.
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Records for one session every 4 cycles keep it between R3 and R7 all the time, so a hold rule never
+       lets its expiry read, and the slot scan stalls.
+     - high
+     - There is no hold. An expiry that reads during a receive of the same session waits in its register
+       stage for that receive's R7 word, at most 3 cycles.
+     - Slice bench ``+test=flood`` (single-session flood; every woken session still transmits on time).
+   * - L2
+     - A slot load reads a wheel word whose re-arm is still in the pending-word register, or a tick
+       arrives while a full slot is still being scanned. Either loses a session's only bit, and the
+       stale-wake rule then silences it for good.
+     - high
+     - A slot load takes the pending word for its slot, ticks during a scan are counted, the next slot
+       loads only when the scan register is empty, and a 32-slot backlog raises an error flag.
+     - Slice bench ``+test=wheel`` (a tick in each cycle of a re-arm, a full slot at the shortest tick);
+       RTL assertion in ``sl_wheel`` that a slot load brings every tracked session's bit.
+   * - L3
+     - With ``evt_ready`` low the slice and top queues fill after about 40 state changes, and the next
+       write-back has nowhere to put its event. Stalling instead stops every slice's expiries.
+     - high
+     - A receive issues only with an event entry reserved for it. An expiry whose event or transmit finds
+       no room re-arms one slot later, so no event is dropped and a blocked transmit stream never delays a
+       detect.
+     - Top bench ``+test=backpressure`` (``evt_ready`` and ``tx_tready`` held low through a burst);
+       slice bench ``+test=backpressure``.
+   * - L4
+     - With a 1 us tick, 2^23 ticks is 8.4 s, and an Init session with a 1 s interval and multiplier 9
+       gets a deadline that reads as past, so it never comes Up.
+     - medium
+     - Signed 24-bit time differences, a tick of 2^k us (k in a top register, 3 by default), every
+       interval and product saturated at 2^23 - 1 ticks, and the longest supported detect time stated.
+     - Slice bench ``+test=fields`` (saturated products, deadlines on both sides of the signed limit).
+   * - L5
+     - VXLAN over IPv6 with IPv6 inside and a VLAN tag has 136 bytes of headers against 128-byte
+       templates, and eight labels or an IPv6 address do not fit the 128-bit tunnel word.
+     - medium
+     - Templates end at the innermost IP header (128 bytes at most), the builder appends the UDP header
+       and the control packet, the per-session fields are listed, and configuration rejects a session
+       that no template can answer.
+     - Slice bench ``+test=basic`` (first transmits of every encapsulation) and ``+test=fields`` (every
+       label depth and count).
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Each slice has 1,216 SRAM inputs with 55 ps hold at every corner. A flop's clock-to-output at FF is
+       about 26 ps short, so 2 to 4 hold buffers each would add 2,400 to 6,000 cells per slice.
+     - medium
+     - The SRAM clock pins sit on a branch about 40 ps later than the registers that drive them, and the
+       cell count as placed is reported beside the synthesis count.
+     - Hold-buffer count per slice in the run table after the first routed slice.
+   * - B2
+     - Between the top's east-edge scan ports and a slice's scan pins lie 100 to 700 um of spine wire
+       (70 to 500 ps), so equal scan budgets at both levels put every instance's shift paths that much
+       below the slice's own slack.
+     - medium
+     - The slice's scan budget is 3.7 ns against the top's 3.0 ns.
+     - First flat run, per-instance table in shift mode.
+   * - B3
+     - Four macro columns 133.4 um wide with three 20 um channels need 193.4 um against a 190 um slice.
+     - low
+     - Columns flush with both edges. Re-derived at the first synthesis, the slice is 216.216 x 146.88 um
+       with channels of about 26.9 um.
+     - Floorplan check in CI.
+   * - B4
+     - With ``rec_`` at the east end of each slice edge, the farthest record-bus pin is about 415 um from
+       any bank position, beyond the 300 um that the budget allows.
+     - medium
+     - ``rec_`` is centred on every slice edge, the bank sits at the mean of the eight groups, and the
+       budget derivation uses 320 um with about 150 ps of margin.
+     - First flat run, record-bus slack per instance.
+   * - B5
+     - The west half of a 36 um spine carries about 900 east-west wires, about 94% of its M4 and M6
+       tracks.
+     - medium
+     - A 45 um spine, which the 3:1 outline with 192 um slices gives.
+     - Top global-route overflow and congestion map in the first full pass.
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Protection switching holds ``evt_ready`` low until a slice's event FIFO is full, so the slice issues
+       no receive. The bank still holds 4 credits and sends four records, but a 2-entry buffer and the R3
+       register hold only three, and the record bus has no ready.
+     - high
+     - The record buffer has four entries, one per credit, and a credit returns only when its entry
+       leaves the buffer or its record is dropped before it.
+     - Slice bench ``+test=buffer`` (four records with ``evs_ready`` low and a full event FIFO).
+   * - S2
+     - Configuration lowers required min RX of a live session from 100 ms to 10 ms. The next record
+       computes a 30 ms detect time at once, while the remote still sends every 100 ms until it sees the
+       new value, so the session goes Down falsely.
+     - high
+     - The state word keeps the previous profile index. While the Poll Sequence runs, detection uses the
+       larger required min RX of the two profiles and transmission the smaller desired min TX (RFC 5880,
+       section 6.8.3). The remote's desired min TX is not stored, because it comes with every record.
+     - Slice bench ``+test=poll``.
+   * - S3
+     - A command that removes a hash entry, followed on the bus by a record for the removed
+       discriminator, either needs the single-port hash SRAM in the same cycle as the record's lookup, or
+       writes after it, so the record still hits.
+     - medium
+     - A configuration item's hash read and write happen in its own R2 and R3 cycles, so hash accesses
+       follow bus order, and the bank leaves the cycle after a configuration item to a slice empty.
+     - Slice bench ``+test=hash``.
+
+Not checked in the review
+-------------------------
+
+Timing of the one-cycle expiry decision and of the R6 product at SS, the top's IR drop with the stated
+feed points, and CI run time were estimated in the review, not computed. They are judged at the first
+placed and the first routed runs.
+
+Open
+----
+
+* B1: the trial clock tree put the SRAM clock pins about 85 ps after their drivers at FF, not about 40 ps,
+  and the hold-buffer count per slice is not yet measured on a routed slice.
+* B2, B4: the first flat run has not been made.
+* B5: the top's global route has not been run.
+* O1, L1: the slice bench runs ``+test=hazard`` and ``+test=flood`` fail (listed in ``signoff/pending``).
+* L5: whether ``+test=basic`` sends the 128-byte template itself was not checked.
+* The spine was sized at 45 um for four slice columns, and was not re-derived for three.

@@ -1,0 +1,102 @@
+Integration notes
+=================
+
+These notes are for the team that places Syros-BFD in the router ASIC. The engine is one hard block,
+``bfd_top``, which contains ``NUM_SLICES`` copies of the hardened slice ``bfd_slice``. The engine is built
+with six slices (``g_slice[0].u_slice`` to ``g_slice[5].u_slice``) and 1,536 sessions. What you see at the
+ports is specified in the *Syros-BFD interface specification*, and the floorplan, clocking and budgets are derived in
+the *Syros-BFD implementation plan*.
+
+Hand-off views
+--------------
+
+The views below are built under ``build/flow/`` and none is kept in the repository, because every one is
+rebuilt from the sources. ``make slice-views`` writes the slice abstract and its Liberty views. The GDS,
+netlist and parasitics of both levels come from the routed databases, which are not built yet, so those
+rows are still open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Slice
+     - Engine
+   * - Abstract
+     - ``bfd_slice.lef`` (built)
+     - open
+   * - Timing
+     - ``bfd_slice_{ss,tt,ff}.lib`` (built)
+     - open
+   * - Layout, netlist, parasitics
+     - open
+     - open
+   * - Constraints
+     - ``constraints/bfd_slice.sdc``
+     - ``constraints/bfd_top.sdc``
+
+Each Liberty view of the slice is written in a session of its own with one corner loaded, from the
+constraints without ``set_driving_cell``, so that the fast view carries the fast clock-to-output and the
+driving cell is not counted into every arc. The views are written from the routed slice, because a view
+written before the clock tree carries the whole register load on its clock pin.
+
+Block outline and pins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Signal layers
+     - Supply pins
+   * - ``bfd_slice``
+     - 216.216 x 146.88
+     - M1 to M6
+     - M6 straps, ``VDD`` and ``VSS``
+   * - ``bfd_top``
+     - derived from the slice (see the run records)
+     - M1 to M7
+     - M9 straps, fed under pads
+
+Every slice pin lies on the north edge, in one order from west to east: ``txs_``, ``rec_`` (centred on the
+edge), ``crd_``, ``clk``, ``rst_n``, ``tick``, ``evs_`` and ``scan_``. The engine places the south row of
+slices R0 and the north row MX, so both rows face the spine with the same pin order.
+
+The engine's receive and transmit streams, ``clk`` and ``rst_n`` are on the west edge, the events and the
+time base on the north edge at the west end, and the scan ports on the east edge.
+
+Clock and reset
+---------------
+
+There is one clock, ``core_clk`` on ``clk``, at 1.000 ns in functional mode and 10.000 ns in scan shift
+mode. Nothing in the engine is asynchronous. ``rst_n`` is synchronous and active low, must be held low on
+at least 8 consecutive edges, and is staged twice in the engine and twice more in every slice. After a reset
+the slices clear their memories for 256 cycles, and the engine accepts its first receive beat three edges
+after ``rst_n`` is first sampled high. The sender of the receive stream and the receiver of the transmit
+stream must be reset with the engine, because a reset cuts a frame in flight.
+
+Scan
+----
+
+Scan uses muxed-D flops in chains of at most 600 flops, stitched by location. Each slice has 19 chains and
+the engine 14 of its own, so ``scan_in`` and ``scan_out`` are ``NUM_SLICES`` x 19 + 14 bits wide. Hold
+``scan_en`` at 0 in functional mode. Clock gates pass the clock while ``scan_en`` is 1.
+
+Port budgets
+------------
+
+The engine's budgets are the specification's: 500 ps in and 450 ps out on the receive and transmit streams
+and on ``rst_n``, 550 ps out and 400 ps in on the event port, 400 ps in on ``tick``, and 3.0 ns on every port
+in shift mode. Every budget counts from the mean clock arrival at the registers behind the port, with a
+``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+
+The slice carries its own budgets, which hold in every one of its placements. The first version is in the
+plan. The second, revised from the first flat timing run, will stand beside it with a reason for each
+change.
+
+Power
+-----
+
+The engine's supplies are ``VDD`` and ``VSS`` at 0.63 V (SS) to 0.77 V (FF). The static drop limit of 3% is
+shared as 1.0% inside the slice and 2.0% from the feed points to the slice pins. The engine must be fed
+where the chip grid meets its M9 straps, under 16 um pads 50 um apart for each rail.
