@@ -108,11 +108,11 @@ images: $(BUILD)/bfd_slice.png $(TOP)/bfd_top.png
 
 # Small pictures of the placed levels for runs/ and the README
 runs/bfd_slice_placed.png: $(SLICE)/6_detail.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SLICE)/6_detail.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.4 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SLICE)/6_detail.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
 	IMAGE_LEFS= openroad -no_init -exit flow/image.tcl > $(SLICE)/runs_image.log 2>&1
 
 runs/bfd_top_placed.png: $(TOP)/6_detail.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/6_detail.def IMAGE_PNG=$@ IMAGE_RESOLUTION=1.2 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/6_detail.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.6 \
 	IMAGE_LEFS=$(SLICE)/views/bfd_slice.lef openroad -no_init -exit flow/image.tcl > $(TOP)/runs_image.log 2>&1
 
 run-images: runs/bfd_slice_placed.png runs/bfd_top_placed.png

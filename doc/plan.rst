@@ -22,19 +22,20 @@ Levels
      - Macros
    * - slice
      - ``bfd_slice``
-     - ``u_slice0`` to ``u_slice7``
+     - ``g_slice[0].u_slice`` to ``g_slice[5].u_slice``
      - 24,000
      - 7 SRAMs
    * - top
      - ``bfd_top``
      - 1
      - 14,000
-     - 8 slices (56 SRAMs)
+     - 6 slices (42 SRAMs)
 
 The slice count is the parameter ``NUM_SLICES`` of ``bfd_top`` (planned 8, allowed 6 to 8), with 256
 sessions in each slice. It is set once, after the first synthesis, to the value that brings the total
-nearest 206,000 cells. No slice parameter differs between instances, so one hardened slice serves all
-eight places.
+nearest 206,000 cells. The slice synthesized to 37,463 cells and the top to about 30,200, so six slices
+(254,937 cells) come nearest, and the engine is built with six and 1,536 sessions. No slice parameter
+differs between instances, so one hardened slice serves every place.
 
 There is one clock, ``core_clk`` on port ``clk``, and two modes: ``func`` at 1.000 ns and ``shift`` at
 10.000 ns with ``scan_en`` held at 1. The reset ``rst_n`` is active low and synchronous, because nothing
@@ -156,7 +157,9 @@ over the core area.
 Slice
 ~~~~~
 
-The slice is about 192 x 127 um (1.5:1). Its ports lie on the north edge and the SRAMs stand along the
+The slice was planned at about 192 x 127 um (1.5:1). At the first synthesis 6,006 um2 of cells, 805 um2
+more for the scan flops, about 170 um2 of taps and 8,882 um2 of SRAMs need a core of 30,512 um2 at 52%,
+so the slice is 216.216 x 146.88 um (1.47:1). Its ports lie on the north edge and the SRAMs stand along the
 south edge in four columns, each macro's pin edge (west in R0) facing a channel.
 
 .. list-table::
@@ -179,7 +182,8 @@ south edge in four columns, each macro's pin edge (west in R0) facing a channel.
      - C: wheel
 
 The columns are 33.25 + 33.44 + 33.44 + 33.25 = 133.4 um wide together. Flush with the west and east
-edges, they leave three channels of (192 - 133.4) / 3 = 19.5 um. The band between the macros and the north
+edges of the 214.056 um core, they leave three channels of about (214.056 - 133.4 - 2 x 2.0) / 3 = 25.6 um
+outside the 2 um macro halos. The band between the macros and the north
 edge holds the pin registers, the record buffer, the transmit FIFO and the event FIFO, each below its own
 pins. The pins run from west to east in one order: ``txs_``, ``rec_`` (centred on the edge), ``crd_``,
 ``clk``, ``rst_n``, ``tick``, ``evs_``, ``scan_``.
@@ -187,10 +191,11 @@ pins. The pins run from west to east in one order: ``txs_``, ``rec_`` (centred o
 Top
 ~~~
 
-The top is about 897 x 299 um (3:1). A west region of about 93 um holds the receive and transmit pin
-registers, ``rx_parse``, ``cfg_parse``, ``rx_hash`` and the transmit output stage. East of it, four
-columns of slices sit on each side of a 45 um spine: 93 + 4 x 192 + 3 x 12 = 897 um, and 2 x 127 + 45 =
-299 um. The south row is placed R0 and the north row MX, so that both face the spine with one pin order.
+The top was planned at about 897 x 299 um (3:1) for four slice columns. A west region of about 93 um
+holds the receive and transmit pin registers, ``rx_parse``, ``cfg_parse``, ``rx_hash`` and the transmit
+output stage. East of it, three columns of slices sit on each side of a 45 um spine. On the grids of the
+sites and the M5 tracks that gives 93.312 + 2 x 228.096 + 216.216 = 765.72 um by 2 x 146.88 + 45.09 =
+338.85 um, about 2.26:1, with 11.88 um channels. The plan's 3:1 held only for four columns. The south row is placed R0 and the north row MX, so that both face the spine with one pin order.
 The channels between columns are 12 um, and the slices are flush with the die's north and south edges.
 The spine carries the record bus both ways from the bank at its centre, one transmit stream and one event
 chain westward between the column nodes, and the scan wires to the east edge. Its west half carries about
