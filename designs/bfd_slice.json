@@ -55,6 +55,7 @@
       "+test=flood",
       "+test=wheel",
       "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=backpressure"
     ]
   },

@@ -46,23 +46,28 @@
   "bench": {
     "top": "bfd_top_tb",
     "files": [
-      "tb/engine/bfd_engine_pkg.sv",
-      "tb/engine/bfd_top_tb.sv"
+      "model/bfd_layout_pkg.sv",
+      "model/bfd_frame_pkg.sv",
+      "model/bfd_slice_model_pkg.sv",
+      "model/bfd_top_model_pkg.sv",
+      "tb/bfd_tb_pkg.sv",
+      "tb/bfd_top_tb.sv"
     ],
     "inc": [],
     "plusargs": [
       "+test=encaps",
       "+test=malformed",
       "+test=config",
+      "+test=punt",
       "+test=bringup",
-      "+test=recovery",
       "+test=backpressure",
       "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
       "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/bfd_top_model_pkg.sv",
   "macros": [
     "bfd_slice",
     "fakeram_256x128",
