@@ -17,6 +17,16 @@ module evt_queue #(
   output logic                         event_sent
 );
 
+  // enable the checks after a reset
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
   localparam int COLUMNS = (NUM_SLICES + 1) / 2;
   localparam int DEPTH   = 32;
 
@@ -179,7 +189,7 @@ module evt_queue #(
     assign stage_valid[c] = main_valid;
     assign stage_item[c]  = main_item;
 
-    one_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    one_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
       $onehot0(owner_q));
   end
 
@@ -249,7 +259,7 @@ module evt_queue #(
       event_sent <= evt_valid && evt_ready;
   end
 
-  queue_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
     queue_count <= 6'(DEPTH));
 
 endmodule

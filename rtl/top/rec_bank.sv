@@ -32,6 +32,16 @@ module rec_bank
   output logic [NUM_SLICES-1:0][2:0] credit_count
 );
 
+  // enable the checks after a reset
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
   typedef struct packed {
     logic [2:0]   slice;
     logic [1:0]   op;
@@ -159,7 +169,7 @@ module rec_bank
 
     assign has_credit[s] = credit_count[s] != 3'd0;
 
-    credit_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    credit_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
       credit_count[s] <= 3'(RECORD_CREDITS));
   end
 
@@ -175,13 +185,13 @@ module rec_bank
     slice_rst_n <= rst_n;
 
   // checks on the incoming stream
-  slice_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  slice_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
     hs_valid |-> int'(hs_slice) < NUM_SLICES);
 
-  op_defined : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  op_defined : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
     hs_valid |-> hs_op != 2'd3);
 
-  stable_until_taken : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  stable_until_taken : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
     hs_valid && !hs_ready |=> hs_valid && $stable(incoming));
 
 endmodule

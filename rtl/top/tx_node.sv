@@ -239,14 +239,24 @@ module tx_node #(
   assign out_source = main_beat.source;
 
   // design rules
-  one_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // enable the checks after a reset
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
+  one_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
     $onehot0(owner_q));
 
-  no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
     transfer |-> !skid_valid);
 
   for (genvar i = 0; i < 3; i++) begin : g_deficit_check
-    deficit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    deficit_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
       deficit_q[i] >= -DEFICIT_BITS'(QUANTUM) && deficit_q[i] <= quantum[i]);
   end
 

@@ -262,10 +262,20 @@ module tx_out
   assign tx_tlast  = main_valid && main_beat.last;
 
   // design rules
-  one_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // enable the checks after a reset
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
+  one_owner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
     !(owner_chain_q && owner_local_q));
 
-  response_is_one_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  response_is_one_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
     chain_head_valid && chain_head.user |-> chain_head.last);
 
 endmodule
