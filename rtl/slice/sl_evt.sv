@@ -19,6 +19,16 @@ module sl_evt (
   input  logic        evs_ready
 );
 
+  // enable the checks after a reset
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
   localparam int DEPTH = 8;
 
   // count occupied and reserved entries
@@ -81,7 +91,7 @@ module sl_evt (
   assign released = {3'd0, evt_push_a} + {3'd0, evt_push_b} + {3'd0, evt_cancel_a} + {3'd0, evt_cancel_b};
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_mark == 16'hA5C3) begin
       assert (!evt_reserve || evt_free)
         else $error("event reserved without a free entry");
       assert (released <= reserved)

@@ -23,6 +23,16 @@ module sl_lookup
   output logic [191:0] result_data
 );
 
+  // enable the checks after a reset
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
   // decode the arriving item
   logic [3:0]  item_table;
   logic [11:0] item_index;
@@ -259,7 +269,7 @@ module sl_lookup
   // check the bus rule after configuration items
   // A read at R2 on the edge of an R3 write would have to share the single port.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_mark == 16'hA5C3) begin
       assert (!(item_read && write_pending))
         else $error("hash read collides with the write of the item ahead");
       assert (!(init_busy && (item_valid || stage_valid)))

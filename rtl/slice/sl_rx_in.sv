@@ -30,6 +30,16 @@ module sl_rx_in
   output logic         lookup_miss
 );
 
+  // enable the checks after a reset
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
   localparam int DEPTH = RECORD_CREDITS;
 
   // wait for the memory clear
@@ -191,7 +201,7 @@ module sl_rx_in
 
   // check the credit rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_mark == 16'hA5C3) begin
       assert (!head_take || head_valid)
         else $error("head taken from an empty record buffer");
       assert (!result_keep || count_next <= 3'(DEPTH))
