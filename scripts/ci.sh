@@ -37,11 +37,12 @@ signoff_check() {
   [ $status -eq 0 ] && tail -n 1 "$log.run" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
-# sign-off checks that need only the sources
+# sign-off checks that need only the sources, both levels side by side
 check lock signoff lock
 for level in bfd_slice bfd_top; do
-  check "$level-function" signoff_check "$out/$level-function" signoff/$level.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci-$level-function -j 6
+  signoff_check "$out/$level-function" signoff/$level.toml --only lock,design,bench,mutants \
+    --out build/signoff/ci-$level-function -j 5 > "$out/$level-function.out" 2>&1 &
+  eval "function_$level=$!"
 done
 
 # the project's own simulations
@@ -62,6 +63,13 @@ check check-floorplan make check-floorplan
 check check-floorplan-fails make check-floorplan-fails
 check check-design-fails make check-design-fails
 check check-slvt-fails make check-slvt-fails
+
+# collect the sign-off checks
+for level in bfd_slice bfd_top; do
+  eval "job=\$function_$level"
+  check "$level-function" wait "$job"
+  grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(fail|error|open)" "$out/$level-function.out"
+done
 
 # summary
 if [ $failed -ne 0 ]; then
