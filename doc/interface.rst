@@ -1258,7 +1258,7 @@ Event                              At the top port       At a slice port
 ================================== ===================== =========================
 first edge the logic runs          2                     2
 first ``rx_`` transfer             3                     (none)
-first tick counted                 sampled at 3          sampled at 1
+first tick counted                 sampled at 3          sampled at 2
 slices' ``rst_n`` sampled high     3                     0
 memory clear writes                (not visible)         2 to 257
 ``crd_return`` sampled high        (not visible)         259, 260, 261, 262
