@@ -35,6 +35,16 @@ module sl_tx_build
   output logic         tx_frame
 );
 
+  // enable the checks after a reset
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
   // tunnel word fields
   localparam int TUNNEL_DISC_HI     = 127;
   localparam int TUNNEL_TEMPLATE_HI = 95;
@@ -431,7 +441,7 @@ module sl_tx_build
 
   // check the configuration requests
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_mark == 16'hA5C3) begin
       assert (!tcfg_valid || tcfg_table == TABLE_TUNNEL
               || (tcfg_table == TABLE_TEMPLATE && tcfg_index < 12'd128))
         else $error("configuration request outside the builder's tables");

@@ -27,6 +27,16 @@ module sl_tx_fifo (
   output logic         tx_frame
 );
 
+  // enable the checks after a reset
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
   localparam int DEPTH       = 8;
   localparam int FRAMES      = 4;
   localparam int ENTRY_WIDTH = 256 + 4 + 1 + 1;
@@ -229,7 +239,7 @@ module sl_tx_fifo (
 
   // check the accounting
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_mark == 16'hA5C3) begin
       assert (!write_valid || count != 4'(DEPTH))
         else $error("output FIFO written while full");
       assert (!patch_valid || patch_count != 3'(FRAMES))

@@ -16,6 +16,16 @@ module sl_tx_queue (
   input  logic         head_take
 );
 
+  // enable the checks after a reset
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
   localparam int DEPTH = 4;
   localparam int WIDTH = 8 + 160;
 
@@ -76,7 +86,7 @@ module sl_tx_queue (
 
   // check the handshake
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_mark == 16'hA5C3) begin
       assert (!head_take || head_valid)
         else $error("transmit request taken from an empty queue");
       assert (!txq_valid || txq_packet[159:128] == 32'd0)

@@ -49,6 +49,16 @@ module rx_parse
   output logic         count_slice
 );
 
+  // enable the checks after a reset
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
   localparam logic [15:0] ETHERTYPE_VLAN = 16'h8100;
   localparam logic [15:0] ETHERTYPE_MPLS = 16'h8847;
   localparam logic [15:0] ETHERTYPE_IPV4 = 16'h0800;
@@ -731,7 +741,7 @@ module rx_parse
   // design checks
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_mark == 16'hA5C3) begin
       assert (!(queue_write_valid && queue_count == 2'd2 && !queue_read))
         else $error("rx_parse: record queue overflow");
       assert (!(decide_config && cf_pending && !(cf_valid && cf_ready)))
