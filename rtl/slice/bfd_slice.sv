@@ -87,7 +87,6 @@ module bfd_slice
   logic [127:0] write_word;
   logic [15:0]  write_base_sign;
   logic         done_valid;
-  logic [7:0]   done_session;
   logic [127:0] done_word;
   logic         count_ignored;
 
@@ -101,6 +100,7 @@ module bfd_slice
   logic [7:0]   expiry_session;
   logic         buffer_valid;
   logic         buffer_ready;
+  logic         buffer_ready_next;
   logic [7:0]   buffer_session;
   logic [127:0] buffer_word;
   logic [15:0]  buffer_base_sign;
@@ -216,6 +216,7 @@ module bfd_slice
     .expiry_session   (expiry_session),
     .buffer_valid     (buffer_valid),
     .buffer_ready     (buffer_ready),
+    .buffer_ready_next (buffer_ready_next),
     .buffer_session   (buffer_session),
     .buffer_word      (buffer_word),
     .buffer_base_sign (buffer_base_sign),
@@ -267,7 +268,6 @@ module bfd_slice
     .write_word       (write_word),
     .write_base_sign  (write_base_sign),
     .done_valid       (done_valid),
-    .done_session     (done_session),
     .done_word        (done_word),
     .evt_push_a       (evt_push_a),
     .evt_data_a       (evt_data_a),
@@ -291,9 +291,7 @@ module bfd_slice
     .r5_session       (r5_session),
     .r6_busy          (r6_busy),
     .r6_session       (r6_session),
-    .done_valid       (done_valid),
-    .done_session     (done_session),
-    .done_word        (done_word),
+    .write_word       (write_word),
     .now              (now),
     .wheel_base       (wheel_base),
     .profile_tx_ticks (profile_tx_ticks),
@@ -305,6 +303,7 @@ module bfd_slice
     .expiry_session   (expiry_session),
     .buffer_valid     (buffer_valid),
     .buffer_ready     (buffer_ready),
+    .buffer_ready_next (buffer_ready_next),
     .buffer_session   (buffer_session),
     .buffer_word      (buffer_word),
     .buffer_base_sign (buffer_base_sign),

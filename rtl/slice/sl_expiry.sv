@@ -16,9 +16,7 @@ module sl_expiry
   input  logic [7:0]        r5_session,
   input  logic              r6_busy,
   input  logic [7:0]        r6_session,
-  input  logic              done_valid,
-  input  logic [7:0]        done_session,
-  input  logic [127:0]      done_word,
+  input  logic [127:0]      write_word,
 
   input  logic [23:0]       now,
   input  logic [23:0]       wheel_base,
@@ -33,6 +31,7 @@ module sl_expiry
 
   output logic              buffer_valid,
   output logic              buffer_ready,
+  output logic              buffer_ready_next,
   output logic [7:0]        buffer_session,
   output logic [127:0]      buffer_word,
   output logic [15:0]       buffer_base_sign,
@@ -77,18 +76,21 @@ module sl_expiry
 
   // hold the word at E2
   // An expiry that read during an issue of its session waits here for the word that the
-  // issue leaves at R7, and the issue is applied first.
+  // issue leaves at R7, and the issue is applied first. The R7 word is taken from the write
+  // data on the R7 edge itself, so that E3 follows R7 by one edge.
   logic         e2_valid;
   logic         e2_hold;
   logic [7:0]   e2_session;
   logic [5:0]   e2_slot;
   logic         e2_reserved;
   logic [127:0] e2_word;
+  logic         e2_take_r7;
   logic         e2_reload;
   logic         decide;
 
-  assign e2_reload = e2_valid && e2_hold && done_valid && done_session == e2_session;
-  assign decide    = e2_valid && !e2_hold && (!buffer_valid || buffer_drain);
+  assign e2_take_r7 = r6_busy && r6_session == e1_session;
+  assign e2_reload  = e2_valid && e2_hold && r6_busy && r6_session == e2_session;
+  assign decide     = e2_valid && !e2_hold && (!buffer_valid || buffer_drain);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,7 +98,7 @@ module sl_expiry
       e2_hold  <= 1'b0;
     end else if (e1_valid) begin
       e2_valid <= 1'b1;
-      e2_hold  <= (r5_busy && r5_session == e1_session) || (r6_busy && r6_session == e1_session);
+      e2_hold  <= r5_busy && r5_session == e1_session;
     end else begin
       if (decide) begin
         e2_valid <= 1'b0;
@@ -112,9 +114,9 @@ module sl_expiry
       e2_session  <= e1_session;
       e2_slot     <= e1_slot;
       e2_reserved <= e1_reserved;
-      e2_word     <= state_rdata;
+      e2_word     <= e2_take_r7 ? write_word : state_rdata;
     end else if (e2_reload) begin
-      e2_word <= done_word;
+      e2_word <= write_word;
     end
   end
 
@@ -323,8 +325,9 @@ module sl_expiry
   end
 
   // Loads wait while the buffer is valid, so the W taken at E3 is still W at the write.
-  assign buffer_ready = buffer_stage == 2'd2;
-  assign arm_pending  = buffer_valid;
+  assign buffer_ready      = buffer_stage == 2'd2;
+  assign buffer_ready_next = buffer_stage != 2'd0;
+  assign arm_pending       = buffer_valid;
 
   always_ff @(posedge clk) begin
     if (buffer_load) begin

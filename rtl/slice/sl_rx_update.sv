@@ -35,7 +35,6 @@ module sl_rx_update
   output logic [15:0]       write_base_sign,
 
   output logic              done_valid,
-  output logic [7:0]        done_session,
   output logic [127:0]      done_word,
 
   output logic              evt_push_a,
@@ -492,8 +491,7 @@ module sl_rx_update
   end
 
   always_ff @(posedge clk) begin
-    done_session <= r6_session;
-    done_word    <= write_word;
+    done_word <= write_word;
   end
 
   // enable the checks once a reset has been seen

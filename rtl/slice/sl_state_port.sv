@@ -29,6 +29,7 @@ module sl_state_port
   input  logic [7:0]   expiry_session,
   input  logic         buffer_valid,
   input  logic         buffer_ready,
+  input  logic         buffer_ready_next,
   input  logic [7:0]   buffer_session,
   input  logic [127:0] buffer_word,
   input  logic [15:0]  buffer_base_sign,
@@ -85,13 +86,18 @@ module sl_state_port
   end
 
   // hold an issue behind an expiry of its session
-  // The issue waits until the expiry's word sits complete in the write buffer, where R5 can
-  // take it, so the expiry that read first is also applied first.
-  logic same_session_busy;
+  // The issue waits on the four edges after the expiry read, stale wake or not, so that its
+  // issue edge does not depend on the wake's outcome. It waits longer while the expiry's word
+  // would not be complete in the write buffer by its R5, so the expiry that read first is
+  // also applied first.
+  logic       same_session_busy;
+  logic       expiry_window;
+  logic [2:0] expiry_age;
 
-  assign same_session_busy = (e1_valid && e1_session == head_session)
+  assign expiry_window     = expiry_age != 3'd4;
+  assign same_session_busy = (expiry_window && e1_session == head_session)
                           || (expiry_busy && expiry_session == head_session)
-                          || (buffer_valid && !buffer_ready && buffer_session == head_session);
+                          || (buffer_valid && !buffer_ready_next && buffer_session == head_session);
 
   // decide the issue
   assign issue = head_valid && !init_busy && issue_age == 2'd3
@@ -105,22 +111,21 @@ module sl_state_port
   // the buffer holds its session, so it needs no forwarding from the buffer.
   logic       port_owned;
   logic       expiry_read;
-  logic [1:0] expiry_age;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      expiry_age <= 2'd3;
+      expiry_age <= 3'd4;
     end else if (expiry_read) begin
-      expiry_age <= 2'd0;
-    end else if (expiry_age != 2'd3) begin
-      expiry_age <= expiry_age + 2'd1;
+      expiry_age <= 3'd0;
+    end else if (expiry_age != 3'd4) begin
+      expiry_age <= expiry_age + 3'd1;
     end
   end
 
   assign port_owned   = issue || issue_at_r6;
   assign buffer_drain = buffer_valid && buffer_ready && !port_owned;
   assign expiry_read  = wake_valid && !port_owned && !buffer_drain && !init_busy
-                     && expiry_age == 2'd3 && !expiry_busy && arm_room
+                     && expiry_age >= 3'd3 && !expiry_busy && arm_room
                      && !(buffer_valid && buffer_session == wake_session);
 
   assign wake_take   = expiry_read;
