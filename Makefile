@@ -25,8 +25,8 @@ TOP_RTL ?= $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 SLICE = $(BUILD)/bfd_slice
 TOP = $(BUILD)/bfd_top
 
-.PHONY: slice top slice-synth top-synth slice-views slice-equiv slice-early top-early \
-	check-floorplan check-floorplan-fails check-design-fails check-slvt check-slvt-fails ci images clean-slice clean-top
+.PHONY: slice-final top-final slice top slice-synth top-synth slice-views slice-equiv slice-early top-early \
+	check-floorplan check-floorplan-fails check-design-fails ci images clean-slice clean-top
 
 slice: $(SLICE)/6_detail.odb
 top: $(TOP)/6_detail.odb
@@ -74,20 +74,52 @@ $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),5_stitch,$$(LEVEL
 $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),6_detail,$$(LEVEL_DIR_$(level))/5_stitch.odb,detail_place)))
 $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),7_clock,$$(LEVEL_DIR_$(level))/6_detail.odb,clock)))
 $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),8_route,$$(LEVEL_DIR_$(level))/7_clock.odb,route)))
+$(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),9_eco,$$(LEVEL_DIR_$(level))/8_route.odb,eco)))
 
 # Stage targets by name: slice-floorplan, top-global and so on
 STAGE_NAMES = floorplan:1_floorplan pdn:2_pdn scan:3_scan global:4_global stitch:5_stitch detail:6_detail \
-	clock:7_clock route:8_route
+	clock:7_clock route:8_route eco:9_eco
 $(foreach pair,$(STAGE_NAMES),$(eval slice-$(word 1,$(subst :, ,$(pair))): $(SLICE)/$(word 2,$(subst :, ,$(pair))).odb))
 $(foreach pair,$(STAGE_NAMES),$(eval top-$(word 1,$(subst :, ,$(pair))): $(TOP)/$(word 2,$(subst :, ,$(pair))).odb))
 .PHONY: $(foreach pair,$(STAGE_NAMES),slice-$(word 1,$(subst :, ,$(pair))) top-$(word 1,$(subst :, ,$(pair))))
 
+# Hand-off of a routed level: netlist, final DEF and parasitics, then the
+# GDS with the kit's cell layouts. The SRAMs have no layout and stay
+# black boxes.
+SLICE_FINAL_STAGE ?= 9_eco
+TOP_FINAL_STAGE ?= 9_eco
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_LEFS = $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+
+$(SLICE)/final.def: $(SLICE)/$(SLICE_FINAL_STAGE).odb flow/bfd_slice/final.tcl
+	FLOW_FINAL_STAGE=$(SLICE_FINAL_STAGE) FLOW_RESULTS=$(SLICE) \
+	$(PNR) flow/bfd_slice/final.tcl -log $(SLICE)/final.log > /dev/null 2>&1 || (tail -20 $(SLICE)/final.log; exit 1)
+	grep -E "^(flow:|worst|tns)|ANT-000" $(SLICE)/final.log
+
+$(SLICE)/final.gds: $(SLICE)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(KIT_DIR)/KLayout/asap7.lyt \
+		--lef $(KIT_LEFS) $(SRAM_LEFS) --gds $(KIT_GDS) --black-box fakeram
+
+slice-final: $(SLICE)/final.gds
+
+$(TOP)/final.def: $(TOP)/$(TOP_FINAL_STAGE).odb flow/bfd_top/final.tcl
+	FLOW_FINAL_STAGE=$(TOP_FINAL_STAGE) FLOW_RESULTS=$(TOP) \
+	$(PNR) flow/bfd_top/final.tcl -log $(TOP)/final.log > /dev/null 2>&1 || (tail -20 $(TOP)/final.log; exit 1)
+	grep -E "^(flow:|worst|tns)|ANT-000" $(TOP)/final.log
+
+# The top's GDS takes each slice from the slice's own GDS
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(KIT_DIR)/KLayout/asap7.lyt \
+		--lef $(KIT_LEFS) $(SLICE)/views/bfd_slice.lef --gds $(KIT_GDS) $(SLICE)/final.gds --black-box fakeram
+
+top-final: $(TOP)/final.gds
+
 # Slice abstract for the top, one session a corner, from a driving-cell
-# free SDC. The views come from the routed slice, since before the tree
-# the clock pin carries the load of every register.
-SLICE_VIEW_STAGE ?= 8_route
-$(SLICE)/views/bfd_slice_%.lib: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/bfd_slice/views.tcl
-	FLOW_CORNER=$* FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE) FLOW_RESULTS=$(SLICE) \
+# free SDC, timed with the extracted parasitics
+$(SLICE)/views/bfd_slice_%.lib: $(SLICE)/final.def flow/bfd_slice/views.tcl
+	FLOW_CORNER=$* FLOW_VIEW_STAGE=$(SLICE_FINAL_STAGE) FLOW_RESULTS=$(SLICE) \
 	$(PNR) flow/bfd_slice/views.tcl -log $(SLICE)/views_$*.log > /dev/null 2>&1 \
 		|| (tail -30 $(SLICE)/views_$*.log; exit 1)
 	grep -E "^flow:" $(SLICE)/views_$*.log
@@ -148,15 +180,6 @@ check-floorplan-fails:
 		grep -c FAIL $(BUILD)/bad_floorplan.log | xargs echo "floorplan check: bad floorplan refused, faults:"; \
 	fi
 
-# SLVT share of the routed slice, and the script's own failure
-check-slvt: $(SLICE)/8_route.odb
-	python3 scripts/slvt_share.py $(SLICE)/8_route.def
-
-check-slvt-fails:
-	@if python3 scripts/slvt_share.py tests/cases/bfd_slice_slvt_heavy.def; then \
-		echo "SLVT check passed a bad layout"; exit 1; \
-	fi
-
 # The design check's own failure on a damaged slice
 check-design-fails: $(SLICE)/6_detail.odb
 	FLOW_RESULTS=$(SLICE) $(PNR) tests/design_check_faults.tcl -log $(SLICE)/design_check_faults.log > /dev/null 2>&1 \
@@ -172,3 +195,5 @@ clean-slice:
 
 clean-top:
 	rm -rf $(TOP)
+
+include scripts/checks.mk

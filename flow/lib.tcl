@@ -351,3 +351,30 @@ proc flow::check_design {args} {
     }
     puts "check: constraints, macros and supplies pass"
 }
+
+# Count the hold misses by kind of endpoint: SRAM pins, scan inputs and
+# the rest
+proc flow::report_hold_misses {stage} {
+    with_output_to_variable report {
+        report_checks -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end
+    }
+    set counts [dict create sram 0 scan 0 other 0]
+    set worst [dict create sram 0 scan 0 other 0]
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+\(\S+\)\s+\S+\s+\S+\s+(-\S+)\s+\(VIOLATED\)} $line -> pin slack]} continue
+        if {[string match */u_mem/* $pin]} {
+            set kind sram
+        } elseif {[string match */SI $pin]} {
+            set kind scan
+        } else {
+            set kind other
+        }
+        dict incr counts $kind
+        if {$slack < [dict get $worst $kind]} {
+            dict set worst $kind $slack
+        }
+    }
+    dict for {kind count} $counts {
+        puts [format "hold: %s %s misses %d, worst %.1f ps" $stage $kind $count [dict get $worst $kind]]
+    }
+}

@@ -53,7 +53,7 @@ foreach {column arrangement members} $macro_columns {
         if {$arrangement eq "side"} {
             set left [expr {$left + $width}]
         } else {
-            set y [expr {$y + $height}]
+            set y [expr {$y + $height + $stack_gap}]
         }
     }
     set x [expr {$x + [dict get $column_widths $column] + $channel}]

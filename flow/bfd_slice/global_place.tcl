@@ -10,5 +10,9 @@ source $kit_dir/setRC.tcl
 set_dont_use [concat $kit_dont_use *_ASAP7_75t_SL]
 
 global_placement -density $place_density -timing_driven
+
+# Give every port a buffer of its own, so that the block's edge has a
+# known load and drive
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 flow::check_design -stitched 0 -legal 0
 flow::save_stage 4_global

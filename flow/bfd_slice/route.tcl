@@ -19,6 +19,7 @@ set_global_routing_layer_adjustment M4-M6 0.2
 
 global_route -congestion_report_file $flow::results/8_route_congestion.rpt
 estimate_parasitics -global_routing
+flow::report_hold_misses 8_route
 repair_timing -setup -hold -hold_margin 5
 detailed_placement
 global_route -start_incremental
@@ -28,8 +29,6 @@ detailed_route -output_drc $flow::results/8_route_drc.rpt
 filler_placement $kit_fillers
 global_connect
 check_placement
+check_antennas
 
-# Save the routed database before extraction, which drops the router's
-# patches
 flow::save_stage 8_route
-file copy -force $flow::results/8_route.def $flow::results/final.def

@@ -50,6 +50,12 @@ set macro_columns {
 }
 set macro_halo 2.0
 
+# Stacked SRAMs stand eight rows apart, since a pin wire at the edge of
+# one breaks M4 spacing to the obstruction of the other when they abut.
+# Eight rows are also a whole number of M4 tracks, which keeps the upper
+# SRAM's pins on track.
+set stack_gap 2.16
+
 # Pins on the north edge, west to east, with rec_ centred on the edge
 set pin_layer M5
 set pin_pitch 0.192

@@ -21,8 +21,7 @@ flow::open_stage $::env(FLOW_VIEW_STAGE)
 set ::env(ABSTRACT_VIEW) 1
 set ::env(SIGNOFF_MODE) func
 flow::read_constraints $constraints
-source $kit_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $flow::results/final.spef
 
 write_timing_model -corner $corner -library_name bfd_slice_$corner $views/bfd_slice_$corner.lib
 if {$corner eq "ss"} {

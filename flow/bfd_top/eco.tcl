@@ -5,21 +5,29 @@ flow::read_timing $block_libs
 flow::open_stage 8_route
 set ::clock_tree_built 1
 flow::read_constraints $constraints
+source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 unset_dont_use $kit_hold_cells
 
-# Time with the parasitics that sign-off extracted
+# Time with the routed wires, extracted by the kit's rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $flow::results/9_eco_before.spef
 foreach corner {ss ff} {
-    read_spef -corner $corner $::env(FLOW_SPEF_DIR)/$corner.spef
+    read_spef -corner $corner $flow::results/9_eco_before.spef
 }
+report_worst_slack -max
+report_worst_slack -min
+flow::report_hold_misses 9_eco
 
 # Repair, then route again the nets whose pins changed or moved
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -few_cells
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $flow::results/9_eco_drc.rpt
 filler_placement $kit_fillers
 global_connect
+check_placement
 flow::save_stage 9_eco
