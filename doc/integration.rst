@@ -100,3 +100,47 @@ Power
 The engine's supplies are ``VDD`` and ``VSS`` at 0.63 V (SS) to 0.77 V (FF). The static drop limit of 3% is
 shared as 1.0% inside the slice and 2.0% from the feed points to the slice pins. The engine must be fed
 where the chip grid meets its M9 straps, under 16 um pads 50 um apart for each rail.
+
+Layout checks
+-------------
+
+Three scripts hold the placed levels to the targets that the sign-off command does not measure. Each one
+prints its figures as it runs, and fails on a DEF that it can't read or that holds no slice. Each has a
+``-fails`` target that runs it on a bad input in ``tests/cases/`` and passes only when the script refuses
+that input with the expected fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Passes when
+   * - ``make check-slvt``
+     - each level's routed DEF, or else its last placed one
+     - SLVT cells are at most 32% of the standard cells in the slice, in the top's own logic and in the
+       whole engine
+   * - ``make check-utilization``
+     - each level's ``3_scan.def``
+     - the slice starts at 52% utilization within 2 points, and at neither level do the cells fill more of
+       the free core than the level's ``place_density``
+   * - ``make check-channels``
+     - the top's last placed DEF and the slice abstract
+     - every channel between two slice columns is at most 12 um wide
+
+The SLVT count leaves out taps, fillers and decaps, and the engine figure counts the slice once for every
+slice instance in the top's DEF. A stage DEF that is older than the DEF of an earlier stage in the same
+folder is skipped, because a rebuild has not reached that stage yet. The output names the stage that was
+read.
+
+Starting utilization is taken as the plan defines it: standard cells with taps plus macros, over the core,
+which is the extent of the rows. The plan gives no tolerance, so the check allows 2 points either way.
+That is about 600 um2 in the slice, roughly a tenth of its cell area, and a netlist that moves further
+needs a new outline. The plan sets no utilization for the top, because its outline follows from the
+slices, so only the top's cell density is checked. The cell density is the standard-cell area over the
+core left free by the macros and their keep-outs (``macro_halo`` or ``slice_halo`` in the level's
+settings). It must stay below ``place_density``, or global placement can't spread the cells to its target.
+
+The channel check groups the slices into columns by their x extent. It reports the channel between each
+pair of neighbouring columns and, for every column, the spine between its south and north slices. Only
+the channels between columns have a limit, which is the specification's 12 um. Two slices that overlap
+also fail the check.

@@ -1,0 +1,57 @@
+# Layout checks
+
+# Targets of the plan and the specification
+SLICE_UTILIZATION ?= 52
+UTILIZATION_TOLERANCE ?= 2
+CHANNEL_LIMIT ?= 12
+SLICE_LEF ?= $(SLICE)/views/bfd_slice.lef
+
+.PHONY: check-slvt check-slvt-fails check-utilization check-utilization-fails check-channels check-channels-fails
+
+# Run a check on a bad input and pass only when it fails with the expected
+# fault, so that a crash is not taken for a refusal: $(1) name, $(2)
+# expected line, $(3) command
+define check_refuses
+	@echo "checks: $(1) on a bad input, which must fail"
+	@output=$$($(3) 2>&1); status=$$?; echo "$$output"; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q "^$(2)"; then \
+		echo "checks: $(1) refused the bad input"; \
+	else \
+		echo "checks: $(1) passed a bad input or failed another way (exit $$status)"; exit 1; \
+	fi
+endef
+
+# SLVT share of the slice, the top's own cells and the whole engine, each
+# level from its routed DEF or else its last placed one
+check-slvt:
+	python3 scripts/slvt_share.py $(SLICE) $(TOP)
+
+check-slvt-fails:
+	$(call check_refuses,slvt share,FAIL bfd_slice SLVT share,\
+		python3 scripts/slvt_share.py tests/cases/bfd_slice_slvt_heavy.def)
+	$(call check_refuses,slvt share,FAIL overall SLVT share,\
+		python3 scripts/slvt_share.py tests/cases/bfd_slice_slvt_heavy.def tests/cases/bfd_top_slvt_heavy.def)
+
+# Starting utilization after the scan swap. The plan sets none for the
+# top, whose outline follows from the slices, so only its cell density is
+# bounded there.
+check-utilization:
+	@status=0; \
+	python3 scripts/start_utilization.py $(SLICE) --settings flow/bfd_slice/setup.tcl \
+		--target $(SLICE_UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE) || status=1; \
+	python3 scripts/start_utilization.py $(TOP) --settings flow/bfd_top/setup.tcl --lef $(SLICE_LEF) || status=1; \
+	exit $$status
+
+check-utilization-fails:
+	$(call check_refuses,utilization,FAIL bfd_slice starting utilization,\
+		python3 scripts/start_utilization.py tests/cases/bfd_slice_small_outline.def \
+		--settings flow/bfd_slice/setup.tcl --target $(SLICE_UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE))
+
+# Channels between the top's slice columns
+check-channels:
+	python3 scripts/channel_widths.py $(TOP) --lef $(SLICE_LEF) --limit $(CHANNEL_LIMIT)
+
+check-channels-fails:
+	$(call check_refuses,channels,FAIL channel between columns,\
+		python3 scripts/channel_widths.py tests/cases/bfd_top_wide_channels.def \
+		--lef tests/cases/bfd_slice_outline.lef --limit $(CHANNEL_LIMIT))
