@@ -94,3 +94,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["txs_keep[0]", "txs_keep[1]"]
+reason = "every frame that a slice sends has an even length (L + 32 bytes with an even template length L) and responses are whole beats, so the last beat holds at least two bytes and the two lowest byte qualifiers are always 1 (interface specification, Transmit frames)"
+
+[[allow]]
+what = "unread_input"
+names = ["rec_meta[24]", "rec_meta[25]", "rec_meta[26]", "rec_meta[27]"]
+reason = "the slice compares only the tunnel check value; the encapsulation, the IPv6 flag and the reserved bit travel with the record for the top's counters and are not compared (interface specification, Lookup)"
