@@ -378,3 +378,101 @@ proc flow::report_hold_misses {stage} {
         puts [format "hold: %s %s misses %d, worst %.1f ps" $stage $kind $count [dict get $worst $kind]]
     }
 }
+
+# Gate every scan port with scan_en behind its port buffer, so that in
+# functional mode the chains' ends are constant and the spine's long scan
+# wires carry no functional paths to the ports. Each port keeps a buffer
+# of its own between it and the gate.
+proc flow::gate_scan_ports {enable_port} {
+    set block [ord::get_db_block]
+    set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+    set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+
+    # Buffered scan enable
+    set enable [[$block findBTerm $enable_port] getNet]
+    set enable_buffer {}
+    foreach iterm [$enable getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set enable_buffer [$iterm getInst]
+        }
+    }
+    if {$enable_buffer eq ""} {
+        error "$enable_port has no port buffer"
+    }
+    set enable [[$enable_buffer findITerm Y] getNet]
+
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction index]} continue
+        set net [$bterm getNet]
+        set location [$bterm getBBox]
+        set x [$location xMin]
+        set y [$location yMin]
+
+        if {$direction eq "in"} {
+            # Port, its buffer, then the gate in front of the loads
+            set loads [$net getITerms]
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set buffered [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+                set loads [$buffered getITerms]
+                set loads [lsearch -all -inline -not -exact $loads [[[lindex [$net getITerms] 0] getInst] findITerm Y]]
+            } else {
+                set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+                set buffered [odb::dbNet_create $block scan_in_buffered_$index]
+                foreach load $loads {
+                    $load disconnect
+                    $load connect $buffered
+                }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $buffered
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set loads [$buffered getITerms]
+                set loads [lsearch -all -inline -not -exact $loads [$buffer findITerm Y]]
+            }
+            set gate [odb::dbInst_create $block $and_master scan_in_gate_$index]
+            set gated [odb::dbNet_create $block scan_in_gated_$index]
+            foreach load $loads {
+                $load disconnect
+                $load connect $gated
+            }
+            [$gate findITerm A] connect $buffered
+            [$gate findITerm B] connect $enable
+            [$gate findITerm Y] connect $gated
+        } else {
+            # The gate, then a buffer of its own that drives the port
+            set driver {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver ne "" && [llength [$net getITerms]] == 1 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                set buffer [$driver getInst]
+                set source [[$buffer findITerm A] getNet]
+                [$buffer findITerm A] disconnect
+            } else {
+                set source $net
+                $bterm disconnect
+                set port_net [odb::dbNet_create $block scan_out_port_$index]
+                $bterm connect $port_net
+                set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+                [$buffer findITerm Y] connect $port_net
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+            }
+            set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
+            set gated [odb::dbNet_create $block scan_out_gated_$index]
+            [$gate findITerm A] connect $source
+            [$gate findITerm B] connect $enable
+            [$gate findITerm Y] connect $gated
+            [$buffer findITerm A] connect $gated
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr count
+    }
+    global_connect
+    puts "flow: $count scan ports gated by $enable_port"
+}

@@ -20,6 +20,7 @@ flow::open_stage $::env(FLOW_VIEW_STAGE)
 # The views carry no driving cell, which would be counted into every arc
 set ::env(ABSTRACT_VIEW) 1
 set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
 flow::read_constraints $constraints
 read_spef $flow::results/final.spef
 

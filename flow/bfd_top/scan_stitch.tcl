@@ -5,6 +5,7 @@ flow::read_timing $block_libs
 flow::open_stage 4_global
 
 flow::stitch_scan_chains $scan_band $scan_max_length
+flow::gate_scan_ports scan_en
 flow::read_constraints $constraints
 flow::check_design -legal 0
 flow::save_stage 5_stitch
