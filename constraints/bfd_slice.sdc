@@ -50,8 +50,30 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 set record_in [get_ports {rec_* tick rst_n}]
-set stream_out [get_ports {txs_data* txs_keep* txs_last txs_user txs_valid evs_data* evs_valid}]
-set ready_in [get_ports {txs_ready evs_ready}]
+set stream_out [get_ports {txs_data* txs_keep* txs_last txs_user txs_valid}]
+set stream_ready [get_ports txs_ready]
+set event_out [get_ports {evs_data* evs_valid}]
+set event_ready [get_ports evs_ready]
+
+# Port budgets by version. Version 1 is the plan's. Version 2 comes from
+# the first flat run: records and credits reached the slice pins at
+# least 185 and 275 ps inside their version 1 budgets on every slice, and
+# keep 50 ps of that in hand; events came up to 3 ps later than the
+# slice alone assumed and get 10 ps more; the stream kept 23 ps and stays.
+set budget 2
+if {[info exists ::env(SLICE_BUDGET)]} {
+    set budget $::env(SLICE_BUDGET)
+}
+if {$budget == 1} {
+    set record_budget 650
+    set credit_budget 650
+    set event_budget 500
+} else {
+    set record_budget 520
+    set credit_budget 430
+    set event_budget 510
+}
+set stream_budget 500
 set scan_in [get_ports {scan_en scan_in*}]
 set scan_out [get_ports scan_out*]
 
@@ -64,16 +86,22 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
     # Record bus, tick and reset from the spine flop bank
-    set_input_delay {*}$outside -max 650 $record_in
+    set_input_delay {*}$outside -max $record_budget $record_in
     set_input_delay {*}$outside -min 0 $record_in
-    set_output_delay {*}$outside -max 650 [get_ports crd_return]
+    set_output_delay {*}$outside -max $credit_budget [get_ports crd_return]
     set_output_delay {*}$outside -min 0 [get_ports crd_return]
 
     # Transmit stream and events to the column node
-    set_output_delay {*}$outside -max 500 $stream_out
+    set_output_delay {*}$outside -max $stream_budget $stream_out
     set_output_delay {*}$outside -min 0 $stream_out
-    set_input_delay {*}$outside -max 500 $ready_in
-    set_input_delay {*}$outside -min 0 $ready_in
+    set_input_delay {*}$outside -max $stream_budget $stream_ready
+    set_input_delay {*}$outside -min 0 $stream_ready
+
+    # Events to the column node
+    set_output_delay {*}$outside -max $event_budget $event_out
+    set_output_delay {*}$outside -min 0 $event_out
+    set_input_delay {*}$outside -max $event_budget $event_ready
+    set_input_delay {*}$outside -min 0 $event_ready
 
     # Scan ports
     set_input_delay {*}$outside -max 500 $scan_in

@@ -55,3 +55,25 @@ check-channels-fails:
 	$(call check_refuses,channels,FAIL channel between columns,\
 		python3 scripts/channel_widths.py tests/cases/bfd_top_wide_channels.def \
 		--lef tests/cases/bfd_slice_outline.lef --limit $(CHANNEL_LIMIT))
+
+# Flat timing: the slice alone, then the top with every slice, one mode
+# and corner a session
+FLAT_DIR = $(BUILD)/flat
+FLAT_CASES = func-ss func-ff shift-ss shift-ff
+
+$(FLAT_DIR)/%.tsv: $(SLICE)/final.def $(TOP)/final.def flow/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR)
+	FLAT_LEVEL=$(word 1,$(subst -, ,$*)) FLAT_MODE=$(word 2,$(subst -, ,$*)) FLAT_CORNER=$(word 3,$(subst -, ,$*)) \
+	FLAT_SLICE_DIR=$(SLICE) FLAT_TOP_DIR=$(TOP) FLAT_OUT=$@ \
+	$(PNR) flow/flat_timing.tcl -log $(FLAT_DIR)/$*.log > /dev/null 2>&1 || (tail -20 $(FLAT_DIR)/$*.log; exit 1)
+	grep -E "^flat:" $(FLAT_DIR)/$*.log | tail -3
+
+flat-timing: $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice-$(case).tsv $(FLAT_DIR)/flat-$(case).tsv)
+	python3 scripts/flat_table.py $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice-$(case).tsv) -- \
+		$(foreach case,$(FLAT_CASES),$(FLAT_DIR)/flat-$(case).tsv) | tee $(FLAT_DIR)/table.txt
+
+flat-timing-fails:
+	$(call check_refuses,flat table,FAIL,\
+		python3 scripts/flat_table.py tests/cases/flat_slice_alone.tsv -- tests/cases/flat_slow_instance.tsv)
+
+.PHONY: flat-timing flat-timing-fails

@@ -40,7 +40,7 @@ signoff_check() {
 # sign-off checks that need only the sources, both levels side by side
 check lock signoff lock
 for level in bfd_slice bfd_top; do
-  signoff_check "$out/$level-function" signoff/$level.toml --only lock,design,bench,mutants \
+  signoff_check "$out/$level-function" signoff/$level.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-$level-function -j 5 > "$out/$level-function.out" 2>&1 &
   eval "function_$level=$!"
 done
@@ -63,6 +63,9 @@ check check-floorplan make check-floorplan
 check check-floorplan-fails make check-floorplan-fails
 check check-design-fails make check-design-fails
 check check-slvt-fails make check-slvt-fails
+check check-utilization-fails make check-utilization-fails
+check check-channels-fails make check-channels-fails
+check flat-timing-fails make flat-timing-fails
 
 # collect the sign-off checks
 for level in bfd_slice bfd_top; do

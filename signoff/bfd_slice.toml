@@ -28,32 +28,33 @@ sdc = ["constraints/bfd_slice.sdc"]
 name = "shift"
 sdc = ["constraints/bfd_slice.sdc"]
 
-# Port budgets, version 1
+# Port budgets, version 2 (version 1 had 0.65 ns for the record bus, tick,
+# reset and credit, and 0.5 ns for events)
 [[timing.port]]
 name = "rec_*"
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.52]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "tick"
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.52]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.52]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "crd_return"
 modes = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.43]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -68,8 +69,8 @@ load_ff = 5.0
 [[timing.port]]
 name = "evs_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.51]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
