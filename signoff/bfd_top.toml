@@ -40,3 +40,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the top's own scan_out bits low"
+
+# Second engine bench, written apart from the first
+[[extra_bench]]
+top = "bfd_engine_tb"
+files = ["tb/engine/bfd_engine_pkg.sv", "tb/engine/bfd_scoreboard_pkg.sv", "tb/engine/bfd_engine_tb.sv"]
+plusargs = ["+test=config", "+test=encaps", "+test=malformed", "+test=bringup", "+test=recovery", "+test=backpressure", "+test=resets", "+test=workload"]
