@@ -255,6 +255,15 @@ module bfd_top
   logic [NUM_SLICES-1:0]        evs_valid;
   logic [NUM_SLICES-1:0]        evs_ready;
 
+  // gate the slice chains with scan_en
+  // In functional mode both ends of every slice chain are held low, so the
+  // spine's long scan wires carry no functional paths to the ports.
+  logic [SLICE_CHAINS-1:0] slice_scan_in;
+  logic [SLICE_CHAINS-1:0] slice_scan_out;
+
+  assign slice_scan_in = scan_in[SLICE_CHAINS-1:0] & {SLICE_CHAINS{scan_en}};
+  assign scan_out[SLICE_CHAINS-1:0] = slice_scan_out & {SLICE_CHAINS{scan_en}};
+
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
     bfd_slice u_slice (
       .txs_data    (txs_data[s]),
@@ -277,8 +286,8 @@ module bfd_top
       .evs_valid   (evs_valid[s]),
       .evs_ready   (evs_ready[s]),
       .scan_en     (scan_en),
-      .scan_in     (scan_in[s*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-      .scan_out    (scan_out[s*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+      .scan_in     (slice_scan_in[s*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+      .scan_out    (slice_scan_out[s*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
     );
   end
 
