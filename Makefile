@@ -25,7 +25,7 @@ TOP_RTL ?= $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 SLICE = $(BUILD)/bfd_slice
 TOP = $(BUILD)/bfd_top
 
-.PHONY: slice-final top-final slice top slice-synth top-synth slice-views slice-equiv slice-early top-early \
+.PHONY: signoff slice-final top-final slice top slice-synth top-synth slice-views slice-equiv slice-early top-early \
 	check-floorplan check-floorplan-fails check-design-fails ci images clean-slice clean-top
 
 slice: $(SLICE)/6_detail.odb
@@ -147,7 +147,15 @@ runs/bfd_top_placed.png: $(TOP)/6_detail.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/6_detail.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.6 \
 	IMAGE_LEFS=$(SLICE)/views/bfd_slice.lef openroad -no_init -exit flow/image.tcl > $(TOP)/runs_image.log 2>&1
 
-run-images: runs/bfd_slice_placed.png runs/bfd_top_placed.png
+runs/bfd_slice_routed.png: $(SLICE)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SLICE)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
+	IMAGE_LEFS= openroad -no_init -exit flow/image.tcl > $(SLICE)/routed_image.log 2>&1
+
+runs/bfd_top_routed.png: $(TOP)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.6 \
+	IMAGE_LEFS=$(SLICE)/views/bfd_slice.lef openroad -no_init -exit flow/image.tcl > $(TOP)/routed_image.log 2>&1
+
+run-images: runs/bfd_slice_placed.png runs/bfd_top_placed.png runs/bfd_slice_routed.png runs/bfd_top_routed.png
 
 # Equivalence of the stitched slice netlist with the RTL
 $(SLICE)/equiv/report.json: $(SLICE)/5_stitch.odb
@@ -189,6 +197,11 @@ check-design-fails: $(SLICE)/6_detail.odb
 # Flow checks for every landing
 ci:
 	scripts/ci.sh
+
+# Every level from a clean build to GDS, through sign-off and the
+# project's checks; outside CI
+signoff:
+	scripts/signoff.sh
 
 clean-slice:
 	rm -rf $(SLICE)

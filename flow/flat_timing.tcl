@@ -65,19 +65,44 @@ set groups {
 }
 
 # Worst slack of the paths through a set of pins, or none
-proc worst_slack {delay pins} {
+proc worst_path {delay pins} {
     if {![llength $pins]} {
+        return {}
+    }
+    return [lindex [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] 0]
+}
+
+proc worst_slack {delay pins} {
+    set path [worst_path $delay $pins]
+    if {$path eq ""} {
         return none
     }
-    set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} {
+    return [format %.1f [get_property $path slack]]
+}
+
+# Clock arrival at the register at one end of a path, or none at a port
+proc clock_arrival {pin} {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
         return none
     }
-    return [format %.1f [get_property [lindex $paths 0] slack]]
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+        return [format %.1f [get_property $clock_pin arrival_max_rise]]
+    }
+    return none
+}
+
+# Launch and capture clock arrivals of the worst setup path
+proc path_clocks {pins} {
+    set path [worst_path max $pins]
+    if {$path eq ""} {
+        return {none none}
+    }
+    return [list [clock_arrival [get_property $path startpoint]] [clock_arrival [get_property $path endpoint]]]
 }
 
 set handle [open $output w]
-puts $handle "level\tinstance\tgroup\tmode\tcorner\tsetup_ps\thold_ps"
+puts $handle "level\tinstance\tgroup\tmode\tcorner\tsetup_ps\thold_ps\tlaunch_clock_ps\tcapture_clock_ps"
 if {$level eq "flat"} {
     foreach slice $slices {
         foreach {group patterns} $groups {
@@ -85,7 +110,7 @@ if {$level eq "flat"} {
             foreach pattern $patterns {
                 lappend pins {*}[get_pins -quiet $slice/$pattern]
             }
-            set line [list flat $slice $group $mode $corner [worst_slack max $pins] [worst_slack min $pins]]
+            set line [list flat $slice $group $mode $corner [worst_slack max $pins] [worst_slack min $pins] {*}[path_clocks $pins]]
             puts $handle [join $line \t]
             puts "flat: [join $line { }]"
         }
@@ -96,7 +121,7 @@ if {$level eq "flat"} {
         foreach pattern $patterns {
             lappend pins {*}[get_ports -quiet $pattern]
         }
-        set line [list slice bfd_slice $group $mode $corner [worst_slack max $pins] [worst_slack min $pins]]
+        set line [list slice bfd_slice $group $mode $corner [worst_slack max $pins] [worst_slack min $pins] {*}[path_clocks $pins]]
         puts $handle [join $line \t]
         puts "flat: [join $line { }]"
     }

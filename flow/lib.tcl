@@ -255,6 +255,7 @@ proc flow::stitch_scan_chains {band max_length} {
         }
         puts "flow: chain $chain has [llength $members] flops"
     }
+    return $chains
 }
 
 # Fail on what the flow must never carry forward: an unconstrained
@@ -379,11 +380,11 @@ proc flow::report_hold_misses {stage} {
     }
 }
 
-# Gate every scan port with scan_en behind its port buffer, so that in
-# functional mode the chains' ends are constant and the spine's long scan
-# wires carry no functional paths to the ports. Each port keeps a buffer
+# Gate the scan ports of the chains stitched here with scan_en behind
+# their port buffers, as the RTL does for the slice chains, so that in
+# functional mode the chains' ends are constant. Each port keeps a buffer
 # of its own between it and the gate.
-proc flow::gate_scan_ports {enable_port} {
+proc flow::gate_scan_ports {enable_port chains} {
     set block [ord::get_db_block]
     set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
     set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -405,6 +406,7 @@ proc flow::gate_scan_ports {enable_port} {
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction index]} continue
+        if {$index ni $chains} continue
         set net [$bterm getNet]
         set location [$bterm getBBox]
         set x [$location xMin]

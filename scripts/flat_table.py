@@ -39,7 +39,7 @@ def main():
     # Compare every instance's ports with the slice's own
     worse = []
     missing = []
-    print("instance | group | mode | corner | setup flat / alone | hold flat / alone")
+    print("instance | group | mode | corner | setup flat / alone | hold flat / alone | launch / capture clock, skew")
     for row in flat:
         key = (row["group"], row["mode"], row["corner"])
         if key not in own:
@@ -59,7 +59,9 @@ def main():
             cells.append(f"{flat_slack:.1f} / {alone_slack:.1f}")
             if alone_slack - flat_slack > LIMIT_PS:
                 worse.append((row["instance"],) + key + (check, alone_slack - flat_slack))
-        print(f"{row['instance']} | {row['group']} | {row['mode']} | {row['corner']} | {cells[0]} | {cells[1]}")
+        launch, capture = value(row.get("launch_clock_ps", "none")), value(row.get("capture_clock_ps", "none"))
+        clocks = "none" if launch is None or capture is None else f"{launch:.1f} / {capture:.1f}, {capture - launch:+.1f}"
+        print(f"{row['instance']} | {row['group']} | {row['mode']} | {row['corner']} | {cells[0]} | {cells[1]} | {clocks}")
 
     for item in missing:
         print(f"FAIL no matching figure for {item}")

@@ -1,5 +1,5 @@
 # bfd_top: the engine, its slices around the dispatch spine
-include = "signoff/bfd_top.limits.toml"
+include = ["signoff/bfd_top.limits.toml", "signoff/bfd_top_power.toml"]
 design = "designs/bfd_top.json"
 
 [files]
@@ -40,6 +40,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties the top's own scan_out bits low"
+
+# The slice's two lowest byte qualifiers are constant 1, so its timing
+# view gives them no arc from the clock
+[[crossing]]
+scheme = "static"
+from = ["g_slice[*].u_slice.txs_keep"]
+to = ["u_tx_merge.g_column[*].u_node.main_beat", "u_tx_merge.g_column[*].u_node.skid_beat"]
+reason = "txs_keep[1:0] of every slice are tied to 1 (every frame that a slice sends has an even length, interface specification, Transmit frames), so the view has no clock arc for them; the other bits are timed"
 
 # Second engine bench, written apart from the first
 [[extra_bench]]

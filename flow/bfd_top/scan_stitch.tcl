@@ -4,8 +4,8 @@ source [file dirname [info script]]/setup.tcl
 flow::read_timing $block_libs
 flow::open_stage 4_global
 
-flow::stitch_scan_chains $scan_band $scan_max_length
-flow::gate_scan_ports scan_en
+set chains [flow::stitch_scan_chains $scan_band $scan_max_length]
+flow::gate_scan_ports scan_en $chains
 flow::read_constraints $constraints
 flow::check_design -legal 0
 flow::save_stage 5_stitch
