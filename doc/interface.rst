@@ -956,7 +956,8 @@ item issues at R4 when all of these hold:
 
 * it is at the head of the buffer, and its R1 was at least 3 edges earlier,
 * at least 4 edges have passed since the previous issue,
-* for a record or a STATE item, an event entry is free (see `Event path`_),
+* for a record or a STATE item, an event entry is free (see `Event path`_) and the
+  timer wheel's re-arm queue holds at most one re-arm (see `Timer wheel`_),
 * for a configuration item, the slice has room for its response.
 
 An expiry has three stages. E1 is the edge that reads the state word, E2 = E1 + 1
@@ -964,8 +965,8 @@ registers it, and E3 = E1 + 2 decides and loads the result into a one-entry writ
 The write buffer completes ``next_tx`` and ``armed_slot`` on the two edges after E3, so
 the word is complete at E1 + 4. The buffer writes the word back (and issues the
 expiry's re-arm) on the first edge after E1 + 4 that no issue owns. An expiry reads on an
-edge that no issue owns and that does not drain the write buffer, at most once every 4
-cycles. When records arrive faster than one every 4 cycles the slice completes one
+edge that no issue owns and that does not drain the write buffer, while the re-arm queue
+holds at most one re-arm, and at most once every 4 cycles. When records arrive faster than one every 4 cycles the slice completes one
 receive and one expiry every 4 cycles.
 
 An issue of a record or a STATE item for session s is held while an expiry of s has read
