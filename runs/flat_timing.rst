@@ -1,0 +1,58 @@
+Flat timing of the engine (F0 to F2)
+====================================
+
+``make flat-timing`` links the routed top and the routed slice as one hierarchy, reads the top's SPEF and
+one copy of the slice's SPEF per instance (``read_spef -path``), and times every mode at SS and FF, one
+corner a session. The slice alone is timed the same way with its own constraints. ``scripts/flat_table.py``
+then compares, for each instance, port group (record, credit, transmit, event, scan), mode and corner, the
+worst slack of the paths through the instance's pins with the slice's own slack at those ports, and fails
+when one is more than 20 ps worse. It also gives the clock arrival at the registers at both ends of each
+worst path. The parasitics come from the kit's extraction rules, which sign-off also uses for both corners.
+
+F0: views without a clock tree
+------------------------------
+
+The first flat run missed setup by 739 ps and hold by 205 ps. The slice views had been written while the
+constraints still saw an ideal clock, so their clock tree path was 0 ps, and the top's tree clocked the
+slices about 300 ps late. The views are now written with the built tree (insertion 332 to 382 ps at SS).
+The next run missed by 528 ps on one kind of path: the last flop of a slice scan chain, through the
+spine, to the top's ``scan_out`` port in functional mode. The top's scan ports are now gated by
+``scan_en``, so in functional mode those ends are constant.
+
+F1 and F2: budget versions 1 and 2
+----------------------------------
+
+F1 ran the slice built with budget version 1 and the top built on its views. Every slice port path was
+within 20 ps of the slice's own slack, and all but one were better flat than alone. The worst flat port
+paths were +44.2 ps setup at SS and +39.2 ps hold (shift, FF).
+
+Version 2 follows from F1. Records, ticks and resets reached the slice pins at least 185 ps inside their
+650 ps budget on every instance, and credits 275 ps inside theirs, so version 2 gives them 520 ps and
+430 ps, keeping 50 ps of that in hand. Events came up to 3.4 ps later than the slice alone assumed, so
+their budget grows from 500 ps to 510 ps. The transmit stream kept at least 23 ps and the scan ports far
+more, and they stay. Both versions stand in ``constraints/bfd_slice.sdc`` (``SLICE_BUDGET=1`` selects the
+first); the flow and sign-off use version 2. F2 rebuilt both levels with version 2.
+
+The table gives, per instance, the least margin of flat slack over the slice's own slack at any port group
+(positive: flat is better), in ps:
+
+============ ========= ========= ========= ========= ========= ========= ========= =========
+Instance     F1 func SS          F1 func FF          F2 func SS          F2 func FF
+------------ ------------------- ------------------- ------------------- -------------------
+\            setup     hold      setup     hold      setup     hold      setup     hold
+============ ========= ========= ========= ========= ========= ========= ========= =========
+g_slice[0]   +74.4     +90.5     +281.1    +36.0     +13.0     +116.3    +250.6    +62.1
+g_slice[1]   +38.4     +91.9     +263.8    +35.8     +7.2      +99.4     +245.6    +40.1
+g_slice[2]   +31.9     +107.6    +252.4    +53.5     +47.4     +76.6     +271.6    +37.0
+g_slice[3]   -3.4      +93.5     +247.9    +47.0     +72.2     +54.3     +287.3    +27.4
+g_slice[4]   +115.9    +97.0     +253.3    +44.0     +49.4     +61.5     +251.9    +34.8
+g_slice[5]   +71.7     +89.2     +233.3    +32.8     +50.5     +47.4     +261.6    +27.4
+============ ========= ========= ========= ========= ========= ========= ========= =========
+
+In shift mode the least margins were +73.0 to +553.9 ps (setup, SS) and +8.0 to +116.3 ps (hold) in F2.
+The worst flat slack of any path in F2 was +24.4 ps setup (SS, inside a slice) and +12.4 ps hold (FF).
+Clock arrivals at the two ends of the worst port paths differed by -18.2 to +24.9 ps.
+
+F1 and F2 were run before the slice chains' scan gating moved from the stitch into the top's RTL, which
+leaves the same gates in the same place. The scan port group has no flat figure in functional mode, since
+the gates hold those paths constant.
