@@ -24,13 +24,24 @@ module sl_lookup
 );
 
   // enable the checks after a reset
-  // A random start state can hold any value in the staged reset, so the
-  // checks wait for a mark that only the reset writes.
+  // From a random start state the staging flops can pulse the staged reset for a
+  // few edges before the real reset arrives, while the record bus still carries
+  // values from that state. The mark counts low edges behind a fixed prefix and is
+  // complete only after the minimum reset of 8 edges, so such a pulse opens no check.
+  localparam logic [11:0] MARK_PREFIX = 12'hA5C;
+  localparam logic [15:0] MARK_DONE   = {MARK_PREFIX, 4'd8};
+
   logic [15:0] reset_mark;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_mark <= 16'hA5C3;
+    if (!rst_n) begin
+      if (reset_mark[15:4] != MARK_PREFIX)
+        reset_mark <= {MARK_PREFIX, 4'd1};
+      else if (reset_mark[3:0] < 4'd8)
+        reset_mark <= reset_mark + 16'd1;
+    end else if (reset_mark != MARK_DONE) begin
+      reset_mark <= 16'd0;
+    end
   end
 
   // decode the arriving item
@@ -269,7 +280,7 @@ module sl_lookup
   // check the bus rule after configuration items
   // A read at R2 on the edge of an R3 write would have to share the single port.
   always_ff @(posedge clk) begin
-    if (rst_n && reset_mark == 16'hA5C3) begin
+    if (rst_n && reset_mark == MARK_DONE) begin
       assert (!(item_read && write_pending))
         else $error("hash read collides with the write of the item ahead");
       assert (!(init_busy && (item_valid || stage_valid)))
