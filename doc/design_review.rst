@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan.
-Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A
-second set of cases, found by reading the plan against the requirements, was taken in the same way. The
+The plan's review gave the findings below, each with a failing case, and the plan was fixed before the
+RTL was written. A second set of cases, found by reading the plan against the requirements, was taken in
+the same way. The
 last column names the test or run that covers each fix; a fix whose test does not pass yet is listed
 under "Open" at the end.
 
@@ -130,16 +130,18 @@ Budgets
      - Each slice has 1,216 SRAM inputs with 55 ps hold at every corner. A flop's clock-to-output at FF is
        about 26 ps short, so 2 to 4 hold buffers each would add 2,400 to 6,000 cells per slice.
      - medium
-     - The SRAM clock pins sit on a branch about 40 ps later than the registers that drive them, and the
-       cell count as placed is reported beside the synthesis count.
-     - Hold-buffer count per slice in the run table after the first routed slice.
+     - The SRAM clock pins sit on a branch about 40 ps earlier than the registers that drive them, and
+       the cell count as placed is reported beside the synthesis count. The plan put the branch 40 ps
+       later, which adds to the hold that the SRAM inputs need, so the sign is turned.
+     - Runs R1 and R2: the SRAM clocks arrive 27 to 40 ps before the mean register at FF, and no SRAM
+       input misses hold before repair.
    * - B2
      - Between the top's east-edge scan ports and a slice's scan pins lie 100 to 700 um of spine wire
        (70 to 500 ps), so equal scan budgets at both levels put every instance's shift paths that much
        below the slice's own slack.
      - medium
      - The slice's scan budget is 3.7 ns against the top's 3.0 ns.
-     - First flat run, per-instance table in shift mode.
+     - Flat runs F1 and F2, per-instance table in shift mode.
    * - B3
      - Four macro columns 133.4 um wide with three 20 um channels need 193.4 um against a 190 um slice.
      - low
@@ -152,13 +154,14 @@ Budgets
      - medium
      - ``rec_`` is centred on every slice edge, the bank sits at the mean of the eight groups, and the
        budget derivation uses 320 um with about 150 ps of margin.
-     - First flat run, record-bus slack per instance.
+     - Flat runs F1 and F2, record-bus slack per instance.
    * - B5
      - The west half of a 36 um spine carries about 900 east-west wires, about 94% of its M4 and M6
        tracks.
      - medium
      - A 45 um spine, which the 3:1 outline with 192 um slices gives.
-     - Top global-route overflow and congestion map in the first full pass.
+     - Top global route of run R3: no overflow beyond the adjusted capacity that free tracks did not
+       absorb, and a clean detailed route.
 
 Second set of cases
 -------------------
@@ -208,10 +211,10 @@ placed and the first routed runs.
 Open
 ----
 
-* B1: the trial clock tree put the SRAM clock pins about 85 ps after their drivers at FF, not about 40 ps,
-  and the hold-buffer count per slice is not yet measured on a routed slice.
-* B2, B4: the first flat run has not been made.
-* B5: the top's global route has not been run.
-* O1, L1: the slice bench runs ``+test=hazard`` and ``+test=flood`` fail (listed in ``signoff/pending``).
+* B1: hold repair still inserts about 6,000 buffers per slice (run R2), on scan inputs and other paths
+  rather than on SRAM inputs. Chains stitched by location cross clock-gate branches whose clocks arrive up
+  to 45 ps apart; stitching by clock-tree leaf is not done.
 * L5: whether ``+test=basic`` sends the 128-byte template itself was not checked.
-* The spine was sized at 45 um for four slice columns, and was not re-derived for three.
+* The spine was sized at 45 um for four slice columns, and was not re-derived for three. Run R3 routed it
+  without overflow.
+* The top's drop at the plan's feed points is not yet signed off (run R4).

@@ -23,12 +23,12 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M5} -max_columns 1
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -dont_use_vias {.*widePWR.*} -min_width_layers {M7}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Slices: via stacks from the M9 straps down to their M6 supply pins
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells bfd_slice -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch {0.114 0.114} -dont_use_vias {.*widePWR.*} -min_width_layers {M7}
 
 pdngen
 flow::save_stage 2_pdn
