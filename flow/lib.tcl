@@ -478,3 +478,22 @@ proc flow::gate_scan_ports {enable_port chains} {
     global_connect
     puts "flow: $count scan ports gated by $enable_port"
 }
+
+# Keep every port buffer through repair, which would otherwise take out
+# a buffer between a port and a single gate
+proc flow::keep_port_buffers {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                incr count
+            }
+        }
+    }
+    puts "flow: $count port buffers kept"
+}

@@ -183,5 +183,6 @@ global_placement -density $place_density -timing_driven
 # Give every port a buffer of its own, so that the block's edge has a
 # known load and drive
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+flow::keep_port_buffers
 flow::check_design -stitched 0 -legal 0
 flow::save_stage 4_global

@@ -6,6 +6,7 @@ flow::open_stage 4_global
 
 set chains [flow::stitch_scan_chains $scan_band $scan_max_length]
 flow::gate_scan_ports scan_en $chains
+flow::keep_port_buffers
 flow::read_constraints $constraints
 flow::check_design -legal 0
 flow::save_stage 5_stitch
