@@ -9,6 +9,8 @@ import sys
 
 # Plan targets
 UTILIZATION = (0.45, 0.60)
+# Stacked SRAMs stand eight rows apart, a whole number of M4 tracks
+STACK_GAP_UM = 2.16
 MACRO_HALO_UM = 2.0
 CHANNEL_UM = (25.0, 29.0)
 CHAIN_MAX = 600
@@ -136,10 +138,10 @@ def check_placement(design, sizes):
             fault(f"SRAM {name} is {component[3]}, the plan has {ORIENTATIONS[key]}")
     boxes = {n: box(c, sizes) for n, c in macros.items()}
     for name, bounds in boxes.items():
-        below = [b for other, b in boxes.items() if other != name and abs(b[3] - bounds[1]) < 0.01
+        below = [b for other, b in boxes.items() if other != name and abs(bounds[1] - b[3] - STACK_GAP_UM) < 0.01
                  and b[0] < bounds[2] and bounds[0] < b[2]]
         if abs(bounds[1] - core[1]) > 0.01 and not below:
-            fault(f"SRAM {name} neither stands on the south core edge nor on another SRAM")
+            fault(f"SRAM {name} neither stands on the south core edge nor {STACK_GAP_UM} um above another SRAM")
 
     # Columns, by x extent of the SRAMs that overlap
     spans = sorted((box(c, sizes)[0], box(c, sizes)[2]) for c in macros.values())

@@ -77,3 +77,20 @@ flat-timing-fails:
 		python3 scripts/flat_table.py tests/cases/flat_slice_alone.tsv -- tests/cases/flat_slow_instance.tsv)
 
 .PHONY: flat-timing flat-timing-fails
+
+# Top DRC markers that lie inside the SRAMs nested in the slices, which
+# the top's sign-off run reads as empty cells
+DRC_REPORT ?= build/signoff/bfd_top/drc/violations.txt
+DRC_NESTED_RULES ?= M4.W.3
+SRAM_VIEW_LEFS = $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
+
+check-drc-nested:
+	python3 scripts/drc_in_black_boxes.py $(DRC_REPORT) --top-def $(TOP)/final.def --slice-def $(SLICE)/final.def \
+		--lef $(SRAM_VIEW_LEFS) $(SLICE_LEF) --rule $(DRC_NESTED_RULES)
+
+check-drc-nested-fails:
+	$(call check_refuses,nested DRC markers,FAIL M4.W.3 marker,\
+		python3 scripts/drc_in_black_boxes.py tests/cases/drc_markers_outside_srams.txt --top-def $(TOP)/final.def \
+		--slice-def $(SLICE)/final.def --lef $(SRAM_VIEW_LEFS) $(SLICE_LEF) --rule M4.W.3)
+
+.PHONY: check-drc-nested check-drc-nested-fails

@@ -47,7 +47,7 @@ step top-signoff signoff_pass signoff/bfd_top.toml -j "$jobs"
 
 # the project's own checks on the layout and the RTL
 step flat-timing make flat-timing
-for target in check-floorplan check-slvt check-utilization check-channels latency xcheck scan-slice scan-top; do
+for target in check-floorplan check-slvt check-utilization check-channels check-drc-nested check-drc-nested-fails latency xcheck scan-slice scan-top; do
   step "$target" make "$target"
 done
 
