@@ -47,7 +47,10 @@ def main():
     boxes = [name for name in masters if any(name.startswith(box) for box in args.black_box)]
     print(f"gds: {len(masters)} masters, {len(boxes)} black boxes ({', '.join(sorted(boxes))})")
 
-    layout.write(args.out)
+    # Write no time stamps, so that the same layout gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: wrote {args.out}")
     return 0
 
