@@ -11,28 +11,32 @@ Hand-off views
 --------------
 
 The views below are built under ``build/flow/`` and none is kept in the repository, because every one is
-rebuilt from the sources. ``make slice-views`` writes the slice abstract and its Liberty views. The GDS,
-netlist and parasitics of both levels come from the routed databases, which are not built yet, so those
-rows are still open.
+rebuilt from the sources. ``make slice-final slice-views`` writes the slice's routed views and its
+abstract, and ``make top-final`` the engine's.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Slice
-     - Engine
+     - Slice (``build/flow/bfd_slice/``)
+     - Engine (``build/flow/bfd_top/``)
    * - Abstract
-     - ``bfd_slice.lef`` (built)
-     - open
+     - ``views/bfd_slice.lef``
+     - not written
    * - Timing
-     - ``bfd_slice_{ss,tt,ff}.lib`` (built)
-     - open
-   * - Layout, netlist, parasitics
-     - open
-     - open
+     - ``views/bfd_slice_{ss,tt,ff}.lib``
+     - not written
+   * - Layout
+     - ``final.gds``, ``final.def``
+     - ``final.gds`` (slices from their own GDS), ``final.def``
+   * - Netlist, parasitics
+     - ``final.v``, ``final.spef``
+     - ``final.v``, ``final.spef``
    * - Constraints
      - ``constraints/bfd_slice.sdc``
      - ``constraints/bfd_top.sdc``
+
+The SRAMs have no layout in the kit, so they stand in both GDS files as black boxes with their LEF pins.
 
 Each Liberty view of the slice is written in a session of its own with one corner loaded, from the
 constraints without ``set_driving_cell``, so that the fast view carries the fast clock-to-output and the
@@ -54,7 +58,7 @@ Block outline and pins
      - M1 to M6
      - M6 straps, ``VDD`` and ``VSS``
    * - ``bfd_top``
-     - derived from the slice (see the run records)
+     - 765.72 x 338.85 (six slices)
      - M1 to M7
      - M9 straps, fed under pads
 
@@ -80,7 +84,15 @@ Scan
 
 Scan uses muxed-D flops in chains of at most 600 flops, stitched by location. Each slice has 19 chains and
 the engine 14 of its own, so ``scan_in`` and ``scan_out`` are ``NUM_SLICES`` x 19 + 14 bits wide. Hold
-``scan_en`` at 0 in functional mode. Clock gates pass the clock while ``scan_en`` is 1.
+``scan_en`` at 0 in functional mode. Clock gates pass the clock while ``scan_en`` is 1. Every ``scan_in``
+and ``scan_out`` port of the engine is gated by ``scan_en``, so in functional mode the outputs are 0 and
+the inputs are not read.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``e0ac0fe``. A later change to ``rtl/`` needs a reason from a sign-off
+report, a review finding or a failing test, given in its commit message.
 
 Port budgets
 ------------
@@ -90,9 +102,11 @@ and on ``rst_n``, 550 ps out and 400 ps in on the event port, 400 ps in on ``tic
 in shift mode. Every budget counts from the mean clock arrival at the registers behind the port, with a
 ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 
-The slice carries its own budgets, which hold in every one of its placements. The first version is in the
-plan. The second, revised from the first flat timing run, will stand beside it with a reason for each
-change.
+The slice carries its own budgets, which hold in every one of its placements. Version 1 is the plan's.
+Version 2, revised from the first flat timing run, gives records, ``tick`` and ``rst_n`` 520 ps in,
+``crd_return`` 430 ps out, the event port 510 ps, the transmit stream 500 ps and scan 3.7 ns in shift mode.
+Both stand in ``constraints/bfd_slice.sdc``, and version 2 is the one built and signed off (run record
+``runs/flat_timing.rst``).
 
 Power
 -----

@@ -79,6 +79,58 @@ fill. A dash is a figure that the stage does not give.
      - 1
      - about 4,000 hold buffers
      - `placement.rst`
+   * - R1
+     - slice
+     - routed, first whole sign-off
+     - +21.1 (own extraction)
+     - 0
+     - +3.3
+     - none
+     - 82 V1.S.3, 1 router
+     - about 4,900 hold buffers
+     - ``layout.rst``
+   * - R2
+     - slice
+     - routed, ECO, whole sign-off (SIGNOFF PASS)
+     - +33.4
+     - 0
+     - +10.4
+     - none
+     - 0
+     - 37,459 synthesized, 46,911 placed
+     - ``layout.rst``, ``signoff_bfd_slice.txt``
+   * - R3
+     - top
+     - routed against the slice views
+     - +58.3 (own extraction)
+     - 0
+     - +11.9
+     - none
+     - 0 (router)
+     - 42,517 placed
+     - ``layout.rst``
+   * - F1
+     - flat
+     - top with six slices, budget version 1
+     - +44.2 worst port path
+     - \-
+     - +39.2 worst port path
+     - \-
+     - \-
+     - \-
+     - ``flat_timing.rst``
+   * - F2
+     - flat
+     - top with six slices, budget version 2
+     - +24.4 (inside a slice)
+     - 0
+     - +12.4
+     - \-
+     - \-
+     - \-
+     - ``flat_timing.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
-placed databases of run P2.
+placed databases of run P2, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from the routed
+databases of runs R2 and R3. Figures marked "own extraction" come from the flow's extraction with the
+kit's rules; the others are sign-off's.

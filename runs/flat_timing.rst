@@ -53,6 +53,14 @@ In shift mode the least margins were +73.0 to +553.9 ps (setup, SS) and +8.0 to 
 The worst flat slack of any path in F2 was +24.4 ps setup (SS, inside a slice) and +12.4 ps hold (FF).
 Clock arrivals at the two ends of the worst port paths differed by -18.2 to +24.9 ps.
 
-F1 and F2 were run before the slice chains' scan gating moved from the stitch into the top's RTL, which
-leaves the same gates in the same place. The scan port group has no flat figure in functional mode, since
-the gates hold those paths constant.
+F1 and F2 were run before the slice chains' scan gating moved from the stitch into the top's RTL. The
+scan port group has no flat figure in functional mode, since the gates hold those paths constant.
+
+F3: the signed-off layouts
+--------------------------
+
+F3 timed the slice of sign-off run R2 and the top of run R4 (commit ``ab2c805``). Every slice port path was
+within 20 ps of the slice's own slack. The least margins per instance were +3.6 to +60.4 ps (setup, func
+SS), +17.2 to +64.5 ps (hold, func SS), +21.2 to +30.8 ps (hold, func FF) and -12.3 ps at worst (setup,
+shift SS, ``g_slice[1]``). The worst flat slack of any path was +22.9 ps setup (SS) and +10.6 ps hold
+(FF), and the clock arrivals at the two ends of the worst port paths differed by -46.2 to +44.7 ps.

@@ -75,8 +75,28 @@ explained.
 R4: top sign-off
 ----------------
 
-The first whole top run stopped at its gate-level simulations: the engine bench fails on the synthesized
-and the final netlist from every start state (responses and events missing after the first 40,000 cycles),
-so ``gatesim``, ``power`` and ``ir`` failed. Equivalence and ``rtl`` failed only on the slice scan inputs,
-which the stitch then gated outside the RTL. Lock, design, bench, coverage, placement, grid, structure,
-macros, parasitics, corners, slack, LVS, routing and the timing checks passed.
+The first whole top run failed its gate-level simulations: the engine bench failed on the synthesized and
+the final netlist from every start state. The cause was the bench, which wrote the receive pins from a class
+method; Verilator does not then wake a continuous assignment of the netlist, so the registers sampled the
+previous beat. The bench now drives the pins from module scope. Gate-level runs also fired a slice
+assertion after a short reset pulse at power-up, which the assertions now ignore. Equivalence failed on
+the slice scan inputs that the stitch had gated outside the RTL; the gating moved into the RTL.
+
+The second run failed ``electrical``, ``ir``, ``drc`` and ``record``:
+
+* 24 scan inputs met their gate with no buffer, because repair had taken the port buffers out. Port
+  buffers are now kept through repair.
+* The drop at the slice pins was 6.86% against 2%. Sign-off loads each slice as one node on one of its
+  M6 supply straps, so the slice's current enters through the via stacks on that strap; with M9 every
+  20 um and three-cut stacks that was about 0.7 ohm. The mesh now has M8 and M9 every 10 um and stacks
+  of three by four cuts.
+* ``M4.W.3``: 12,959 markers, every one inside one of the 42 SRAMs nested in the slices
+  (``make check-drc-nested``). The SRAMs are empty cells in the slice GDS; sign-off reads them with their
+  LEF pins at the slice level, where ``drc`` passes, but not inside a hardened block at the top, so the
+  supply via pads on the SRAMs' 0.096 um supply bars are judged alone. This stands as a ``tool:`` row in
+  ``signoff/pending``.
+
+The third run (commit ``ab2c805``) passed every check but ``drc`` (13,585 ``M4.W.3`` markers, all inside
+the SRAMs) and ``levels``, because the slice GDS had been written again with a new time stamp after the
+slice's own run. The GDS is now written without time stamps, and the slice's whole run was repeated on
+it (SIGNOFF PASS). The figures of the last whole top run are in ``signoff_bfd_top.txt``.
