@@ -217,4 +217,5 @@ Open
 * L5: whether ``+test=basic`` sends the 128-byte template itself was not checked.
 * The spine was sized at 45 um for four slice columns, and was not re-derived for three. Run R3 routed it
   without overflow.
-* The top's drop at the plan's feed points is not yet signed off (run R4).
+* The top's drop at the plan's feed points is not signed off: run R4 reads 6.24% against 2.0% with each
+  slice's current entering the grid at the slice's centre line (listed in ``signoff/pending``).

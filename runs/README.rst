@@ -109,6 +109,16 @@ fill. A dash is a figure that the stage does not give.
      - 0 (router)
      - 42,517 placed
      - ``layout.rst``
+   * - R4
+     - top
+     - routed, ECO, whole sign-off (fails ``drc`` and ``ir``, both listed)
+     - +28.8
+     - 0
+     - +13.3
+     - none
+     - 13,585 M4.W.3, all inside nested SRAMs
+     - 29,567 synthesized, 44,336 placed
+     - ``layout.rst``, ``signoff_bfd_top.txt``
    * - F1
      - flat
      - top with six slices, budget version 1
@@ -125,6 +135,16 @@ fill. A dash is a figure that the stage does not give.
      - +24.4 (inside a slice)
      - 0
      - +12.4
+     - \-
+     - \-
+     - \-
+     - ``flat_timing.rst``
+   * - F3
+     - flat
+     - the layouts of R2 and R4
+     - +22.9 (inside a slice)
+     - 0
+     - +10.6
      - \-
      - \-
      - \-

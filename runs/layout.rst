@@ -96,7 +96,14 @@ The second run failed ``electrical``, ``ir``, ``drc`` and ``record``:
   supply via pads on the SRAMs' 0.096 um supply bars are judged alone. This stands as a ``tool:`` row in
   ``signoff/pending``.
 
-The third run (commit ``ab2c805``) passed every check but ``drc`` (13,585 ``M4.W.3`` markers, all inside
-the SRAMs) and ``levels``, because the slice GDS had been written again with a new time stamp after the
-slice's own run. The GDS is now written without time stamps, and the slice's whole run was repeated on
-it (SIGNOFF PASS). The figures of the last whole top run are in ``signoff_bfd_top.txt``.
+The third run (commit ``ab2c805``) failed ``drc`` (13,585 ``M4.W.3`` markers, all inside the SRAMs) and
+``levels``, because the slice GDS had been written again with a new time stamp after the slice's own run.
+Its ``ir`` passed only because, without a judged slice run, the slices' power was left out (15.4 mW in
+all). The GDS is now written without time stamps, and the slice's whole run was repeated on it (SIGNOFF
+PASS).
+
+The fourth run, on the same layout, passed ``levels`` and counted the slices' power (268.9 mW). It
+failed ``drc`` as above and ``ir``: 6.24% (VDD) and 5.50% (VSS). The current file shows each slice's
+current entering the grid along one line of nodes at the slice's centre, so the denser mesh lowered the
+figure only from 6.86%. Setup slack was +28.8 ps and hold +13.3 ps. The check lines are in
+``signoff_bfd_top.txt``.
