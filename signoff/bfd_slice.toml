@@ -2,10 +2,14 @@
 include = "signoff/bfd_slice.limits.toml"
 design = "designs/bfd_slice.json"
 
+# layout build folder (another with -D build=FOLDER)
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/bfd_slice/synth/synth.v"
-def = "build/flow/bfd_slice/final.def"
-gds = "build/flow/bfd_slice/final.gds"
+synth = "$build/bfd_slice/synth/synth.v"
+def = "$build/bfd_slice/final.def"
+gds = "$build/bfd_slice/final.gds"
 
 # SRAMs with the project's own models
 [[macro]]

@@ -2,17 +2,21 @@
 include = ["signoff/bfd_top.limits.toml", "signoff/bfd_top_power.toml"]
 design = "designs/bfd_top.json"
 
+# layout build folder (another with -D build=FOLDER)
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/bfd_top/synth/synth.v"
-def = "build/flow/bfd_top/final.def"
-gds = "build/flow/bfd_top/final.gds"
+synth = "$build/bfd_top/synth/synth.v"
+def = "$build/bfd_top/final.def"
+gds = "$build/bfd_top/final.gds"
 
 # The hardened slice, by its placed abstract
 [[macro]]
 name = "bfd_slice"
-lef = "build/flow/bfd_slice/views/bfd_slice.lef"
-gds = "build/flow/bfd_slice/final.gds"
-lib = { slow = "build/flow/bfd_slice/views/bfd_slice_ss.lib", typical = "build/flow/bfd_slice/views/bfd_slice_tt.lib", fast = "build/flow/bfd_slice/views/bfd_slice_ff.lib" }
+lef = "$build/bfd_slice/views/bfd_slice.lef"
+gds = "$build/bfd_slice/final.gds"
+lib = { slow = "$build/bfd_slice/views/bfd_slice_ss.lib", typical = "$build/bfd_slice/views/bfd_slice_tt.lib", fast = "$build/bfd_slice/views/bfd_slice_ff.lib" }
 
 # SRAMs inside the slices, with the project's own models
 [[macro]]
