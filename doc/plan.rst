@@ -23,13 +23,18 @@ Levels
    * - slice
      - ``bfd_slice``
      - ``g_slice[0].u_slice`` to ``g_slice[5].u_slice``
-     - 24,000
+     - 37,500
      - 7 SRAMs
    * - top
      - ``bfd_top``
      - 1
-     - 14,000
+     - 29,600
      - 6 slices (42 SRAMs)
+
+The planned cells are the sizes from the first synthesis. The requirements estimated 24,000 cells for a
+slice and 14,000 for the top, and the locked sizes of the sign-off settings (48,000 and 28,000) are twice
+these on purpose, because synthesis settings alone move a count by about half. The size check allows 1.5
+times the locked size, so both levels are inside it.
 
 The slice count is the parameter ``NUM_SLICES`` of ``bfd_top`` (planned 8, allowed 6 to 8), with 256
 sessions in each slice. It is set once, after the first synthesis, to the value that brings the total
