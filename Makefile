@@ -210,3 +210,4 @@ clean-top:
 	rm -rf $(TOP)
 
 include scripts/checks.mk
+include scripts/handoff.mk
