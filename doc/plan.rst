@@ -198,13 +198,17 @@ Top
 
 The top was planned at about 897 x 299 um (3:1) for four slice columns. A west region of about 93 um
 holds the receive and transmit pin registers, ``rx_parse``, ``cfg_parse``, ``rx_hash`` and the transmit
-output stage. East of it, three columns of slices sit on each side of a 45 um spine. On the grids of the
-sites and the M5 tracks that gives 93.312 + 2 x 228.096 + 216.216 = 765.72 um by 2 x 146.88 + 45.09 =
-338.85 um, about 2.26:1, with 11.88 um channels. The plan's 3:1 held only for four columns. The south row is placed R0 and the north row MX, so that both face the spine with one pin order.
+output stage. East of it, three columns of slices sit on each side of a 40.5 um spine. On the grids of the
+sites and the M5 tracks that gives 93.312 + 2 x 228.096 + 216.216 = 765.72 um by 2 x 146.88 + 40.50 =
+334.26 um, about 2.29:1, with 11.88 um channels. The plan's 3:1 held only for four columns. The south row is placed R0 and the north row MX, so that both face the spine with one pin order.
 The channels between columns are 12 um, and the slices are flush with the die's north and south edges.
 The spine carries the record bus both ways from the bank at its centre, one transmit stream and one event
-chain westward between the column nodes, and the scan wires to the east edge. Its west half carries about
-900 east-west wires on M2, M4 and M6, which is why it is 45 um and not narrower.
+chain westward between the column nodes, and the scan wires to the east edge. The spine was planned at 45 um for about 900
+east-west wires in the west half of four columns. With three columns the routed engine carries up to
+1,357 wires across one cut of it on M2, M4 and M6, and the global router keeps half of M2 and a fifth of
+M4 and M6 in reserve, which leaves 40.4 usable tracks per um. The busiest cut therefore needs 33.6 um,
+and 40.5 um (150 rows) routes with no edge short of tracks while 37.5 um uses most of the router's
+reserve.
 
 Clocking
 --------

@@ -14,10 +14,10 @@ set block_libs [dict create ss $slice_views/bfd_slice_ss.lib ff $slice_views/bfd
 # Outline. The floorplan derives the die from the slice abstract and the
 # number of bfd_slice instances. The west region holds the receive and
 # transmit pin registers and the parsers, and the spine between the two
-# slice rows carries about 900 east-west wires in its west half on M2, M4
-# and M6.
+# slice rows carries up to about 1,360 east-west wires on M2, M4 and M6.
+# Its 150 rows leave the router its reserve on M2 and M4 (runs/spine.rst).
 set west_region 93.312
-set spine_height 45.09
+set spine_height 40.50
 set channel_limit 12.0
 set slice_halo 1.0
 
