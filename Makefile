@@ -211,3 +211,4 @@ clean-top:
 
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/ir.mk
