@@ -116,6 +116,13 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/gds.py
 
 top-final: $(TOP)/final.gds
 
+# Feed points of the top's supply under the chip's pads, for sign-off's
+# drop analysis, from the routed top (a committed, generated file)
+top-power: $(TOP)/final.def
+	python3 scripts/feed_points.py $< --out signoff/bfd_top_power.toml
+
+.PHONY: top-power
+
 # Slice abstract for the top, one session a corner, from a driving-cell
 # free SDC, timed with the extracted parasitics
 $(SLICE)/views/bfd_slice_%.lib: $(SLICE)/final.def flow/bfd_slice/views.tcl

@@ -94,3 +94,9 @@ check-drc-nested-fails:
 		--slice-def $(SLICE)/final.def --lef $(SRAM_VIEW_LEFS) $(SLICE_LEF) --rule M4.W.3)
 
 .PHONY: check-drc-nested check-drc-nested-fails
+
+# The verdict of make signoff must refuse a run that is open on a row
+# other than a 'tool:' row
+.PHONY: verdict-fails
+verdict-fails:
+	$(call check_refuses,verdict,verdict: FAIL 1 open items,python3 scripts/verdict.py tests/cases/signoff_open_other.json)

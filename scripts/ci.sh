@@ -66,6 +66,7 @@ check check-slvt-fails make check-slvt-fails
 check check-utilization-fails make check-utilization-fails
 check check-channels-fails make check-channels-fails
 check flat-timing-fails make flat-timing-fails
+check verdict-fails make verdict-fails
 
 # collect the sign-off checks
 for level in bfd_slice bfd_top; do

@@ -29,25 +29,29 @@ step() {
   fi
 }
 
-# pass only on SIGNOFF PASS, read from the run's report
-signoff_pass() {
+# pass on SIGNOFF PASS, or on SIGNOFF OPEN where every open item is a
+# 'tool:' row, whose own check runs below; read from the run's report
+signoff_closed() {
   local name
   name=$(basename "$1" .toml)
   signoff run "$@"
-  python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/$name/report.json'))['verdict'] != 'PASS')"
+  python3 scripts/verdict.py "build/signoff/$name/report.json"
 }
 
 # the slice to GDS and its views, then its sign-off
 step slice-layout make slice-final slice-views
-step slice-signoff signoff_pass signoff/bfd_slice.toml -j "$jobs"
+step slice-signoff signoff_closed signoff/bfd_slice.toml -j "$jobs"
 
 # the top against the slice's views, then its sign-off
 step top-layout make top-final
-step top-signoff signoff_pass signoff/bfd_top.toml -j "$jobs"
+step top-power make top-power
+step top-signoff signoff_closed signoff/bfd_top.toml -j "$jobs"
 
-# the project's own checks on the layout and the RTL
+# the project's own checks on the layout and the RTL, the stand-ins of
+# the 'tool:' rows among them, and the hand-off views
 step flat-timing make flat-timing
-for target in check-floorplan check-slvt check-utilization check-channels check-drc-nested check-drc-nested-fails latency xcheck scan-slice scan-top; do
+for target in check-ir check-ir-fails check-drc-nested check-drc-nested-fails check-floorplan check-slvt \
+    check-utilization check-channels latency xcheck scan-slice scan-top handoff; do
   step "$target" make "$target"
 done
 
