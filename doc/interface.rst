@@ -1065,11 +1065,49 @@ Transmit merge
 --------------
 
 The top merges the slices' frames and its local frames onto ``tx_`` one whole frame
-at a time. When all slices have frames waiting, each slice gets an equal share of the
-frames. Frames from one slice leave in the order the slice sent them, and the responses
-of one slice therefore follow the order of its commands. Between slices, and between
-slices and the top's local frames, the order is free, so the control plane should match
-responses by their tag.
+at a time. Frames from one slice leave in the order the slice sent them, and the
+responses of one slice therefore follow the order of its commands. The order between
+sources follows the rules below, and because it depends on when each frame arrives, the
+control plane should still match responses by their tag.
+
+The slices feed a chain of merge nodes, one for each column. Column c holds slice 2c
+(south) and slice 2c + 1 (north), and its node takes three inputs: the two slices and the
+stream of the node of column c + 1 (upstream). The node of column 0 feeds the output
+stage. A node passes whole frames and counts them in beats as they arrive on ``txs_``, so
+a slice response counts as one beat. Each node keeps these registers:
+
+============= ======= ============================================================
+Register      Reset   Meaning
+============= ======= ============================================================
+deficit       0       one signed count per input, lowered by 1 for each beat taken
+                      from that input
+quantum       (fixed) 8 for each slice input, and 8 x E for the upstream input,
+                      where E is the number of slices above 2c + 1
+last choice   none    the input chosen last
+owner         none    the input whose frame is being passed
+============= ======= ============================================================
+
+A node chooses an owner on the edge that takes the last beat of a frame, using the
+deficits after that beat, and on any edge on which it has no owner and an input has a
+beat waiting. At a last beat, the input that sent it counts as waiting. The choice
+follows these steps:
+
+#. The waiting inputs with a deficit above 0 are eligible.
+#. If no waiting input is eligible, the deficit of every waiting input is raised by its
+   quantum, and all waiting inputs are eligible.
+#. The first eligible input in the cyclic order south, north, upstream, starting after
+   the last choice, becomes the owner. With no last choice the order starts at south.
+
+If the owner chosen at a last beat has no beat on the next edge, the node chooses again
+from the inputs that do, with the deficits and the last choice that the first choice
+left. When every slice has frames waiting, each slice input receives 8 beats per round
+at every node, so each slice gets an equal share of the beats on ``tx_``.
+
+The output stage takes the frames of node 0 and the top's local frames (its own
+responses and the punts, in the order in which the top queues them). It also chooses at
+frame boundaries. When both kinds wait, it serves the kind that it did not start last,
+and after reset it serves node 0 first. It puts beat 0 of a local frame (see `Local
+frames`_) ahead of each slice response.
 
 Hash items against records
 --------------------------
@@ -1130,7 +1168,23 @@ nor reserved. An expiry that detects without a reservation re-arms one slot late
 A slice queues its events in the order of the edges that raise them (R7 of an issue, E3
 of an expiry), and when both fall on one edge, the issue's event comes first. The events
 of one session therefore follow the order of its state reads. Each slice's events leave
-``evt_`` in that order, and the order between slices is free.
+``evt_`` in that order.
+
+Between slices, the events pass a chain of column stages that is built like the transmit
+merge, one event per transfer, and the 32-entry queue passes them to ``evt_`` in the
+order in which the stage of column 0 took them. Each stage serves a round of E + 2
+positions, where E is the number of slices above 2c + 1. Position 0 prefers the south
+slice, position 1 the north slice, and positions 2 to E + 1 the upstream input. The
+position is 0 after reset. At each choice the stage takes the preferred input if it has
+an event waiting, and otherwise the next waiting input in the cyclic order south, north,
+upstream. An event taken from the south slice moves the round to position 1, and one
+from the north slice to position 2, or to 0 when E is 0. An event taken from upstream
+at position p of 2 or more moves the round to p + 1, or to 0 after E + 1, and one taken
+at position 0 or 1 counts as position 2. As in the transmit merge, the stage chooses
+while an event leaves, the input that sent it counts as waiting, and the choice is made
+again on the next edge if that input has no event. When every slice has events waiting and
+every stage is at position 0, as after reset, the events leave in slice order 0 to
+``NUM_SLICES`` - 1, and that order repeats.
 
 Backpressure
 ------------

@@ -5,15 +5,17 @@
 module scan_tb;
 
   import scan_config_pkg::*;
+  import scan_schedule_pkg::*;
 
   localparam real PERIOD = 10.0;
   localparam int SHIFT_CYCLES = 2 * MAX_LENGTH;
   localparam int MIN_OVERLAP = 64;
-  localparam int WATCHDOG_CYCLES = 3 * SHIFT_CYCLES;
+  localparam int WATCHDOG_CYCLES = 3 * SHIFT_CYCLES + LEAD_CYCLES + TAIL_CYCLES;
+  localparam int SCAN_EN_HOLD = 10;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
-  logic              scan_en = 1'b1;
+  logic              scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
@@ -33,6 +35,25 @@ module scan_tb;
   );
 
   always #(PERIOD / 2) clk = ~clk;
+
+  // Hold scan_en for ten cycles around each change
+  // The flow mode gives the paths from and to the scan ports ten cycles, so a change
+  // of scan_en closer than that to another, or to the start or end, is a fault.
+  logic scan_en_sampled = 1'b0;
+  int   scan_en_age = 0;
+  int   scan_en_faults = 0;
+
+  always @(posedge clk) begin
+    if (scan_en !== scan_en_sampled) begin
+      if (scan_en_age < SCAN_EN_HOLD) begin
+        fault($sformatf("scan_en changed to %b after %0d cycles, under %0d", scan_en, scan_en_age, SCAN_EN_HOLD));
+        scan_en_faults++;
+      end
+      scan_en_age = 1;
+    end else
+      scan_en_age++;
+    scan_en_sampled = scan_en;
+  end
 
   function automatic bit [31:0] next_random(bit [31:0] state);
     state ^= state << 13;
@@ -113,6 +134,11 @@ module scan_tb;
     $display("scan: %s, %0d chains, %0d scan flops, shift period %0.1f ns", DESIGN, CHAINS, SCAN_FLOPS,
              PERIOD);
 
+    // Enter shift after the functional lead-in
+    repeat (LEAD_CYCLES) @(negedge clk);
+    scan_en = 1'b1;
+    $display("scan: scan_en raised after %0d cycles", LEAD_CYCLES);
+
     // Measure every chain
     $display("scan: shifting the first pattern for %0d cycles", SHIFT_CYCLES);
     shift(0, 32'h5eed_0001);
@@ -154,6 +180,17 @@ module scan_tb;
       if (faults == 0)
         $display("scan: second pattern matched on all %0d chains", CHAINS);
     end
+
+    // Leave shift and hold scan_en low to the end
+    @(negedge clk);
+    scan_en = 1'b0;
+    repeat (TAIL_CYCLES) @(posedge clk);
+    if (scan_en_age < SCAN_EN_HOLD) begin
+      fault($sformatf("scan_en held for %0d cycles after its last change, under %0d", scan_en_age, SCAN_EN_HOLD));
+      scan_en_faults++;
+    end
+    if (scan_en_faults == 0)
+      $display("scan: scan_en held for %0d cycles or more around each change", SCAN_EN_HOLD);
 
     if (faults != 0) begin
       $display("SCAN FAIL %s%s", first_fault, faults > 1 ? $sformatf(" (%0d faults)", faults) : "");
