@@ -827,7 +827,9 @@ loading slots in order, never skipping one.
 
 A session is re-armed into slot c by setting its bit there, and its state word records
 c in ``armed_slot``. A re-arm is issued on the edge of the state write that records
-it, so at most one re-arm is issued per cycle. A re-arm is never lost. Two re-arms to
+it. The re-arm of an expiry whose word a receive has taken is issued when its write
+buffer is released (see `The state port`_), which can be the edge of that receive's
+own re-arm, so at most two re-arms are issued per cycle. A re-arm is never lost. Two re-arms to
 one slot both set their bits, and when slot c is loaded while a re-arm to c is still in
 flight, the bit is set in the scan register and woken in that scan.
 
@@ -948,46 +950,71 @@ Ordering
 The state port
 --------------
 
-The state memory of a slice has one port, which serves one access per edge. The items at
-the head of the record buffer *issue* one at a time, and each issue owns two edges of
-the port, R4 to read the state word and R7 = R4 + 3 to write it. All items issue
-this way, including configuration items that do not touch the state memory. An
-item issues at R4 when all of these hold:
-
-* it is at the head of the buffer, and its R1 was at least 3 edges earlier,
-* at least 4 edges have passed since the previous issue,
-* for a record or a STATE item, an event entry is free (see `Event path`_) and the
-  timer wheel's re-arm queue holds at most one re-arm (see `Timer wheel`_),
-* for a configuration item, the slice has room for its response.
+The state memory of a slice has one port, which serves one access per edge. Every item
+that reaches the slice pins at R1 *issues* at R4 = R1 + 3, and the issue owns two edges
+of the port, R4 to read the state word and R7 = R4 + 3 to write it. All items issue this
+way, including configuration items that do not touch the state memory. Only an item that
+is dropped at R3 (a lookup miss or ``rec_op`` 3) does not issue. An issue never waits.
+The sender's rules in `Record credits`_ keep the items at least 4 edges apart, bring an
+event entry with each item and keep the response path free for a configuration item, and
+the expiries yield to the issues.
 
 An expiry has three stages. E1 is the edge that reads the state word, E2 = E1 + 1
-registers it, and E3 = E1 + 2 decides and loads the result into a one-entry write buffer.
-The write buffer completes ``next_tx`` and ``armed_slot`` on the two edges after E3, so
-the word is complete at E1 + 4. The buffer writes the word back (and issues the
-expiry's re-arm) on the first edge after E1 + 4 that no issue owns. An expiry reads on an
-edge that no issue owns and that does not drain the write buffer, while the re-arm queue
-holds at most one re-arm, and at most once every 4 cycles. When records arrive faster than one every 4 cycles the slice completes one
-receive and one expiry every 4 cycles.
+registers it, and E3 decides and loads the result into a one-entry write buffer. E3 is
+E1 + 2, or E1 + 3 when the expiry waits for an issue of its session (see below). The
+write buffer completes ``next_tx`` on the edge after E3 and ``armed_slot`` on the edge
+after that, so the word is complete at E3 + 2. The buffer then writes the word back, and
+issues the expiry's re-arm, on the first edge that no issue owns.
 
-An issue of a record or a STATE item for session s is held while an expiry of s has read
-and its word is not yet complete in the write buffer, that is, on edges E1 + 1 to E1 + 4.
-It issues on the first later edge that meets the other conditions, and takes the
-expiry's word at R5. An issue of a session that no expiry holds never waits for an
-expiry. The hold delays such a record's write-back by at most 5 edges beyond the bounds
-in `Latency`_, and changes no outcome: the operation that reads first is still applied
-first.
+An expiry reads at edge E1 only when all of these hold:
+
+* no issue owns E1, and the write buffer does not write at E1,
+* no issue comes at E1 + 1 or E1 + 2, so no item reached the pins at E1 - 2 or E1 - 1
+  and no item waits in the record buffer,
+* the write buffer was not loaded at E1 - 1, unless an issue has taken it (see below),
+* no other expiry is at E2, and the previous expiry read was at least 4 edges earlier,
+* the write buffer does not hold the expiry's session,
+* the timer wheel's re-arm queue holds at most one re-arm.
+
+The second rule places any issue that reads after an expiry at or after that expiry's
+E3, and the third lets the write buffer take the result at E3. Issues do not wait for the
+re-arm queue. Issues add at most one re-arm every 4 edges, expiries read only while at
+most one re-arm waits, and the wheel serves each queued re-arm in at most 3 cycles after
+a slot load or WHEEL read of one cycle, so the queue holds at most 3 of its 4 entries.
+While records
+arrive every 4 cycles, an expiry reads on the R5 edge of each issue and its buffer writes
+on the R6 edge of the next issue, so the slice completes one receive and one expiry every
+4 cycles.
 
 Operations on one session take effect in the order of their state reads, and each
 operation sees the results of the operations on that session that read before it. Three
 forwarding rules give this:
 
 * An expiry that reads s while an issue of s is between its R4 and R7 holds its word at
-  E2 and takes the issue's R7 word on the R7 edge. It waits 2 cycles at most, so a
-  flood of records to one session cannot hold back its expiries.
-* An issue whose R5 loads s while the write buffer holds an expiry word of s, or while
-  one enters it on that edge, takes the expiry's word.
-* An expiry of s does not read while the write buffer holds s. It reads after the buffer
-  has drained, so it sees the written word.
+  E2 and takes the issue's R7 word on the R7 edge, so its E3 is R7 + 1. It waits 2
+  cycles at most, so a flood of records to one session cannot hold back its expiries.
+* An issue of s whose R4 comes while the write buffer holds an expiry word of s, or on
+  the edge at which one enters it, *takes* the buffer. Its R5 loads the expiry's word and
+  its R7 writes the combined word. The fields that the buffer is still completing are
+  taken as they enter it, as the table below shows, and the other fields come from the
+  buffer at R5.
+* An expiry of s does not read while the write buffer holds s.
+
+=========== ================================== ==================================
+R4 - E3     ``next_tx``                        ``armed_slot``
+=========== ================================== ==================================
+0           as it enters the buffer at R5      as it enters the buffer at R6
+1           from the buffer at R5              as it enters the buffer at R5
+2 or more   from the buffer at R5              from the buffer at R5
+=========== ================================== ==================================
+
+An issue that has taken the buffer writes at R7 even when the item itself changes
+nothing (an ignored record, a STATE read or a rejected STATE write), and then writes the
+expiry's word. A receive compares its wake slot with the expiry's ``armed_slot``, so the
+word keeps the nearer of the two. The buffer itself writes nothing. It is released on
+the first edge after it is complete that also follows the issue's R4, which is
+max(E3 + 3, R4 + 1), and the expiry's re-arm is issued on that edge. The expiry's
+transmit request and event are queued at E3 as usual, ahead of the issue's R7.
 
 Two issues of one session need no forwarding, because the second one's R4 comes at
 least one edge after the first one's R7.
@@ -995,27 +1022,30 @@ least one edge after the first one's R7.
 Receive against expiry
 ----------------------
 
-The table gives the outcome for a record of session s with R1 at edge t that waits in
-no queue (R4 = t + 3, R7 = t + 6), against an expiry of s that reads at E1. The example
-assumes that s is Up with its deadline already come and that the record carries state
-Up. If the expiry goes first, the session ends Down with one event of cause 1, and the
-receive then updates ``remote_disc`` and ``deadline`` of the Down session. If the receive
-goes first, the session stays Up with its deadline refreshed, no event is raised, and
-the expiry only transmits if ``next_tx`` has come.
+The table gives the outcome for a record of session s with R1 at edge t (R4 = t + 3,
+R7 = t + 6), against an expiry of s that reads at E1. In all rows the record is written
+back at t + 6. The example assumes that s is Up with its deadline already come and
+that the record carries state Up. If the expiry goes first, the session ends Down with
+one event of cause 1, and the receive then updates ``remote_disc`` and ``deadline`` of
+the Down session. If the receive goes first, the session stays Up with its deadline
+refreshed, no event is raised, and the expiry only transmits if ``next_tx`` has come.
+Where the issue takes the write buffer, the table gives R4 - E3 for an expiry that did
+not wait, and in brackets for one that waited for an earlier issue of s (E1 at the R5 of
+that issue).
 
 ============ ============ ============== ==========================================================
 E1           Edge         Applied first  How the second operation sees the first
 ============ ============ ============== ==========================================================
-R1 - 3       t - 3        expiry         the word is written back before R4, or taken from
-                                         the write buffer at R5
-R1 - 2       t - 2        expiry         as above
-R1 - 1       t - 1        expiry         as above
-R1           t            expiry         the write buffer holds the word at R5
-R2           t + 1        expiry         the word enters the write buffer at R4 and is taken at R5
-R3           t + 2        expiry         the word enters the write buffer at R5 and is taken on
-                                         that edge
-R4           t + 3        (none)         not possible, the issue owns the port. The expiry reads
-                                         at t + 4
+R1 - 3       t - 3        expiry         the buffer writes at t + 2 and R4 reads the word. When
+                                         t + 2 is an R7, or the expiry waited, the issue takes the
+                                         buffer, R4 - E3 = 4 (3)
+R1 - 2       t - 2        expiry         the issue takes the buffer, R4 - E3 = 3 (2)
+R1 - 1       t - 1        expiry         the issue takes the buffer, R4 - E3 = 2 (1)
+R1           t            expiry         the issue takes the buffer, R4 - E3 = 1 (0)
+R2           t + 1        (none)         not possible, an expiry does not read on the two edges
+                                         before an issue. It reads at t + 4 or later
+R3           t + 2        (none)         not possible, as for R2
+R4           t + 3        (none)         not possible, the issue owns the port
 R5           t + 4        receive        the expiry holds at E2 and takes the R7 word, E3 = t + 7
 R6           t + 5        receive        the expiry's E2 load at R7 takes the R7 word, E3 = t + 7
 R7           t + 6        (none)         not possible, the issue owns the port. The expiry reads
@@ -1023,12 +1053,8 @@ R7           t + 6        (none)         not possible, the issue owns the port. 
 R7 + 1       t + 7        receive        the expiry reads the written word
 ============ ============ ============== ==========================================================
 
-For E1 from t - 1 to t + 2 the record's issue is held until E1 + 5 at the earliest, as the
-state port rules say, so its R4 to R7 come later than the table's t + 3 to t + 6. The
-order is the one given. For a record that waited in the buffer, read the table with
-t = R4 - 3. The wait itself
-does not change the order, which depends only on the two state reads. In particular,
-an expiry that reads s while a record of s waits in the buffer is applied first.
+A wake of s that comes while its read is not possible reads later, so the receive is
+applied first. The order depends only on the two state reads.
 
 Configuration against receive and expiry
 ----------------------------------------
@@ -1140,30 +1166,56 @@ a re-arm and a wake of the same session         ordered by the state reads, the 
 Record credits
 --------------
 
-Each slice has a record buffer of 4 entries, and the spine holds 4 credits for it, one
-per entry. The spine sends an item to a slice only while it holds a credit for that
-slice, and it sends no item in the cycle after a configuration item to the same
-slice. A credit is returned when its entry leaves the buffer (at its issue) or when the
-item is dropped before the buffer (a lookup miss or ``rec_op`` 3). For a free at edge f,
-``crd_return`` is sampled high at edge f + 2. When frees coincide, one pulse is sent per
-cycle, oldest first. Because each item that the spine sends has an entry, no item is
-lost when the slice stops issuing, for example while ``evt_ready`` is held low.
+The spine holds up to 4 credits for each slice, and a credit stands for an entry of the
+slice's event FIFO that the slice has reserved. The spine sends an item to a slice only
+while it holds a credit for that slice. The item carries the reservation of its credit
+to its R7, where an event uses it or it is released, or to R3 when the item is dropped.
+
+A slice frees the credit of an item as the table shows, and returns each freed credit on
+``crd_return`` as soon as it can reserve an event entry for it. For a free at edge f,
+``crd_return`` is sampled high at edge f + 2 when an entry is free. Credits that are
+freed together, or that find no free entry, wait in the slice and leave one per cycle.
+
+======================================== ==================================================
+Item                                     Its credit is freed at
+======================================== ==================================================
+record, or item with ``rec_op`` 3        its R1
+configuration item                       the edge at which the transmit builder takes its
+                                         response
+======================================== ==================================================
+
+A slice relies on three rules of the sender of its record bus, which the spine keeps:
+
+1. An item is sent only while the sender holds a credit for the slice.
+2. Items to the slice are at least 4 edges apart.
+3. A configuration item is sent only while the sender holds all 4 credits of the slice.
+
+With these rules each item issues at R1 + 3 (see `The state port`_). The spacing gives
+it the issue slot, and its credit gives it an event entry. Rule 3 keeps the response path
+free, because a configuration item keeps its credit until its response has been taken.
+Room in the timer wheel's re-arm queue needs no credit, because the expiries yield to
+the issues. The 4-entry record buffer is kept as margin, and in normal operation it holds
+an item only from R3 to R4.
+
+The spine keeps rule 2 for all slices together, and rules 1 and 3 through the beats that
+it accepts (see `Latency`_). Because it accepts a configuration frame only while it holds
+every credit, a read of the top register ``credits`` returns 4.
 
 Items to one slice reach it in the order in which their completing beats were accepted
 on ``rx_``, records and configuration items alike. For items to different slices the
-order is free. An item that waits for credit waits ahead of T5 (see `Latency`_) and
-holds the items behind it, so the receive pipeline fills and ``rx_tready`` falls.
+order is free.
 
 Event path
 ----------
 
 No event is ever dropped. Each slice has an 8-entry event FIFO, and the top has a
-32-entry event queue. An entry of the slice FIFO is reserved for each issue of a
-record or a STATE item, and for each expiry at its read when an entry is free. The
-reservation is used at R7 or E3 when the operation changes the state and released
-otherwise. An issue of a record or a STATE item waits until an entry is neither occupied
-nor reserved. An expiry that detects without a reservation re-arms one slot later, as
-`Expiry`_ describes.
+32-entry event queue. An entry of the slice FIFO is reserved for each credit that the
+slice returns (see `Record credits`_), and for each expiry at its read when an entry is
+still free after the credit reservation of that edge. A reservation is used at R7 or E3
+when the operation changes the state, and released otherwise. At most 6 entries are
+reserved for items at one time, 4 for the credits and 2 for the items between R1 and R7.
+An expiry that detects without a reservation re-arms one slot later, as `Expiry`_
+describes.
 
 A slice queues its events in the order of the edges that raise them (R7 of an issue, E3
 of an expiry), and when both fall on one edge, the issue's event comes first. The events
@@ -1196,21 +1248,27 @@ Port held low       Effect
 =================== ====================================================================================
 ``tx_tready``       The slices' 8-beat output FIFOs fill, then their 4-entry transmit request queues.
                     Due transmits are postponed by one slot at a time and counted in ``room_rearms``.
-                    Detects go on. Configuration responses wait, so configuration items stop at the
-                    head of their buffers and hold the records behind them.
+                    Detects go on. A configuration response waits in its slice, which keeps that
+                    item's credit, so ``rx_tready`` falls on the completing beat of the next
+                    configuration frame. Records ahead of that frame go on.
 ``txs_ready``       As ``tx_tready``, for one slice.
-``evt_ready``       The top queue fills, then the slices' FIFOs. Receives stop issuing, records wait in
-                    the buffers and then ahead of T5, and ``rx_tready`` falls. Detects are postponed one
-                    slot at a time. Transmits go on.
-``evs_ready``       As ``evt_ready``, for one slice.
-credits             The spine stops sending to the slice, and its items wait ahead of T5.
+``evt_ready``       The top queue fills, then the slices' FIFOs. A slice returns no credit while its
+                    FIFO has no free entry, so once the spine runs out of credits for a slice,
+                    ``rx_tready`` falls on all completing beats. Items already accepted are written
+                    back on time and queue their events in the entries reserved for them. Detects
+                    are postponed one slot at a time. Transmits go on.
+``evs_ready``       As ``evt_ready``, for one slice. The completing beats of items to all slices wait.
+credits             The spine holds the next completing beat on ``rx_``, whatever its slice, until
+                    each slice has a credit for it. No item waits inside the engine.
 ``rx_tvalid`` low   Nothing waits. The engine accepts any gap between beats.
 =================== ====================================================================================
 
-Punts and the top's own responses wait in the top while ``tx_tready`` is low, and the
-receive side stops when they cannot be queued. When a ready rises again, the queued
-items leave in their order. ``rx_tready`` also falls whenever the receive pipeline is
-full, and during reset.
+Punts and the top's own responses wait in the top while ``tx_tready`` is low. A punt
+that waits in the record queue holds the next completing beat, and a top command that
+waits for the output of local frames holds the completing beat of the next configuration
+frame. When a ready rises again, the queued items leave in
+their order. ``rx_tready`` also falls on the beats that the rules in `Latency`_ hold, and
+during reset.
 
 Latency
 =======
@@ -1225,7 +1283,7 @@ Edge      Stage
 T1        captures the completing beat at the ``rx_`` pins
 T2, T3    extract the record from a two-beat window
 T4        computes the slice and the buckets
-T5        transports the item to the bank and checks its credit
+T5        transports the item to the bank, which holds a credit for it
 T6        the bank drives ``rec_*`` to the slices
 R1        captures the item at the slice pins, T1 + 6
 R2        reads both hash ways
@@ -1236,19 +1294,57 @@ R6        registers the detect-time product and the next state
 R7        writes the state word, R1 + 6
 ========= ==================================================================
 
-The top latency is 6 (T1 to T6). An item whose completing beat transfers on ``rx_`` at
-edge T1 is sampled at the slice pins at edge T1 + 6. This holds when the spine holds a
-credit for it, no item ahead of it waits, and the bank did not load a configuration item
-for the same slice at edge T1 + 4. Records and configuration items have the same
-latency.
+Every item that the spine sends to a slice, record or configuration item, has the same
+latency. An item whose completing beat transfers on ``rx_`` at edge T1 is sampled at the
+slice pins at R1 = T1 + 6, which is the top latency of 6. It issues at R4 = R1 + 3 and is
+written back at R7 = R1 + 6, which is the slice latency of 7. An access at R1 + 7 or later
+reads the new word. Once its completing beat has been accepted, no queue, credit, event,
+response or expiry delays an item.
 
-The slice latency is 7 (R1 to R7). A record sampled at the slice
-pins at edge R1 that finds the buffer empty and an event entry free, with no issue at
-edges R1 to R3 and no expiry of its session in flight, is written back at edge R1 + 6. An access at R1 + 7 or later reads the new word. A record that finds
-n items ahead of it in the buffer at its R3 (n = 0 to 3), or an issue at R1 to R3, is
-written back at the latest at edge R1 + 9 + 4n, so at edge R1 + 21 at most. This bound
-holds while the items ahead of it can issue, that is, while the event path and the
-transmit path have room.
+The spine keeps this bound by holding ``rx_tready`` low on a beat that may complete an
+item until all slices can take the item. The beats below may complete an item, and the
+frame is known from its earlier beats. The EtherType is the one after at most one VLAN
+tag.
+
+====== ===========================================================================
+Beat   Frame
+====== ===========================================================================
+1      bytes 12 and 13 hold 0x88B5 (a configuration frame)
+2      EtherType 0x8847 (MPLS)
+3      MPLS whose control packet ends in beat 3, or EtherType 0x0800 or 0x86DD
+4      EtherType 0x0800 or 0x86DD whose control packet ends in beat 4
+====== ===========================================================================
+
+Such a beat transfers at edge b only when the rules below hold. In them, u is 1 when a
+completing beat was accepted at edge b - 6, b - 5 or b - 4, because that item has not yet
+taken its credit at edge b - 2, and u is 0 otherwise.
+
+============================================================ ================ =================
+Rule                                                         Record frames    Configuration
+                                                                              frames
+============================================================ ================ =================
+no completing beat was accepted at edges b - 3 to b - 1      yes              yes
+credits held for each slice after edge b - 2                 at least 1 + u   4, and u is 0
+no punt waits in the top's record queue after edge b - 1     yes              yes
+no configuration command waits in the top after edge b - 2   no               yes
+============================================================ ================ =================
+
+A beat that may complete an item but does not (beat 2 of an MPLS frame whose packet ends
+in beat 3, or beat 3 of a VXLAN frame whose packet ends in beat 4) waits as if it did, and
+counts neither for the first rule nor for u. Other beats are not held by these rules.
+After a reset the spine holds no credit until the slices return theirs, so the first
+completing beat transfers at edge 265 at the earliest (see `Reset`_).
+
+Completing beats are therefore at least 4 cycles apart, and the engine takes at most 250
+items per 1,000 cycles. A stream of 3-beat frames (MPLS with one label over IPv4) reaches
+that rate, because beats 0 and 1 of each frame follow the completing beat of the frame
+before it and only the completing beat waits, for one cycle. A flood of one slice needs
+at most 3 of its 4 credits at one time, so the credits do not slow it. Under a flood,
+4-beat MPLS frames whose packet ends in beat 3 reach 200 items per 1,000 cycles because
+their beat 2 waits, 4-beat VXLAN frames reach 250, and 5-beat frames reach 200 by their
+length. The requirement of 240 receives per 1,000 cycles for a flooded slice is therefore
+met with 3-beat MPLS frames and 4-beat VXLAN frames. Frames of 5 beats cannot meet it at
+one beat per cycle, whatever the rules.
 
 A latency test measures these edges at the following points, for slice n:
 
@@ -1262,9 +1358,10 @@ R7                        ``g_slice[n].u_slice.u_state_port.u_state_mem``: ``ce`
                           ``addr`` the session, ``wdata`` the new word
 ========================= ================================================================
 
-The spine sustains one beat per cycle on ``rx_`` and on ``tx_``. A slice completes one
-receive and one expiry every 4 cycles, and its transmit builder one frame of up to 4
-beats every 4 cycles. A 5-beat frame leaves at the stream's rate.
+The spine sustains one beat per cycle on ``tx_``, and on ``rx_`` apart from the beats that
+the rules above hold. A slice completes one receive and one expiry every 4 cycles, and
+its transmit builder one frame of up to 4 beats every 4 cycles. A 5-beat frame leaves at
+the stream's rate.
 
 Reset
 =====
@@ -1313,6 +1410,7 @@ Event                              At the top port       At a slice port
 ================================== ===================== =========================
 first edge the logic runs          2                     2
 first ``rx_`` transfer             3                     (none)
+first completing beat on ``rx_``   265                   (none)
 first tick counted                 sampled at 3          sampled at 2
 slices' ``rst_n`` sampled high     3                     0
 memory clear writes                (not visible)         2 to 257
@@ -1320,9 +1418,10 @@ memory clear writes                (not visible)         2 to 257
 first item at the slice pins       (not visible)         262 (R1)
 ================================== ===================== =========================
 
-At the top level the slices' clear runs on edges 5 to 260. Items accepted on ``rx_``
-before the clear ends wait ahead of T5 for their credit and are processed when the slice
-is ready, so a frame in the first accepted cycle (edge 3) is handled like any other.
+At the top level the slices' clear runs on edges 5 to 260, and their first credits are
+counted by the spine at edge 263. The spine accepts no completing beat before then (see
+`Latency`_), so a frame that starts in the first accepted cycle (edge 3) has its
+completing beat accepted at edge 265 at the earliest and is then handled like any other.
 With rst_n first sampled low at edge a (a negative count), ``rx_tready``, ``tx_tvalid``
 and ``evt_valid`` are sampled low at edges a + 3 to 2. ``txs_valid``, ``evs_valid`` and
 ``crd_return`` of a slice are sampled low from edge a + 3 of the slice's count until its

@@ -80,7 +80,16 @@ Top units
 
 The receive path from the top port to the slice pins is six register stages. T1 captures the beat at the
 west pins, T2 and T3 shift the record out of a two-beat window, T4 hashes, T5 is the transport stage into
-the bank with the credit check, and T6 is the bank itself.
+the bank, and T6 is the bank itself. No item waits on this path or in a slice. ``rx_parse`` holds
+``rx_tready`` low on a beat that may complete a record or configuration item until the item can reach its
+state write-back in 6 + 7 cycles, whatever slice it hashes to. Completing beats stay at least 4 cycles
+apart, the bank must hold a credit for the item at each slice (all four, for a configuration frame),
+and no punt or top command may be waiting. A credit stands for an event entry that the slice has reserved,
+and ``rec_bank`` passes three registered flags (all slices with at least one credit, with at least two,
+with all four) to ``rx_parse`` for the rule. The interface specification states the rule in its Latency
+section. It replaced queueing in the slice, because on the frozen RTL the latency probe measured 15
+cycles from the slice pins to write-back with the record buffer filled, and a record whose session had an
+expiry in flight could wait 5 cycles more, against the 7 cycles that the requirements allow.
 
 Slice units
 -----------
@@ -113,9 +122,14 @@ Slice units
 The receive pipeline in the slice counts edges from R1, the edge that captures the record at the slice
 pins. R2 reads both hash ways, R3 registers the hit and the session index, R4 reads the state word, R5
 registers it with the agreed interval, R6 registers the detect-time product and the next state, and R7
-writes the state word back. A receive issues at most once every 4 cycles and owns its R4 read and R7
-write. An expiry reads in any other cycle, decides in the next one, and parks its result in a one-entry
-write buffer that drains in the next free cycle, so one receive and one expiry complete every 4 cycles.
+writes the state word back. An item issues at R4 = R1 + 3 without waiting and owns its R4 read and R7
+write, and the 4-entry record buffer stays as margin. An expiry reads in a cycle that no issue owns and
+that is not one of the two cycles before an issue, decides at E3, two cycles after its read or three
+when it waits for a receive of the same session, and parks its result in a one-entry write buffer that
+writes in the next free cycle. A receive of the same session
+that reads while the buffer holds the expiry's word takes it at R5, with ``next_tx`` and
+``armed_slot`` as the buffer completes them, and writes the combined word at R7, and the buffer is then
+released without a write. One receive and one expiry complete every 4 cycles.
 
 Memories
 --------
