@@ -5,6 +5,17 @@ namespace eval flow {
     variable results $::env(FLOW_RESULTS)
     variable unmatched {}
 }
+
+# Options of the router's own, set by the tools' make include: a bound on
+# the skew of the slice's clock tree, hold repair that stops at its
+# margin, where by default it also pads ends that meet the margin, and
+# the ECO's repair with as few new cells as it can
+foreach {name variable} {tree_options FLOW_TREE_OPTIONS hold_options FLOW_HOLD_OPTIONS eco_options FLOW_ECO_OPTIONS} {
+    set flow::$name {}
+    if {[info exists ::env($variable)]} {
+        set flow::$name $::env($variable)
+    }
+}
 source $flow::root/flow/kit.tcl
 
 # Read the kit and the block's own macros
@@ -181,10 +192,57 @@ proc flow::swap_scan_flops {enable_port} {
     return $count
 }
 
-# Stitch the scan flops into chains by location. The chains are those
-# scan_in[k] that the RTL leaves unread; at the top the others run through
-# the slices. Flops are ordered along bands, west to east and back, and cut
-# into equal chains, each from scan_in[k] to scan_out[k].
+# Order items {x y ...} along bands of the given height, west to east and
+# back
+proc flow::band_order {items band} {
+    set keyed {}
+    foreach item $items {
+        set row [expr {int([lindex $item 1] / $band)}]
+        set x [lindex $item 0]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
+    }
+    set keyed [lsort -real -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap entry $keyed {lindex $entry 2}]
+}
+
+# The clock gate, or other cell that is no buffer or inverter, that a
+# flop's clock pin hangs behind; empty for the ungated clock
+proc flow::clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return [$driver getName]
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return {}
+}
+
+# Stitch the scan flops into chains. The chains are those scan_in[k] that
+# the RTL leaves unread; at the top the others run through the slices.
+# The flops behind each clock gate follow one another, so that a chain
+# crosses between gated branches only at the end of a group. A shift path
+# meets hold only where launch and capture share most of their clock
+# path, which the timer credits back from the on-chip variation. Flops
+# are ordered along bands within their group, the groups by their
+# centres, and the sequence is cut into equal chains, each from
+# scan_in[k] to scan_out[k].
 proc flow::stitch_scan_chains {band max_length} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -201,18 +259,27 @@ proc flow::stitch_scan_chains {band max_length} {
     if {!$chain_count} {
         error "no free scan_in port to start a chain"
     }
-    set flops {}
+    set branches [dict create]
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set row [expr {int($y / $band)}]
-        set key [expr {$row % 2 ? -$x : $x}]
-        lappend flops [list $row $key $inst]
+        dict lappend branches [flow::clock_branch $inst] [list $x $y $inst]
     }
-    set flops [lsort -real -index 1 $flops]
-    set flops [lsort -integer -index 0 $flops]
+
+    # Order the flops of each branch, then the branches by their centres
+    set groups {}
+    dict for {branch members} $branches {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+        lappend groups [list $x $y [flow::band_order $members $band]]
+    }
+    set flops {}
+    foreach group [flow::band_order $groups $band] {
+        lappend flops {*}[lindex $group 2]
+    }
+    puts "flow: [llength $flops] scan flops in [dict size $branches] clock branches"
     set total [llength $flops]
     set length [expr {($total + $chain_count - 1) / $chain_count}]
     if {$length > $max_length} {

@@ -25,7 +25,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Build the tree with a bound on its skew. Unbounded, the tree builder
+# spends skew on setup and clocks gated branches and neighbouring flops
+# up to 50 ps apart, which hold repair then pays for on the scan paths.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    {*}$flow::tree_options
 
 # Hang each SRAM clock pin on the nearest net of the ungated tree that
 # arrives about 40 ps before the registers at the fast corner. The SRAM
@@ -108,7 +112,7 @@ set ::clock_tree_built 1
 flow::read_constraints $constraints
 estimate_parasitics -placement
 flow::report_hold_misses 7_clock
-repair_timing -setup -hold -hold_margin 5
+repair_timing -setup -hold -hold_margin 5 {*}$flow::hold_options
 detailed_placement
 check_placement
 

@@ -23,7 +23,7 @@ flow::report_hold_misses 9_eco
 # Repair, then route again the nets whose pins changed or moved
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 5 -few_cells
+repair_timing -hold -hold_margin 5 {*}$flow::hold_options {*}$flow::eco_options
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $flow::results/9_eco_drc.rpt

@@ -20,7 +20,11 @@ set_global_routing_layer_adjustment M4-M6 0.2
 global_route -congestion_report_file $flow::results/8_route_congestion.rpt
 estimate_parasitics -global_routing
 flow::report_hold_misses 8_route
-repair_timing -setup -hold -hold_margin 5
+
+# Repair setup only. Hold is repaired once, in the ECO on extracted wires,
+# because global routes misjudge hold on long clock wires by tens of ps,
+# and a delay cell put in for a miss that is not there costs setup.
+repair_timing -setup
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

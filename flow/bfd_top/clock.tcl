@@ -19,7 +19,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R 
 set ::clock_tree_built 1
 flow::read_constraints $constraints
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 5
+flow::report_hold_misses 7_clock
+repair_timing -setup -hold -hold_margin 5 {*}$flow::hold_options
 detailed_placement
 check_placement
 
