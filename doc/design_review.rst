@@ -3,7 +3,8 @@ Design review
 
 The plan's review gave the findings below, each with a failing case, and the plan was fixed before the
 RTL was written. A second set of cases, found by reading the plan against the requirements, was taken in
-the same way. The
+the same way. The change of the receive path to a bound without a queueing exception went through the
+same review before its RTL, and its findings form the third set. The
 last column names the test or run that covers each fix; a fix whose test does not pass yet is listed
 under "Open" at the end.
 
@@ -200,6 +201,104 @@ Second set of cases
      - A configuration item's hash read and write happen in its own R2 and R3 cycles, so hash accesses
        follow bus order, and the bank leaves the cycle after a configuration item to a slice empty.
      - Slice bench ``+test=hash``.
+   * - S4
+     - The plan put the SRAM clock branch about 40 ps after the registers that drive the SRAM inputs, which
+       adds to the 55 ps of hold that those inputs need at FF instead of taking it away.
+     - medium
+     - The plan's sign was wrong. The layout clocks the SRAMs about 40 ps before the registers, which
+       eases the hold of the SRAM inputs.
+     - Slice sign-off timing run (setup at SS, hold at FF).
+   * - S5
+     - With the record buffer filled, a record is written back 15 cycles after the slice pins, and a record
+       whose session has an expiry in flight waits up to 5 cycles more, against the 7 that the requirements
+       allow without exception.
+     - high
+     - The spine holds a beat that may complete an item until every slice can carry it, so every item
+       issues at R1 + 3 and writes back at R1 + 6. A receive whose session has an expiry in flight takes
+       the expiry's result from the write buffer.
+     - ``make latency`` (6 + 7 cycles in every phase) and ``make latency-queued-fails`` (the earlier RTL
+       fails it).
+
+Third set of cases
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L3-1
+     - An expiry decides a re-arm to slot X + 1 at E3 while W = X. A tick and a slot load before the re-arm
+       is issued at E3 + 3 put the bit into memory slot X + 1 after that slot was loaded, so the session
+       wakes 64 slots late.
+     - high
+     - A re-arm is in flight from the edge that decides it. The wheel loads no slot from an expiry's read
+       until its wake is found stale or its re-arm reaches the re-arm queue.
+     - RTL assertions that W does not move between an expiry's decision and its re-arm and that a queued
+       re-arm meets at most one load; slice bench ``+test=wheel`` and ``+test=hazard``.
+   * - L3-2
+     - A receive at R7 measures the woken slot X against W = X + 1 and re-arms away from it, so the expiry
+       that reads next finds its wake stale and the due transmit moves one slot.
+     - medium
+     - Removed by the fix of L3-1, because W stays at X until the expiry decides. The outcome is stated
+       under Receive against expiry.
+     - Slice bench ``+test=hazard`` (the rows in which the receive goes first).
+   * - L3-3
+     - A flood of 4-beat MPLS frames whose packet ends in beat 3 reaches 200 receives per 1,000 cycles,
+       because beat 2 waits as if it completed the frame.
+     - medium
+     - Not fixed. The specification states the limit, and the workload's 3-beat frames reach 250.
+     - Top bench workload (250 receives and 247 expiries per 1,000 cycles). The figure of 200 follows from
+       the rules and is not measured.
+   * - L3-4
+     - A reset of one cycle lets the top count credits that the slices send before their own reset.
+     - medium
+     - None needed in the RTL. The minimum of 8 edges keeps the top in reset until the slices' outputs
+       are reset, and the specification now says so.
+     - Top bench ``+test=resets``; ``make xcheck``.
+   * - L3-5
+     - The outcome of configuration writes in flight at a reset was not given, and the first item at
+       the slice pins was given as 262 for a slice alone only.
+     - medium
+     - A write in flight is made whole or not at all. The first record can reach a slice alone at 260 and
+       the engine's slices at 268 (top edge 271), and a configuration frame transfers at 268 at the earliest.
+     - Slice bench ``+test=resets``; top bench ``+test=resets``.
+   * - L3-6
+     - With a backlog of slots and loads on every cycle, 3 issue re-arms and 1 expiry re-arm join a queued
+       one, and a 4-entry queue loses one.
+     - medium
+     - The wheel already loads a slot only while its re-arm queue is empty. The arbitration of the wheel
+       memory and the time from a wake to its read are now stated.
+     - RTL assertion that the re-arm queue holds at most 3; slice bench ``+test=wheel``.
+   * - L3-7
+     - Where a configuration response waits and whether it competes with expiry transmits for the request
+       queue was not given, so the edge that frees its credit was open.
+     - medium
+     - The response waits in a register of its own and goes ahead of queued requests at the next frame
+       boundary. Its credit is freed on the edge at which the transmit builder takes it.
+     - Slice bench ``+test=backpressure`` and ``+test=memories``.
+   * - L3-8
+     - An expiry that detects without an event reservation also skips the due transmit, while the
+       Backpressure table said that transmits go on.
+     - low
+     - The Backpressure table and the Expiry text now say that the transmit of that session waits too.
+     - Slice bench ``+test=backpressure``.
+   * - L3-9
+     - A reservation was used when the operation changed the state, so a change that raises no event would
+       have kept an entry.
+     - low
+     - A reservation is used when the operation raises an event and released otherwise, as the RTL does.
+     - RTL assertion in ``sl_evt`` that no push or release exceeds the reservations.
+   * - L3-10
+     - The row for a read at R1 - 3 gave R4 - E3 = 4, which cannot happen there, and the real case, an
+       expiry that waited and read at R1 - 4, was missing.
+     - low
+     - The table has both rows now.
+     - Slice bench ``+test=hazard``; latency probe (records against expiries of their session).
 
 Not checked in the review
 -------------------------
@@ -217,5 +316,10 @@ Open
 * L5: whether ``+test=basic`` sends the 128-byte template itself was not checked.
 * The spine was sized at 45 um for four slice columns, and was not re-derived for three. Run R3 routed it
   without overflow.
+* S4: the Clocking section of the plan still places the SRAM branch 40 ps after the registers.
+* L3-3: MPLS frames whose packet ends in beat 3 reach 200 receives per 1,000 cycles under a flood, below
+  the requirement's 240. This is a known limit.
+* L3-5: the top bench's reset test still expects the first configuration frame after reset at edge 265,
+  while the rules give 268.
 * The top's drop at the plan's feed points is not signed off: run R4 reads 6.24% against 2.0% with each
   slice's current entering the grid at the slice's centre line (listed in ``signoff/pending``).

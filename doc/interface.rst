@@ -826,12 +826,28 @@ or more sets ``wheel_error`` and counts in ``backlog_errors``, and the wheel kee
 loading slots in order, never skipping one.
 
 A session is re-armed into slot c by setting its bit there, and its state word records
-c in ``armed_slot``. A re-arm is issued on the edge of the state write that records
-it. The re-arm of an expiry whose word a receive has taken is issued when its write
-buffer is released (see `The state port`_), which can be the edge of that receive's
-own re-arm, so at most two re-arms are issued per cycle. A re-arm is never lost. Two re-arms to
-one slot both set their bits, and when slot c is loaded while a re-arm to c is still in
-flight, the bit is set in the scan register and woken in that scan.
+c in ``armed_slot``. A re-arm is in flight from the edge that decides it, R7 of an issue
+or E3 of an expiry, until it reaches the wheel. An issue's re-arm enters the wheel's
+4-entry re-arm queue on its R7. An expiry's re-arm enters it when its write buffer
+writes or is released (see `The state port`_), which can be the edge of a receive's own
+re-arm, so at most two re-arms enter per cycle. A re-arm is never lost. Two re-arms to
+one slot both set their bits. The wheel loads no slot while it offers a wake, nor from
+an expiry's read until that expiry finds its wake stale or its re-arm enters the queue,
+so W stays at the woken slot while an expiry is in flight. When slot c is loaded on the edge at
+which an issue's re-arm to c enters the queue, the bit is set in the scan register and
+woken in that scan.
+
+The wheel memory serves one operation per cycle. The memory clear after reset goes
+first. A slot load comes next, but only while the re-arm queue is empty, so a queued
+re-arm always goes before the next slot load. The re-arm at the head of the queue is
+served next, and a WHEEL read last, also only while the queue is empty. A slot load and
+a WHEEL read each take the memory for one cycle. The wheel keeps the mask of one slot in
+a pending register, so a re-arm to that slot, or to the slot being scanned, takes no
+memory cycle, and any other re-arm takes at most 3 cycles (the write-back of the pending
+mask, the read of its own slot, and the merge). After a slot load at edge k the first
+wake is offered from edge k + 2, so its read is at k + 3 at the earliest. After a wake is
+taken at E1, the next wake is offered from E1 + 1, and its read comes at E1 + 4 at the
+earliest.
 
 The slot of a re-arm is c = (W + offset) mod 64 with offset = clamp(D + B, 1, 63), where
 D = target - now is the signed wake distance in ticks. W, B and now are taken at the
@@ -855,7 +871,8 @@ decision (E3, see `Ordering`_), in this order:
 
 1. Detect, when the session is Init or Up and its ``deadline`` has come. If the expiry
    holds no event reservation (see `Event path`_), it writes only ``armed_slot``,
-   re-armed with offset 1, counts in ``room_rearms`` and does nothing else. Otherwise ``state`` becomes Down, ``diag`` 1,
+   re-armed with offset 1, counts in ``room_rearms`` and does nothing else, so a
+   transmit that is due with it waits too. Otherwise ``state`` becomes Down, ``diag`` 1,
    ``remote_disc`` 0 (RFC 5880, section 6.8.1), ``poll`` and ``final`` 0, and
    ``next_tx`` now, an event with cause 1 is raised and ``detect_expiries`` counts.
 2. Transmit, when ``next_tx`` has come on the word after step 1. If ``remote_min_rx`` is 0,
@@ -980,7 +997,8 @@ The second rule places any issue that reads after an expiry at or after that exp
 E3, and the third lets the write buffer take the result at E3. Issues do not wait for the
 re-arm queue. Issues add at most one re-arm every 4 edges, expiries read only while at
 most one re-arm waits, and the wheel serves each queued re-arm in at most 3 cycles after
-a slot load or WHEEL read of one cycle, so the queue holds at most 3 of its 4 entries.
+a slot load or WHEEL read of one cycle (see `Timer wheel`_), so the queue holds at most 3
+of its 4 entries.
 While records
 arrive every 4 cycles, an expiry reads on the R5 edge of each issue and its buffer writes
 on the R6 edge of the next issue, so the slice completes one receive and one expiry every
@@ -1029,16 +1047,20 @@ that the record carries state Up. If the expiry goes first, the session ends Dow
 one event of cause 1, and the receive then updates ``remote_disc`` and ``deadline`` of
 the Down session. If the receive goes first, the session stays Up with its deadline
 refreshed, no event is raised, and the expiry only transmits if ``next_tx`` has come.
-Where the issue takes the write buffer, the table gives R4 - E3 for an expiry that did
+The receive then keeps ``armed_slot``, because W stays at the woken slot until the
+expiry has decided (see `Timer wheel`_), so the wake's slot is at distance 0 and counts
+as nearest. The expiry's wake is therefore still live. Where the issue takes the write buffer, the table gives R4 - E3 for an expiry that did
 not wait, and in brackets for one that waited for an earlier issue of s (E1 at the R5 of
 that issue).
 
 ============ ============ ============== ==========================================================
 E1           Edge         Applied first  How the second operation sees the first
 ============ ============ ============== ==========================================================
-R1 - 3       t - 3        expiry         the buffer writes at t + 2 and R4 reads the word. When
-                                         t + 2 is an R7, or the expiry waited, the issue takes the
-                                         buffer, R4 - E3 = 4 (3)
+R1 - 4       t - 4        expiry         the buffer writes at t + 1 and R4 reads the word. After a
+                                         wait it writes at t + 2, or, when t + 2 is the R7 of
+                                         another issue, the issue takes the buffer, R4 - E3 = (4)
+R1 - 3       t - 3        expiry         the buffer writes at t + 2 and R4 reads the word. After a
+                                         wait the issue takes the buffer, R4 - E3 = (3)
 R1 - 2       t - 2        expiry         the issue takes the buffer, R4 - E3 = 3 (2)
 R1 - 1       t - 1        expiry         the issue takes the buffer, R4 - E3 = 2 (1)
 R1           t            expiry         the issue takes the buffer, R4 - E3 = 1 (0)
@@ -1169,7 +1191,8 @@ Record credits
 The spine holds up to 4 credits for each slice, and a credit stands for an entry of the
 slice's event FIFO that the slice has reserved. The spine sends an item to a slice only
 while it holds a credit for that slice. The item carries the reservation of its credit
-to its R7, where an event uses it or it is released, or to R3 when the item is dropped.
+to its R7, where an event uses it or it is released, or, when the item is dropped at R3,
+to the edge after R3, where it is released.
 
 A slice frees the credit of an item as the table shows, and returns each freed credit on
 ``crd_return`` as soon as it can reserve an event entry for it. For a free at edge f,
@@ -1183,6 +1206,14 @@ record, or item with ``rec_op`` 3        its R1
 configuration item                       the edge at which the transmit builder takes its
                                          response
 ======================================== ==================================================
+
+A configuration response waits in a response register of its own in the slice, outside
+the 4-entry transmit request queue, and it does not count toward a full queue. The
+transmit builder takes it when the frame that it is building ends and its 8-beat output
+FIFO has at least 2 free entries, ahead of any queued transmit request. An expiry's
+transmit therefore delays a response by at most the frame in progress, and while
+``txs_ready`` is high the credit comes back within about 10 cycles of the response being
+offered.
 
 A slice relies on three rules of the sender of its record bus, which the spine keeps:
 
@@ -1212,7 +1243,7 @@ No event is ever dropped. Each slice has an 8-entry event FIFO, and the top has 
 32-entry event queue. An entry of the slice FIFO is reserved for each credit that the
 slice returns (see `Record credits`_), and for each expiry at its read when an entry is
 still free after the credit reservation of that edge. A reservation is used at R7 or E3
-when the operation changes the state, and released otherwise. At most 6 entries are
+when the operation raises an event, and released otherwise. At most 6 entries are
 reserved for items at one time, 4 for the credits and 2 for the items between R1 and R7.
 An expiry that detects without a reservation re-arms one slot later, as `Expiry`_
 describes.
@@ -1255,8 +1286,9 @@ Port held low       Effect
 ``evt_ready``       The top queue fills, then the slices' FIFOs. A slice returns no credit while its
                     FIFO has no free entry, so once the spine runs out of credits for a slice,
                     ``rx_tready`` falls on all completing beats. Items already accepted are written
-                    back on time and queue their events in the entries reserved for them. Detects
-                    are postponed one slot at a time. Transmits go on.
+                    back on time and queue their events in the entries reserved for them. An expiry
+                    that finds no free entry at its read postpones a due detect by one slot, and the
+                    due transmit of that session with it. Other transmits go on.
 ``evs_ready``       As ``evt_ready``, for one slice. The completing beats of items to all slices wait.
 credits             The spine holds the next completing beat on ``rx_``, whatever its slice, until
                     each slice has a credit for it. No item waits inside the engine.
@@ -1346,6 +1378,11 @@ length. The requirement of 240 receives per 1,000 cycles for a flooded slice is 
 met with 3-beat MPLS frames and 4-beat VXLAN frames. Frames of 5 beats cannot meet it at
 one beat per cycle, whatever the rules.
 
+Frames whose completing beat cannot be known before beat 2 reach only 200 receives per
+1,000 cycles. These are the 4-beat MPLS frames whose packet ends in beat 3, which
+include SR-MPLS stacks of 3 to 7 labels over IPv6 and of 8 labels over IPv4. This is a
+known limit of the engine. The workload's frames reach 250.
+
 A latency test measures these edges at the following points, for slice n:
 
 ========================= ================================================================
@@ -1394,8 +1431,9 @@ needed at the top. If rst_n is first sampled low at edge a and first sampled hig
 at edge b, the top's logic is held in reset on edges a + 2 to b + 1, and the slices'
 logic on edges a + 5 to b + 4. The top samples a slice's outputs with values from
 before the reset up to edge a + 5, so the top must still be in reset at edge a + 5,
-which needs b - a >= 4. Each pipeline stage and skid buffer has a valid bit that is
-reset, so no longer flush is needed. The other four edges of the minimum are margin, so that a staging flop
+which needs b - a >= 4. No credit, event or transmit beat that a slice sent before its
+own reset is then taken by the top after the top's reset. Each pipeline stage and skid
+buffer has a valid bit that is reset, so no longer flush is needed. The other four edges of the minimum are margin, so that a staging flop
 added at either level during layout keeps the rule valid. A slice driven alone needs
 one edge for its logic and is given the same minimum.
 
@@ -1415,13 +1453,19 @@ first tick counted                 sampled at 3          sampled at 2
 slices' ``rst_n`` sampled high     3                     0
 memory clear writes                (not visible)         2 to 257
 ``crd_return`` sampled high        (not visible)         259, 260, 261, 262
-first item at the slice pins       (not visible)         262 (R1)
+first item at the slice pins       (not visible)         260 (R1), 268 in the engine
 ================================== ===================== =========================
 
 At the top level the slices' clear runs on edges 5 to 260, and their first credits are
 counted by the spine at edge 263. The spine accepts no completing beat before then (see
 `Latency`_), so a frame that starts in the first accepted cycle (edge 3) has its
 completing beat accepted at edge 265 at the earliest and is then handled like any other.
+Its item reaches the slice pins at top edge 271, which is edge 268 of the slices' count.
+A configuration frame waits for all four credits of every slice, which the spine has
+counted at edge 266, so its completing beat transfers at edge 268 at the earliest. The
+next configuration frame follows at least 7 edges later, because u must be 0.
+A slice driven alone can take its first record at 260, on the first credit, and its
+first configuration item at 263, once it has returned all four.
 With rst_n first sampled low at edge a (a negative count), ``rx_tready``, ``tx_tvalid``
 and ``evt_valid`` are sampled low at edges a + 3 to 2. ``txs_valid``, ``evs_valid`` and
 ``crd_return`` of a slice are sampled low from edge a + 3 of the slice's count until its
@@ -1436,3 +1480,10 @@ sender of ``rx_`` must restart on a frame boundary. A frame being sent on ``tx_`
 without ``tlast``, so the receiver of ``tx_`` must be reset together with the engine.
 Items and responses in flight are lost, and a command whose response had not left gets
 none. Events that had not left ``evt_`` are lost.
+
+A PROFILE, TEMPLATE_LO, TUNNEL or TEMPLATE write in flight is either made whole or not
+at all, and since reset does not clear these tables, one that was made stays. A PROFILE
+or TEMPLATE_LO write is made at its R7, and a TUNNEL or TEMPLATE write when the
+transmit builder takes it, at its R7 or after the frame in progress. A write whose edge
+comes before the slice's logic enters reset is made. After a reset with commands in
+flight, you should therefore write those tables again.

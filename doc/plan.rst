@@ -84,7 +84,9 @@ the bank, and T6 is the bank itself. No item waits on this path or in a slice. `
 ``rx_tready`` low on a beat that may complete a record or configuration item until the item can reach its
 state write-back in 6 + 7 cycles, whatever slice it hashes to. Completing beats stay at least 4 cycles
 apart, the bank must hold a credit for the item at each slice (all four, for a configuration frame),
-and no punt or top command may be waiting. A credit stands for an event entry that the slice has reserved,
+and no punt or top command may be waiting. ``cfg_parse`` passes a slice command on without waiting for
+the output of local frames, so a configuration item is not held either. A credit stands for an event
+entry that the slice has reserved,
 and ``rec_bank`` passes three registered flags (all slices with at least one credit, with at least two,
 with all four) to ``rx_parse`` for the rule. The interface specification states the rule in its Latency
 section. It replaced queueing in the slice, because on the frozen RTL the latency probe measured 15
@@ -129,7 +131,9 @@ when it waits for a receive of the same session, and parks its result in a one-e
 writes in the next free cycle. A receive of the same session
 that reads while the buffer holds the expiry's word takes it at R5, with ``next_tx`` and
 ``armed_slot`` as the buffer completes them, and writes the combined word at R7, and the buffer is then
-released without a write. One receive and one expiry complete every 4 cycles.
+released without a write. The wheel loads no slot from an expiry's read until that expiry's re-arm has
+reached its re-arm queue, so W stays at the woken slot while the expiry is in flight and its re-arm cannot
+miss its slot. One receive and one expiry complete every 4 cycles.
 
 Memories
 --------
@@ -229,12 +233,17 @@ Clocking
 
 The top's tree enters at ``clk`` on the west edge and runs east along the spine. Each slice clock pin is
 a sink with the slice's own insertion delay, so that the slice's port registers and the spine registers
-that they talk to are clocked within 30 ps. Inside the slice the SRAM clock pins hang on a branch about
-40 ps later than the registers that drive them. The 55 ps hold at every SRAM input is then met without a
-buffer chain on each of the 1,216 SRAM inputs, and the read paths pay for it out of their spare time.
+that they talk to are clocked within 30 ps. Inside the slice each SRAM clock pin has its own buffer, fed from the
+ungated tree about 40 ps before the mean register. The plan first put the SRAMs 40 ps later, but a later
+SRAM clock adds to the hold that its inputs need, so the offset was turned (finding S4). The SRAM inputs
+then meet their 55 ps hold with a few buffers, and the read paths gain the 40 ps.
+
+Scan flops are stitched in clock-gate groups, the flops under one gate consecutive and groups and flops
+in placement order, so that a chain crosses a gated branch only where it must, and the slice's tree is
+built with a bound on its skew. Hold repair stops at its 5 ps margin (run record on hold repair).
 
 The reset is staged twice in the top and twice in each slice. Scan uses muxed-D flops (SDFH, which invert)
-in chains of at most 600 flops stitched by location: N chains per slice and the rest at the top. The top's
+in chains of at most 600 flops: N chains per slice and the rest at the top. The top's
 ``scan_in`` and ``scan_out`` ports are 8N plus the top's own chains.
 
 Power
