@@ -68,6 +68,10 @@ module bfd_slice
   logic         head_take;
   logic         lookup_hit;
   logic         lookup_miss;
+  logic         item_r1;
+  logic         item_r2;
+  logic         credit_reserve;
+  logic         evt_cancel_drop;
 
   // issue stage
   logic         r4_valid;
@@ -76,6 +80,9 @@ module bfd_slice
   logic [7:0]   r4_session;
   logic [191:0] r4_data;
   logic         r4_reserved;
+  logic         r4_forward;
+  logic         r4_late;
+  logic [15:0]  r4_sign;
   logic [127:0] read_word;
   logic         r5_busy;
   logic [7:0]   r5_session;
@@ -98,12 +105,21 @@ module bfd_slice
   logic [127:0] state_rdata;
   logic         expiry_busy;
   logic [7:0]   expiry_session;
+  logic         expiry_decide;
+  logic         expiry_read;
+  logic         expiry_grant;
   logic         buffer_valid;
   logic         buffer_ready;
-  logic         buffer_ready_next;
+  logic [1:0]   buffer_stage;
+  logic         buffer_load;
+  logic         buffer_taken;
+  logic         buffer_take;
   logic [7:0]   buffer_session;
   logic [127:0] buffer_word;
+  logic [23:0]  buffer_next_tx;
+  logic [5:0]   buffer_next_slot;
   logic [15:0]  buffer_base_sign;
+  logic [15:0]  decide_sign;
   logic         buffer_drain;
   logic         count_room;
   logic         count_detect;
@@ -138,6 +154,7 @@ module bfd_slice
 
   // configuration
   logic              cfg_room;
+  logic              cfg_done;
   logic [15:0][31:0] profile_tx_us;
   logic [15:0][31:0] profile_rx_us;
   logic [15:0][23:0] profile_tx_ticks;
@@ -147,7 +164,6 @@ module bfd_slice
 
   // events
   logic        evt_free;
-  logic        evt_reserve;
   logic        evt_push_a;
   logic [12:0] evt_data_a;
   logic        evt_cancel_a;
@@ -174,24 +190,30 @@ module bfd_slice
   logic         tx_frame;
 
   sl_rx_in u_rx_in (
-    .clk          (clk),
-    .rst_n        (rst_n_q2),
-    .rec_valid    (rec_valid),
-    .rec_op       (rec_op),
-    .rec_bucket0  (rec_bucket0),
-    .rec_bucket1  (rec_bucket1),
-    .rec_data     (rec_data),
-    .rec_meta     (rec_meta),
-    .crd_return   (crd_return),
-    .init_busy    (init_busy),
-    .init_addr    (init_addr),
-    .head_valid   (head_valid),
-    .head_op      (head_op),
-    .head_session (head_session),
-    .head_data    (head_data),
-    .head_take    (head_take),
-    .lookup_hit   (lookup_hit),
-    .lookup_miss  (lookup_miss)
+    .clk             (clk),
+    .rst_n           (rst_n_q2),
+    .rec_valid       (rec_valid),
+    .rec_op          (rec_op),
+    .rec_bucket0     (rec_bucket0),
+    .rec_bucket1     (rec_bucket1),
+    .rec_data        (rec_data),
+    .rec_meta        (rec_meta),
+    .crd_return      (crd_return),
+    .init_busy       (init_busy),
+    .init_addr       (init_addr),
+    .head_valid      (head_valid),
+    .head_op         (head_op),
+    .head_session    (head_session),
+    .head_data       (head_data),
+    .head_take       (head_take),
+    .item_r1         (item_r1),
+    .item_r2         (item_r2),
+    .evt_free        (evt_free),
+    .free_cfg        (cfg_done),
+    .credit_reserve  (credit_reserve),
+    .evt_cancel_drop (evt_cancel_drop),
+    .lookup_hit      (lookup_hit),
+    .lookup_miss     (lookup_miss)
   );
 
   sl_state_port u_state_port (
@@ -204,8 +226,11 @@ module bfd_slice
     .head_session     (head_session),
     .head_data        (head_data),
     .head_take        (head_take),
+    .item_r1          (item_r1),
+    .item_r2          (item_r2),
     .evt_free         (evt_free),
-    .evt_reserve      (evt_reserve),
+    .expiry_grant     (expiry_grant),
+    .expiry_read      (expiry_read),
     .arm_room         (arm_room),
     .cfg_room         (cfg_room),
     .wake_valid       (wake_valid),
@@ -214,13 +239,20 @@ module bfd_slice
     .wake_take        (wake_take),
     .expiry_busy      (expiry_busy),
     .expiry_session   (expiry_session),
+    .expiry_decide    (expiry_decide),
     .buffer_valid     (buffer_valid),
     .buffer_ready     (buffer_ready),
-    .buffer_ready_next (buffer_ready_next),
+    .buffer_stage     (buffer_stage),
+    .buffer_load      (buffer_load),
+    .buffer_taken     (buffer_taken),
     .buffer_session   (buffer_session),
     .buffer_word      (buffer_word),
+    .buffer_next_tx   (buffer_next_tx),
+    .buffer_next_slot (buffer_next_slot),
     .buffer_base_sign (buffer_base_sign),
+    .decide_sign      (decide_sign),
     .buffer_drain     (buffer_drain),
+    .buffer_take      (buffer_take),
     .issue_at_r6      (issue_at_r6),
     .write_valid      (write_valid),
     .write_session    (write_session),
@@ -232,6 +264,9 @@ module bfd_slice
     .r4_session       (r4_session),
     .r4_data          (r4_data),
     .r4_reserved      (r4_reserved),
+    .r4_forward       (r4_forward),
+    .r4_late          (r4_late),
+    .r4_sign          (r4_sign),
     .read_word        (read_word),
     .e1_valid         (e1_valid),
     .e1_session       (e1_session),
@@ -249,7 +284,12 @@ module bfd_slice
     .r4_session       (r4_session),
     .r4_data          (r4_data),
     .r4_reserved      (r4_reserved),
+    .r4_forward       (r4_forward),
+    .r4_late          (r4_late),
+    .r4_sign          (r4_sign),
     .read_word        (read_word),
+    .read_profiles    ({state_rdata[126:123], state_rdata[122:119]}),
+    .buffer_next_slot (buffer_next_slot),
     .now              (now),
     .now_next         (now_next),
     .tick             (tick_q),
@@ -301,13 +341,20 @@ module bfd_slice
     .down_tx_ticks    (down_tx_ticks),
     .expiry_busy      (expiry_busy),
     .expiry_session   (expiry_session),
+    .expiry_decide    (expiry_decide),
     .buffer_valid     (buffer_valid),
     .buffer_ready     (buffer_ready),
-    .buffer_ready_next (buffer_ready_next),
+    .buffer_stage     (buffer_stage),
+    .buffer_load      (buffer_load),
+    .buffer_taken     (buffer_taken),
     .buffer_session   (buffer_session),
     .buffer_word      (buffer_word),
+    .buffer_next_tx   (buffer_next_tx),
+    .buffer_next_slot (buffer_next_slot),
     .buffer_base_sign (buffer_base_sign),
+    .decide_sign      (decide_sign),
     .buffer_drain     (buffer_drain),
+    .buffer_take      (buffer_take),
     .txq_ready        (txq_ready),
     .txq_valid        (txq_valid),
     .txq_session      (txq_session),
@@ -325,38 +372,38 @@ module bfd_slice
   );
 
   sl_wheel u_wheel (
-    .clk             (clk),
-    .rst_n           (rst_n_q2),
-    .scan_en         (scan_en),
-    .init_busy       (init_busy),
-    .init_addr       (init_addr),
-    .tick            (tick_q),
-    .now             (now),
-    .now_next        (now_next),
-    .wheel_base      (wheel_base),
-    .wheel_load      (wheel_load),
-    .backlog         (backlog),
-    .backlog_next    (backlog_next),
-    .backlog_count   (backlog_count),
-    .backlog_error   (backlog_error),
-    .arm_a_valid     (arm_a_valid),
-    .arm_a_session   (arm_a_session),
-    .arm_a_slot      (arm_a_slot),
-    .arm_a_base      (arm_a_base),
-    .arm_b_valid     (arm_b_valid),
-    .arm_b_session   (arm_b_session),
-    .arm_b_slot      (arm_b_slot),
-    .arm_b_base      (arm_b_base),
-    .arm_room        (arm_room),
-    .arm_pending     (arm_pending),
-    .wake_valid      (wake_valid),
-    .wake_session    (wake_session),
-    .wake_slot       (wake_slot),
-    .wake_take       (wake_take),
-    .wcfg_valid      (wcfg_valid),
-    .wcfg_slot       (wcfg_slot),
-    .wcfg_rvalid     (wcfg_rvalid),
-    .wcfg_rdata      (wcfg_rdata)
+    .clk           (clk),
+    .rst_n         (rst_n_q2),
+    .scan_en       (scan_en),
+    .init_busy     (init_busy),
+    .init_addr     (init_addr),
+    .tick          (tick_q),
+    .now           (now),
+    .now_next      (now_next),
+    .wheel_base    (wheel_base),
+    .wheel_load    (wheel_load),
+    .backlog       (backlog),
+    .backlog_next  (backlog_next),
+    .backlog_count (backlog_count),
+    .backlog_error (backlog_error),
+    .arm_a_valid   (arm_a_valid),
+    .arm_a_session (arm_a_session),
+    .arm_a_slot    (arm_a_slot),
+    .arm_a_base    (arm_a_base),
+    .arm_b_valid   (arm_b_valid),
+    .arm_b_session (arm_b_session),
+    .arm_b_slot    (arm_b_slot),
+    .arm_b_base    (arm_b_base),
+    .arm_room      (arm_room),
+    .arm_pending   (arm_pending),
+    .wake_valid    (wake_valid),
+    .wake_session  (wake_session),
+    .wake_slot     (wake_slot),
+    .wake_take     (wake_take),
+    .wcfg_valid    (wcfg_valid),
+    .wcfg_slot     (wcfg_slot),
+    .wcfg_rvalid   (wcfg_rvalid),
+    .wcfg_rdata    (wcfg_rdata)
   );
 
   sl_cfg u_cfg (
@@ -366,6 +413,7 @@ module bfd_slice
     .init_busy        (init_busy),
     .init_addr        (init_addr),
     .cfg_room         (cfg_room),
+    .cfg_done         (cfg_done),
     .r4_valid         (r4_valid),
     .r4_kind          (r4_kind),
     .r4_op            (r4_op),
@@ -406,19 +454,22 @@ module bfd_slice
   );
 
   sl_evt u_evt (
-    .clk          (clk),
-    .rst_n        (rst_n_q2),
-    .evt_free     (evt_free),
-    .evt_reserve  (evt_reserve),
-    .evt_push_a   (evt_push_a),
-    .evt_data_a   (evt_data_a),
-    .evt_cancel_a (evt_cancel_a),
-    .evt_push_b   (evt_push_b),
-    .evt_data_b   (evt_data_b),
-    .evt_cancel_b (evt_cancel_b),
-    .evs_data     (evs_data),
-    .evs_valid    (evs_valid),
-    .evs_ready    (evs_ready)
+    .clk             (clk),
+    .rst_n           (rst_n_q2),
+    .evt_free        (evt_free),
+    .credit_reserve  (credit_reserve),
+    .expiry_read     (expiry_read),
+    .expiry_grant    (expiry_grant),
+    .evt_cancel_drop (evt_cancel_drop),
+    .evt_push_a      (evt_push_a),
+    .evt_data_a      (evt_data_a),
+    .evt_cancel_a    (evt_cancel_a),
+    .evt_push_b      (evt_push_b),
+    .evt_data_b      (evt_data_b),
+    .evt_cancel_b    (evt_cancel_b),
+    .evs_data        (evs_data),
+    .evs_valid       (evs_valid),
+    .evs_ready       (evs_ready)
   );
 
   sl_tx_build u_tx_build (

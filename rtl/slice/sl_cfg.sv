@@ -11,6 +11,7 @@ module sl_cfg
   output logic [7:0]        init_addr,
 
   output logic              cfg_room,
+  output logic              cfg_done,
   input  logic              r4_valid,
   input  logic [1:0]        r4_kind,
   input  logic [1:0]        r4_op,
@@ -377,6 +378,15 @@ module sl_cfg
           end
         end
       endcase
+    end
+  end
+
+  // free the item's credit when the builder takes its response
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_done <= 1'b0;
+    end else begin
+      cfg_done <= phase == PHASE_RESPOND && rsp_valid && rsp_ready;
     end
   end
 

@@ -5,7 +5,10 @@ module sl_evt (
   input  logic        rst_n,
 
   output logic        evt_free,
-  input  logic        evt_reserve,
+  input  logic        credit_reserve,
+  input  logic        expiry_read,
+  output logic        expiry_grant,
+  input  logic        evt_cancel_drop,
 
   input  logic        evt_push_a,
   input  logic [12:0] evt_data_a,
@@ -33,29 +36,35 @@ module sl_evt (
 
   // count occupied and reserved entries
   // The committed count holds occupied plus reserved entries, so a push moves an entry between the
-  // two and leaves it unchanged.
+  // two and leaves it unchanged. A returned credit reserves ahead of an expiry on the same edge.
   logic       pop;
+  logic       expiry_reserve;
+  logic       evt_free_two;
   logic [3:0] count;
   logic [3:0] count_next;
   logic [3:0] committed;
   logic [3:0] committed_next;
 
+  assign expiry_grant   = credit_reserve ? evt_free_two : evt_free;
+  assign expiry_reserve = expiry_read && expiry_grant;
   assign pop            = evs_valid && evs_ready;
   assign count_next     = count - {3'd0, pop} + {3'd0, evt_push_a} + {3'd0, evt_push_b};
-  assign committed_next = committed + {3'd0, evt_reserve} - {3'd0, pop}
-                        - {3'd0, evt_cancel_a} - {3'd0, evt_cancel_b};
+  assign committed_next = committed + {3'd0, credit_reserve} + {3'd0, expiry_reserve} - {3'd0, pop}
+                        - {3'd0, evt_cancel_a} - {3'd0, evt_cancel_b} - {3'd0, evt_cancel_drop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count     <= 4'd0;
-      committed <= 4'd0;
-      evt_free  <= 1'b1;
-      evs_valid <= 1'b0;
+      committed    <= 4'd0;
+      evt_free     <= 1'b1;
+      evt_free_two <= 1'b1;
+      evs_valid    <= 1'b0;
     end else begin
-      count     <= count_next;
-      committed <= committed_next;
-      evt_free  <= committed_next < 4'(DEPTH);
-      evs_valid <= count_next != 4'd0;
+      count        <= count_next;
+      committed    <= committed_next;
+      evt_free     <= committed_next < 4'(DEPTH);
+      evt_free_two <= committed_next < 4'(DEPTH - 1);
+      evs_valid    <= count_next != 4'd0;
     end
   end
 
@@ -88,11 +97,12 @@ module sl_evt (
   logic [3:0] released;
 
   assign reserved = committed - count;
-  assign released = {3'd0, evt_push_a} + {3'd0, evt_push_b} + {3'd0, evt_cancel_a} + {3'd0, evt_cancel_b};
+  assign released = {3'd0, evt_push_a} + {3'd0, evt_push_b} + {3'd0, evt_cancel_a} + {3'd0, evt_cancel_b}
+                  + {3'd0, evt_cancel_drop};
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_mark == 16'hA5C3) begin
-      assert (!evt_reserve || evt_free)
+      assert ({1'b0, committed} + {4'd0, credit_reserve} + {4'd0, expiry_reserve} <= 5'(DEPTH))
         else $error("event reserved without a free entry");
       assert (released <= reserved)
         else $error("event pushed or cancelled without a reservation");

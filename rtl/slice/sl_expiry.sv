@@ -28,14 +28,21 @@ module sl_expiry
 
   output logic              expiry_busy,
   output logic [7:0]        expiry_session,
+  output logic              expiry_decide,
 
   output logic              buffer_valid,
   output logic              buffer_ready,
-  output logic              buffer_ready_next,
+  output logic [1:0]        buffer_stage,
+  output logic              buffer_load,
+  output logic              buffer_taken,
   output logic [7:0]        buffer_session,
   output logic [127:0]      buffer_word,
+  output logic [23:0]       buffer_next_tx,
+  output logic [5:0]        buffer_next_slot,
   output logic [15:0]       buffer_base_sign,
+  output logic [15:0]       decide_sign,
   input  logic              buffer_drain,
+  input  logic              buffer_take,
 
   input  logic              txq_ready,
   output logic              txq_valid,
@@ -88,9 +95,11 @@ module sl_expiry
   logic         e2_reload;
   logic         decide;
 
+  logic         buffer_release;
+
   assign e2_take_r7 = r6_busy && r6_session == e1_session;
   assign e2_reload  = e2_valid && e2_hold && r6_busy && r6_session == e2_session;
-  assign decide     = e2_valid && !e2_hold && (!buffer_valid || buffer_drain);
+  assign decide     = e2_valid && !e2_hold && (!buffer_valid || buffer_drain || buffer_release);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,6 +131,7 @@ module sl_expiry
 
   assign expiry_busy    = e2_valid;
   assign expiry_session = e2_session;
+  assign expiry_decide  = decide;
 
   // decode the word
   logic        word_enable;
@@ -284,9 +294,8 @@ module sl_expiry
 
   // load the write buffer at E3
   // The buffer finishes next_tx and the re-arm slot in the two cycles after E3 and drains
-  // only then.
-  logic         buffer_load;
-  logic [1:0]   buffer_stage;
+  // only then. A receive of the session that takes the buffer writes its word instead, and
+  // the buffer is then released without a write.
   logic [23:0]  buffer_now;
   logic [23:0]  buffer_base;
   logic [22:0]  buffer_lfsr;
@@ -296,7 +305,6 @@ module sl_expiry
   logic         buffer_deadline_used;
   logic         buffer_mult_one;
   logic [23:0]  buffer_interval;
-  logic [15:0]  decide_sign;
 
   assign buffer_load = decide && live;
 
@@ -315,7 +323,7 @@ module sl_expiry
       buffer_valid <= 1'b1;
       buffer_stage <= 2'd0;
     end else begin
-      if (buffer_drain) begin
+      if (buffer_drain || buffer_release) begin
         buffer_valid <= 1'b0;
       end
       if (buffer_valid && buffer_stage != 2'd2) begin
@@ -324,10 +332,26 @@ module sl_expiry
     end
   end
 
-  // Loads wait while the buffer is valid, so the W taken at E3 is still W at the write.
-  assign buffer_ready      = buffer_stage == 2'd2;
-  assign buffer_ready_next = buffer_stage != 2'd0;
-  assign arm_pending       = buffer_valid;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_taken <= 1'b0;
+    end else if (buffer_load) begin
+      buffer_taken <= buffer_take;
+    end else if (buffer_release) begin
+      buffer_taken <= 1'b0;
+    end else if (buffer_take) begin
+      buffer_taken <= 1'b1;
+    end
+  end
+
+  assign buffer_ready   = buffer_stage == 2'd2;
+  assign buffer_release = buffer_valid && buffer_ready && buffer_taken;
+
+  // hold the slot loads from the wake to the expiry's re-arm
+  // W then stays at the woken slot until the wake is found stale or its re-arm reaches the
+  // wheel, so no decided re-arm can miss its slot and a receive always measures the wake's
+  // slot at distance 0.
+  assign arm_pending = e1_valid || e2_valid || buffer_valid;
 
   always_ff @(posedge clk) begin
     if (buffer_load) begin
@@ -421,6 +445,10 @@ module sl_expiry
     end
   end
 
+  // offer the fields as they are completed to a receive that takes the buffer
+  assign buffer_next_tx   = buffer_stage == 2'd0 ? next_tx : buffer_word[W_NEXT_TX_LO +: 24];
+  assign buffer_next_slot = buffer_stage == 2'd1 ? slot : buffer_word[W_ARMED_LO +: 6];
+
   // finish the buffered word
   always_ff @(posedge clk) begin
     if (buffer_load) begin
@@ -432,8 +460,8 @@ module sl_expiry
     end
   end
 
-  // issue the re-arm with the write
-  assign arm_b_valid   = buffer_drain;
+  // issue the re-arm with the write or the release
+  assign arm_b_valid   = buffer_drain || buffer_release;
   assign arm_b_session = buffer_session;
   assign arm_b_slot    = buffer_word[W_ARMED_LO +: 6];
   assign arm_b_base    = buffer_base[5:0];
@@ -455,7 +483,7 @@ module sl_expiry
   // check the buffer rules
   always_ff @(posedge clk) begin
     if (checks_on) begin
-      assert (!(buffer_load && buffer_valid && !buffer_drain))
+      assert (!(buffer_load && buffer_valid && !buffer_drain && !buffer_release))
         else $error("expiry write buffer overwritten");
       assert (!buffer_drain || buffer_ready)
         else $error("expiry write buffer drained before it was complete");
@@ -465,6 +493,14 @@ module sl_expiry
         else $error("second expiry read while one is held at E2");
       assert (!(decide && live && detect_go) || e2_reserved)
         else $error("detect event without a reservation");
+      assert (!(e2_valid && !e2_hold && buffer_valid && !buffer_drain && !buffer_release))
+        else $error("expiry decision waits for the write buffer");
+      assert (!(buffer_drain && buffer_taken))
+        else $error("taken write buffer drained with a write");
+      assert (!buffer_take || buffer_valid || buffer_load)
+        else $error("write buffer taken while it holds no word");
+      assert (!arm_b_valid || arm_b_base == wheel_base[5:0])
+        else $error("wheel loaded a slot between an expiry's decision and its re-arm");
     end
   end
 

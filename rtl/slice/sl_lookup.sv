@@ -20,7 +20,8 @@ module sl_lookup
   output logic         result_keep,
   output logic [1:0]   result_op,
   output logic [7:0]   result_session,
-  output logic [191:0] result_data
+  output logic [191:0] result_data,
+  output logic         stage_busy
 );
 
   // enable the checks after a reset
@@ -276,6 +277,7 @@ module sl_lookup
                         : way0_hit     ? way0_entry[HASH_SESSION_HI:HASH_SESSION_LO]
                         :                way1_entry[HASH_SESSION_HI:HASH_SESSION_LO];
   assign result_data    = stage_hash ? {stage_data[191:128], 56'd0, status, result_entry} : stage_data;
+  assign stage_busy     = stage_valid;
 
   // check the bus rule after configuration items
   // A read at R2 on the edge of an R3 write would have to share the single port.

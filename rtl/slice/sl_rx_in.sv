@@ -26,6 +26,14 @@ module sl_rx_in
   output logic [191:0] head_data,
   input  logic         head_take,
 
+  output logic         item_r1,
+  output logic         item_r2,
+
+  input  logic         evt_free,
+  input  logic         free_cfg,
+  output logic         credit_reserve,
+  output logic         evt_cancel_drop,
+
   output logic         lookup_hit,
   output logic         lookup_miss
 );
@@ -113,12 +121,14 @@ module sl_rx_in
     .result_keep    (result_keep),
     .result_op      (result_op),
     .result_session (result_session),
-    .result_data    (result_data)
+    .result_data    (result_data),
+    .stage_busy     (item_r2)
   );
 
   logic result_drop;
 
   assign result_drop = result_valid && !result_keep;
+  assign item_r1     = pin_valid;
 
   // count the lookup outcomes
   always_ff @(posedge clk) begin
@@ -174,39 +184,59 @@ module sl_rx_in
   assign head_session = entry_session[0];
   assign head_data    = entry_data[0];
 
-  // register the frees
-  // crd_return follows a free by two edges, the credit latency that the spine counts on.
-  logic free_take;
-  logic free_drop;
-
+  // release the reservation of a dropped item
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_take <= 1'b0;
-      free_drop <= 1'b0;
+      evt_cancel_drop <= 1'b0;
     end else begin
-      free_take <= head_take;
-      free_drop <= result_drop;
+      evt_cancel_drop <= result_drop;
     end
   end
 
   // return credits one per cycle
-  // Four credits wait from reset and go back once the clear has finished. A freed entry and a
-  // dropped record can meet in one cycle, so the surplus waits in the pending count.
-  logic [2:0] pending;
-  logic [2:0] credit_total;
+  // A record's credit is freed at R1 and a configuration item's when its response has been
+  // taken. Each credit goes back only with an event entry reserved for it, so it waits here
+  // while the event FIFO is full. Four credits wait from reset until the clear has finished.
+  logic       free_item;
+  logic [2:0] held;
+  logic [2:0] held_total;
 
-  assign credit_total = pending + {2'd0, free_take} + {2'd0, free_drop};
+  assign free_item      = pin_valid && pin_op != OP_CFG_WRITE && pin_op != OP_CFG_READ;
+  assign held_total     = held + {2'd0, free_item} + {2'd0, free_cfg};
+  assign credit_reserve = clear_done && held_total != 3'd0 && evt_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending    <= 3'(DEPTH);
+      held       <= 3'(DEPTH);
       crd_return <= 1'b0;
-    end else if (clear_done && credit_total != 3'd0) begin
-      pending    <= credit_total - 3'd1;
-      crd_return <= 1'b1;
     end else begin
-      pending    <= credit_total;
-      crd_return <= 1'b0;
+      held       <= held_total - {2'd0, credit_reserve};
+      crd_return <= credit_reserve;
+    end
+  end
+
+  // track the sender's rules
+  logic [1:0] item_gap;
+  logic       cfg_outstanding;
+  logic       item_config;
+
+  assign item_config = pin_valid && (pin_op == OP_CFG_WRITE || pin_op == OP_CFG_READ);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      item_gap        <= 2'd3;
+      cfg_outstanding <= 1'b0;
+    end else begin
+      if (rec_valid) begin
+        item_gap <= 2'd0;
+      end else if (item_gap != 2'd3) begin
+        item_gap <= item_gap + 2'd1;
+      end
+      if (item_config) begin
+        cfg_outstanding <= 1'b1;
+      end else if (free_cfg) begin
+        cfg_outstanding <= 1'b0;
+      end
     end
   end
 
@@ -217,8 +247,12 @@ module sl_rx_in
         else $error("head taken from an empty record buffer");
       assert (!result_keep || count_next <= 3'(DEPTH))
         else $error("record buffer overflow");
-      assert ({3'd0, pin_valid} + {3'd0, result_valid} + {1'b0, count} + {1'b0, credit_total} <= 4'(DEPTH))
-        else $error("record bus item sent without a credit");
+      assert (!(rec_valid && item_gap != 2'd3))
+        else $error("record bus items less than 4 edges apart");
+      assert (!(item_config && cfg_outstanding))
+        else $error("configuration item sent while another one is outstanding");
+      assert (held_total <= 3'(DEPTH))
+        else $error("more credits held than the sender has");
     end
   end
 

@@ -12,7 +12,12 @@ module sl_rx_update
   input  logic [7:0]        r4_session,
   input  logic [191:0]      r4_data,
   input  logic              r4_reserved,
+  input  logic              r4_forward,
+  input  logic              r4_late,
+  input  logic [15:0]       r4_sign,
   input  logic [127:0]      read_word,
+  input  logic [7:0]        read_profiles,
+  input  logic [5:0]        buffer_next_slot,
 
   input  logic [23:0]       now,
   input  logic [23:0]       now_next,
@@ -73,14 +78,17 @@ module sl_rx_update
   localparam logic [2:0] CAUSE_REMOTE  = 3'd3;
 
   // compare the local and remote intervals
+  // The profile fields come from the memory even when the word is forwarded from the
+  // expiry's write buffer, because an expiry never changes them. That keeps the forward
+  // multiplexer off the path through the profile table.
   logic [3:0]  read_profile;
   logic [3:0]  read_prev;
   logic [23:0] rx_profile;
   logic [23:0] rx_prev;
   logic [23:0] remote_tx;
 
-  assign read_profile = read_word[W_PROFILE_LO +: 4];
-  assign read_prev    = read_word[W_PREV_LO +: 4];
+  assign read_profile = read_profiles[3:0];
+  assign read_prev    = read_profiles[7:4];
   assign rx_profile   = profile_rx_ticks[read_profile];
   assign rx_prev      = profile_rx_ticks[read_prev];
   assign remote_tx    = r4_data[REC_MIN_TX_LO +: 24];
@@ -99,6 +107,8 @@ module sl_rx_update
   logic         r5_profile_ge_remote;
   logic         r5_prev_ge_remote;
   logic [15:0]  r5_base_sign;
+  logic         r5_late;
+  logic         r5_taken;
   logic [15:0]  read_sign;
 
   always_comb begin
@@ -111,8 +121,12 @@ module sl_rx_update
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r5_valid <= 1'b0;
+      r5_late  <= 1'b0;
+      r5_taken <= 1'b0;
     end else begin
       r5_valid <= r4_valid;
+      r5_late  <= r4_valid && r4_late;
+      r5_taken <= r4_valid && r4_forward;
     end
   end
 
@@ -129,7 +143,7 @@ module sl_rx_update
     r5_profile_ge_prev   <= rx_profile >= rx_prev;
     r5_profile_ge_remote <= rx_profile >= remote_tx;
     r5_prev_ge_remote    <= rx_prev >= remote_tx;
-    r5_base_sign         <= read_sign;
+    r5_base_sign         <= r4_forward ? r4_sign : read_sign;
   end
 
   assign r5_busy = r5_valid && r5_kind != KIND_OTHER;
@@ -141,7 +155,6 @@ module sl_rx_update
   logic        word_poll;
   logic        word_final;
   logic [23:0] word_next_tx;
-  logic [5:0]  word_armed;
   logic [3:0]  word_profile;
   logic [1:0]  record_state;
   logic        record_poll;
@@ -154,7 +167,6 @@ module sl_rx_update
   assign word_poll    = r5_word[W_POLL];
   assign word_final   = r5_word[W_FINAL];
   assign word_next_tx = r5_word[W_NEXT_TX_LO +: 24];
-  assign word_armed   = r5_word[W_ARMED_LO +: 6];
   assign word_profile = r5_word[W_PROFILE_LO +: 4];
   assign record_state = r5_data[REC_STATE_HI:REC_STATE_LO];
   assign record_poll  = r5_data[REC_POLL];
@@ -304,7 +316,6 @@ module sl_rx_update
   logic [5:0]  offset_tx;
   logic        tx_in_range;
   logic [5:0]  slot_tx;
-  logic [5:0]  armed_distance;
 
   assign tx_from_base_same = word_next_tx - wheel_base;
   assign tx_from_base_step = word_next_tx + ~wheel_base;
@@ -313,7 +324,6 @@ module sl_rx_update
   assign tx_from_base      = wheel_load ? tx_from_base_step : tx_from_base_same;
   assign tx_ahead          = tick ? tx_ahead_step : tx_ahead_same;
   assign slot_next         = wheel_base[5:0] + {5'd0, wheel_load};
-  assign armed_distance    = word_armed - slot_next;
 
   always_comb begin
     tx_in_range = 1'b0;
@@ -359,8 +369,8 @@ module sl_rx_update
   logic [5:0]   r6_small_value;
   logic [5:0]   r6_offset_tx;
   logic [5:0]   r6_slot_tx;
-  logic         r6_tx_nearer;
-  logic [5:0]   r6_armed_distance;
+  logic [5:0]   r6_armed;
+  logic         r6_taken;
   logic         r6_deadline_used;
   logic [15:0]  r6_base_sign;
   logic         r6_state_kind;
@@ -368,8 +378,25 @@ module sl_rx_update
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r6_valid <= 1'b0;
+      r6_taken <= 1'b0;
     end else begin
       r6_valid <= r5_valid;
+      r6_taken <= r5_valid && r5_taken;
+    end
+  end
+
+  // take armed_slot as it stands after R6
+  // A word taken from the write buffer on its load edge gets armed_slot one cycle late, from
+  // the buffer's slot logic.
+  logic [5:0] armed_next;
+
+  always_comb begin
+    if (r5_kind == KIND_STATE && config_write && config_index_ok && config_mode == 2'd0) begin
+      armed_next = config_data[W_ARMED_LO +: 6];
+    end else if (r5_late) begin
+      armed_next = buffer_next_slot;
+    end else begin
+      armed_next = r5_word[W_ARMED_LO +: 6];
     end
   end
 
@@ -384,8 +411,7 @@ module sl_rx_update
     r6_small_value    <= product_small[5:0];
     r6_offset_tx      <= offset_tx;
     r6_slot_tx        <= slot_tx;
-    r6_tx_nearer      <= armed_distance != 6'd0 && offset_tx < armed_distance;
-    r6_armed_distance <= armed_distance;
+    r6_armed          <= armed_next;
     r6_deadline_used  <= rx_state == STATE_INIT || rx_state == STATE_UP;
     r6_base_sign      <= r5_base_sign;
     if (r5_kind == KIND_RECORD) begin
@@ -425,6 +451,8 @@ module sl_rx_update
   logic [6:0] small_from_base;
   logic [5:0] offset_deadline;
   logic [5:0] slot_deadline;
+  logic [5:0] armed_distance;
+  logic       tx_nearer;
   logic       deadline_nearer;
   logic       rearm;
   logic [5:0] record_slot;
@@ -444,8 +472,12 @@ module sl_rx_update
     end
   end
 
-  assign deadline_nearer = r6_armed_distance != 6'd0 && offset_deadline < r6_armed_distance;
-  assign rearm           = r6_tx_nearer || (r6_deadline_used && deadline_nearer);
+  // measure armed_slot against W at R7
+  // The distance 0 is the slot being scanned, which counts as nearest.
+  assign armed_distance  = r6_armed - wheel_base[5:0];
+  assign tx_nearer       = armed_distance != 6'd0 && r6_offset_tx < armed_distance;
+  assign deadline_nearer = armed_distance != 6'd0 && offset_deadline < armed_distance;
+  assign rearm           = tx_nearer || (r6_deadline_used && deadline_nearer);
   assign record_slot     = r6_deadline_used && offset_deadline < r6_offset_tx ? slot_deadline : r6_slot_tx;
 
   // finish the word at R7
@@ -454,7 +486,8 @@ module sl_rx_update
   assign config_slot = wheel_base[5:0] + 6'd1;
 
   always_comb begin
-    write_word = r6_word;
+    write_word                  = r6_word;
+    write_word[W_ARMED_LO +: 6] = r6_armed;
     if (r6_record && r6_write) begin
       write_word[W_DEADLINE_LO +: 24] = deadline;
       if (rearm) begin
@@ -465,7 +498,9 @@ module sl_rx_update
     end
   end
 
-  assign write_valid     = r6_valid && r6_write;
+  // An item that has taken the write buffer writes even when it changes nothing itself,
+  // because the buffer is released without a write.
+  assign write_valid     = r6_valid && (r6_write || r6_taken);
   assign write_session   = r6_session;
   assign write_base_sign = r6_base_sign;
 

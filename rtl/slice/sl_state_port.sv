@@ -15,8 +15,12 @@ module sl_state_port
   input  logic [191:0] head_data,
   output logic         head_take,
 
+  input  logic         item_r1,
+  input  logic         item_r2,
+
   input  logic         evt_free,
-  output logic         evt_reserve,
+  input  logic         expiry_grant,
+  output logic         expiry_read,
   input  logic         arm_room,
   input  logic         cfg_room,
 
@@ -27,13 +31,20 @@ module sl_state_port
 
   input  logic         expiry_busy,
   input  logic [7:0]   expiry_session,
+  input  logic         expiry_decide,
   input  logic         buffer_valid,
   input  logic         buffer_ready,
-  input  logic         buffer_ready_next,
+  input  logic [1:0]   buffer_stage,
+  input  logic         buffer_load,
+  input  logic         buffer_taken,
   input  logic [7:0]   buffer_session,
   input  logic [127:0] buffer_word,
+  input  logic [23:0]  buffer_next_tx,
+  input  logic [5:0]   buffer_next_slot,
   input  logic [15:0]  buffer_base_sign,
+  input  logic [15:0]  decide_sign,
   output logic         buffer_drain,
+  output logic         buffer_take,
 
   input  logic         issue_at_r6,
   input  logic         write_valid,
@@ -47,6 +58,9 @@ module sl_state_port
   output logic [7:0]   r4_session,
   output logic [191:0] r4_data,
   output logic         r4_reserved,
+  output logic         r4_forward,
+  output logic         r4_late,
+  output logic [15:0]  r4_sign,
   output logic [127:0] read_word,
 
   output logic         e1_valid,
@@ -60,6 +74,9 @@ module sl_state_port
   localparam logic [1:0] KIND_STATE  = 2'd1;
   localparam logic [1:0] KIND_OTHER  = 2'd2;
 
+  localparam int W_NEXT_TX_LO = 89;
+  localparam int W_ARMED_LO   = 113;
+
   // classify the buffer head
   logic [1:0] head_kind;
   logic       head_state_access;
@@ -72,6 +89,8 @@ module sl_state_port
   assign head_state_access = head_kind != KIND_OTHER;
 
   // space the issues 4 edges apart
+  // An item issues at R1 + 3 without waiting. The sender keeps the items 4 edges apart and
+  // brings an event entry with each one, so the remaining terms only guard a broken sender.
   logic [1:0] issue_age;
   logic       issue;
 
@@ -85,32 +104,15 @@ module sl_state_port
     end
   end
 
-  // hold an issue behind an expiry of its session
-  // The issue waits on the four edges after the expiry read, stale wake or not, so that its
-  // issue edge does not depend on the wake's outcome. It waits longer while the expiry's word
-  // would not be complete in the write buffer by its R5, so the expiry that read first is
-  // also applied first.
-  logic       same_session_busy;
-  logic       expiry_window;
-  logic [2:0] expiry_age;
-
-  assign expiry_window     = expiry_age != 3'd4;
-  assign same_session_busy = (expiry_window && e1_session == head_session)
-                          || (expiry_busy && expiry_session == head_session)
-                          || (buffer_valid && !buffer_ready_next && buffer_session == head_session);
-
-  // decide the issue
-  assign issue = head_valid && !init_busy && issue_age == 2'd3
-              && (!head_state_access || (evt_free && arm_room && !same_session_busy))
-              && (!head_config || cfg_room);
-
+  assign issue     = head_valid && !init_busy && issue_age == 2'd3 && (!head_config || cfg_room);
   assign head_take = issue;
 
   // give the free edges to the write buffer, then to expiry reads
-  // An expiry reads only while no other expiry is before the write buffer, and never while
-  // the buffer holds its session, so it needs no forwarding from the buffer.
+  // An expiry yields to the issues. It does not read on the two edges before an issue, so any
+  // issue that reads after it comes at or after its decision, and it does not read on the edge
+  // after the buffer was loaded, so its decision never waits for the buffer.
   logic       port_owned;
-  logic       expiry_read;
+  logic [2:0] expiry_age;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,13 +125,24 @@ module sl_state_port
   end
 
   assign port_owned   = issue || issue_at_r6;
-  assign buffer_drain = buffer_valid && buffer_ready && !port_owned;
+  assign buffer_drain = buffer_valid && buffer_ready && !buffer_taken && !port_owned;
   assign expiry_read  = wake_valid && !port_owned && !buffer_drain && !init_busy
                      && expiry_age >= 3'd3 && !expiry_busy && arm_room
-                     && !(buffer_valid && buffer_session == wake_session);
+                     && !(buffer_valid && buffer_session == wake_session)
+                     && !item_r1 && !item_r2 && !head_valid
+                     && !(buffer_valid && buffer_stage == 2'd0 && !buffer_taken);
 
-  assign wake_take   = expiry_read;
-  assign evt_reserve = (issue && head_state_access) || (expiry_read && evt_free);
+  assign wake_take = expiry_read;
+
+  // take the write buffer for an issue of its session
+  // The buffer may be loaded on the issue edge itself, so its session is then taken from the
+  // deciding expiry.
+  logic take_hold;
+  logic take_load;
+
+  assign take_hold   = buffer_valid && buffer_session == head_session;
+  assign take_load   = buffer_load && expiry_session == head_session;
+  assign buffer_take = issue && head_state_access && (take_hold || take_load);
 
   // drive the state memory
   logic         state_ce;
@@ -182,23 +195,29 @@ module sl_state_port
     end
   end
 
-  // The write buffer cannot change between the issue and R5 while it holds the session, so
-  // the forward select is taken at the issue.
-  logic r4_forward;
-
   always_ff @(posedge clk) begin
     if (issue) begin
-      r4_forward  <= buffer_valid && buffer_session == head_session;
+      r4_forward  <= buffer_take;
+      r4_late     <= buffer_take && take_load;
+      r4_sign     <= take_load ? decide_sign : buffer_base_sign;
       r4_kind     <= head_kind;
       r4_op       <= head_op;
       r4_session  <= head_session;
       r4_data     <= head_data;
-      r4_reserved <= head_state_access;
+      r4_reserved <= 1'b1;
     end
   end
 
-  // take the expiry's word at R5 while the write buffer holds the session
-  assign read_word = r4_forward ? buffer_word : state_rdata;
+  // take the expiry's word at R5 with the fields that the buffer is still completing
+  logic [127:0] forward_word;
+
+  always_comb begin
+    forward_word                     = buffer_word;
+    forward_word[W_NEXT_TX_LO +: 24] = buffer_next_tx;
+    forward_word[W_ARMED_LO +: 6]    = buffer_next_slot;
+  end
+
+  assign read_word = r4_forward ? forward_word : state_rdata;
 
   // register the expiry read
   always_ff @(posedge clk) begin
@@ -213,7 +232,7 @@ module sl_state_port
     if (expiry_read) begin
       e1_session  <= wake_session;
       e1_slot     <= wake_slot;
-      e1_reserved <= evt_free;
+      e1_reserved <= expiry_grant;
     end
   end
 
@@ -267,11 +286,19 @@ module sl_state_port
         else $error("issue collides with the R7 write of the issue ahead");
       assert (!(write_valid && !issue_at_r6))
         else $error("R7 write without an issue at R6");
-      assert (!evt_reserve || evt_free)
+      assert (!expiry_read || !expiry_grant || evt_free)
         else $error("event reserved without a free entry");
-      assert (!(r4_valid && r4_kind != KIND_OTHER && buffer_valid && buffer_session == r4_session)
-              || (buffer_ready && r4_forward))
-        else $error("R5 forwarding from an incomplete write buffer");
+      assert (!(head_valid && !init_busy) || issue)
+        else $error("item waits in the record buffer instead of issuing at R1 + 3");
+      assert (!(issue && expiry_age <= 3'd1))
+        else $error("issue on one of the two edges after an expiry read");
+      assert (!(issue && head_state_access && expiry_busy && expiry_session == head_session
+                && !expiry_decide))
+        else $error("issue of session %0d reads while its expiry is undecided", head_session);
+      assert (!(buffer_take && buffer_taken))
+        else $error("write buffer taken twice");
+      assert (!(r4_valid && r4_forward) || (buffer_valid && buffer_taken && buffer_session == r4_session))
+        else $error("R5 forwarding from a write buffer that does not hold the session");
     end
   end
 

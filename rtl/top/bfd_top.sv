@@ -81,6 +81,10 @@ module bfd_top
   logic         count_check;
   logic         count_zero_disc;
   logic         count_slice;
+  logic         command_busy;
+  logic         credit_one;
+  logic         credit_two;
+  logic         credit_full;
 
   rx_parse #(
     .NUM_SLICES (NUM_SLICES)
@@ -105,6 +109,10 @@ module bfd_top
     .cf_valid          (cf_valid),
     .cf_ready          (cf_ready),
     .cf_command        (cf_command),
+    .command_busy      (command_busy),
+    .credit_one        (credit_one),
+    .credit_two        (credit_two),
+    .credit_full       (credit_full),
     .count_frame       (count_frame),
     .count_record      (count_record),
     .count_config      (count_config),
@@ -151,6 +159,7 @@ module bfd_top
     .ci_op             (ci_op),
     .ci_slice          (ci_slice),
     .ci_data           (ci_data),
+    .command_busy      (command_busy),
     .lf_valid          (lf_valid),
     .lf_ready          (lf_ready),
     .lf_source         (lf_source),
@@ -241,7 +250,10 @@ module bfd_top
     .tick         (tick_q),
     .slice_tick   (slice_tick),
     .slice_rst_n  (slice_rst_n),
-    .credit_count (credit_count)
+    .credit_count (credit_count),
+    .credit_one   (credit_one),
+    .credit_two   (credit_two),
+    .credit_full  (credit_full)
   );
 
   // slices

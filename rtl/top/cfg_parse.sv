@@ -25,6 +25,7 @@ module cfg_parse
   output logic [1:0]   ci_op,
   output logic [2:0]   ci_slice,
   output logic [191:0] ci_data,
+  output logic         command_busy,
 
   // local frames toward tx_out
   output logic         lf_valid,
@@ -77,9 +78,18 @@ module cfg_parse
   logic         command_valid;
   logic [215:0] command;
 
-  // Take a command only while the local frame output is empty, so that a top
-  // register write completes in the next cycle even while tx_tready is low.
-  assign cf_ready = !command_valid && !lf_valid;
+  // Take a top command only while the local frame output is empty, so that a top
+  // register write completes in the next cycle even while tx_tready is low. A slice
+  // command never waits for that output, because the spine lets no item wait on its
+  // way to the slice.
+  logic incoming_slice;
+
+  assign incoming_slice = 32'(cf_command[215:208]) < NUM_SLICES
+                       && (cf_command[207:200] == OP_WRITE || cf_command[207:200] == OP_READ)
+                       && cf_command[199:196] == 4'd0
+                       && cf_command[191:188] == 4'd0;
+  assign cf_ready = !command_valid && (!lf_valid || incoming_slice);
+  assign command_busy = command_valid;
 
   logic [7:0]   command_target;
   logic [7:0]   command_op;
@@ -116,10 +126,7 @@ module cfg_parse
   always_ff @(posedge clk) begin
     if (cf_valid && cf_ready) begin
       command <= cf_command;
-      route_slice <= 32'(cf_command[215:208]) < NUM_SLICES
-                  && (cf_command[207:200] == OP_WRITE || cf_command[207:200] == OP_READ)
-                  && cf_command[199:196] == 4'd0
-                  && cf_command[191:188] == 4'd0;
+      route_slice <= incoming_slice;
     end
   end
 

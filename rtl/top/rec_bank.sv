@@ -29,7 +29,10 @@ module rec_bank
   output logic                  slice_tick,
   output logic                  slice_rst_n,
 
-  output logic [NUM_SLICES-1:0][2:0] credit_count
+  output logic [NUM_SLICES-1:0][2:0] credit_count,
+  output logic                  credit_one,
+  output logic                  credit_two,
+  output logic                  credit_full
 );
 
   // enable the checks after a reset
@@ -157,20 +160,52 @@ module rec_bank
       crd_return_q <= crd_return;
   end
 
+  logic [NUM_SLICES-1:0][2:0] count_next;
+
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_credit
+    assign count_next[s] = credit_count[s] + {2'd0, crd_return_q[s]} - {2'd0, credit_taken[s]};
+
     always_ff @(posedge clk) begin
       if (!rst_n)
         credit_count[s] <= 3'd0;
-      else if (crd_return_q[s] && !credit_taken[s])
-        credit_count[s] <= credit_count[s] + 3'd1;
-      else if (!crd_return_q[s] && credit_taken[s])
-        credit_count[s] <= credit_count[s] - 3'd1;
+      else
+        credit_count[s] <= count_next[s];
     end
 
     assign has_credit[s] = credit_count[s] != 3'd0;
 
     credit_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
       credit_count[s] <= 3'(RECORD_CREDITS));
+  end
+
+  // flag the credits of all slices for the receive gate
+  // The flags hold the counts after the edge that loads them, so the gate in rx_parse
+  // reads the credits after edge b - 2 for a beat at edge b.
+  logic all_one;
+  logic all_two;
+  logic all_full;
+
+  always_comb begin
+    all_one = 1'b1;
+    all_two = 1'b1;
+    all_full = 1'b1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      all_one = all_one && count_next[s] != 3'd0;
+      all_two = all_two && count_next[s] >= 3'd2;
+      all_full = all_full && count_next[s] == 3'(RECORD_CREDITS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_one <= 1'b0;
+      credit_two <= 1'b0;
+      credit_full <= 1'b0;
+    end else begin
+      credit_one <= all_one;
+      credit_two <= all_two;
+      credit_full <= all_full;
+    end
   end
 
   // distribute tick and reset
@@ -190,6 +225,9 @@ module rec_bank
 
   op_defined : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
     hs_valid |-> hs_op != 2'd3);
+
+  item_never_waits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
+    main_valid |-> send);
 
   stable_until_taken : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
     hs_valid && !hs_ready |=> hs_valid && $stable(incoming));

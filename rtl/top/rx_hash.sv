@@ -50,7 +50,7 @@ module rx_hash
   // Serve a waiting configuration item first. It can only be younger than the
   // records already passed on and older than every record still to come.
   // The output takes a new item only while empty, which is enough because
-  // completing beats are at least two beats apart.
+  // completing beats are at least four beats apart.
   assign ci_ready = !hs_valid;
   assign rp_ready = !hs_valid && !ci_valid;
   assign take_config = ci_valid && ci_ready;

@@ -35,6 +35,12 @@ module rx_parse
   output logic         cf_valid,
   input  logic         cf_ready,
   output logic [215:0] cf_command,
+  input  logic         command_busy,
+
+  // record credits of all slices
+  input  logic         credit_one,
+  input  logic         credit_two,
+  input  logic         credit_full,
 
   // counter pulses
   output logic         count_frame,
@@ -701,14 +707,97 @@ module rx_parse
   assign pt_meta = queue_entry[219:192];
   assign cf_valid = cf_pending && queue_count == 2'd0;
 
-  // Lower rx_tready while the queue could not take one more record or punt.
-  // Completing beats of records are at least three beats apart, so the stages T1
-  // and T2 and the beat accepted next hold at most one record between them.
+  // find the index of the beat at the pins after this edge
+  logic [2:0] upcoming;
+
+  always_comb begin
+    if (!accept)
+      upcoming = next_index;
+    else if (rx_tlast)
+      upcoming = 3'd0;
+    else if (next_index != 3'd7)
+      upcoming = next_index + 3'd1;
+    else
+      upcoming = 3'd7;
+  end
+
+  // classify the frame from the beats before it
+  // The walk of the last accepted beat is still combinational while beat_valid is high.
+  logic       frame_mpls;
+  logic       frame_vxlan;
+  logic       frame_config;
+  logic [2:0] frame_last;
+  logic       pin_config;
+
+  assign frame_mpls = beat_valid ? next_mpls : walk_mpls;
+  assign frame_vxlan = beat_valid ? next_vxlan : walk_vxlan;
+  assign frame_config = beat_valid ? next_config : walk_config;
+  assign frame_last = (beat_valid ? next_located : walk_located) ? (beat_valid ? next_last : walk_last) : 3'd0;
+  assign pin_config = {rx_tdata[8*12 +: 8], rx_tdata[8*13 +: 8]} == LOCAL_ETHERTYPE;
+
+  // mark the next beat when it may complete an item
+  // MPLS beat 2 and VXLAN beat 3 are held even when the packet ends one beat later,
+  // because the end is only located by then.
+  logic may_complete;
+
+  always_comb begin
+    case (upcoming)
+      3'd1: may_complete = (accept && next_index == 3'd0) ? pin_config : frame_config;
+      3'd2: may_complete = frame_mpls;
+      3'd3: may_complete = frame_mpls && frame_last == 3'd3 || frame_vxlan;
+      3'd4: may_complete = frame_vxlan && frame_last == 3'd4;
+      default: may_complete = 1'b0;
+    endcase
+  end
+
+  // note the completing beats accepted
+  // A truncated frame counts as if it completed, which only holds the next beat longer.
+  logic       completes_now;
+  logic [4:0] completed_q;
+  logic       spacing_block;
+  logic       uncharged;
+
+  always_comb begin
+    case (next_index)
+      3'd1: completes_now = accept && frame_config;
+      3'd2: completes_now = accept && frame_mpls && frame_last == 3'd2;
+      3'd3: completes_now = accept && (frame_mpls || frame_vxlan) && frame_last == 3'd3;
+      3'd4: completes_now = accept && frame_vxlan && frame_last == 3'd4;
+      default: completes_now = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      completed_q <= 5'd0;
+    else
+      completed_q <= {completed_q[3:0], completes_now};
+  end
+
+  assign spacing_block = completes_now || completed_q[0] || completed_q[1];
+  assign uncharged = completed_q[2] || completed_q[3] || completed_q[4];
+
+  // hold a beat that may complete an item until every slice can carry it
+  // The item then reaches its state write-back in 6 + 7 cycles without waiting. Completing
+  // beats stay 4 cycles apart, every slice must hold a credit for it beyond the one an
+  // uncharged item will take, and a configuration frame needs all credits and an idle
+  // command path.
+  logic gate;
+  logic queue_free;
+  logic config_idle;
+
+  assign queue_free = queue_count_next == 2'd0;
+  assign config_idle = !cf_pending && !command_busy;
+  assign gate = !spacing_block && queue_free
+             && (upcoming == 3'd1 ? credit_full && !uncharged && config_idle
+                                  : (uncharged ? credit_two : credit_one));
+
+  // lower rx_tready also while the queue or the command register is taken
   always_ff @(posedge clk) begin
     if (!rst_n)
       ready_q <= 1'b0;
     else
-      ready_q <= (queue_count_next <= 2'd1) && !cf_pending_next;
+      ready_q <= (queue_count_next <= 2'd1) && !cf_pending_next && (!may_complete || gate);
   end
 
   // counter pulses
