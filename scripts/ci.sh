@@ -52,6 +52,7 @@ check xcheck make xcheck
 check xcheck-fault make xcheck-fault
 check scan-slice make scan-slice
 check scan-fault make scan-fault
+check latency-queued-fails make latency-queued-fails
 check scan-assert-fails make scan-assert-fails
 
 # the slice flow through placement, equivalence, early sign-off

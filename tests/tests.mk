@@ -11,7 +11,7 @@ TESTS_COMMON = rtl/common/bfd_pkg.sv $(filter-out rtl/common/bfd_pkg.sv,$(sort $
 TESTS_SLICE_RTL = $(TESTS_MODELS) $(TESTS_COMMON) $(sort $(wildcard rtl/slice/*.sv))
 TESTS_TOP_RTL = $(TESTS_SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
-.PHONY: latency latency-fault latency-verilator xcheck xcheck-slice xcheck-top xcheck-fault
+.PHONY: latency latency-fault latency-queued-fails latency-verilator xcheck xcheck-slice xcheck-top xcheck-fault
 
 # Run a bench and pass only on its PASS line: $(1) log, $(2) word, $(3) arguments
 define bench_pass
@@ -70,6 +70,17 @@ latency-fault:
 	$(call bench_fails,$(LATENCY_FAULT)/latency.log,LATENCY FAIL slice_latency_cycles,\
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(addprefix $(LATENCY_FAULT)/,$(TESTS_TOP_RTL)) \
 		tests/cases/latency_extra_stage.sv tests/latency/latency_tb.sv)
+
+# The RTL before the fixed receive latency, whose records wait in the slice's
+# buffer and behind an expiry of their session
+LATENCY_QUEUED = tests/cases/latency_queued/rtl
+LATENCY_QUEUED_RTL = $(TESTS_MODELS) $(LATENCY_QUEUED)/common/bfd_pkg.sv \
+	$(filter-out %/bfd_pkg.sv,$(sort $(wildcard $(LATENCY_QUEUED)/common/*.sv))) \
+	$(sort $(wildcard $(LATENCY_QUEUED)/slice/*.sv)) $(sort $(wildcard $(LATENCY_QUEUED)/top/*.sv))
+
+latency-queued-fails:
+	$(call bench_fails,$(TESTS_BUILD)/latency-queued/latency_queued.log,LATENCY FAIL slice_latency_cycles,\
+		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(LATENCY_QUEUED_RTL) tests/latency/latency_tb.sv)
 
 # Four-state reset check of one slice and of the engine
 xcheck: xcheck-slice xcheck-top

@@ -21,6 +21,14 @@ module sl_rx_in (
   output logic [191:0] head_data,
   input  logic         head_take,
 
+  output logic         item_r1,
+  output logic         item_r2,
+
+  input  logic         evt_free,
+  input  logic         free_cfg,
+  output logic         credit_reserve,
+  output logic         evt_cancel_drop,
+
   output logic         lookup_hit,
   output logic         lookup_miss
 );
@@ -45,24 +53,30 @@ module sl_rx_in (
   end
 
   sl_rx_in_base u_base (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .rec_valid    (late_valid),
-    .rec_op       (late_op),
-    .rec_bucket0  (late_bucket0),
-    .rec_bucket1  (late_bucket1),
-    .rec_data     (late_data),
-    .rec_meta     (late_meta),
-    .crd_return   (crd_return),
-    .init_busy    (init_busy),
-    .init_addr    (init_addr),
-    .head_valid   (head_valid),
-    .head_op      (head_op),
-    .head_session (head_session),
-    .head_data    (head_data),
-    .head_take    (head_take),
-    .lookup_hit   (lookup_hit),
-    .lookup_miss  (lookup_miss)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rec_valid       (late_valid),
+    .rec_op          (late_op),
+    .rec_bucket0     (late_bucket0),
+    .rec_bucket1     (late_bucket1),
+    .rec_data        (late_data),
+    .rec_meta        (late_meta),
+    .crd_return      (crd_return),
+    .init_busy       (init_busy),
+    .init_addr       (init_addr),
+    .head_valid      (head_valid),
+    .head_op         (head_op),
+    .head_session    (head_session),
+    .head_data       (head_data),
+    .head_take       (head_take),
+    .item_r1         (item_r1),
+    .item_r2         (item_r2),
+    .evt_free        (evt_free),
+    .free_cfg        (free_cfg),
+    .credit_reserve  (credit_reserve),
+    .evt_cancel_drop (evt_cancel_drop),
+    .lookup_hit      (lookup_hit),
+    .lookup_miss     (lookup_miss)
   );
 
 endmodule

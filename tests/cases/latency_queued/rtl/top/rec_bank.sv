@@ -1,0 +1,197 @@
+// Record bus bank
+
+module rec_bank
+  import bfd_pkg::*;
+#(
+  parameter int NUM_SLICES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  hs_valid,
+  output logic                  hs_ready,
+  input  logic [2:0]            hs_slice,
+  input  logic [1:0]            hs_op,
+  input  logic [7:0]            hs_bucket0,
+  input  logic [7:0]            hs_bucket1,
+  input  logic [191:0]          hs_data,
+  input  logic [27:0]           hs_meta,
+
+  output logic [NUM_SLICES-1:0] rec_valid,
+  output logic [1:0]            rec_op,
+  output logic [7:0]            rec_bucket0,
+  output logic [7:0]            rec_bucket1,
+  output logic [191:0]          rec_data,
+  output logic [27:0]           rec_meta,
+  input  logic [NUM_SLICES-1:0] crd_return,
+
+  input  logic                  tick,
+  output logic                  slice_tick,
+  output logic                  slice_rst_n,
+
+  output logic [NUM_SLICES-1:0][2:0] credit_count
+);
+
+  // enable the checks after a reset
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
+  typedef struct packed {
+    logic [2:0]   slice;
+    logic [1:0]   op;
+    logic [7:0]   bucket0;
+    logic [7:0]   bucket1;
+    logic [191:0] data;
+    logic [27:0]  meta;
+  } item_t;
+
+  // Look up slices by the full 3-bit field. Numbers at and above NUM_SLICES
+  // read as closed, so an item addressed there is never sent.
+  localparam int SLICE_INDEXES = 8;
+
+  item_t incoming;
+  item_t main_item;
+  item_t skid_item;
+
+  logic  main_valid;
+  logic  skid_valid;
+  logic  skid_valid_next;
+  logic  push;
+  logic  refill;
+  logic  send;
+
+  logic [NUM_SLICES-1:0]    has_credit;
+  logic [NUM_SLICES-1:0]    config_hold;
+  logic [SLICE_INDEXES-1:0] slice_open;
+  logic [NUM_SLICES-1:0]    credit_taken;
+  logic [NUM_SLICES-1:0]    crd_return_q;
+
+  assign incoming = '{
+    slice:   hs_slice,
+    op:      hs_op,
+    bucket0: hs_bucket0,
+    bucket1: hs_bucket1,
+    data:    hs_data,
+    meta:    hs_meta
+  };
+
+  // T5 register with one skid entry behind the registered ready
+  assign push   = hs_valid && hs_ready;
+  assign refill = send || !main_valid;
+
+  always_comb begin
+    if (refill)
+      skid_valid_next = skid_valid && push;
+    else
+      skid_valid_next = skid_valid || push;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      hs_ready   <= 1'b0;
+    end else begin
+      if (refill)
+        main_valid <= skid_valid || push;
+      skid_valid <= skid_valid_next;
+      hs_ready   <= !skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill && skid_valid)
+      main_item <= skid_item;
+    else if (refill && push)
+      main_item <= incoming;
+    if (push && (skid_valid || !refill))
+      skid_item <= incoming;
+  end
+
+  // check credit and the empty cycle after a configuration item
+  always_comb begin
+    slice_open = '0;
+    for (int s = 0; s < NUM_SLICES; s++)
+      slice_open[s] = has_credit[s] && !config_hold[s];
+  end
+
+  assign send       = main_valid && slice_open[main_item.slice];
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_taken
+    assign credit_taken[s] = send && (main_item.slice == 3'(s));
+  end
+
+  // T6 bank: valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_valid   <= '0;
+      config_hold <= '0;
+    end else begin
+      rec_valid   <= credit_taken;
+      config_hold <= (main_item.op != OP_RECORD) ? credit_taken : '0;
+    end
+  end
+
+  // T6 bank: shared fields
+  always_ff @(posedge clk) begin
+    if (send) begin
+      rec_op      <= main_item.op;
+      rec_bucket0 <= main_item.bucket0;
+      rec_bucket1 <= main_item.bucket1;
+      rec_data    <= main_item.data;
+      rec_meta    <= main_item.meta;
+    end
+  end
+
+  // count credits per slice
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      crd_return_q <= '0;
+    else
+      crd_return_q <= crd_return;
+  end
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_credit
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        credit_count[s] <= 3'd0;
+      else if (crd_return_q[s] && !credit_taken[s])
+        credit_count[s] <= credit_count[s] + 3'd1;
+      else if (!crd_return_q[s] && credit_taken[s])
+        credit_count[s] <= credit_count[s] - 3'd1;
+    end
+
+    assign has_credit[s] = credit_count[s] != 3'd0;
+
+    credit_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
+      credit_count[s] <= 3'(RECORD_CREDITS));
+  end
+
+  // distribute tick and reset
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slice_tick <= 1'b0;
+    else
+      slice_tick <= tick;
+  end
+
+  always_ff @(posedge clk)
+    slice_rst_n <= rst_n;
+
+  // checks on the incoming stream
+  slice_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
+    hs_valid |-> int'(hs_slice) < NUM_SLICES);
+
+  op_defined : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
+    hs_valid |-> hs_op != 2'd3);
+
+  stable_until_taken : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_mark != 16'hA5C3)
+    hs_valid && !hs_ready |=> hs_valid && $stable(incoming));
+
+endmodule

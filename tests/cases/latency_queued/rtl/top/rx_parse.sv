@@ -1,0 +1,752 @@
+// Receive parser
+
+module rx_parse
+  import bfd_pkg::*;
+#(
+  parameter int NUM_SLICES = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // receive stream
+  input  logic [255:0] rx_tdata,
+  input  logic [31:0]  rx_tkeep,
+  input  logic         rx_tlast,
+  input  logic         rx_tvalid,
+  output logic         rx_tready,
+
+  // top registers
+  input  logic [2:0]   tick_shift,
+  input  logic [15:0]  punt_interval,
+
+  // records toward rx_hash
+  output logic         rp_valid,
+  input  logic         rp_ready,
+  output logic [191:0] rp_data,
+  output logic [27:0]  rp_meta,
+
+  // punts toward cfg_parse
+  output logic         pt_valid,
+  input  logic         pt_ready,
+  output logic [191:0] pt_record,
+  output logic [27:0]  pt_meta,
+
+  // configuration commands toward cfg_parse
+  output logic         cf_valid,
+  input  logic         cf_ready,
+  output logic [215:0] cf_command,
+
+  // counter pulses
+  output logic         count_frame,
+  output logic         count_record,
+  output logic         count_config,
+  output logic         count_punt,
+  output logic         count_punt_drop,
+  output logic         count_malformed,
+  output logic         count_unsupported,
+  output logic         count_check,
+  output logic         count_zero_disc,
+  output logic         count_slice
+);
+
+  // enable the checks after a reset
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
+  localparam logic [15:0] ETHERTYPE_VLAN = 16'h8100;
+  localparam logic [15:0] ETHERTYPE_MPLS = 16'h8847;
+  localparam logic [15:0] ETHERTYPE_IPV4 = 16'h0800;
+  localparam logic [15:0] ETHERTYPE_IPV6 = 16'h86DD;
+  localparam logic [15:0] PORT_BFD       = 16'd3784;
+  localparam logic [15:0] PORT_VXLAN     = 16'd4789;
+  localparam logic [7:0]  PROTOCOL_UDP   = 8'd17;
+
+  // outer UDP header start of VXLAN frames, by {outer IPv6, VLAN}
+  localparam int OUTER_UDP [4] = '{34, 38, 54, 58};
+
+  // inner UDP destination port positions of VXLAN frames
+  localparam int INNER_PORT [6] = '{86, 90, 106, 110, 126, 130};
+
+  // record position helpers
+  function automatic logic [2:0] last_beat(input int start);
+    return 3'((start + 23) / 32);
+  endfunction
+
+  function automatic logic [5:0] window_offset(input int start);
+    return 6'(start - 32 * ((start + 23) / 32 - 1));
+  endfunction
+
+  function automatic logic [4:0] end_lane(input int start);
+    return 5'((start + 23) % 32);
+  endfunction
+
+  function automatic logic [7:0] byte_at(input logic [511:0] window, input int index);
+    return window[8*index +: 8];
+  endfunction
+
+  function automatic logic [15:0] half_at(input logic [511:0] window, input int index);
+    return {window[8*index +: 8], window[8*index+8 +: 8]};
+  endfunction
+
+  // convert microseconds to ticks, rounded up and saturated
+  function automatic logic [31:0] to_ticks(input logic [31:0] us, input logic [2:0] shift);
+    logic [31:0] quotient;
+    logic        sticky;
+    logic [22:0] rounded;
+    quotient = us >> shift;
+    sticky = |(us[5:0] & ~(6'h3F << shift));
+    rounded = quotient[22:0] + {22'd0, sticky & ~(&quotient[22:0])};
+    if (|quotient[31:23])
+      return 32'(INTERVAL_MAX);
+    return {9'd0, rounded};
+  endfunction
+
+  // T1: input registers
+
+  logic         ready_q;
+  logic         accept;
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic [31:0]  beat_keep;
+  logic         beat_last;
+  logic [2:0]   beat_index;
+  logic [2:0]   next_index;
+  logic [255:0] prev_data;
+  logic [511:0] window;
+  logic [63:0]  present;
+
+  assign rx_tready = ready_q;
+  assign accept = rx_tvalid & ready_q;
+
+  // capture the beat at the pins
+  always_ff @(posedge clk) begin
+    beat_data <= rx_tdata;
+    beat_keep <= rx_tkeep;
+    beat_last <= rx_tlast;
+    beat_index <= next_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      next_index <= 3'd0;
+    end else begin
+      beat_valid <= accept;
+      if (accept) begin
+        if (rx_tlast)
+          next_index <= 3'd0;
+        else if (next_index != 3'd7)
+          next_index <= next_index + 3'd1;
+      end
+    end
+  end
+
+  // hold the previous beat for the two-beat window
+  always_ff @(posedge clk) begin
+    if (beat_valid)
+      prev_data <= beat_data;
+  end
+
+  // Window byte i is byte i of the previous beat for i < 32 and byte i - 32 of the
+  // current one. A current byte beyond the end of a last beat is marked absent, so
+  // that a header check never fails on bytes the frame does not have.
+  assign window = {beat_data, prev_data};
+  assign present = {beat_keep | {32{~beat_last}}, 32'hFFFF_FFFF};
+
+  // header walk
+
+  logic        walk_mpls;
+  logic        walk_vxlan;
+  logic        walk_config;
+  logic        walk_vlan;
+  logic [3:0]  walk_outer;
+  logic        walk_ipv6;
+  logic [13:0] walk_port;
+  logic        walk_inner_v4;
+  logic [5:0]  walk_inner_port;
+  logic        walk_located;
+  logic [2:0]  walk_last;
+  logic [5:0]  walk_offset;
+  logic [4:0]  walk_end;
+  logic [23:0] walk_check;
+  logic        walk_done;
+
+  logic        next_mpls;
+  logic        next_vxlan;
+  logic        next_config;
+  logic        next_vlan;
+  logic [3:0]  next_outer;
+  logic        next_ipv6;
+  logic [13:0] next_port;
+  logic        next_inner_v4;
+  logic [5:0]  next_inner_port;
+  logic        next_located;
+  logic [2:0]  next_last;
+  logic [5:0]  next_offset;
+  logic [4:0]  next_end;
+  logic [23:0] next_check;
+
+  logic        fail_unsupported;
+  logic        fail_malformed;
+
+  // beat 0: Ethernet and the outer IP header of VXLAN frames
+  logic        type_present;
+  logic        vlan_tag;
+  logic [15:0] ethertype;
+  logic        class_mpls;
+  logic        class_ipv4;
+  logic        class_ipv6;
+  logic        class_config;
+  logic        class_known;
+  logic [7:0]  outer_version;
+  logic [7:0]  outer_protocol;
+  logic [7:0]  outer_next;
+  logic        outer_bad;
+
+  always_comb begin
+    vlan_tag = half_at(window, 44) == ETHERTYPE_VLAN;
+    type_present = vlan_tag ? present[49] : present[45];
+    ethertype = vlan_tag ? half_at(window, 48) : half_at(window, 44);
+    class_mpls = ethertype == ETHERTYPE_MPLS;
+    class_ipv4 = ethertype == ETHERTYPE_IPV4;
+    class_ipv6 = ethertype == ETHERTYPE_IPV6;
+    class_config = half_at(window, 44) == LOCAL_ETHERTYPE;
+    class_known = class_mpls || class_ipv4 || class_ipv6 || class_config;
+
+    if (vlan_tag) begin
+      outer_version = byte_at(window, 50);
+      outer_protocol = byte_at(window, 59);
+      outer_next = byte_at(window, 56);
+      outer_bad = present[50] && (class_ipv4 ? outer_version != 8'h45 : outer_version[7:4] != 4'd6)
+               || present[59] && class_ipv4 && outer_protocol != PROTOCOL_UDP
+               || present[56] && class_ipv6 && outer_next != PROTOCOL_UDP;
+    end else begin
+      outer_version = byte_at(window, 46);
+      outer_protocol = byte_at(window, 55);
+      outer_next = byte_at(window, 52);
+      outer_bad = present[46] && (class_ipv4 ? outer_version != 8'h45 : outer_version[7:4] != 4'd6)
+               || present[55] && class_ipv4 && outer_protocol != PROTOCOL_UDP
+               || present[52] && class_ipv6 && outer_next != PROTOCOL_UDP;
+    end
+  end
+
+  // beat 1: label stack and the IP header behind it
+  logic [8:0]  stack_end;
+  logic [8:0]  bottom;
+  logic [8:0]  ip_bad;
+  logic [8:0]  ip_v6;
+  logic [7:0]  version;
+  logic        mpls_found;
+  logic        mpls_bad;
+  logic        mpls_is_v6;
+  logic [19:0] mpls_label;
+  logic [13:0] mpls_port;
+  logic [2:0]  mpls_last;
+  logic [5:0]  mpls_offset;
+  logic [4:0]  mpls_end;
+
+  always_comb begin
+    for (int j = 0; j < 9; j++) begin
+      version = byte_at(window, 18 + 4 * j);
+      stack_end[j] = window[8 * (16 + 4 * j)];
+      ip_v6[j] = version[7:4] == 4'd6;
+      if (version[7:4] == 4'd4)
+        ip_bad[j] = present[18 + 4 * j] && version[3:0] != 4'd5
+                 || present[27 + 4 * j] && byte_at(window, 27 + 4 * j) != PROTOCOL_UDP;
+      else if (ip_v6[j])
+        ip_bad[j] = present[24 + 4 * j] && byte_at(window, 24 + 4 * j) != PROTOCOL_UDP;
+      else
+        ip_bad[j] = present[18 + 4 * j];
+    end
+
+    // keep only the eight slots behind the EtherType
+    stack_end[0] = stack_end[0] & ~walk_vlan;
+    stack_end[8] = stack_end[8] & walk_vlan;
+
+    // select the bottom of stack
+    for (int j = 0; j < 9; j++)
+      bottom[j] = stack_end[j] & ~|(stack_end & ((9'd1 << j) - 9'd1));
+
+    mpls_found = |stack_end;
+    mpls_bad = |(bottom & ip_bad);
+    mpls_is_v6 = |(bottom & ip_v6);
+
+    mpls_label = 20'd0;
+    for (int j = 0; j < 9; j++) begin
+      if (bottom[j])
+        mpls_label = mpls_label
+                   | {byte_at(window, 14 + 4 * j), byte_at(window, 15 + 4 * j), window[8 * (16 + 4 * j) + 4 +: 4]};
+    end
+
+    mpls_port = mpls_is_v6 ? {bottom, 5'd0} : {5'd0, bottom};
+
+    // derive the record position from the port slot
+    mpls_last = 3'd0;
+    mpls_offset = 6'd0;
+    mpls_end = 5'd0;
+    for (int m = 0; m < 14; m++) begin
+      if (mpls_port[m]) begin
+        mpls_last = mpls_last | last_beat(46 + 4 * m);
+        mpls_offset = mpls_offset | window_offset(46 + 4 * m);
+        mpls_end = mpls_end | end_lane(46 + 4 * m);
+      end
+    end
+  end
+
+  // beat 2: MPLS UDP port, VXLAN header, inner Ethernet and inner IP header
+  logic        mpls_port_bad;
+  logic        vxlan_bad;
+  logic        vxlan_v6;
+  logic        vxlan_v4;
+  logic [23:0] vxlan_vni;
+  logic [5:0]  vxlan_port;
+  logic [2:0]  vxlan_last;
+  logic [5:0]  vxlan_offset;
+  logic [4:0]  vxlan_end;
+  logic [15:0] inner_type;
+  logic [7:0]  inner_version;
+
+  always_comb begin
+    mpls_port_bad = 1'b0;
+    for (int m = 0; m < 14; m++) begin
+      if (walk_port[m] && present[9 + 4 * m] && half_at(window, 8 + 4 * m) != PORT_BFD)
+        mpls_port_bad = 1'b1;
+    end
+
+    vxlan_bad = 1'b0;
+    vxlan_v4 = 1'b0;
+    vxlan_v6 = 1'b0;
+    vxlan_vni = 24'd0;
+    for (int u = 0; u < 4; u++) begin
+      inner_type = half_at(window, OUTER_UDP[u] - 4);
+      inner_version = byte_at(window, OUTER_UDP[u] - 2);
+      if (walk_outer[u]) begin
+        vxlan_v4 = inner_type == ETHERTYPE_IPV4;
+        vxlan_v6 = inner_type == ETHERTYPE_IPV6;
+        vxlan_bad = present[OUTER_UDP[u] - 29] && half_at(window, OUTER_UDP[u] - 30) != PORT_VXLAN
+                 || present[OUTER_UDP[u] - 24] && !window[8 * (OUTER_UDP[u] - 24) + 3]
+                 || present[OUTER_UDP[u] - 3] && !(vxlan_v4 || vxlan_v6)
+                 || present[OUTER_UDP[u] - 2] && vxlan_v4 && inner_version != 8'h45
+                 || present[OUTER_UDP[u] - 2] && vxlan_v6 && inner_version[7:4] != 4'd6
+                 || present[OUTER_UDP[u] + 4] && vxlan_v6 && byte_at(window, OUTER_UDP[u] + 4) != PROTOCOL_UDP;
+        vxlan_vni = {byte_at(window, OUTER_UDP[u] - 20), byte_at(window, OUTER_UDP[u] - 19),
+                     byte_at(window, OUTER_UDP[u] - 18)};
+      end
+    end
+
+    // derive the record position from the outer UDP start and the inner IP version
+    vxlan_port = 6'd0;
+    vxlan_last = 3'd0;
+    vxlan_offset = 6'd0;
+    vxlan_end = 5'd0;
+    for (int u = 0; u < 4; u++) begin
+      if (walk_outer[u]) begin
+        if (vxlan_v6) begin
+          vxlan_port = 6'd1 << (u + 2);
+          vxlan_last = last_beat(OUTER_UDP[u] + 78);
+          vxlan_offset = window_offset(OUTER_UDP[u] + 78);
+          vxlan_end = end_lane(OUTER_UDP[u] + 78);
+        end else begin
+          vxlan_port = 6'd1 << u;
+          vxlan_last = last_beat(OUTER_UDP[u] + 58);
+          vxlan_offset = window_offset(OUTER_UDP[u] + 58);
+          vxlan_end = end_lane(OUTER_UDP[u] + 58);
+        end
+      end
+    end
+  end
+
+  // beats 3 and 4: inner IPv4 protocol and inner UDP port
+  logic inner_bad;
+
+  always_comb begin
+    inner_bad = 1'b0;
+    for (int u = 0; u < 4; u++) begin
+      if (beat_index == 3'd3 && walk_outer[u] && walk_inner_v4 && present[OUTER_UDP[u] - 25]
+          && byte_at(window, OUTER_UDP[u] - 25) != PROTOCOL_UDP)
+        inner_bad = 1'b1;
+    end
+
+    for (int p = 0; p < 6; p++) begin
+      if (INNER_PORT[p] < 128) begin
+        if (beat_index == 3'd3 && walk_inner_port[p] && present[INNER_PORT[p] - 63]
+            && half_at(window, INNER_PORT[p] - 64) != PORT_BFD)
+          inner_bad = 1'b1;
+      end else begin
+        if (beat_index == 3'd4 && walk_inner_port[p] && present[INNER_PORT[p] - 95]
+            && half_at(window, INNER_PORT[p] - 96) != PORT_BFD)
+          inner_bad = 1'b1;
+      end
+    end
+  end
+
+  // advance the walk by one beat
+  always_comb begin
+    next_mpls = walk_mpls;
+    next_vxlan = walk_vxlan;
+    next_config = walk_config;
+    next_vlan = walk_vlan;
+    next_outer = walk_outer;
+    next_ipv6 = walk_ipv6;
+    next_port = walk_port;
+    next_inner_v4 = walk_inner_v4;
+    next_inner_port = walk_inner_port;
+    next_located = walk_located;
+    next_last = walk_last;
+    next_offset = walk_offset;
+    next_end = walk_end;
+    next_check = walk_check;
+    fail_unsupported = 1'b0;
+    fail_malformed = 1'b0;
+
+    case (beat_index)
+      3'd0: begin
+        next_mpls = class_mpls;
+        next_vxlan = class_ipv4 || class_ipv6;
+        next_config = class_config;
+        next_vlan = vlan_tag;
+        next_outer = 4'd1 << {class_ipv6, vlan_tag};
+        next_ipv6 = 1'b0;
+        next_port = 14'd0;
+        next_inner_v4 = 1'b0;
+        next_inner_port = 6'd0;
+        next_located = 1'b0;
+        fail_unsupported = type_present && (!class_known || (class_ipv4 || class_ipv6) && outer_bad);
+      end
+      3'd1: begin
+        if (walk_mpls) begin
+          next_ipv6 = mpls_is_v6;
+          next_port = mpls_port;
+          next_located = 1'b1;
+          next_last = mpls_last;
+          next_offset = mpls_offset;
+          next_end = mpls_end;
+          next_check = {4'd0, mpls_label};
+          fail_malformed = !mpls_found;
+          fail_unsupported = mpls_bad;
+        end
+        if (walk_config)
+          fail_malformed = byte_at(window, 14) != 8'd1;
+      end
+      3'd2: begin
+        if (walk_mpls)
+          fail_unsupported = mpls_port_bad;
+        if (walk_vxlan) begin
+          next_ipv6 = vxlan_v6;
+          next_inner_v4 = vxlan_v4;
+          next_inner_port = vxlan_port;
+          next_located = 1'b1;
+          next_last = vxlan_last;
+          next_offset = vxlan_offset;
+          next_end = vxlan_end;
+          next_check = vxlan_vni;
+          fail_unsupported = vxlan_bad;
+        end
+      end
+      default: begin
+        if (walk_vxlan)
+          fail_unsupported = inner_bad;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      walk_mpls <= next_mpls;
+      walk_vxlan <= next_vxlan;
+      walk_config <= next_config;
+      walk_vlan <= next_vlan;
+      walk_outer <= next_outer;
+      walk_ipv6 <= next_ipv6;
+      walk_port <= next_port;
+      walk_inner_v4 <= next_inner_v4;
+      walk_inner_port <= next_inner_port;
+      walk_located <= next_located;
+      walk_last <= next_last;
+      walk_offset <= next_offset;
+      walk_end <= next_end;
+      walk_check <= next_check;
+    end
+  end
+
+  // T2: frame decision and coarse shift
+
+  logic open_frame;
+  logic record_end;
+  logic decide_candidate;
+  logic decide_config;
+  logic decide_malformed;
+  logic decide_unsupported;
+
+  // decide the frame at its completing beat, or earlier on a failure
+  always_comb begin
+    open_frame = beat_valid && (beat_index == 3'd0 || !walk_done);
+    record_end = (walk_mpls || walk_vxlan) && walk_located && beat_index == walk_last && beat_index != 3'd0;
+
+    decide_candidate = 1'b0;
+    decide_config = 1'b0;
+    decide_malformed = 1'b0;
+    decide_unsupported = 1'b0;
+    if (open_frame) begin
+      if (fail_unsupported)
+        decide_unsupported = 1'b1;
+      else if (fail_malformed)
+        decide_malformed = 1'b1;
+      else if (walk_config && beat_index == 3'd1 && present[47])
+        decide_config = 1'b1;
+      else if (record_end && (!beat_last || beat_keep[walk_end]))
+        decide_candidate = 1'b1;
+      else if (beat_last || record_end || walk_config && beat_index == 3'd1)
+        decide_malformed = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid)
+      walk_done <= !open_frame || decide_candidate || decide_config || decide_malformed || decide_unsupported;
+  end
+
+  // shift the window by whole 8-byte words
+  logic [247:0] coarse_next;
+
+  always_comb begin
+    coarse_next = 248'd0;
+    for (int i = 0; i < 31; i++) begin
+      for (int q = 0; q < 6; q++) begin
+        if (walk_offset[5:3] == 3'(q) && 8 * q + i < 64)
+          coarse_next[247 - 8 * i -: 8] = byte_at(window, 8 * q + i);
+      end
+    end
+  end
+
+  // select the innermost UDP length, 4 bytes ahead of the record
+  logic [15:0] udp_length;
+
+  always_comb begin
+    udp_length = 16'd0;
+    for (int o = 10; o <= 40; o += 2) begin
+      if (walk_offset == 6'(o))
+        udp_length = half_at(window, o - 4);
+    end
+  end
+
+  logic         candidate;
+  logic [247:0] coarse;
+  logic [2:0]   fine;
+  logic [15:0]  length_limit;
+  logic         length_short;
+  logic [27:0]  candidate_meta;
+  logic         header_malformed;
+  logic         header_unsupported;
+
+  always_ff @(posedge clk) begin
+    coarse <= coarse_next;
+    fine <= walk_offset[2:0];
+    length_limit <= udp_length - 16'd8;
+    length_short <= udp_length < 16'd8;
+    candidate_meta <= {1'b0, walk_vxlan, walk_ipv6, 1'b0, walk_check};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate <= 1'b0;
+      header_malformed <= 1'b0;
+      header_unsupported <= 1'b0;
+    end else begin
+      candidate <= decide_candidate;
+      header_malformed <= decide_malformed;
+      header_unsupported <= decide_unsupported;
+    end
+  end
+
+  // Offer a configuration command only after every older record has left the queue,
+  // so that items to one slice keep the order of their completing beats.
+  logic cf_pending;
+  logic cf_pending_next;
+
+  assign cf_pending_next = decide_config || (cf_pending && !(cf_valid && cf_ready));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      cf_pending <= 1'b0;
+    else
+      cf_pending <= cf_pending_next;
+  end
+
+  // keep command bytes 16 to 18 and 20 to 43, the reserved ones are dropped
+  always_ff @(posedge clk) begin
+    if (decide_config) begin
+      for (int n = 0; n < 3; n++)
+        cf_command[215 - 8 * n -: 8] <= byte_at(window, 16 + n);
+      for (int n = 0; n < 24; n++)
+        cf_command[191 - 8 * n -: 8] <= byte_at(window, 20 + n);
+    end
+  end
+
+  // T3: record checks and conversion
+
+  logic [191:0] record;
+  logic         record_ok;
+  logic         zero_your;
+  logic         peer_down;
+  logic         slice_ok;
+  logic [191:0] converted;
+
+  // shift the record into place by bytes
+  always_comb begin
+    record = 192'd0;
+    for (int i = 0; i < 24; i++) begin
+      for (int r = 0; r < 8; r++) begin
+        if (fine == 3'(r))
+          record[191 - 8 * i -: 8] = coarse[247 - 8 * (i + r) -: 8];
+      end
+    end
+  end
+
+  // apply the stateless checks of RFC 5880, section 6.8.6
+  always_comb begin
+    record_ok = record[REC_VERSION_HI:REC_VERSION_LO] == 3'd1
+             && !record[REC_AUTH]
+             && !record[REC_MULTI]
+             && record[REC_MULT_HI:REC_MULT_LO] != 8'd0
+             && record[REC_MY_DISC_HI:REC_MY_DISC_LO] != 32'd0
+             && record[REC_LENGTH_HI:REC_LENGTH_LO] >= 8'd24
+             && !length_short
+             && {8'd0, record[REC_LENGTH_HI:REC_LENGTH_LO]} <= length_limit;
+    zero_your = record[REC_YOUR_DISC_HI:REC_YOUR_DISC_LO] == 32'd0;
+    peer_down = record[REC_STATE_HI:REC_STATE_LO] == STATE_ADMIN_DOWN
+             || record[REC_STATE_HI:REC_STATE_LO] == STATE_DOWN;
+    slice_ok = 32'(record[REC_YOUR_DISC_LO +: 3]) < NUM_SLICES;
+  end
+
+  // convert both intervals to ticks
+  always_comb begin
+    converted = record;
+    converted[REC_MIN_TX_HI:REC_MIN_TX_LO] = to_ticks(record[REC_MIN_TX_HI:REC_MIN_TX_LO], tick_shift);
+    converted[REC_MIN_RX_HI:REC_MIN_RX_LO] = to_ticks(record[REC_MIN_RX_HI:REC_MIN_RX_LO], tick_shift);
+  end
+
+  // rate-limit punts with a token bucket
+  logic [2:0]  tokens;
+  logic [15:0] punt_timer;
+  logic        refill;
+  logic        punt_wanted;
+  logic        punt_take;
+
+  assign refill = punt_timer + 16'd1 >= punt_interval;
+  assign punt_wanted = candidate && record_ok && zero_your && peer_down;
+  assign punt_take = punt_wanted && tokens != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tokens <= 3'd4;
+      punt_timer <= 16'd0;
+    end else begin
+      punt_timer <= refill ? 16'd0 : punt_timer + 16'd1;
+      if (refill && !punt_take && tokens != 3'd4)
+        tokens <= tokens + 3'd1;
+      else if (punt_take && !refill)
+        tokens <= tokens - 3'd1;
+    end
+  end
+
+  // queue forwarded records and punts in arrival order
+  logic         forward;
+  logic         queue_write_valid;
+  logic [220:0] queue [2];
+  logic [220:0] queue_entry;
+  logic         queue_write;
+  logic         queue_head;
+  logic         queue_read;
+  logic [1:0]   queue_count;
+  logic [1:0]   queue_count_next;
+
+  assign forward = candidate && record_ok && !zero_your && slice_ok;
+  assign queue_write_valid = forward || punt_take;
+  assign queue_read = rp_valid && rp_ready || pt_valid && pt_ready;
+  assign queue_count_next = queue_count + {1'b0, queue_write_valid} - {1'b0, queue_read};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= 1'b0;
+      queue_head <= 1'b0;
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count_next;
+      if (queue_write_valid)
+        queue_write <= !queue_write;
+      if (queue_read)
+        queue_head <= !queue_head;
+    end
+  end
+
+  // punts keep the intervals as received
+  always_ff @(posedge clk) begin
+    if (queue_write_valid)
+      queue[queue_write] <= {punt_take, candidate_meta, punt_take ? record : converted};
+  end
+
+  assign queue_entry = queue[queue_head];
+  assign rp_valid = queue_count != 2'd0 && !queue_entry[220];
+  assign pt_valid = queue_count != 2'd0 && queue_entry[220];
+  assign rp_data = queue_entry[191:0];
+  assign rp_meta = queue_entry[219:192];
+  assign pt_record = queue_entry[191:0];
+  assign pt_meta = queue_entry[219:192];
+  assign cf_valid = cf_pending && queue_count == 2'd0;
+
+  // Lower rx_tready while the queue could not take one more record or punt.
+  // Completing beats of records are at least three beats apart, so the stages T1
+  // and T2 and the beat accepted next hold at most one record between them.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready_q <= 1'b0;
+    else
+      ready_q <= (queue_count_next <= 2'd1) && !cf_pending_next;
+  end
+
+  // counter pulses
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_frame <= 1'b0;
+      count_record <= 1'b0;
+      count_config <= 1'b0;
+      count_punt <= 1'b0;
+      count_punt_drop <= 1'b0;
+      count_check <= 1'b0;
+      count_zero_disc <= 1'b0;
+      count_slice <= 1'b0;
+    end else begin
+      count_frame <= beat_valid && beat_last;
+      count_record <= forward;
+      count_config <= decide_config;
+      count_punt <= punt_take;
+      count_punt_drop <= punt_wanted && !punt_take;
+      count_check <= candidate && !record_ok;
+      count_zero_disc <= candidate && record_ok && zero_your && !peer_down;
+      count_slice <= candidate && record_ok && !zero_your && !slice_ok;
+    end
+  end
+
+  assign count_malformed = header_malformed;
+  assign count_unsupported = header_unsupported;
+
+  // design checks
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_mark == 16'hA5C3) begin
+      assert (!(queue_write_valid && queue_count == 2'd2 && !queue_read))
+        else $error("rx_parse: record queue overflow");
+      assert (!(decide_config && cf_pending && !(cf_valid && cf_ready)))
+        else $error("rx_parse: configuration command overwritten");
+    end
+  end
+
+endmodule
