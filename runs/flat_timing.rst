@@ -64,3 +64,20 @@ within 20 ps of the slice's own slack. The least margins per instance were +3.6 
 SS), +17.2 to +64.5 ps (hold, func SS), +21.2 to +30.8 ps (hold, func FF) and -12.3 ps at worst (setup,
 shift SS, ``g_slice[1]``). The worst flat slack of any path was +22.9 ps setup (SS) and +10.6 ps hold
 (FF), and the clock arrivals at the two ends of the worst port paths differed by -46.2 to +44.7 ps.
+
+F4: the layouts after the receive change
+----------------------------------------
+
+F4 timed the slice of sign-off run R5 and the top of run R6 (RTL of commit ``2988431``, the 40.50 um
+spine and the hold repair of ``runs/hold.rst``). Every slice port path was within 20 ps of the slice's own
+slack. The flat slack less the slice's own slack per port group ranged over the instances from +54.5 ps
+(setup, func SS, ``g_slice[5]`` transmit) and +19.6 ps (hold, func SS, ``g_slice[3]`` credit) to -2.6 ps
+at worst (hold, func FF, ``g_slice[3]`` credit: 36.5 ps flat against 39.1 ps alone). The worst flat slack
+of any path was +27.2 ps setup (SS) and +5.5 ps hold (FF), both inside a slice, and the clock arrivals at
+the two ends of the port paths differed by -50.3 to +55.1 ps. ``make flat-timing`` printed::
+
+   flat: every slice port path within 20 ps of the slice's own slack
+
+The slice's own worst setup path in R5 is the ``evs_ready`` input into the event FIFO, +5.6 ps against
+its 510 ps budget. In the engine that pin is driven by the column's event stage and the same path has
++283 ps or more on every instance.
