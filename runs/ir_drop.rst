@@ -186,3 +186,45 @@ DEF, the routed grid reads 2.784% (VDD) and 3.841% (VSS). With the proposed grid
 
 Electromigration was not checked, and the slices' power is the typical corner's, as in the sign-off runs.
 The run takes about a minute.
+
+I1: the widened M9 mesh on the final top
+----------------------------------------
+
+The runs above (I0) read the routed top of sign-off run R4. The proposed M8 over the slices was tried in
+the grid generator and dropped: the slices' M6 pin straps run in the same direction as M8, so a pin under
+an M8 strap of the other net got no via stack, and M7 straps in the slices' grid were not drawn at all.
+The top's M9 straps were made as wide and close as the deck allows instead, 2.0 um every 6 um for each
+net (1.6 um every 10 um before), and ``make top-power`` now writes the feed points from the routed top
+with a point row on every strap under each 16 um pad. M8 is unchanged.
+
+I1 is ``make check-ir`` on the top of sign-off run R6 (commit ``2988431``, 40.50 um spine), with the
+per-instance power of runs R5 and R6:
+
+.. code-block:: text
+
+   PASS bfd_top VDD top share 1.547% (limit 2.0%) at g_slice[4].u_slice pin (761.868, 8.457) M6
+   PASS bfd_top VDD total 1.986% (limit 3.0%): 1.547% to the pins and 0.439% inside the slice
+   PASS bfd_top VSS top share 1.937% (limit 2.0%) at g_slice[0].u_slice pin (226.266, 8.073) M6
+   PASS bfd_top VSS total 2.418% (limit 3.0%): 1.937% to the pins and 0.481% inside the slice
+   PASS ir drop
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - I0 (R4 grid)
+     - I1 (R6 grid)
+   * - Top's share, VDD / VSS
+     - 3.150% / 5.066%
+     - 1.547% / 1.937%
+   * - Total, VDD / VSS
+     - 3.673% / 5.636%
+     - 1.986% / 2.418%
+   * - Sign-off's ``ir``, each slice on its centre line, VDD / VSS
+     - 6.24% / 5.50%
+     - 4.45% / 4.42%
+
+``make check-ir-fails`` refused the grid without the via stacks over ``g_slice[0]`` on the same layout.
+VSS keeps only 0.06 points of margin on the top's share, at the south-west corner of ``g_slice[0]``,
+whose nearest VSS pad row is 50 um up. The feed points were not moved, and the slice current was not
+lowered. Not checked: current density, and any corner but the typical one of the power runs.
