@@ -1,127 +1,573 @@
-Integration notes
-=================
+Syros-BFD integration notes
+===========================
 
-These notes are for the team that places Syros-BFD in the router ASIC. The engine is one hard block,
-``bfd_top``, which contains ``NUM_SLICES`` copies of the hardened slice ``bfd_slice``. The engine is built
-with six slices (``g_slice[0].u_slice`` to ``g_slice[5].u_slice``) and 1,536 sessions. What you see at the
-ports is specified in the *Syros-BFD interface specification*, and the floorplan, clocking and budgets are derived in
-the *Syros-BFD implementation plan*.
+Syros-BFD is one hard block, ``bfd_top``, that you place in the router ASIC. It contains six copies of the
+hardened session slice ``bfd_slice`` (instances ``g_slice[0].u_slice`` to ``g_slice[5].u_slice``) around a
+dispatch spine, and serves 1,536 sessions. The kit is ASAP7 and the core clock runs at 1.0 GHz. What you see
+at the ports is specified in the *Syros-BFD interface specification*, and the floorplan, clocking and budgets
+are derived in the *Syros-BFD implementation plan*.
 
-Hand-off views
---------------
+The figures in these notes come from the runs below, all on the same routed layouts of both levels.
 
-The views below are built under ``build/flow/`` and none is kept in the repository, because every one is
-rebuilt from the sources. ``make slice-final slice-views`` writes the slice's routed views and its
-abstract, and ``make top-final`` the engine's.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it is
+   * - R5
+     - the slice's whole sign-off run
+   * - R6
+     - the engine's whole sign-off run
+   * - F4
+     - flat timing of the engine with every slice (``make flat-timing``)
+   * - I1
+     - the engine's own static drop check (``make check-ir``)
+
+The clock figures of the slice come from ``make clock-report`` on the same routed slice.
+
+The slice is signed off. Its run R5 ends in SIGNOFF PASS, with +5.6 ps of setup slack at SS and +6.0 ps of
+hold slack at FF. The engine is not signed off. Its run R6 ends in SIGNOFF OPEN and passes every check but
+``drc`` and ``ir``, whose misses stand in ``signoff/pending`` as ``tool:`` rows (see Known limits and open
+items). Its setup slack is +28.0 ps at SS and its hold slack +4.2 ps at FF *(estimate)*.
+
+Figures marked *(estimate)* rest on the SRAMs' typical-only views or on the slice abstract. The kit's SRAMs
+have a typical view only, which serves the slow and fast corners with a 10% derate, and the engine's own
+runs see each slice only through its abstract, its Liberty views and its power at the typical corner. These
+figures can move when real SRAM views are used.
+
+The engine and its hand-off views
+---------------------------------
+
+``make handoff`` collects every view of both levels under ``build/handoff/`` from the routed databases
+(stage ``9_eco``). It never rebuilds a layout stage and stops where one is missing, so you first build the
+levels with ``make slice-final slice-views top-final``. None of the views is kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Slice (``build/flow/bfd_slice/``)
-     - Engine (``build/flow/bfd_top/``)
-   * - Abstract
-     - ``views/bfd_slice.lef``
-     - not written
-   * - Timing
-     - ``views/bfd_slice_{ss,tt,ff}.lib``
-     - not written
+     - Slice (``bfd_slice/``)
+     - Engine (``bfd_top/``)
    * - Layout
-     - ``final.gds``, ``final.def``
-     - ``final.gds`` (slices from their own GDS), ``final.def``
-   * - Netlist, parasitics
-     - ``final.v``, ``final.spef``
-     - ``final.v``, ``final.spef``
+     - ``bfd_slice.gds``
+     - ``bfd_top.gds``, which takes each slice from the slice's own GDS
+   * - Abstract
+     - ``bfd_slice.lef``
+     - none
+   * - Timing
+     - ``bfd_slice_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - none
+   * - Netlist
+     - ``bfd_slice.v``
+     - ``bfd_top.v``
+   * - Parasitics
+     - ``bfd_slice_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``bfd_top_ss.spef``, ``_tt.spef``, ``_ff.spef``
    * - Constraints
-     - ``constraints/bfd_slice.sdc``
-     - ``constraints/bfd_top.sdc``
+     - ``bfd_slice_func_budget1.sdc``, ``_func_budget2.sdc``, ``_shift_budget1.sdc``, ``_shift_budget2.sdc``
+     - ``bfd_top_func.sdc``, ``bfd_top_shift.sdc``
 
-The SRAMs have no layout in the kit, so they stand in both GDS files as black boxes with their LEF pins.
+``MANIFEST.txt`` lists every view with its size, the commit it was built from (marked ``(modified)`` when
+the working tree differs) and the routed stage of each level. The target fails on an empty view, and on an
+engine GDS that is older than the slice's. The kit's extraction rules hold a single model, so the three
+SPEF files of a level hold one extraction. The SRAMs have no layout in the kit and stand in both GDS files
+as black boxes with their LEF pins.
 
-Each Liberty view of the slice is written in a session of its own with one corner loaded, from the
-constraints without ``set_driving_cell``, so that the fast view carries the fast clock-to-output and the
-driving cell is not counted into every arc. The views are written from the routed slice, because a view
-written before the clock tree carries the whole register load on its clock pin.
+Each Liberty view is written in a session of its own with one corner loaded, from the routed slice with
+its parasitics and its built clock tree. The views are written without ``set_driving_cell``, so that the
+driving cell is not counted into every arc.
 
-Block outline and pins
-----------------------
+Every SDC stands alone. It is written from the routed level as plain commands in ps and fF, and sources no
+file. The port budgets are set against the clock pin of the register nearest the mean clock arrival of that
+layout (``-reference_pin``), so you must write the files again after any change to the layout. Each file is
+then read in a fresh session that has only the kit, the hand-off netlist and parasitics, and the slice
+views for the engine. That session fails on any warning or error, on a file that sources another or needs
+the flow's procedures or environment, and on a worst setup or hold slack that differs by more than 0.01 ps
+from the session that read the project's own constraints.
+
+``make clock-report`` adds ``clock_report.txt`` beside the views, with the slice's clock arrivals at each
+corner (see Clocking).
+
+The RTL is frozen from commit ``e0ac0fe``. A later change to ``rtl/`` needs a reason from a sign-off
+report, a review finding or a failing test, given in its commit message.
+
+Placing the slice
+-----------------
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Die (um)
+     - Outline (um)
      - Signal layers
      - Supply pins
    * - ``bfd_slice``
      - 216.216 x 146.88
      - M1 to M6
-     - M6 straps, ``VDD`` and ``VSS``
+     - M6 straps
    * - ``bfd_top``
-     - 765.72 x 338.85 (six slices)
+     - 765.72 x 334.26
      - M1 to M7
-     - M9 straps, fed under pads
+     - M9 straps, fed under the chip's pads
 
-Every slice pin lies on the north edge, in one order from west to east: ``txs_``, ``rec_`` (centred on the
-edge), ``crd_``, ``clk``, ``rst_n``, ``tick``, ``evs_`` and ``scan_``. The engine places the south row of
-slices R0 and the north row MX, so both rows face the spine with the same pin order.
+The engine places its slices in three columns east of its west region, with an east-west spine between a
+south and a north row. Column c holds slice 2c in the south row, placed R0, and slice 2c + 1 in the north
+row, placed MX. Both rows then face the spine with their pins in one order. The slices stand flush with the
+die's south and north edges.
 
-The engine's receive and transmit streams, ``clk`` and ``rst_n`` are on the west edge, the events and the
-time base on the north edge at the west end, and the scan ports on the east edge.
+.. list-table::
+   :header-rows: 1
 
-Clock and reset
----------------
+   * - Instance
+     - Origin (um)
+     - Orientation
+   * - ``g_slice[0].u_slice``
+     - 93.312, 0.000
+     - R0
+   * - ``g_slice[1].u_slice``
+     - 93.312, 187.380
+     - MX
+   * - ``g_slice[2].u_slice``
+     - 321.408, 0.000
+     - R0
+   * - ``g_slice[3].u_slice``
+     - 321.408, 187.380
+     - MX
+   * - ``g_slice[4].u_slice``
+     - 549.504, 0.000
+     - R0
+   * - ``g_slice[5].u_slice``
+     - 549.504, 187.380
+     - MX
 
-There is one clock, ``core_clk`` on ``clk``, at 1.000 ns in functional mode and 10.000 ns in scan shift
-mode. Nothing in the engine is asynchronous. ``rst_n`` is synchronous and active low, must be held low on
-at least 8 consecutive edges, and is staged twice in the engine and twice more in every slice. After a reset
-the slices clear their memories for 256 cycles, and the engine accepts its first receive beat three edges
-after ``rst_n`` is first sampled high. The sender of the receive stream and the receiver of the transmit
-stream must be reset with the engine, because a reset cuts a frame in flight.
+The sizes follow from the slice and the channel limit. The slice origins sit on 0.432 um, the least common
+grid of the sites and the M5 tracks, which puts every slice pin on a track of the engine. The widest column
+pitch on that grid within the 12 um limit is 228.096 um, which leaves channels of 11.88 um. The west region
+is 93.312 um wide, and the spine is 40.50 um (150 rows) high. The die is therefore
+93.312 + 2 x 228.096 + 216.216 = 765.72 um wide and 2 x 146.88 + 40.50 = 334.26 um high.
+
+Every slice pin lies on the slice's north edge on M5, in this order from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+     - Pitch (um)
+   * - Transmit stream
+     - ``txs_data``, ``txs_keep``, ``txs_last``, ``txs_user``, ``txs_valid``, ``txs_ready``
+     - 292
+     - 0.280
+   * - Record bus, centred on the edge
+     - ``rec_valid``, ``rec_op``, ``rec_bucket0``, ``rec_bucket1``, ``rec_data``, ``rec_meta``
+     - 239
+     - 0.192
+   * - East group
+     - ``crd_return``, ``clk``, ``rst_n``, ``tick``, ``evs_data``, ``evs_valid``, ``evs_ready``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 58
+     - 1.428
+
+Buses run by index within each group. The engine's own pins are on three edges. The receive and transmit
+streams, ``clk`` and ``rst_n`` lie on the west edge on M4. The events and ``tick`` lie on the north edge on
+M5, over the west region. The scan ports lie on the east edge on M4, within the spine.
+
+Rows and taps are cut 1.0 um around each slice, and the engine's power grid keeps 0.5 um round each slice
+for its via stacks. Inside the slice each SRAM has a halo of 2.0 um. Nothing of the engine may be placed over
+a slice, and the engine routes over the slices only on M7 and above.
+
+Powering it
+-----------
+
+The supplies are ``VDD`` and ``VSS``. The slice's supply pins are its M6 straps, 27 for each net, 0.288 um
+wide and 5.4 um apart, running east to west across the core (x = 1.08 to 215.136 um). Below them the slice
+has M5 straps every 2.7 um and M1 rails, and M5 straps over its SRAMs that reach the SRAMs' M4 supply bars.
+
+The engine carries the supply on M8 and M9. Its M9 straps run north to south over the whole die, 2.0 um
+wide, every 6.0 um for each net. Its M8 straps, 1.6 um wide every 10 um, run only over the west region and
+the spine, because M8 is not used over the slices. Where an M9 strap crosses a slice pin of the same net, a
+via stack of up to four cut columns reaches down through M7 to M6. You must feed the engine where the chip's
+grid meets its M9 straps, under 16 um pads 50 um apart for each rail. The feed points of the sign-off run
+are generated from the routed engine (``make top-power``).
+
+.. list-table:: Power and current at the typical corner
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Slice power on its bench's activity run (``+test=basic``)
+     - 42.41 mW *(estimate)*, of which 33.79 mW in the seven SRAMs
+     - R5
+   * - Slice current at 0.70 V, for each rail
+     - 60.58 mA *(estimate)*
+     - R5, I1
+   * - Engine power on the workload (``+test=workload``)
+     - 269.15 mW *(estimate)*, six slices at 42.41 mW and 14.70 mW in the engine's own cells
+     - R6
+   * - Engine current at 0.70 V, for each rail
+     - 384.50 mA *(estimate)*, of which 20.99 mA in the engine's own cells
+     - I1
+
+The SRAMs' share is their typical view's 19.79 mW plus the 2.0 mW for each SRAM that the slice's limits
+add. The engine's run counts every slice with the 42.41 mW of the slice's own run.
+
+The static drop limit is 3% of the supply. It is shared as 1.0% inside the slice, from its pins to its cells
+and SRAMs, and 2.0% in the engine, from the feed points to the slice pins, because the drops of the two
+levels add.
+
+.. list-table:: Static drop, as a share of 0.70 V
+   :header-rows: 1
+
+   * - Rail
+     - Slice's own, R5 (limit 1.0%)
+     - Feed points to slice pins, R6 (limit 2.0%)
+     - Feed points to slice pins, I1 (limit 2.0%)
+     - Slice's own, I1
+     - Total, I1 (limit 3.0%)
+   * - VDD
+     - 0.416%
+     - 4.449% at ``g_slice[1]``
+     - 1.547% at ``g_slice[4]``
+     - 0.439%
+     - 1.986%
+   * - VSS
+     - 0.459%
+     - 4.420% at ``g_slice[3]``
+     - 1.937% at ``g_slice[0]``
+     - 0.481%
+     - 2.418%
+
+Every figure in the table is an estimate, because the SRAMs' power comes from their typical view and the
+engine sees each slice by its abstract. The drop at the engine's own cells is 1.074% (VDD) and 1.387% (VSS)
+in I1.
+
+The two engine figures differ in how each slice draws its current. R6 loads each slice as one terminal at
+its centre, so its 60.58 mA enters the engine's grid along one line of nodes there, and the worst drop lies
+at those nodes. I1 first solves the slice alone with its M6 pins held at the supply, and then draws each
+slice's current from the engine's grid at the 2,166 pin points of each rail, as the slice's own grid draws
+it. Both read the same grid, the same feed points (1,561 for VDD and 1,350 for VSS) and the same sheet
+resistances, with M8 and M9 taken at M7's 0.401 ohm a square. On an earlier layout the same solver, with
+each slice loaded at its centre line as sign-off loads it, read somewhat more than sign-off (run record
+*Top IR drop with the slices' current at their pins*, section Results), so the difference comes from the
+load and not from the solver. On the slice alone the two solvers agree within 0.03 points. I1 passes on
+both rails, and R6 does not.
+
+Clocking
+--------
+
+There is one clock, ``core_clk`` on ``clk``, at 1.000 ns in functional mode and 10.000 ns in scan shift mode.
+Nothing in the engine is asynchronous. The engine's tree enters at ``clk`` on the west edge and runs east
+along the spine. Each slice clock pin is a sink that carries the slice's own insertion delay from its
+Liberty view, so the engine's tree clocks the slice pin early by that delay and the slice's port registers
+meet the spine registers that they talk to.
+
+Inside the slice each SRAM clock pin has a buffer of its own, fed from the ungated tree ahead of the
+registers, so that the SRAM inputs meet their hold and the read paths gain the lead. The table gives the
+routed slice, timed in functional mode with its extracted parasitics. Each arrival is taken midway between
+early and late, so the on-chip variation is not counted as skew.
+
+.. list-table:: Slice clock arrivals (``make clock-report``, routed slice of R5)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay, min / mean / max (ps)
+     - Port registers, mean / spread (ps)
+     - SRAM clock lead (ps)
+   * - SS
+     - 311.0 / 349.9 / 398.0
+     - 336.1 / 84.8
+     - 91.7 to 130.6 *(estimate)*
+   * - TT
+     - 220.9 / 245.6 / 279.1
+     - 237.6 / 57.0
+     - 63.7 to 87.1 *(estimate)*
+   * - FF
+     - 169.4 / 186.7 / 213.0
+     - 181.9 / 42.4
+     - 47.9 to 63.2 *(estimate)*
+
+The mean is over the 10,757 register clock pins, without clock gates and SRAMs, and the port registers are
+the 680 registers that the ports reach. The SRAM lead is the mean register arrival less the arrival at each
+SRAM clock pin, and it is least for the hash ways and most for the wheel. It rests on the SRAMs' clock pin
+load from their typical view. The report in ``build/handoff/clock_report.txt`` lists each SRAM. R5 reads the
+same mean arrival within 1 ps (349.6, 246.0 and 187.4 ps).
+
+Skew in R5 is 86.9 ps over all registers at SS. The port registers lie within 48.1 ps of the mean at SS,
+34.3 ps at TT and 26.7 ps at FF, against the sign-off limit of 50 ps, and the worst clock slew is 27.7 ps
+(TT) against 60 ps.
+
+The engine's own tree reaches its registers at a mean of 712.6 ps at SS, 525.2 ps at TT and 416.6 ps at
+FF from its ``clk`` pin (R6, *estimate*). The engine's port budgets count from that mean, so you should
+treat the engine's ``clk`` pin as a sink with this insertion delay, as the engine does with each slice.
+Skew over the engine's registers is 42.8 ps, its 908 port registers lie within 14.2 ps of the mean at SS,
+and the worst clock slew is 25.1 ps (TT).
+
+Resets
+------
+
+``rst_n`` is synchronous and active low at both levels. It must be sampled low on at least 8 consecutive
+edges. The engine stages it twice, and a flop in the spine's bank then drives the ``rst_n`` of every slice,
+which stages it twice more. Four edges of the minimum are needed by the engine, and the other four are margin
+for a staging flop added during layout. After a reset each slice clears its state memory, both hash ways
+and the wheel in 256 cycles, then returns its 4 credits. No port accepts a transfer while the logic behind it
+is in reset.
+
+Edges below count from edge 0, the first edge that samples ``rst_n`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Engine port
+     - Slice port (slice driven alone)
+   * - First edge the logic runs
+     - 2
+     - 2
+   * - First ``rx_`` transfer
+     - 3
+     - none
+   * - Memory clear writes
+     - not visible
+     - 2 to 257
+   * - First completing beat of a record frame
+     - 265
+     - none
+   * - First completing beat of a configuration frame
+     - 268
+     - none
+   * - First item accepted at the slice pins
+     - not visible
+     - 260 for a record, 263 for a configuration item
+
+The sender of the receive stream and the receiver of the transmit stream must be reset with the engine,
+because a reset cuts a frame in flight without ``tlast``. A reset does not clear the tunnel words, templates
+and profile table, so after a reset with commands in flight you should write those tables again. The full
+rules are in the interface specification, section Reset.
 
 Scan
 ----
 
-Scan uses muxed-D flops in chains of at most 600 flops, stitched by location. Each slice has 19 chains and
-the engine 14 of its own, so ``scan_in`` and ``scan_out`` are ``NUM_SLICES`` x 19 + 14 bits wide. Hold
-``scan_en`` at 0 in functional mode. Clock gates pass the clock while ``scan_en`` is 1. Every ``scan_in``
-and ``scan_out`` port of the engine is gated by ``scan_en``, so in functional mode the outputs are 0 and
-the inputs are not read.
+Scan uses muxed-D flops stitched by clock-gate group in chains of at most 600 flops. ``scan_in`` and
+``scan_out`` of the engine are 6 x 19 + 14 = 128 bits wide. Bit k for k below 114 runs through chain
+(k mod 19) of slice (k / 19), and bits 114 to 127 are the engine's own chains.
 
-RTL freeze
-----------
+.. list-table::
+   :header-rows: 1
 
-The RTL is frozen from commit ``e0ac0fe``. A later change to ``rtl/`` needs a reason from a sign-off
-report, a review finding or a failing test, given in its commit message.
+   * - Level
+     - Chains
+     - Scan flops
+     - Lengths
+   * - ``bfd_slice``
+     - 19
+     - 10,757
+     - 18 of 567, one of 551
+   * - ``bfd_top``, own logic
+     - 14
+     - 7,593
+     - 13 of 543, one of 534
+
+Hold ``scan_en`` at 0 in functional mode. Clock gates pass the clock while ``scan_en`` is 1. Every
+``scan_in`` and ``scan_out`` port of the engine is gated by ``scan_en``, so in functional mode the outputs
+are 0 and the inputs are not read. The slice's own scan ports are not gated, because the engine gates them
+at its ports.
+
+The shift period is 10 ns. In shift mode the engine's budget on every port is 3.0 ns, and the slice's is
+3.7 ns, because between the engine's east-edge scan ports and a slice's scan pins lie up to 700 um of spine
+wire.
+
+Hold ``scan_en`` steady for at least ten cycles of ``clk`` before and after each change. The paths from and
+to the scan ports are implemented with ten cycles for setup, so a change closer than that to another is not
+covered by the timing. The scan shift test (``make scan``) fails a schedule that breaks this rule.
 
 Port budgets
 ------------
 
-The engine's budgets are the specification's: 500 ps in and 450 ps out on the receive and transmit streams
-and on ``rst_n``, 550 ps out and 400 ps in on the event port, 400 ps in on ``tick``, and 3.0 ns on every port
-in shift mode. Every budget counts from the mean clock arrival at the registers behind the port, with a
-``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+Every budget counts from the mean clock arrival at the registers behind the port, with a
+``BUFx4_ASAP7_75t_R`` driver on every input and a 5 fF load on every output. The minimum delay is 0 ps
+everywhere.
 
-The slice carries its own budgets, which hold in every one of its placements. Version 1 is the plan's.
-Version 2, revised from the first flat timing run, gives records, ``tick`` and ``rst_n`` 520 ps in,
-``crd_return`` 430 ps out, the event port 510 ps, the transmit stream 500 ps and scan 3.7 ns in shift mode.
-Both stand in ``constraints/bfd_slice.sdc``, and version 2 is the one built and signed off (run record
-``runs/flat_timing.rst``).
+.. list-table:: Engine budgets
+   :header-rows: 1
 
-Power
------
+   * - Ports
+     - Direction
+     - Functional
+     - Shift
+   * - ``rx_*``, ``tx_tready``, ``rst_n``
+     - in
+     - 500 ps
+     - 3.0 ns
+   * - ``rx_tready``, ``tx_*``
+     - out
+     - 450 ps
+     - 3.0 ns
+   * - ``tick``, ``evt_ready``
+     - in
+     - 400 ps
+     - 3.0 ns
+   * - ``evt_data``, ``evt_valid``
+     - out
+     - 550 ps
+     - 3.0 ns
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 500 ps
+     - 3.0 ns
+   * - ``scan_out``
+     - out
+     - 450 ps
+     - 3.0 ns
 
-The engine's supplies are ``VDD`` and ``VSS`` at 0.63 V (SS) to 0.77 V (FF). The static drop limit of 3% is
-shared as 1.0% inside the slice and 2.0% from the feed points to the slice pins. The engine must be fed
-where the chip grid meets its M9 straps, under 16 um pads 50 um apart for each rail.
+The slice carries budgets of its own, which hold in every one of its six placements without a constraint
+per instance. Version 1 is the plan's. Version 2 was revised once from the first flat timing run (F1), and
+is the one built and signed off. Both stand in ``constraints/bfd_slice.sdc``, where ``SLICE_BUDGET=1``
+selects the first, and ``make handoff`` writes an SDC of each.
+
+.. list-table:: Slice budgets
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Version 1
+     - Version 2
+     - Reason for the change
+   * - ``rec_*``, ``tick``, ``rst_n``
+     - in
+     - 650 ps
+     - 520 ps
+     - They reached the slice pins at least 185 ps inside their budget on every instance in F1. Version 2
+       keeps 50 ps of that in hand and gives the rest to the slice.
+   * - ``crd_return``
+     - out
+     - 650 ps
+     - 430 ps
+     - The spine took at least 275 ps less than the budget from the slice pin on every instance in F1.
+       Version 2 keeps 50 ps of that in hand.
+   * - ``evs_data``, ``evs_valid`` out, ``evs_ready`` in
+     - both
+     - 500 ps
+     - 510 ps
+     - Events came up to 3.4 ps later than the slice alone assumed, so the budget grows by 10 ps.
+   * - ``txs_*`` out, ``txs_ready`` in
+     - both
+     - 500 ps
+     - 500 ps
+     - Unchanged. The stream kept at least 23 ps in F1.
+   * - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - both
+     - 500 ps
+     - 500 ps
+     - Unchanged. In the engine these paths are constant in functional mode, because the engine gates its
+       scan ports with ``scan_en``.
+   * - Every port, shift mode
+     - both
+     - 3.7 ns
+     - 3.7 ns
+     - Unchanged. It is the engine's 3.0 ns plus the spine wire to the farthest slice, and kept far more
+       than it needed.
+
+The run record *Flat timing of the engine* (sections F1 and F2) gives the figures behind each change.
+
+Flat slack per instance
+-----------------------
+
+Flat timing (``make flat-timing``, run F4) links the routed engine and the routed slice as one hierarchy,
+with one copy of the slice's parasitics for each instance, and times each mode at SS and FF in a session of
+its own. The slice alone is timed the same way with its own constraints (version 2). For each instance,
+port group, mode and corner it compares the worst slack of the paths through the instance's pins with the
+slice's own slack at those ports. The table gives, for each port group, mode and corner, the instance with the
+least margin of flat slack over the slice's own slack.
+
+.. list-table:: Worst instance per port group, mode and corner (F4), slack in ps
+   :header-rows: 1
+
+   * - Port group
+     - Mode, corner
+     - Setup: instance
+     - Setup: flat / alone
+     - Hold: instance
+     - Hold: flat / alone
+   * - record
+     - func, SS
+     - ``g_slice[4]``
+     - 223.0 / 142.8
+     - ``g_slice[3]``
+     - 158.5 / 37.3
+   * - record
+     - func, FF
+     - ``g_slice[0]``
+     - 567.8 / 300.4
+     - ``g_slice[3]``
+     - 87.3 / 11.8
+   * - credit
+     - func, SS
+     - ``g_slice[5]``
+     - 460.4 / 332.2
+     - ``g_slice[3]``
+     - 110.5 / 90.9
+   * - credit
+     - func, FF
+     - ``g_slice[5]``
+     - 712.0 / 441.4
+     - ``g_slice[3]``
+     - 36.5 / 39.1
+   * - transmit
+     - func, SS
+     - ``g_slice[5]``
+     - 86.9 / 32.4
+     - ``g_slice[4]``
+     - 70.9 / 47.0
+   * - transmit
+     - func, FF
+     - ``g_slice[5]``
+     - 500.0 / 243.2
+     - ``g_slice[2]``
+     - 22.0 / 23.8
+   * - event
+     - func, SS
+     - ``g_slice[4]``
+     - 283.1 / 3.0
+     - ``g_slice[5]``
+     - 88.9 / 56.7
+   * - event
+     - func, FF
+     - ``g_slice[4]``
+     - 612.6 / 220.7
+     - ``g_slice[5]``
+     - 27.3 / 23.2
+   * - scan
+     - shift, SS
+     - ``g_slice[0]``
+     - 5,939.1 / 5,829.6
+     - ``g_slice[4]``
+     - 103.8 / 39.5
+   * - scan
+     - shift, FF
+     - ``g_slice[0]``
+     - 6,422.0 / 6,037.7
+     - ``g_slice[4]``
+     - 33.8 / 13.0
+
+In shift mode the other port groups have the same hold slack as in functional mode and more than 5.8 ns of
+setup slack. The scan group has no figure in functional mode, because the engine's gates hold those paths
+constant.
+
+Every slice port path in every instance is within 20 ps of the slice's own slack, at both corners and in
+both modes. Flat slack is below the slice's own in two places only, both hold at FF: ``crd_return`` of
+``g_slice[3]`` by 2.6 ps and the transmit stream of ``g_slice[2]`` by 1.8 ps. The clock arrivals at the two
+ends of the worst port paths differ by -50.3 to +55.1 ps. The worst flat slack of any path, SRAM paths
+included, is +27.2 ps setup at SS and +5.5 ps hold at FF *(estimate)*.
 
 Layout checks
 -------------
 
-Three scripts hold the placed levels to the targets that the sign-off command does not measure. Each one
-prints its figures as it runs, and fails on a DEF that it can't read or that holds no slice. Each has a
-``-fails`` target that runs it on a bad input in ``tests/cases/`` and passes only when the script refuses
-that input with the expected fault.
+These scripts hold the placed and routed levels to the targets that the sign-off command does not measure.
+Each one prints its figures as it runs and fails on an input that it can't read. Each has a ``-fails``
+target that runs it on a bad input in ``tests/cases/`` and passes only when the script refuses that input
+with the expected fault.
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +586,22 @@ that input with the expected fault.
    * - ``make check-channels``
      - the top's last placed DEF and the slice abstract
      - every channel between two slice columns is at most 12 um wide
+   * - ``make check-ir``
+     - both routed DEFs, the slice abstract, both levels' sign-off power and the engine's feed points
+     - on each rail, the engine's drop from the feed points to every slice pin is within 2.0%, and the total
+       with the slice's own drop and the drop at the engine's own cells are within 3.0%
+   * - ``make check-drc-nested``
+     - the engine's sign-off DRC report, both routed DEFs and the SRAM and slice LEFs
+     - every marker of the rules that it is given (``M4.W.3``) lies inside the footprint of an SRAM nested
+       in a slice
+   * - ``make handoff``
+     - the routed levels and their views
+     - every view is written and not empty, and every SDC stands alone as described above
+
+The bad inputs are these. ``check-slvt-fails``, ``check-utilization-fails`` and ``check-channels-fails``
+read an SLVT-heavy DEF, a small outline and wide channels. ``check-ir-fails`` removes the via stacks over
+``g_slice[0].u_slice`` from a copy of the routed engine. ``check-drc-nested-fails`` reads markers placed
+outside the SRAMs. ``handoff-sdc-fails`` reads an SDC that names a missing port.
 
 The SLVT count leaves out taps, fillers and decaps, and the engine figure counts the slice once for every
 slice instance in the top's DEF. A stage DEF that is older than the DEF of an earlier stage in the same
@@ -158,3 +620,53 @@ The channel check groups the slices into columns by their x extent. It reports t
 pair of neighbouring columns and, for every column, the spine between its south and north slices. Only
 the channels between columns have a limit, which is the specification's 12 um. Two slices that overlap
 also fail the check.
+
+The drop check solves both levels' supply wires and vias as a resistor network. The slice is solved alone
+first, with its pins held at the supply, and the current that each pin then carries is placed on that pin
+in every copy of the slice at the top. A node that carries current but reaches no feed point fails the
+check. The method and its inputs are given in the run record *Top IR drop with the slices' current at their
+pins*.
+
+Known limits and open items
+---------------------------
+
+The items below are known and stay open in this hand-off.
+
+* Two misses of the engine's run R6 come from the way the sign-off command reads a hardened block inside
+  another. Each stands in ``signoff/pending`` as a ``tool:`` row, with a check of the project's own beside
+  it.
+* ``bfd_top:drc:rule/M4.W.3``. R6 reports 12,995 markers of this rule. Each is one side of a via pad of the
+  slice grid on the M4 supply bar of one of the 42 SRAMs nested in the slices. Sign-off draws those bars
+  from the SRAMs' LEF only at the slice level, where the bar merges with the pad and R5's ``drc`` passes.
+  ``make check-drc-nested`` holds all 12,995 markers inside an SRAM footprint and finds none outside.
+* ``bfd_top:ir:drop/*``. R6 reads 4.45% (VDD) and 4.42% (VSS) against 2.0%, because it loads each slice at
+  its centre. ``make check-ir`` (I1) draws each slice's current at its pins and passes with 1.55% and
+  1.94%, as given in Powering it.
+* The engine has more cells than the requirement's estimate, and a flatter outline. R5 and R6 count
+  6 x 37,445 + 29,358 = 254,028 cells at synthesis and 6 x 42,581 + 40,163 = 295,649 placed, against about
+  206,000. Six slices come nearest that total, and they give three columns with the spine between two rows,
+  so the outline is 765.72 x 334.26 um (2.29:1) against about 3:1. Both stand in ``signoff/pending`` as the
+  rows ``total_cells`` and ``top_outline``.
+* The kit's SRAMs have typical timing views only, which serve the slow and fast corners with a 10% derate
+  on delay and on setup and hold. Their power is what their view and the 2.0 mW per SRAM of the slice's
+  limits state. They have no layout, so they stand in both GDS files as black boxes, and whether a real
+  macro's M4 would merge with the slice's via pads as the LEF bars do is not known. Every figure marked
+  *(estimate)* rests on these views or on the slice abstract.
+* Under a flood of one slice, MPLS frames whose control packet ends in beat 3 reach only 200 receives per
+  1,000 cycles, against the 240 of the requirement. Their completing beat cannot be known before beat 2, so
+  beat 2 waits as if it completed the frame. Among them are SR-MPLS stacks of 3 to 7 labels over IPv6 and of
+  8 labels over IPv4. The workload's frames reach 250 (interface
+  specification, section Latency).
+* The slice bench does not check issue edges while the timer wheel's re-arm queue may be full, because the
+  queue is not visible at the ports. Frames, events and state words are still checked there. Whether the
+  slice bench's ``+test=basic`` sends the 128-byte template itself was not checked (review finding L5).
+* Three of the engine's 30 mutants survive its benches in R6 (27 of 30 caught, 90% against at least 85%): a
+  credit count bit of ``u_rec_bank`` stuck at 0, a session index bit in the record buffer of
+  ``g_slice[4].u_slice`` stuck at 1, and an inverted clock at the gate of one transmit FIFO entry in a
+  slice.
+* The power figures are the typical corner's, from activity without cell delays, so glitch power is left
+  out. Electromigration was not checked.
+* The sign-off DRC deck runs on a sample of windows, 66 of the slice's 330 in R5 and 524 of the engine's
+  2,618 in R6.
+* ``make signoff`` has not been run from a clean checkout in one piece. R5 and R6 are whole runs of the
+  sign-off command on the layouts of ``build/flow``.

@@ -136,3 +136,30 @@ handoff-sdc-fails: $(HANDOFF_SLICE)/bfd_slice.v $(SLICE_SPEFS)
 	@mkdir -p $(HANDOFF_LOGS)
 	$(call check_refuses,standalone SDC check,sdc: FAIL .*not found,\
 		$(call check_constraints,bfd_slice,tests/cases/bfd_slice_missing_port.sdc,$(HANDOFF_LOGS)/missing_port_check.log,))
+
+# Clock insertion delay and SRAM clock lead of the routed slice, one
+# corner a session
+CLOCK_REPORT = $(HANDOFF)/clock_report.txt
+CLOCK_PARTS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/clock_$(corner).txt)
+
+.PHONY: clock-report
+
+$(CLOCK_PARTS): $(HANDOFF_LOGS)/clock_%.txt: $(SLICE_ROUTED)/$(SLICE_FINAL_STAGE).odb $(SLICE_ROUTED)/final.spef \
+		flow/handoff/clock_report.tcl constraints/bfd_slice.sdc flow/bfd_slice/setup.tcl
+	@mkdir -p $(@D)
+	CLOCK_CORNER=$* CLOCK_STAGE=$(SLICE_FINAL_STAGE) CLOCK_OUT=$@ FLOW_RESULTS=$(SLICE) \
+	$(PNR) flow/handoff/clock_report.tcl -log $(HANDOFF_LOGS)/clock_$*.log > /dev/null 2>&1 \
+		|| (grep -E "^(constraint|Error)" $(HANDOFF_LOGS)/clock_$*.log; tail -5 $(HANDOFF_LOGS)/clock_$*.log; exit 1)
+	grep -E "^clock:" $(HANDOFF_LOGS)/clock_$*.log
+
+$(CLOCK_REPORT): $(CLOCK_PARTS)
+	@mkdir -p $(@D)
+	@{ \
+		echo "bfd_slice clock arrivals, routed $(SLICE_FINAL_STAGE), func mode, extracted parasitics"; \
+		echo "Arrivals are midway between early and late, from the clk port."; \
+		echo; \
+		cat $^; \
+	} > $@
+	@cat $@
+
+clock-report: $(CLOCK_REPORT)
