@@ -150,7 +150,88 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - ``flat_timing.rst``
 
+   * - H0 to H2
+     - both
+     - routed, ECO, trials of the hold treatment
+     - slice +36.2, top +56.8 (own extraction)
+     - 0
+     - +6.0, +5.1
+     - none
+     - 0 (router)
+     - hold cells 5,609 to 228 a slice, 5,064 to 714 at the top
+     - ``hold.rst``
+   * - SP1 to SP3
+     - top
+     - global route, spine of 45.09, 40.50 and 37.53 um
+     - +28.5, +42.4, +24.0 after repair
+     - \-
+     - \-
+     - 1,442, 1,646, 5,136 (derated)
+     - 0 (router)
+     - \-
+     - ``spine.rst``
+   * - D1
+     - top
+     - map of R4's M4.W.3 markers onto the slices' SRAMs
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13,585 markers, 4,813 pads, all on SRAM supply bars
+     - \-
+     - ``drc_nested.rst``
+   * - L1, L2
+     - engine
+     - latency probe before and after the receive change
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - worst 261 / 185 cycles, then 6 / 7
+     - ``latency.rst``
+   * - R5
+     - slice
+     - routed, ECO, whole sign-off (SIGNOFF PASS), commit ``8b8bbc9``
+     - +5.6
+     - 0
+     - +6.0
+     - none
+     - 0
+     - 37,445 synthesized, 42,581 placed, 389 hold cells
+     - ``signoff_bfd_slice.txt``
+   * - R6
+     - top
+     - routed, ECO, whole sign-off (open on ``ir`` and ``drc``, both ``tool:`` rows), commit ``8b8bbc9``
+     - +28.0
+     - 0
+     - +4.2
+     - none
+     - 12,995 M4.W.3, all on nested SRAM bars
+     - 29,358 synthesized, 40,163 placed, 966 hold cells
+     - ``signoff_bfd_top.txt``
+   * - I0, I1
+     - top
+     - own static drop check on the grids of R4 and R6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top's share 3.15 / 5.07% (I0), 1.55 / 1.94% (I1)
+     - ``ir_drop.rst``
+   * - F4
+     - flat
+     - the layouts of R5 and R6
+     - +27.2 (inside a slice)
+     - 0
+     - +5.5
+     - \-
+     - \-
+     - \-
+     - ``flat_timing.rst``
+
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
-placed databases of run P2, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from the routed
-databases of runs R2 and R3. Figures marked "own extraction" come from the flow's extraction with the
+placed databases of runs R5 and R6, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from their
+routed databases. Figures marked "own extraction" come from the flow's extraction with the
 kit's rules; the others are sign-off's.

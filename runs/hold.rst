@@ -217,10 +217,45 @@ bus in the slice (-27.7 ps at SS) and about 300 of ``rx_tdata`` and ``rx_tkeep``
 SS with 720 ps of latency). Sign-off holds the registers on port paths near the mean arrival, so these
 ends are repaired with delay cells, about two each.
 
+On the final layouts
+--------------------
+
+The same flow built the levels of sign-off runs R5 and R6 from the RTL after the receive change (commit
+``2988431``). The hold repair's own messages give 342, 39 and 8 hold cells in the slice's clock, route and
+ECO stages, and 867, 90 and 9 at the top, so the engine carries 6 x 389 + 966 = 3,300 hold cells against
+38,718 before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized / placed, before (R2, R4)
+     - Synthesized / placed, after (R5, R6)
+     - Hold cells after
+     - Setup / hold in sign-off after (ps)
+   * - slice
+     - 37,459 / 46,911
+     - 37,445 / 42,581
+     - 389
+     - +5.6 / +6.0
+   * - top
+     - 29,567 / 44,336
+     - 29,358 / 40,163
+     - 966
+     - +28.0 / +4.2
+   * - engine (six slices)
+     - 254,321 / 325,802
+     - 254,028 / 295,649
+     - 3,300
+     - \-
+
+The slice's setup margin fell from +36.2 ps (H2) to +5.6 ps with the new RTL. Its worst path is now the
+``evs_ready`` input into the event FIFO against its 510 ps budget, where the credit reservation added
+logic. In the engine the same path has +283 ps or more (flat run F4), and flat hold is +5.5 ps at worst.
+
 Not checked
 -----------
 
-Neither level went through a whole sign-off run. Flat timing, equivalence of the stitched netlists and
-the figures against ``runs/signoff.csv`` were not redone, and hold inside a slice reads a few ps worse
-in flat timing than alone, which the 5 ps margin is meant to cover. The main build and the runs table
-are unchanged.
+The trial runs H0 to H2 went through no whole sign-off run; the final layouts did (R5, R6), and their
+equivalence check passed there. The count of hold cells is taken from the repair's messages, not from
+the netlist.
