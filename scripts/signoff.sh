@@ -51,7 +51,7 @@ step top-signoff signoff_closed signoff/bfd_top.toml -j "$jobs"
 # the 'tool:' rows among them, and the hand-off views
 step flat-timing make flat-timing
 for target in check-ir check-ir-fails check-drc-nested check-drc-nested-fails check-floorplan check-slvt \
-    check-utilization check-channels latency xcheck scan-slice scan-top handoff; do
+    check-utilization check-channels latency xcheck scan-slice scan-top handoff handoff-sdc-fails; do
   step "$target" make "$target"
 done
 
