@@ -61,6 +61,7 @@
       "+test=punt",
       "+test=bringup",
       "+test=backpressure",
+      "+test=latency",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
       "+test=workload"
