@@ -231,6 +231,18 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - ``flat_timing.rst``
 
+   * - C1
+     - both
+     - ``make signoff`` from a clean checkout of ``73c89f3``: both levels to GDS, sign-off, flat timing,
+       project checks, hand-off; 20 of 20 steps passed in 47 minutes
+     - as R5 and R6
+     - 0
+     - as R5 and R6
+     - none
+     - as R5 and R6
+     - as R5 and R6, GDS byte for byte equal
+     - ``release.rst``
+
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases of runs R5 and R6, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from their
 routed databases. Figures marked "own extraction" come from the flow's extraction with the
