@@ -242,6 +242,16 @@ fill. A dash is a figure that the stage does not give.
      - as R5 and R6
      - as R5 and R6, GDS byte for byte equal
      - ``release.rst``
+   * - M1, M2
+     - engine
+     - mutant draws of R6 and C1 after the new tests
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 27 and 28 of 30, 20 of 20
+     - ``tests.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases of runs R5 and R6, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from their
