@@ -76,5 +76,5 @@ allows no open item, and the engine's two ``tool:`` rows then count as failures:
    FAIL  drc          3 of 4 items passed, 4692 s
    SIGNOFF FAIL bfd_top (not signed off): 28 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, faults
 
-Every other check passed at the release bars, among them the mutants by the design's own bench alone.
+Every other check passed at the release bars, among them the mutants by the design's own bench alone (27 of 30 and 18 of 20; survivors: a transmit node deficit compare, the record-buffer entry bit, the FIFO entry clock).
 The engine is therefore released with its two ``tool:`` rows open, as the README says.
