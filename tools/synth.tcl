@@ -24,6 +24,11 @@ set options [list -top $top -ignore_assertions]
 foreach module $::env(SYNTH_BLACKBOXES) {
     lappend options -blackbox $module
 }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend options -define $define
+    }
+}
 read_rtl {*}$options {*}$::env(SYNTH_FILES)
 link_design $top
 
