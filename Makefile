@@ -8,6 +8,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include tests/tests.mk
 include tests/scan/scan.mk
+include tests/assertions/assertions.mk
 
 .DELETE_ON_ERROR:
 

@@ -135,6 +135,58 @@ released without a write. The wheel loads no slot from an expiry's read until th
 reached its re-arm queue, so W stays at the woken slot while the expiry is in flight and its re-arm cannot
 miss its slot. One receive and one expiry complete every 4 cycles.
 
+Record buffer
+~~~~~~~~~~~~~
+
+The record buffer in ``sl_rx_in`` sits between the lookup and the state port. It has four entries of
+202 bits (the operation, the session and the 192-bit item) and a 3-bit count. Each lookup result is
+written into the first free entry at its R3, and the entries shift toward entry 0 as the head issues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Purpose
+     - Occupancy under the sender's rules
+   * - 0
+     - The head. It holds each item from its R3 to its R4 and drives the issue.
+     - one item, for one cycle
+   * - 1 to 3
+     - Margin for a sender that breaks its rules, so that items queue instead of being lost
+     - none, and not written after a reset
+
+The bound follows from the three rules of the sender in the interface specification, section Record
+credits. An item issues at its R4 when the head is valid, the memory clear is done, the previous issue
+was at least 4 edges earlier and, for a configuration item, the previous response has been taken. Rule 1
+keeps items off the pins until the slice returns its first credit, which it does only after the clear.
+Rule 2 keeps items at least 4 edges apart, so when the item ahead issued at its own R1 + 3, the spacing is
+met. Rule 3 sends a configuration item only while the sender holds all 4 credits, and the credit of the
+configuration item ahead comes back only after its response has been taken, so the response register is
+free. By induction from the reset every item issues at R3 + 1, and the next result arrives at least 3
+edges after the buffer has emptied. The count therefore stays at 1 or below, every result is written into
+entry 0, and entries 1 to 3 keep whatever they held at power-up or after scan. That value moves into
+entry 0 only as the head issues, while the empty head drives nothing but the address of the idle state
+memory. No port can observe the bits of entries 1 to 3, which is why mutants in them survive.
+
+These checks hold the bound in simulation:
+
+* The assertions in ``sl_rx_in`` fire when the sender breaks rule 1, 2 or 3, and the one in
+  ``sl_state_port`` fires when an item waits in the buffer instead of issuing at R1 + 3.
+* ``tests/assertions/record_buffer_bound.sv`` is bound into every ``sl_rx_in`` from outside the RTL. It
+  checks that the buffer holds at most one item and that an item in it issues on the next edge.
+  ``make assert-bound`` runs it over the slice traffic bench, the latency probe, the slice bench and both
+  engine benches.
+* ``make assert-fails`` shows the bound firing on the RTL in ``tests/cases/latency_queued`` and on
+  records sent 3 edges apart.
+
+The bound is shown in simulation only. No formal proof of it was run.
+
+For an area release you can remove entries 1 to 3, which are 606 flops with their shift and write
+multiplexers, and keep entry 0 with its valid bit as the R3 register. ``DEPTH`` in ``sl_rx_in`` sizes
+both the buffer and the credit count today, so you must keep the count at 4 credits when you split it.
+A sender that broke its rules would then lose items instead of delaying them, and the assertions above
+would still report it in simulation.
+
 Memories
 --------
 

@@ -54,6 +54,8 @@ check scan-slice make scan-slice
 check scan-fault make scan-fault
 check latency-queued-fails make latency-queued-fails
 check scan-assert-fails make scan-assert-fails
+check assert-bound make assert-bound
+check assert-fails make assert-fails
 
 # the slice flow through placement, equivalence, early sign-off
 check slice-equiv make slice-equiv
