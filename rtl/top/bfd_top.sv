@@ -1,10 +1,16 @@
 // Syros-BFD engine top
 
+// Slice count of the build, 6 unless the build defines another
+`ifndef NUM_SLICES
+`define NUM_SLICES 6
+`endif
+
 module bfd_top
   import bfd_pkg::*;
 #(
-  parameter int NUM_SLICES = 6,
-  localparam int SCAN_CHAINS = NUM_SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS
+  parameter int NUM_SLICES = `NUM_SLICES,
+  localparam int TOP_CHAINS = NUM_SLICES > 6 ? 15 : TOP_SCAN_CHAINS,
+  localparam int SCAN_CHAINS = NUM_SLICES * SLICE_SCAN_CHAINS + TOP_CHAINS
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -217,6 +223,12 @@ module bfd_top
   );
 
   // record bus bank
+  // Beyond six slices the end columns' record pins lie about 342 um from
+  // the spine's centre, too far for one bank within the slice's budget,
+  // so the slices of the east half take their bus, tick and reset from a
+  // second copy of the T6 bank, and each copy is placed over its half.
+  localparam int EAST_FIRST = NUM_SLICES > 6 ? NUM_SLICES / 2 : NUM_SLICES;
+
   logic [NUM_SLICES-1:0] rec_valid;
   logic [1:0]            rec_op;
   logic [7:0]            rec_bucket0;
@@ -226,9 +238,17 @@ module bfd_top
   logic [NUM_SLICES-1:0] crd_return;
   logic                  slice_tick;
   logic                  slice_rst_n;
+  logic [1:0]            east_op;
+  logic [7:0]            east_bucket0;
+  logic [7:0]            east_bucket1;
+  logic [191:0]          east_data;
+  logic [27:0]           east_meta;
+  logic                  east_tick;
+  logic                  east_rst_n;
 
   rec_bank #(
-    .NUM_SLICES (NUM_SLICES)
+    .NUM_SLICES (NUM_SLICES),
+    .EAST_FIRST (EAST_FIRST)
   ) u_rec_bank (
     .clk          (clk),
     .rst_n        (top_rst_n),
@@ -250,6 +270,13 @@ module bfd_top
     .tick         (tick_q),
     .slice_tick   (slice_tick),
     .slice_rst_n  (slice_rst_n),
+    .east_op      (east_op),
+    .east_bucket0 (east_bucket0),
+    .east_bucket1 (east_bucket1),
+    .east_data    (east_data),
+    .east_meta    (east_meta),
+    .east_tick    (east_tick),
+    .east_rst_n   (east_rst_n),
     .credit_count (credit_count),
     .credit_one   (credit_one),
     .credit_two   (credit_two),
@@ -276,7 +303,32 @@ module bfd_top
   assign slice_scan_in = scan_in[SLICE_CHAINS-1:0] & {SLICE_CHAINS{scan_en}};
   assign scan_out[SLICE_CHAINS-1:0] = slice_scan_out & {SLICE_CHAINS{scan_en}};
 
+  // Beyond six slices the far columns' chains would cross the die to the
+  // east-edge scan ports within the slice's scan budget, so each chain
+  // starts and ends on a top register beside its column. The registers
+  // stay plain flops, outside the top's own chains.
+  localparam bit SCAN_ENDS = NUM_SLICES > 6;
+
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
+    logic [SLICE_SCAN_CHAINS-1:0] chain_in;
+    logic [SLICE_SCAN_CHAINS-1:0] chain_out;
+
+    if (SCAN_ENDS) begin : g_scan_ends
+      logic [SLICE_SCAN_CHAINS-1:0] scan_head_q;
+      logic [SLICE_SCAN_CHAINS-1:0] scan_tail_q;
+
+      always_ff @(posedge clk) begin
+        scan_head_q <= slice_scan_in[s*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS];
+        scan_tail_q <= chain_out & {SLICE_SCAN_CHAINS{scan_en}};
+      end
+
+      assign chain_in = scan_head_q;
+      assign slice_scan_out[s*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS] = scan_tail_q;
+    end else begin : g_scan_direct
+      assign chain_in = slice_scan_in[s*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS];
+      assign slice_scan_out[s*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS] = chain_out;
+    end
+
     bfd_slice u_slice (
       .txs_data    (txs_data[s]),
       .txs_keep    (txs_keep[s]),
@@ -285,21 +337,21 @@ module bfd_top
       .txs_valid   (txs_valid[s]),
       .txs_ready   (txs_ready[s]),
       .rec_valid   (rec_valid[s]),
-      .rec_op      (rec_op),
-      .rec_bucket0 (rec_bucket0),
-      .rec_bucket1 (rec_bucket1),
-      .rec_data    (rec_data),
-      .rec_meta    (rec_meta),
+      .rec_op      (s >= EAST_FIRST ? east_op : rec_op),
+      .rec_bucket0 (s >= EAST_FIRST ? east_bucket0 : rec_bucket0),
+      .rec_bucket1 (s >= EAST_FIRST ? east_bucket1 : rec_bucket1),
+      .rec_data    (s >= EAST_FIRST ? east_data : rec_data),
+      .rec_meta    (s >= EAST_FIRST ? east_meta : rec_meta),
       .crd_return  (crd_return[s]),
       .clk         (clk),
-      .rst_n       (slice_rst_n),
-      .tick        (slice_tick),
+      .rst_n       (s >= EAST_FIRST ? east_rst_n : slice_rst_n),
+      .tick        (s >= EAST_FIRST ? east_tick : slice_tick),
       .evs_data    (evs_data[s]),
       .evs_valid   (evs_valid[s]),
       .evs_ready   (evs_ready[s]),
       .scan_en     (scan_en),
-      .scan_in     (slice_scan_in[s*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-      .scan_out    (slice_scan_out[s*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+      .scan_in     (chain_in),
+      .scan_out    (chain_out)
     );
   end
 

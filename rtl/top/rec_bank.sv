@@ -3,7 +3,8 @@
 module rec_bank
   import bfd_pkg::*;
 #(
-  parameter int NUM_SLICES = 8
+  parameter int NUM_SLICES = 8,
+  parameter int EAST_FIRST = NUM_SLICES
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -28,6 +29,15 @@ module rec_bank
   input  logic                  tick,
   output logic                  slice_tick,
   output logic                  slice_rst_n,
+
+  // east half bank, for slices EAST_FIRST and up
+  output logic [1:0]            east_op,
+  output logic [7:0]            east_bucket0,
+  output logic [7:0]            east_bucket1,
+  output logic [191:0]          east_data,
+  output logic [27:0]           east_meta,
+  output logic                  east_tick,
+  output logic                  east_rst_n,
 
   output logic [NUM_SLICES-1:0][2:0] credit_count,
   output logic                  credit_one,
@@ -150,6 +160,39 @@ module rec_bank
       rec_data    <= main_item.data;
       rec_meta    <= main_item.meta;
     end
+  end
+
+  // T6 bank: the east half's copy
+  // Its registers load on the same edges as the west half's, so both
+  // halves are one stage and every slice sees the same cycle.
+  if (EAST_FIRST < NUM_SLICES) begin : g_east
+    always_ff @(posedge clk) begin
+      if (send) begin
+        east_op      <= main_item.op;
+        east_bucket0 <= main_item.bucket0;
+        east_bucket1 <= main_item.bucket1;
+        east_data    <= main_item.data;
+        east_meta    <= main_item.meta;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        east_tick <= 1'b0;
+      else
+        east_tick <= tick;
+    end
+
+    always_ff @(posedge clk)
+      east_rst_n <= rst_n;
+  end else begin : g_west_only
+    assign east_op      = '0;
+    assign east_bucket0 = '0;
+    assign east_bucket1 = '0;
+    assign east_data    = '0;
+    assign east_meta    = '0;
+    assign east_tick    = 1'b0;
+    assign east_rst_n   = 1'b0;
   end
 
   // count credits per slice
