@@ -23,8 +23,24 @@ COMMON_RTL = rtl/common/bfd_pkg.sv $(filter-out rtl/common/bfd_pkg.sv,$(sort $(w
 SLICE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL ?= $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
+# Engine configuration: the released six-slice engine bfd_top, or the
+# eight-slice bfd_top8, both from the same RTL and the same slice
+TOP_CONFIG ?= bfd_top
+TOP_SLICES_bfd_top = 6
+TOP_SLICES_bfd_top8 = 8
+TOP_SLICES = $(TOP_SLICES_$(TOP_CONFIG))
+ifeq ($(TOP_SLICES),)
+$(error unknown engine configuration $(TOP_CONFIG))
+endif
+export FLOW_SLICES = $(TOP_SLICES)
+
+# The eight-slice engine's top-* targets as top8-*, as in make top8-final
+# or top8-power; other targets take TOP_CONFIG=bfd_top8
+top8-%:
+	$(MAKE) TOP_CONFIG=bfd_top8 top-$*
+
 SLICE = $(BUILD)/bfd_slice
-TOP = $(BUILD)/bfd_top
+TOP = $(BUILD)/$(TOP_CONFIG)
 
 .PHONY: signoff slice-final top-final slice top slice-synth top-synth slice-views slice-equiv slice-early top-early \
 	check-floorplan check-floorplan-fails check-design-fails ci images clean-slice clean-top
@@ -33,10 +49,10 @@ slice: $(SLICE)/6_detail.odb
 top: $(TOP)/6_detail.odb
 
 # Synthesis of one level: $(1) build folder, $(2) top, $(3) RTL, $(4) more
-# Liberty, $(5) black boxes
+# Liberty, $(5) black boxes, $(6) defines
 define synthesize
 	mkdir -p $(1)/synth
-	SYNTH_TOP=$(2) SYNTH_OUT=$(1)/synth SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_TOP=$(2) SYNTH_OUT=$(1)/synth SYNTH_DEFINES="$(6)" SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_LIBS="$(KIT_CELL_LIBS) $(4)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(5)" \
 	SYNTH_FILES="$(3)" SYNTH_SDC=constraints/$(2).sdc SIGNOFF_SDC_DIR=/opt/signoff \
 	$(SYNTH) > $(1)/synth/synth.log 2>&1 || (tail -20 $(1)/synth/synth.log; exit 1)
@@ -47,7 +63,7 @@ $(SLICE)/synth/synth.v: $(SLICE_RTL) constraints/bfd_slice.sdc tools/synth.tcl
 	$(call synthesize,$(SLICE),bfd_slice,$(SLICE_RTL),$(SRAM_LIBS),)
 
 $(TOP)/synth/synth.v: $(TOP_RTL) constraints/bfd_top.sdc tools/synth.tcl $(SLICE)/views/bfd_slice_ss.lib
-	$(call synthesize,$(TOP),bfd_top,$(TOP_RTL),$(SLICE)/views/bfd_slice_ss.lib,bfd_slice)
+	$(call synthesize,$(TOP),bfd_top,$(TOP_RTL),$(SLICE)/views/bfd_slice_ss.lib,bfd_slice,NUM_SLICES=$(TOP_SLICES))
 
 slice-synth: $(SLICE)/synth/synth.v
 top-synth: $(TOP)/synth/synth.v
@@ -120,7 +136,7 @@ top-final: $(TOP)/final.gds
 # Feed points of the top's supply under the chip's pads, for sign-off's
 # drop analysis, from the routed top (a committed, generated file)
 top-power: $(TOP)/final.def
-	python3 scripts/feed_points.py $< --out signoff/bfd_top_power.toml
+	python3 scripts/feed_points.py $< --out signoff/$(TOP_CONFIG)_power.toml
 
 .PHONY: top-power
 
@@ -137,21 +153,21 @@ slice-views: $(SLICE)/views/bfd_slice_ss.lib $(SLICE)/views/bfd_slice_ff.lib $(S
 # Layout pictures from the DEF of the last stage
 $(BUILD)/%.png: $(BUILD)/%/6_detail.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$*/6_detail.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.2 \
-	IMAGE_LEFS="$(if $(filter bfd_top,$*),$(SLICE)/views/bfd_slice.lef)" openroad -no_init -exit flow/image.tcl > $(BUILD)/$*_image.log 2>&1
+	IMAGE_LEFS="$(if $(filter bfd_top%,$*),$(SLICE)/views/bfd_slice.lef)" openroad -no_init -exit flow/image.tcl > $(BUILD)/$*_image.log 2>&1
 
 # The placed top, with the slices by their abstract
-$(TOP)/bfd_top.png: $(TOP)/6_detail.odb flow/image.tcl
+$(TOP)/$(TOP_CONFIG).png: $(TOP)/6_detail.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/6_detail.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.2 \
 	IMAGE_LEFS=$(SLICE)/views/bfd_slice.lef openroad -no_init -exit flow/image.tcl > $(TOP)/image.log 2>&1
 
-images: $(BUILD)/bfd_slice.png $(TOP)/bfd_top.png
+images: $(BUILD)/bfd_slice.png $(TOP)/$(TOP_CONFIG).png
 
 # Small pictures of the placed levels for runs/ and the README
 runs/bfd_slice_placed.png: $(SLICE)/6_detail.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SLICE)/6_detail.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
 	IMAGE_LEFS= openroad -no_init -exit flow/image.tcl > $(SLICE)/runs_image.log 2>&1
 
-runs/bfd_top_placed.png: $(TOP)/6_detail.odb flow/image.tcl
+runs/$(TOP_CONFIG)_placed.png: $(TOP)/6_detail.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/6_detail.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.6 \
 	IMAGE_LEFS=$(SLICE)/views/bfd_slice.lef openroad -no_init -exit flow/image.tcl > $(TOP)/runs_image.log 2>&1
 
@@ -159,11 +175,11 @@ runs/bfd_slice_routed.png: $(SLICE)/final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SLICE)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
 	IMAGE_LEFS= openroad -no_init -exit flow/image.tcl > $(SLICE)/routed_image.log 2>&1
 
-runs/bfd_top_routed.png: $(TOP)/final.def flow/image.tcl
+runs/$(TOP_CONFIG)_routed.png: $(TOP)/final.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.6 \
 	IMAGE_LEFS=$(SLICE)/views/bfd_slice.lef openroad -no_init -exit flow/image.tcl > $(TOP)/routed_image.log 2>&1
 
-run-images: runs/bfd_slice_placed.png runs/bfd_top_placed.png runs/bfd_slice_routed.png runs/bfd_top_routed.png
+run-images: runs/bfd_slice_placed.png runs/$(TOP_CONFIG)_placed.png runs/bfd_slice_routed.png runs/$(TOP_CONFIG)_routed.png
 
 # Equivalence of the stitched slice netlist with the RTL
 $(SLICE)/equiv/report.json: $(SLICE)/5_stitch.odb
@@ -176,11 +192,11 @@ slice-early: $(SLICE)/5_stitch.odb
 	signoff run signoff/bfd_slice.toml --early $(SLICE)/5_stitch.def
 
 top-early: $(TOP)/synth/synth.v slice-views
-	signoff run signoff/bfd_top.toml --early $(TOP)/synth/synth.v
+	signoff run signoff/$(TOP_CONFIG).toml --early $(TOP)/synth/synth.v
 
 # The same on the placed top
 top-early-placed: $(TOP)/6_detail.odb
-	signoff run signoff/bfd_top.toml --early $(TOP)/6_detail.def
+	signoff run signoff/$(TOP_CONFIG).toml --early $(TOP)/6_detail.def
 
 .PHONY: top-early-placed
 

@@ -58,7 +58,7 @@ check-channels-fails:
 
 # Flat timing: the slice alone, then the top with every slice, one mode
 # and corner a session
-FLAT_DIR = $(BUILD)/flat
+FLAT_DIR = $(BUILD)/flat/$(TOP_CONFIG)
 FLAT_CASES = func-ss func-ff shift-ss shift-ff
 
 $(FLAT_DIR)/%.tsv: $(SLICE)/final.def $(TOP)/final.def flow/flat_timing.tcl
@@ -80,7 +80,7 @@ flat-timing-fails:
 
 # Top DRC markers that lie inside the SRAMs nested in the slices, which
 # the top's sign-off run reads as empty cells
-DRC_REPORT ?= build/signoff/bfd_top/drc/violations.txt
+DRC_REPORT ?= build/signoff/$(TOP_CONFIG)/drc/violations.txt
 DRC_NESTED_RULES ?= M4.W.3
 SRAM_VIEW_LEFS = $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
 

@@ -7,7 +7,7 @@ SCAN_BUILD ?= build/scan
 SCAN_TIMEOUT ?= 300
 SCAN_MAX_LENGTH ?= 600
 SCAN_SLICE_NETLIST ?= build/flow/bfd_slice/5_stitch.v
-SCAN_TOP_NETLIST ?= build/flow/bfd_top/5_stitch.v
+SCAN_TOP_NETLIST ?= build/flow/$(TOP_CONFIG)/5_stitch.v
 
 # Kit Liberty of every threshold voltage, read for the cell functions only
 SCAN_LIBERTY = $(sort $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
@@ -58,7 +58,7 @@ scan-slice: $(SCAN_SLICE_NETLIST)
 	$(call scan_test,$(SCAN_BUILD)/bfd_slice,bfd_slice,$(SCAN_SLICE_NETLIST),PASS,$(SCAN_SCHEDULE))
 
 scan-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
-	$(call scan_test,$(SCAN_BUILD)/bfd_top,bfd_top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),PASS,$(SCAN_SCHEDULE))
+	$(call scan_test,$(SCAN_BUILD)/$(TOP_CONFIG),bfd_top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),PASS,$(SCAN_SCHEDULE))
 
 # Tie the scan input of one flop in mid-chain to 0 in a copy of the slice
 scan-fault: $(SCAN_SLICE_NETLIST)

@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^SDFH")
+END_FLOP = re.compile(r"\bDFFHQN\w*\s+\\?\S*\.g_scan_ends\.\S*\s*\(")
 MACROS = ("fakeram",)
 
 
@@ -337,6 +338,12 @@ def prepare(arguments):
                     scan_flops += copies * number
     if not scan_flops:
         fail("the netlist holds no scan flop")
+
+    # Plain flops at the ends of the slice chains shift on their D input
+    end_flops = len(END_FLOP.findall(modules[arguments.top]))
+    if end_flops:
+        print(f"scan: {end_flops} plain flops at chain ends in {arguments.top}")
+    scan_flops += end_flops
     levels = ", ".join(f"{name} {sum(n for m, n in counts[name].items() if SCAN_FLOP.match(m))}"
                        for name in modules)
     print(f"scan: {scan_flops} scan flops ({levels} per module)")
