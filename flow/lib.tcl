@@ -163,15 +163,27 @@ proc flow::place_pin_row {names edge layer start end} {
     return $pitch
 }
 
-# Swap every plain flop for its muxed-D scan twin. The twin has more pins,
-# so the instance is made again under its own name.
-proc flow::swap_scan_flops {enable_port} {
+# Swap every plain flop for its muxed-D scan twin, except those whose
+# names match one of the patterns. The twin has more pins, so the
+# instance is made again under its own name.
+proc flow::swap_scan_flops {enable_port {keep {}}} {
     set block [ord::get_db_block]
     set enable [[$block findBTerm $enable_port] getNet]
     set count 0
+    set kept 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
+            continue
+        }
+        set plain 0
+        foreach pattern $keep {
+            if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+                set plain 1
+            }
+        }
+        if {$plain} {
+            incr kept
             continue
         }
         set scan [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -189,6 +201,9 @@ proc flow::swap_scan_flops {enable_port} {
         incr count
     }
     puts "flow: $count flops swapped to scan flops"
+    if {$kept} {
+        puts "flow: $kept flops kept plain"
+    }
     return $count
 }
 

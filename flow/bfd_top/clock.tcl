@@ -15,6 +15,24 @@ set_wire_rc -clock -layer M5
 # clocked within 30 ps.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
+# Four columns of slices: the tree clocks the spine registers about 80 ps
+# after the slices' own port registers, which costs the slices' credit
+# and event outputs their hold in flat timing. A chain of buffers ahead
+# of every slice clock pin brings the two within the plan's 30 ps.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bfd_slice"} continue
+    set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+    for {set stage 0} {$stage < $slice_clock_buffers} {incr stage} {
+        insert_buffer -load_pins [get_pins "[$inst getName]/clk"] -buffer_cell $slice_clock_buffer \
+            -buffer_name ${name}_clock_delay_$stage -net_name ${name}_clock_delay_$stage
+    }
+}
+if {$slice_clock_buffers} {
+    detailed_placement
+    puts "flow: $slice_clock_buffers buffers ahead of each slice clock pin"
+}
+
 # Port budgets now count from the built tree
 set ::clock_tree_built 1
 flow::read_constraints $constraints

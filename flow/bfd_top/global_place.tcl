@@ -59,20 +59,119 @@ for {set column 0} {$column < $slice_columns} {incr column} {
         [list "u_evt_queue.g_column\[$column\]."]]
 }
 
+# Ends of the slice chains beside their column, under its scan_ pins
+for {set column 0} {$column < $slice_columns} {incr column} {
+    set prefixes {}
+    foreach number [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+        if {[dict exists $slices $number]} {
+            lappend prefixes "g_slice\[$number\].g_scan_ends."
+        }
+    }
+    set found 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach prefix $prefixes {
+            if {[string equal -length [string length $prefix] $prefix $name]} {
+                set found 1
+                break
+            }
+        }
+        if {$found} break
+    }
+    if {$found} {
+        lassign [pin_span [dict get $slices [expr {2 * $column}]] scan_*] left right
+        dict set fences scan_ends_$column [list [list $left $spine_low $right $spine_high] $prefixes]
+    }
+}
+
+# The register that drives a slice pin, through buffers and inverters
+proc pin_register {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        if {[[$driver getMaster] isSequential]} {
+            return [string map {\\ {}} [$driver getName]]
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return {}
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return {}
+}
+
+# Mean of the rec_ pin spans of some slices
+proc record_span {insts} {
+    set lefts {}
+    set rights {}
+    foreach inst $insts {
+        lassign [pin_span $inst rec_*] left right
+        lappend lefts $left
+        lappend rights $right
+    }
+    set count [llength $lefts]
+    return [list [expr {[tcl::mathop::+ {*}$lefts] / $count}] [expr {[tcl::mathop::+ {*}$rights] / $count}]]
+}
+
+# Record bank halves. Where the RTL splits the T6 bank, each copy sits
+# under the rec_ pin group of its column nearest the spine's centre, with
+# the valid and credit registers of its slices, as wide as one group.
+# From there its bus runs outward only, and the farthest group lies one
+# column pitch away. The T5 stage and the credit counters join the west
+# copy, on the side where the records arrive, so that between the two
+# copies the spine carries the bus once, from T5 to the east copy.
+set halves {west {} east {}}
+dict for {number inst} $slices {
+    if {[string match u_rec_bank.east_* [pin_register $inst {rec_data[0]}]]} {
+        dict lappend halves east $number
+    } else {
+        dict lappend halves west $number
+    }
+}
+if {[llength [dict get $halves east]]} {
+    foreach {half shared} {east {east_} west {rec_op rec_bucket rec_data rec_meta slice_tick slice_rst_n {}}} {
+        set numbers [dict get $halves $half]
+        set prefixes [lmap name $shared {string cat u_rec_bank. $name}]
+        foreach number $numbers {
+            lappend prefixes "u_rec_bank.rec_valid\[$number\]" "u_rec_bank.crd_return_q\[$number\]"
+        }
+        lassign [record_span [dict values $slices]] centre_left centre_right
+        set nearest Inf
+        foreach number $numbers {
+            lassign [pin_span [dict get $slices $number] rec_*] group_left group_right
+            set distance [expr {abs($group_left + $group_right - $centre_left - $centre_right) / 2.0}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set left $group_left
+                set right $group_right
+            }
+        }
+        dict set fences rec_$half [list [list $left $spine_low $right $spine_high] $prefixes]
+        puts "floorplan: record bank $half half for slices $numbers at x [format %.3f $left] to [format %.3f $right]"
+    }
+}
+
 # Record bank at the mean position of the rec_ pin groups, as wide as
 # one group, since every bank flop drives the same pin of each slice
-set lefts {}
-set rights {}
-dict for {number inst} $slices {
-    lassign [pin_span $inst rec_*] left right
-    lappend lefts $left
-    lappend rights $right
+if {![llength [dict get $halves east]]} {
+    lassign [record_span [dict values $slices]] left right
+    dict set fences rec_bank [list [list $left $spine_low $right $spine_high] [list u_rec_bank.]]
+    puts "floorplan: record bank at x [format %.3f $left] to [format %.3f $right], y [format %.3f $spine_low] to [format %.3f $spine_high]"
 }
-set count [llength $lefts]
-set left [expr {[tcl::mathop::+ {*}$lefts] / $count}]
-set right [expr {[tcl::mathop::+ {*}$rights] / $count}]
-dict set fences rec_bank [list [list $left $spine_low $right $spine_high] [list u_rec_bank.]]
-puts "floorplan: record bank at x [format %.3f $left] to [format %.3f $right], y [format %.3f $spine_low] to [format %.3f $spine_high]"
 
 # Event queue under the north-west evt_ pins, with its output registers,
 # so that the 32-entry read mux stays beside them. The west region below

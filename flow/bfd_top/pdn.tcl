@@ -33,4 +33,58 @@ define_pdn_grid -name slice -voltage_domains CORE -macro -cells bfd_slice -halo 
 add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch {0.114 0.114} -dont_use_vias {.*widePWR.*} -max_columns 4
 
 pdngen
+
+# Four columns of slices: M8 straps over the slices, one on each M6 supply
+# pin of the same net and as long as the pin, so that a pad's current
+# spreads east and west over the slices as well as along its M9 strap.
+# Each strap covers its pin and grows away from the other net's pin
+# beside it, to stay under the width at which the deck's wide spacing
+# applies. The via stacks from M9 to the pins already land on these
+# straps where the M9 straps cross them.
+if {$slice_m8_straps} {
+    set block [ord::get_db_block]
+    set m8 [[ord::get_db_tech] findLayer M8]
+    set m6 [[ord::get_db_tech] findLayer M6]
+    set grow [expr {round($slice_m8_grow * [$block getDbUnitsPerMicron])}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "bfd_slice"} continue
+        set transform [$inst getTransform]
+        set bands {}
+        foreach net {VDD VSS} {
+            foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] ne $m6} continue
+                    set rect [$box getBox]
+                    $transform apply $rect
+                    lappend bands [list $net [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+        }
+        foreach band $bands {
+            lassign $band net x1 y1 x2 y2
+            set above Inf
+            set below Inf
+            foreach other $bands {
+                lassign $other other_net ox1 oy1 ox2 oy2
+                if {$other_net eq $net} continue
+                if {$oy1 >= $y2} {
+                    set above [expr {min($above, $oy1 - $y2)}]
+                }
+                if {$oy2 <= $y1} {
+                    set below [expr {min($below, $y1 - $oy2)}]
+                }
+            }
+            if {$above < $below} {
+                set y1 [expr {$y1 - $grow}]
+            } else {
+                set y2 [expr {$y2 + $grow}]
+            }
+            set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+            odb::dbSBox_create $wire $m8 $x1 $y1 $x2 $y2 STRIPE
+            incr count
+        }
+    }
+    puts "flow: $count M8 straps over the slices' supply pins"
+}
 flow::save_stage 2_pdn

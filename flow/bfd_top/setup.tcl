@@ -14,10 +14,13 @@ set block_libs [dict create ss $slice_views/bfd_slice_ss.lib ff $slice_views/bfd
 # Outline. The floorplan derives the die from the slice abstract and the
 # number of bfd_slice instances. The west region holds the receive and
 # transmit pin registers and the parsers, and the spine between the two
-# slice rows carries up to about 1,360 east-west wires on M2, M4 and M6.
-# Its 150 rows leave the router its reserve on M2 and M4 (runs/spine.rst).
+# slice rows carries the east-west wires on M2, M4 and M6: about 1,360 at
+# its busiest cut with three columns and 1,490 with four. Its rows, 150
+# and 165, fill no more than 83% of the tracks that the router keeps
+# usable (runs/spine.rst, runs/top8_outline.rst).
 set west_region 93.312
-set spine_height 40.50
+set spine_heights {6 40.50 8 44.55}
+set spine_height [dict get $spine_heights $::env(FLOW_SLICES)]
 set channel_limit 12.0
 set slice_halo 1.0
 
@@ -30,6 +33,17 @@ set east_pin_layer M4
 set pin_groups_west {rx_tdata* rx_tkeep* rx_tlast rx_tvalid rx_tready clk rst_n tx_tdata* tx_tkeep* tx_tlast tx_tvalid tx_tready}
 set pin_groups_north {evt_data* evt_valid evt_ready tick}
 set pin_groups_east {scan_en scan_in* scan_out*}
+
+# Grid. With four columns the M8 straps over the slices keep the top's
+# share of the drop within its 2% (runs/top8_grid.rst); each is 0.2 um
+# wider than the 0.288 um pin under it.
+set slice_m8_straps [dict get {6 0 8 1} $::env(FLOW_SLICES)]
+set slice_m8_grow 0.2
+
+# Clock. With four columns each slice clock pin waits behind two buffers
+# (runs/top8_outline.rst).
+set slice_clock_buffers [dict get {6 0 8 2} $::env(FLOW_SLICES)]
+set slice_clock_buffer BUFx4_ASAP7_75t_R
 
 # Taps and routing
 set tap_distance 25
