@@ -521,9 +521,12 @@ def top_solve(args, net, via_defs, sizes, pins, slice_own):
             grid.add_point(*key)
             slice_loads[key] = (name, value)
 
-    # Top cells on their rails
-    cell_loads, missing = attach_cells(grid, args.top_placed, args.top_watts, sizes, args.volts,
-                                       lambda master: master == "bfd_slice")
+    # Top cells on their rails, none on the floorplan's grid
+    if args.slices_only:
+        cell_loads, missing = {}, []
+    else:
+        cell_loads, missing = attach_cells(grid, args.top_placed, args.top_watts, sizes, args.volts,
+                                           lambda master: master == "bfd_slice")
     for key in cell_loads:
         grid.add_point(*key)
 
@@ -553,7 +556,9 @@ def top_solve(args, net, via_defs, sizes, pins, slice_own):
     cells_total = sum(cell_loads.values())
     listed = sum(value for cell, value in args.top_watts.values() if cell != "bfd_slice")
     unplaced = listed - cells_total * args.volts - sum(power for _, power in missing)
-    if unplaced > 1e-3 * listed:
+    if args.slices_only:
+        say(f"bfd_top {net}: slices only, the top's own cells are not placed on this grid and draw nothing")
+    elif unplaced > 1e-3 * listed:
         raise CheckError(f"bfd_top {net}: {unplaced * 1e3:.3f} mW of the power list is on no placed cell")
     say(f"bfd_top {net}: {total * 1e3:.2f} mA, of which {cells_total * 1e3:.2f} mA in the top's own cells, "
         f"{len(slices)} slices, {len(fixed)} feed points")
@@ -607,10 +612,14 @@ def top_solve(args, net, via_defs, sizes, pins, slice_own):
     verdict &= status == "PASS"
     lines.append(f"{status} bfd_top {net} total {total_percent:.3f}% (limit {args.total_limit:.1f}%): "
                  f"{top_percent:.3f}% to the pins and {100 * slice_own / args.volts:.3f}% inside the slice")
-    status = "PASS" if cell_percent <= args.total_limit else "FAIL"
-    verdict &= status == "PASS"
-    lines.append(f"{status} bfd_top {net} top cells {cell_percent:.3f}% (limit {args.total_limit:.1f}%) at "
-                 f"({cell_key[1] / 1000:.3f}, {cell_key[2] / 1000:.3f}) M1")
+    if args.slices_only:
+        lines.append(f"NOT RUN bfd_top {net} top cells: the floorplan's grid has none, and the figures above "
+                     f"leave out their current")
+    else:
+        status = "PASS" if cell_percent <= args.total_limit else "FAIL"
+        verdict &= status == "PASS"
+        lines.append(f"{status} bfd_top {net} top cells {cell_percent:.3f}% (limit {args.total_limit:.1f}%) at "
+                     f"({cell_key[1] / 1000:.3f}, {cell_key[2] / 1000:.3f}) M1")
     write_nodes(args, grid, net, drop, current)
     return lines, verdict, top_percent
 
@@ -669,7 +678,9 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--slice-def", required=True)
     parser.add_argument("--slice-lef", required=True)
-    parser.add_argument("--top-power", required=True, help="per-instance power of the top's sign-off run")
+    parser.add_argument("--top-power", help="per-instance power of the top's sign-off run")
+    parser.add_argument("--slices-only", action="store_true",
+                        help="a floorplan's grid: only the slices draw current, the top's cells are left out")
     parser.add_argument("--slice-power", required=True, help="per-instance power of the slice's sign-off run")
     parser.add_argument("--slice-limits", required=True, help="limits file with the SRAMs' power")
     parser.add_argument("--sources", required=True, help="feed points of the top")
@@ -712,7 +723,12 @@ def main():
         slice_vias = dict(kit_vias, **def_vias(args.slice_sections["VIAS"]))
         args.top_sections = load_def(args.top_def)
         args.top_placed = components(args.top_sections["COMPONENTS"])
-        args.top_watts = instance_power(args.top_power, {})
+        if args.slices_only:
+            args.top_watts = {}
+        elif args.top_power:
+            args.top_watts = instance_power(args.top_power, {})
+        else:
+            raise CheckError("no --top-power, and not --slices-only")
         top_vias = dict(kit_vias, **def_vias(args.top_sections["VIAS"]))
         slice_watts = sum(value for _, value in args.slice_watts.values())
         say(f"slice power {slice_watts * 1e3:.2f} mW from its own run, the same for every copy; "
@@ -732,7 +748,7 @@ def main():
     for line in lines:
         print(line)
     say("done")
-    print(f"{'PASS' if verdict else 'FAIL'} ir drop")
+    print(f"{'PASS' if verdict else 'FAIL'} ir drop{', slices only on the floorplan grid' if args.slices_only else ''}")
     return 0 if verdict else 1
 
 
