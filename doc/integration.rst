@@ -53,10 +53,10 @@ levels with ``make slice-final slice-views top-final``. None of the views is kep
      - ``bfd_top.gds``, which takes each slice from the slice's own GDS
    * - Abstract
      - ``bfd_slice.lef``
-     - none
+     - ``bfd_top.lef``
    * - Timing
      - ``bfd_slice_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - none
+     - ``bfd_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
    * - Netlist
      - ``bfd_slice.v``
      - ``bfd_top.v``
@@ -76,6 +76,72 @@ as black boxes with their LEF pins.
 Each Liberty view is written in a session of its own with one corner loaded, from the routed slice with
 its parasitics and its built clock tree. The views are written without ``set_driving_cell``, so that the
 driving cell is not counted into every arc.
+
+The engine's abstract and timing views are written in the same way from the routed engine (stage
+``9_eco``), with its extracted parasitics and its built clock tree, and with each slice timed by the
+slice's own Liberty view of the same corner. The constraints are those of functional mode, read without
+``set_driving_cell``, and the abstract comes from the slow corner's session. In functional mode no port
+path reaches a slice pin, because the spine's register bank stands between the ports and the slices. Every
+arc of the Liberty cell ``bfd_top`` therefore starts or ends at a register of the engine's own logic.
+
+.. list-table:: Engine views (``make handoff`` on the release 1.0 layout)
+   :header-rows: 1
+
+   * - View
+     - Holds
+   * - ``bfd_top.lef``
+     - outline 765.72 x 334.26 um, 860 signal pins (M4 on the west and east edges, M5 on the north
+       edge), ``VDD`` and ``VSS`` on the 127 and 128 M9 straps, obstructions on M1 to M9 over the whole
+       outline
+   * - ``bfd_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - setup and hold against ``clk`` on the 294 functional inputs, clock-to-output arcs with early and
+       late delays on the 308 functional outputs, the clock tree path of ``clk``, its minimum period and
+       pulse width
+
+.. list-table:: Clock figures of the engine's timing views (``make handoff`` on the release 1.0 layout)
+   :header-rows: 1
+
+   * - View
+     - Corner
+     - Clock tree path, min / max (ps)
+     - Minimum period (ps)
+   * - ``bfd_top_ss.lib``
+     - 0.63 V, 100 C
+     - 523.1 / 742.2
+     - 914.1
+   * - ``bfd_top_tt.lib``
+     - 0.70 V, 25 C
+     - 386.5 / 538.4
+     - 648.9
+   * - ``bfd_top_ff.lib``
+     - 0.77 V, 0 C
+     - 306.3 / 424.0
+     - 520.3
+
+You place the engine by its abstract and time it with the Liberty view of each corner. Treat ``clk`` as a
+sink whose insertion delay is the clock tree path of the view, as the engine does with each slice. The
+setup and hold checks include the engine's 5% on-chip variation, while the clock uncertainty is left to
+you (only the minimum period counts the engine's 30 ps). Nothing of the chip may be routed over the
+engine, and its grid joins the engine's M9 straps under the pads (see Powering it). Note that the
+obstructions reach 0.023 um past the south and north edges, where the engine's VSS rails and their via
+stacks lie on the die edge, so keep the chip's shapes at least that far from those edges.
+
+The views leave out the following:
+
+* paths inside the slices and between the slices and the engine's registers, which the engine's own runs
+  and flat timing (F4) cover and which reach the views only through the minimum period
+* scan shift timing. Functional mode holds ``scan_en`` at 0, so ``scan_en`` and ``scan_in`` have no arcs and
+  ``scan_out`` is constant 0 (reading a view warns that these 128 outputs have no timing group). Time the
+  scan paths with the netlist, the parasitics and ``bfd_top_shift.sdc``.
+* power, leakage and noise views
+* corner parasitics, because the kit's extraction rules hold a single model, so the three views see the
+  same wires and differ only in their cells
+* the outline's area. The cell's ``area`` of 102,021 um2 is the area of the engine's cells, not of its
+  outline.
+
+The eight-slice engine's views are named after its configuration (``bfd_top8/bfd_top8.lef``,
+``bfd_top8_ss.lib`` and so on) and listed in ``MANIFEST_bfd_top8.txt``. The module, the LEF macro and the
+Liberty cell in them are ``bfd_top``.
 
 Every SDC stands alone. It is written from the routed level as plain commands in ps and fF, and sources no
 file. The port budgets are set against the clock pin of the register nearest the mean clock arrival of that

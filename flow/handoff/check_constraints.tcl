@@ -62,11 +62,14 @@ foreach corner $corners {
     }
 }
 
-# Link the hand-off netlist and read its parasitics
-read_verilog $views/$level.v
+# Link the hand-off netlist and read its parasitics. The files carry the
+# name of their folder, which for an engine is its configuration
+# (bfd_top8.v holds the module bfd_top).
+set name [file tail $views]
+read_verilog $views/$name.v
 link_design $level
 foreach corner $corners {
-    read_spef -corner $corner $views/${level}_$corner.spef
+    read_spef -corner $corner $views/${name}_$corner.spef
 }
 
 # Read the SDC, keeping every message that it gives
