@@ -4,7 +4,8 @@ Design review
 The plan's review gave the findings below, each with a failing case, and the plan was fixed before the
 RTL was written. A second set of cases, found by reading the plan against the requirements, was taken in
 the same way. The change of the receive path to a bound without a queueing exception went through the
-same review before its RTL, and its findings form the third set. The
+same review before its RTL, and its findings form the third set. The eight-slice configuration of
+release 1.1 had a review of its own, and its findings form the fourth set. The
 last column names the test or run that covers each fix; a fix whose test does not pass yet is listed
 under "Open" at the end.
 
@@ -302,6 +303,84 @@ Third set of cases
      - The table has both rows now.
      - Slice bench ``+test=hazard``; latency probe (records against expiries of their session).
 
+Eight-slice derivative
+----------------------
+
+The review of the eight-slice configuration read the requirements, the plan and the released six-slice
+top (its RTL, floorplan, grid and run records) with the slice count set to eight, and its timing, routing
+and drop figures were estimated from the released runs, not computed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The bank sits at the mean of the record pin groups (x = 543.564 um), which is 342.144 um from the
+       groups of the end columns (``g_slice[0]``, ``[1]``, ``[6]`` and ``[7]``) against 228.096 um at six
+       slices. The 114 um more cost about 89 ps at the plan's 250 ps per 320 um. On the arrivals of F1
+       (records 465 ps, credits 375 ps) records then reach the pins near 554 ps against the 520 ps of
+       budget version 2 and credits near 464 ps against 430 ps, 34 ps worse than the slice alone.
+       Recomputed on F4, where the end columns kept 80.2 ps over the slice's own slack on ``rec_*``
+       (setup, func SS, ``g_slice[4]``) and 128.2 ps on ``crd_return`` (``g_slice[5]``), records end about
+       9 ps worse than the slice alone and credits 39 ps better, inside the 20 ps rule by 11 ps only.
+     - high
+     - No budget change and no constraint per instance. The T6 bank either drives its long wires on
+       faster layers with more drive, or is split into a west and an east half bank of the same stage,
+       both loaded from T5, each with its own slices' credit returns. A placed trial decides, and the
+       latency stays 6 + 7 cycles. The RTL builds the split form beyond six slices.
+     - Record bank trial B8 (``runs/top8_bank.rst``) and the eight-slice flat run F8
+       (``runs/flat_timing.rst``), all eight instances, both modes and both corners.
+   * - E2
+     - From the east-edge scan ports to the scan pins of ``g_slice[0]`` and ``[1]`` is about 710 um of
+       spine wire at eight slices, one column pitch more than the 480 um to the same slices at six, which
+       costs about 180 ps in shift at SS. F4 kept 109.5 ps over the slice's own slack on that path
+       (5,939.1 against 5,829.6 ps, setup, shift SS, ``g_slice[0]``), so at eight it would end about
+       70 ps worse than the slice alone, against the 20 ps rule.
+     - high
+     - A top register at each slice chain end, in the spine beside its column, so that no scan wire runs
+       from the east edge across the die to a slice. The chains stay within 600 flops, and the scan
+       shift test uses the new lengths.
+     - Flat run F8 in shift mode and the scan shift simulation at eight slices (``make
+       TOP_CONFIG=bfd_top8 scan-top``).
+   * - E3
+     - The top's VSS share kept 0.06 points of margin at six slices (I1, 1.937% against 2.0%), at the
+       south pins of ``g_slice[0]``, 42 um below the first VSS pad row (y = 50 um) and about 24 um from
+       the nearest VSS pad column. The pads of each rail stand every 50 um from the die's south-west
+       corner, VSS at x = 50, 100 um and on, so the 993.816 um die ends 43.8 um east of the last VSS pad
+       column (x = 950 um), 35.8 um beyond the pad's edge, against 15.7 um at six. The south-east pins
+       of ``g_slice[6]`` then lie about 42 um from both their nearest VSS pad column and row.
+     - medium
+     - The grid is re-derived with the slices' M6 pins: M8 straps of each net over the slices, on the
+       pitch and offset of the same net's M6 pins in both row orientations, and feed points set with the
+       die's edges. The own drop check runs on the floorplan's grid before the layout, and a grid change
+       that the six-slice top shares is signed off again on it in the same release.
+     - Own drop check G8 on the eight-slice grid, with its bad input (``runs/top8_grid.rst``).
+   * - E4
+     - The released 40.50 um spine offers about 1,636 tracks on M2, M4 and M6 at the router's derating
+       (40.4 a um, SP1). SP2 routed 1,363 wires across its busiest cut (83% of them), and SP3 at 90% was
+       past the knee. Four columns add the far columns' scan and credit wires near the bank, about 1,430
+       at the busiest cut, which is 87%.
+     - medium
+     - The spine's height is re-derived from its track use for four columns. At most 45.09 um (167
+       rows) keeps the die within its goal: 993.816 x 338.85 um is 336,755 um2 against 337,000 um2, and
+       one more row gives 337,023 um2.
+     - Spine derivation and global route of the eight-slice top, O8 (``runs/top8_outline.rst``).
+   * - E5
+     - The top's own flops grow by about a thousand (a fourth transmit node, per-slice credit logic, the
+       split bank), past 14 chains of 600. Recomputed on the first eight-slice synthesis (O8), the top has
+       8,269 flops, 676 more than the 7,593 of R6, in 14 chains of at most 591 flops and 131 flops below
+       14 x 600. A split bank adds a second copy of the bank's 238 shared field flops and of its tick and
+       reset flops, 240 in all, which needs a 15th chain.
+     - low
+     - The top's chain count is re-derived from its flops, at most 600 a chain. With the split bank the
+       top has 15 chains beyond six slices.
+     - ``make TOP_CONFIG=bfd_top8 check-floorplan`` and the chain counts of O8.
+
 Not checked in the review
 -------------------------
 
@@ -318,6 +397,8 @@ Open
 * The top's drop is open in sign-off: run R6 reads 4.45% (VDD) and 4.42% (VSS) against 2.0% with each
   slice's current entering the grid at the slice's centre line. The own check with each slice's current at
   its pins (run I1) passes with 1.55% and 1.94%, and the row stands in ``signoff/pending`` as a ``tool:`` row.
+* E1 to E5: the runs that cover them (B8, F8, G8, O8 and the scan shift simulation at eight slices) have
+  no record yet, so none of the five is closed.
 
 Closed since the first full pass: B1's hold buffers (389 hold cells a slice in run R5, chains stitched in
 clock-gate groups), L5 (engine bench ``+test=basic``), the spine height (40.50 um, runs SP1 to SP3), S4

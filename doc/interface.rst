@@ -2,10 +2,11 @@
 Syros-BFD interface specification
 ==================================
 
-Syros-BFD runs the periodic part of BFD (RFC 5880) for 1,536 sessions carried
+Syros-BFD runs the periodic part of BFD (RFC 5880) for 1,536 sessions in its
+six-slice configuration and 2,048 in its eight-slice configuration, carried
 over MPLS, SR-MPLS and VXLAN tunnels. The engine (``bfd_top``) contains ``NUM_SLICES``
-identical slices (``bfd_slice``, instance ``g_slice[n].u_slice`` for slice n, six of
-them as built) of 256 sessions each,
+identical slices (``bfd_slice``, instance ``g_slice[n].u_slice`` for slice n, six or
+eight of them as built) of 256 sessions each,
 and a spine that parses received frames, sends each BFD control record to its slice
 over a broadcast record bus, merges the slices' transmit frames onto one output stream
 and queues session events for protection switching. Configuration arrives in band on
@@ -31,10 +32,23 @@ on an input.
 bfd_top
 -------
 
-The sizing parameter is ``NUM_SLICES`` (default 6, allowed 6 to 8). The engine is built
-with 6, the value that brings the total cell count nearest the planned 206,000 (see the
-implementation plan). The scan width is
-M = ``NUM_SLICES`` x 19 + 14.
+The slice count is the parameter ``NUM_SLICES`` (allowed 6 to 8). It takes the value of
+the build's define ``NUM_SLICES``, or 6 when the build defines none, so the RTL is the same
+for every count. Two configurations are built, both of the module ``bfd_top``:
+
+=============== ============== ========== ============== ===========
+Configuration   ``NUM_SLICES`` Sessions   Slice columns  Scan width M
+=============== ============== ========== ============== ===========
+``bfd_top``     6              1,536      3              128
+``bfd_top8``    8              2,048      4              167
+=============== ============== ========== ============== ===========
+
+Six is the count that brings the total cell count nearest the planned 206,000, and eight
+gives the 2,048 sessions of the carrier's router (see the implementation plan). Every
+rule in this document that depends on the slice count holds for any count from 6 to 8,
+and where its outcome at eight differs from six, both are given. The scan width is
+M = ``NUM_SLICES`` x 19 + T, where T, the number of the top's own chains, is 14 at six
+slices and 15 beyond six.
 
 =============== ===== ====== ======================================================
 Port            Dir   Width  Function
@@ -61,8 +75,18 @@ Port            Dir   Width  Function
 =============== ===== ====== ======================================================
 
 Scan bit k of the top for k < ``NUM_SLICES`` x 19 connects to chain (k mod 19) of slice
-(k / 19). The remaining 14 bits are the top's chains. In functional mode ``scan_en``
-must be 0 and ``scan_out`` carries no information.
+(k / 19). The remaining T bits are the top's chains, bits 114 to 127 at six slices and
+152 to 166 at eight. Beyond six slices a slice chain passes one register of the top
+before the slice and one after it, so between the top's ports it holds two flops more
+than in the slice. In functional mode ``scan_en`` must be 0 and ``scan_out`` carries no
+information.
+
+A session is named by its slice s and its index i in the slice (0 to 255). Its session
+number is n = 256 x s + i, from 0 to 256 x ``NUM_SLICES`` - 1 (0 to 1,535 at six slices
+and 0 to 2,047 at eight), so s = n[10:8] and i = n[7:0]. A configuration command reaches
+session n with target s and index i, and an event carries n in ``evt_data[15:5]`` (see
+`Events`_). A received record goes to the slice that its Your Discriminator names (see
+`Bucket hash`_) and to the index that its hash entry holds.
 
 bfd_slice
 ---------
@@ -98,8 +122,8 @@ Port                Dir   Width  Function
 =================== ===== ====== ==================================================
 
 The record bus (``rec_valid`` to ``rec_meta``) is 239 bits wide. Inside ``bfd_top`` one
-flop bank drives ``rec_op`` to ``rec_meta``, ``tick`` and ``rst_n`` of all slices,
-while ``rec_valid`` is separate for each slice.
+register stage, the bank, drives ``rec_op`` to ``rec_meta``, ``tick`` and ``rst_n`` of all
+slices with the same value on the same edge, while ``rec_valid`` is separate for each slice.
 
 Clock and reset
 ---------------
@@ -207,7 +231,8 @@ Each MPLS or VXLAN frame that passes the walk is then checked against RFC 5880, 
    punted to the control plane (see `Punts`_), and a frame with state Init or Up is
    dropped.
 3. Bits [2:0] of Your Discriminator name a slice below ``NUM_SLICES``. Otherwise the
-   frame is dropped.
+   frame is dropped. At six slices the values 6 and 7 fail this check. At eight every
+   value names a slice, so no frame fails it and ``drop_slice`` stays 0.
 
 Each frame that ends on ``rx_`` is counted in ``rx_frames`` and in one of the counters
 below, which are top registers.
@@ -303,8 +328,9 @@ Your Discriminator for a record and aux for a configuration item. Each is a CRC-
 the four key bytes, most significant byte first, with initial value 0, no reflection and
 no final XOR. ``rec_bucket0`` uses the polynomial 0x07 (x^8 + x^2 + x + 1) and
 ``rec_bucket1`` the polynomial 0x1D (x^8 + x^4 + x^3 + x^2 + 1). The slice of a record is
-Your Discriminator bits [2:0], so the control plane places a session in slice s by
-choosing a local discriminator whose bits [2:0] equal s.
+Your Discriminator bits [2:0], whatever the slice count, so the control plane places a
+session in slice s by choosing a local discriminator whose bits [2:0] equal s. A
+configuration item goes to its command's target, and its aux is hashed in the same way.
 
 ============== ======= =============== ===============
 Key            Slice   ``rec_bucket0`` ``rec_bucket1``
@@ -313,9 +339,15 @@ Key            Slice   ``rec_bucket0`` ``rec_bucket1``
 0x00000008     0       0x38            0xE8
 0x12345678     0       0x1C            0x76
 0x80000003     3       0x38            0x12
+0x00000006     6       0x12            0x4E
+0x12345676     6       0x36            0xD0
+0x12345677     7       0x31            0xCD
 0xDEADBEEF     7       0xCA            0xEA
 0xFFFFFFFF     7       0xDE            0x2D
 ============== ======= =============== ===============
+
+At six slices a record whose key falls in slice 6 or 7 is dropped by check 3 of `Receive
+frames`_.
 
 Configuration frames
 --------------------
@@ -340,9 +372,11 @@ Bytes     Width   Field
 
 The top answers a command itself, with status 5 and source 0xFF, when the target is
 neither a present slice nor 0xFF, the op is not 1 or 2, the table is above 15, or the
-index is above 4095. It sends all other slice commands to their slices as a configuration
-item with the op, table, index, tag, aux and data of the command, and with the bucket
-hash of aux. Commands to 0xFF address the top registers. Each command produces one response.
+index is above 4095. A present slice is one below ``NUM_SLICES``, so the targets 6 and 7
+are answered in this way at six slices and reach their slices at eight. The top sends all
+other slice commands to their slices as a configuration item with the op, table, index,
+tag, aux and data of the command, and with the bucket hash of aux. Commands to 0xFF
+address the top registers. Each command produces one response.
 
 Response status
 ~~~~~~~~~~~~~~~
@@ -576,7 +610,7 @@ Index  Name                     Reset  Meaning
 1      ``cp_mac``               0      destination address of local frames, data[47:0]
 2      ``engine_mac``           0      source address of local frames, data[47:0]
 3      ``punt_interval``        1024   cycles per punt token, 1 to 65535
-4      ``num_slices``           fixed  read only, the value of ``NUM_SLICES``
+4      ``num_slices``           fixed  read only, the value of ``NUM_SLICES`` (6 or 8)
 16     ``rx_frames``            0      frames received on ``rx_``
 17     ``records_forwarded``    0      see `Receive frames`_
 18     ``config_frames``        0
@@ -589,12 +623,15 @@ Index  Name                     Reset  Meaning
 25     ``drop_slice``           0
 26     ``tx_frames``            0      frames sent on ``tx_``, local frames included
 27     ``evt_events``           0      events sent on ``evt_``
-32+s   ``credits``              0      read only, record credits held for slice s (0 to 4)
+32+s   ``credits``              0      read only, record credits held for slice s (0 to 4),
+                                       for s from 0 to ``NUM_SLICES`` - 1
 ====== ======================== ====== ======================================================
 
-Counters follow the slice's rules. A write outside a register's range gives status 4.
-Other indexes, including the credits of absent slices, give status 5, and so does a
-write to a read-only register.
+The ``credits`` registers are the only top registers kept for each slice. They occupy
+indexes 32 to 37 at six slices and 32 to 39 at eight. The counters count the frames and
+events of all slices together. Counters follow the slice's rules. A write outside a
+register's range gives status 4. Other indexes, including 38 and 39 at six slices, give
+status 5, and so does a write to a read-only register.
 
 Local frames
 ------------
@@ -1118,11 +1155,14 @@ responses of one slice therefore follow the order of its commands. The order bet
 sources follows the rules below, and because it depends on when each frame arrives, the
 control plane should still match responses by their tag.
 
-The slices feed a chain of merge nodes, one for each column. Column c holds slice 2c
-(south) and slice 2c + 1 (north), and its node takes three inputs: the two slices and the
-stream of the node of column c + 1 (upstream). The node of column 0 feeds the output
-stage. A node passes whole frames and counts them in beats as they arrive on ``txs_``, so
-a slice response counts as one beat. Each node keeps these registers:
+The slices feed a chain of merge nodes, one for each column. There are
+ceil(``NUM_SLICES`` / 2) columns, three at six slices and four at eight. Column c holds
+slice 2c (south) and slice 2c + 1 (north), and its node takes three inputs: the two
+slices and the stream of the node of column c + 1 (upstream). The node of column 0 feeds
+the output stage, and the upstream input of the east column never has a beat. With an odd
+count the east column has no north slice, and its north input never has a beat either. A
+node passes whole frames and counts them in beats as they arrive on ``txs_``, so a slice
+response counts as one beat. Each node keeps these registers:
 
 ============= ======= ============================================================
 Register      Reset   Meaning
@@ -1130,10 +1170,20 @@ Register      Reset   Meaning
 deficit       0       one signed count per input, lowered by 1 for each beat taken
                       from that input
 quantum       (fixed) 8 for each slice input, and 8 x E for the upstream input,
-                      where E is the number of slices above 2c + 1
+                      where E = ``NUM_SLICES`` - 2c - 2 is the number of slices
+                      above 2c + 1, or 0 when none is
 last choice   none    the input chosen last
 owner         none    the input whose frame is being passed
 ============= ======= ============================================================
+
+======= =========== ============================= =============================
+Column  Slices      E, upstream quantum (six)     E, upstream quantum (eight)
+======= =========== ============================= =============================
+0       0 and 1     4, 32                         6, 48
+1       2 and 3     2, 16                         4, 32
+2       4 and 5     0, 0                          2, 16
+3       6 and 7     (no column)                   0, 0
+======= =========== ============================= =============================
 
 A node chooses an owner on the edge that takes the last beat of a frame, using the
 deficits after that beat, and on any edge on which it has no owner and an input has a
@@ -1148,8 +1198,11 @@ follows these steps:
 
 If the owner chosen at a last beat has no beat on the next edge, the node chooses again
 from the inputs that do, with the deficits and the last choice that the first choice
-left. When every slice has frames waiting, each slice input receives 8 beats per round
-at every node, so each slice gets an equal share of the beats on ``tx_``.
+left. When every slice has frames waiting, each slice input receives 8 beats per round at
+every node, and the upstream input 8 beats for each of the E slices that it carries, so
+each slice gets an equal share of the beats on ``tx_``. Because E counts slices and not
+columns, this holds for an odd count too. At seven slices E is 5, 3, 1 and 0, and the
+east column serves slice 6 alone.
 
 The output stage takes the frames of node 0 and the top's local frames (its own
 responses and the punts, in the order in which the top queues them). It also chooses at
@@ -1256,18 +1309,21 @@ of one session therefore follow the order of its state reads. Each slice's event
 Between slices, the events pass a chain of column stages that is built like the transmit
 merge, one event per transfer, and the 32-entry queue passes them to ``evt_`` in the
 order in which the stage of column 0 took them. Each stage serves a round of E + 2
-positions, where E is the number of slices above 2c + 1. Position 0 prefers the south
-slice, position 1 the north slice, and positions 2 to E + 1 the upstream input. The
-position is 0 after reset. At each choice the stage takes the preferred input if it has
-an event waiting, and otherwise the next waiting input in the cyclic order south, north,
-upstream. An event taken from the south slice moves the round to position 1, and one
-from the north slice to position 2, or to 0 when E is 0. An event taken from upstream
-at position p of 2 or more moves the round to p + 1, or to 0 after E + 1, and one taken
-at position 0 or 1 counts as position 2. As in the transmit merge, the stage chooses
-while an event leaves, the input that sent it counts as waiting, and the choice is made
-again on the next edge if that input has no event. When every slice has events waiting and
-every stage is at position 0, as after reset, the events leave in slice order 0 to
-``NUM_SLICES`` - 1, and that order repeats.
+positions, where E is the number of slices above 2c + 1 as in the transmit merge, so at
+eight slices the rounds of columns 0 to 3 have 8, 6, 4 and 2 positions (6, 4 and 2 at
+six). Position 0 prefers the south slice, position 1 the north slice, and positions 2 to
+E + 1 the upstream input. The position is 0 after reset. At each choice the stage takes
+the preferred input if it has an event waiting, and otherwise the next waiting input in
+the cyclic order south, north, upstream. An event taken from the south slice moves the
+round to position 1, and one from the north slice to position 2, or to 0 when E is 0. An
+event taken from upstream at position p of 2 or more moves the round to p + 1, or to 0
+after E + 1, and one taken at position 0 or 1 counts as position 2. As in the transmit
+merge, the stage chooses while an event leaves, the input that sent it counts as waiting,
+and the choice is made again on the next edge if that input has no event. With an odd
+count the east column has no north slice, so at its position 1 the stage takes its south
+slice. When every slice has events waiting and every stage is at position 0, as after
+reset, the events leave in slice order 0 to ``NUM_SLICES`` - 1, and that order repeats.
+At eight slices that is 0 to 7, each slice taking one event in eight.
 
 Backpressure
 ------------
@@ -1408,8 +1464,9 @@ Reset
 ======================= ===================================================================
 Level                   What ``rst_n`` does
 ======================= ===================================================================
-``bfd_top``             Two staging flops delay it before it reaches the top's logic. A
-                        flop in the bank then drives it to the ``rst_n`` of all slices.
+``bfd_top``             Two staging flops delay it before it reaches the top's logic. The
+                        bank then stages it once more and drives it to the ``rst_n`` of
+                        all slices.
 ``bfd_slice``           Two staging flops delay it before it reaches the slice's logic.
                         After it ends, the slice clears its state memory, both hash ways
                         and the wheel, then returns its 4 credits.

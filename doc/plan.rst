@@ -343,3 +343,185 @@ cells.
    * - ``scan_*`` (shift)
      - in and out
      - 3.7 ns
+
+Eight-slice configuration
+-------------------------
+
+Release 1.1 adds the eight-slice engine ``bfd_top8`` beside the released six-slice engine, which stays as
+released and buildable. It is a second configuration of the same RTL, the module ``bfd_top`` with
+``NUM_SLICES`` = 8, and it serves the 2,048 sessions of the carrier's router. You build it with ``make
+TOP_CONFIG=bfd_top8``. The configuration sets the define ``NUM_SLICES`` for synthesis and for the engine
+bench, so no RTL file is edited for it. The slice is not rebuilt. Both engines place the slice that
+release 1.0 signed off, with its GDS, abstract, Liberty views and constraint set (budget version 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Six slices (release 1.0)
+     - Eight slices (release 1.1)
+   * - Level and sign-off configuration
+     - ``bfd_top``, ``signoff/bfd_top.toml`` with ``bfd_top.limits.toml``
+     - ``bfd_top8``, ``signoff/bfd_top8.toml`` with the locked ``bfd_top8.limits.toml``
+   * - Define
+     - ``NUM_SLICES`` = 6, the default
+     - ``NUM_SLICES`` = 8
+   * - Slice instances
+     - ``g_slice[0].u_slice`` to ``g_slice[5].u_slice``
+     - ``g_slice[0].u_slice`` to ``g_slice[7].u_slice``
+   * - Sessions
+     - 1,536
+     - 2,048
+   * - SRAMs
+     - 42
+     - 56
+   * - Outline (um)
+     - 765.72 x 334.26, three columns a side (2.29:1)
+     - 993.816 x 338.31, four columns a side (2.94:1)
+   * - Spine
+     - 40.50 um (150 rows)
+     - 44.55 um (165 rows, see `Spine height for four columns`_)
+   * - Die area and goal
+     - 255,950 um2, at most 259,500 um2
+     - 336,218 um2, at most 337,000 um2
+   * - Scan width
+     - 6 x 19 + 14 = 128
+     - 8 x 19 + 15 = 167
+   * - Clock, modes, top ports and budgets
+     - ``core_clk`` on ``clk``, ``func`` at 1.000 ns and ``shift`` at 10.000 ns
+     - the same
+
+The slice's constraint set was revised once, from the six-slice flat run, and is not revised again. It
+must close in all eight places, so a slice port path that misses in one of them is fixed in the spine
+(the bank's place, the layer and drive of its long wires) and never by a constraint per instance or a
+third budget version. Flat timing covers all eight instances with the same 20 ps criterion. The receive
+latency of 6 + 7 cycles and the throughput goals hold unchanged, because the admission rule in
+``rx_parse`` and the pipeline in each slice do not depend on the slice count. The transmit merge and the
+event order between slices follow the rules of the interface specification for any slice count (sections
+Transmit merge and Event path).
+
+The outline follows from the slice and the channel limit as it does at six slices. Slice origins sit on
+the 0.432 um grid of the sites and the M5 tracks. A column pitch of at most 216.216 + 12 = 228.216 um is
+528.3 steps of that grid, so the widest pitch on it is 528 x 0.432 = 228.096 um, and the channels are
+11.88 um. With the west region of 93.312 um and four columns the die is 93.312 + 3 x 228.096 + 216.216
+= 993.816 um wide. Its height is 2 x 146.88 um plus the spine, 338.31 um with the 44.55 um spine. Slice
+2c is placed R0 at (93.312 + 228.096 c, 0) and slice 2c + 1 MX at the same x, flush with the north edge
+(y = 191.43 um). The die is then 336,218 um2 at 2.94:1, within its goal and near the requirements' 3:1,
+which the six-slice top missed.
+
+Spine height for four columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine's height is derived again from its track use for four columns, as runs SP1 to SP3 derived it
+for three (run record *Spine height for three slice columns*). There the router's derating left 40.4
+usable tracks per um of spine on M2, M4 and M6, the 40.50 um spine carried 1,363 wires across its busiest
+cut in SP2 (83% of those tracks) and routed cleanly, and SP3 at 90% was past the knee. Four columns add
+the far columns' scan and credit wires near the bank, which the review puts at about 1,430 at the busiest
+cut, 87% of the released spine's tracks. You therefore count the wires at the busiest cut of the
+eight-slice top's routed spine and take the fewest rows on which they fill no more of the derated tracks
+than in SP2. The height must not pass 45.09 um (167 rows), because 993.816 x (2 x 146.88 + 45.09) =
+336,755 um2 is the largest die within the goal, and one more row gives 337,023 um2.
+
+At the released 40.50 um the eight-slice top carried 1,489 wires at its busiest cut (x = 450 um), 91% of
+the 1,636 usable tracks (run O8-0 in ``runs/top8_outline.rst``). SP2's 83% needs 1,489 / (0.83 x 40.4) =
+44.4 um, so the spine is 44.55 um (165 rows). There the global route's overflow over the derated capacity
+fell from 6,484 to 2,157 gcell edges (O8-2).
+
+Record bank placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The bank (T6 in ``rec_bank``) drives ``rec_*``, ``tick`` and ``rst_n`` of every slice and takes every
+``crd_return``. At its place at the mean of the slices' ``rec_`` groups, x = 543.564 um in the middle of
+the channel between columns 1 and 2, it lies 114.048 um from the groups of columns 1 and 2 and 342.144 um
+from those of columns 0 and 3, against 228.096 um at most at six slices. Budget version 2 gives records
+520 ps and credits 430 ps, keeping 50 ps in hand from F1, and the extra 114 um costs about 89 ps at this
+plan's 250 ps per 320 um. On the margins of F4 the end columns' record paths then come out about 9 ps
+worse than the slice alone, inside the 20 ps rule by 11 ps only, and the credit paths stay 39 ps better
+(review finding E1).
+
+The bank keeps its stage, so the latency stays 6 + 7 cycles. It can take one of two forms:
+
+* One bank at the centre, whose long wires to columns 0 and 3 run on faster layers with stronger drivers.
+* A west and an east half bank of the same stage, both loaded from T5, each driving its own four slices
+  and taking their credit returns. At the means of their groups (x = 315.468 um and 771.660 um) each half
+  is 114.048 um from its farthest group, 228.096 um from the centre, and the paths from T5 to the halves
+  are the top's own, with a whole cycle each. The second half adds a copy of the bank's 238 shared field
+  flops and of its tick and reset flops, 240 in all (see `Chain counts`_).
+
+Beyond six slices the RTL builds the second form. Slices ``NUM_SLICES`` / 2 and above, 4 to 7 at eight
+slices, take ``rec_op`` to ``rec_meta``, ``tick`` and ``rst_n`` from the east half's copy, which loads on
+the same edges as the west half, so every slice still sees the item in the same cycle. At six slices the
+bank stays one. The record bank trials B8-0 to B8-3 (``runs/top8_bank.rst``) placed both forms. With one
+bank the end columns' records arrived 240 to 330 ps after the inner columns'. Halves at the means of their
+groups overflowed the global route eight times over, because each copy's bus ran both ways from it. Each
+half therefore sits under the ``rec_`` group of its inner column (x = 406.7 and 634.8 um), so that its bus
+runs outward only and its farthest group lies one column pitch away, as at six slices. T5 and the credit
+counters sit with the west half, where the records arrive, so that the spine between the halves carries
+the bus once. The eight-slice flat run F8 (run record *Flat timing of the engine*) times all eight
+instances in both modes at both corners.
+
+Scan chain ends
+~~~~~~~~~~~~~~~
+
+The engine's scan ports stand on its east edge. At six slices the longest slice scan wire ran about
+480 um, to column 0, and F4 kept 109.5 ps over the slice's own slack on it (setup, shift SS). At eight
+slices column 1 stands as far from the east edge as column 0 did at six, and column 0 lies one column
+pitch further west, about 710 um away. That costs about 180 ps more and would leave column 0's scan paths
+about 70 ps worse than the slice alone, against the 20 ps rule (review finding E2).
+
+Beyond six slices every slice chain therefore gets a top register at each end, placed in the spine beside
+its column. The long wire then runs between an engine scan port and a top register, a path of the top's
+own with the 10 ns shift period, and the slice's scan pins see only the short wire from the registers
+beside them. The registers are plain flops and belong to the slice chain that they extend, so a chain
+holds at most 567 + 2 = 569 flops between the engine's scan ports, within 600, and the top's own chains
+do not include them. At eight slices they are 8 x 19 x 2 = 304 flops. The scan shift simulation at eight
+slices (``make TOP_CONFIG=bfd_top8 scan-top``) shifts all 167 chains, the longest of 569 flops (run S8 in
+``runs/top8_scan.rst``), and in F8 every instance's scan pins read more than 3.5 ns better on setup in
+shift mode than the slice alone.
+
+Grid and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+The top's drop is judged by the project's own check with each slice's current at its M6 pins. At six
+slices its VSS share kept 0.06 points of margin (run I1, 1.937% against 2.0%), at the south pins of
+``g_slice[0]``, 42 um below the first VSS pad row. Over the slices the grid has only its M9 straps,
+because M8 straps placed there without regard to the slices' pins put one net's strap over the other
+net's pins, which then got no via stack (run record *Top IR drop with the slices' current at their pins*,
+section I1). The feed points stand under pads every 50 um from the die's south-west corner (VSS columns at
+50 um, 100 um and on), so the 993.816 um die ends 43.8 um east of the last VSS pad column at 950 um,
+against 15.7 um at six slices, and the south-east pins of ``g_slice[6]`` lie about 42 um from both their
+nearest VSS pad row and column (review finding E3).
+
+The eight-slice top's grid is therefore derived from the slices' M6 pins. The slice's pins are 27 for
+each net, 0.288 um high and 5.4 um apart, and the two nets' pins lie 0.384 um apart in pairs. In the
+south row (R0) their centres stand at y = 2.673 + 5.4 k um (VSS) and 3.057 + 5.4 k um (VDD), k from 0 to
+26, and in the north row (MX) the order of each pair turns, at y = 338.31 - 2.673 - 5.4 k um (VSS) and
+338.31 - 3.057 - 5.4 k um (VDD). Over each pin the top puts an M8 strap of the same net, as long as the
+pin, which covers it and grows 0.2 um away from the other net's pin beside it. At 0.488 um the straps stay
+under the 0.5 um at which the deck's wide spacing applies, and the pair's straps keep the pins' 0.096 um
+gap. The via stacks from the M9 straps down to the pins land on these straps where they cross, so every
+pin keeps its stacks, and a pad's current now spreads east and west over the slices on M8 as well as along
+its M9 strap. The grid stage writes them from the pins that it finds on each placed slice, so both row
+orientations follow from the slice's abstract.
+
+On the floorplan's grid, with the slices' current alone, the own check reads 0.846% (VDD) and 1.389%
+(VSS) to the slice pins, against 1.534% and 1.942% on the released grid (run G8 in
+``runs/top8_grid.rst``), and it refuses the same grid without the stacks over one slice. Pads that
+straddle the die's east and north edges were tried as extra feed points and moved the worst VSS pin only
+from ``g_slice[6]`` to ``g_slice[0]`` at the same 1.94%, so the feed points stay on the chip's 50 um pad
+grid from the south-west corner, written again from the routed grid by ``make top8-power``. The six-slice
+top keeps its released grid.
+
+Chain counts
+~~~~~~~~~~~~
+
+The top's own chains are ceil(flops / 600) in number, because a chain holds at most 600 flops. The first
+eight-slice floorplan (run B8-0 in ``runs/top8_bank.rst``), built before the bank was split, has 8,269 top
+flops, 676 more than the 7,593 of the six-slice top in R6, in 13 chains of 591 flops and one of 586.
+Fourteen chains hold 8,400 flops, and the 240 flops of the east half bank take the top to 8,509 and past
+them. Beyond six slices the top therefore has 15 chains of its own, set in ``bfd_top`` from the slice
+count, and the scan width at eight slices is 8 x 19 + 15 = 167. The stitch gives 14 chains of 568 flops
+and one of 557 (run O8-2 in ``runs/top8_outline.rst``). The slice keeps its 19 chains, 18 of 567 flops and
+one of 551, and the end registers of `Scan chain ends`_ count in those chains and not in the top's. The
+stitch stops on a chain over 600 flops, and the scan shift simulation at eight slices measures every
+chain's length and fails on one over 600.
