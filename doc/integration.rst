@@ -693,6 +693,122 @@ in every copy of the slice at the top. A node that carries current but reaches n
 check. The method and its inputs are given in the run record *Top IR drop with the slices' current at their
 pins*.
 
+The eight-slice engine
+----------------------
+
+The eight-slice engine ``bfd_top8`` is the same module ``bfd_top`` built with the define ``NUM_SLICES``
+= 8. It serves 2,048 sessions (session n in slice n[10:8] at index n[7:0]) in the instances
+``g_slice[0].u_slice`` to ``g_slice[7].u_slice``, four columns on each side of the spine, with 56 SRAMs.
+Its ports, clock, modes and budgets are the six-slice engine's, and its scan ports are 8 x 19 + 15 = 167
+chains wide. Every slice is the released slice, with the same GDS, abstract, Liberty views and
+constraints (budget version 2). You build and hand it off with ``TOP_CONFIG=bfd_top8``:
+
+.. code-block:: text
+
+   make slice-final slice-views top8-final top8-power
+   make TOP_CONFIG=bfd_top8 flat-timing check-ir handoff
+
+Its views are named after the configuration, ``build/handoff/bfd_top8/bfd_top8.gds``, ``.lef``, ``.v``,
+``_ss.lib`` and so on, listed in ``MANIFEST_bfd_top8.txt``, and the macro and cell inside them are
+``bfd_top``.
+
+.. list-table:: Eight-slice engine, as laid out in O8-2
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 993.816 x 338.31 um (336,218 um2, 2.94:1), spine 44.55 um
+   * - Record bank
+     - T6 in two halves of the same stage: slices 0 to 3 from the west copy under column 1's ``rec_``
+       group, slices 4 to 7 from the east copy under column 2's
+   * - Clock
+     - two BUFx4 ahead of each slice clock pin, so that the spine registers and the slices' port registers
+       are clocked close together
+   * - Scan
+     - every slice chain starts and ends on a plain top register beside its column; chains of at most
+       569 flops (run S8)
+   * - Grid
+     - M8 straps over each slice's M6 supply pins, the M8 and M9 mesh elsewhere as at six slices
+
+Flat slack per instance. Flat timing (F8, ``runs/flat_timing.rst``) of the routed eight-slice engine with
+the slice's parasitics in every instance finds every slice port path at least 24.2 ps better than the
+slice alone, in both modes and at both corners, against budget version 2 and against version 1. The least
+margin per instance and port group, over setup, hold, modes and corners (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - record v2 / v1
+     - credit v2 / v1
+     - transmit
+     - event
+     - scan
+   * - ``g_slice[0]``
+     - +42.4 / +156.3
+     - +77.9 / +140.0
+     - +38.5
+     - +36.2
+     - +61.4
+   * - ``g_slice[1]``
+     - +37.1 / +161.8
+     - +100.4 / +114.3
+     - +24.2
+     - +31.9
+     - +53.7
+   * - ``g_slice[2]``
+     - +41.3 / +41.3
+     - +31.6 / +31.6
+     - +36.1
+     - +45.3
+     - +43.9
+   * - ``g_slice[3]``
+     - +43.0 / +43.0
+     - +25.2 / +25.2
+     - +28.5
+     - +30.4
+     - +45.6
+   * - ``g_slice[4]``
+     - +38.1 / +38.1
+     - +35.8 / +35.8
+     - +25.2
+     - +33.4
+     - +39.2
+   * - ``g_slice[5]``
+     - +38.6 / +38.6
+     - +39.5 / +39.5
+     - +24.5
+     - +25.9
+     - +57.5
+   * - ``g_slice[6]``
+     - +64.7 / +125.1
+     - +110.8 / +125.6
+     - +42.9
+     - +49.6
+     - +47.1
+   * - ``g_slice[7]``
+     - +65.1 / +129.6
+     - +26.0 / +170.7
+     - +42.6
+     - +43.4
+     - +49.4
+
+In the flat design the engine's own input ports read up to 22.05 ps short of setup and ``evt_data`` up
+to 14.61 ps short of hold (FF), because their budgets count from the mean clock arrival of every register
+in the design, which the slices' registers move about 37 ps later. The engine's own sign-off, with each
+slice by its view, meets them. If you time the engine flat, count its port budgets from its own registers.
+
+The drop. The project's drop check (run G8, ``runs/top8_grid.rst``) reads, on the routed engine with each
+slice's current at its pins, a top share of 0.846% (VDD) and 1.389% (VSS) against 2.0%, and totals of
+1.286% and 1.871% against 3.0%. The feed points are the chip's 50 um pads from the south-west corner, as at
+six slices, written from the routed grid into ``signoff/bfd_top8_power.toml``.
+
+Known limits. The eight-slice engine has 8 x 37,445 + 33,229 = 332,789 cells at synthesis, against the
+requirement's estimate of about 206,000. The slice's receive figure for MPLS frames completing in beat 3
+(200 per 1,000 cycles under a flood of one slice) holds at eight slices too, since the admission rule does
+not depend on the slice count.
+
 Known limits and open items
 ---------------------------
 

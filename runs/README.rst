@@ -252,6 +252,66 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - 27 and 28 of 30, 20 of 20
      - ``tests.rst``
+   * - B8-0 to B8-3
+     - top, 8 slices
+     - routed (B8-1 stopped at global route), record bank trials
+     - -24.2 / -11.7 / +0.7 (flow's final report, B8-0, B8-2, B8-3)
+     - -830 / -751 / 0
+     - +5.1 to +5.5
+     - 6,630 / 53,661 / 25,507 / 6,484 gcell edges over the derated capacity
+     - 0
+     - 32,304 and 33,229 synthesized
+     - ``top8_bank.rst``
+   * - O8-0 to O8-2
+     - top, 8 slices
+     - routed: 40.50 and 44.55 um spines, clock of the slice pins, grid
+     - +0.7 / +11.0 / +38.0 (flow's final report)
+     - 0
+     - +5.2 to +6.0
+     - 6,484 / 1,717 / 2,157 gcell edges over the derated capacity
+     - 0
+     - 33,229 synthesized, 8,509 scan flops in 15 chains
+     - ``top8_outline.rst``
+   * - G8
+     - top, 8 slices
+     - own static drop check on the released grid and on O8-2's, floorplan and routed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top's share 1.54 / 1.95% (released grid), 0.85 / 1.39% (O8-2)
+     - ``top8_grid.rst``
+   * - S8
+     - top, 8 slices
+     - scan shift simulation of O8-2, 167 chains
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - longest chain 569 flops, SCAN PASS
+     - ``top8_scan.rst``
+   * - F8
+     - flat, 8 slices
+     - the layouts of R5 and O8-2, all eight instances
+     - -22.05 (the engine's own input ports, see the record)
+     - \-
+     - -14.6 (``evt_data``, the same cause)
+     - \-
+     - \-
+     - every slice port path at least 24.2 ps better than the slice alone
+     - ``flat_timing.rst``
+   * - R7
+     - top, 8 slices
+     - sign-off of O8-2 without the function group: open on ``ir`` and ``drc`` (``tool:`` rows)
+     - +40.4
+     - 0
+     - +1.1
+     - none
+     - 16,708 M4.W.3, all on nested SRAM bars
+     - 33,221 synthesized (sign-off's count)
+     - ``release.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases of runs R5 and R6, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from their

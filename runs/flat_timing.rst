@@ -1,5 +1,5 @@
-Flat timing of the engine (F0 to F2)
-====================================
+Flat timing of the engine (F0 to F4, F8)
+========================================
 
 ``make flat-timing`` links the routed top and the routed slice as one hierarchy, reads the top's SPEF and
 one copy of the slice's SPEF per instance (``read_spef -path``), and times every mode at SS and FF, one
@@ -81,3 +81,92 @@ the two ends of the port paths differed by -50.3 to +55.1 ps. ``make flat-timing
 The slice's own worst setup path in R5 is the ``evs_ready`` input into the event FIFO, +5.6 ps against
 its 510 ps budget. In the engine that pin is driven by the column's event stage and the same path has
 +283 ps or more on every instance.
+
+F8: the eight-slice engine
+--------------------------
+
+F8 timed the slice of R5 with the eight-slice top of layout O8-2 (commit ``6d878ba``, run record
+*Eight-slice outline, spine, clock and chains*), all eight instances, both modes at SS and FF, with
+``make TOP_CONFIG=bfd_top8 flat-timing``. ``make TOP_CONFIG=bfd_top8 flat-timing-budget1`` compares the
+same flat runs with the slice alone under budget version 1. Both printed::
+
+   flat: every slice port path within 20 ps of the slice's own slack
+
+For each instance and port group, the least margin of flat slack over the slice's own slack, over setup
+and hold, both modes and both corners (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - record v2 / v1
+     - credit v2 / v1
+     - transmit
+     - event
+     - scan
+   * - ``g_slice[0]``
+     - +42.4 / +156.3
+     - +77.9 / +140.0
+     - +38.5
+     - +36.2
+     - +61.4
+   * - ``g_slice[1]``
+     - +37.1 / +161.8
+     - +100.4 / +114.3
+     - +24.2
+     - +31.9
+     - +53.7
+   * - ``g_slice[2]``
+     - +41.3 / +41.3
+     - +31.6 / +31.6
+     - +36.1
+     - +45.3
+     - +43.9
+   * - ``g_slice[3]``
+     - +43.0 / +43.0
+     - +25.2 / +25.2
+     - +28.5
+     - +30.4
+     - +45.6
+   * - ``g_slice[4]``
+     - +38.1 / +38.1
+     - +35.8 / +35.8
+     - +25.2
+     - +33.4
+     - +39.2
+   * - ``g_slice[5]``
+     - +38.6 / +38.6
+     - +39.5 / +39.5
+     - +24.5
+     - +25.9
+     - +57.5
+   * - ``g_slice[6]``
+     - +64.7 / +125.1
+     - +110.8 / +125.6
+     - +42.9
+     - +49.6
+     - +47.1
+   * - ``g_slice[7]``
+     - +65.1 / +129.6
+     - +26.0 / +170.7
+     - +42.6
+     - +43.4
+     - +49.4
+
+The two versions differ only in the record and credit budgets. Every slice port path is flat at least
+24.2 ps better than the slice alone (transmit of ``g_slice[1]``, hold at FF), so no instance is worse than
+the slice's own slack. The clock arrivals at the two ends of the worst port paths differ by -96.2 to
++116.4 ps in functional mode, inside the slices' own margins. On the layout before the clock change
+(O8-0) the credit outputs of ``g_slice[2]`` had read 42.6 ps worse on hold.
+
+The worst flat slack of any path is -22.05 ps setup at SS, from ``rx_tdata[92]`` into
+``u_rx_parse.beat_data[92]``, and -4.99 ps hold at SS on ``evt_data[13]`` (-14.61 ps hold at FF). These
+are the engine's own port paths, whose budgets count from the mean clock arrival of the registers being
+timed. In the flat design that mean takes in the slices' 86,056 registers and falls on a slice register
+at 952 ps, about 37 ps later than the engine's own registers' mean, so every input path loses that much on
+setup and every output path on hold against the engine timed alone. The engine's own sign-off, which times
+its ports against its own registers with each slice by its view, meets them. A search of every failing
+end in functional mode found only these port paths: 31 setup ends at SS (``beat_data``, ``beat_keep`` and
+``ready_q`` of ``u_rx_parse``), and 2 and 9 hold ends (``evt_data``) at SS and FF. No slice port path and no
+path inside a slice misses there. Shift mode was not searched in this way.
+

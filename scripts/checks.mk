@@ -72,6 +72,21 @@ flat-timing: $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice-$(case).tsv $(FLAT_D
 	python3 scripts/flat_table.py $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice-$(case).tsv) -- \
 		$(foreach case,$(FLAT_CASES),$(FLAT_DIR)/flat-$(case).tsv) | tee $(FLAT_DIR)/table.txt
 
+# The same flat runs against the slice alone under budget version 1, the
+# plan's, for the hand-off's table of both versions
+$(FLAT_DIR)/slice1-%.tsv: $(SLICE)/final.def flow/flat_timing.tcl constraints/bfd_slice.sdc
+	@mkdir -p $(FLAT_DIR)
+	SLICE_BUDGET=1 FLAT_LEVEL=slice FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	FLAT_SLICE_DIR=$(SLICE) FLAT_TOP_DIR=$(TOP) FLAT_OUT=$@ \
+	$(PNR) flow/flat_timing.tcl -log $(FLAT_DIR)/slice1-$*.log > /dev/null 2>&1 || (tail -20 $(FLAT_DIR)/slice1-$*.log; exit 1)
+	grep -E "^flat:" $(FLAT_DIR)/slice1-$*.log | tail -3
+
+flat-timing-budget1: $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice1-$(case).tsv $(FLAT_DIR)/flat-$(case).tsv)
+	python3 scripts/flat_table.py $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice1-$(case).tsv) -- \
+		$(foreach case,$(FLAT_CASES),$(FLAT_DIR)/flat-$(case).tsv) | tee $(FLAT_DIR)/table_budget1.txt
+
+.PHONY: flat-timing-budget1
+
 flat-timing-fails:
 	$(call check_refuses,flat table,FAIL,\
 		python3 scripts/flat_table.py tests/cases/flat_slice_alone.tsv -- tests/cases/flat_slow_instance.tsv)
