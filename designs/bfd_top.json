@@ -64,7 +64,9 @@
       "+test=latency",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=workload"
+      "+test=workload",
+      "+test=order",
+      "+test=backlog"
     ]
   },
   "spec": "doc/interface.rst",

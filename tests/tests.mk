@@ -11,7 +11,11 @@ TESTS_COMMON = rtl/common/bfd_pkg.sv $(filter-out rtl/common/bfd_pkg.sv,$(sort $
 TESTS_SLICE_RTL = $(TESTS_MODELS) $(TESTS_COMMON) $(sort $(wildcard rtl/slice/*.sv))
 TESTS_TOP_RTL = $(TESTS_SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
-.PHONY: latency latency-fault latency-queued-fails latency-verilator xcheck xcheck-slice xcheck-top xcheck-fault
+.PHONY: latency latency8 latency-fault latency-queued-fails latency-verilator xcheck xcheck-slice xcheck-top xcheck-top8 \
+	xcheck-fault
+
+# The eight-slice engine, bfd_top8, is the same RTL built with this define
+TESTS_EIGHT_SLICES = $(call SIM_DEFINE,NUM_SLICES,8)
 
 # Run a bench and pass only on its PASS line: $(1) log, $(2) word, $(3) arguments
 define bench_pass
@@ -43,10 +47,14 @@ define bench_fails
 	fi
 endef
 
-# Latency probe on the engine
+# Latency probe on the engine, with six slices and with eight
 latency:
 	$(call bench_pass,$(TESTS_BUILD)/latency/latency.log,LATENCY,\
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(TESTS_TOP_RTL) tests/latency/latency_tb.sv)
+
+latency8:
+	$(call bench_pass,$(TESTS_BUILD)/latency/latency8.log,LATENCY,\
+		$(SIM) $(SIM_OPTIONS) $(TESTS_EIGHT_SLICES) $(SIM_TOP) latency_tb $(TESTS_TOP_RTL) tests/latency/latency_tb.sv)
 
 latency-verilator:
 	@mkdir -p $(TESTS_BUILD)/latency-verilator
@@ -92,6 +100,10 @@ xcheck-slice:
 xcheck-top:
 	$(call bench_pass,$(TESTS_BUILD)/xcheck/xcheck_top.log,XCHECK,\
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) xcheck_top_tb $(TESTS_TOP_RTL) tests/xcheck/xcheck_top_tb.sv)
+
+xcheck-top8:
+	$(call bench_pass,$(TESTS_BUILD)/xcheck/xcheck_top8.log,XCHECK,\
+		$(SIM) $(SIM_OPTIONS) $(TESTS_EIGHT_SLICES) $(SIM_TOP) xcheck_top_tb $(TESTS_TOP_RTL) tests/xcheck/xcheck_top_tb.sv)
 
 # An unknown evs_ready while an event is offered must be seen
 xcheck-fault:

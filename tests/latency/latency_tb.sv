@@ -9,8 +9,14 @@
 
 module latency_tb;
 
+  // Slice count of the engine build, 6 when the build gives none
+`ifdef NUM_SLICES
+  localparam int SLICES = `NUM_SLICES;
+`else
   localparam int SLICES = 6;
-  localparam int SCAN_WIDTH = SLICES * 19 + 14;
+`endif
+  // The top has 14 chains of its own at six slices and 15 beyond
+  localparam int SCAN_WIDTH = SLICES * 19 + ((SLICES > 6) ? 15 : 14);
 
   // bounds, in register stages
   localparam int TOP_STAGES = 6;
@@ -20,7 +26,7 @@ module latency_tb;
   localparam int FIRST_COMPLETING_EDGE = 265;
   localparam int RESET_EDGES = 8;
 
-  // sessions: slice 3 takes the one-slice floods, slice 5 the expiries
+  // sessions: slice 3 takes the one-slice floods, the last slice the expiries
   localparam int FLOOD_SLICE = 3;
   localparam int EXPIRY_SLICE = SLICES - 1;
   localparam int FAST_PROFILE = 1;
@@ -75,9 +81,7 @@ module latency_tb;
   logic [SCAN_WIDTH-1:0] scan_in = '0;
   logic [SCAN_WIDTH-1:0] scan_out;
 
-  bfd_top #(
-    .NUM_SLICES (SLICES)
-  ) dut (
+  bfd_top dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .rx_tdata  (rx_tdata),
@@ -501,12 +505,9 @@ module latency_tb;
                               address: int'(`SLICE_SCOPE(n).u_state_port.u_state_mem.addr)}); \
   end
 
-  `LATENCY_PROBE(0)
-  `LATENCY_PROBE(1)
-  `LATENCY_PROBE(2)
-  `LATENCY_PROBE(3)
-  `LATENCY_PROBE(4)
-  `LATENCY_PROBE(5)
+  for (genvar n = 0; n < SLICES; n++) begin : g_probe
+    `LATENCY_PROBE(n)
+  end
 
   // Collect responses and count other frames on tx_
   logic [255:0] tx_beats[$];

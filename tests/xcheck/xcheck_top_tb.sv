@@ -3,8 +3,14 @@
 
 module xcheck_top_tb;
 
-  localparam int SLICES = 8;
-  localparam int SCAN_WIDTH = SLICES * 12 + 8;
+  // Slice count of the engine build, 6 when the build gives none
+`ifdef NUM_SLICES
+  localparam int SLICES = `NUM_SLICES;
+`else
+  localparam int SLICES = 6;
+`endif
+  // The top has 14 chains of its own at six slices and 15 beyond
+  localparam int SCAN_WIDTH = SLICES * 19 + ((SLICES > 6) ? 15 : 14);
   localparam int RESET_EDGES = 8;
   localparam int RUN_EDGES = 1500;
   localparam int RESPONSE_TIMEOUT = 400;
@@ -34,9 +40,7 @@ module xcheck_top_tb;
   logic [SCAN_WIDTH-1:0] scan_in = '0;
   logic [SCAN_WIDTH-1:0] scan_out;
 
-  bfd_top #(
-    .NUM_SLICES (SLICES)
-  ) dut (
+  bfd_top dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .rx_tdata  (rx_tdata),
@@ -104,6 +108,7 @@ module xcheck_top_tb;
   bit [15:0] next_tag = 16'h0200;
   bit [15:0] response_tag;
   bit [7:0] response_status;
+  bit [7:0] response_low;
   int responses = 0;
   int commands = 0;
   int punts = 0;
@@ -115,6 +120,7 @@ module xcheck_top_tb;
         if (tx_beats.size() == 2 && tx_beats[0][8*12 +: 16] == 16'hB588 && tx_beats[0][8*15 +: 8] == 8'd1) begin
           response_tag = {tx_beats[1][7:0], tx_beats[1][15:8]};
           response_status = tx_beats[1][8*3 +: 8];
+          response_low = tx_beats[1][8*27 +: 8];
           responses++;
         end else if (tx_beats.size() == 2 && tx_beats[0][8*12 +: 16] == 16'hB588 && tx_beats[0][8*15 +: 8] == 8'd2)
           punts++;
@@ -258,8 +264,13 @@ module xcheck_top_tb;
     while (edge_number < 300) @(posedge clk);
     $display("xcheck: edge %0d, memory clear done, starting traffic", edge_number);
 
-    // Top register read
+    // Read the slice count, which must be the count the bench was built for
     command(8'hFF, 8'd2, 8'd8, 16'd4, 32'd0, '0);
+    if (response_low != 8'(SLICES)) begin
+      $display("XCHECK FAIL num_slices %0d (the engine reports %0d slices, the bench has %0d)", edge_number,
+               response_low, SLICES);
+      failures++;
+    end
 
     // One session in slice 2
     disc = 32'h0005_0000 | SLICE;
