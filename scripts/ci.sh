@@ -39,7 +39,7 @@ signoff_check() {
 
 # sign-off checks that need only the sources, both levels side by side
 check lock signoff lock
-for level in bfd_slice bfd_top; do
+for level in bfd_slice bfd_top bfd_top8; do
   signoff_check "$out/$level-function" signoff/$level.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-$level-function -j 5 > "$out/$level-function.out" 2>&1 &
   eval "function_$level=$!"
@@ -47,8 +47,10 @@ done
 
 # the project's own simulations
 check latency make latency
+check latency8 make latency8
 check latency-fault make latency-fault
 check xcheck make xcheck
+check xcheck-top8 make xcheck-top8
 check xcheck-fault make xcheck-fault
 check scan-slice make scan-slice
 check scan-fault make scan-fault
@@ -61,6 +63,7 @@ check assert-fails make assert-fails
 check slice-equiv make slice-equiv
 check slice-early make slice-early
 check top-early make top-early
+check top8-early make top8-early
 
 # the floorplan and scan targets, and the project's checks on bad inputs
 check check-floorplan make check-floorplan
@@ -73,7 +76,7 @@ check flat-timing-fails make flat-timing-fails
 check verdict-fails make verdict-fails
 
 # collect the sign-off checks
-for level in bfd_slice bfd_top; do
+for level in bfd_slice bfd_top bfd_top8; do
   eval "job=\$function_$level"
   check "$level-function" wait "$job"
   grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(fail|error|open)" "$out/$level-function.out"

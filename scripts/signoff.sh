@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 out=build/signoff-run
 jobs=${SIGNOFF_JOBS:-8}
-rm -rf build/flow/bfd_slice build/flow/bfd_top build/flow/flat "$out"
+rm -rf build/flow/bfd_slice build/flow/bfd_top build/flow/bfd_top8 build/flow/flat build/flow/ir "$out"
 mkdir -p "$out"
 passed=0
 failed=0
@@ -42,16 +42,22 @@ signoff_closed() {
 step slice-layout make slice-final slice-views
 step slice-signoff signoff_closed signoff/bfd_slice.toml -j "$jobs"
 
-# the top against the slice's views, then its sign-off
-step top-layout make top-final
-step top-power make top-power
-step top-signoff signoff_closed signoff/bfd_top.toml -j "$jobs"
+# each engine against the slice's views, its sign-off, then the project's
+# own checks on its layout, the stand-ins of the 'tool:' rows among them,
+# and its hand-off views
+for config in bfd_top bfd_top8; do
+  step "$config-layout" make TOP_CONFIG="$config" top-final
+  step "$config-power" make TOP_CONFIG="$config" top-power
+  step "$config-signoff" signoff_closed "signoff/$config.toml" -j "$jobs"
+  for target in flat-timing check-ir-floorplan check-ir-floorplan-fails check-ir check-ir-fails check-drc-nested \
+      check-drc-nested-fails check-slvt check-utilization check-channels scan-top handoff handoff-sdc-fails \
+      handoff-views-fails; do
+    step "$config-$target" make TOP_CONFIG="$config" "$target"
+  done
+done
 
-# the project's own checks on the layout and the RTL, the stand-ins of
-# the 'tool:' rows among them, and the hand-off views
-step flat-timing make flat-timing
-for target in check-ir check-ir-fails check-drc-nested check-drc-nested-fails check-floorplan check-slvt \
-    check-utilization check-channels latency xcheck scan-slice scan-top handoff handoff-sdc-fails; do
+# the slice's own checks and the simulations of the RTL
+for target in check-floorplan latency latency8 xcheck xcheck-top8 scan-slice assert-bound assert-fails; do
   step "$target" make "$target"
 done
 
