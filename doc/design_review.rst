@@ -333,8 +333,11 @@ and drop figures were estimated from the released runs, not computed.
        faster layers with more drive, or is split into a west and an east half bank of the same stage,
        both loaded from T5, each with its own slices' credit returns. A placed trial decides, and the
        latency stays 6 + 7 cycles. The RTL builds the split form beyond six slices.
-     - Record bank trial B8 (``runs/top8_bank.rst``) and the eight-slice flat run F8
-       (``runs/flat_timing.rst``), all eight instances, both modes and both corners.
+     - Record bank trials B8-0 to B8-3 (``runs/top8_bank.rst``): with one bank the end columns' records
+       arrived 240 to 330 ps after the inner columns' at placement, so the bank is split, each half under
+       its inner column's group with T5 beside the west half. Flat run F8 (``runs/flat_timing.rst``): every
+       record, tick, reset and credit path of all eight instances is at least 25.2 ps better than the
+       slice alone, both modes and corners, under budget versions 2 and 1.
    * - E2
      - From the east-edge scan ports to the scan pins of ``g_slice[0]`` and ``[1]`` is about 710 um of
        spine wire at eight slices, one column pitch more than the 480 um to the same slices at six, which
@@ -345,8 +348,9 @@ and drop figures were estimated from the released runs, not computed.
      - A top register at each slice chain end, in the spine beside its column, so that no scan wire runs
        from the east edge across the die to a slice. The chains stay within 600 flops, and the scan
        shift test uses the new lengths.
-     - Flat run F8 in shift mode and the scan shift simulation at eight slices (``make
-       TOP_CONFIG=bfd_top8 scan-top``).
+     - Flat run F8 in shift mode: every instance's scan pins are more than 3.5 ns better on setup than
+       the slice alone. Scan shift simulation at eight slices (``make TOP_CONFIG=bfd_top8 scan-top``, run
+       S8 in ``runs/top8_scan.rst``): 167 chains, the longest 569 flops, SCAN PASS.
    * - E3
      - The top's VSS share kept 0.06 points of margin at six slices (I1, 1.937% against 2.0%), at the
        south pins of ``g_slice[0]``, 42 um below the first VSS pad row (y = 50 um) and about 24 um from
@@ -358,8 +362,13 @@ and drop figures were estimated from the released runs, not computed.
      - The grid is re-derived with the slices' M6 pins: M8 straps of each net over the slices, on the
        pitch and offset of the same net's M6 pins in both row orientations, and feed points set with the
        die's edges. The own drop check runs on the floorplan's grid before the layout, and a grid change
-       that the six-slice top shares is signed off again on it in the same release.
-     - Own drop check G8 on the eight-slice grid, with its bad input (``runs/top8_grid.rst``).
+       that the six-slice top shares is signed off again on it in the same release. Pads that straddle the
+       die's edges moved the worst pin without lowering it, so the feed points stay on the chip's pad grid,
+       and the six-slice top keeps its grid.
+     - Own drop check G8 (``runs/top8_grid.rst``): on the floorplan's grid 0.846% (VDD) and 1.389% (VSS)
+       to the slice pins against 1.534% and 1.942% on the released grid, and the same on the routed top
+       with its cells (totals 1.286% and 1.871%). ``make TOP_CONFIG=bfd_top8 check-ir-floorplan-fails``
+       refuses the grid without one slice's stacks.
    * - E4
      - The released 40.50 um spine offers about 1,636 tracks on M2, M4 and M6 at the router's derating
        (40.4 a um, SP1). SP2 routed 1,363 wires across its busiest cut (83% of them), and SP3 at 90% was
@@ -369,7 +378,10 @@ and drop figures were estimated from the released runs, not computed.
      - The spine's height is re-derived from its track use for four columns. At most 45.09 um (167
        rows) keeps the die within its goal: 993.816 x 338.85 um is 336,755 um2 against 337,000 um2, and
        one more row gives 337,023 um2.
-     - Spine derivation and global route of the eight-slice top, O8 (``runs/top8_outline.rst``).
+     - O8-0 to O8-2 (``runs/top8_outline.rst``): at 40.50 um the busiest cut carried 1,489 wires, 91% of
+       the usable tracks, so the spine is 44.55 um (83% for that count), and the global route's overflow
+       over the derated capacity fell from 6,484 to 2,157 gcell edges, all in the spine. The die is
+       336,218 um2.
    * - E5
      - The top's own flops grow by about a thousand (a fourth transmit node, per-slice credit logic, the
        split bank), past 14 chains of 600. Recomputed on the first eight-slice synthesis (O8), the top has
@@ -379,7 +391,8 @@ and drop figures were estimated from the released runs, not computed.
      - low
      - The top's chain count is re-derived from its flops, at most 600 a chain. With the split bank the
        top has 15 chains beyond six slices.
-     - ``make TOP_CONFIG=bfd_top8 check-floorplan`` and the chain counts of O8.
+     - The stitch of O8-2: 8,509 top flops in 15 chains of 568 and 557, and the scan shift simulation at
+       eight slices, which measures every chain against 600 (S8).
 
 Not checked in the review
 -------------------------
@@ -397,8 +410,9 @@ Open
 * The top's drop is open in sign-off: run R6 reads 4.45% (VDD) and 4.42% (VSS) against 2.0% with each
   slice's current entering the grid at the slice's centre line. The own check with each slice's current at
   its pins (run I1) passes with 1.55% and 1.94%, and the row stands in ``signoff/pending`` as a ``tool:`` row.
-* E1 to E5: the runs that cover them (B8, F8, G8, O8 and the scan shift simulation at eight slices) have
-  no record yet, so none of the five is closed.
+* The eight-slice engine's drop and DRC are open in sign-off for the same two reasons as the six-slice
+  engine's (run R7: 2.36% and 2.35% at the slices' centre lines, and 16,708 M4.W.3 markers, all inside
+  nested SRAMs). Both stand as ``tool:`` rows, with the own checks passing.
 
 Closed since the first full pass: B1's hold buffers (389 hold cells a slice in run R5, chains stitched in
 clock-gate groups), L5 (engine bench ``+test=basic``), the spine height (40.50 um, runs SP1 to SP3), S4

@@ -53,6 +53,85 @@ Survivors
   because items reach a slice at least 4 edges apart and each issues on the edge after it enters the
   buffer, so every result is written into entry 0.
 
-The order checks and ``+test=basic`` are in the second engine bench, which counts for mutants and
-coverage but not at a release. Counted from the same mutant runs, the design's own bench alone catches
+The order checks and ``+test=basic`` were then in the second engine bench only, which counts for mutants
+and coverage but not at a release. Counted from the same mutant runs, the design's own bench alone caught
 27 of 30 and 18 of 20, above the bars of 26 and 14.
+
+M3 and M4: order checks in the engine's own bench, and the benches at eight slices
+----------------------------------------------------------------------------------
+
+At the release bars only the design's own bench counts, and the transmit node's deficit compare survived
+it. The own engine bench (``tb/bfd_top_tb.sv``) now carries the order checks of the interface
+specification's sections Transmit merge and Event path in two runs of its own, ``+test=order`` and
+``+test=backlog``, twelve runs in all (commit ``63f4f90``). The merge check fills the merge from the east
+slice alone with ``tx_tready`` low, queues every other slice's frames, a punt and a response behind it,
+releases, and replays each node's share of the frames against the deficit rounds of the model. The event
+check does the same with detects and ``evt_ready`` low. Before the reset every slice's deficit is brought
+to 4 beats, so a deficit that survived the reset changes the order. ``+test=backlog`` drives the wheel's
+backlog counter past 128 slots.
+
+Run M3 drew the engine's mutants with the own bench alone, from a copy of ``signoff/bfd_top.toml``
+without the second bench that was not committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All
+     - Control
+     - Survivors
+   * - M3, before (the released bench on the present RTL)
+     - 27 of 30
+     - 18 of 20
+     - 9 (the deficit compare), 20, 22, 93 (an event stage's position adder), 99 (a lost deficit reset)
+   * - M3, after
+     - 28 of 30
+     - 20 of 20
+     - 20 (record buffer entry 1), 22 (transmit FIFO entry clock)
+
+Run M4 drew them with both engine benches, as the sign-off configurations do, at six and at eight
+slices:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Six slices
+     - Eight slices
+   * - Bench runs
+     - 12 of 12
+     - 12 of 12
+   * - Lines and branches covered
+     - 99.61% and 99.38%
+     - 99.62% and 99.38%
+   * - Mutants, all and control
+     - 28 of 30, 20 of 20
+     - 30 of 30 (one set aside), 19 of 20
+   * - Workload figures
+     - 1000, 250, 247
+     - 1000, 250, 247
+
+At eight slices the first draw left a stuck bit in the wheel's backlog counter (``backlog_minus_one[7]``,
+which matters only at a backlog of 128 or more) alive, and ``+test=backlog`` was written for it. The one
+survivor at eight is ``head_take`` of ``sl_rx_in`` stuck at 0, in the record buffer, which the sender's
+rules never let hold a second item (implementation plan, Record buffer).
+
+The second engine bench, the latency probe and the four-state reset check take the slice count from the
+build's define. At eight slices the probe gives 6 and 7 cycles in every case (``make latency8``), and the
+four-state check passes (``make xcheck-top8``). The four-state check also reads ``num_slices``; it was run
+once by hand on the six-slice RTL built with ``NUM_SLICES`` = 8 and failed as it must (``XCHECK FAIL
+num_slices``), but no make target holds that bad input.
+
+Weaknesses
+----------
+
+* ``make xcheck-top`` had built the engine with eight slices and a 104-bit scan port, so it never checked
+  the six-slice engine. It now follows the define.
+* The order check assumes that after the release every input with frames or events left is still waiting.
+  A lost reset of an event stage's position is not checked, because the starting position is left open,
+  the output stage's rule of serving node 0 first after a reset is not checked, and only the first local
+  frame's place is checked exactly.
+* The RTL moves an event stage's position also when it chooses the input that has just sent and that
+  input turns out to have no event. This agrees with the words "as in the transmit merge" of the
+  specification, though its position rules say "an event taken from".
+
