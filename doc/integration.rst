@@ -842,13 +842,15 @@ The items below are known and stay open in this hand-off.
 * The slice bench does not check issue edges while the timer wheel's re-arm queue may be full, because the
   queue is not visible at the ports. Frames, events and state words are still checked there. Whether the
   slice bench's ``+test=basic`` sends the 128-byte template itself was not checked (review finding L5).
-* Three of the engine's 30 mutants survive its benches in R6 (27 of 30 caught, 90% against at least 85%): a
-  credit count bit of ``u_rec_bank`` stuck at 0, a session index bit in the record buffer of
-  ``g_slice[4].u_slice`` stuck at 1, and an inverted clock at the gate of one transmit FIFO entry in a
-  slice.
+* Two of the six-slice engine's 30 mutants survive its benches in C2 (28 of 30 caught): a session index
+  bit in the record buffer of ``g_slice[4].u_slice`` stuck at 1, and an inverted clock at the gate of one
+  transmit FIFO entry in a slice. At eight slices the one survivor of the control draw is ``head_take`` of
+  a record buffer stuck at 0 (19 of 20). Entries 1 to 3 of the record buffer never hold an item under the
+  sender's rules (implementation plan, Record buffer).
 * The power figures are the typical corner's, from activity without cell delays, so glitch power is left
   out. Electromigration was not checked.
 * The sign-off DRC deck runs on a sample of windows, 66 of the slice's 330 in R5 and 524 of the engine's
   2,618 in R6.
-* ``make signoff`` has not been run from a clean checkout in one piece. R5 and R6 are whole runs of the
-  sign-off command on the layouts of ``build/flow``.
+* ``make signoff`` ran from a clean checkout in one piece in C2 (``runs/release.rst``). Its eight-slice
+  sign-off failed ``record`` only, for want of the configuration's recorded figures, which run R8 then
+  wrote; no whole run of the eight-slice engine has been made since.

@@ -312,8 +312,31 @@ fill. A dash is a figure that the stage does not give.
      - 16,708 M4.W.3, all on nested SRAM bars
      - 33,221 synthesized (sign-off's count)
      - ``release.rst``
+   * - C2
+     - all
+     - ``make signoff`` from a clean checkout of ``50e7a43``: the slice and both engines to GDS, sign-off,
+       each engine's checks, hand-off; 43 of 44 steps passed in 95 minutes (the eight-slice sign-off failed
+       ``record`` only)
+     - as R5, R6 and R7
+     - 0
+     - as R5, R6 and R7
+     - none
+     - as R5, R6 and R7
+     - GDS of all three byte for byte equal to R5, R6 and R7
+     - ``release.rst``
+   * - R8
+     - top, 8 slices
+     - ``--record`` of the figures of the eight-slice layout, on the checks that give them
+     - +40.4
+     - 0
+     - +1.1
+     - \-
+     - \-
+     - 33,221 synthesized, 48,237 placed
+     - ``release.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases of runs R5 and R6, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from their
-routed databases. Figures marked "own extraction" come from the flow's extraction with the
+routed databases; ``bfd_top8_placed.png`` and ``bfd_top8_routed.png`` by ``make TOP_CONFIG=bfd_top8
+run-images`` from the layout of R7 and C2. Figures marked "own extraction" come from the flow's extraction with the
 kit's rules; the others are sign-off's.

@@ -1,12 +1,121 @@
-Release run C1: make signoff from a clean checkout
-===================================================
+Release runs
+============
+
+Release 1.1: run C2, make signoff from a clean checkout
+--------------------------------------------------------
+
+Run C2 cloned commit ``50e7a43`` into an empty folder beside the project's locked limits and ran ``make
+signoff`` once (``SIGNOFF_JOBS=12``, ``FLOW_THREADS=8``). It rebuilt the slice and both engines from the
+RTL to GDS, ran ``signoff`` on each, then each engine's flat timing, the project's checks and the hand-off
+views. The release run of the eight-slice engine ran beside it on the same layout for most of its time, so
+C2's wall time is longer than a run alone would take. It took 95 minutes 21 seconds of wall time and ended with ``43 passed, 1 failed``. The
+three GDS files came out byte for byte equal to those of runs R5 (slice), R6 and C1 (six-slice engine)
+and R7 (eight-slice engine), and the regenerated feed points of both engines equalled the committed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - slice layout and views, slice sign-off
+     - SIGNOFF PASS
+     - 96, 567
+   * - six-slice engine: layout, feed points, sign-off
+     - SIGNOFF OPEN on ``ir`` and ``drc``, both ``tool:`` rows (accepted by ``scripts/verdict.py``)
+     - 107, 1,349
+   * - six-slice engine: flat timing, drop on the floorplan's and the routed grid with their refusals,
+       nested DRC markers with its refusal, SLVT, utilization, channels, scan, hand-off with its refusals
+     - all passed, the figures of F4, I1 and C1
+     - 240
+   * - eight-slice engine: layout, feed points
+     - passed, GDS equal to R7's
+     - 177
+   * - eight-slice engine: sign-off
+     - SIGNOFF FAIL on ``record`` (no row in ``runs/signoff.csv``), open on ``ir`` and ``drc``
+     - 2,866
+   * - eight-slice engine: the same checks as the six-slice engine's
+     - all passed, the figures of F8, G8 and S8
+     - 279
+   * - ``check-floorplan``, ``latency``, ``latency8``, ``xcheck``, ``xcheck-top8``, ``scan-slice``,
+       ``assert-bound``, ``assert-fails``
+     - all passed: 6 and 7 cycles at six and eight slices, at most one item in every record buffer, 19
+       assertion refusals
+     - 37
+
+The sign-off lines of C2:
+
+.. code-block:: text
+
+   SIGNOFF PASS bfd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN bfd_top (not signed off): 28 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL bfd_top8 (not signed off): 27 passed; failed: record; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults
+   bfd_slice  setup +5.6 ps, hold +6.0 ps, 42.41 mW, drop 0.46%, mutants 30 of 30 and 20 of 20,
+              37,445 cells synthesized, 42,581 placed
+   bfd_top    setup +28.0 ps, hold +4.2 ps, 269.15 mW, drop 4.45% (open), mutants 28 of 30 and 20 of 20,
+              coverage 99.6% and 99.4%, 29,358 cells synthesized, 40,163 placed, workload 1000 / 250 / 247
+   bfd_top8   setup +40.4 ps, hold +1.1 ps, 356.91 mW, drop 2.36% (open), mutants 30 of 30 (one set aside)
+              and 19 of 20, coverage 99.6% and 99.4%, 33,221 cells synthesized, 48,237 placed,
+              workload 1000 / 250 / 247, die 993.816 x 338.31 um
+
+The ``record`` check compares a run's main figures with ``runs/signoff.csv``, which held no row for
+``bfd_top8``. Run R8 (``signoff run signoff/bfd_top8.toml --record --only
+design,bench,size,placement,slack,power,exceptions,routing,record`` on the same layout) wrote those rows,
+which are committed. No whole run of the eight-slice engine followed. The ``lock`` check passed at every
+level, since the clone stood beside the locked limits.
+
+
+Run R7
+~~~~~~
+
+Run R7 was the first sign-off of the eight-slice layout O8-2 (commit ``6d878ba``), without the function
+group, whose benches were still being written: ``signoff run signoff/bfd_top8.toml --only
+logic,layout,decks,timing,levels,goals``. Every check it ran passed but ``ir`` and ``drc``, which failed
+for the same causes as the six-slice engine's and became the ``tool:`` rows ``bfd_top8:ir:drop/*`` and
+``bfd_top8:drc:rule/M4.W.3``, and ``goals``, which had no bench figures without the bench:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 865 s
+           fail drop/VDD: 2.3556 % (at most 2), 16.5 mV at g_slice[1].u_slice (201.42, 265.053)
+           fail drop/VSS: 2.3517 % (at most 2), 16.5 mV at g_slice[2].u_slice (429.516, 72.873)
+   FAIL  drc          3 of 4 items passed, 2254 s
+           fail rule/M4.W.3: 16708 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+   figures: synth_cells=33221 die_area_um2=3.3622e+05 power_mw=356.91 setup_slack_ns=0.040439 hold_slack_ns=0.001079
+
+``make TOP_CONFIG=bfd_top8 check-drc-nested`` on R7's report placed all 16,708 markers inside the 56 SRAM
+footprints and none outside.
+
+Release bars of the eight-slice engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bfd_top8.toml --release`` ran on the layout of R7, which C2 rebuilt byte for byte,
+mostly beside C2. It failed, because a release allows no open item, so the engine's two ``tool:`` rows
+count as failures, and because ``runs/signoff.csv`` had no row for the configuration yet:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1245 s
+   FAIL  drc          3 of 4 items passed, 2928 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL bfd_top8 (not signed off): 27 passed; failed: ir, drc, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed at the release bars. With the design's own bench alone the mutants were 30 of 30
+(one set aside) and 19 of 20, the one survivor being ``head_take`` of a slice's record buffer stuck at 0,
+and the coverage 98.9% of lines and 98.6% of branches. The eight-slice engine is therefore released with
+its two ``tool:`` rows open, as the six-slice engine was at release 1.0, and the release bars were not run
+again after the record rows were committed.
+
+
+Release 1.0: run C1, make signoff from a clean checkout
+--------------------------------------------------------
 
 Run C1 cloned commit ``73c89f3`` into an empty folder with no build folder and ran ``make signoff`` once
 (``SIGNOFF_JOBS=12``, ``FLOW_THREADS=8``). It rebuilt both levels from the RTL to GDS, ran ``signoff`` on
 each, then flat timing, the project's checks and the hand-off views. It took 46 minutes 35 seconds of
 wall time and ended with ``20 passed, 0 failed``. Both GDS files came out byte for byte equal to those of
 runs R5 and R6, and the regenerated feed points equalled the committed ones, so every figure below equals
-the README's.
+the README's of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +171,7 @@ top are one mutant better than R6's, from the engine bench's ``+test=latency`` a
 survivors are listed in the README.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/bfd_slice.toml --release`` on the same layouts ended in ``SIGNOFF PASS bfd_slice:
 29 passed``, so the slice meets the release bars.
