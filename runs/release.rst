@@ -60,7 +60,7 @@ The sign-off lines of C2:
 
 The ``record`` check compares a run's main figures with ``runs/signoff.csv``, which held no row for
 ``bfd_top8``. Run R8 (``signoff run signoff/bfd_top8.toml --record --only
-design,bench,size,placement,slack,power,exceptions,routing,record`` on the same layout) wrote those rows,
+design,bench,size,placement,slack,power,exceptions,routing,constrained,record`` on the same layout) wrote its 15 rows,
 which are committed. No whole run of the eight-slice engine followed. The ``lock`` check passed at every
 level, since the clone stood beside the locked limits.
 

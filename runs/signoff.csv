@@ -26,3 +26,18 @@ bfd_top,setup_slack_ns,0.027971
 bfd_top,synth_cells,29358
 bfd_top,timed_endpoints,34080
 bfd_top,wire_length_um,896249
+bfd_top8,bench_slice_expiry_per_kcycle,247
+bfd_top8,bench_slice_rx_per_kcycle,250
+bfd_top8,bench_tx_beats_per_kcycle,1000
+bfd_top8,cell_area_um2,7249.34
+bfd_top8,core_area_um2,336218
+bfd_top8,die_area_um2,336218
+bfd_top8,excepted_endpoints,0
+bfd_top8,exceptions,2
+bfd_top8,hold_slack_ns,0.001079
+bfd_top8,period_ns,1
+bfd_top8,power_mw,356.914
+bfd_top8,setup_slack_ns,0.040439
+bfd_top8,synth_cells,33221
+bfd_top8,timed_endpoints,39230
+bfd_top8,wire_length_um,1.31332e+06
