@@ -853,4 +853,4 @@ The items below are known and stay open in this hand-off.
   2,618 in R6.
 * ``make signoff`` ran from a clean checkout in one piece in C2 (``runs/release.rst``). Its eight-slice
   sign-off failed ``record`` only, for want of the configuration's recorded figures, which run R8 then
-  wrote; no whole run of the eight-slice engine has been made since.
+  wrote, and the whole run R9 after it ended in SIGNOFF OPEN on the two ``tool:`` rows alone.

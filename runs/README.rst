@@ -334,6 +334,16 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - 33,221 synthesized, 48,237 placed
      - ``release.rst``
+   * - R9
+     - top, 8 slices
+     - whole sign-off after the record rows: SIGNOFF OPEN on ``ir`` and ``drc`` (``tool:`` rows)
+     - +40.4
+     - 0
+     - +1.1
+     - none
+     - 16,708 M4.W.3, all on nested SRAM bars
+     - as C2
+     - ``release.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases of runs R5 and R6, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from their

@@ -61,7 +61,14 @@ The sign-off lines of C2:
 The ``record`` check compares a run's main figures with ``runs/signoff.csv``, which held no row for
 ``bfd_top8``. Run R8 (``signoff run signoff/bfd_top8.toml --record --only
 design,bench,size,placement,slack,power,exceptions,routing,constrained,record`` on the same layout) wrote its 15 rows,
-which are committed. No whole run of the eight-slice engine followed. The ``lock`` check passed at every
+which are committed. Run R9 then ran ``signoff run signoff/bfd_top8.toml -j 14`` whole on the same layout,
+after the release tag, in 1,854 seconds (30 minutes 54 seconds):
+
+.. code-block:: text
+
+   SIGNOFF OPEN bfd_top8 (not signed off): 28 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal C2's. The ``lock`` check passed at every
 level, since the clone stood beside the locked limits.
 
 
