@@ -233,6 +233,6 @@ clean-slice:
 clean-top:
 	rm -rf $(TOP)
 
-include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/checks.mk
 include scripts/ir.mk

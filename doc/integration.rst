@@ -20,6 +20,8 @@ The figures in these notes come from the runs below, all on the same routed layo
      - the engine's whole sign-off run
    * - F4
      - flat timing of the engine with every slice (``make flat-timing``)
+   * - F9
+     - flat timing of both engines against the reference of their hand-off constraints, every path searched
    * - I1
      - the engine's own static drop check (``make check-ir``)
 
@@ -547,6 +549,17 @@ port group, mode and corner it compares the worst slack of the paths through the
 slice's own slack at those ports. The table gives, for each port group, mode and corner, the instance with the
 least margin of flat slack over the slice's own slack.
 
+The flat session times the engine's own ports with the engine's hand-off constraints of each mode
+(``bfd_top_func.sdc`` and ``bfd_top_shift.sdc``, written by ``make handoff``), whose budgets count from one
+named register of the engine (``-reference_pin``). These are the budgets that you receive and time the
+engine against, so the flat check holds the engine to the same contract. The project's own constraints
+instead pick the register nearest the mean clock arrival of every register in the session. Timed flat, that
+mean takes in the slices' registers, and at eight slices it lies 51 ps later than the mean of the engine's
+own registers at SS, so the engine's inputs read short of setup and its outputs short of hold against a
+reference that the engine you place does not have (run F9). The flat check also searches every path of the
+design in four classes (the engine's ports, the slice ports, paths inside each slice and paths between the
+engine's own registers) and fails on negative slack in any of them.
+
 .. list-table:: Worst instance per port group, mode and corner (F4), slack in ps
    :header-rows: 1
 
@@ -624,8 +637,11 @@ constant.
 Every slice port path in every instance is within 20 ps of the slice's own slack, at both corners and in
 both modes. Flat slack is below the slice's own in two places only, both hold at FF: ``crd_return`` of
 ``g_slice[3]`` by 2.6 ps and the transmit stream of ``g_slice[2]`` by 1.8 ps. The clock arrivals at the two
-ends of the worst port paths differ by -50.3 to +55.1 ps. The worst flat slack of any path, SRAM paths
-included, is +27.2 ps setup at SS and +5.5 ps hold at FF *(estimate)*.
+ends of the worst port paths differ by -50.3 to +55.1 ps. Against the hand-off reference (F9) the worst flat
+slack of any path, SRAM paths included, is +22.4 ps setup at SS, on the engine's ``rx_tvalid`` input, and
++5.5 ps hold at FF inside a slice *(estimate)*. The slice port figures above do not depend on the reference,
+except the scan group in shift mode, which the engine's scan ports reach, and which F9 reads between 4.8 ps
+worse and 6.1 ps better.
 
 Layout checks
 -------------
@@ -794,10 +810,11 @@ margin per instance and port group, over setup, hold, modes and corners (ps):
      - +43.4
      - +49.4
 
-In the flat design the engine's own input ports read up to 22.05 ps short of setup and ``evt_data`` up
-to 14.61 ps short of hold (FF), because their budgets count from the mean clock arrival of every register
-in the design, which the slices' registers move about 37 ps later. The engine's own sign-off, with each
-slice by its view, meets them. If you time the engine flat, count its port budgets from its own registers.
+Timed flat against the reference of its hand-off constraints (F9), the engine's own ports keep +38.69 ps
+of setup at SS and +4.74 ps of hold at FF (shift mode), the figures of the engine timed alone, and every
+class of path in the flat design has positive slack. F8 had read these ports up to 22.05 ps short of setup
+and 14.61 ps short of hold, because it counted their budgets from the mean clock arrival of all registers,
+the slices' included.
 
 The drop. The project's drop check (run G8, ``runs/top8_grid.rst``) reads, on the routed engine with each
 slice's current at its pins, a top share of 0.846% (VDD) and 1.389% (VSS) against 2.0%, and totals of

@@ -302,6 +302,16 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - every slice port path at least 24.2 ps better than the slice alone
      - ``flat_timing.rst``
+   * - F9
+     - flat, 6 and 8 slices
+     - the layouts of R5, R6 and O8-2 against the hand-off reference, every path searched
+     - +22.39 / +38.69 (the engines' own input ports)
+     - 0
+     - +5.46 / +4.74
+     - \-
+     - \-
+     - no negative slack in any class, and the old reference gives F8's 31 setup and 11 hold ends again
+     - ``flat_timing.rst``
    * - R7
      - top, 8 slices
      - sign-off of O8-2 without the function group: open on ``ir`` and ``drc`` (``tool:`` rows)

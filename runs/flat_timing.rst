@@ -1,5 +1,5 @@
-Flat timing of the engine (F0 to F4, F8)
-========================================
+Flat timing of the engine (F0 to F4, F8, F9)
+============================================
 
 ``make flat-timing`` links the routed top and the routed slice as one hierarchy, reads the top's SPEF and
 one copy of the slice's SPEF per instance (``read_spef -path``), and times every mode at SS and FF, one
@@ -8,6 +8,8 @@ then compares, for each instance, port group (record, credit, transmit, event, s
 worst slack of the paths through the instance's pins with the slice's own slack at those ports, and fails
 when one is more than 20 ps worse. It also gives the clock arrival at the registers at both ends of each
 worst path. The parasitics come from the kit's extraction rules, which sign-off also uses for both corners.
+Since F9 the top is timed with the engine's hand-off constraints, and every path of the flat design is
+searched (section F9). Runs F0 to F8 read the project's own top constraints.
 
 F0: views without a clock tree
 ------------------------------
@@ -170,3 +172,350 @@ end in functional mode found only these port paths: 31 setup ends at SS (``beat_
 ``ready_q`` of ``u_rx_parse``), and 2 and 9 hold ends (``evt_data``) at SS and FF. No slice port path and no
 path inside a slice misses there. Shift mode was not searched in this way.
 
+
+F9: flat timing against the hand-off reference
+----------------------------------------------
+
+F9 timed the release 1.1 layouts, the slice of R5 with the six-slice engine of R6 and with the eight-slice
+engine of O8-2, in both modes at SS and FF, with ``make flat-timing`` and ``make flat-timing-budget1``,
+each also with ``TOP_CONFIG=bfd_top8``. Run with the old reference, it gives the figures of F4 and F8
+again, within 0.1 ps.
+
+Cause. The engine's port budgets count from the clock pin of one register (``-reference_pin``).
+``constraints/bfd_top.sdc`` picks the register nearest the mean clock arrival of every register in the
+session. When the engine is timed alone with each slice by its view, as in its sign-off and when
+``make handoff`` writes its SDC, those are the engine's own registers. In the flat session the mean also
+takes in the slices' registers. At eight slices it then falls on
+``g_slice[2].u_slice/u_cfg.g_profile[10].entry[70]``, a slice register behind a clock gate, whose late
+clock arrival at SS is 952.2 ps, against 891.5 ps at ``u_rx_parse.beat_data[36]``, the register that the
+hand-off SDC ``bfd_top8_func.sdc`` names. Each of the 31 input ends of F8 therefore lost 60.7 ps of setup.
+The hold of ``evt_data[13]`` lost as much, and 32.7 ps more, because the slice register shares less of the
+clock tree with the launching register and earns less reconvergence credit. The budgets are a contract
+with chip integration, which times the engine against the hand-off SDC, so F8 timed the engine's ports
+against a reference that the handed-off engine does not have.
+
+Method. The flat session reads the engine's hand-off SDC of its mode,
+``build/handoff/<config>/<config>_<mode>.sdc``, which the hand-off rules write and check, in place of
+``constraints/bfd_top.sdc``, and each flat result depends on that file. The session fails on any warning
+or error from reading it. It also derates the slices' SRAMs by 10%, as the slice's own constraints do,
+because the engine's constraints never see them. It prints the reference and two means of the clock
+arrival, each midway between early and late, over the engine's own registers and over all registers
+(without the SRAMs). For the eight-slice engine at SS:
+
+.. code-block:: text
+
+   flat: reference u_rx_parse.beat_data[36]$_DFF_P_/CLK at 835.7 ps, mean of the engine's own 8813 registers 836.0 ps, of all 94869 registers 887.3 ps
+
+.. list-table:: Reference of the engine's port budgets in the flat session (F9), clock arrival in ps
+   :header-rows: 1
+
+   * - Engine, corner
+     - Hand-off reference
+     - Arrival
+     - Mean, engine's own registers
+     - Mean, all registers
+     - Old reference (project's constraints), arrival
+   * - six slices, SS
+     - ``u_tx_merge.g_column[1].u_node.skid_beat[255]``
+     - 687.5
+     - 687.4 (7,593)
+     - 683.0 (72,135)
+     - ``u_rec_bank.main_item[179]``, 682.9
+   * - six slices, FF
+     - the same
+     - 392.8
+     - 393.3
+     - 388.7
+     - ``g_slice[0].u_slice/u_tx_build.u_queue.g_entry[1].value[47]``, 388.7
+   * - eight slices, SS
+     - ``u_rx_parse.beat_data[36]``
+     - 835.7
+     - 836.0 (8,813)
+     - 887.3 (94,869)
+     - ``g_slice[2].u_slice/u_cfg.g_profile[10].entry[70]``, 887.2
+   * - eight slices, FF
+     - the same
+     - 473.9
+     - 473.6
+     - 503.3
+     - ``g_slice[3].u_slice/u_cfg.g_profile[9].entry[18]``, 503.3
+
+Both modes of each engine name the same reference. The session then takes the worst setup and hold path of
+each class below, and of the whole design. It fails when the design's worst path is worse than every
+class, so no end goes unsearched.
+
+.. list-table:: Classes of path in the flat design
+   :header-rows: 1
+
+   * - Class
+     - Paths
+     - Per instance
+   * - Engine ports
+     - from a top input or to a top output
+     - no
+   * - Slice ports
+     - through a pin of the slice, by port group as before
+     - yes
+   * - Inside a slice
+     - both ends inside one instance
+     - yes
+   * - Engine registers
+     - both ends in the top's own logic, outside every slice
+     - no
+   * - Overall
+     - every end of the design
+     - no
+
+Each end with negative slack is listed in ``flat-<mode>-<corner>_negative.tsv`` with the clock arrivals at
+its two ends and at the reference, and the worst of each check is reported in full in the session's log.
+``scripts/flat_table.py`` fails on any negative slack in any class, on a missing class or instance, a line
+that it cannot read and a missing file, as well as on the 20 ps rule of the slice ports.
+``make flat-timing-fails``, which CI runs, shows each refusal on a case file in ``tests/cases/``, among them
+a file with one negative end. ``make FLAT_REFERENCE=flat_mean flat-timing`` times the same layouts with the
+old reference, into ``build/flow/flat/<config>_flat_mean/``.
+
+Results. Every class of both engines has positive slack in both modes and at both corners, so no end is
+left to fix in the layout. Both ``flat-timing`` and ``flat-timing-budget1`` printed, for each engine::
+
+   flat: every slice port path within 20 ps of the slice's own slack
+   flat: no negative slack in any class of 8 instances, in 4 cases of mode and corner
+
+(with 6 instances for the six-slice engine). With the old reference, ``make TOP_CONFIG=bfd_top8
+FLAT_REFERENCE=flat_mean flat-timing`` failed on the engine's ports, as F8 had found them. It listed
+the same 31 setup ends and 2 and 9 hold ends in functional mode as F8, and in shift mode, which F8 did not
+search, 17 hold ends at SS and 41 at FF. The table gives the old and new slack of every one, grouped by
+register bus. Each new figure is the worst path between the same start and end in the F9 session.
+
+.. list-table:: Eight-slice engine, ends with negative slack under the old reference (F8, F9), slack in ps
+   :header-rows: 1
+
+   * - Ends
+     - Mode, corner, check
+     - Old reference
+     - Hand-off reference
+   * - ``rx_tdata`` into ``u_rx_parse.beat_data``, 28 ends
+     - func, SS, setup
+     - -22.05 to -0.32
+     - +38.69 to +60.41
+   * - ``rx_tkeep`` into ``u_rx_parse.beat_keep``, 2 ends
+     - func, SS, setup
+     - -1.17 and -0.57
+     - +59.56 and +60.16
+   * - ``rx_tvalid`` into ``u_rx_parse.ready_q``
+     - func, SS, setup
+     - -8.70
+     - +52.03
+   * - ``u_evt_queue.evt_data`` to ``evt_data``, 2 ends
+     - func and shift, SS, hold
+     - -4.99 and -3.36
+     - +88.41 and +90.04
+   * - ``u_evt_queue.evt_data`` to ``evt_data``, 9 ends
+     - func and shift, FF, hold
+     - -14.61 to -1.01
+     - +37.09 to +50.69
+   * - ``g_slice[7].g_scan_ends.scan_tail_q`` to ``scan_out``, 15 ends
+     - shift, SS, hold
+     - -16.13 to -0.52
+     - +44.61 to +60.22
+   * - ``g_slice[7].g_scan_ends.scan_tail_q`` to ``scan_out``, 19 ends
+     - shift, FF, hold
+     - -16.03 to -7.54
+     - +17.51 to +26.00
+   * - ``g_slice[6].g_scan_ends.scan_tail_q`` to ``scan_out``, 13 ends
+     - shift, FF, hold
+     - -4.82 to -1.37
+     - +28.72 to +32.17
+
+The worst setup end under the old reference, from the session's full report (late clock arrivals)::
+
+   952.19 ^ g_slice[2].u_slice/u_cfg.g_profile[10].entry[70]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   500.00 1452.19 v input external delay
+          1753.94   data arrival time
+          1731.90   data required time
+           -22.05   slack (VIOLATED)
+
+and the same path against the hand-off reference::
+
+   891.45 ^ u_rx_parse.beat_data[36]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   500.00 1391.45 v input external delay
+          1693.21   data arrival time
+          1731.90   data required time
+            38.69   slack (MET)
+
+At six slices the old reference lay 4.6 ps (SS) and 4.1 ps (FF) earlier than the hand-off reference, so it
+had flattered setup and cost hold at the engine's inputs, and F4 missed nothing. The slice's
+scan pins, which the top's scan ports reach in shift mode, move with the reference too.
+
+.. list-table:: Worst slack of the engine's own classes, both modes and corners (F9), ps
+   :header-rows: 1
+
+   * - Engine, class
+     - Setup, old reference
+     - Setup
+     - Hold, old reference
+     - Hold
+   * - six slices, engine ports
+     - +27.19
+     - +22.39 (``rx_tvalid`` into ``u_rx_parse.ready_q``, func SS)
+     - +7.38
+     - +13.51 (``rx_tdata[76]`` into ``u_rx_parse.beat_data[76]``, FF)
+   * - six slices, engine registers
+     - +87.65
+     - +87.65 (func SS)
+     - +5.47
+     - +5.47 (``u_tx_merge.u_out.chain_head[87]``, FF)
+   * - six slices, overall
+     - +27.19
+     - +22.39
+     - +5.46
+     - +5.46 (inside a slice, FF)
+   * - eight slices, engine ports
+     - -22.05
+     - +38.69 (``rx_tdata[92]`` into ``u_rx_parse.beat_data[92]``, func SS)
+     - -16.13
+     - +4.74 (``scan_in[113]`` into ``g_slice[5].g_scan_ends.scan_head_q[18]``, shift FF)
+   * - eight slices, engine registers
+     - +85.57
+     - +85.57 (func SS)
+     - +5.31
+     - +5.31 (``u_tx_merge.u_out.chain_skid[274]``, FF)
+   * - eight slices, overall
+     - -22.05
+     - +38.69
+     - -16.13
+     - +4.74
+
+The sessions that wrote the hand-off SDCs, with the slices by their views, report the same worst slack
+(+22.39 and +38.69 ps setup at SS, +4.74 ps hold at FF in shift mode at eight slices), so the flat session
+now times the engine's ports as they are handed off. F4 gave its worst setup, +27.2 ps, as inside a slice.
+It is the engine's ``rx_tvalid`` input, and the worst inside a slice is +42.13 ps.
+
+The tables below give every class per instance. The slice port margin is the least of flat slack less the
+slice's own slack over the port groups, setup and hold, both modes and both corners, against budget version
+2 and version 1. The record and credit groups are the only ones that the versions change. At eight slices
+every group's margin is that of F8 within 0.1 ps, and at six slices the least, -2.6 ps on the credit hold
+of ``g_slice[3]``, is that of F4.
+
+.. list-table:: Eight-slice engine per instance (F9), ps
+   :header-rows: 1
+
+   * - Instance
+     - Slice ports, setup / hold
+     - Slice ports, least margin v2 / v1
+     - Record margin v2 / v1
+     - Credit margin v2 / v1
+     - Inside, setup / hold
+   * - ``g_slice[0]``
+     - +94.14 / +59.41
+     - +36.2 / +36.2
+     - +42.4 / +156.3
+     - +77.9 / +139.9
+     - +42.13 / +5.46
+   * - ``g_slice[1]``
+     - +78.06 / +47.97
+     - +24.2 / +24.2
+     - +37.1 / +161.8
+     - +100.4 / +114.3
+     - +42.13 / +5.46
+   * - ``g_slice[2]``
+     - +121.37 / +53.10
+     - +31.6 / +31.6
+     - +41.3 / +41.3
+     - +31.6 / +31.6
+     - +42.13 / +5.46
+   * - ``g_slice[3]``
+     - +139.98 / +52.33
+     - +25.2 / +25.2
+     - +43.0 / +43.0
+     - +25.2 / +25.2
+     - +42.13 / +5.46
+   * - ``g_slice[4]``
+     - +117.37 / +49.02
+     - +25.3 / +25.3
+     - +38.1 / +38.1
+     - +35.8 / +35.8
+     - +42.13 / +5.46
+   * - ``g_slice[5]``
+     - +124.04 / +48.32
+     - +24.6 / +24.6
+     - +38.7 / +38.7
+     - +39.5 / +39.5
+     - +42.13 / +5.46
+   * - ``g_slice[6]``
+     - +98.83 / +60.06
+     - +42.9 / +42.9
+     - +64.6 / +125.1
+     - +110.8 / +125.6
+     - +42.13 / +5.46
+   * - ``g_slice[7]``
+     - +98.19 / +62.38
+     - +26.0 / +42.6
+     - +65.1 / +129.6
+     - +26.0 / +170.6
+     - +42.13 / +5.46
+
+.. list-table:: Six-slice engine per instance (F9), ps
+   :header-rows: 1
+
+   * - Instance
+     - Slice ports, setup / hold
+     - Slice ports, least margin v2 / v1
+     - Record margin v2 / v1
+     - Credit margin v2 / v1
+     - Inside, setup / hold
+   * - ``g_slice[0]``
+     - +126.69 / +26.71
+     - +2.9 / +2.9
+     - +89.1 / +157.9
+     - +101.6 / +101.6
+     - +42.13 / +5.46
+   * - ``g_slice[1]``
+     - +142.90 / +24.61
+     - +0.8 / +0.8
+     - +84.9 / +159.9
+     - +74.4 / +74.4
+     - +42.13 / +5.46
+   * - ``g_slice[2]``
+     - +158.93 / +21.95
+     - -1.8 / -1.8
+     - +76.6 / +76.6
+     - -0.4 / -0.4
+     - +42.13 / +5.46
+   * - ``g_slice[3]``
+     - +167.59 / +23.87
+     - -2.6 / -2.6
+     - +75.5 / +75.5
+     - -2.6 / -2.6
+     - +42.13 / +5.46
+   * - ``g_slice[4]``
+     - +92.06 / +25.69
+     - +1.9 / +1.9
+     - +80.1 / +144.3
+     - +76.6 / +76.6
+     - +42.13 / +5.46
+   * - ``g_slice[5]``
+     - +86.87 / +27.31
+     - +4.1 / +4.1
+     - +81.9 / +146.7
+     - +97.6 / +97.6
+     - +42.13 / +5.46
+
+In every instance the worst slice port setup is on the transmit stream (func SS), and the worst hold is at
+FF. Inside a slice the
+worst paths are the same in every instance (+42.13 ps setup at SS into ``u_tx_build.u_sum.inner_sum[20]``,
++5.46 ps hold at FF into ``u_state_port.r4_data[167]``), since each instance sees the same parasitics and
+its clock pin moves both ends alike. The paths through the slices' SRAMs keep at least +48.61 ps setup
+(SS) and +43.37 ps hold (FF) with the 10% derate, in both engines. These figures rest on the SRAMs'
+typical-only view *(estimate)*.
+
+A flat session took 10 s (six slices) to 14 s (eight) with 8 threads. ``make flat-timing`` took 46 to 58 s
+(six slices) and 50 to 55 s (eight) in two runs each, with the four sessions of the slice alone, and writing
+and checking the hand-off SDCs of both modes took 21 s and 15 s.
+
+Not checked in F9:
+
+* the typical corner, and checks other than setup and hold (slew, capacitance, pulse width)
+* parasitics from a fresh extraction, because the flat sessions read the flow's SPEF of each level
+* the rest of ``make handoff``. Only the hand-off SDCs of both engines and the slice's Liberty views that
+  they need were written from these layouts.
+* the whole of ``make ci``. Of its checks only ``make flat-timing-fails`` was run.

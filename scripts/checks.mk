@@ -57,39 +57,78 @@ check-channels-fails:
 		--lef tests/cases/bfd_slice_outline.lef --limit $(CHANNEL_LIMIT))
 
 # Flat timing: the slice alone, then the top with every slice, one mode
-# and corner a session
-FLAT_DIR = $(BUILD)/flat/$(TOP_CONFIG)
-FLAT_CASES = func-ss func-ff shift-ss shift-ff
+# and corner a session. The top's port budgets count from the reference
+# register that the engine's hand-off constraints of that mode name, as
+# chip integration will time them. FLAT_REFERENCE=flat_mean reads the
+# project's constraints instead, whose reference moves to the mean of
+# every register in the flat design, slices' included.
+FLAT_REFERENCE ?= handoff
+FLAT_DIR = $(BUILD)/flat/$(TOP_CONFIG)$(if $(filter flat_mean,$(FLAT_REFERENCE)),_flat_mean)
+FLAT_MODES = func shift
+FLAT_CORNERS = ss ff
+FLAT_CASES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
+ifeq ($(FLAT_REFERENCE),handoff)
+flat_constraints = $(HANDOFF_TOP)/$(TOP_CONFIG)_$(1).sdc
+else ifeq ($(FLAT_REFERENCE),flat_mean)
+flat_constraints = constraints/bfd_top.sdc
+else
+$(error FLAT_REFERENCE is handoff or flat_mean, not $(FLAT_REFERENCE))
+endif
 
-$(FLAT_DIR)/%.tsv: $(SLICE)/final.def $(TOP)/final.def flow/flat_timing.tcl
+# One flat timing session: $(1) level, $(2) mode, $(3) corner, $(4) log
+# name, $(5) more of its environment
+define flat_session
 	@mkdir -p $(FLAT_DIR)
-	FLAT_LEVEL=$(word 1,$(subst -, ,$*)) FLAT_MODE=$(word 2,$(subst -, ,$*)) FLAT_CORNER=$(word 3,$(subst -, ,$*)) \
-	FLAT_SLICE_DIR=$(SLICE) FLAT_TOP_DIR=$(TOP) FLAT_OUT=$@ \
-	$(PNR) flow/flat_timing.tcl -log $(FLAT_DIR)/$*.log > /dev/null 2>&1 || (tail -20 $(FLAT_DIR)/$*.log; exit 1)
-	grep -E "^flat:" $(FLAT_DIR)/$*.log | tail -3
+	FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SLICE_DIR=$(SLICE) FLAT_TOP_DIR=$(TOP) FLAT_OUT=$@ $(5) \
+	$(PNR) flow/flat_timing.tcl -log $(FLAT_DIR)/$(4).log > /dev/null 2>&1 || (tail -20 $(FLAT_DIR)/$(4).log; exit 1)
+	grep -E "^flat: (reference|flat bfd_top|slice|[0-9]+ ends)" $(FLAT_DIR)/$(4).log
+endef
+
+$(FLAT_DIR)/slice-%.tsv: $(SLICE)/final.def flow/flat_timing.tcl constraints/bfd_slice.sdc
+	$(call flat_session,slice,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),slice-$*)
+
+# The flat sessions of each mode depend on that mode's constraints
+define flat_rule
+$$(FLAT_DIR)/flat-$(1)-%.tsv: $$(SLICE)/final.def $$(TOP)/final.def flow/flat_timing.tcl $(call flat_constraints,$(1))
+	$$(call flat_session,flat,$(1),$$*,flat-$(1)-$$*,FLAT_SDC=$(call flat_constraints,$(1)))
+endef
+$(foreach mode,$(FLAT_MODES),$(eval $(call flat_rule,$(mode))))
+
+FLAT_TABLE = python3 scripts/flat_table.py --slices $(TOP_SLICES)
 
 flat-timing: $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice-$(case).tsv $(FLAT_DIR)/flat-$(case).tsv)
-	python3 scripts/flat_table.py $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice-$(case).tsv) -- \
-		$(foreach case,$(FLAT_CASES),$(FLAT_DIR)/flat-$(case).tsv) | tee $(FLAT_DIR)/table.txt
+	$(FLAT_TABLE) $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice-$(case).tsv) -- \
+		$(foreach case,$(FLAT_CASES),$(FLAT_DIR)/flat-$(case).tsv) > $(FLAT_DIR)/table.txt; \
+	status=$$?; cat $(FLAT_DIR)/table.txt; exit $$status
 
 # The same flat runs against the slice alone under budget version 1, the
 # plan's, for the hand-off's table of both versions
 $(FLAT_DIR)/slice1-%.tsv: $(SLICE)/final.def flow/flat_timing.tcl constraints/bfd_slice.sdc
-	@mkdir -p $(FLAT_DIR)
-	SLICE_BUDGET=1 FLAT_LEVEL=slice FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
-	FLAT_SLICE_DIR=$(SLICE) FLAT_TOP_DIR=$(TOP) FLAT_OUT=$@ \
-	$(PNR) flow/flat_timing.tcl -log $(FLAT_DIR)/slice1-$*.log > /dev/null 2>&1 || (tail -20 $(FLAT_DIR)/slice1-$*.log; exit 1)
-	grep -E "^flat:" $(FLAT_DIR)/slice1-$*.log | tail -3
+	$(call flat_session,slice,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),slice1-$*,SLICE_BUDGET=1)
 
 flat-timing-budget1: $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice1-$(case).tsv $(FLAT_DIR)/flat-$(case).tsv)
-	python3 scripts/flat_table.py $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice1-$(case).tsv) -- \
-		$(foreach case,$(FLAT_CASES),$(FLAT_DIR)/flat-$(case).tsv) | tee $(FLAT_DIR)/table_budget1.txt
+	$(FLAT_TABLE) $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice1-$(case).tsv) -- \
+		$(foreach case,$(FLAT_CASES),$(FLAT_DIR)/flat-$(case).tsv) > $(FLAT_DIR)/table_budget1.txt; \
+	status=$$?; cat $(FLAT_DIR)/table_budget1.txt; exit $$status
 
 .PHONY: flat-timing-budget1
 
+# The flat table must refuse an instance more than 20 ps worse than the
+# slice alone, an end with negative slack, a missing class, a line it
+# cannot read and a missing file
+FLAT_CASE_ALONE = tests/cases/flat_slice_alone.tsv
+
 flat-timing-fails:
-	$(call check_refuses,flat table,FAIL,\
-		python3 scripts/flat_table.py tests/cases/flat_slice_alone.tsv -- tests/cases/flat_slow_instance.tsv)
+	$(call check_refuses,flat table,FAIL g_slice\[1\].u_slice record func ss setup: 29.6 ps worse,\
+		python3 scripts/flat_table.py --slices 2 $(FLAT_CASE_ALONE) -- tests/cases/flat_slow_instance.tsv)
+	$(call check_refuses,flat table,FAIL bfd_top engine_ports func ss setup: -3.40 ps,\
+		python3 scripts/flat_table.py --slices 2 $(FLAT_CASE_ALONE) -- tests/cases/flat_negative_end.tsv)
+	$(call check_refuses,flat table,FAIL g_slice\[0\].u_slice inside func ss: no row,\
+		python3 scripts/flat_table.py --slices 2 $(FLAT_CASE_ALONE) -- tests/cases/flat_missing_class.tsv)
+	$(call check_refuses,flat table,FAIL tests/cases/flat_unparsed_line.tsv line 5,\
+		python3 scripts/flat_table.py --slices 2 $(FLAT_CASE_ALONE) -- tests/cases/flat_unparsed_line.tsv)
+	$(call check_refuses,flat table,FAIL tests/cases/flat_absent.tsv cannot be read,\
+		python3 scripts/flat_table.py --slices 2 $(FLAT_CASE_ALONE) -- tests/cases/flat_absent.tsv)
 
 .PHONY: flat-timing flat-timing-fails
 
