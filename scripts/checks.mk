@@ -154,3 +154,15 @@ check-drc-nested-fails:
 .PHONY: verdict-fails
 verdict-fails:
 	$(call check_refuses,verdict,verdict: FAIL 1 open items,python3 scripts/verdict.py tests/cases/signoff_open_other.json)
+
+# A slice DEF against an earlier one (REFERENCE_DEF): only supply metal
+# inside the SRAM footprints may differ
+check-slice-def-change:
+	python3 scripts/def_compare.py $(REFERENCE_DEF) $(SLICE)/final.def --lef $(SRAM_VIEW_LEFS)
+
+def-compare-fails:
+	$(call check_refuses,DEF compare,def compare: FAIL,\
+		python3 scripts/def_compare.py tests/cases/def_compare_reference.def tests/cases/def_compare_bad.def \
+		--lef tests/cases/def_compare_macro.lef)
+
+.PHONY: check-slice-def-change def-compare-fails

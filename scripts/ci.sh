@@ -73,6 +73,7 @@ check check-slvt-fails make check-slvt-fails
 check check-utilization-fails make check-utilization-fails
 check check-channels-fails make check-channels-fails
 check flat-timing-fails make flat-timing-fails
+check def-compare-fails make def-compare-fails
 check verdict-fails make verdict-fails
 
 # collect the sign-off checks

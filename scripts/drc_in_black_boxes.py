@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""DRC markers of the top that lie inside the SRAMs nested in its slices."""
+"""DRC markers of the top on the SRAMs nested in its slices, of which none may remain."""
 import argparse
 import re
 import sys
@@ -58,9 +58,14 @@ def main():
     print(f"black boxes: {len(slices)} slices, {len(boxes)} SRAM footprints")
 
     # Each marker of the rules, by its centre
-    inside = 0
+    inside = []
     outside = []
-    with open(args.violations) as handle:
+    try:
+        handle = open(args.violations)
+    except OSError as error:
+        print(f"black boxes: FAIL {error}")
+        return 1
+    with handle:
         for line in handle:
             fields = line.split()
             if not fields or fields[0] not in args.rule:
@@ -71,17 +76,18 @@ def main():
             x = (float(fields[1]) + float(fields[3])) / 2
             y = (float(fields[2]) + float(fields[4])) / 2
             if any(x0 - 1e-3 <= x <= x1 + 1e-3 and y0 - 1e-3 <= y <= y1 + 1e-3 for x0, y0, x1, y1 in boxes):
-                inside += 1
+                inside.append((fields[0], x, y))
             else:
                 outside.append((fields[0], x, y))
-    print(f"black boxes: {inside} markers of {', '.join(args.rule)} inside the SRAMs, {len(outside)} outside")
+    print(f"black boxes: {len(inside)} markers of {', '.join(args.rule)} inside the SRAMs, {len(outside)} outside")
     for rule, x, y in outside[:10]:
         print(f"FAIL {rule} marker at ({x:.3f}, {y:.3f}) lies outside every SRAM")
-    if not inside and not outside:
-        print("black boxes: FAIL no marker of the rules found")
+    for rule, x, y in inside[:10]:
+        print(f"FAIL {rule} marker at ({x:.3f}, {y:.3f}) lies inside an SRAM")
+    if inside or outside:
         return 1
-    return 1 if outside else 0
-
+    print(f"black boxes: PASS no marker of {', '.join(args.rule)}")
+    return 0
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -7,6 +7,38 @@ set ::clock_tree_built 1
 flow::read_constraints $constraints
 source $kit_dir/setRC.tcl
 
+# Draw each SRAM supply bar again as an M4 strip of its net, exactly
+# over the bar. A via pad of the SRAM grid is 120 x 96 nm and breaks
+# M4.W.3 on its own; merged with the strip it is as long as the bar. The
+# SRAMs are empty cells in the GDS, and a level that reads the slice as
+# a hardened block never draws their LEF bars, so the strip must be the
+# slice's own metal. It goes in here, after routing, because drawn at the
+# grid stage it moved the placement. It lies under the SRAM's own M4
+# obstruction, where no wire of the slice runs.
+set block [ord::get_db_block]
+set m4 [[ord::get_db_tech] findLayer M4]
+set strips 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $kit_sram_masters} continue
+    set transform [$inst getTransform]
+    foreach net {VDD VSS} {
+        set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+        foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $m4} continue
+                set rect [$box getBox]
+                $transform apply $rect
+                odb::dbSBox_create $wire $m4 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] STRIPE
+                incr strips
+            }
+        }
+    }
+}
+if {!$strips} {
+    error "no SRAM supply bar found on M4"
+}
+puts "flow: $strips M4 strips over the SRAM supply bars"
+
 # Write the netlist and the final DEF
 write_verilog $flow::results/final.v
 write_def $flow::results/final.def
