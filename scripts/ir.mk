@@ -26,14 +26,18 @@ check-ir-fails:
 		$(IR_RUN) --top-def $(IR_DIR)/fails/bfd_top_without_stacks.def $(IR_INPUTS) --out $(IR_DIR)/fails)
 
 # The floorplan's grid before the layout, with the slices' current alone
-# and feed points written from that grid
-IR_FLOORPLAN = $(IR_DIR)/floorplan
+# and feed points written from that grid. IR_LOAD=centre puts each
+# slice's current on its centre line instead, as the sign-off run loads a
+# hardened block, and reports the node where that run reads the slice.
+IR_LOAD ?= pins
+IR_FLOORPLAN = $(IR_DIR)/floorplan$(if $(filter-out pins,$(IR_LOAD)),-$(IR_LOAD))
 
 check-ir-floorplan: $(TOP)/2_pdn.odb
 	@mkdir -p $(IR_FLOORPLAN)
 	python3 scripts/feed_points.py $(TOP)/2_pdn.def --out $(IR_FLOORPLAN)/power.toml
 	@$(IR_RUN) --top-def $(TOP)/2_pdn.def $(IR_SLICE_INPUTS) --slices-only --sources $(IR_FLOORPLAN)/power.toml \
-		--out $(IR_FLOORPLAN) > $(IR_FLOORPLAN)/ir.log; status=$$?; cat $(IR_FLOORPLAN)/ir.log; exit $$status
+		--slice-load $(IR_LOAD) --out $(IR_FLOORPLAN) > $(IR_FLOORPLAN)/ir.log; status=$$?; cat $(IR_FLOORPLAN)/ir.log; \
+		exit $$status
 
 check-ir-floorplan-fails: $(TOP)/2_pdn.odb
 	@mkdir -p $(IR_FLOORPLAN)/fails

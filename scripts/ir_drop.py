@@ -594,6 +594,22 @@ def top_solve(args, net, via_defs, sizes, pins, slice_own):
         value, key = per_slice[name]
         rows.append((name, value, key))
     worst_name, worst_pin, worst_key = max(rows, key=lambda row: row[1])
+
+    # With the centre-line load, also the node nearest each slice's
+    # middle, where the sign-off run reads its one terminal per slice
+    if args.slice_load == "centre":
+        middles = {}
+        for name, _, sx, sy, orientation in slices:
+            middle_y = sy + height / 2
+            for key, (owner, _) in slice_loads.items():
+                if owner != name:
+                    continue
+                if name not in middles or abs(key[2] - middle_y) < abs(middles[name][2] - middle_y):
+                    middles[name] = key
+        for name in sorted(middles):
+            key = middles[name]
+            say(f"bfd_top {net}: {name} middle {100 * drop[grid.node_of(*key)] / args.volts:.3f}% at "
+                f"({key[1] / 1000:.3f}, {key[2] / 1000:.3f})")
     cell_drop = [(drop[grid.node_of(*key)], key) for key in cell_loads]
     worst_cell, cell_key = max(cell_drop) if cell_drop else (0.0, (1, 0, 0))
     top_percent = 100 * worst_pin / args.volts
@@ -692,7 +708,8 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--widen", nargs="*", default=[], help="LAYER=FACTOR, a grid change to try")
     parser.add_argument("--slice-load", choices=["pins", "centre"], default="pins",
-                        help="centre: each slice's current on its pins' centre line, for comparison")
+                        help="centre: each slice's current on its pins' centre line, as the sign-off run loads "
+                             "a hardened block, for comparison")
     parser.add_argument("--m8-across", action="store_true", help="a grid change to try")
     parser.add_argument("--out")
     args = parser.parse_args()

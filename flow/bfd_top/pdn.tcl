@@ -15,8 +15,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stacks through M7 and M8 where they cross. The rail vias are one cut
 # wide, as in the slice, to keep clear of the cells' own V1 cuts, and the
 # upper stacks take the cut pitches that the deck's via spacing needs.
-# No M8 runs over the slices, so M9 alone spreads the current there, and
-# its straps are as wide and close as the deck allows (2.0 um, 1.0 apart).
+# The M9 straps are as wide and close as the deck allows (2.0 um, 1.0
+# apart).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
@@ -30,61 +30,86 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Slices: via stacks from the M9 straps down to their M6 supply pins
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells bfd_slice -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch {0.114 0.114} -dont_use_vias {.*widePWR.*} -max_columns 4
+add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch {0.114 0.114} -dont_use_vias {.*widePWR.*} -max_columns $slice_stack_columns
 
 pdngen
 
-# Four columns of slices: M8 straps over the slices, one on each M6 supply
-# pin of the same net and as long as the pin, so that a pad's current
-# spreads east and west over the slices as well as along its M9 strap.
-# Each strap covers its pin and grows away from the other net's pin
-# beside it, to stay under the width at which the deck's wide spacing
-# applies. The via stacks from M9 to the pins already land on these
-# straps where the M9 straps cross them.
-if {$slice_m8_straps} {
-    set block [ord::get_db_block]
-    set m8 [[ord::get_db_tech] findLayer M8]
-    set m6 [[ord::get_db_tech] findLayer M6]
-    set grow [expr {round($slice_m8_grow * [$block getDbUnitsPerMicron])}]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "bfd_slice"} continue
-        set transform [$inst getTransform]
-        set bands {}
-        foreach net {VDD VSS} {
-            foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
-                foreach box [$mpin getGeometry] {
-                    if {[$box getTechLayer] ne $m6} continue
-                    set rect [$box getBox]
-                    $transform apply $rect
-                    lappend bands [list $net [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-                }
-            }
-        }
-        foreach band $bands {
-            lassign $band net x1 y1 x2 y2
-            set above Inf
-            set below Inf
-            foreach other $bands {
-                lassign $other other_net ox1 oy1 ox2 oy2
-                if {$other_net eq $net} continue
-                if {$oy1 >= $y2} {
-                    set above [expr {min($above, $oy1 - $y2)}]
-                }
-                if {$oy2 <= $y1} {
-                    set below [expr {min($below, $y1 - $oy2)}]
-                }
-            }
-            if {$above < $below} {
-                set y1 [expr {$y1 - $grow}]
-            } else {
-                set y2 [expr {$y2 + $grow}]
-            }
-            set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-            odb::dbSBox_create $wire $m8 $x1 $y1 $x2 $y2 STRIPE
-            incr count
+# M8 straps over the slices, in the free bands between their M6 pin
+# pairs and of alternate nets, so that a pad's current spreads east and
+# west over the slices as well as along its M9 strap. Each is as wide as
+# the deck allows and keeps 1.0 um from the pins, because the deck asks
+# for 1.0 um between long M8 edges (M8.S.8) and the via stacks on the
+# pins carry M8 pads. Straps over the pins themselves would stand 0.096
+# um apart. Each strap takes a via array at every M9 strap of its net.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set m6 [[ord::get_db_tech] findLayer M6]
+set m8 [[ord::get_db_tech] findLayer M8]
+set m9 [[ord::get_db_tech] findLayer M9]
+set band_width [expr {round($slice_m8_width * $units)}]
+set band_space [expr {round($slice_m8_space * $units)}]
+set band_via [$block findVia $slice_m8_via]
+if {$band_via eq "NULL"} {
+    error "no via $slice_m8_via in the grid"
+}
+
+# Find the M9 straps of each net
+foreach net {VDD VSS} {
+    set m9_straps($net) {}
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+            lappend m9_straps($net) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    puts "flow: $count M8 straps over the slices' supply pins"
 }
+
+set straps 0
+set vias 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bfd_slice"} continue
+    set transform [$inst getTransform]
+
+    # Collect the slice's M6 pins in the top's coordinates
+    set bands {}
+    foreach net {VDD VSS} {
+        foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $m6} continue
+                set rect [$box getBox]
+                $transform apply $rect
+                lappend bands [list [$rect yMin] [$rect yMax] [$rect xMin] [$rect xMax]]
+            }
+        }
+    }
+    set bands [lsort -integer -index 0 $bands]
+
+    # Place a strap in each gap wide enough for it and its spacing
+    set index 0
+    foreach lower [lrange $bands 0 end-1] upper [lrange $bands 1 end] {
+        set gap_low [lindex $lower 1]
+        set gap_high [lindex $upper 0]
+        if {$gap_high - $gap_low < $band_width + 2 * $band_space} continue
+        set net [lindex {VDD VSS} [expr {$index % 2}]]
+        incr index
+        set middle [expr {($gap_low + $gap_high) / 2}]
+        set y1 [expr {$middle - $band_width / 2}]
+        set y2 [expr {$y1 + $band_width}]
+        set x1 [lindex $lower 2]
+        set x2 [lindex $lower 3]
+        set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+        odb::dbSBox_create $wire $m8 $x1 $y1 $x2 $y2 STRIPE
+        incr straps
+        foreach strap $m9_straps($net) {
+            lassign $strap sx1 sy1 sx2 sy2
+            if {$sx1 < $x1 || $sx2 > $x2 || $sy1 > $y1 || $sy2 < $y2} continue
+            odb::dbSBox_create $wire $band_via [expr {($sx1 + $sx2) / 2}] $middle STRIPE
+            incr vias
+        }
+    }
+}
+if {!$straps || !$vias} {
+    error "no M8 strap or no via over the slices"
+}
+puts "flow: $straps M8 straps over the slices, $vias vias to M9"
 flow::save_stage 2_pdn

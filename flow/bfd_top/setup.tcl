@@ -34,11 +34,13 @@ set pin_groups_west {rx_tdata* rx_tkeep* rx_tlast rx_tvalid rx_tready clk rst_n 
 set pin_groups_north {evt_data* evt_valid evt_ready tick}
 set pin_groups_east {scan_en scan_in* scan_out*}
 
-# Grid. With four columns the M8 straps over the slices keep the top's
-# share of the drop within its 2% (runs/top8_grid.rst); each is 0.2 um
-# wider than the 0.288 um pin under it.
-set slice_m8_straps [dict get {6 0 8 1} $::env(FLOW_SLICES)]
-set slice_m8_grow 0.2
+# Grid. M8 straps over the slices keep the top's share of the drop
+# within its 2% under both loads of the slices (runs/top_grid.rst): the
+# current at each slice's M6 pins, and each slice on its centre line.
+set slice_m8_width 2.0
+set slice_m8_space 1.0
+set slice_m8_via via8_9_2000_1600_14_18_114_114
+set slice_stack_columns 4
 
 # Clock. With four columns each slice clock pin waits behind two buffers
 # (runs/top8_outline.rst).
