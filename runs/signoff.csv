@@ -6,8 +6,8 @@ bfd_slice,excepted_endpoints,0
 bfd_slice,exceptions,2
 bfd_slice,hold_slack_ns,0.006044
 bfd_slice,period_ns,1
-bfd_slice,power_mw,42.4092
-bfd_slice,setup_slack_ns,0.005555
+bfd_slice,power_mw,42.41
+bfd_slice,setup_slack_ns,0.005047
 bfd_slice,synth_cells,37445
 bfd_slice,timed_endpoints,46168
 bfd_slice,wire_length_um,524744
@@ -21,7 +21,7 @@ bfd_top,excepted_endpoints,0
 bfd_top,exceptions,2
 bfd_top,hold_slack_ns,0.004197
 bfd_top,period_ns,1
-bfd_top,power_mw,269.151
+bfd_top,power_mw,269.155
 bfd_top,setup_slack_ns,0.027971
 bfd_top,synth_cells,29358
 bfd_top,timed_endpoints,34080
@@ -36,7 +36,7 @@ bfd_top8,excepted_endpoints,0
 bfd_top8,exceptions,2
 bfd_top8,hold_slack_ns,0.001079
 bfd_top8,period_ns,1
-bfd_top8,power_mw,356.914
+bfd_top8,power_mw,356.92
 bfd_top8,setup_slack_ns,0.040439
 bfd_top8,synth_cells,33221
 bfd_top8,timed_endpoints,39230
