@@ -5,8 +5,8 @@ The plan's review gave the findings below, each with a failing case, and the pla
 RTL was written. A second set of cases, found by reading the plan against the requirements, was taken in
 the same way. The change of the receive path to a bound without a queueing exception went through the
 same review before its RTL, and its findings form the third set. The eight-slice configuration of
-release 1.1 had a review of its own, and its findings form the fourth set. The
-last column names the test or run that covers each fix; a fix whose test does not pass yet is listed
+release 1.1 had a review of its own, and its findings form the fourth set. Release 1.1 was then read as a
+block owner's hand-off would be, and those findings form the fifth set. The last column names the test or run that covers each fix; a fix whose test does not pass yet is listed
 under "Open" at the end.
 
 Ordinary operation
@@ -394,6 +394,63 @@ and drop figures were estimated from the released runs, not computed.
      - The stitch of O8-2: 8,509 top flops in 15 chains of 568 and 557, and the scan shift simulation at
        eight slices, which measures every chain against 600 (S8).
 
+Hand-off reading of release 1.1
+-------------------------------
+
+The fifth set came from reading release 1.1 as chip integration would receive it: the README, the flat
+timing, grid and nested-DRC run records, ``signoff/pending``, the routed picture of ``bfd_top8``, the top's
+constraints, the flat timing script and the hand-off constraints. The RTL stayed frozen for these fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Flat timing reads the wrong clock reference for the engine's own ports. F8 reports -22.05 ps setup
+       at SS on 31 ends (``rx_tdata`` into ``u_rx_parse``) and -14.61 ps hold at FF on ``evt_data``. The
+       top's constraints take the register nearest the mean clock arrival, and in the flat netlist that
+       mean takes in the slices' 86,056 registers, about 37 ps later than the engine's own. Chip
+       integration times the engine against the hand-off constraints, whose budgets count from one named
+       register. Shift mode was not searched.
+     - high
+     - The flat sessions read the engine's hand-off constraints of their mode, and search every end of
+       the flat design by class (engine ports, slice ports, inside each slice, engine registers, overall)
+       in both modes at SS and FF. The table fails on any negative slack in any class.
+     - Flat run F9 on the release 1.1 layouts: no negative end in any class of either engine; the old
+       reference gives F8's misses again and 58 more in shift mode. ``make flat-timing-fails`` (CI) with a
+       case of one negative end. Flat run F10 on the release 1.2 layouts.
+   * - G2
+     - Sign-off's drop reads 2.36% (eight slices) and 4.45% (six) against the top's 2.0%, with each
+       slice's current on its centre line, while the own check with the current at the M6 pins passes.
+       The six-slice grid keeps 0.06 points of VSS margin in the own check.
+     - medium
+     - M8 straps of 2.0 um over the slices in the free bands between the pin pairs, of alternate nets,
+       1.0 um or more from the pins, with a via array at every M9 strap of their net, at six and eight
+       slices (grid A). The straps over the pins, which broke the deck's M8 spacing, are gone.
+     - Grid trials GA and GB (``runs/top_grid.rst``): grid A reads 1.825% in sign-off at eight slices, and
+       0.640% / 1.230% in the own check on the floorplan. Whole sign-off runs R11 and R12.
+   * - G3
+     - The slice's via pads on the SRAM supply bars (120 x 96 nm) are legal only with the bar under them.
+       Sign-off draws the bar at the slice, not inside a hardened slice at the top, which gives 16,708
+       (eight slices) and 12,995 (six) ``M4.W.3`` markers.
+     - medium
+     - The slice draws each supply bar again as an M4 strip of its net, exactly over the bar, at its
+       final stage. Netlist, placement and routing stay as released.
+     - DEF comparison D2 (``runs/drc_nested.rst``): only 1,024 M4 strips inside the SRAM footprints differ.
+       Slice run R10 (SIGNOFF PASS). ``make check-drc-nested`` expects no marker, and refuses the release
+       1.1 report (16,708). Whole runs R11 and R12.
+   * - G4
+     - The eight-slice release bars (``--release``) were run before its record rows existed, and failed on
+       ``record`` too.
+     - low
+     - The release runs of all three levels follow their record rows.
+     - Release runs R13 to R15 (``runs/release.rst``).
+
 Not checked in the review
 -------------------------
 
@@ -407,12 +464,10 @@ Open
 * L3-3: MPLS frames whose packet ends in beat 3 reach 200 receives per 1,000 cycles under a flood, below
   the 240 that the workload's frames reach. This is a stated limit of the specification and was not
   measured.
-* The top's drop is open in sign-off: run R6 reads 4.45% (VDD) and 4.42% (VSS) against 2.0% with each
-  slice's current entering the grid at the slice's centre line. The own check with each slice's current at
-  its pins (run I1) passes with 1.55% and 1.94%, and the row stands in ``signoff/pending`` as a ``tool:`` row.
-* The eight-slice engine's drop and DRC are open in sign-off for the same two reasons as the six-slice
-  engine's (run R7: 2.36% and 2.35% at the slices' centre lines, and 16,708 M4.W.3 markers, all inside
-  nested SRAMs). Both stand as ``tool:`` rows, with the own checks passing.
+* The eight-slice engine's hold margin is +1.1 ps at FF (R11), the same as at release 1.1.
+
+Closed at release 1.2: the top's drop in sign-off at both configurations (G2, 1.825% and 1.805%) and the
+nested ``M4.W.3`` markers (G3), so both engines' ``tool:`` rows are gone.
 
 Closed since the first full pass: B1's hold buffers (389 hold cells a slice in run R5, chains stitched in
 clock-gate groups), L5 (engine bench ``+test=basic``), the spine height (40.50 um, runs SP1 to SP3), S4

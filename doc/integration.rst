@@ -7,7 +7,11 @@ dispatch spine, and serves 1,536 sessions. The kit is ASAP7 and the core clock r
 at the ports is specified in the *Syros-BFD interface specification*, and the floorplan, clocking and budgets
 are derived in the *Syros-BFD implementation plan*.
 
-The figures in these notes come from the runs below, all on the same routed layouts of both levels.
+The figures in these notes come from the runs below. Release 1.2 changed the slice's metal over its SRAM
+supply bars and the engine's M8 straps over the slices, and nothing else in either layout: the slice's
+netlist, placement, routing and views are release 1.1's, and the engine's timing figures came out the same.
+Runs R10 to R12 and F10 are on the release 1.2 layouts; the older runs give figures that these did not
+change.
 
 .. list-table::
    :header-rows: 1
@@ -24,13 +28,20 @@ The figures in these notes come from the runs below, all on the same routed layo
      - flat timing of both engines against the reference of their hand-off constraints, every path searched
    * - I1
      - the engine's own static drop check (``make check-ir``)
+   * - R10, R12
+     - the slice's and the six-slice engine's whole sign-off runs at release 1.2
+   * - R11
+     - the eight-slice engine's whole sign-off run at release 1.2
+   * - F10
+     - the flat timing of F9 on the release 1.2 layouts
+   * - I2
+     - the engine's own static drop check on the layout of R12
 
 The clock figures of the slice come from ``make clock-report`` on the same routed slice.
 
-The slice is signed off. Its run R5 ends in SIGNOFF PASS, with +5.6 ps of setup slack at SS and +6.0 ps of
-hold slack at FF. The engine is not signed off. Its run R6 ends in SIGNOFF OPEN and passes every check but
-``drc`` and ``ir``, whose misses stand in ``signoff/pending`` as ``tool:`` rows (see Known limits and open
-items). Its setup slack is +28.0 ps at SS and its hold slack +4.2 ps at FF *(estimate)*.
+The slice and the engine are signed off. The slice's run R10 ends in SIGNOFF PASS, with +5.0 ps of setup
+slack at SS and +6.0 ps of hold slack at FF. The engine's run R12 ends in SIGNOFF PASS, with +28.0 ps of
+setup slack at SS and +4.2 ps of hold slack at FF *(estimate)*.
 
 Figures marked *(estimate)* rest on the SRAMs' typical-only views or on the slice abstract. The kit's SRAMs
 have a typical view only, which serves the slow and fast corners with a 10% derate, and the engine's own
@@ -253,9 +264,10 @@ wide and 5.4 um apart, running east to west across the core (x = 1.08 to 215.136
 has M5 straps every 2.7 um and M1 rails, and M5 straps over its SRAMs that reach the SRAMs' M4 supply bars.
 
 The engine carries the supply on M8 and M9. Its M9 straps run north to south over the whole die, 2.0 um
-wide, every 6.0 um for each net. Its M8 straps, 1.6 um wide every 10 um, run only over the west region and
-the spine, because M8 is not used over the slices. Where an M9 strap crosses a slice pin of the same net, a
-via stack of up to four cut columns reaches down through M7 to M6. You must feed the engine where the chip's
+wide, every 6.0 um for each net. Its M8 straps run east to west, 1.6 um wide every 10 um over the west
+region and the spine, and 2.0 um wide over the slices, one in each free band between two pairs of slice
+pins, of alternate nets, with a via array at every M9 strap of the same net. Where an M9 strap crosses a
+slice pin of the same net, a via stack of up to four cut columns reaches down through M7 to M6. You must feed the engine where the chip's
 grid meets its M9 straps, under 16 um pads 50 um apart for each rail. The feed points of the sign-off run
 are generated from the routed engine (``make top-power``).
 
@@ -272,8 +284,8 @@ are generated from the routed engine (``make top-power``).
      - 60.58 mA *(estimate)*
      - R5, I1
    * - Engine power on the workload (``+test=workload``)
-     - 269.15 mW *(estimate)*, six slices at 42.41 mW and 14.70 mW in the engine's own cells
-     - R6
+     - 269.16 mW *(estimate)*, six slices at 42.41 mW and 14.70 mW in the engine's own cells
+     - R12
    * - Engine current at 0.70 V, for each rail
      - 384.50 mA *(estimate)*, of which 20.99 mA in the engine's own cells
      - I1
@@ -289,38 +301,37 @@ levels add.
    :header-rows: 1
 
    * - Rail
-     - Slice's own, R5 (limit 1.0%)
-     - Feed points to slice pins, R6 (limit 2.0%)
-     - Feed points to slice pins, I1 (limit 2.0%)
-     - Slice's own, I1
-     - Total, I1 (limit 3.0%)
+     - Slice's own, R10 (limit 1.0%)
+     - Feed points to slice pins, R12 (limit 2.0%)
+     - Feed points to slice pins, I2 (limit 2.0%)
+     - Slice's own, I2
+     - Total, I2 (limit 3.0%)
    * - VDD
      - 0.416%
-     - 4.449% at ``g_slice[1]``
-     - 1.547% at ``g_slice[4]``
+     - 1.805% at ``g_slice[1]``
+     - 0.656% at ``g_slice[5]``
      - 0.439%
-     - 1.986%
+     - 1.096%
    * - VSS
      - 0.459%
-     - 4.420% at ``g_slice[3]``
-     - 1.937% at ``g_slice[0]``
+     - 1.801% at ``g_slice[2]``
+     - 1.195% at ``g_slice[2]``
      - 0.481%
-     - 2.418%
+     - 1.676%
 
 Every figure in the table is an estimate, because the SRAMs' power comes from their typical view and the
-engine sees each slice by its abstract. The drop at the engine's own cells is 1.074% (VDD) and 1.387% (VSS)
-in I1.
+engine sees each slice by its abstract. I2 is ``make check-ir`` on the layout of R12. The drop at the
+engine's own cells is 1.066% (VDD) and 1.385% (VSS) in I2.
 
-The two engine figures differ in how each slice draws its current. R6 loads each slice as one terminal at
-its centre, so its 60.58 mA enters the engine's grid along one line of nodes there, and the worst drop lies
-at those nodes. I1 first solves the slice alone with its M6 pins held at the supply, and then draws each
-slice's current from the engine's grid at the 2,166 pin points of each rail, as the slice's own grid draws
-it. Both read the same grid, the same feed points (1,561 for VDD and 1,350 for VSS) and the same sheet
-resistances, with M8 and M9 taken at M7's 0.401 ohm a square. On an earlier layout the same solver, with
-each slice loaded at its centre line as sign-off loads it, read somewhat more than sign-off (run record
-*Top IR drop with the slices' current at their pins*, section Results), so the difference comes from the
-load and not from the solver. On the slice alone the two solvers agree within 0.03 points. I1 passes on
-both rails, and R6 does not.
+The two engine figures differ in how each slice draws its current. R12 loads each slice on its centre line
+and reads one terminal at mid-height, so its 60.58 mA enters the engine's grid along one line of nodes. I2
+first solves the slice alone with its M6 pins held at the supply, and then draws each slice's current from
+the engine's grid at the 2,166 pin points of each rail, as the slice's own grid draws it. Both read the same
+grid, the same feed points (1,561 for VDD and 1,350 for VSS) and the same sheet resistances, with M8 and
+M9 taken at M7's 0.401 ohm a square. The project's solver with the centre-line load
+(``make check-ir-floorplan IR_LOAD=centre``) reads within 0.2 points of sign-off at each slice's middle (run
+record *Top grid under both drop models*). Release 1.1 read 4.45% in sign-off on a grid without M8 over the
+slices. Both pass in release 1.2.
 
 Clocking
 --------
@@ -745,7 +756,8 @@ Its views are named after the configuration, ``build/handoff/bfd_top8/bfd_top8.g
      - every slice chain starts and ends on a plain top register beside its column; chains of at most
        569 flops (run S8)
    * - Grid
-     - M8 straps over each slice's M6 supply pins, the M8 and M9 mesh elsewhere as at six slices
+     - as at six slices: 2.0 um M8 straps over the slices between their pin pairs, the M8 and M9 mesh
+       elsewhere
 
 Flat slack per instance. Flat timing (F8, ``runs/flat_timing.rst``) of the routed eight-slice engine with
 the slice's parasitics in every instance finds every slice port path at least 24.2 ps better than the
@@ -816,10 +828,10 @@ class of path in the flat design has positive slack. F8 had read these ports up 
 and 14.61 ps short of hold, because it counted their budgets from the mean clock arrival of all registers,
 the slices' included.
 
-The drop. The project's drop check (run G8, ``runs/top8_grid.rst``) reads, on the routed engine with each
-slice's current at its pins, a top share of 0.846% (VDD) and 1.389% (VSS) against 2.0%, and totals of
-1.286% and 1.871% against 3.0%. The feed points are the chip's 50 um pads from the south-west corner, as at
-six slices, written from the routed grid into ``signoff/bfd_top8_power.toml``.
+The drop. Sign-off's ``ir`` (R11) reads 1.825% (VDD) and 1.800% (VSS) against 2.0%, and the project's drop
+check, on the routed engine with each slice's current at its pins, reads a top share of 0.640% (VDD) and
+1.230% (VSS), and totals of 1.079% and 1.711% against 3.0%. The feed points are the chip's 50 um pads from
+the south-west corner, as at six slices, written from the routed grid into ``signoff/bfd_top8_power.toml``.
 
 Known limits. The eight-slice engine has 8 x 37,445 + 33,229 = 332,789 cells at synthesis, against the
 requirement's estimate of about 206,000. The slice's receive figure for MPLS frames completing in beat 3
@@ -831,16 +843,14 @@ Known limits and open items
 
 The items below are known and stay open in this hand-off.
 
-* Two misses of the engine's run R6 come from the way the sign-off command reads a hardened block inside
-  another. Each stands in ``signoff/pending`` as a ``tool:`` row, with a check of the project's own beside
-  it.
-* ``bfd_top:drc:rule/M4.W.3``. R6 reports 12,995 markers of this rule. Each is one side of a via pad of the
-  slice grid on the M4 supply bar of one of the 42 SRAMs nested in the slices. Sign-off draws those bars
-  from the SRAMs' LEF only at the slice level, where the bar merges with the pad and R5's ``drc`` passes.
-  ``make check-drc-nested`` holds all 12,995 markers inside an SRAM footprint and finds none outside.
-* ``bfd_top:ir:drop/*``. R6 reads 4.45% (VDD) and 4.42% (VSS) against 2.0%, because it loads each slice at
-  its centre. ``make check-ir`` (I1) draws each slice's current at its pins and passes with 1.55% and
-  1.94%, as given in Powering it.
+* Release 1.1 had two misses of the engine's sign-off, ``M4.W.3`` markers on the via pads of the slice
+  grid over the nested SRAMs' supply bars, and the drop with each slice loaded on its centre line (4.45%).
+  Release 1.2 closes both: the slice draws each bar as an M4 strip of its own, and the engine has M8 straps
+  over the slices. R12 reads 1.805% (VDD) and 1.801% (VSS) against 2.0%, and ``make check-ir``, with each
+  slice's current at its pins, reads a top share of 0.656% and 1.195%.
+* The kit's SRAM views put some signal pins 24 nm from the end of a supply bar, under the deck's 40 nm
+  (``M4.S.2``). The slice's strips keep 40 nm from them, but a slice run whose DRC windows fall on the
+  views' own bars there would flag them.
 * The engine has more cells than the requirement's estimate, and a flatter outline. R5 and R6 count
   6 x 37,445 + 29,358 = 254,028 cells at synthesis and 6 x 42,581 + 40,163 = 295,649 placed, against about
   206,000. Six slices come nearest that total, and they give three columns with the spine between two rows,

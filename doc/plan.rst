@@ -495,22 +495,27 @@ nearest VSS pad row and column (review finding E3).
 The eight-slice top's grid is therefore derived from the slices' M6 pins. The slice's pins are 27 for
 each net, 0.288 um high and 5.4 um apart, and the two nets' pins lie 0.384 um apart in pairs. In the
 south row (R0) their centres stand at y = 2.673 + 5.4 k um (VSS) and 3.057 + 5.4 k um (VDD), k from 0 to
-26, and in the north row (MX) the order of each pair turns, at y = 338.31 - 2.673 - 5.4 k um (VSS) and
-338.31 - 3.057 - 5.4 k um (VDD). Over each pin the top puts an M8 strap of the same net, as long as the
-pin, which covers it and grows 0.2 um away from the other net's pin beside it. At 0.488 um the straps stay
-under the 0.5 um at which the deck's wide spacing applies, and the pair's straps keep the pins' 0.096 um
-gap. The via stacks from the M9 straps down to the pins land on these straps where they cross, so every
-pin keeps its stacks, and a pad's current now spreads east and west over the slices on M8 as well as along
-its M9 strap. The grid stage writes them from the pins that it finds on each placed slice, so both row
-orientations follow from the slice's abstract.
+26, and in the north row (MX) the order of each pair turns. Between two pairs lies a free band of
+4.728 um. Release 1.1 put an M8 strap of 0.488 um over each pin, which left the pair's straps 0.096 um
+apart, and the deck flags that gap (``M8.S.6``, ``M8.S.8``, run record *Top grid under both drop models*).
 
-On the floorplan's grid, with the slices' current alone, the own check reads 0.846% (VDD) and 1.389%
-(VSS) to the slice pins, against 1.534% and 1.942% on the released grid (run G8 in
-``runs/top8_grid.rst``), and it refuses the same grid without the stacks over one slice. Pads that
-straddle the die's east and north edges were tried as extra feed points and moved the worst VSS pin only
-from ``g_slice[6]`` to ``g_slice[0]`` at the same 1.94%, so the feed points stay on the chip's 50 um pad
-grid from the south-west corner, written again from the routed grid by ``make top8-power``. The six-slice
-top keeps its released grid.
+Since release 1.2 both engines take the same rule. Each free band holds one M8 strap of 2.0 um, the deck's
+largest M8 width, centred in the band and so 1.364 um from the pins and their via stacks on both sides,
+because the deck wants 1.0 um between long M8 edges. The straps alternate between the nets from band to
+band, 26 to a slice, and each has a via array of 14 x 18 cuts at every M9 strap of its net that crosses it.
+The via stacks from the M9 straps down to the pins keep four cut columns. A pad's current then spreads east
+and west over the slices on M8 as well as along its M9 strap. The grid stage writes the straps from the
+pins that it finds on each placed slice, so both row orientations follow from the slice's abstract.
+
+On the floorplan's grid, with the slices' current alone, the own check reads 0.640% (VDD) and 1.230%
+(VSS) to the slice pins at eight slices and 0.656% and 1.195% at six, and sign-off's ``ir``, with each
+slice on its centre line, reads 1.825% and 1.805% (run GA in ``runs/top_grid.rst``), against 2.36% and
+4.45% on the grids of release 1.1. A grid with 16 cut columns in each via stack read 1.50% in sign-off but
+moved the eight-slice layout's timing 86 ps, and was not taken (run GB). The own check refuses the grid
+without the stacks over one slice. Pads that straddle the die's east and north edges were tried as extra
+feed points at release 1.1 and moved the worst VSS pin only from ``g_slice[6]`` to ``g_slice[0]`` (run G8
+in ``runs/top8_grid.rst``), so the feed points stay on the chip's 50 um pad grid from the south-west
+corner, written again from the routed grid by ``make top-power``.
 
 Chain counts
 ~~~~~~~~~~~~

@@ -355,8 +355,83 @@ fill. A dash is a figure that the stage does not give.
      - as C2
      - ``release.rst``
 
+   * - GA
+     - top, 8 and 6 slices
+     - grid A: 2.0 um M8 straps over the slices between their pin pairs, judged on the floorplan and by
+       sign-off's ``ir`` and ``slack`` on the routed layouts
+     - +40.4 / +28.0
+     - 0
+     - +1.1 / +4.2
+     - none
+     - \-
+     - sign-off ``ir`` 1.825% / 1.805%, own check VSS 1.230% / 1.195%
+     - ``top_grid.rst``
+   * - GB
+     - top, 8 and 6 slices
+     - grid B: grid A with 16-column via stacks to the slice pins, not taken
+     - -45.7 / +25.4
+     - \-
+     - +3.9 / +4.2
+     - none
+     - \-
+     - sign-off ``ir`` 1.502% / 1.503%; the eight-slice layout misses setup on ``evt_ready``
+     - ``top_grid.rst``
+   * - D2
+     - slice
+     - the SRAM supply bars drawn as M4 strips of the slice, at its final stage; DEF comparison with release
+       1.1 and the nested-DRC check on R9's report
+     - as R5
+     - 0
+     - as R5
+     - none
+     - R9's 16,708 ``M4.W.3`` refused by ``make check-drc-nested``
+     - components, pins and signal nets equal; 1,024 M4 strips added inside the SRAMs
+     - ``drc_nested.rst``
+   * - R10
+     - slice
+     - whole sign-off on the final strips, then ``--record``: SIGNOFF PASS
+     - +5.0
+     - 0
+     - +6.0
+     - none
+     - none judged
+     - 37,445 synthesized, 42,581 placed
+     - ``drc_nested.rst``
+   * - R11a
+     - top, 8 slices
+     - whole sign-off, grid A, strips exactly over the bars: fails ``drc`` on 206 ``M4.S.2`` at SRAM pins
+     - +40.4
+     - 0
+     - +1.1
+     - none
+     - 206 M4.S.2, all inside SRAMs
+     - as R9
+     - ``drc_nested.rst``
+   * - R11, R12
+     - top, 8 and 6 slices
+     - whole sign-off with ``--record``, grid A, strips clear of level pins: SIGNOFF PASS; R11 shows 203
+       ``M4.S.3`` inside SRAMs, a rule that sign-off does not judge
+     - +40.4 / +28.0
+     - 0
+     - +1.1 / +4.2
+     - none
+     - none judged
+     - 33,221 / 29,358 synthesized
+     - ``release.rst``
+   * - F10
+     - flat, 6 and 8 slices
+     - F9's method on the release 1.2 layouts
+     - +22.39 / +38.69 (the engines' own input ports)
+     - 0
+     - +5.46 / +4.74
+     - \-
+     - \-
+     - no negative slack in any class; slice port paths as F4 and F8
+     - ``flat_timing.rst``
+
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
-placed databases of runs R5 and R6, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from their
-routed databases; ``bfd_top8_placed.png`` and ``bfd_top8_routed.png`` by ``make TOP_CONFIG=bfd_top8
-run-images`` from the layout of R7 and C2. Figures marked "own extraction" come from the flow's extraction with the
+placed databases, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from the routed databases;
+``bfd_top8_placed.png`` and ``bfd_top8_routed.png`` by ``make TOP_CONFIG=bfd_top8 run-images``. They were
+made again from the layouts of release 1.2 and came out byte for byte equal to those of release 1.1, since
+they draw cells and signal wires and not the supply grid, which is all that release 1.2 changed. Figures marked "own extraction" come from the flow's extraction with the
 kit's rules; the others are sign-off's.

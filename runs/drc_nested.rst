@@ -1,5 +1,5 @@
-Top M4.W.3 markers on the nested SRAMs (D1)
-===========================================
+Top M4.W.3 markers on the nested SRAMs (D1, D2)
+===============================================
 
 Each slice holds seven SRAMs. Their supply pins are M4 bars 0.096 um high across the macro, every
 0.384 um, and the slice's SRAM grid reaches them from M5 straps through V4 vias. Each of those vias lands
@@ -94,3 +94,65 @@ SRAM lie in no window of the slice's run, and 100 positions lie only in a window
 those were not seen at the slice level. They are the same pad on the same kind of bar as the positions
 that were seen. The kit's SRAMs have no layout, so whether a real macro's M4 would merge with the pads in
 the same way is not known.
+
+D2: the supply bars as the slice's own metal
+--------------------------------------------
+
+D1 left every marker to the black box: the pad is legal only with the SRAM's LEF bar under it, and a level
+that reads the slice as a hardened block never draws that bar. The slice's final stage
+(``flow/bfd_slice/final.tcl``) now draws each supply bar of each SRAM again as an M4 strip of the bar's net,
+over the bar: 1,024 strips in the slice. Merged with the strip, each pad is as long as the bar at any level.
+The strips lie under the SRAM's own M4 obstruction, where no wire of the slice runs.
+
+The first strips matched the bars exactly. The eight-slice engine's whole sign-off on them (run R11a) had no
+``M4.W.3`` marker left, but 206 of ``M4.S.2`` (40 nm between M4 shapes), all inside SRAM footprints:
+
+.. code-block:: text
+
+   fail rule/M4.S.2: 206 of 'Min. horizontal spacing between M4 : 40nm' at (932.57, 310.41) in bfd_top, ...
+
+The kit's SRAM views put some signal pins level with a bar and 24 nm from its end (``wd_in[23]`` of
+``fakeram_256x64`` at x = 0 to 0.024 um, level with the VDD bar that starts at 0.048 um). At the top, the
+slice's wire to such a pin ends 24 nm from the strip. Each strip therefore starts 40 nm from any signal pin
+level with its end: 204 of the 1,024 strips were drawn 16 nm shorter at that end.
+
+The whole runs of both engines on those strips (R11 and R12) ended in SIGNOFF PASS, with no ``M4.W.3`` and
+no ``M4.S.2`` marker left. R11's report held 203 markers of ``M4.S.3`` (40 nm tip to tip on adjacent
+tracks) inside the SRAM footprints, where R9's held none. Sign-off does not judge that rule, because stock
+blocks break it too, but the markers are the strips' own: a pin on the track beside a strip ends 24 nm from
+it. Each strip therefore ends 40 nm from any signal pin level with its end or on the track beside it. In
+the layout of release 1.2, 406 of the 1,024 strips are 16 nm shorter at that end, the rest are as long as
+their bars, and every pad still lies on its strip. The release runs R13 to R15 are on these strips.
+
+Drawn at the grid stage instead, the same strips moved the placement: the final DEF then differed in
+53,024 component lines and in the count of nets (44,704 against 44,720), so the strips were moved to the
+final stage, after routing.
+
+``scripts/def_compare.py`` compares the slice's final DEF with release 1.1's, line by line outside
+``SPECIALNETS``, and shape by shape inside it. It fails on any other difference, on a removed supply shape
+and on an added one outside the SRAM footprints or on another layer. ``make def-compare-fails``, which CI
+runs, shows it refusing a case with a moved cell and a strip that runs out of its macro. On the slice of
+release 1.1 (commit ``943f9ec``, rebuilt byte for byte to its GDS) against this one::
+
+    make check-slice-def-change REFERENCE_DEF=<release 1.1>/bfd_slice/final.def
+
+.. code-block:: text
+
+   def compare: components, pins and signal nets equal (1301469 lines)
+   def compare: supply shapes: 0 removed, 1024 added, 1024 of them M4 inside the 7 macro footprints
+   def compare: PASS only supply metal inside the macros differs
+
+The netlist, placement and routing are the released ones. The slice's Liberty views and abstract came out
+byte for byte equal to release 1.1's (equal SHA-256 to the inputs of run R9). Its whole sign-off run R10,
+on the shortened strips, ended in SIGNOFF PASS, and every figure but the setup slack equals the recorded one: setup moved from
++5.6 ps to +5.0 ps at SS, on the same ``evs_ready`` path. The strips are the only change in the layout, so
+the 0.5 ps come from them through sign-off's extraction; which wire they couple to was not traced. The new figure was recorded (``signoff run signoff/bfd_slice.toml --record --only slack``).
+
+``make check-drc-nested`` now expects no marker of ``M4.W.3`` at all, inside an SRAM or not. Run on the
+report of R9, from the release 1.1 slice, it fails:
+
+.. code-block:: text
+
+   black boxes: 8 slices, 56 SRAM footprints
+   black boxes: 16708 markers of M4.W.3 inside the SRAMs, 0 outside
+   FAIL M4.W.3 marker at (554.016, 263.718) lies inside an SRAM

@@ -519,3 +519,39 @@ Not checked in F9:
 * the rest of ``make handoff``. Only the hand-off SDCs of both engines and the slice's Liberty views that
   they need were written from these layouts.
 * the whole of ``make ci``. Of its checks only ``make flat-timing-fails`` was run.
+
+F10: the release 1.2 layouts
+----------------------------
+
+F10 ran F9's method on the layouts of release 1.2 (the slice of R10, the engines of R11 and R12): ``make
+handoff``, ``make flat-timing`` and ``make flat-timing-budget1``, each for both engines. The slice's netlist,
+routing and parasitics are release 1.1's, and every figure below equals F9's. Both tables passed at both
+engines:
+
+.. code-block:: text
+
+   flat: every slice port path within 20 ps of the slice's own slack
+   flat: no negative slack in any class of 8 instances, in 4 cases of mode and corner
+   flat: every slice port path within 20 ps of the slice's own slack
+   flat: no negative slack in any class of 6 instances, in 4 cases of mode and corner
+
+.. list-table:: Worst slack by class over both modes and corners (F10), ps
+   :header-rows: 1
+
+   * - Class
+     - Eight slices, setup / hold
+     - Six slices, setup / hold
+   * - Engine ports
+     - +38.69 / +4.74
+     - +22.39 / +13.51
+   * - Engine registers
+     - +85.57 / +5.31
+     - +87.65 / +5.47
+   * - Inside each slice
+     - +42.13 / +5.46
+     - +42.13 / +5.46
+   * - Least slice port margin over the slice alone
+     - +24.2 (``g_slice[1]`` transmit)
+     - -2.6 (``g_slice[3]`` credit, hold FF)
+
+The least margin per instance is the same under budget version 1. Not checked in F10: as in F9.

@@ -1,6 +1,75 @@
 Release runs
 ============
 
+Release 1.2: sign-off runs R10 to R15 and run C3
+------------------------------------------------
+
+Release 1.2 changed the slice's metal over its SRAM supply bars (run record *Top M4.W.3 markers on the
+nested SRAMs*, section D2), the engines' M8 straps over the slices (run record *Top grid under both drop
+models*) and the flat timing's reference (run record *Flat timing of the engine*, sections F9 and F10). The
+RTL is release 1.1's.
+
+Whole runs and record rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R10 ran ``signoff run signoff/bfd_slice.toml --record -j 7`` whole on the slice with its final strips.
+It ended in SIGNOFF PASS with 29 checks passed. The slice's setup slack had moved from +5.555 ps to
++5.047 ps with the first strips, and that figure was recorded; the others equal release 1.1's.
+
+Runs R11 and R12 ran ``signoff run signoff/bfd_top8.toml --record -j 7`` and the same for ``bfd_top``
+whole, side by side, on grid A with the strips of the second form (clear of the pins level with their
+ends). Both ended in SIGNOFF PASS, with ``ir`` and ``drc`` passing while their ``tool:`` rows still stood,
+and the sign-off command noted for each row that nothing failed under it. The four rows were then removed
+from ``signoff/pending``.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 972 s
+           note: nothing fails under the pending row bfd_top8:ir:drop/* in signoff 1.6d: remove the row if its fault is mended
+   PASS  drc          3 of 3 items passed, 3239 s
+           note: the deck ran on 680 of the die's 3400 windows; --seed draws others
+           note: nothing fails under the pending row bfd_top8:drc:rule/M4.W.3 in signoff 1.6d: remove the row if its fault is mended
+   SIGNOFF PASS bfd_top8: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS bfd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Figures of R10 to R12 against release 1.1 (C2, R9)
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Eight-slice engine
+     - Six-slice engine
+   * - Setup at SS
+     - +5.0 ps (+5.6)
+     - +40.4 ps (the same)
+     - +28.0 ps (the same)
+   * - Hold at FF
+     - +6.0 ps (the same)
+     - +1.1 ps (the same)
+     - +4.2 ps (the same)
+   * - Power on the workload
+     - 42.41 mW
+     - 356.92 mW (356.91)
+     - 269.16 mW (269.15)
+   * - Drop, worst slice in sign-off's ``ir``
+     - 0.46%
+     - 1.825% (2.36%, open)
+     - 1.805% (4.45%, open)
+   * - ``drc``
+     - pass
+     - pass (16,708 ``M4.W.3``, open)
+     - pass (12,995 ``M4.W.3``, open)
+   * - Mutants caught, own bench alone
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+
+R11's report held 203 markers of ``M4.S.3`` inside the SRAM footprints, in a rule that sign-off does not
+judge because stock blocks break it too. The strips were shortened once more (section D2), and R10 is on
+that final form. The engines' layouts did not change with it, only their GDS, which takes each slice from
+the slice's GDS.
+
+
 Release 1.1: run C2, make signoff from a clean checkout
 --------------------------------------------------------
 
