@@ -428,6 +428,16 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - no negative slack in any class; slice port paths as F4 and F8
      - ``flat_timing.rst``
+   * - R13 to R15
+     - slice, top 6 and 8 slices
+     - ``--release`` whole on the final layouts, after the record rows: SIGNOFF PASS at all three
+     - +5.0 / +28.0 / +40.4
+     - 0
+     - +6.0 / +4.2 / +1.1
+     - none
+     - none judged
+     - as R10 to R12
+     - ``release.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from the routed databases;

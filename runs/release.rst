@@ -69,6 +69,27 @@ judge because stock blocks break it too. The strips were shortened once more (se
 that final form. The engines' layouts did not change with it, only their GDS, which takes each slice from
 the slice's GDS.
 
+Release bars
+~~~~~~~~~~~~
+
+After the record rows were committed (commit ``3b4a6d6``), runs R13 to R15 ran ``signoff run ... --release``
+whole on the final layouts of the slice and both engines, side by side and beside run C3, each with its own
+``--out``. The engines' layouts are those of R11 and R12 (equal final DEFs); their GDS files take the slice's
+final strips. All three passed at the release bars, ``record`` included:
+
+.. code-block:: text
+
+   SIGNOFF PASS bfd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bfd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bfd_top8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their figures equal R10 to R12: setup +5.0, +28.0 and +40.4 ps, hold +6.0, +4.2 and +1.1 ps, drop 0.46%,
+1.805% and 1.825%, no judged DRC marker. ``drc`` took 4,043 s (six slices) and 6,185 s (eight) under the
+shared load. With the design's own bench alone, the six-slice engine's mutants were 28 of 30 and 20 of 20
+and the eight-slice engine's 30 of 30 and 19 of 20, and the engines' coverage 98.9% of lines and 98.6% of
+branches. Excerpts are in ``runs/signoff_bfd_slice.txt``, ``runs/signoff_bfd_top.txt`` and
+``runs/signoff_bfd_top8.txt``.
+
 
 Release 1.1: run C2, make signoff from a clean checkout
 --------------------------------------------------------
