@@ -438,6 +438,17 @@ fill. A dash is a figure that the stage does not give.
      - none judged
      - as R10 to R12
      - ``release.rst``
+   * - C3
+     - all
+     - ``make signoff`` from a clean checkout of ``3b4a6d6``: 44 of 44 steps passed in 142 minutes, beside
+       R13 to R15
+     - as R13 to R15
+     - 0
+     - as R13 to R15
+     - none
+     - none judged
+     - GDS of all three byte for byte equal to R13 to R15
+     - ``release.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from the routed databases;

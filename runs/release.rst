@@ -90,6 +90,27 @@ and the eight-slice engine's 30 of 30 and 19 of 20, and the engines' coverage 98
 branches. Excerpts are in ``runs/signoff_bfd_slice.txt``, ``runs/signoff_bfd_top.txt`` and
 ``runs/signoff_bfd_top8.txt``.
 
+Run C3, make signoff from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run C3 cloned commit ``3b4a6d6`` into an empty folder beside the project's locked limits and ran ``make
+signoff`` once (``SIGNOFF_JOBS=8``, ``FLOW_THREADS=8``), beside the release runs R13 to R15 and, at its end,
+the CI run below, so its wall time is longer than a run alone would take. It rebuilt the slice and both
+engines from the RTL to GDS, ran ``signoff`` on each, then each engine's flat timing, the project's checks
+on their bad inputs and the hand-off views. It took 141 minutes 41 seconds and ended with ``44 passed, 0
+failed``. The three GDS files came out byte for byte equal to those of R13 to R15:
+
+.. code-block:: text
+
+   SIGNOFF PASS bfd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bfd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bfd_top8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   44 passed, 0 failed
+
+CI (``.ci/run`` with an empty ``HOME``) ran on a clean clone of the tag ``release-1.2`` (commit
+``0431da2``) beside the end of C3 and ended with ``29 passed, 0 failed`` in 19 minutes 34 seconds. The
+commits after the tag change this record and nothing else.
+
 
 Release 1.1: run C2, make signoff from a clean checkout
 --------------------------------------------------------
