@@ -30,6 +30,15 @@ if {[info exists ::env(SYNTH_DEFINES)]} {
     }
 }
 read_rtl {*}$options {*}$::env(SYNTH_FILES)
+
+# Keep every module for the area breakdown, with the logic optimized
+# across their borders and each cell then grouped into its module. The
+# netlist and register record are still written flat, their names led by
+# the module's path.
+set keep_hierarchy [expr {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)}]
+if {$keep_hierarchy} {
+    set_keep_hierarchy -all -across
+}
 link_design $top
 
 # Constraints in the flow's own mode
@@ -42,5 +51,11 @@ report_results
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
-write_register_record $out/registers.tsv
-write_netlist $out/synth.v
+if {$keep_hierarchy} {
+    report_cell_usage > $out/cells_by_module.txt
+    write_register_record -flat $out/registers.tsv
+    write_netlist -flat -paths $out/synth.v
+} else {
+    write_register_record $out/registers.tsv
+    write_netlist $out/synth.v
+}
