@@ -235,4 +235,5 @@ clean-top:
 
 include scripts/handoff.mk
 include scripts/checks.mk
+include scripts/area.mk
 include scripts/ir.mk

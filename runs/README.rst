@@ -449,6 +449,16 @@ fill. A dash is a figure that the stage does not give.
      - none judged
      - GDS of all three byte for byte equal to R13 to R15
      - ``release.rst``
+   * - B0
+     - slice, top 8 and 6 slices
+     - breakdown by unit and by layout stage of C3's layouts (``make area``), the baseline of release 1.3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 37,445 / 33,221 / 29,358 synthesized, 42,581 / 48,237 / 40,163 placed
+     - ``area.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from the routed databases;

@@ -75,6 +75,7 @@ check check-channels-fails make check-channels-fails
 check flat-timing-fails make flat-timing-fails
 check def-compare-fails make def-compare-fails
 check verdict-fails make verdict-fails
+check area-fails make area-fails
 
 # collect the sign-off checks
 for level in bfd_slice bfd_top bfd_top8; do

@@ -1,0 +1,506 @@
+Area by unit, baseline B0
+=========================
+
+Release 1.3 takes out cells that no function needs, and every RTL or layout change that follows is judged
+against this breakdown of release 1.2's layouts (baseline B0). It was made with ``make area
+AREA_BUILD=<release 1.2 build>/flow AREA_LABEL=B0``, once with ``TOP_CONFIG=bfd_top8`` and once with
+``TOP_CONFIG=bfd_top``, on the synthesized netlists, register records and stage DEFs of the slice and both
+engines that run C3 built. The generator ``scripts/area_breakdown.py`` writes one text report and one TSV
+for each level to ``build/flow/area/``. Each later attempt (A1, A2, A3) is read the same way and adds one
+column to the tables below.
+
+Method
+------
+
+A unit is a module instance of the RTL, such as ``u_tx_build.u_fifo`` or ``u_tx_merge.g_column[2].u_node``.
+The generator reads the unit tree from the RTL itself. Clock gates and SRAMs are counted in the unit that
+instances their wrapper.
+
+* Registers are taken from the register record of synthesis, row by row, so each register has exactly
+  one unit.
+* The flat netlist gives a combinational cell no unit. Each gate is given to the unit of the registers,
+  clock gates and SRAM inputs in its fan-out. Where the fan-out reaches several units, the gate goes to
+  their deepest common unit, and to the row "shared by units" when only the level itself holds them all.
+  Gates that drive only output ports, or only slice pins at the top, have rows of their own.
+* Area is the synthesis area of each master, from the cell report of the same run. Macros (SRAMs in the
+  slice, slices in the top) are left out of every row and given once below the table.
+* Layout cells are found by comparing the instance sets of synthesis and of each stage DEF, from
+  ``3_scan`` to ``9_eco`` and ``final``. The kind follows from the instance name that the stage gives
+  (``input12``, ``rebuffer301``, ``clkbuf_leaf_7_clk``, ``hold55``, ``remap9``), and a cell whose master
+  changes under its own name is resized. Threshold swaps, drive changes and function changes are counted
+  apart, and the scan swap is not counted as a resize. The region is taken from the cell's final
+  position, or for a removed cell from its last placed one.
+
+The generator refuses any input it cannot attribute: an unknown module in the netlist, a unit that the
+RTL does not hold, a line of the netlist or register record it cannot read, a layout cell whose name fits
+no kind, and a missing file. ``make area-fails`` shows each refusal on the small inputs in
+``tests/cases/``, and it is one of the checks of ``make ci``.
+
+``make area-hierarchy`` checks the attribution. It synthesizes both levels again with every module kept,
+the logic optimized across their borders and each cell then grouped into its module, and reads the
+result with the same generator. On the release 1.2 RTL (with ``TOP_CONFIG=bfd_top8`` and the slice's
+release 1.2 Liberty view) it gave the same 37,452 and 33,229 instances as the flat runs, and the same
+cells, registers and area in every unit of both levels.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Extent
+   * - Slice
+     - pin band
+     - from the top of the tallest macro column (A, 97.92 um) plus the 2.0 um macro halo to the north
+       edge, y at least 99.92 um
+   * - Slice
+     - macro channels
+     - below the band, between the columns: x 34.33 to 61.18, 94.62 to 121.55 and 154.99 to 181.87 um
+   * - Slice
+     - rest
+     - below the band, over the shorter columns B, C and D and in the core margins
+   * - Top
+     - west region
+     - the fences of the receive side, the transmit output stage and the event queue, x below 92.31 um
+   * - Top
+     - record bank
+     - the bank's fences (two half banks at eight slices, one bank at six)
+   * - Top
+     - transmit nodes
+     - the fences of the four column nodes of the transmit merge
+   * - Top
+     - spine
+     - the rest of the band between the slice rows (y 147.88 to 190.43 um at eight slices), with the event
+       nodes and the slice chain ends
+   * - Top
+     - rest
+     - the channels between slice columns and the slices' halo
+
+The top's fences are read from the REGIONS of its stage DEFs. The slice has none, so its regions follow
+from the SRAM placement in the DEF, the SRAM sizes of the kit's LEF and the halo of the slice settings.
+
+Slice at synthesis
+------------------
+
+The slice has 37,445 standard cells, the README's figure, beside its 7 SRAMs (37,452 instances in the
+netlist). Cell areas add up to 5,933.5 um2, and the SRAMs to 8,680.1 um2. Synthesis removed 2,099
+registers of the RTL as unused, and these are in no row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers (B0)
+     - Area, um2 (B0)
+     - Cells B0
+   * - ``u_cfg``
+     - 2,686
+     - 1,187.3
+     - 6,168
+   * - ``u_tx_build.u_fifo``
+     - 2,623
+     - 1,027.4
+     - 4,801
+   * - ``u_tx_build``
+     - 683
+     - 604.0
+     - 4,528
+   * - ``u_wheel``
+     - 810
+     - 592.0
+     - 4,304
+   * - ``u_rx_in``
+     - 1,055
+     - 548.2
+     - 3,589
+   * - ``u_rx_update``
+     - 758
+     - 499.8
+     - 3,266
+   * - ``u_expiry``
+     - 594
+     - 445.8
+     - 2,895
+   * - ``u_tx_build.u_sum``
+     - 241
+     - 300.4
+     - 2,220
+   * - ``u_tx_build.u_queue``
+     - 681
+     - 203.7
+     - 744
+   * - ``u_rx_in.u_lookup``
+     - 279
+     - 109.2
+     - 684
+   * - ``u_state_port``
+     - 229
+     - 114.7
+     - 676
+   * - ``u_evt``
+     - 115
+     - 73.9
+     - 449
+   * - ``bfd_slice`` itself (reset and tick registers)
+     - 3
+     - 1.0
+     - 5
+   * - shared by units
+     - 0
+     - 211.5
+     - 2,808
+   * - to output ports only
+     - 0
+     - 14.5
+     - 308
+   * - Breakdown total
+     - 10,757
+     - 5,933.5
+     - 37,445
+   * - Netlist total, without SRAMs
+     - 10,757
+     - 5,933.5
+     - 37,445
+
+The transmit fill ``u_tx_build.u_fill`` has no registers of its own, so its gates are counted in
+``u_tx_build``, whose registers they feed. The shared row is mostly the receive and expiry paths that
+read the state word: 846 gates feed both ``u_expiry`` and ``u_rx_update``, and 470 more also feed
+``u_state_port``. Then follow ``u_cfg`` with ``u_tx_build`` (289) and ``u_cfg`` with ``u_wheel`` (269).
+
+Eight-slice top at synthesis
+----------------------------
+
+The top's own logic has 33,221 standard cells and 4,929.6 um2 beside its 8 slices. The README's 33,229
+counts the slice instances too. Synthesis removed 134 registers of the RTL as unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers (B0)
+     - Area, um2 (B0)
+     - Cells B0
+   * - ``u_rx_parse``
+     - 1,617
+     - 975.3
+     - 6,534
+   * - ``u_tx_merge.u_out``
+     - 1,448
+     - 718.1
+     - 3,953
+   * - ``u_rec_bank``
+     - 1,016
+     - 493.0
+     - 3,398
+   * - ``u_cfg_parse``
+     - 982
+     - 531.7
+     - 3,375
+   * - ``u_evt_queue``
+     - 718
+     - 398.0
+     - 2,801
+   * - ``u_tx_merge.g_column[0].u_node``
+     - 621
+     - 360.5
+     - 2,278
+   * - ``u_tx_merge.g_column[1].u_node``
+     - 621
+     - 354.1
+     - 2,287
+   * - ``u_tx_merge.g_column[2].u_node``
+     - 621
+     - 352.5
+     - 2,247
+   * - ``u_tx_merge.g_column[3].u_node``
+     - 620
+     - 336.6
+     - 2,214
+   * - ``u_tx_merge`` (shared by its nodes)
+     - 0
+     - 38.0
+     - 868
+   * - ``u_rx_hash``
+     - 242
+     - 145.0
+     - 748
+   * - ``bfd_top`` itself (slice chain ends, reset and tick)
+     - 307
+     - 116.6
+     - 617
+   * - shared by units
+     - 0
+     - 76.4
+     - 1,278
+   * - to output ports only
+     - 0
+     - 26.7
+     - 458
+   * - to slice pins only
+     - 0
+     - 7.2
+     - 165
+   * - Breakdown total
+     - 8,813
+     - 4,929.6
+     - 33,221
+   * - Netlist total, without slices
+     - 8,813
+     - 4,929.6
+     - 33,221
+
+Most shared gates lie between the receive side's units: ``u_cfg_parse`` with ``u_rx_hash`` (421), with
+``u_rx_hash`` and ``u_rx_parse`` (280) and with ``u_rx_parse`` (247), and ``u_rec_bank`` with ``u_rx_hash``
+(223). Each pair of neighbouring column nodes shares about 290 gates, counted in ``u_tx_merge``.
+
+The six-slice top has 29,358 own cells, 7,593 registers and 4,338.4 um2 at synthesis, with three column
+nodes of 2,227 to 2,284 cells.
+
+Largest register groups
+-----------------------
+
+A group is a register name with its indices replaced by ``[*]``, summed over generate copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice group
+     - Registers
+     - Eight-slice top group
+     - Registers
+   * - ``u_tx_build.u_fifo.g_entry[*].value``
+     - 2,096
+     - ``u_tx_merge.g_column[*].u_node.main_beat``
+     - 1,172
+   * - ``u_cfg.g_profile[*].entry``
+     - 1,920
+     - ``u_tx_merge.g_column[*].u_node.skid_beat``
+     - 1,172
+   * - ``u_rx_in.entry_data``
+     - 768
+     - ``u_evt_queue.queue_item[*]``
+     - 512
+   * - ``u_tx_build.u_queue.g_entry[*].value``
+     - 672
+     - ``u_rx_parse.queue[*]``
+     - 442
+   * - ``u_cfg.counter``
+     - 256
+     - ``u_cfg_parse.counter[*]``
+     - 384
+   * - ``u_tx_build.beat_data``
+     - 256
+     - ``u_tx_merge.u_out.chain_head``
+     - 293
+   * - ``u_tx_build.tail_word``
+     - 256
+     - ``u_tx_merge.u_out.chain_skid``
+     - 293
+   * - ``u_tx_build.u_fifo.txs_data``
+     - 256
+     - ``u_tx_merge.u_out.main_beat``
+     - 289
+   * - ``u_wheel.pend_word``
+     - 256
+     - ``u_tx_merge.u_out.skid_beat``
+     - 289
+   * - ``u_wheel.scan_word``
+     - 256
+     - ``u_tx_merge.u_out.local_frame``
+     - 272
+
+Layout additions
+----------------
+
+Placement adds 5,136 cells to the slice (37,445 synthesized, 42,581 placed) and 15,016 to the eight-slice
+top (33,221 and 48,237). These are the placed counts of the README, without taps, fill and decap. The
+table gives the change from synthesis to the final DEF by kind. A resized cell keeps its count and is
+listed for step 4, since resizing can grow the area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Slice B0
+     - Eight-slice top B0
+     - Six-slice top B0
+   * - repair buffers
+     - 3,163
+     - 12,554
+     - 8,301
+   * - clock buffers
+     - 1,076
+     - 661
+     - 429
+   * - port buffers
+     - 538
+     - 815
+     - 835
+   * - hold cells
+     - 410
+     - 844
+     - 1,018
+   * - rebuilt logic
+     - 395
+     - 603
+     - 607
+   * - scan port gates
+     - 0
+     - 24
+     - 28
+   * - tie cells
+     - 7
+     - 2
+     - 1
+   * - removed synthesized cells
+     - -453
+     - -487
+     - -414
+   * - Net added
+     - 5,136
+     - 15,016
+     - 10,805
+   * - resized, drive
+     - 1,514
+     - 1,614
+     - 1,211
+   * - resized, threshold only
+     - 3,589
+     - 3,148
+     - 2,673
+   * - resized, other function
+     - 1
+     - 10
+     - 8
+   * - taps
+     - 3,153
+     - 13,828
+     - 10,667
+   * - fill
+     - 23,189
+     - 36,424
+     - 29,470
+   * - decap
+     - 51,377
+     - 237,230
+     - 188,937
+
+Of the eight-slice top's repair buffers, 12,588 are put in by the timing-driven global placement (4_global),
+and detailed placement then removes 3,068 of them and adds 3,034 more. The slice's global placement adds
+2,705. Hold repair puts 342 cells into the slice at the clock tree stage, 60 after routing and 8 in the
+ECO. The top's clock buffers include its 16 slice clock delay buffers.
+
+Slice by region (B0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Pin band
+     - Macro channels
+     - Rest
+   * - repair buffers
+     - 1,054
+     - 1,488
+     - 621
+   * - clock buffers
+     - 460
+     - 426
+     - 190
+   * - port buffers
+     - 538
+     - 0
+     - 0
+   * - hold cells
+     - 333
+     - 34
+     - 43
+   * - rebuilt logic
+     - 159
+     - 89
+     - 147
+   * - removed
+     - 155
+     - 87
+     - 109
+   * - resized, drive
+     - 540
+     - 653
+     - 321
+
+The slice's removed cells include 102 that global placement took out before they had a position. Its 7
+tie cells (1 in the band, 6 in the channels) are left out of this table.
+
+Eight-slice top by region (B0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - West region
+     - Record bank
+     - Transmit nodes
+     - Spine
+     - Rest
+   * - repair buffers
+     - 1,574
+     - 1,408
+     - 3,456
+     - 6,075
+     - 41
+   * - clock buffers
+     - 318
+     - 76
+     - 170
+     - 97
+     - 0
+   * - port buffers
+     - 595
+     - 0
+     - 0
+     - 220
+     - 0
+   * - hold cells
+     - 670
+     - 1
+     - 46
+     - 127
+     - 0
+   * - rebuilt logic
+     - 192
+     - 40
+     - 267
+     - 96
+     - 8
+   * - removed
+     - 139
+     - 37
+     - 238
+     - 66
+     - 7
+   * - resized, drive
+     - 653
+     - 364
+     - 370
+     - 216
+     - 11
+
+Repair buffers in the spine and the transmit nodes, 9,531 together, are the largest addition of the
+eight-slice engine, ahead of all that the slice adds. The spine's port buffers are those of the east-edge
+scan ports, and its 24 scan port gates are not shown.
+
+What the breakdown leaves out
+-----------------------------
+
+* The unit of a gate follows the fan-out rule above. A different rule, such as the fan-in, would move the
+  shared gates, and a purely combinational module has no row.
+* Areas are given at synthesis only. The layout rows are counts, and a resize's change of area is not
+  measured.
+* The per-stage tables of the text reports count a cell that is resized again, or added and removed at
+  a later stage, at each stage. The kind tables above compare synthesis with the final DEF alone.
+* The region is that of the cell's origin, which decides it for a cell on a region's edge.
+* The six-slice top was read with the same rules, and only its totals are given here.
+* Timing was not read, so the breakdown says nothing about which cells a path needs.
+* ``make area-fails`` was run on its own and passes. ``make ci`` was not run with it.
