@@ -872,8 +872,9 @@ The items below are known and stay open in this hand-off.
 * Two of the six-slice engine's 30 mutants survive its benches in C2 (28 of 30 caught): a session index
   bit in the record buffer of ``g_slice[4].u_slice`` stuck at 1, and an inverted clock at the gate of one
   transmit FIFO entry in a slice. At eight slices the one survivor of the control draw is ``head_take`` of
-  a record buffer stuck at 0 (19 of 20). Entries 1 to 3 of the record buffer never hold an item under the
-  sender's rules (implementation plan, Record buffer).
+  a record buffer stuck at 0 (19 of 20). These draws are of release 1.2, whose record buffer had entries 1
+  to 3 that no item reached under the sender's rules. Release 1.3 keeps only the head (implementation
+  plan, Record buffer).
 * The power figures are the typical corner's, from activity without cell delays, so glitch power is left
   out. Electromigration was not checked.
 * The sign-off DRC deck runs on a sample of windows, 66 of the slice's 330 in R5 and 524 of the engine's

@@ -163,7 +163,8 @@ per transfer.
 
 The record bus has no ready. The spine sends an item to a slice only while it holds a
 credit for that slice, and the slice returns credits on ``crd_return`` (see
-`Record credits`_). The slice must keep all items it receives.
+`Record credits`_). While the sender keeps the rules given there, the slice keeps every
+item it receives.
 
 ``tick`` is a one-cycle pulse. A pulse that lasts n cycles counts as n ticks.
 
@@ -580,7 +581,9 @@ Index  Name                     Reset  Meaning
 1      ``wheel_error``          0      1 once the wheel backlog has reached 32. A write
                                        clears it
 2      ``rx_records``           0      records that hit in the lookup
-3      ``lookup_misses``        0      records that missed in the lookup
+3      ``lookup_misses``        0      records that missed in the lookup, and items
+                                       dropped at a full record buffer (see `Record
+                                       credits`_)
 4      ``rx_ignored``           0      records of a session with ``enable`` 0 or in
                                        AdminDown
 5      ``tx_frames``            0      control frames sent on ``txs_``
@@ -709,10 +712,10 @@ Behaviour
 
 A slice processes the items it receives in a pipeline of seven register stages, named
 after the edges that load them. R1 captures the item at the slice pins. R2 reads both
-hash ways, and R3 registers the lookup result, after which the item enters the 4-entry
-record buffer or passes straight on. R4 reads the session's state word, R5 registers it
-with the agreed interval, R6 registers the detect-time product and the next state, and R7
-writes the state word back. The timer wheel wakes sessions for transmit and detect
+hash ways, and R3 registers the lookup result, after which the item enters the one-entry
+record buffer. R4 reads the session's state word, R5 registers it with the agreed
+interval, R6 registers the detect-time product and the next state, and R7 writes the
+state word back. The timer wheel wakes sessions for transmit and detect
 expiry, and these expiries share the single port of the state memory with the receives.
 
 Session set-up
@@ -865,7 +868,7 @@ loading slots in order, never skipping one.
 A session is re-armed into slot c by setting its bit there, and its state word records
 c in ``armed_slot``. A re-arm is in flight from the edge that decides it, R7 of an issue
 or E3 of an expiry, until it reaches the wheel. An issue's re-arm enters the wheel's
-4-entry re-arm queue on its R7. An expiry's re-arm enters it when its write buffer
+3-entry re-arm queue on its R7. An expiry's re-arm enters it when its write buffer
 writes or is released (see `The state port`_), which can be the edge of a receive's own
 re-arm, so at most two re-arms enter per cycle. A re-arm is never lost. Two re-arms to
 one slot both set their bits. The wheel loads no slot while it offers a wake, nor from
@@ -1008,7 +1011,8 @@ The state memory of a slice has one port, which serves one access per edge. Ever
 that reaches the slice pins at R1 *issues* at R4 = R1 + 3, and the issue owns two edges
 of the port, R4 to read the state word and R7 = R4 + 3 to write it. All items issue this
 way, including configuration items that do not touch the state memory. Only an item that
-is dropped at R3 (a lookup miss or ``rec_op`` 3) does not issue. An issue never waits.
+is dropped at R3 (a lookup miss, ``rec_op`` 3, or an item that finds the record buffer full
+after a rule break of its sender) does not issue. An issue never waits.
 The sender's rules in `Record credits`_ keep the items at least 4 edges apart, bring an
 event entry with each item and keep the response path free for a configuration item, and
 the expiries yield to the issues.
@@ -1034,8 +1038,8 @@ The second rule places any issue that reads after an expiry at or after that exp
 E3, and the third lets the write buffer take the result at E3. Issues do not wait for the
 re-arm queue. Issues add at most one re-arm every 4 edges, expiries read only while at
 most one re-arm waits, and the wheel serves each queued re-arm in at most 3 cycles after
-a slot load or WHEEL read of one cycle (see `Timer wheel`_), so the queue holds at most 3
-of its 4 entries.
+a slot load or WHEEL read of one cycle (see `Timer wheel`_), so the queue never holds
+more than its 3 entries.
 While records
 arrive every 4 cycles, an expiry reads on the R5 edge of each issue and its buffer writes
 on the R6 edge of the next issue, so the slice completes one receive and one expiry every
@@ -1278,8 +1282,18 @@ With these rules each item issues at R1 + 3 (see `The state port`_). The spacing
 it the issue slot, and its credit gives it an event entry. Rule 3 keeps the response path
 free, because a configuration item keeps its credit until its response has been taken.
 Room in the timer wheel's re-arm queue needs no credit, because the expiries yield to
-the issues. The 4-entry record buffer is kept as margin, and in normal operation it holds
-an item only from R3 to R4.
+the issues. The record buffer holds one item from its R3 up to and including the edge of
+its issue, and under these rules it holds each item only from R3 to R4.
+
+A sender that breaks rule 2 or 3 can make an item wait in the buffer. An item whose
+lookup result arrives while the buffer holds an item, on any edge up to and including
+that item's issue, is dropped at its R3 in the same way as a record that misses. It does not issue, its event
+reservation is released on the edge after R3, and it is counted in ``lookup_misses`` and
+not in ``rx_records``. A dropped configuration item frees its credit at its R3 and gets
+no response. A hash item (tables 4 to 6) has already made its hash read and write at R2
+and R3, and an item of any other table changes nothing. A dropped record's credit was
+already freed at its R1. A rule break therefore never keeps a credit, and the spine gets
+all 4 credits of the slice back.
 
 The spine keeps rule 2 for all slices together, and rules 1 and 3 through the beats that
 it accepts (see `Latency`_). Because it accepts a configuration frame only while it holds

@@ -93,6 +93,23 @@ section. It replaced queueing in the slice, because on the frozen RTL the latenc
 cycles from the slice pins to write-back with the record buffer filled, and a record whose session had an
 expiry in flight could wait 5 cycles more, against the 7 cycles that the requirements allow.
 
+Event queue
+~~~~~~~~~~~
+
+The top's event queue in ``evt_queue`` holds 32 events of 16 bits. Its size is not set by a bound on
+the slices' events. While ``evt_ready`` is high, the stage of column 0 delivers at most one event per
+cycle and the queue passes one per cycle to ``evt_``, so it holds at most one event, and 2 entries would
+keep the rate. While ``evt_ready`` is low, the queue fills to its depth whatever the slices do, because a
+slice frees an entry of its 8-entry FIFO as each event moves into the top and can then return a credit.
+The slices' own bound (4 credits, 2 items in flight and the expiries that find a free entry) limits only
+what waits in each slice.
+
+The depth is therefore the number of state changes that the engine absorbs with ``evt_ready`` low
+before the slices' FIFOs fill and ``rx_tready`` falls, and the engine bench's ``order`` test depends on
+it. That test fills the queue with 32 events of slices 2 to 7 and then gives every slice 8 more, which
+wait in the slices. Runs of it with 16, 24, 28, 29 and 30 entries ended with events out of order or a
+receive stream that never drained, and with 31 it passed. The queue keeps its 32 entries.
+
 Slice units
 -----------
 
@@ -102,7 +119,7 @@ Slice units
    * - Unit
      - Function
    * - ``sl_rx_in``
-     - Pin registers, the 4-entry record buffer after the lookup, credit return
+     - Pin registers, the one-entry record buffer after the lookup and its drop path, credit return
    * - ``sl_lookup``
      - Reads both hash ways on arrival and compares, executes the hash configuration items
    * - ``sl_rx_update``
@@ -125,7 +142,7 @@ The receive pipeline in the slice counts edges from R1, the edge that captures t
 pins. R2 reads both hash ways, R3 registers the hit and the session index, R4 reads the state word, R5
 registers it with the agreed interval, R6 registers the detect-time product and the next state, and R7
 writes the state word back. An item issues at R4 = R1 + 3 without waiting and owns its R4 read and R7
-write, and the 4-entry record buffer stays as margin. An expiry reads in a cycle that no issue owns and
+write, so the record buffer holds it only from R3 to R4. An expiry reads in a cycle that no issue owns and
 that is not one of the two cycles before an issue, decides at E3, two cycles after its read or three
 when it waits for a receive of the same session, and parks its result in a one-entry write buffer that
 writes in the next free cycle. A receive of the same session
@@ -138,24 +155,15 @@ miss its slot. One receive and one expiry complete every 4 cycles.
 Record buffer
 ~~~~~~~~~~~~~
 
-The record buffer in ``sl_rx_in`` sits between the lookup and the state port. It has four entries of
-202 bits (the operation, the session and the 192-bit item) and a 3-bit count. Each lookup result is
-written into the first free entry at its R3, and the entries shift toward entry 0 as the head issues.
+The record buffer in ``sl_rx_in`` sits between the lookup and the state port. It is a single entry, the
+head, of 202 bits (the operation, the session and the 192-bit item) with a valid bit, and it drives the
+issue directly from its registers. A lookup result is loaded into the head at its R3 when the head is
+empty. The head keeps an issued item until R5, because it also serves as the R4 register of the
+operation, the session and the item, which ``sl_state_port`` passes on as ``r4_op``, ``r4_session`` and
+``r4_data``. The valid bit falls at the issue, so a result that arrives on the issue edge finds the head
+full.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Entry
-     - Purpose
-     - Occupancy under the sender's rules
-   * - 0
-     - The head. It holds each item from its R3 to its R4 and drives the issue.
-     - one item, for one cycle
-   * - 1 to 3
-     - Margin for a sender that breaks its rules, so that items queue instead of being lost
-     - none, and not written after a reset
-
-The bound follows from the three rules of the sender in the interface specification, section Record
+One entry is enough under the three rules of the sender in the interface specification, section Record
 credits. An item issues at its R4 when the head is valid, the memory clear is done, the previous issue
 was at least 4 edges earlier and, for a configuration item, the previous response has been taken. Rule 1
 keeps items off the pins until the slice returns its first credit, which it does only after the clear.
@@ -163,29 +171,71 @@ Rule 2 keeps items at least 4 edges apart, so when the item ahead issued at its 
 met. Rule 3 sends a configuration item only while the sender holds all 4 credits, and the credit of the
 configuration item ahead comes back only after its response has been taken, so the response register is
 free. By induction from the reset every item issues at R3 + 1, and the next result arrives at least 3
-edges after the buffer has emptied. The count therefore stays at 1 or below, every result is written into
-entry 0, and entries 1 to 3 keep whatever they held at power-up or after scan. That value moves into
-entry 0 only as the head issues, while the empty head drives nothing but the address of the idle state
-memory. No port can observe the bits of entries 1 to 3, which is why mutants in them survive.
+edges after the head has emptied, at R5 + 2 of the item ahead or later.
 
-These checks hold the bound in simulation:
+A sender that breaks rule 2 or 3 can make a result arrive while the head still holds the item ahead,
+because that item waits for its issue or issues on that edge. The result then goes to the drop path of a
+lookup miss instead of a queue, so that no credit is ever stranded:
 
-* The assertions in ``sl_rx_in`` fire when the sender breaks rule 1, 2 or 3, and the one in
-  ``sl_state_port`` fires when an item waits in the buffer instead of issuing at R1 + 3.
-* ``tests/assertions/record_buffer_bound.sv`` is bound into every ``sl_rx_in`` from outside the RTL. It
-  checks that the buffer holds at most one item and that an item in it issues on the next edge.
-  ``make assert-bound`` runs it over the slice traffic bench, the latency probe, the slice bench and both
-  engine benches.
-* ``make assert-fails`` shows the bound firing on the RTL in ``tests/cases/latency_queued`` and on
-  records sent 3 edges apart.
+.. list-table::
+   :header-rows: 1
 
-The bound is shown in simulation only. No formal proof of it was run.
+   * - What the dropped item holds
+     - How it is given back
+   * - Its event reservation
+     - ``evt_cancel_drop`` on the edge after R3, as for a miss
+   * - A configuration item's credit
+     - Added to the credits held on the edge after R3, because its response never comes
+   * - A record's credit
+     - Already freed at R1
+   * - Its count
+     - ``lookup_misses`` (slice register 3) steps, and ``rx_records`` does not
 
-For an area release you can remove entries 1 to 3, which are 606 flops with their shift and write
-multiplexers, and keep entry 0 with its valid bit as the R3 register. ``DEPTH`` in ``sl_rx_in`` sizes
-both the buffer and the credit count today, so you must keep the count at 4 credits when you split it.
-A sender that broke its rules would then lose items instead of delaying them, and the assertions above
-would still report it in simulation.
+The slice returns the freed credits in the usual way, so the spine's count for the slice goes back to 4
+once the items have passed. The sender loses the dropped items and the responses of dropped
+configuration items, which it can see in ``lookup_misses``. Until release 1.3 entries 1 to 3 held such
+items instead, 606 flops with their shift and write multiplexers that no item reached under the rules,
+and the state port copied the head into R4 registers of its own (202 flops). The credit count is
+``RECORD_CREDITS`` of the package and no longer depends on the buffer's size.
+
+These checks hold the rules in simulation:
+
+* The assertions in ``sl_rx_in`` fire when the sender breaks rule 1, 2 or 3, and on every item dropped
+  at a full head (``record buffer full``). The one in ``sl_state_port`` fires when an item waits in the
+  head instead of issuing at R1 + 3.
+* ``make assert-fails`` shows them firing on stimulus that breaks the rules (``tests/assertions``).
+
+With the first 12 records of the slice traffic bench sent 3 edges apart, 3 records were dropped and the
+bench ended with all 4 credits back. With half of its flood sent as configuration items on any credit, all
+4 credits also came back, and 268 of the 304 responses, because dropped configuration items get none. The
+bound is shown in simulation only. No formal proof of it was run.
+
+Storage bounds
+~~~~~~~~~~~~~~
+
+Three more stores of the slice are sized by a bound that the specification gives, and an assertion or
+a write check holds each bound in every bench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Size
+     - Bound
+     - Held by
+   * - Re-arm queue in ``sl_wheel``
+     - 3 entries of 20 bits
+     - At most 3 re-arms wait (interface specification, section The state port)
+     - The ``re-arm queue overflow`` assertion
+   * - Transmit request queue in ``sl_tx_queue``
+     - 4 entries of 121 bits
+     - The version, the C, A, D and M bits, the length, My Discriminator and the echo interval of a
+       requested packet are constants, so only the session and 113 bits of the packet are stored
+     - An assertion that every request equals the packet rebuilt from the stored fields
+   * - Profile table in ``sl_cfg``
+     - 16 entries of 118 bits
+     - ``tx_ticks`` and ``rx_ticks`` are at most 2^23 - 1, so each is stored in 23 bits
+     - A PROFILE write with bit 23 of either field set is refused with status 4
 
 Memories
 --------

@@ -185,9 +185,10 @@ module sl_cfg
   assign apply_write = apply && write_ok;
 
   // keep the profile table behind one clock gate per entry
+  // The tick fields are stored in 23 bits, because a write with bit 23 set is refused.
   for (genvar p = 0; p < 16; p++) begin : g_profile
     logic         entry_clk;
-    logic [119:0] entry;
+    logic [117:0] entry;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -197,13 +198,13 @@ module sl_cfg
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= command_data[127:8];
+      entry <= {command_data[127:64], command_data[62:40], command_data[38:8]};
     end
 
-    assign profile_tx_us[p]    = entry[119:88];
-    assign profile_rx_us[p]    = entry[87:56];
-    assign profile_tx_ticks[p] = entry[55:32];
-    assign profile_rx_ticks[p] = entry[31:8];
+    assign profile_tx_us[p]    = entry[117:86];
+    assign profile_rx_us[p]    = entry[85:54];
+    assign profile_tx_ticks[p] = {1'b0, entry[53:31]};
+    assign profile_rx_ticks[p] = {1'b0, entry[30:8]};
     assign profile_mult[p]     = entry[7:0];
   end
 

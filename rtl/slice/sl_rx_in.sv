@@ -59,8 +59,6 @@ module sl_rx_in
     end
   end
 
-  localparam int DEPTH = RECORD_CREDITS;
-
   // wait for the memory clear
   logic clear_started;
   logic clear_done;
@@ -130,66 +128,61 @@ module sl_rx_in
   assign result_drop = result_valid && !result_keep;
   assign item_r1     = pin_valid;
 
+  // drop a result that finds the head full
+  // The head keeps an issued item through R4, where it serves as the R4 register, so a result on
+  // the edge of the issue finds it full too. Under the sender's rules the head is always empty
+  // when the next result arrives. A result that finds it full is dropped like a lookup miss, and
+  // a configuration item also frees its credit here, because it will never send a response.
+  logic overflow;
+  logic overflow_config;
+
+  assign overflow = result_keep && head_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_config <= 1'b0;
+    end else begin
+      overflow_config <= overflow && result_op != OP_RECORD;
+    end
+  end
+
   // count the lookup outcomes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_hit  <= 1'b0;
       lookup_miss <= 1'b0;
     end else begin
-      lookup_hit  <= result_keep && result_op == OP_RECORD;
-      lookup_miss <= result_drop && result_op == OP_RECORD;
+      lookup_hit  <= result_keep && result_op == OP_RECORD && !overflow;
+      lookup_miss <= (result_drop && result_op == OP_RECORD) || overflow;
     end
   end
 
-  // track the buffer occupancy
-  // Entry 0 is the head, so the head outputs come straight from registers.
-  logic [2:0] count;
-  logic [2:0] count_next;
-  logic [1:0] write_index;
-
-  assign count_next  = count + {2'd0, result_keep} - {2'd0, head_take};
-  assign write_index = count[1:0] - {1'b0, head_take};
-
+  // hold the head
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count      <= 3'd0;
       head_valid <= 1'b0;
     end else begin
-      count      <= count_next;
-      head_valid <= count_next != 3'd0;
+      head_valid <= head_valid ? !head_take : result_keep;
     end
   end
 
-  // shift out the head and append the result
-  // Every result is written into the first free entry, kept or not, so the hit decision drives only
-  // the count and stays off the enables of the wide data registers.
-  logic [DEPTH-1:0][1:0]   entry_op;
-  logic [DEPTH-1:0][7:0]   entry_session;
-  logic [DEPTH-1:0][191:0] entry_data;
-
+  // load the head
+  // A result is loaded whether it hits or not, so the hit decision stays off the enables of the
+  // wide data registers.
   always_ff @(posedge clk) begin
-    if (head_take) begin
-      entry_op[DEPTH-2:0]      <= entry_op[DEPTH-1:1];
-      entry_session[DEPTH-2:0] <= entry_session[DEPTH-1:1];
-      entry_data[DEPTH-2:0]    <= entry_data[DEPTH-1:1];
-    end
-    if (result_valid) begin
-      entry_op[write_index]      <= result_op;
-      entry_session[write_index] <= result_session;
-      entry_data[write_index]    <= result_data;
+    if (result_valid && !head_valid) begin
+      head_op      <= result_op;
+      head_session <= result_session;
+      head_data    <= result_data;
     end
   end
-
-  assign head_op      = entry_op[0];
-  assign head_session = entry_session[0];
-  assign head_data    = entry_data[0];
 
   // release the reservation of a dropped item
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       evt_cancel_drop <= 1'b0;
     end else begin
-      evt_cancel_drop <= result_drop;
+      evt_cancel_drop <= result_drop || overflow;
     end
   end
 
@@ -202,12 +195,12 @@ module sl_rx_in
   logic [2:0] held_total;
 
   assign free_item      = pin_valid && pin_op != OP_CFG_WRITE && pin_op != OP_CFG_READ;
-  assign held_total     = held + {2'd0, free_item} + {2'd0, free_cfg};
+  assign held_total     = held + {2'd0, free_item} + {2'd0, free_cfg} + {2'd0, overflow_config};
   assign credit_reserve = clear_done && held_total != 3'd0 && evt_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held       <= 3'(DEPTH);
+      held       <= 3'(RECORD_CREDITS);
       crd_return <= 1'b0;
     end else begin
       held       <= held_total - {2'd0, credit_reserve};
@@ -234,7 +227,7 @@ module sl_rx_in
       end
       if (item_config) begin
         cfg_outstanding <= 1'b1;
-      end else if (free_cfg) begin
+      end else if (free_cfg || overflow_config) begin
         cfg_outstanding <= 1'b0;
       end
     end
@@ -245,13 +238,13 @@ module sl_rx_in
     if (rst_n && reset_mark == MARK_DONE) begin
       assert (!head_take || head_valid)
         else $error("head taken from an empty record buffer");
-      assert (!result_keep || count_next <= 3'(DEPTH))
-        else $error("record buffer overflow");
+      assert (!overflow)
+        else $error("record buffer full, item %0d dropped", result_session);
       assert (!(rec_valid && item_gap != 2'd3))
         else $error("record bus items less than 4 edges apart");
       assert (!(item_config && cfg_outstanding))
         else $error("configuration item sent while another one is outstanding");
-      assert (held_total <= 3'(DEPTH))
+      assert (held_total <= 3'(RECORD_CREDITS))
         else $error("more credits held than the sender has");
     end
   end

@@ -201,12 +201,15 @@ module sl_state_port
       r4_late     <= buffer_take && take_load;
       r4_sign     <= take_load ? decide_sign : buffer_base_sign;
       r4_kind     <= head_kind;
-      r4_op       <= head_op;
-      r4_session  <= head_session;
-      r4_data     <= head_data;
       r4_reserved <= 1'b1;
     end
   end
+
+  // pass the buffer head on as the R4 register
+  // The record buffer keeps an issued item until R5, so the item needs no copy of its own here.
+  assign r4_op      = head_op;
+  assign r4_session = head_session;
+  assign r4_data    = head_data;
 
   // take the expiry's word at R5 with the fields that the buffer is still completing
   logic [127:0] forward_word;

@@ -1,6 +1,8 @@
 // Transmit request queue
 
-module sl_tx_queue (
+module sl_tx_queue
+  import bfd_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -26,8 +28,29 @@ module sl_tx_queue (
       reset_mark <= 16'hA5C3;
   end
 
-  localparam int DEPTH = 4;
-  localparam int WIDTH = 8 + 160;
+  localparam int DEPTH  = 4;
+  localparam int FIELDS = 113;
+  localparam int WIDTH  = 8 + FIELDS;
+
+  // keep only the packet fields that vary
+  // The version, the C, A, D and M bits, the length and the echo interval are the same in every
+  // request, so the queue stores none of them and puts them back at its head.
+  function automatic logic [FIELDS-1:0] kept_fields(logic [191:0] packet);
+    return {packet[REC_DIAG_HI:REC_FINAL], packet[REC_MULT_HI:REC_MULT_LO],
+            packet[REC_YOUR_DISC_HI:REC_MIN_RX_LO]};
+  endfunction
+
+  function automatic logic [191:0] whole_packet(logic [FIELDS-1:0] fields);
+    logic [191:0] packet;
+    packet                                 = 192'd0;
+    packet[REC_VERSION_HI:REC_VERSION_LO]  = 3'd1;
+    packet[REC_DIAG_HI:REC_FINAL]          = fields[112:104];
+    packet[REC_CPI]                        = 1'b1;
+    packet[REC_MULT_HI:REC_MULT_LO]        = fields[103:96];
+    packet[REC_LENGTH_HI:REC_LENGTH_LO]    = 8'd24;
+    packet[REC_YOUR_DISC_HI:REC_MIN_RX_LO] = fields[95:0];
+    return packet;
+  endfunction
 
   // count the entries
   logic       push;
@@ -71,7 +94,7 @@ module sl_tx_queue (
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= {txq_session, txq_packet[191:160], txq_packet[127:0]};
+      value <= {txq_session, kept_fields(txq_packet)};
     end
 
     assign entry[i] = value;
@@ -81,8 +104,8 @@ module sl_tx_queue (
   logic [WIDTH-1:0] head_entry;
 
   assign head_entry   = entry[read_pointer];
-  assign head_session = head_entry[167:160];
-  assign head_packet  = {head_entry[159:128], 32'd0, head_entry[127:0]};
+  assign head_session = head_entry[WIDTH-1 -: 8];
+  assign head_packet  = whole_packet(head_entry[FIELDS-1:0]);
 
   // check the handshake
   always_ff @(posedge clk) begin
@@ -91,6 +114,8 @@ module sl_tx_queue (
         else $error("transmit request taken from an empty queue");
       assert (!txq_valid || txq_packet[159:128] == 32'd0)
         else $error("transmit request with a nonzero My Discriminator");
+      assert (!txq_valid || whole_packet(kept_fields(txq_packet)) == txq_packet)
+        else $error("transmit request with a packet field that the queue does not keep");
     end
   end
 

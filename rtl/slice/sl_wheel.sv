@@ -43,7 +43,7 @@ module sl_wheel
   output logic [255:0] wcfg_rdata
 );
 
-  localparam int ARM_DEPTH = 4;
+  localparam int ARM_DEPTH = 3;
 
   typedef enum logic [1:0] {
     ENGINE_IDLE,
