@@ -14,6 +14,9 @@ export FLOW_TREE_OPTIONS = -max_skew 10
 export FLOW_HOLD_OPTIONS = -hold_missed_only
 export FLOW_ECO_OPTIONS = -few_cells
 
+# Settings of the router's own that every stage reads with its database
+export FLOW_STAGE_SETTINGS = tools/repair_settings.tcl
+
 # Simulation and equivalence
 SIM = poppy sim
 EQUIV = tools/equiv.sh
