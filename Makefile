@@ -76,7 +76,8 @@ FLOW_SLICE_VIEWS = $(SLICE)/views
 export FLOW_SLICE_VIEWS
 
 define stage
-$$(LEVEL_DIR_$(1))/$(2).odb: $(3) flow/$(1)/$(4).tcl flow/$(1)/setup.tcl flow/lib.tcl flow/kit.tcl constraints/$(1).sdc
+$$(LEVEL_DIR_$(1))/$(2).odb: $(3) flow/$(1)/$(4).tcl flow/$(1)/setup.tcl flow/lib.tcl flow/kit.tcl constraints/$(1).sdc \
+		$(FLOW_STAGE_SETTINGS)
 	FLOW_RESULTS=$$(LEVEL_DIR_$(1)) FLOW_NETLIST=$$(LEVEL_DIR_$(1))/synth/synth.v \
 	$$(PNR) flow/$(1)/$(4).tcl -log $$(LEVEL_DIR_$(1))/$(2).log > /dev/null 2>&1 \
 		|| (grep -E "^(check|Error)" $$(LEVEL_DIR_$(1))/$(2).log; tail -5 $$(LEVEL_DIR_$(1))/$(2).log; exit 1)

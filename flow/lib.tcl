@@ -81,9 +81,13 @@ proc flow::read_constraints {files} {
     }
 }
 
-# Open the database of the stage before
+# Open the database of the stage before, with the settings of the
+# router's own that the tools' make include names
 proc flow::open_stage {previous} {
     read_db $flow::results/$previous.odb
+    if {[info exists ::env(FLOW_STAGE_SETTINGS)]} {
+        source $flow::root/$::env(FLOW_STAGE_SETTINGS)
+    }
     puts "flow: opened $previous"
 }
 
@@ -484,6 +488,10 @@ proc flow::gate_scan_ports {enable_port chains} {
     }
     set enable [[$enable_buffer findITerm Y] getNet]
 
+    # Open the enable's planned tree to the gates for the time being
+    set held [$enable isDoNotTouch]
+    $enable setDoNotTouch 0
+
     set count 0
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
@@ -557,6 +565,7 @@ proc flow::gate_scan_ports {enable_port chains} {
         $gate setPlacementStatus PLACED
         incr count
     }
+    $enable setDoNotTouch $held
     global_connect
     puts "flow: $count scan ports gated by $enable_port"
 }
@@ -578,4 +587,91 @@ proc flow::keep_port_buffers {} {
         }
     }
     puts "flow: $count port buffers kept"
+}
+
+# Split items {x y ...} into groups of at most size, halving the longer
+# side each time so that every group stays compact
+proc flow::split_groups {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set items [lsort -real -index [expr {$wide ? 0 : 1}] $items]
+    set count [llength $items]
+    set half [expr {$size * int(ceil($count / double($size) / 2.0))}]
+    return [concat [flow::split_groups [lrange $items 0 $half-1] $size] \
+        [flow::split_groups [lrange $items $half end] $size]]
+}
+
+# Build the tree of a slow, wide net by plan: the loads are cut into
+# compact groups of leaf_size, each behind a leaf buffer at its centre,
+# and the leaf buffers into groups of trunk_size behind trunk buffers,
+# until few enough remain for the net's own driver. The leaf nets are
+# kept from repair, which would rebuild them of small cells for their
+# slew alone. The nets above them span the die at the top, so repair
+# still buffers them for their length.
+proc flow::plan_port_tree {port leaf_cell trunk_cell leaf_size trunk_size} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "no net on port $port to plan a tree for"
+    }
+    set net [$bterm getNet]
+
+    # Start behind the port buffer, if there is one
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [$iterm getBBox]
+        lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set loads [llength $items]
+    set masters [list [[ord::get_db] findMaster $leaf_cell] [[ord::get_db] findMaster $trunk_cell]]
+    set size $leaf_size
+    set level 0
+    set cells 0
+    set kept {}
+    while {[llength $items] > $trunk_size || $level == 0} {
+        set master [lindex $masters [expr {$level ? 1 : 0}]]
+        set next {}
+        set index 0
+        foreach group [flow::split_groups $items $size] {
+            set name ${port}_tree_${level}_$index
+            set buffer [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block $name]
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm Y] connect $branch
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list $x $y [$buffer findITerm A]]
+            if {$level == 0} {
+                lappend kept $name
+            }
+            incr index
+            incr cells
+        }
+        set items $next
+        set size $trunk_size
+        incr level
+    }
+    foreach item $items {
+        [lindex $item 2] connect $net
+    }
+    global_connect
+    set_dont_touch [get_nets $kept]
+    puts "flow: $port drives $loads loads through a planned tree of $cells buffers in $level levels"
+    return $cells
 }

@@ -12,7 +12,9 @@ UTILIZATION = (0.45, 0.60)
 # Stacked SRAMs stand eight rows apart, a whole number of M4 tracks
 STACK_GAP_UM = 2.16
 MACRO_HALO_UM = 2.0
-CHANNEL_UM = (25.0, 29.0)
+# Channels are equal and follow from the settings' outline, to within the
+# column positions' snap to two sites
+CHANNEL_TOLERANCE_UM = 0.108
 CHAIN_MAX = 600
 TOP_LAYER = 6
 PIN_ORDER = ["txs_", "rec_", "crd_", "clk", "rst_n", "tick", "evs_", "scan_"]
@@ -123,7 +125,7 @@ def gap(first, second):
     return math.hypot(dx, dy) if dx and dy else max(dx, dy)
 
 
-def check_placement(design, sizes):
+def check_placement(design, sizes, core_width):
     print("check: macros and keep-outs")
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[3] for r in design["rows"]))
@@ -156,10 +158,11 @@ def check_placement(design, sizes):
     else:
         if abs(columns[0][0] - core[0]) > 0.06 or abs(core[2] - columns[-1][1]) > 0.06:
             fault("the SRAM columns are not flush with the west and east core edges")
+        expected = (core_width - sum(right - left for left, right in columns)) / (len(columns) - 1)
         for first, second in zip(columns, columns[1:]):
             channel = second[0] - first[1]
-            if not CHANNEL_UM[0] <= channel <= CHANNEL_UM[1]:
-                fault(f"channel of {channel:.2f} um between columns, target {CHANNEL_UM}")
+            if abs(channel - expected) > CHANNEL_TOLERANCE_UM:
+                fault(f"channel of {channel:.2f} um between columns, the settings' outline gives {expected:.2f} um")
         print(f"check: channels {', '.join(f'{b[0] - a[1]:.2f}' for a, b in zip(columns, columns[1:]))} um")
 
     # Keep-outs round the SRAMs
@@ -290,6 +293,12 @@ def check_settings(path):
         fault(f"macro_halo is below {MACRO_HALO_UM} um")
     if int(values.get("scan_max_length", 0)) > CHAIN_MAX or "scan_max_length" not in values:
         fault(f"scan_max_length is not at most {CHAIN_MAX}")
+    margin = re.search(r"^set core_margin \{([^}]*)\}", text, re.M)
+    if "die_width" not in values or not margin or len(margin.group(1).split()) != 4:
+        fault("the settings give no die_width or no core_margin of four edges")
+        return None
+    _, _, west, east = (float(value) for value in margin.group(1).split())
+    return float(values["die_width"]) - west - east
 
 
 
@@ -314,9 +323,12 @@ def main():
     if not design["components"] or not design["pins"]:
         print("FAIL the DEF holds no components or pins")
         return 1
-    check_settings(arguments.settings)
+    core_width = check_settings(arguments.settings)
+    if core_width is None:
+        print(f"floorplan check: {len(faults)} failed")
+        return 1
     chain_count = len([name for name in design["pins"] if name.startswith("scan_in[")])
-    check_placement(design, sizes)
+    check_placement(design, sizes, core_width)
     check_pins(design)
     check_chains(design, chain_count)
     if faults:

@@ -47,6 +47,20 @@ check-utilization-fails:
 		python3 scripts/start_utilization.py tests/cases/bfd_slice_small_outline.def \
 		--settings flow/bfd_slice/setup.tcl --target $(SLICE_UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE))
 
+# Slice outline at the starting utilization, from the synthesized
+# netlist, with the engines' outlines that follow from it. SLICE_CELLS
+# scales the netlist's cells to a count still to come.
+SLICE_CELLS ?=
+slice-outline: $(SLICE)/synth/synth.v
+	python3 scripts/outline.py $< --settings flow/bfd_slice/setup.tcl $(if $(SLICE_CELLS),--cells $(SLICE_CELLS))
+
+# A slice of 45,000 cells makes both engines larger than their goals
+slice-outline-fails: $(SLICE)/synth/synth.v
+	$(call check_refuses,outline,FAIL the 8-slice die,\
+		python3 scripts/outline.py $< --settings flow/bfd_slice/setup.tcl --cells 45000)
+
+.PHONY: slice-outline slice-outline-fails
+
 # Channels between the top's slice columns
 check-channels:
 	python3 scripts/channel_widths.py $(TOP) --lef $(SLICE_LEF) --limit $(CHANNEL_LIMIT)

@@ -71,6 +71,8 @@ check check-floorplan-fails make check-floorplan-fails
 check check-design-fails make check-design-fails
 check check-slvt-fails make check-slvt-fails
 check check-utilization-fails make check-utilization-fails
+check slice-outline make slice-outline
+check slice-outline-fails make slice-outline-fails
 check check-channels-fails make check-channels-fails
 check flat-timing-fails make flat-timing-fails
 check def-compare-fails make def-compare-fails

@@ -22,7 +22,9 @@ set block_libs [dict create ss $sram_libs ff $sram_libs]
 # 8,882 um2, so the core needs 30,512 um2. At 1.5:1 that is 214.056 x
 # 142.56 um (3964 sites by 528 rows), and the die adds 1.08 um at the west
 # and east edges and 2.16 um (eight rows, a whole number of M4 tracks) at
-# the south and north edges: 216.216 x 146.88 um.
+# the south and north edges: 216.216 x 146.88 um. A new netlist gets its
+# outline from make slice-outline, which derives it the same way and
+# checks the columns, channels, pins and both engines' dies on it.
 set die_width 216.216
 set die_height 146.88
 set core_margin {2.16 2.16 1.08 1.08}
@@ -72,3 +74,8 @@ set clock_layers M4-M6
 set place_density 0.62
 set scan_band 5.4
 set scan_max_length 600
+
+# Scan enable tree. A leaf drives 48 SE pins, about 50 fF with their
+# wire, and a trunk buffer 12 leaves.
+set enable_leaf_size 48
+set enable_trunk_size 12

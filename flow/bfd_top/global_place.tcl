@@ -277,11 +277,28 @@ dict for {fence entry} $regions {
     }
 }
 
-global_placement -density $place_density -timing_driven
+# Keep the placer's repair off the scan enable, whose tree is planned
+# once the cells stand where they will
+set enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+set_dont_touch [get_nets [$enable getName]]
+
+# Place by timing, but leave the netlist to the detailed placement's
+# repair. The spine's long nets get their buffers once, on the legal
+# placement: buffers put in at the placer's rough stages were sized for
+# wires that the cells had not settled on, and the next repair took many
+# of them out again.
+global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
+unset_dont_touch [get_nets [$enable getName]]
 
 # Give every port a buffer of its own, so that the block's edge has a
 # known load and drive
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# Plan the scan enable's tree. It carries no timing in the functional
+# mode and ten cycles in the flow's, so only its slew counts, and wide
+# groups behind strong buffers meet that with under half of the cells
+# that repair gives it.
+flow::plan_port_tree scan_en BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R $enable_leaf_size $enable_trunk_size
 flow::keep_port_buffers
 flow::check_design -stitched 0 -legal 0
 flow::save_stage 4_global

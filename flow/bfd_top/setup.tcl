@@ -58,3 +58,8 @@ set place_density 0.60
 set queue_band 16.2
 set scan_band 5.4
 set scan_max_length 600
+
+# Scan enable tree. A leaf drives 48 SE pins, about 50 fF with their
+# wire, and a trunk buffer 12 leaves.
+set enable_leaf_size 48
+set enable_trunk_size 12
