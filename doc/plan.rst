@@ -204,6 +204,13 @@ These checks hold the rules in simulation:
   at a full head (``record buffer full``). The one in ``sl_state_port`` fires when an item waits in the
   head instead of issuing at R1 + 3.
 * ``make assert-fails`` shows them firing on stimulus that breaks the rules (``tests/assertions``).
+* ``tests/assertions/record_buffer_bound.sv`` is bound into every ``sl_rx_in`` from outside the RTL. It
+  checks that no lookup result arrives while the head holds an item and that an item in the head issues
+  on the next edge. ``make assert-bound`` runs it over the slice traffic bench, the latency probe, the
+  slice bench and both engine benches.
+* ``make assert-close`` runs records 3 edges apart to the end, in the slice traffic bench and from the
+  engine's record bank, and checks that the drops are counted, that the sender gets all 4 credits back
+  and that the next configuration item is answered.
 
 With the first 12 records of the slice traffic bench sent 3 edges apart, 3 records were dropped and the
 bench ended with all 4 credits back. With half of its flood sent as configuration items on any credit, all

@@ -56,8 +56,11 @@ check scan-slice make scan-slice
 check scan-fault make scan-fault
 check latency-queued-fails make latency-queued-fails
 check scan-assert-fails make scan-assert-fails
+check tx-burst make tx-burst
+check tx-burst-fails make tx-burst-fails
 check assert-bound make assert-bound
 check assert-fails make assert-fails
+check assert-close make assert-close
 
 # the slice flow through placement, equivalence, early sign-off
 check slice-equiv make slice-equiv

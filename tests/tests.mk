@@ -110,3 +110,5 @@ xcheck-fault:
 	$(call bench_fails,$(TESTS_BUILD)/xcheck-fault/xcheck_slice.log,XCHECK FAIL evs_valid,\
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) xcheck_slice_tb $(SIM_TOP) xcheck_unknown_ready \
 		$(TESTS_SLICE_RTL) tests/xcheck/xcheck_slice_tb.sv tests/cases/xcheck_unknown_ready.sv)
+
+include tests/txburst/txburst.mk

@@ -100,6 +100,12 @@ module assert_slice_tb;
   bit  tick_on = 1'b0;
   int  tick_period = 7;
   bit [15:0] next_tag = 16'h0001;
+  response_t last_response;
+
+  // Slice counters read at the end of the run
+  int  counted_hits = -1;
+  int  counted_misses = -1;
+  int  counted_ignored = -1;
 
   function automatic void fail(string text);
     $display("ASSERT BENCH FAIL %s", text);
@@ -113,6 +119,7 @@ module assert_slice_tb;
     if (txs_valid === 1'b1 && txs_ready && txs_user === 1'b1) begin
       response_t response;
       response = beat_response(txs_data);
+      last_response = response;
       responses++;
       if (!setup_done && response.status > STATUS_OK_WAY1)
         fail($sformatf("set-up command table %0d index %0d gave status %0d", response.table_id, response.index,
@@ -198,6 +205,15 @@ module assert_slice_tb;
 
   task automatic wait_edges(int count);
     repeat (count) @(negedge clk);
+  endtask
+
+  // Read one slice register and wait for its value
+  task automatic read_register(int index, output int value);
+    int start;
+    send_config(OP_READ, TABLE_REGISTER, 12'(index), 32'd0, 128'd0);
+    start = edge_number;
+    while (responses != configs_sent && edge_number < start + DRAIN_TIMEOUT) @(negedge clk);
+    value = (responses == configs_sent) ? int'(last_response.data[31:0]) : -1;
   endtask
 
   // Send one random item, a configuration item with the given percentage
@@ -296,8 +312,16 @@ module assert_slice_tb;
       end
     end
     wait_edges(16);
+
+    // read the receive counters
+    read_register(REG_RX_RECORDS, counted_hits);
+    read_register(REG_LOOKUP_MISSES, counted_misses);
+    read_register(REG_RX_IGNORED, counted_ignored);
+    wait_edges(16);
     $display("assert: %0d items, %0d responses, %0d events, edge %0d", items_sent, responses, events,
              edge_number);
+    $display("assert: the slice counted %0d records hit, %0d missed and %0d ignored", counted_hits, counted_misses,
+             counted_ignored);
     if (failures == 0) $display("ASSERT BENCH PASS");
     $finish;
   end

@@ -16,7 +16,7 @@ ASSERT_REFUSALS = assert-spacing assert-config-outstanding assert-credits-held a
 	assert-reservation-count assert-expiry-reserve assert-issue-after-read assert-issue-undecided \
 	assert-taken-twice assert-forward-session assert-buffer-overwritten assert-decision-waits \
 	assert-drained-taken assert-taken-empty assert-slot-loaded assert-item-never-waits \
-	assert-rearm-queue assert-bound-queued assert-bound-close
+	assert-rearm-queue assert-bound-queued assert-bound-close assert-buffer-full
 ASSERT_SLICE_TESTS = basic hazard fields memories buffer poll hash flood wheel resets backpressure
 ASSERT_TOP_TESTS = workload backpressure latency bringup
 ASSERT_ENGINE_TESTS = workload order backpressure resets
@@ -26,7 +26,8 @@ ASSERT_ENGINE_RUNS = $(addprefix assert-bound-engine-,$(ASSERT_ENGINE_TESTS))
 ASSERT_BOUND_RUNS = assert-bound-bench assert-bound-latency $(ASSERT_SLICE_RUNS) $(ASSERT_TOP_RUNS) \
 	$(ASSERT_ENGINE_RUNS)
 
-.PHONY: assert-fails assert-bound $(ASSERT_REFUSALS) $(ASSERT_BOUND_RUNS)
+.PHONY: assert-fails assert-bound assert-close assert-close-items assert-close-engine assert-close-leak \
+	$(ASSERT_REFUSALS) $(ASSERT_BOUND_RUNS)
 
 # Run a simulation on a bad input and pass only when it reports the expected assertion:
 # $(1) log, $(2) pattern of the assertion's file and message, or its label, $(3) command
@@ -182,31 +183,83 @@ assert-item-never-waits:
 # The bound on the RTL that queued records, and on records 3 edges apart
 assert-bound-queued:
 	$(call assert_fires,$(ASSERT_BUILD)/bound_queued.log,\
-		record_buffer_bound\.sv.*record buffer holds [2-4] items,\
+		record_buffer_bound\.sv.*record buffer keeps an item past its R4,\
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(LATENCY_QUEUED_RTL) tests/latency/latency_tb.sv $(ASSERT_BOUND))
 
 assert-bound-close:
 	$(call assert_fires,$(ASSERT_BUILD)/bound_close.log,\
-		record_buffer_bound\.sv.*record buffer holds [2-4] items,\
+		record_buffer_bound\.sv.*item finds the record buffer full,\
 		$(call assert_bench,,$(SIM_TOP) assert_close_items tests/cases/assert_close_items.sv $(ASSERT_BOUND)))
+
+# The slice's own report of an item dropped at the full head
+assert-buffer-full:
+	$(call assert_fires,$(ASSERT_BUILD)/buffer_full.log,sl_rx_in\.sv.*record buffer full. item [0-9]+ dropped,\
+		$(call assert_bench,,$(SIM_TOP) assert_close_items tests/cases/assert_close_items.sv))
+
+# Records 3 edges apart, run to the end: the slice must report the rule break, and the case must find every
+# credit back and a configuration item answered afterwards
+# $(1) log, $(2) pass line of the bench, or none, $(3) command
+define close_holds
+	@mkdir -p $(dir $(1))
+	@echo "assertions: running $(notdir $(basename $(1))), which must report the rule break and recover from it"
+	@start=$$(date +%s); \
+	timeout $(ASSERT_TIMEOUT) $(3) > $(1) 2>&1; status=$$?; \
+	grep -E "^(close:|CLOSE FAIL)" $(1); \
+	if [ $$status -eq 1 ] && grep -Eq "$(ASSERT_SPACING)" $(1) && grep -qx "CLOSE PASS" $(1) \
+		&& ! grep -q "^CLOSE FAIL" $(1) && { [ -z "$(2)" ] || grep -qx "$(2)" $(1); }; then \
+		grep -Em 1 "$(ASSERT_SPACING)" $(1); \
+		echo "assertions: $(notdir $(basename $(1))) reported the break and recovered in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -n 8 $(1); \
+		echo "assertions: $(notdir $(basename $(1))) failed (exit $$status), log in $(1)"; exit 1; \
+	fi
+endef
+
+ASSERT_SPACING = sl_rx_in\.sv.*record bus items less than 4 edges apart
+
+assert-close-items:
+	$(call close_holds,$(ASSERT_BUILD)/close_items.log,ASSERT BENCH PASS,\
+		$(call assert_bench,,$(SIM_TOP) assert_close_items tests/cases/assert_close_items.sv))
+
+# The spine's receive gate lets completing beats 3 cycles apart, run in the latency probe until the
+# first command after the floods
+assert-close-engine:
+	$(call assert_variant,$(ASSERT_BUILD)/close_engine,rtl/top/rx_parse.sv,\
+		/assign gate = /s@!spacing_block && queue_free@!completes_now \&\& !completed_q[0] \&\& queue_count_next != 2'd2@)
+	$(call close_holds,$(ASSERT_BUILD)/close_engine/close_engine.log,,\
+		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(SIM_TOP) engine_close_items \
+		$(addprefix $(ASSERT_BUILD)/close_engine/,$(TESTS_TOP_RTL)) tests/latency/latency_tb.sv tests/cases/engine_close_items.sv)
+
+# The same engine run with dropped items that keep their event reservation, which must strand a credit
+assert-close-leak:
+	$(call assert_variant,$(ASSERT_BUILD)/close_leak,rtl/top/rx_parse.sv,\
+		/assign gate = /s@!spacing_block && queue_free@!completes_now \&\& !completed_q[0] \&\& queue_count_next != 2'd2@)
+	$(call assert_change,$(ASSERT_BUILD)/close_leak,rtl/slice/sl_rx_in.sv,\
+		s@evt_cancel_drop <= result_drop || overflow;@evt_cancel_drop <= result_drop;@)
+	$(call assert_fires,$(ASSERT_BUILD)/close_leak/close_leak.log,CLOSE FAIL credits not back at 4,\
+		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(SIM_TOP) engine_close_items \
+		$(addprefix $(ASSERT_BUILD)/close_leak/,$(TESTS_TOP_RTL)) tests/latency/latency_tb.sv tests/cases/engine_close_items.sv)
+
+assert-close: assert-close-items assert-close-engine assert-close-leak
+	@echo "assertions: both senders' rule breaks were reported and every credit came back, and a leak was caught"
 
 assert-fails: $(ASSERT_REFUSALS)
 	@echo "assertions: all $(words $(ASSERT_REFUSALS)) bad inputs were refused by their assertion"
 
 # Run a bench with the bound and pass only on its pass line and a summary from every slice, each with
-# items issued and at most one held: $(1) log, $(2) pass line, $(3) command
+# items issued and none that found the buffer full: $(1) log, $(2) pass line, $(3) command
 define bound_holds
 	@mkdir -p $(dir $(1))
 	@echo "assertions: running $(notdir $(basename $(1))) with the record buffer bound"
 	@timeout $(ASSERT_TIMEOUT) $(3) > $(1) 2>&1; status=$$?; \
 	slices=$$(grep -c "^ASSERT buffer " $(1)); \
-	held=$$(grep -c "^ASSERT buffer .*: [1-9][0-9]* items issued, at most 1 held$$" $(1)); \
+	held=$$(grep -c "^ASSERT buffer .*: [1-9][0-9]* items issued, 0 found the buffer full$$" $(1)); \
 	if [ $$status -eq 0 ] && grep -qx "$(2)" $(1) && [ $$slices -ne 0 ] && [ $$held = $$slices ]; then \
 		grep "^ASSERT buffer" $(1) | sed 's/^ASSERT buffer /assertions: /'; \
 	else \
 		tail -n 8 $(1); \
 		echo "assertions: $(notdir $(basename $(1))) failed (exit $$status, $$held of $$slices slices with items" \
-			"and at most one held), log in $(1)"; \
+			"and none that found the buffer full), log in $(1)"; \
 		exit 1; \
 	fi
 endef
@@ -231,4 +284,4 @@ $(ASSERT_ENGINE_RUNS): assert-bound-engine-%:
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) bfd_engine_tb $(TESTS_TOP_RTL) $(ASSERT_ENGINE_BENCH) $(ASSERT_BOUND) +test=$*)
 
 assert-bound: $(ASSERT_BOUND_RUNS)
-	@echo "assertions: the record buffer held at most one item in every run"
+	@echo "assertions: no item found the record buffer full in any run"
