@@ -141,7 +141,7 @@ module bfd_top
   logic                         lf_ready;
   logic [7:0]                   lf_source;
   logic [7:0]                   lf_kind;
-  logic [255:0]                 lf_payload;
+  logic [223:0]                 lf_payload;
   logic [47:0]                  cp_mac;
   logic [47:0]                  engine_mac;
   logic                         frame_sent;

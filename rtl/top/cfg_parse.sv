@@ -32,7 +32,7 @@ module cfg_parse
   input  logic         lf_ready,
   output logic [7:0]   lf_source,
   output logic [7:0]   lf_kind,
-  output logic [255:0] lf_payload,
+  output logic [223:0] lf_payload,
 
   // top registers
   output logic [2:0]   tick_shift,
@@ -255,7 +255,9 @@ module cfg_parse
   end
 
   // build the response payload
-  logic [255:0] response;
+  // Payload bytes 28 to 31 of every local frame are zero, so only bytes 0 to 27
+  // are kept.
+  logic [223:0] response;
   logic [127:0] response_data;
 
   always_comb begin
@@ -263,7 +265,7 @@ module cfg_parse
       response_data = top_write ? command_data : read_value;
     else
       response_data = 128'd0;
-    response = {command_tag, command_table, status, command_index, 16'd0, command_aux, response_data, 32'd0};
+    response = {command_tag, command_table, status, command_index, 16'd0, command_aux, response_data};
   end
 
   // local frames
@@ -287,9 +289,9 @@ module cfg_parse
   end
 
   // put payload byte 0 on the lowest byte lane
-  function automatic logic [255:0] lane_order(input logic [255:0] value);
-    for (int i = 0; i < 32; i++)
-      lane_order[8*i +: 8] = value[255 - 8*i -: 8];
+  function automatic logic [223:0] lane_order(input logic [223:0] value);
+    for (int i = 0; i < 28; i++)
+      lane_order[8*i +: 8] = value[223 - 8*i -: 8];
   endfunction
 
   always_ff @(posedge clk) begin
@@ -298,7 +300,7 @@ module cfg_parse
       lf_payload <= lane_order(response);
     end else if (take_punt) begin
       lf_kind <= KIND_PUNT;
-      lf_payload <= lane_order({pt_record, 4'd0, pt_meta, 32'd0});
+      lf_payload <= lane_order({pt_record, 4'd0, pt_meta});
     end
   end
 

@@ -118,13 +118,17 @@ module rec_bank
     end
   end
 
+  // Load the skid entry on every edge while it is empty, so that one mux serves
+  // both registers. No item is taken while the entry is full, because hs_ready
+  // is low whenever skid_valid is high.
+  item_t next_item;
+
+  assign next_item = skid_valid ? skid_item : incoming;
+
   always_ff @(posedge clk) begin
-    if (refill && skid_valid)
-      main_item <= skid_item;
-    else if (refill && push)
-      main_item <= incoming;
-    if (push && (skid_valid || !refill))
-      skid_item <= incoming;
+    if (refill && (skid_valid || push))
+      main_item <= next_item;
+    skid_item <= next_item;
   end
 
   // check credit and the empty cycle after a configuration item
@@ -152,28 +156,46 @@ module rec_bank
   end
 
   // T6 bank: shared fields
+  // Load the bank on every edge. T5 holds each item up to the edge that sends
+  // it, so the bank carries the item whenever a slice's rec_valid is high.
+  // Keep the complement of each field, because the kit's flops have only an
+  // inverted output and a true copy costs an inverter before and after each.
+  logic [1:0]   rec_op_n;
+  logic [7:0]   rec_bucket0_n;
+  logic [7:0]   rec_bucket1_n;
+  logic [191:0] rec_data_n;
+  logic [27:0]  rec_meta_n;
+
   always_ff @(posedge clk) begin
-    if (send) begin
-      rec_op      <= main_item.op;
-      rec_bucket0 <= main_item.bucket0;
-      rec_bucket1 <= main_item.bucket1;
-      rec_data    <= main_item.data;
-      rec_meta    <= main_item.meta;
-    end
+    rec_op_n      <= ~main_item.op;
+    rec_bucket0_n <= ~main_item.bucket0;
+    rec_bucket1_n <= ~main_item.bucket1;
+    rec_data_n    <= ~main_item.data;
+    rec_meta_n    <= ~main_item.meta;
   end
+
+  assign rec_op      = ~rec_op_n;
+  assign rec_bucket0 = ~rec_bucket0_n;
+  assign rec_bucket1 = ~rec_bucket1_n;
+  assign rec_data    = ~rec_data_n;
+  assign rec_meta    = ~rec_meta_n;
 
   // T6 bank: the east half's copy
   // Its registers load on the same edges as the west half's, so both
   // halves are one stage and every slice sees the same cycle.
+  logic [1:0]   east_op_n;
+  logic [7:0]   east_bucket0_n;
+  logic [7:0]   east_bucket1_n;
+  logic [191:0] east_data_n;
+  logic [27:0]  east_meta_n;
+
   if (EAST_FIRST < NUM_SLICES) begin : g_east
     always_ff @(posedge clk) begin
-      if (send) begin
-        east_op      <= main_item.op;
-        east_bucket0 <= main_item.bucket0;
-        east_bucket1 <= main_item.bucket1;
-        east_data    <= main_item.data;
-        east_meta    <= main_item.meta;
-      end
+      east_op_n      <= ~main_item.op;
+      east_bucket0_n <= ~main_item.bucket0;
+      east_bucket1_n <= ~main_item.bucket1;
+      east_data_n    <= ~main_item.data;
+      east_meta_n    <= ~main_item.meta;
     end
 
     always_ff @(posedge clk) begin
@@ -186,14 +208,20 @@ module rec_bank
     always_ff @(posedge clk)
       east_rst_n <= rst_n;
   end else begin : g_west_only
-    assign east_op      = '0;
-    assign east_bucket0 = '0;
-    assign east_bucket1 = '0;
-    assign east_data    = '0;
-    assign east_meta    = '0;
-    assign east_tick    = 1'b0;
-    assign east_rst_n   = 1'b0;
+    assign east_op_n      = '1;
+    assign east_bucket0_n = '1;
+    assign east_bucket1_n = '1;
+    assign east_data_n    = '1;
+    assign east_meta_n    = '1;
+    assign east_tick      = 1'b0;
+    assign east_rst_n     = 1'b0;
   end
+
+  assign east_op      = ~east_op_n;
+  assign east_bucket0 = ~east_bucket0_n;
+  assign east_bucket1 = ~east_bucket1_n;
+  assign east_data    = ~east_data_n;
+  assign east_meta    = ~east_meta_n;
 
   // count credits per slice
   always_ff @(posedge clk) begin

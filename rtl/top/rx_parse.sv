@@ -84,8 +84,10 @@ module rx_parse
     return 3'((start + 23) / 32);
   endfunction
 
-  function automatic logic [5:0] window_offset(input int start);
-    return 6'(start - 32 * ((start + 23) / 32 - 1));
+  // Every record starts on an even byte of the window, from byte 10 to 40, so
+  // its offset is kept in byte pairs.
+  function automatic logic [4:0] window_offset(input int start);
+    return 5'((start - 32 * ((start + 23) / 32 - 1)) / 2);
   endfunction
 
   function automatic logic [4:0] end_lane(input int start);
@@ -178,7 +180,7 @@ module rx_parse
   logic [5:0]  walk_inner_port;
   logic        walk_located;
   logic [2:0]  walk_last;
-  logic [5:0]  walk_offset;
+  logic [4:0]  walk_offset;
   logic [4:0]  walk_end;
   logic [23:0] walk_check;
   logic        walk_done;
@@ -194,7 +196,7 @@ module rx_parse
   logic [5:0]  next_inner_port;
   logic        next_located;
   logic [2:0]  next_last;
-  logic [5:0]  next_offset;
+  logic [4:0]  next_offset;
   logic [4:0]  next_end;
   logic [23:0] next_check;
 
@@ -254,7 +256,7 @@ module rx_parse
   logic [19:0] mpls_label;
   logic [13:0] mpls_port;
   logic [2:0]  mpls_last;
-  logic [5:0]  mpls_offset;
+  logic [4:0]  mpls_offset;
   logic [4:0]  mpls_end;
 
   always_comb begin
@@ -294,7 +296,7 @@ module rx_parse
 
     // derive the record position from the port slot
     mpls_last = 3'd0;
-    mpls_offset = 6'd0;
+    mpls_offset = 5'd0;
     mpls_end = 5'd0;
     for (int m = 0; m < 14; m++) begin
       if (mpls_port[m]) begin
@@ -313,7 +315,7 @@ module rx_parse
   logic [23:0] vxlan_vni;
   logic [5:0]  vxlan_port;
   logic [2:0]  vxlan_last;
-  logic [5:0]  vxlan_offset;
+  logic [4:0]  vxlan_offset;
   logic [4:0]  vxlan_end;
   logic [15:0] inner_type;
   logic [7:0]  inner_version;
@@ -349,7 +351,7 @@ module rx_parse
     // derive the record position from the outer UDP start and the inner IP version
     vxlan_port = 6'd0;
     vxlan_last = 3'd0;
-    vxlan_offset = 6'd0;
+    vxlan_offset = 5'd0;
     vxlan_end = 5'd0;
     for (int u = 0; u < 4; u++) begin
       if (walk_outer[u]) begin
@@ -518,15 +520,15 @@ module rx_parse
       walk_done <= !open_frame || decide_candidate || decide_config || decide_malformed || decide_unsupported;
   end
 
-  // shift the window by whole 8-byte words
-  logic [247:0] coarse_next;
+  // shift the window by whole 8-byte words, 1 to 5
+  logic [239:0] coarse_next;
 
   always_comb begin
-    coarse_next = 248'd0;
-    for (int i = 0; i < 31; i++) begin
-      for (int q = 0; q < 6; q++) begin
-        if (walk_offset[5:3] == 3'(q) && 8 * q + i < 64)
-          coarse_next[247 - 8 * i -: 8] = byte_at(window, 8 * q + i);
+    coarse_next = 240'd0;
+    for (int i = 0; i < 30; i++) begin
+      for (int q = 1; q < 6; q++) begin
+        if (walk_offset[4:2] == 3'(q) && 8 * q + i < 64)
+          coarse_next[239 - 8 * i -: 8] = byte_at(window, 8 * q + i);
       end
     end
   end
@@ -537,14 +539,14 @@ module rx_parse
   always_comb begin
     udp_length = 16'd0;
     for (int o = 10; o <= 40; o += 2) begin
-      if (walk_offset == 6'(o))
+      if (walk_offset == 5'(o / 2))
         udp_length = half_at(window, o - 4);
     end
   end
 
   logic         candidate;
-  logic [247:0] coarse;
-  logic [2:0]   fine;
+  logic [239:0] coarse;
+  logic [1:0]   fine;
   logic [15:0]  length_limit;
   logic         length_short;
   logic [27:0]  candidate_meta;
@@ -553,7 +555,7 @@ module rx_parse
 
   always_ff @(posedge clk) begin
     coarse <= coarse_next;
-    fine <= walk_offset[2:0];
+    fine <= walk_offset[1:0];
     length_limit <= udp_length - 16'd8;
     length_short <= udp_length < 16'd8;
     candidate_meta <= {1'b0, walk_vxlan, walk_ipv6, 1'b0, walk_check};
@@ -604,13 +606,13 @@ module rx_parse
   logic         slice_ok;
   logic [191:0] converted;
 
-  // shift the record into place by bytes
+  // shift the record into place by byte pairs
   always_comb begin
     record = 192'd0;
     for (int i = 0; i < 24; i++) begin
-      for (int r = 0; r < 8; r++) begin
-        if (fine == 3'(r))
-          record[191 - 8 * i -: 8] = coarse[247 - 8 * (i + r) -: 8];
+      for (int r = 0; r < 4; r++) begin
+        if (fine == 2'(r))
+          record[191 - 8 * i -: 8] = coarse[239 - 8 * (i + 2 * r) -: 8];
       end
     end
   end
@@ -662,50 +664,42 @@ module rx_parse
     end
   end
 
-  // queue forwarded records and punts in arrival order
+  // queue forwarded records and punts
+  // One entry is enough. A beat that may complete an item is taken at edge b
+  // only while the queue is empty after edge b - 1, no other beat from b - 3
+  // to b + 3 completes one, and its item enters at b + 2.
   logic         forward;
   logic         queue_write_valid;
-  logic [220:0] queue [2];
-  logic [220:0] queue_entry;
-  logic         queue_write;
-  logic         queue_head;
+  logic [220:0] queue;
   logic         queue_read;
-  logic [1:0]   queue_count;
-  logic [1:0]   queue_count_next;
+  logic         queue_valid;
+  logic         queue_valid_next;
 
   assign forward = candidate && record_ok && !zero_your && slice_ok;
   assign queue_write_valid = forward || punt_take;
   assign queue_read = rp_valid && rp_ready || pt_valid && pt_ready;
-  assign queue_count_next = queue_count + {1'b0, queue_write_valid} - {1'b0, queue_read};
+  assign queue_valid_next = queue_write_valid || queue_valid && !queue_read;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_write <= 1'b0;
-      queue_head <= 1'b0;
-      queue_count <= 2'd0;
-    end else begin
-      queue_count <= queue_count_next;
-      if (queue_write_valid)
-        queue_write <= !queue_write;
-      if (queue_read)
-        queue_head <= !queue_head;
-    end
+    if (!rst_n)
+      queue_valid <= 1'b0;
+    else
+      queue_valid <= queue_valid_next;
   end
 
   // punts keep the intervals as received
   always_ff @(posedge clk) begin
     if (queue_write_valid)
-      queue[queue_write] <= {punt_take, candidate_meta, punt_take ? record : converted};
+      queue <= {punt_take, candidate_meta, punt_take ? record : converted};
   end
 
-  assign queue_entry = queue[queue_head];
-  assign rp_valid = queue_count != 2'd0 && !queue_entry[220];
-  assign pt_valid = queue_count != 2'd0 && queue_entry[220];
-  assign rp_data = queue_entry[191:0];
-  assign rp_meta = queue_entry[219:192];
-  assign pt_record = queue_entry[191:0];
-  assign pt_meta = queue_entry[219:192];
-  assign cf_valid = cf_pending && queue_count == 2'd0;
+  assign rp_valid = queue_valid && !queue[220];
+  assign pt_valid = queue_valid && queue[220];
+  assign rp_data = queue[191:0];
+  assign rp_meta = queue[219:192];
+  assign pt_record = queue[191:0];
+  assign pt_meta = queue[219:192];
+  assign cf_valid = cf_pending && !queue_valid;
 
   // find the index of the beat at the pins after this edge
   logic [2:0] upcoming;
@@ -786,18 +780,18 @@ module rx_parse
   logic queue_free;
   logic config_idle;
 
-  assign queue_free = queue_count_next == 2'd0;
+  assign queue_free = !queue_valid_next;
   assign config_idle = !cf_pending && !command_busy;
   assign gate = !spacing_block && queue_free
              && (upcoming == 3'd1 ? credit_full && !uncharged && config_idle
                                   : (uncharged ? credit_two : credit_one));
 
-  // lower rx_tready also while the queue or the command register is taken
+  // lower rx_tready also while the command register is taken
   always_ff @(posedge clk) begin
     if (!rst_n)
       ready_q <= 1'b0;
     else
-      ready_q <= (queue_count_next <= 2'd1) && !cf_pending_next && (!may_complete || gate);
+      ready_q <= !cf_pending_next && (!may_complete || gate);
   end
 
   // counter pulses
@@ -831,7 +825,7 @@ module rx_parse
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_mark == 16'hA5C3) begin
-      assert (!(queue_write_valid && queue_count == 2'd2 && !queue_read))
+      assert (!(queue_write_valid && queue_valid && !queue_read))
         else $error("rx_parse: record queue overflow");
       assert (!(decide_config && cf_pending && !(cf_valid && cf_ready)))
         else $error("rx_parse: configuration command overwritten");

@@ -17,7 +17,7 @@ module tx_merge #(
   output logic                          lf_ready,
   input  logic [7:0]                    lf_source,
   input  logic [7:0]                    lf_kind,
-  input  logic [255:0]                  lf_payload,
+  input  logic [223:0]                  lf_payload,
 
   input  logic [47:0]                   cp_mac,
   input  logic [47:0]                   engine_mac,

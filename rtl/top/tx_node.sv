@@ -222,13 +222,17 @@ module tx_node #(
     end
   end
 
+  // Load the skid entry on every edge while it is empty, so that one mux serves
+  // both registers. No beat is taken while the entry is full, because ready_q
+  // is low whenever skid_valid is high.
+  beat_t next_beat;
+
+  assign next_beat = skid_valid ? skid_beat : chosen_beat;
+
   always_ff @(posedge clk) begin
-    if (refill && skid_valid)
-      main_beat <= skid_beat;
-    else if (refill && transfer)
-      main_beat <= chosen_beat;
-    if (transfer && (skid_valid || !refill))
-      skid_beat <= chosen_beat;
+    if (refill && (skid_valid || transfer))
+      main_beat <= next_beat;
+    skid_beat <= next_beat;
   end
 
   assign out_valid  = main_valid;

@@ -18,7 +18,7 @@ module tx_out
   output logic         lf_ready,
   input  logic [7:0]   lf_source,
   input  logic [7:0]   lf_kind,
-  input  logic [255:0] lf_payload,
+  input  logic [223:0] lf_payload,
 
   input  logic [47:0]  cp_mac,
   input  logic [47:0]  engine_mac,
@@ -49,7 +49,7 @@ module tx_out
   typedef struct packed {
     logic [7:0]   source;
     logic [7:0]   kind;
-    logic [255:0] payload;
+    logic [223:0] payload;
   } local_frame_t;
 
   chain_beat_t  chain_in;
@@ -119,13 +119,17 @@ module tx_out
     end
   end
 
+  // Load the skid entry on every edge while it is empty, so that one mux serves
+  // both registers. No beat is taken while the entry is full, because
+  // chain_ready is low whenever chain_skid_valid is high.
+  chain_beat_t chain_next;
+
+  assign chain_next = chain_skid_valid ? chain_skid : chain_in;
+
   always_ff @(posedge clk) begin
-    if (chain_refill && chain_skid_valid)
-      chain_head <= chain_skid;
-    else if (chain_refill && chain_push)
-      chain_head <= chain_in;
-    if (chain_push && (chain_skid_valid || !chain_refill))
-      chain_skid <= chain_in;
+    if (chain_refill && (chain_skid_valid || chain_push))
+      chain_head <= chain_next;
+    chain_skid <= chain_next;
   end
 
   // Take a local frame into a single register. Each one leaves as two beats,
@@ -214,7 +218,7 @@ module tx_out
     else if (serve_chain)
       emit_beat = '{data: chain_head.data, keep: chain_head.keep, last: chain_head.last};
     else
-      emit_beat = '{data: local_frame.payload, keep: '1, last: 1'b1};
+      emit_beat = '{data: {32'd0, local_frame.payload}, keep: '1, last: 1'b1};
   end
 
   // output register with one skid entry
@@ -238,13 +242,16 @@ module tx_out
     end
   end
 
+  // share one mux between the output register and its skid entry
+  // Nothing is emitted while the skid entry is full.
+  out_beat_t next_beat;
+
+  assign next_beat = skid_valid ? skid_beat : emit_beat;
+
   always_ff @(posedge clk) begin
-    if (refill && skid_valid)
-      main_beat <= skid_beat;
-    else if (refill && emit)
-      main_beat <= emit_beat;
-    if (emit && (skid_valid || !refill))
-      skid_beat <= emit_beat;
+    if (refill && (skid_valid || emit))
+      main_beat <= next_beat;
+    skid_beat <= next_beat;
   end
 
   // count frames for the top registers

@@ -16,7 +16,7 @@ ASSERT_REFUSALS = assert-spacing assert-config-outstanding assert-credits-held a
 	assert-reservation-count assert-expiry-reserve assert-issue-after-read assert-issue-undecided \
 	assert-taken-twice assert-forward-session assert-buffer-overwritten assert-decision-waits \
 	assert-drained-taken assert-taken-empty assert-slot-loaded assert-item-never-waits \
-	assert-rearm-queue assert-bound-queued assert-bound-close assert-buffer-full
+	assert-rearm-queue assert-record-queue assert-bound-queued assert-bound-close assert-buffer-full
 ASSERT_SLICE_TESTS = basic hazard fields memories buffer poll hash flood wheel resets backpressure
 ASSERT_TOP_TESTS = workload backpressure latency bringup
 ASSERT_ENGINE_TESTS = workload order backpressure resets
@@ -179,6 +179,15 @@ assert-item-never-waits:
 	$(call assert_fires,$(ASSERT_BUILD)/spine_gate/spine_gate.log,u_rec_bank\.item_never_waits,\
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(addprefix $(ASSERT_BUILD)/spine_gate/,$(TESTS_TOP_RTL)) \
 		tests/latency/latency_tb.sv)
+
+# The spine's receive gate without its record queue term, with a record behind
+# punts that wait for the stopped transmit output
+assert-record-queue:
+	$(call assert_variant,$(ASSERT_BUILD)/record_queue,rtl/top/rx_parse.sv,\
+		s@gate = !spacing_block \&\& queue_free@gate = !spacing_block@)
+	$(call assert_fires,$(ASSERT_BUILD)/record_queue/record_queue.log,rx_parse\.sv.*record queue overflow,\
+		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) assert_punt_wait $(addprefix $(ASSERT_BUILD)/record_queue/,$(TESTS_TOP_RTL)) \
+		model/bfd_layout_pkg.sv model/bfd_frame_pkg.sv tests/cases/assert_punt_wait.sv)
 
 # The bound on the RTL that queued records, and on records 3 edges apart
 assert-bound-queued:
