@@ -424,7 +424,8 @@ module sl_cfg
   assign tcfg_write = command_write;
   assign tcfg_table = command_table;
   assign tcfg_index = command_index;
-  assign tcfg_wdata = table_tunnel ? {128'd0, command_data} : {stage, command_data};
+  // The tunnel memory takes only the low half, so the staging register can ride along.
+  assign tcfg_wdata = {stage, command_data};
   assign wcfg_slot  = command_index[5:0];
 
   // lay out the response payload

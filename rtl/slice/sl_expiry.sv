@@ -235,26 +235,16 @@ module sl_expiry
     end
   end
 
-  // build the control packet
-  logic [191:0] packet;
-  logic         up_after;
+  // build the varying fields of the control packet
+  logic [REC_DIAG_HI:REC_FINAL]           packet_flags;
+  logic [REC_YOUR_DISC_HI:REC_MIN_RX_LO]  packet_fields;
+  logic                                   up_after;
 
-  assign up_after = new_state == STATE_UP;
-
-  always_comb begin
-    packet                                  = 192'd0;
-    packet[REC_VERSION_HI:REC_VERSION_LO]   = 3'd1;
-    packet[REC_DIAG_HI:REC_DIAG_LO]         = detect_go ? DIAG_DETECT_EXPIRY : e2_word[W_DIAG_LO +: 5];
-    packet[REC_STATE_HI:REC_STATE_LO]       = new_state;
-    packet[REC_POLL]                        = new_poll && !sent_final;
-    packet[REC_FINAL]                       = sent_final;
-    packet[REC_CPI]                         = 1'b1;
-    packet[REC_MULT_HI:REC_MULT_LO]         = profile_mult[word_profile];
-    packet[REC_LENGTH_HI:REC_LENGTH_LO]     = 8'd24;
-    packet[REC_YOUR_DISC_HI:REC_YOUR_DISC_LO] = new_remote;
-    packet[REC_MIN_TX_HI:REC_MIN_TX_LO]     = up_after ? profile_tx_us[word_profile] : DOWN_TX_US;
-    packet[REC_MIN_RX_HI:REC_MIN_RX_LO]     = profile_rx_us[word_profile];
-  end
+  assign up_after      = new_state == STATE_UP;
+  assign packet_flags  = {detect_go ? DIAG_DETECT_EXPIRY : e2_word[W_DIAG_LO +: 5], new_state,
+                          new_poll && !sent_final, sent_final};
+  assign packet_fields = {new_remote, up_after ? profile_tx_us[word_profile] : DOWN_TX_US,
+                          profile_rx_us[word_profile]};
 
   // step the jitter LFSR for every frame requested
   logic [23:0] lfsr;
@@ -274,23 +264,41 @@ module sl_expiry
       evt_push_b   <= 1'b0;
       evt_cancel_b <= 1'b0;
       count_room   <= 1'b0;
-      count_detect <= 1'b0;
     end else begin
       txq_valid    <= decide && live && tx_go;
       evt_push_b   <= decide && live && detect_go;
       evt_cancel_b <= decide && e2_reserved && !(live && detect_go);
       count_room   <= decide && live && room_rearm;
-      count_detect <= decide && live && detect_go;
     end
   end
 
+  assign count_detect = evt_push_b;
+
+  // Only the varying packet fields are registered, and the constant ones are driven here.
+  logic [REC_DIAG_HI:REC_FINAL]          request_flags;
+  logic [REC_MULT_HI:REC_MULT_LO]        request_mult;
+  logic [REC_YOUR_DISC_HI:REC_MIN_RX_LO] request_fields;
+
   always_ff @(posedge clk) begin
     if (decide) begin
-      txq_session <= e2_session;
-      txq_packet  <= packet;
-      evt_data_b  <= {e2_session, STATE_DOWN, CAUSE_DETECT};
+      txq_session    <= e2_session;
+      request_flags  <= packet_flags;
+      request_mult   <= profile_mult[word_profile];
+      request_fields <= packet_fields;
     end
   end
+
+  always_comb begin
+    txq_packet                                 = 192'd0;
+    txq_packet[REC_VERSION_HI:REC_VERSION_LO]  = 3'd1;
+    txq_packet[REC_DIAG_HI:REC_FINAL]          = request_flags;
+    txq_packet[REC_CPI]                        = 1'b1;
+    txq_packet[REC_MULT_HI:REC_MULT_LO]        = request_mult;
+    txq_packet[REC_LENGTH_HI:REC_LENGTH_LO]    = 8'd24;
+    txq_packet[REC_YOUR_DISC_HI:REC_MIN_RX_LO] = request_fields;
+  end
+
+  assign evt_data_b = {txq_session, STATE_DOWN, CAUSE_DETECT};
 
   // load the write buffer at E3
   // The buffer finishes next_tx and the re-arm slot in the two cycles after E3 and drains

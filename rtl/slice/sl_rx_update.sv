@@ -102,7 +102,6 @@ module sl_rx_update
   logic [127:0] r5_word;
   logic [23:0]  r5_rx_profile;
   logic [23:0]  r5_rx_prev;
-  logic [23:0]  r5_remote_tx;
   logic         r5_profile_ge_prev;
   logic         r5_profile_ge_remote;
   logic         r5_prev_ge_remote;
@@ -139,7 +138,6 @@ module sl_rx_update
     r5_word              <= read_word;
     r5_rx_profile        <= rx_profile;
     r5_rx_prev           <= rx_prev;
-    r5_remote_tx         <= remote_tx;
     r5_profile_ge_prev   <= rx_profile >= rx_prev;
     r5_profile_ge_remote <= rx_profile >= remote_tx;
     r5_prev_ge_remote    <= rx_prev >= remote_tx;
@@ -217,7 +215,10 @@ module sl_rx_update
   assign rx_poll    = word_poll && !record_final;
 
   // select the agreed interval
+  logic [23:0] r5_remote_tx;
   logic [23:0] agreed;
+
+  assign r5_remote_tx = r5_data[REC_MIN_TX_LO +: 24];
 
   always_comb begin
     if (rx_poll && !r5_profile_ge_prev) begin
@@ -360,7 +361,8 @@ module sl_rx_update
   logic         r6_ignored;
   logic         r6_reserved;
   logic         r6_event;
-  logic [12:0]  r6_event_data;
+  logic [1:0]   r6_event_state;
+  logic [1:0]   r6_event_cause;
   logic         r6_arm_config;
   logic [127:0] r6_word;
   logic [27:0]  r6_product_low;
@@ -415,20 +417,22 @@ module sl_rx_update
     r6_deadline_used  <= rx_state == STATE_INIT || rx_state == STATE_UP;
     r6_base_sign      <= r5_base_sign;
     if (r5_kind == KIND_RECORD) begin
-      r6_write      <= rx_applies;
-      r6_ignored    <= !rx_applies;
-      r6_event      <= rx_applies && rx_changed;
-      r6_event_data <= {r5_session, rx_state, rx_to_down ? CAUSE_REMOTE : CAUSE_RECEIVE};
-      r6_arm_config <= 1'b0;
-      r6_word       <= rx_applies ? record_word : r5_word;
+      r6_write       <= rx_applies;
+      r6_ignored     <= !rx_applies;
+      r6_event       <= rx_applies && rx_changed;
+      r6_event_state <= rx_state;
+      r6_event_cause <= 2'(rx_to_down ? CAUSE_REMOTE : CAUSE_RECEIVE);
+      r6_arm_config  <= 1'b0;
+      r6_word        <= rx_applies ? record_word : r5_word;
     end else begin
-      r6_write      <= r5_kind == KIND_STATE && config_write && config_index_ok && config_mode != 2'd3;
-      r6_ignored    <= 1'b0;
-      r6_event      <= r5_kind == KIND_STATE && config_write && config_index_ok && config_event;
-      r6_event_data <= {r5_session, config_data[W_STATE_LO +: 2], CAUSE_CONFIG};
-      r6_arm_config <= r5_kind == KIND_STATE && config_write && config_index_ok && config_mode != 2'd3
-                    && config_word[W_ENABLE];
-      r6_word       <= r5_kind == KIND_STATE && config_write && config_index_ok ? config_word : r5_word;
+      r6_write       <= r5_kind == KIND_STATE && config_write && config_index_ok && config_mode != 2'd3;
+      r6_ignored     <= 1'b0;
+      r6_event       <= r5_kind == KIND_STATE && config_write && config_index_ok && config_event;
+      r6_event_state <= config_data[W_STATE_LO +: 2];
+      r6_event_cause <= 2'(CAUSE_CONFIG);
+      r6_arm_config  <= r5_kind == KIND_STATE && config_write && config_index_ok && config_mode != 2'd3
+                     && config_word[W_ENABLE];
+      r6_word        <= r5_kind == KIND_STATE && config_write && config_index_ok ? config_word : r5_word;
     end
   end
 
@@ -512,7 +516,8 @@ module sl_rx_update
 
   // use or release the event reservation
   assign evt_push_a    = r6_valid && r6_event;
-  assign evt_data_a    = r6_event_data;
+  // The session comes from r6_session, and every cause of this pipeline is below 4.
+  assign evt_data_a    = {r6_session, r6_event_state, 3'(r6_event_cause)};
   assign evt_cancel_a  = r6_valid && r6_reserved && !r6_event;
   assign count_ignored = r6_valid && r6_record && r6_ignored;
 

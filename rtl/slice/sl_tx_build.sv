@@ -124,12 +124,19 @@ module sl_tx_build
   logic [255:0] config_row;
   logic [255:0] half0_word;
   logic [255:0] half1_word;
+  logic         row_half1;
+  logic [255:0] row_word;
   logic [255:0] read_row;
+
+  // A configuration read returns in a cycle whose beat, if any, is the frame's last, and
+  // that beat is all tail, so the fill and the read share one half multiplexer.
+  assign row_half1 = tcfg_rvalid ? config_read_half1 : beat_index[1];
+  assign row_word  = row_half1 ? half1_word : half0_word;
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
       config_row[8*b +: 8] = tcfg_wdata[255 - 8*b -: 8];
-      read_row[255 - 8*b -: 8] = config_read_half1 ? half1_word[8*b +: 8] : half0_word[8*b +: 8];
+      read_row[255 - 8*b -: 8] = row_word[8*b +: 8];
     end
   end
 
@@ -291,6 +298,7 @@ module sl_tx_build
   // L mod 32 bytes once, when the frame is taken.
   logic [15:0][15:0] tail_plain;
   logic [15:0][15:0] tail_rotated;
+  logic [4:0][15:0][15:0] tail_stage;
   logic [15:0][15:0] tail_word;
 
   always_comb begin
@@ -303,9 +311,18 @@ module sl_tx_build
     end
     tail_plain[6] = tunnel_word[TUNNEL_DISC_HI -: 16];
     tail_plain[7] = tunnel_word[TUNNEL_DISC_HI - 16 -: 16];
-    for (int w = 0; w < 16; w++) begin
-      tail_rotated[w] = tail_plain[4'(w) - fetched_length[4:1]];
+
+    // rotate in four stages of 1, 2, 4 and 8 words
+    // Each stage has its own array, because synthesis and Yosys both misread a rotation
+    // that copied one array and wrote it back in the same loop.
+    tail_stage[0] = tail_plain;
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < 16; w++) begin
+        tail_stage[s + 1][w] = fetched_length[1 + s] ? tail_stage[s][(w + 16 - (1 << s)) % 16]
+                                                     : tail_stage[s][w];
+      end
     end
+    tail_rotated = tail_stage[4];
   end
 
   always_ff @(posedge context_clk) begin
@@ -322,7 +339,7 @@ module sl_tx_build
 
   sl_tx_fill u_fill (
     .beat_index   (beat_index),
-    .row_data     (beat_index[1] ? half1_word : half0_word),
+    .row_data     (row_word),
     .tail_word    (tail_word),
     .kind         (kind),
     .vlan         (vlan),
@@ -453,6 +470,8 @@ module sl_tx_build
         else $error("response accepted while a frame beat is filled");
       assert (!response_accept || !beat_valid || beat_write)
         else $error("response accepted while the beat register is held");
+      assert (!(tcfg_rvalid && advance && {beat_index, 5'd0} < {length, 1'b0}))
+        else $error("configuration read returned while a beat takes template bytes");
     end
   end
 
