@@ -16,17 +16,15 @@ foreach {lef lib} [kit_sram_views] {
 }
 set block_libs [dict create ss $sram_libs ff $sram_libs]
 
-# Outline at a starting utilization of 52%. The first synthesis gives
-# 6,006 um2 of cells by their LEF sizes, scan flops add 805 um2 (11,047
-# flops from 1.08 to 1.35 um wide), taps about 170 um2 and the seven SRAMs
-# 8,882 um2, so the core needs 30,512 um2. At 1.5:1 that is 214.056 x
-# 142.56 um (3964 sites by 528 rows), and the die adds 1.08 um at the west
-# and east edges and 2.16 um (eight rows, a whole number of M4 tracks) at
-# the south and north edges: 216.216 x 146.88 um. A new netlist gets its
-# outline from make slice-outline, which derives it the same way and
-# checks the columns, channels, pins and both engines' dies on it.
-set die_width 216.216
-set die_height 146.88
+# Outline at a starting utilization of 52%, from make slice-outline on the
+# release 1.3 netlist: 5,236 um2 of cells by their LEF sizes, scan flops
+# add about 700 um2 (9,613 flops), taps and end caps 89 um2 and the seven
+# SRAMs 8,882 um2. At 1.5:1 the core is 207.954 x 138.24 um (3851 sites
+# by 512 rows), and the die adds 1.08 um at the west and east edges and
+# 2.16 um (eight rows, a whole number of M4 tracks) at the south and north
+# edges: 210.114 x 142.56 um. A new netlist gets its outline the same way.
+set die_width 210.114
+set die_height 142.56
 set core_margin {2.16 2.16 1.08 1.08}
 
 # Macro columns along the south edge, west to east. Each column gives its

@@ -234,7 +234,7 @@ assert-close-items:
 # first command after the floods
 assert-close-engine:
 	$(call assert_variant,$(ASSERT_BUILD)/close_engine,rtl/top/rx_parse.sv,\
-		/assign gate = /s@!spacing_block && queue_free@!completes_now \&\& !completed_q[0] \&\& queue_count_next != 2'd2@)
+		/assign gate = /s@!spacing_block && queue_free@!completes_now \&\& !completed_q[0]@)
 	$(call close_holds,$(ASSERT_BUILD)/close_engine/close_engine.log,,\
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(SIM_TOP) engine_close_items \
 		$(addprefix $(ASSERT_BUILD)/close_engine/,$(TESTS_TOP_RTL)) tests/latency/latency_tb.sv tests/cases/engine_close_items.sv)
@@ -242,14 +242,25 @@ assert-close-engine:
 # The same engine run with dropped items that keep their event reservation, which must strand a credit
 assert-close-leak:
 	$(call assert_variant,$(ASSERT_BUILD)/close_leak,rtl/top/rx_parse.sv,\
-		/assign gate = /s@!spacing_block && queue_free@!completes_now \&\& !completed_q[0] \&\& queue_count_next != 2'd2@)
+		/assign gate = /s@!spacing_block && queue_free@!completes_now \&\& !completed_q[0]@)
 	$(call assert_change,$(ASSERT_BUILD)/close_leak,rtl/slice/sl_rx_in.sv,\
 		s@evt_cancel_drop <= result_drop || overflow;@evt_cancel_drop <= result_drop;@)
 	$(call assert_fires,$(ASSERT_BUILD)/close_leak/close_leak.log,CLOSE FAIL credits not back at 4,\
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(SIM_TOP) engine_close_items \
 		$(addprefix $(ASSERT_BUILD)/close_leak/,$(TESTS_TOP_RTL)) tests/latency/latency_tb.sv tests/cases/engine_close_items.sv)
 
-assert-close: assert-close-items assert-close-engine assert-close-leak
+# The same engine run with every dropped item freeing a configuration credit, the mutant that the
+# locked benches leave alive (the drop path needs a sender that breaks a rule)
+assert-close-config:
+	$(call assert_variant,$(ASSERT_BUILD)/close_config,rtl/top/rx_parse.sv,\
+		/assign gate = /s@!spacing_block && queue_free@!completes_now \&\& !completed_q[0]@)
+	$(call assert_change,$(ASSERT_BUILD)/close_config,rtl/slice/sl_rx_in.sv,\
+		s@overflow_config <= overflow && result_op != OP_RECORD;@overflow_config <= overflow;@)
+	$(call assert_fires,$(ASSERT_BUILD)/close_config/close_config.log,CLOSE FAIL|more credits held than the sender has,\
+		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(SIM_TOP) engine_close_items \
+		$(addprefix $(ASSERT_BUILD)/close_config/,$(TESTS_TOP_RTL)) tests/latency/latency_tb.sv tests/cases/engine_close_items.sv)
+
+assert-close: assert-close-items assert-close-engine assert-close-leak assert-close-config
 	@echo "assertions: both senders' rule breaks were reported and every credit came back, and a leak was caught"
 
 assert-fails: $(ASSERT_REFUSALS)
