@@ -5,6 +5,7 @@ ASSERT_TIMEOUT ?= 120
 
 ASSERT_BENCH = model/bfd_layout_pkg.sv tests/assertions/assert_slice_tb.sv
 ASSERT_BOUND = tests/assertions/record_buffer_bound.sv
+ASSERT_TEMPLATE_BENCH = model/bfd_layout_pkg.sv tests/assertions/assert_template_tb.sv
 ASSERT_SLICE_BENCH = model/bfd_layout_pkg.sv model/bfd_frame_pkg.sv model/bfd_slice_model_pkg.sv \
 	tb/bfd_tb_pkg.sv tb/bfd_slice_tb.sv
 ASSERT_TOP_BENCH = model/bfd_layout_pkg.sv model/bfd_frame_pkg.sv model/bfd_slice_model_pkg.sv \
@@ -16,15 +17,16 @@ ASSERT_REFUSALS = assert-spacing assert-config-outstanding assert-credits-held a
 	assert-reservation-count assert-expiry-reserve assert-issue-after-read assert-issue-undecided \
 	assert-taken-twice assert-forward-session assert-buffer-overwritten assert-decision-waits \
 	assert-drained-taken assert-taken-empty assert-slot-loaded assert-item-never-waits \
-	assert-rearm-queue assert-record-queue assert-bound-queued assert-bound-close assert-buffer-full
+	assert-rearm-queue assert-record-queue assert-bound-queued assert-bound-close assert-buffer-full \
+	assert-template-read assert-template-frames assert-template-rows assert-template-quiet assert-queue-fields
 ASSERT_SLICE_TESTS = basic hazard fields memories buffer poll hash flood wheel resets backpressure
 ASSERT_TOP_TESTS = workload backpressure latency bringup
 ASSERT_ENGINE_TESTS = workload order backpressure resets
 ASSERT_SLICE_RUNS = $(addprefix assert-bound-slice-,$(ASSERT_SLICE_TESTS))
 ASSERT_TOP_RUNS = $(addprefix assert-bound-top-,$(ASSERT_TOP_TESTS))
 ASSERT_ENGINE_RUNS = $(addprefix assert-bound-engine-,$(ASSERT_ENGINE_TESTS))
-ASSERT_BOUND_RUNS = assert-bound-bench assert-bound-latency $(ASSERT_SLICE_RUNS) $(ASSERT_TOP_RUNS) \
-	$(ASSERT_ENGINE_RUNS)
+ASSERT_BOUND_RUNS = assert-bound-bench assert-bound-latency assert-bound-template $(ASSERT_SLICE_RUNS) \
+	$(ASSERT_TOP_RUNS) $(ASSERT_ENGINE_RUNS)
 
 .PHONY: assert-fails assert-bound assert-close assert-close-items assert-close-engine assert-close-leak \
 	$(ASSERT_REFUSALS) $(ASSERT_BOUND_RUNS)
@@ -205,6 +207,51 @@ assert-buffer-full:
 	$(call assert_fires,$(ASSERT_BUILD)/buffer_full.log,sl_rx_in\.sv.*record buffer full. item [0-9]+ dropped,\
 		$(call assert_bench,,$(SIM_TOP) assert_close_items tests/cases/assert_close_items.sv))
 
+# Run the template read bench on the RTL in folder $(1), with more arguments in $(2)
+assert_template_bench = $(SIM) $(SIM_OPTIONS) $(SIM_TOP) assert_template_tb $(2) \
+	$(addprefix $(1),$(TESTS_SLICE_RTL)) $(ASSERT_TEMPLATE_BENCH)
+
+# The builder grants configuration while the frame's last template beat may still wait, with
+# template reads sent while transmits are built and the stream stopped on some cycles
+assert-template-read:
+	$(call assert_variant,$(ASSERT_BUILD)/template_read,rtl/slice/sl_tx_build.sv,\
+		/assign rows_pending_next /s@ <= {1'b0@ < {1'b0@)
+	$(call assert_fires,$(ASSERT_BUILD)/template_read/template_read.log,\
+		sl_tx_build\.sv.*configuration read returned while a beat takes template bytes,\
+		$(call assert_template_bench,$(ASSERT_BUILD)/template_read/))
+
+# The same copy, reported by the bench as frames filled from the row that a read left on the SRAM
+assert-template-frames:
+	$(call assert_variant,$(ASSERT_BUILD)/template_frames,rtl/slice/sl_tx_build.sv,\
+		/assign rows_pending_next /s@ <= {1'b0@ < {1'b0@)
+	$(call assert_fires,$(ASSERT_BUILD)/template_frames/template_frames.log,\
+		TEMPLATE READS FAIL [0-9]+ of [0-9]+ frames with template bytes not as written,\
+		$(call assert_template_bench,$(ASSERT_BUILD)/template_frames/))
+
+# The builder grants configuration whenever no frame is fetched, reported by the bench as reads that
+# return a row of the frame
+assert-template-rows:
+	$(call assert_variant,$(ASSERT_BUILD)/template_rows,rtl/slice/sl_tx_build.sv,\
+		/tcfg_ready <= !pending_next/s@ && !rows_pending_next@@)
+	$(call assert_fires,$(ASSERT_BUILD)/template_rows/template_rows.log,\
+		TEMPLATE READS FAIL [0-9]+ of [0-9]+ TEMPLATE reads not as written,\
+		$(call assert_template_bench,$(ASSERT_BUILD)/template_rows/))
+
+# The same bench with the stream never stopped, so that no read meets a moving beat
+assert-template-quiet:
+	$(call assert_fires,$(ASSERT_BUILD)/template_quiet.log,\
+		TEMPLATE READS FAIL 0 reads answered beside a moving beat,\
+		$(call assert_template_bench,,+ready_low_percent=0))
+
+# The expiry builds its transmit requests with version 2, which the request queue does not keep
+assert-queue-fields:
+	$(call assert_variant,$(ASSERT_BUILD)/queue_fields,rtl/slice/sl_expiry.sv,\
+		/txq_packet\[REC_VERSION_HI:REC_VERSION_LO\]/s@3'd1;@3'd2;@)
+	$(call assert_fires,$(ASSERT_BUILD)/queue_fields/queue_fields.log,\
+		sl_tx_queue\.sv.*transmit request with a packet field that the queue does not keep,\
+		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) tx_burst_tb $(addprefix $(ASSERT_BUILD)/queue_fields/,$(TESTS_SLICE_RTL)) \
+		$(TXBURST_BENCH))
+
 # Records 3 edges apart, run to the end: the slice must report the rule break, and the case must find every
 # credit back and a configuration item answered afterwards
 # $(1) log, $(2) pass line of the bench, or none, $(3) command
@@ -286,6 +333,10 @@ endef
 
 assert-bound-bench:
 	$(call bound_holds,$(ASSERT_BUILD)/bound/bench.log,ASSERT BENCH PASS,$(call assert_bench,,$(ASSERT_BOUND)))
+
+assert-bound-template:
+	$(call bound_holds,$(ASSERT_BUILD)/bound/template.log,TEMPLATE READS PASS,\
+		$(call assert_template_bench,,$(ASSERT_BOUND)))
 
 assert-bound-latency:
 	$(call bound_holds,$(ASSERT_BUILD)/bound/latency.log,LATENCY PASS,\
