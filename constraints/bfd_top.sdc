@@ -81,3 +81,12 @@ if {$mode eq "shift"} {
         set_multicycle_path -hold 9 -to $scan_out
     }
 }
+
+# Hold guard on the ports in flow mode
+# The flow takes its reference register from its own extraction, a few ps
+# from the one that sign-off takes, so hold repair keeps 10 ps in hand on
+# every port path. Sign-off's modes keep the budgets above.
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside -min -10 [all_inputs -no_clocks]
+    set_output_delay {*}$outside -min -10 [all_outputs]
+}
