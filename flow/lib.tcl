@@ -643,9 +643,11 @@ proc flow::plan_port_tree {port leaf_cell trunk_cell leaf_size trunk_size} {
         set next {}
         set index 0
         foreach group [flow::split_groups $items $size] {
+            # Name the buffer and its net apart, since a netlist reader refuses a cell
+            # and a wire of one name
             set name ${port}_tree_${level}_$index
             set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block ${name}_net]
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
             foreach item $group {
@@ -658,7 +660,7 @@ proc flow::plan_port_tree {port leaf_cell trunk_cell leaf_size trunk_size} {
             $buffer setPlacementStatus PLACED
             lappend next [list $x $y [$buffer findITerm A]]
             if {$level == 0} {
-                lappend kept $name
+                lappend kept ${name}_net
             }
             incr index
             incr cells
