@@ -48,16 +48,21 @@ check-utilization-fails:
 		--settings flow/bfd_slice/setup.tcl --target $(SLICE_UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE))
 
 # Slice outline at the starting utilization, from the synthesized
-# netlist, with the engines' outlines that follow from it. SLICE_CELLS
-# scales the netlist's cells to a count still to come.
+# netlist, with the engines' outlines that follow from it. It fails
+# unless the slice settings hold the derived die. SLICE_CELLS scales the
+# netlist's cells to a count still to come, and then only derives.
 SLICE_CELLS ?=
 slice-outline: $(SLICE)/synth/synth.v
-	python3 scripts/outline.py $< --settings flow/bfd_slice/setup.tcl $(if $(SLICE_CELLS),--cells $(SLICE_CELLS))
+	python3 scripts/outline.py $< --settings flow/bfd_slice/setup.tcl \
+		$(if $(SLICE_CELLS),--cells $(SLICE_CELLS),--match-settings)
 
-# A slice of 45,000 cells makes both engines larger than their goals
+# A slice of 45,000 cells makes both engines larger than their goals, and
+# one of release 1.2's 37,445 cells needs another die than the settings'
 slice-outline-fails: $(SLICE)/synth/synth.v
 	$(call check_refuses,outline,FAIL the 8-slice die,\
 		python3 scripts/outline.py $< --settings flow/bfd_slice/setup.tcl --cells 45000)
+	$(call check_refuses,outline,FAIL the settings' die,\
+		python3 scripts/outline.py $< --settings flow/bfd_slice/setup.tcl --cells 37445 --match-settings)
 
 .PHONY: slice-outline slice-outline-fails
 

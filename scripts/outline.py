@@ -162,6 +162,8 @@ def main():
     parser.add_argument("--settings", default="flow/bfd_slice/setup.tcl")
     parser.add_argument("--top-settings", default="flow/bfd_top/setup.tcl")
     parser.add_argument("--cells", type=int, help="scale the standard cells to this count, for a netlist to come")
+    parser.add_argument("--match-settings", action="store_true",
+                        help="fail unless the settings' die is the one derived for this netlist")
     parser.add_argument("--kit-lef-dir")
     arguments = parser.parse_args()
 
@@ -275,6 +277,9 @@ def main():
     released = (float(settings["die_width"]), float(settings["die_height"]))
     print(f"outline: the settings give {released[0]:.3f} x {released[1]:.3f} um; for this netlist set "
           f"die_width {die_width:.3f} and die_height {die_height:.3f}")
+    if arguments.match_settings and (abs(released[0] - die_width) > 1e-3 or abs(released[1] - die_height) > 1e-3):
+        faults.append(f"the settings' die {released[0]:.3f} x {released[1]:.3f} um is not the one derived "
+                      f"for this netlist")
     for text in faults:
         print(f"FAIL {text}")
     if faults:
