@@ -82,11 +82,12 @@ if {$mode eq "shift"} {
     }
 }
 
-# Hold guard on the ports in flow mode
-# The flow takes its reference register from its own extraction, a few ps
-# from the one that sign-off takes, so hold repair keeps 10 ps in hand on
-# every port path. Sign-off's modes keep the budgets above.
+# Hold guard on the inputs in flow mode
+# The flow takes its reference register from its own extraction, and on
+# rx_tdata sign-off read about 15 ps less hold than the flow's last
+# repair left, so that repair keeps 20 ps in hand on every input path.
+# Sign-off's modes keep the budgets above. The outputs get no guard, since
+# hold cells there cost the north edge's event outputs their setup.
 if {$mode eq "flow"} {
-    set_input_delay {*}$outside -min -10 [all_inputs -no_clocks]
-    set_output_delay {*}$outside -min -10 [all_outputs]
+    set_input_delay {*}$outside -min -20 [all_inputs -no_clocks]
 }
