@@ -1,5 +1,5 @@
-Area by unit, baseline B0
-=========================
+Area by unit, baseline B0 and attempts A1 to A3
+===============================================
 
 Release 1.3 takes out cells that no function needs, and every RTL or layout change that follows is judged
 against this breakdown of release 1.2's layouts (baseline B0). It was made with ``make area
@@ -491,6 +491,329 @@ Repair buffers in the spine and the transmit nodes, 9,531 together, are the larg
 eight-slice engine, ahead of all that the slice adds. The spine's port buffers are those of the east-edge
 scan ports, and its 24 scan port gates are not shown.
 
+Attempts A1 to A3
+-----------------
+
+Release 1.3 made three attempts, one class of cells each, in this order: storage (A1), logic (A2) and
+the cells that the layout adds (A3). Each was read at synthesis with ``scripts/area_breakdown.py`` and at
+detailed placement (``6_detail``) with the same generator and the flow's own setup report at SS, with
+scan flops, clock gates, derates and uncertainty and ideal clocks. A1 and A2 were placed with release
+1.2's flow and slice outline (worktrees of commits ``2e9472b`` and ``bd3590b`` with the release 1.2 flow).
+A3 is the release: the RTL of A2 with the flow and the slice outline of release 1.3, read on the layouts
+of runs R16 to R18 (``make area AREA_LABEL=A3`` with ``TOP_CONFIG=bfd_top8`` and ``bfd_top``).
+
+Slice at synthesis, cells and registers by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - B0 cells
+     - A1 cells
+     - A2 cells
+     - B0 registers
+     - A2 registers
+   * - ``u_cfg``
+     - 6,168
+     - 6,080
+     - 5,939
+     - 2,686
+     - 2,654
+   * - ``u_tx_build.u_fifo``
+     - 4,801
+     - 4,816
+     - 4,791
+     - 2,623
+     - 2,623
+   * - ``u_tx_build``
+     - 4,528
+     - 4,193
+     - 3,756
+     - 683
+     - 683
+   * - ``u_wheel``
+     - 4,304
+     - 4,255
+     - 4,274
+     - 810
+     - 790
+   * - ``u_rx_in``
+     - 3,589
+     - 1,211
+     - 1,213
+     - 1,055
+     - 447
+   * - ``u_rx_update``
+     - 3,266
+     - 3,259
+     - 3,043
+     - 758
+     - 725
+   * - ``u_expiry``
+     - 2,895
+     - 2,796
+     - 2,771
+     - 594
+     - 533
+   * - ``u_tx_build.u_sum``
+     - 2,220
+     - 2,245
+     - 2,186
+     - 241
+     - 241
+   * - ``u_tx_build.u_queue``
+     - 744
+     - 546
+     - 551
+     - 681
+     - 493
+   * - ``u_rx_in.u_lookup``
+     - 684
+     - 695
+     - 681
+     - 279
+     - 279
+   * - ``u_state_port``
+     - 676
+     - 215
+     - 214
+     - 229
+     - 27
+   * - ``u_evt``
+     - 449
+     - 428
+     - 462
+     - 115
+     - 115
+   * - ``bfd_slice`` itself, shared and to ports
+     - 3,121
+     - 2,972
+     - 3,111
+     - 3
+     - 3
+   * - Total
+     - 37,445
+     - 33,711
+     - 32,992
+     - 10,757
+     - 9,613
+
+A1 takes the record buffer to its head (``u_rx_in``, -2,378 cells) and passes the head on as the state
+port's R4 register (``u_state_port``, -461), stores only the varying fields of a transmit request
+(``u_tx_build.u_queue``), keeps the profile table's two ticks fields in their specified 23 bits and the
+re-arm queue at 3 entries. A2 builds the tail rotation in four stages and shares the template half
+multiplexer (``u_tx_build``, -437), drops duplicated receive registers (``u_rx_update``) and the constant
+fields of the expiry's request (``u_expiry``), and no longer zeroes the unread staging half of a tunnel
+write (``u_cfg``). Cells move by a few dozen between units from run to run, as synthesis maps the shared
+logic differently.
+
+Eight-slice top's own logic at synthesis (A1 changed no top RTL, so its column is B0's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - B0 cells
+     - A2 cells
+     - B0 registers
+     - A2 registers
+   * - ``u_rx_parse``
+     - 6,534
+     - 5,324
+     - 1,617
+     - 1,351
+   * - ``u_tx_merge.u_out``
+     - 3,953
+     - 4,186
+     - 1,448
+     - 1,416
+   * - ``u_rec_bank``
+     - 3,398
+     - 1,979
+     - 1,016
+     - 1,016
+   * - ``u_cfg_parse``
+     - 3,375
+     - 3,595
+     - 982
+     - 950
+   * - ``u_evt_queue``
+     - 2,801
+     - 2,791
+     - 718
+     - 718
+   * - ``u_tx_merge.g_column[0..3].u_node``
+     - 9,026
+     - 7,568
+     - 2,483
+     - 2,483
+   * - ``u_tx_merge`` (shared by its nodes)
+     - 868
+     - 1,165
+     - 0
+     - 0
+   * - ``u_rx_hash``
+     - 748
+     - 944
+     - 242
+     - 242
+   * - ``bfd_top`` itself, shared and to ports or slices
+     - 2,518
+     - 1,314
+     - 307
+     - 307
+   * - Total
+     - 33,221
+     - 28,866
+     - 8,813
+     - 8,483
+
+The bank loads on every edge and keeps each field's complement (``u_rec_bank``, -1,419), the receive
+parser aligns records in byte pairs and keeps a one-entry queue (``u_rx_parse``, -1,210), and each
+skid stage feeds both of its registers from one multiplexer (the column nodes, -1,458). The six-slice top
+goes from 29,358 to 25,556 cells and from 7,593 to 7,263 registers. The event queue keeps its 32
+entries, because the locked engine bench fails below 31 (implementation plan, Event queue).
+
+At detailed placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, figure
+     - B0
+     - A1
+     - A2
+     - A3 (release 1.3)
+   * - Slice, cells placed at ``6_detail``
+     - 40,851
+     - 37,183
+     - 36,604
+     - 36,263
+   * - Slice, setup at SS at ``6_detail``
+     - +60.0 ps
+     - +48.4 ps
+     - +46.9 ps
+     - +48.1 ps
+   * - Slice, cells placed in the final layout
+     - 42,581
+     - \-
+     - \-
+     - 36,872
+   * - Eight-slice top, cells placed at ``6_detail``
+     - 46,732
+     - as B0
+     - 41,677
+     - 38,684
+   * - Eight-slice top, setup at SS at ``6_detail``
+     - +63.1 ps
+     - as B0
+     - -36.9 ps
+     - +60.7 ps
+   * - Eight-slice top, cells placed in the final layout
+     - 48,237
+     - \-
+     - \-
+     - 40,353
+
+Every attempt stayed within 5% of the period at placement. A2's top placed at -36.9 ps with release
+1.2's flow, and its worst paths were not read. The A3 flow took it to +60.7 ps: global placement no
+longer resizes, and detailed placement buffers the spine once, on the legal placement. A1 and A2 were
+not taken past placement, so their final columns are empty.
+
+Layout additions at release 1.3 (A3), synthesis to the final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Slice B0
+     - Slice A3
+     - Eight-slice top B0
+     - Eight-slice top A3
+     - Six-slice top A3
+   * - repair buffers
+     - 3,163
+     - 2,296
+     - 12,554
+     - 8,640
+     - 5,786
+   * - planned scan enable tree
+     - \-
+     - 218
+     - \-
+     - 179
+     - 157
+   * - clock buffers
+     - 1,076
+     - 514
+     - 661
+     - 529
+     - 439
+   * - port buffers
+     - 538
+     - 544
+     - 815
+     - 937
+     - 859
+   * - hold cells
+     - 410
+     - 240
+     - 844
+     - 1,008
+     - 820
+   * - rebuilt logic
+     - 395
+     - 1,325
+     - 603
+     - 644
+     - 701
+   * - removed synthesized cells
+     - -453
+     - -1,265
+     - -487
+     - -478
+     - -622
+   * - Net added
+     - 5,136
+     - 3,880
+     - 15,016
+     - 11,487
+     - 8,169
+
+The scan enable's planned tree replaces about 600 repair cells at each level. The top's repair buffers
+fall by 3,914, most of them in the spine and the transmit nodes (B0 9,531, A3 6,204). The top's hold
+cells rise by 164, nearly all in the west region (B0 670, A3 851), from the flow's 20 ps hold guard on
+the inputs (runs R17, R18). The slice's rebuilt logic rose from 395 to 1,325 cells, with 1,265 cells
+removed; which repairs rebuilt it was not read.
+
+Totals, standard cells (slices times the slice, plus the top's own logic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B0
+     - Release 1.3
+   * - Eight slices, at synthesis
+     - 332,781 (8 x 37,445 + 33,221)
+     - 292,802 (8 x 32,992 + 28,866)
+   * - Eight slices, placed
+     - 388,885 (8 x 42,581 + 48,237)
+     - 335,329 (8 x 36,872 + 40,353)
+   * - Six slices, at synthesis
+     - 254,028 (6 x 37,445 + 29,358)
+     - 223,508 (6 x 32,992 + 25,556)
+   * - Six slices, placed
+     - 295,649 (6 x 42,581 + 40,163)
+     - 254,957 (6 x 36,872 + 33,725)
+
+Release 1.2's README gave 332,789 for eight slices, with the 8 slice instances counted into the top. The
+engine is still above the requirement's estimate of about 206,000. What the function needs holds most
+of the rest: the transmit FIFO with its patch table (2,623 registers, 4,791 cells), the profile table
+(1,888 registers in ``u_cfg``), the wheel's pending and scan words, the checksum adders, and at the top
+the four column nodes' beat and skid registers, which the spine's pipeline plan needs to close the
+period across the die.
+
 What the breakdown leaves out
 -----------------------------
 
@@ -503,4 +826,4 @@ What the breakdown leaves out
 * The region is that of the cell's origin, which decides it for a cell on a region's edge.
 * The six-slice top was read with the same rules, and only its totals are given here.
 * Timing was not read, so the breakdown says nothing about which cells a path needs.
-* ``make area-fails`` was run on its own and passes. ``make ci`` was not run with it.
+* ``make area-fails`` runs in ``make ci``.

@@ -22,12 +22,14 @@ UNLOADED = "(unloaded)"
 ADDED_KINDS = (
     ("port buffer", re.compile(r"^(input|output)\d+$|^scan_(in|out)_buffer_\d+$")),
     ("scan port gate", re.compile(r"^scan_(in|out)_gate_\d+$")),
+    ("planned tree buffer", re.compile(r"^scan_en_tree_\d+_\d+$")),
     ("clock buffer", re.compile(r"^clkbuf_|^clkload\d+$|_clock_buffer$|_clock_delay_\d+$")),
     ("hold cell", re.compile(r"^hold\d+$")),
     ("repair buffer", re.compile(r"^(rebuffer|load_slew|max_length|split|wire|fanout)\d+$")),
     ("rebuilt logic", re.compile(r"^remap\d+$")),
 )
-KIND_ORDER = ("port buffer", "scan port gate", "clock buffer", "hold cell", "repair buffer", "rebuilt logic",
+KIND_ORDER = ("port buffer", "scan port gate", "planned tree buffer", "clock buffer", "hold cell", "repair buffer",
+              "rebuilt logic",
               "tie cell", "resized, drive", "resized, threshold", "resized, function", "removed")
 PHYSICAL = ("tap", "fill", "decap")
 SLICE_REGIONS = ("pin band", "macro channels", "rest", "not placed")
