@@ -291,8 +291,11 @@ Slice
 
 The slice was planned at about 192 x 127 um (1.5:1). At the first synthesis 6,006 um2 of cells, 805 um2
 more for the scan flops, about 170 um2 of taps and 8,882 um2 of SRAMs need a core of 30,512 um2 at 52%,
-so the slice is 216.216 x 146.88 um (1.47:1). Its ports lie on the north edge and the SRAMs stand along the
-south edge in four columns, each macro's pin edge (west in R0) facing a channel.
+so the slice was 216.216 x 146.88 um (1.47:1) up to release 1.2. Release 1.3 takes the outline from its
+own netlist with the same rule (``make slice-outline``): 5,274 um2 of cells, 701 um2 for the scan
+flops, 89 um2 of taps and end caps and the SRAMs need a core of 207.954 x 138.24 um at 52%, so the slice
+is 210.114 x 142.56 um (1.47:1). Its ports lie on the north edge and the SRAMs stand along the south edge
+in four columns, each macro's pin edge (west in R0) facing a channel.
 
 .. list-table::
    :header-rows: 1
@@ -433,14 +436,14 @@ release 1.0 signed off, with its GDS, abstract, Liberty views and constraint set
      - 42
      - 56
    * - Outline (um)
-     - 765.72 x 334.26, three columns a side (2.29:1)
-     - 993.816 x 338.31, four columns a side (2.94:1)
+     - 747.522 x 325.62, three columns a side (2.30:1); 765.72 x 334.26 up to release 1.2
+     - 969.57 x 329.67, four columns a side (2.94:1); 993.816 x 338.31 up to release 1.2
    * - Spine
      - 40.50 um (150 rows)
      - 44.55 um (165 rows, see `Spine height for four columns`_)
    * - Die area and goal
-     - 255,950 um2, at most 259,500 um2
-     - 336,218 um2, at most 337,000 um2
+     - 243,408 um2 (255,950 up to release 1.2), at most 259,500 um2
+     - 319,638 um2 (336,218 up to release 1.2), at most 337,000 um2
    * - Scan width
      - 6 x 19 + 14 = 128
      - 8 x 19 + 15 = 167
@@ -465,6 +468,12 @@ the 0.432 um grid of the sites and the M5 tracks. A column pitch of at most 216.
 2c is placed R0 at (93.312 + 228.096 c, 0) and slice 2c + 1 MX at the same x, flush with the north edge
 (y = 191.43 um). The die is then 336,218 um2 at 2.94:1, within its goal and near the requirements' 3:1,
 which the six-slice top missed.
+
+The same rule gives the release 1.3 engines from the 210.114 um slice: a pitch of 514 x 0.432 =
+222.048 um with 11.934 um channels, 93.312 + 3 x 222.048 + 210.114 = 969.57 um by 2 x 142.56 + 44.55 =
+329.67 um at eight slices (319,638 um2, 2.94:1, north row at y = 187.11 um), and 747.522 x 325.62 um at
+six (243,408 um2, 2.30:1). The spine heights stay, since the spine's wire count does not depend on the
+slice's size.
 
 Spine height for four columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -17,8 +17,8 @@ foreach {lef lib} [kit_sram_views] {
 set block_libs [dict create ss $sram_libs ff $sram_libs]
 
 # Outline at a starting utilization of 52%, from make slice-outline on the
-# release 1.3 netlist: 5,236 um2 of cells by their LEF sizes, scan flops
-# add about 700 um2 (9,613 flops), taps and end caps 89 um2 and the seven
+# release 1.3 netlist: 5,274 um2 of cells by their LEF sizes, scan flops
+# add 701 um2 (9,613 flops), taps and end caps 89 um2 and the seven
 # SRAMs 8,882 um2. At 1.5:1 the core is 207.954 x 138.24 um (3851 sites
 # by 512 rows), and the die adds 1.08 um at the west and east edges and
 # 2.16 um (eight rows, a whole number of M4 tracks) at the south and north
