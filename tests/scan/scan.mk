@@ -7,6 +7,9 @@ SCAN_BUILD ?= build/scan
 SCAN_TIMEOUT ?= 300
 SCAN_MAX_LENGTH ?= 600
 SCAN_SLICE_NETLIST ?= build/flow/bfd_slice/5_stitch.v
+# The engine's netlist is a prerequisite, read before the Makefile sets
+# the configuration, so give it its default here
+TOP_CONFIG ?= bfd_top
 SCAN_TOP_NETLIST ?= build/flow/$(TOP_CONFIG)/5_stitch.v
 
 # Kit Liberty of every threshold voltage, read for the cell functions only
