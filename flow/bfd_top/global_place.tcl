@@ -282,12 +282,11 @@ dict for {fence entry} $regions {
 set enable [[[ord::get_db_block] findBTerm scan_en] getNet]
 set_dont_touch [get_nets [$enable getName]]
 
-# Place by timing, but leave the netlist to the detailed placement's
-# repair. The spine's long nets get their buffers once, on the legal
-# placement: buffers put in at the placer's rough stages were sized for
-# wires that the cells had not settled on, and the next repair took many
-# of them out again.
-global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
+# Place by timing, with the placer's own repair. Leaving the netlist to
+# the detailed placement's repair saved about 1,000 cells at six slices,
+# but its slew buffers on the record bus made the end columns' records 30
+# to 42 ps later than the slice's budget allows flat.
+global_placement -density $place_density -timing_driven
 unset_dont_touch [get_nets [$enable getName]]
 
 # Give every port a buffer of its own, so that the block's edge has a
