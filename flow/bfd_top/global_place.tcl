@@ -282,11 +282,13 @@ dict for {fence entry} $regions {
 set enable [[[ord::get_db_block] findBTerm scan_en] getNet]
 set_dont_touch [get_nets [$enable getName]]
 
-# Place by timing, with the placer's own repair. Leaving the netlist to
-# the detailed placement's repair saved about 1,000 cells at six slices,
-# but its slew buffers on the record bus made the end columns' records 30
-# to 42 ps later than the slice's budget allows flat.
-global_placement -density $place_density -timing_driven
+# Place by timing, with or without the placer's own repair by slice count
+# (placer_repair in the settings)
+if {$placer_repair} {
+    global_placement -density $place_density -timing_driven
+} else {
+    global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
+}
 unset_dont_touch [get_nets [$enable getName]]
 
 # Give every port a buffer of its own, so that the block's edge has a

@@ -55,6 +55,15 @@ set clock_layers M4-M7
 # Placement and scan. The event queue takes a band of 60 rows at the
 # north end of the west region, which its cells fill to about a quarter.
 set place_density 0.60
+
+# The placer's own repair during global placement. Without it, detailed
+# placement buffers the spine once, on the legal placement, which saves
+# about 1,900 cells at eight slices and 1,000 at six. At six slices its
+# slew buffers on the record bus then made the end columns' records 30 to
+# 42 ps later than the slice's budget allows flat, and at eight slices
+# the placer's repair made g_slice[1] and g_slice[7] return their credits
+# 33 to 55 ps late (flat run F11).
+set placer_repair [dict get {6 1 8 0} $::env(FLOW_SLICES)]
 set queue_band 16.2
 set scan_band 5.4
 set scan_max_length 600
