@@ -6,8 +6,10 @@ RTL was written. A second set of cases, found by reading the plan against the re
 the same way. The change of the receive path to a bound without a queueing exception went through the
 same review before its RTL, and its findings form the third set. The eight-slice configuration of
 release 1.1 had a review of its own, and its findings form the fourth set. Release 1.1 was then read as a
-block owner's hand-off would be, and those findings form the fifth set. The last column names the test or run that covers each fix; a fix whose test does not pass yet is listed
-under "Open" at the end.
+block owner's hand-off would be, and those findings form the fifth set. The area recovery of release 1.3
+had a review of its own before its RTL, and its findings, with one more from the hand-off reading of
+release 1.2, form the sixth set. The last column names the test or run that covers each fix; a fix whose
+test does not pass yet is listed under "Open" at the end.
 
 Ordinary operation
 ------------------
@@ -451,6 +453,86 @@ constraints, the flat timing script and the hand-off constraints. The RTL stayed
      - The release runs of all three levels follow their record rows.
      - Release runs R13 to R15 (``runs/release.rst``).
 
+Area recovery (release 1.3)
+---------------------------
+
+The sixth set came from reading the plan for the area recovery and the released design, before any
+RTL change, and H1 from reading release 1.2's sign-off reports. Depths and rates in the review were
+worked out from the RTL and the interface specification, not simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A slice returns a credit only with an event entry reserved for it, so an event FIFO below 4
+       entries never holds all 4 credits, and the spine, which takes a configuration frame only with
+       every slice's 4 credits, never takes the first one after reset. At 6 entries a detect expiry is
+       postponed slot after slot during a flood.
+     - high
+     - The slice's 8-entry event FIFO keeps its depth. The top's 32-entry event queue was tried at 16
+       to 30 entries and kept at 32, because the locked engine bench's ``order`` run fails below 31:
+       with ``evt_ready`` low the queue's depth is how many state changes the engine absorbs before
+       ``rx_tready`` falls (implementation plan, Event queue).
+     - The locked slice bench's ``buffer`` and ``flood`` runs and the engine bench's ``order`` run in
+       every function run of release 1.3 (R16 to R18).
+   * - A2
+     - A frame leaves the transmit FIFO only when its checksum patch is stored, 3 edges after its last
+       beat, so a lone slice streaming 5-beat frames needs 8 entries; at 5 it sends one frame every 8
+       cycles and postpones transmits with ``txs_ready`` high.
+     - high
+     - The transmit FIFO (8 entries) and the request queue (4) keep their depths. The queue stores only
+       the request fields that vary and rebuilds the constant ones at its head, which an assertion
+       checks on every request.
+     - ``make tx-burst``: one slice alone sends bursts of 4- and 5-beat frames at 250 per 1,000 cycles
+       with ``txs_ready`` high, 512 frames, none postponed, ``room_rearms`` 0. ``make tx-burst-fails``
+       counts the FIFO full at 5 beats and sees 160 transmits postponed. A 5-beat frame holds the stream
+       for 5 cycles, so the test allows 5 cycles next to a 5-beat frame. ``assert-queue-fields``.
+   * - A3
+     - About 9,300 slice flops give 16 chains instead of 19, which would change the slice's scan ports,
+       the engines' scan port widths (128 and 167), the abstract and the locked benches' bindings.
+     - medium
+     - The scan ports keep their widths: 19 chains a slice, 14 top chains at six slices and 15 at eight.
+       The chains get shorter.
+     - ``make scan`` at both configurations: 19 slice chains of at most 506 flops, 128 engine chains of
+       at most 519 at six slices and 167 of at most 546 at eight; the locked benches in R16 to R18.
+   * - A4
+     - With one record buffer entry and items 3 edges apart, the fourth item is lost without reaching
+       R7 or the drop path: its event reservation is never released, and a lost configuration item
+       never returns its credit, so the spine refuses configuration until reset.
+     - medium
+     - An item whose lookup result finds the head full goes to the drop path: it releases its event
+       reservation, a configuration item frees its credit, and it is counted in ``lookup_misses``
+       (interface specification, Record credits). The buffer bound and its refusals are rewritten for
+       one entry.
+     - ``make assert-close``: records 3 edges apart at the slice (3 of 12 dropped) and at the engine (20
+       dropped), the sender's credits back at 4 and the next configuration item answered;
+       ``assert-close-leak`` and ``assert-close-config`` fail on a dropped item that keeps its
+       reservation or frees a credit it does not hold. ``make assert-bound`` (no item finds the head
+       full in any bench run) and ``assert-buffer-full``.
+   * - A5
+     - The bank rule as first written repeated a failed trial: half banks at the means of their own
+       groups overflowed 53,661 gcell edges (B8-1), and one bank at the mean put the end columns'
+       records 240 to 330 ps late (B8-0).
+     - low
+     - The released rule stays: one bank at the mean of the record pin groups at six slices, and at
+       eight each half bank under its inner column's ``rec_`` group, with T5 and the credit counters in
+       the west half (B8-3).
+     - The eight-slice global route: 866 congested gcells in its congestion report against
+       release 1.2's 1,494. Flat run F11 within 20 ps on every instance of both engines.
+   * - H1
+     - Sign-off's ``drc`` judges a fifth of the windows of 10 um (680 of the eight-slice die's 3,400 in
+       R11), and the same draw each run, so a marker in the other windows stays unseen.
+     - medium
+     - At the release, ``drc`` runs with two further ``--seed`` values on each level, each with its own
+       output folder, and a marker found is fixed at its cause.
+     - DRC runs H1-1 to H1-6 (``runs/release.rst``).
+
 Not checked in the review
 -------------------------
 
@@ -464,7 +546,13 @@ Open
 * L3-3: MPLS frames whose packet ends in beat 3 reach 200 receives per 1,000 cycles under a flood, below
   the 240 that the workload's frames reach. This is a stated limit of the specification and was not
   measured.
-* The eight-slice engine's hold margin is +1.1 ps at FF (R11), the same as at release 1.1.
+* The six-slice engine's end columns take their records 18.3 ps later flat than the slice's budget
+  allows (F11), within the 20 ps rule with 1.7 ps in hand.
+* The top's 32-entry event queue keeps its depth (A1): no bound from the slices limits it while
+  ``evt_ready`` is low.
+
+Closed at release 1.3: A1 to A5 and H1, and the eight-slice engine's hold margin at FF, +1.1 ps at
+release 1.2 and +4.8 ps now (R18).
 
 Closed at release 1.2: the top's drop in sign-off at both configurations (G2, 1.825% and 1.805%) and the
 nested ``M4.W.3`` markers (G3), so both engines' ``tool:`` rows are gone.

@@ -181,11 +181,11 @@ Placing the slice
      - Signal layers
      - Supply pins
    * - ``bfd_slice``
-     - 216.216 x 146.88
+     - 210.114 x 142.56
      - M1 to M6
      - M6 straps
    * - ``bfd_top``
-     - 765.72 x 334.26
+     - 747.522 x 325.62 (six slices), 969.57 x 329.67 (``bfd_top8``)
      - M1 to M7
      - M9 straps, fed under the chip's pads
 
@@ -221,9 +221,10 @@ die's south and north edges.
 
 The sizes follow from the slice and the channel limit. The slice origins sit on 0.432 um, the least common
 grid of the sites and the M5 tracks, which puts every slice pin on a track of the engine. The widest column
-pitch on that grid within the 12 um limit is 228.096 um, which leaves channels of 11.88 um. The west region
-is 93.312 um wide, and the spine is 40.50 um (150 rows) high. The die is therefore
-93.312 + 2 x 228.096 + 216.216 = 765.72 um wide and 2 x 146.88 + 40.50 = 334.26 um high.
+pitch on that grid within the 12 um limit is 222.048 um for the 210.114 um slice of release 1.3, which
+leaves channels of 11.934 um. The west region is 93.312 um wide, and the spine is 40.50 um (150 rows) high.
+The die is therefore 93.312 + 2 x 222.048 + 210.114 = 747.522 um wide and 2 x 142.56 + 40.50 = 325.62 um
+high (765.72 x 334.26 um with the 216.216 x 146.88 um slice of releases 1.0 to 1.2).
 
 Every slice pin lies on the slice's north edge on M5, in this order from west to east:
 
@@ -745,7 +746,7 @@ Its views are named after the configuration, ``build/handoff/bfd_top8/bfd_top8.g
    * - Item
      - Value
    * - Outline
-     - 993.816 x 338.31 um (336,218 um2, 2.94:1), spine 44.55 um
+     - 969.57 x 329.67 um (319,638 um2, 2.94:1), spine 44.55 um; 993.816 x 338.31 um up to release 1.2
    * - Record bank
      - T6 in two halves of the same stage: slices 0 to 3 from the west copy under column 1's ``rec_``
        group, slices 4 to 7 from the east copy under column 2's
@@ -833,8 +834,8 @@ check, on the routed engine with each slice's current at its pins, reads a top s
 1.230% (VSS), and totals of 1.079% and 1.711% against 3.0%. The feed points are the chip's 50 um pads from
 the south-west corner, as at six slices, written from the routed grid into ``signoff/bfd_top8_power.toml``.
 
-Known limits. The eight-slice engine has 8 x 37,445 + 33,229 = 332,789 cells at synthesis, against the
-requirement's estimate of about 206,000. The slice's receive figure for MPLS frames completing in beat 3
+Known limits. The eight-slice engine has 8 x 32,992 + 28,866 = 292,802 cells at synthesis (release 1.2:
+332,789), against the requirement's estimate of about 206,000. The slice's receive figure for MPLS frames completing in beat 3
 (200 per 1,000 cycles under a flood of one slice) holds at eight slices too, since the admission rule does
 not depend on the slice count.
 
@@ -851,10 +852,10 @@ The items below are known and stay open in this hand-off.
 * The kit's SRAM views put some signal pins 24 nm from the end of a supply bar, under the deck's 40 nm
   (``M4.S.2``). The slice's strips keep 40 nm from them, but a slice run whose DRC windows fall on the
   views' own bars there would flag them.
-* The engine has more cells than the requirement's estimate, and a flatter outline. R5 and R6 count
-  6 x 37,445 + 29,358 = 254,028 cells at synthesis and 6 x 42,581 + 40,163 = 295,649 placed, against about
+* The engine has more cells than the requirement's estimate, and a flatter outline. R16 and R17 count
+  6 x 32,992 + 25,556 = 223,508 cells at synthesis and 6 x 36,872 + 34,772 = 255,004 placed, against about
   206,000. Six slices come nearest that total, and they give three columns with the spine between two rows,
-  so the outline is 765.72 x 334.26 um (2.29:1) against about 3:1. Both stand in ``signoff/pending`` as the
+  so the outline is 747.522 x 325.62 um (2.30:1) against about 3:1. Both stand in ``signoff/pending`` as the
   rows ``total_cells`` and ``top_outline``.
 * The kit's SRAMs have typical timing views only, which serve the slow and fast corners with a 10% derate
   on delay and on setup and hold. Their power is what their view and the 2.0 mW per SRAM of the slice's
