@@ -555,3 +555,150 @@ engines:
      - -2.6 (``g_slice[3]`` credit, hold FF)
 
 The least margin per instance is the same under budget version 1. Not checked in F10: as in F9.
+
+F11: the release 1.3 layouts
+----------------------------
+
+F11 ran F9's method on the layouts of release 1.3 (the slice of R16, the engines of R17 and R18): ``make
+flat-timing`` and ``make flat-timing-budget1`` with ``TOP_CONFIG=bfd_top8`` and ``bfd_top``. A first pass
+on layouts whose top global placement did not repair failed the 20 ps rule at six slices: the end
+columns' records arrived 30.0 to 41.9 ps later than the slice's budget, behind chains of small slew
+buffers on the record bank's nets (run record *Area by unit*, section Attempts A1 to A3). With the
+placer's repair at six slices, and without it at eight, where it had made ``g_slice[1]`` and
+``g_slice[7]`` return their credits 54.9 and 33.3 ps late, both tables pass on the released layouts:
+
+.. code-block:: text
+
+   flat: every slice port path within 20 ps of the slice's own slack
+   flat: no negative slack in any class of 8 instances, in 4 cases of mode and corner
+   flat: every slice port path within 20 ps of the slice's own slack
+   flat: no negative slack in any class of 6 instances, in 4 cases of mode and corner
+
+.. list-table:: Worst slack by class over both modes and corners (F11), ps
+   :header-rows: 1
+
+   * - Class
+     - Eight slices, setup / hold
+     - Six slices, setup / hold
+   * - Engine ports
+     - +12.77 (``rx_tkeep`` into ``u_rx_parse.beat_keep[24]``, SS) / +20.22 (FF)
+     - +15.94 (into ``u_rx_parse.ready_q``, SS) / +27.26 (FF)
+   * - Engine registers
+     - +45.81 / +5.33
+     - +29.22 / +5.22
+   * - Inside each slice
+     - +31.34 / +6.70
+     - +31.31 / +6.76
+   * - Least slice port margin over the slice alone, v2
+     - -15.3 (``g_slice[5]`` transmit, hold SS)
+     - -18.3 (``g_slice[1]`` record, setup SS)
+
+The worst hold at FF is +5.33 ps at eight slices and +5.22 ps at six, both on the engine's own
+registers, against F10's +4.74 and +5.46 ps. The per-instance tables, over both modes and corners:
+
+.. list-table:: Eight-slice engine per instance (F11), ps
+   :header-rows: 1
+
+   * - Instance
+     - Slice ports, setup / hold
+     - Slice ports, least margin v2 / v1
+     - Record margin v2 / v1
+     - Credit margin v2 / v1
+     - Inside, setup / hold
+   * - ``g_slice[0]``
+     - +91.03 / +47.86
+     - +4.6 / +34.3
+     - +4.6 / +121.9
+     - +23.1 / +142.9
+     - +31.34 / +6.70
+   * - ``g_slice[1]``
+     - +121.16 / +35.47
+     - +1.3 / +20.5
+     - +1.3 / +114.8
+     - +105.8 / +105.8
+     - +31.34 / +6.70
+   * - ``g_slice[2]``
+     - +104.63 / +16.68
+     - -0.3 / -0.3
+     - +14.2 / +14.2
+     - +17.3 / +17.3
+     - +31.34 / +6.70
+   * - ``g_slice[3]``
+     - +103.35 / +34.63
+     - +19.7 / +19.7
+     - +26.1 / +26.1
+     - +23.6 / +23.6
+     - +31.34 / +6.70
+   * - ``g_slice[4]``
+     - +102.03 / +8.70
+     - -8.3 / -8.3
+     - +3.2 / +3.2
+     - +44.6 / +44.6
+     - +31.34 / +6.70
+   * - ``g_slice[5]``
+     - +106.07 / +23.19
+     - -15.3 / -15.3
+     - +15.5 / +15.5
+     - +26.6 / +26.6
+     - +31.34 / +6.70
+   * - ``g_slice[6]``
+     - +116.58 / +13.99
+     - -6.1 / -6.1
+     - +62.0 / +95.6
+     - +25.2 / +157.2
+     - +31.34 / +6.70
+   * - ``g_slice[7]``
+     - +122.73 / +20.87
+     - +0.8 / +0.8
+     - +55.0 / +73.1
+     - +28.3 / +137.5
+     - +31.34 / +6.70
+
+.. list-table:: Six-slice engine per instance (F11), ps
+   :header-rows: 1
+
+   * - Instance
+     - Slice ports, setup / hold
+     - Slice ports, least margin v2 / v1
+     - Record margin v2 / v1
+     - Credit margin v2 / v1
+     - Inside, setup / hold
+   * - ``g_slice[0]``
+     - +58.37 / +42.48
+     - -13.7 / +18.2
+     - -13.7 / +116.3
+     - +64.4 / +64.4
+     - +31.31 / +6.76
+   * - ``g_slice[1]``
+     - +91.55 / +34.30
+     - -18.3 / +19.3
+     - -18.3 / +111.7
+     - +48.7 / +48.7
+     - +31.31 / +6.76
+   * - ``g_slice[2]``
+     - +128.24 / +46.23
+     - +1.7 / +1.7
+     - +49.1 / +49.1
+     - +1.7 / +1.7
+     - +31.31 / +6.76
+   * - ``g_slice[3]``
+     - +82.28 / +50.09
+     - -1.7 / -1.7
+     - +46.7 / +46.7
+     - -1.7 / -1.7
+     - +31.31 / +6.76
+   * - ``g_slice[4]``
+     - +186.68 / +31.90
+     - +23.9 / +23.9
+     - +32.4 / +141.5
+     - +88.2 / +88.2
+     - +31.31 / +6.76
+   * - ``g_slice[5]``
+     - +178.96 / +30.88
+     - +22.8 / +22.8
+     - +34.7 / +119.2
+     - +97.3 / +97.3
+     - +31.31 / +6.76
+
+Under budget version 1 the record and credit margins of the slices nearest the bank are the same, and
+those of the far slices are larger. Not checked in F11: as in F9, and the TT corner.
