@@ -55,6 +55,7 @@ check xcheck-fault make xcheck-fault
 check scan-slice make scan-slice
 check scan-fault make scan-fault
 check latency-queued-fails make latency-queued-fails
+check survivor-lookup-check make survivor-lookup-check
 check scan-assert-fails make scan-assert-fails
 check tx-burst make tx-burst
 check tx-burst-fails make tx-burst-fails

@@ -112,3 +112,33 @@ xcheck-fault:
 		$(TESTS_SLICE_RTL) tests/xcheck/xcheck_slice_tb.sv tests/cases/xcheck_unknown_ready.sv)
 
 include tests/txburst/txburst.mk
+
+# Engine mutants that survive the engine's own bench, each caught by the
+# locked slice bench on a copy of the slice RTL with the same change
+SURVIVOR_BUILD = $(TESTS_BUILD)/survivors
+SURVIVOR_SLICE_BENCH = model/bfd_layout_pkg.sv model/bfd_frame_pkg.sv model/bfd_slice_model_pkg.sv \
+	tb/bfd_tb_pkg.sv tb/bfd_slice_tb.sv
+
+.PHONY: survivor-lookup-check
+
+# The lookup's check compare stuck at 1 (engine runs R17 and R18, survivor 97): a bucket entry whose
+# discriminator matches but whose check field does not is taken as a hit
+survivor-lookup-check:
+	@rm -rf $(SURVIVOR_BUILD)/lookup_check
+	@mkdir -p $(SURVIVOR_BUILD)/lookup_check
+	@cp --parents $(TESTS_SLICE_RTL) $(SURVIVOR_BUILD)/lookup_check
+	@sed -i 's@way0_match && way0_entry\[HASH_CHECK_HI:HASH_CHECK_LO\] == stage_check@way0_match \&\& 1'"'"'b1@' \
+		$(SURVIVOR_BUILD)/lookup_check/rtl/slice/sl_lookup.sv
+	@changed=$$(diff rtl/slice/sl_lookup.sv $(SURVIVOR_BUILD)/lookup_check/rtl/slice/sl_lookup.sv | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "tests: the mutant touched $$changed lines of sl_lookup.sv, not 1"; exit 1; fi
+	@echo "tests: running the slice bench's hash test on the lookup mutant, which must fail"
+	@timeout $(TESTS_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(SIM_TOP) bfd_slice_tb \
+		$(addprefix $(SURVIVOR_BUILD)/lookup_check/,$(TESTS_SLICE_RTL)) $(SURVIVOR_SLICE_BENCH) +test=hash \
+		> $(SURVIVOR_BUILD)/lookup_check/hash.log 2>&1; status=$$?; \
+	if [ $$status -ne 124 ] && grep -q "^BENCH FAIL" $(SURVIVOR_BUILD)/lookup_check/hash.log; then \
+		grep -m 2 "^ERROR" $(SURVIVOR_BUILD)/lookup_check/hash.log; \
+		echo "tests: the lookup mutant was caught"; \
+	else \
+		tail -n 8 $(SURVIVOR_BUILD)/lookup_check/hash.log; \
+		echo "tests: the lookup mutant was not caught (exit $$status)"; exit 1; \
+	fi
