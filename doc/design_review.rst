@@ -531,7 +531,8 @@ worked out from the RTL and the interface specification, not simulated.
      - medium
      - At the release, ``drc`` runs with two further ``--seed`` values on each level, each with its own
        output folder, and a marker found is fixed at its cause.
-     - DRC runs H1-1 to H1-6 (``runs/release.rst``).
+     - DRC runs H1-1 and H1-2 on the slice, both passing (``runs/release.rst``). The engines' runs H1-3
+       to H1-6 were not run to their end, and stay open.
 
 Not checked in the review
 -------------------------
@@ -550,8 +551,9 @@ Open
   allows (F11), within the 20 ps rule with 1.7 ps in hand.
 * The top's 32-entry event queue keeps its depth (A1): no bound from the slices limits it while
   ``evt_ready`` is low.
+* H1 at the engines: ``drc`` with two further seeds on each engine was not run to its end.
 
-Closed at release 1.3: A1 to A5 and H1, and the eight-slice engine's hold margin at FF, +1.1 ps at
+Closed at release 1.3: A1 to A5, H1 at the slice, and the eight-slice engine's hold margin at FF, +1.1 ps at
 release 1.2 and +4.8 ps now (R18).
 
 Closed at release 1.2: the top's drop in sign-off at both configurations (G2, 1.825% and 1.805%) and the
