@@ -122,6 +122,35 @@ four-state check passes (``make xcheck-top8``). The four-state check also reads 
 once by hand on the six-slice RTL built with ``NUM_SLICES`` = 8 and failed as it must (``XCHECK FAIL
 num_slices``), but no make target holds that bad input.
 
+Release 1.3
+-----------
+
+The draw follows the RTL, so release 1.3's draws are new. The record buffer's entries 1 to 3 are gone,
+and with them the survivors of release 1.2 in those entries (``head_take`` at eight slices, an entry bit
+at six). Three mutants survive the whole runs R16 to R18; R18 caught 30 of 30 and 19 of 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Survivor
+     - Better test
+   * - R16, slice
+     - ``result_op != OP_RECORD`` stuck at 1 in ``u_rx_in.overflow_config``: every dropped item frees a
+       configuration credit. Only a sender that breaks its rules reaches the drop path, and the locked
+       benches keep the rules.
+     - ``make assert-close-config`` runs the engine's close-items case on a copy with that change and
+       sees the slice report more credits held than the sender has (in CI through ``assert-close``)
+   * - R17 and R18 (and the function runs of both engines)
+     - the lookup's check compare stuck at 1 in ``g_slice[1]``: an entry whose discriminator matches but
+       whose check field does not is taken as a hit. The engine benches never make such a collision.
+     - ``make survivor-lookup-check`` runs the locked slice bench's ``hash`` test on a copy with that
+       change, which fails with 4 errors (in CI)
+   * - R17
+     - an inverted clock on the gate of one transmit FIFO entry of ``g_slice[3]``, the survivor of
+       releases 1.1 and 1.2, which writes the same data half a cycle early and which no port shows
+     - none; it stays listed
+
 Weaknesses
 ----------
 
@@ -134,4 +163,10 @@ Weaknesses
 * The RTL moves an event stage's position also when it chooses the input that has just sent and that
   input turns out to have no event. This agrees with the words "as in the transmit merge" of the
   specification, though its position rules say "an event taken from".
-
+* The template read assertion in the transmit builder fires only in the cycle of the read. The template
+  read bench found 31 frames corrupted by a beat held in its register after a configuration access, and
+  the assertion fired for 23; only that bench's frame check catches the rest.
+* No test runs a configuration item dropped at a full record buffer to its end, since the benches would
+  wait for a response that the slice never sends.
+* The engine close-items case reads ``u_rec_bank.credit_count`` and the slice's ``lookup_misses`` counter by
+  their internal names.
