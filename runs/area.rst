@@ -703,31 +703,34 @@ At detailed placement:
      - 46,732
      - as B0
      - 41,677
-     - 40,473
+     - 38,684
    * - Eight-slice top, setup at SS at ``6_detail``
      - +63.1 ps
      - as B0
      - -36.9 ps
-     - +73.9 ps
+     - +60.7 ps
    * - Eight-slice top, cells placed in the final layout
      - 48,237
      - \-
      - \-
-     - 42,274
+     - 40,353
 
 Every attempt stayed within 5% of the period at placement. A2's top placed at -36.9 ps with release
-1.2's flow, and its worst paths were not read; with the A3 flow it placed at +73.9 ps. A1 and A2 were
+1.2's flow, and its worst paths were not read; with the A3 flow it placed at +60.7 ps. A1 and A2 were
 not taken past placement, so their final columns are empty.
 
-A3 first also kept the top's global placement from repairing, so that detailed placement buffered the
-spine once, on the legal placement: the eight-slice top then placed 40,353 cells and the six-slice one
-33,725. Flat timing of those layouts (F11, first pass) found the six-slice engine's end columns taking
+A3 also keeps the top's global placement from repairing, so that detailed placement buffers the spine
+once, on the legal placement. At first this held at both slice counts: the eight-slice top placed 40,353
+cells and the six-slice one 33,725. Flat timing of those layouts (F11, first pass) found the six-slice engine's end columns taking
 their records 30 to 42 ps later than the slice's budget allows, against the flat run's 20 ps: detailed
 placement had hung chains of BUFx2 and BUFx3 slew buffers, at slews of 100 to 140 ps, on the record
 bank's long nets, and the engine's own timing, which sees only the slice's view, had no reason to speed
 them. Turning the router's crosstalk cures back on (13 to 34 ps late) or keeping each bank register's
 true value (20 to 52 ps late) did not mend it, and the placer's own repair did (18.3 ps late at worst),
-so the released layouts keep it and give up about 1,900 of those cells.
+so the six-slice engine keeps it and gives up 1,047 of those cells (34,772 placed). At eight slices the
+placer's repair made two slices' credit returns 33 to 55 ps late flat instead, so the eight-slice engine
+keeps the layout without it (``placer_repair`` in the top's settings, run record *Flat timing of the
+engine*, section F11).
 
 Layout additions at release 1.3 (A3), synthesis to the final DEF:
 
@@ -744,61 +747,61 @@ Layout additions at release 1.3 (A3), synthesis to the final DEF:
      - 3,163
      - 2,296
      - 12,554
-     - 10,545
+     - 8,640
      - 7,136
    * - planned scan enable tree
      - \-
      - 218
      - \-
-     - 181
+     - 179
      - 161
    * - clock buffers
      - 1,076
      - 514
      - 661
-     - 893
+     - 529
      - 447
    * - port buffers
      - 538
      - 544
      - 815
-     - 936
+     - 937
      - 858
    * - hold cells
      - 410
      - 240
      - 844
-     - 957
+     - 1,008
      - 849
    * - rebuilt logic
      - 395
      - 1,325
      - 603
-     - 552
+     - 644
      - 682
    * - scan port gates and tie cells
      - 7
      - 8
      - 26
-     - 26
+     - 28
      - 23
    * - removed synthesized cells
      - -453
      - -1,265
      - -487
-     - -682
+     - -478
      - -940
    * - Net added
      - 5,136
      - 3,880
      - 15,016
-     - 13,408
+     - 11,487
      - 9,216
 
 The scan enable's planned tree replaces about 600 repair cells at each level. The eight-slice top's
-repair buffers fall by 2,009, in the spine and the transmit nodes from 9,531 to 7,857. Its hold cells
-rise by 113, in the west region from 670 to 795, from the flow's 20 ps hold guard on the inputs, and its
-clock buffers by 232; what the tree builder spent them on was not read. The slice's rebuilt logic rose from 395 to 1,325 cells, with 1,265 cells
+repair buffers fall by 3,914, in the spine and the transmit nodes from 9,531 to 6,204. Its hold cells
+rise by 164, in the west region from 670 to 851, from the flow's 20 ps hold guard on the inputs (runs
+R17, R18). The slice's rebuilt logic rose from 395 to 1,325 cells, with 1,265 cells
 removed; which repairs rebuilt it was not read.
 
 Totals, standard cells (slices times the slice, plus the top's own logic):
@@ -814,7 +817,7 @@ Totals, standard cells (slices times the slice, plus the top's own logic):
      - 292,802 (8 x 32,992 + 28,866)
    * - Eight slices, placed
      - 388,885 (8 x 42,581 + 48,237)
-     - 337,250 (8 x 36,872 + 42,274)
+     - 335,329 (8 x 36,872 + 40,353)
    * - Six slices, at synthesis
      - 254,028 (6 x 37,445 + 29,358)
      - 223,508 (6 x 32,992 + 25,556)
