@@ -29,15 +29,15 @@ bfd_top,wire_length_um,727476
 bfd_top8,bench_slice_expiry_per_kcycle,247
 bfd_top8,bench_slice_rx_per_kcycle,250
 bfd_top8,bench_tx_beats_per_kcycle,1000
-bfd_top8,cell_area_um2,7249.34
-bfd_top8,core_area_um2,336218
-bfd_top8,die_area_um2,336218
+bfd_top8,cell_area_um2,6114.23
+bfd_top8,core_area_um2,319638
+bfd_top8,die_area_um2,319638
 bfd_top8,excepted_endpoints,0
 bfd_top8,exceptions,2
-bfd_top8,hold_slack_ns,0.001079
+bfd_top8,hold_slack_ns,0.005119
 bfd_top8,period_ns,1
-bfd_top8,power_mw,356.92
-bfd_top8,setup_slack_ns,0.040439
-bfd_top8,synth_cells,33221
-bfd_top8,timed_endpoints,39230
-bfd_top8,wire_length_um,1.31332e+06
+bfd_top8,power_mw,340.913
+bfd_top8,setup_slack_ns,0.014419
+bfd_top8,synth_cells,28866
+bfd_top8,timed_endpoints,37910
+bfd_top8,wire_length_um,1.02234e+06
