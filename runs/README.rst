@@ -459,6 +459,109 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - 37,445 / 33,221 / 29,358 synthesized, 42,581 / 48,237 / 40,163 placed
      - ``area.rst``
+   * - A1
+     - slice
+     - storage attempt, placed with release 1.2's flow and outline (commit ``2e9472b``)
+     - +48.4 (``6_detail``)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 33,711 synthesized, 37,183 placed at ``6_detail``
+     - ``area.rst``
+   * - A2
+     - slice, top 8 slices
+     - logic attempt on A1, placed with release 1.2's flow and outline
+     - +46.9 / -36.9 (``6_detail``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 32,992 / 28,866 synthesized, 36,604 / 41,677 placed at ``6_detail``
+     - ``area.rst``
+   * - A3
+     - slice, top 8 and 6 slices
+     - layout attempt: planned scan enable tree, slice outline at 52%, the placer's repair by slice count
+       (commit ``792c2ac``)
+     - +48.1 / +60.7 (``6_detail``)
+     - 0
+     - \-
+     - 360 / 866 congested gcells at global route (release 1.2: 1,355 / 1,494)
+     - \-
+     - 32,992 / 28,866 / 25,556 synthesized, 36,872 / 40,353 / 34,772 placed
+     - ``area.rst``
+   * - R16
+     - slice
+     - whole sign-off with ``--record``: SIGNOFF PASS, 28 passed
+     - +39.4
+     - 0
+     - +4.7
+     - none
+     - none judged
+     - 32,992 synthesized, 36,872 placed
+     - ``release.rst``
+   * - F11
+     - flat, 6 and 8 slices
+     - F9's method on the release 1.3 layouts; a first pass failed the 20 ps rule at six slices (records
+       30 to 42 ps late)
+     - +15.94 / +12.77 (engine ports)
+     - 0
+     - +5.22 / +5.33
+     - \-
+     - \-
+     - no negative slack in any class; slice ports within 20 ps, least -18.3 / -15.3
+     - ``flat_timing.rst``
+   * - R17a, R18a
+     - top, 6 and 8 slices
+     - whole runs on the first release 1.3 layouts, stopped after every check to ``ir`` and ``gatesim``
+       had passed, when F11's first pass failed at six slices
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release.rst``
+   * - R17, R18
+     - top, 6 and 8 slices
+     - whole sign-off with ``--record`` on the final layouts: SIGNOFF PASS, 29 passed each
+     - +16.4 / +14.4
+     - 0
+     - +3.8 / +5.1
+     - none
+     - none judged
+     - 25,556 / 28,866 synthesized, 34,772 / 40,353 placed
+     - ``release.rst``
+   * - R19 to R21
+     - slice, top 6 and 8 slices
+     - ``--release`` whole after the record rows: SIGNOFF PASS at all three (29, 30 and 30 passed)
+     - as R16 to R18
+     - 0
+     - as R16 to R18
+     - none
+     - none judged
+     - as R16 to R18
+     - ``release.rst``
+   * - H1-1, H1-2
+     - slice
+     - ``drc`` with ``--seed 2`` and ``--seed 3``: pass; the engines' draws not run to their end
+     - \-
+     - \-
+     - \-
+     - \-
+     - none judged in 66 more windows each
+     - \-
+     - ``release.rst``
+   * - C4
+     - all
+     - ``make signoff`` from a clean checkout, started twice and stopped both times; not run to its end
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from the routed databases;

@@ -1,6 +1,126 @@
 Release runs
 ============
 
+Release 1.3: sign-off runs R16 to R21 and the DRC draws H1
+-----------------------------------------------------------
+
+Release 1.3 recovers area (run record *Area by unit, baseline B0 and attempts A1 to A3*): a one-entry
+record buffer with a drop path and the slice's other storage at its bounds, logic shared or narrowed in
+the slice and the top, a planned scan enable tree, and the slice's outline derived again at 52%. The
+layouts come from the flow and RTL of commit ``792c2ac``.
+
+Whole runs and record rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R16 ran ``signoff run signoff/bfd_slice.toml --record -j 6`` whole on the slice and ended in SIGNOFF
+PASS with 28 checks passed. Runs R17a and R18a, the first whole runs of the engines on layouts whose
+flow kept the placer from repairing at both slice counts, were stopped after every check up to ``ir``
+and ``gatesim`` had passed, when flat run F11 found the six-slice record bus 30 to 42 ps later than the
+slice's budget. Runs R17 and R18 then ran ``--record -j 4`` whole on the final layouts of ``bfd_top`` and
+``bfd_top8``:
+
+.. code-block:: text
+
+   SIGNOFF PASS bfd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bfd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS bfd_top8: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Figures of R16 to R18 against release 1.2 (R10 to R12)
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Eight-slice engine
+     - Six-slice engine
+   * - Setup at SS
+     - +39.4 ps (+5.0)
+     - +14.4 ps (+40.4)
+     - +16.4 ps (+28.0)
+   * - Hold at FF
+     - +4.7 ps (+6.0)
+     - +5.1 ps (+1.1)
+     - +3.8 ps (+4.2)
+   * - Power on the workload
+     - 40.55 mW (42.41)
+     - 340.91 mW (356.92)
+     - 257.46 mW (269.16)
+   * - Drop, worst node in sign-off's ``ir``
+     - 0.64% (0.46%)
+     - 1.744% VDD, 1.819% VSS (1.825%, 1.800%)
+     - 1.897% VDD, 1.821% VSS (1.805%, 1.801%)
+   * - ``drc``
+     - pass, 980 s
+     - pass, 5,932 s
+     - pass, 4,649 s
+   * - Mutants caught, own bench alone
+     - 29 of 30, 20 of 20 (30, 20)
+     - 30 of 30, 19 of 20 (the same)
+     - 29 of 30, 19 of 20 (28, 20)
+   * - Cells at synthesis, placed
+     - 32,992, 36,872 (37,445, 42,581)
+     - 28,866, 40,353 (33,221, 48,237)
+     - 25,556, 34,772 (29,358, 40,163)
+
+Release bars
+~~~~~~~~~~~~
+
+Run R19 ran ``signoff run signoff/bfd_slice.toml --release -j 4`` on the slice after R16's record rows
+and passed with 29 checks. Runs R20 (``--release -j 4``) and R21 (``--release -j 6``, started again after
+a first start was stopped when the machine's memory ran short) ran on both engines, each with its own
+``--out``, while R17 and R18 were still running. Sign-off reads ``runs/signoff.csv`` for its ``record``
+check at the end of a run, and R17 and R18 had written their rows before those checks: R17 ended 46
+minutes before R20, and R18 18 minutes before R21.
+
+.. code-block:: text
+
+   SIGNOFF PASS bfd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bfd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bfd_top8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their figures equal R16 to R18. ``drc`` took 4,491 s (six slices) and 3,821 s (eight) under the shared
+load, and ``record`` passed with 14, 17 and 17 figures. Excerpts are in ``runs/signoff_bfd_slice.txt``,
+``runs/signoff_bfd_top.txt`` and ``runs/signoff_bfd_top8.txt``.
+
+DRC windows (H1)
+~~~~~~~~~~~~~~~~
+
+Sign-off's ``drc`` checks 66 of the slice's 330 windows of 10 um, 495 of the six-slice engine's 2,475 and
+641 of the eight-slice engine's 3,201, drawn by the seed. Besides the draws of the whole runs, ``drc`` was to
+run with ``--seed 2`` and ``--seed 3`` on each level, each with its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, seed
+     - Windows
+     - Result
+   * - H1-1
+     - slice, ``--seed 2``
+     - 66 of 330
+     - pass, no judged marker (1,848 s)
+   * - H1-2
+     - slice, ``--seed 3``
+     - 66 of 330
+     - pass, no judged marker (1,923 s)
+   * - H1-3 to H1-6
+     - both engines, ``--seed 2`` and ``--seed 3``
+     - \-
+     - not run to their end: started beside the whole runs and stopped when the machine's memory ran
+       short (3 GB free), to keep the whole and release runs going
+
+The slice's two further draws passed, beside the draws of R16 and R19. On release 1.2's slice (runs
+of ``c3build``) the same two seeds had passed too. The engines' further draws stay open: each takes
+about an hour at two cores, and they could not run beside the whole and release runs in this session.
+
+Run C4, make signoff from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run C4 was started twice from a clean clone (of ``0316779``, then of ``792c2ac``) and stopped both times
+before its end: the first time because the eight-slice engine's flow changed, the second to leave the
+machine's memory and cores to the release runs. ``make signoff`` from a clean checkout was therefore
+not run to its end at release 1.3, and stays open. The slice layout that the second run built took 196 s.
+
 Release 1.2: sign-off runs R10 to R15 and run C3
 ------------------------------------------------
 
