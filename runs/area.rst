@@ -732,6 +732,11 @@ placer's repair made two slices' credit returns 33 to 55 ps late flat instead, s
 keeps the layout without it (``placer_repair`` in the top's settings, run record *Flat timing of the
 engine*, section F11).
 
+A3 did not design the spine's repeater and register plan from its wire lengths, nor hold cells from the
+clock-arrival plan. Both were planned for this attempt and left open: repair still buffers the spine's
+long nets, and hold repair still works from the flow's own reference register, with a 20 ps guard on
+the engine's inputs.
+
 Layout additions at release 1.3 (A3), synthesis to the final DEF:
 
 .. list-table::
