@@ -121,6 +121,14 @@ before its end: the first time because the eight-slice engine's flow changed, th
 machine's memory and cores to the release runs. ``make signoff`` from a clean checkout was therefore
 not run to its end at release 1.3, and stays open. The slice layout that the second run built took 196 s.
 
+CI
+~~
+
+CI (``.ci/run`` with an empty ``HOME``) ran on a clean clone of the tag ``release-1.3`` (commit
+``02788c1``) on an otherwise idle machine and ended with ``36 passed, 0 failed`` in 14 minutes 20
+seconds. An earlier run on commit ``1b24773``, which differs from the tag in two document paragraphs,
+gave the same in 14 minutes 35 seconds. The commits after the tag change this record and nothing else.
+
 Release 1.2: sign-off runs R10 to R15 and run C3
 ------------------------------------------------
 
