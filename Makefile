@@ -88,14 +88,15 @@ $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),1_floorplan,$$(LE
 $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),2_pdn,$$(LEVEL_DIR_$(level))/1_floorplan.odb,pdn)))
 $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),3_scan,$$(LEVEL_DIR_$(level))/2_pdn.odb,scan_swap)))
 $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),4_global,$$(LEVEL_DIR_$(level))/3_scan.odb,global_place)))
-$(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),5_stitch,$$(LEVEL_DIR_$(level))/4_global.odb,scan_stitch)))
+$(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),4_spare,$$(LEVEL_DIR_$(level))/4_global.odb,spares)))
+$(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),5_stitch,$$(LEVEL_DIR_$(level))/4_spare.odb,scan_stitch)))
 $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),6_detail,$$(LEVEL_DIR_$(level))/5_stitch.odb,detail_place)))
 $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),7_clock,$$(LEVEL_DIR_$(level))/6_detail.odb,clock)))
 $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),8_route,$$(LEVEL_DIR_$(level))/7_clock.odb,route)))
 $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),9_eco,$$(LEVEL_DIR_$(level))/8_route.odb,eco)))
 
 # Stage targets by name: slice-floorplan, top-global and so on
-STAGE_NAMES = floorplan:1_floorplan pdn:2_pdn scan:3_scan global:4_global stitch:5_stitch detail:6_detail \
+STAGE_NAMES = floorplan:1_floorplan pdn:2_pdn scan:3_scan global:4_global spare:4_spare stitch:5_stitch detail:6_detail \
 	clock:7_clock route:8_route eco:9_eco
 $(foreach pair,$(STAGE_NAMES),$(eval slice-$(word 1,$(subst :, ,$(pair))): $(SLICE)/$(word 2,$(subst :, ,$(pair))).odb))
 $(foreach pair,$(STAGE_NAMES),$(eval top-$(word 1,$(subst :, ,$(pair))): $(TOP)/$(word 2,$(subst :, ,$(pair))).odb))

@@ -62,3 +62,21 @@ foreach vt {R L SL} {
         lappend kit_fillers ${cell}_ASAP7_75t_$vt
     }
 }
+
+# Spare cell masters by kind, in the regular threshold flavour
+set kit_spare_masters {
+    nand2 NAND2x1_ASAP7_75t_R
+    nor2 NOR2x1_ASAP7_75t_R
+    inv INVx1_ASAP7_75t_R
+    ao21 AO21x1_ASAP7_75t_R
+    aoi21 AOI21x1_ASAP7_75t_R
+    aoi22 AOI22x1_ASAP7_75t_R
+    oai22 OAI22x1_ASAP7_75t_R
+    xor2 XOR2x1_ASAP7_75t_R
+    xnor2 XNOR2x1_ASAP7_75t_R
+    buf2 BUFx2_ASAP7_75t_R
+    buf4 BUFx4_ASAP7_75t_R
+    hold HB1xp67_ASAP7_75t_R
+    flop SDFHx1_ASAP7_75t_R
+    tielo TIELOx1_ASAP7_75t_R
+}

@@ -677,3 +677,111 @@ proc flow::plan_port_tree {port leaf_cell trunk_cell leaf_size trunk_size} {
     puts "flow: $port drives $loads loads through a planned tree of $cells buffers in $level levels"
     return $cells
 }
+
+# Scan enable leaf nets of the planned tree, as {x y net}
+proc flow::enable_leaves {port} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match ${port}_tree_0_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            [[$inst findITerm Y] getNet]]
+    }
+    if {![llength $leaves]} {
+        error "no leaf of the $port tree"
+    }
+    return $leaves
+}
+
+# Add one cluster of spare cells centred on x y (um), named
+# spare_<cluster>_<kind>, with _1, _2 for more cells of one kind. The
+# cluster's tie cell holds every gate input and flop D low, and gate
+# outputs stay open. Gates and the tie keep dont_touch. Flops stay free of
+# it, since the tree builder stops at a dont_touch sink: they take the
+# clock net and the nearest scan enable leaf, and their outputs get a net
+# of their own for the chain that is stitched through them. The cells stand in two rows about the centre, for the
+# detailed placer to legalize, inside region if one is given.
+proc flow::add_spare_cluster {cluster x y kinds clock leaves {region NULL}} {
+    global kit_spare_masters
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+
+    # Nearest scan enable leaf
+    set enable {}
+    set nearest Inf
+    foreach leaf $leaves {
+        lassign $leaf leaf_x leaf_y net
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set enable $net
+        }
+    }
+
+    # Tie cell and its net
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $kit_spare_masters tielo]] spare_${cluster}_tielo]
+    set tie_net [odb::dbNet_create $block spare_${cluster}_tie]
+    [$tie findITerm L] connect $tie_net
+    set cells [list $tie]
+
+    # Cells of each kind
+    set seen [dict create]
+    foreach kind $kinds {
+        set name spare_${cluster}_$kind
+        if {[dict exists $seen $kind]} {
+            append name _[dict get $seen $kind]
+        }
+        dict incr seen $kind
+        set master [[ord::get_db] findMaster [dict get $kit_spare_masters $kind]]
+        if {$master eq "NULL"} {
+            error "no master for spare kind $kind"
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        if {$kind eq "flop"} {
+            [$inst findITerm QN] connect [odb::dbNet_create $block ${name}_q]
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$kind ne "flop" || $pin eq "D"} {
+                $iterm connect $tie_net
+            } elseif {$pin eq "CLK"} {
+                $iterm connect $clock
+            } elseif {$pin eq "SE"} {
+                set held [$enable isDoNotTouch]
+                $enable setDoNotTouch 0
+                $iterm connect $enable
+                $enable setDoNotTouch $held
+            }
+        }
+        lappend cells $inst
+    }
+
+    $tie_net setDoNotTouch 1
+
+    # Two rows about the centre
+    set half [expr {([llength $cells] + 1) / 2}]
+    set row_height [[[lindex $cells 0] getMaster] getHeight]
+    foreach row [list [lrange $cells 0 $half-1] [lrange $cells $half end]] offset {0 1} {
+        set width 0
+        foreach inst $row {
+            incr width [[$inst getMaster] getWidth]
+        }
+        set left [expr {$x - $width / 2}]
+        foreach inst $row {
+            $inst setLocation $left [expr {$y + ($offset - 1) * $row_height}]
+            $inst setPlacementStatus PLACED
+            incr left [[$inst getMaster] getWidth]
+            if {$region ne "NULL"} {
+                $region addInst $inst
+            }
+            if {![string match *_flop* [$inst getName]]} {
+                $inst setDoNotTouch 1
+            }
+        }
+    }
+    return [llength $cells]
+}

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 flow::read_timing $block_libs
-flow::open_stage 4_global
+flow::open_stage 4_spare
 
 flow::stitch_scan_chains $scan_band $scan_max_length
 flow::read_constraints $constraints

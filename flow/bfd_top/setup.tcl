@@ -72,3 +72,10 @@ set scan_max_length 600
 # wire, and a trunk buffer 12 leaves.
 set enable_leaf_size 48
 set enable_trunk_size 12
+
+# Spare cells: a grid of clusters over the west region, with the parser,
+# configuration, event queue and output stage, one cluster in each record
+# bank fence and one at each transmit node of the spine
+set spare_kinds {nand2 nor2 inv ao21 aoi21 aoi22 oai22 xor2 xnor2 buf2 buf4 hold flop}
+set spare_dense_kinds {nand2 nand2 nor2 nor2 inv inv ao21 ao21 aoi21 aoi22 oai22 xor2 xnor2 buf2 buf4 hold flop flop}
+set spare_west_pitch {32.0 48.0}
