@@ -238,4 +238,5 @@ clean-top:
 include scripts/handoff.mk
 include scripts/checks.mk
 include scripts/area.mk
+include scripts/spare.mk
 include scripts/ir.mk

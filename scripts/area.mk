@@ -23,6 +23,7 @@ area:
 # the netlist or of the register record it cannot read, a register of a
 # unit that the RTL does not hold, a layout cell of no known kind and a
 # missing DEF, while it takes the same small inputs without their faults
+# and counts the spare cells of a later stage apart
 AREA_CASE = $(AREA) --level small --cells tests/cases/area_small_cells.txt $(AREA_SLICE)
 AREA_GOOD = --netlist tests/cases/area_small.v --registers tests/cases/area_small_registers.tsv
 
@@ -38,13 +39,16 @@ area-fails:
 		$(AREA_CASE) --netlist tests/cases/area_small.v --registers tests/cases/area_unparsed.tsv --synthesis-only)
 	$(call check_refuses,area breakdown,FAIL .* u_spare.cfg_done lies in unit u_spare,\
 		$(AREA_CASE) --netlist tests/cases/area_small.v --registers tests/cases/area_unknown_unit.tsv --synthesis-only)
-	$(call check_refuses,area breakdown,FAIL tests/cases/area_unknown_cell.def: cell spare_buffer_1,\
+	$(call check_refuses,area breakdown,FAIL tests/cases/area_unknown_cell.def: cell extra_buffer_1,\
 		$(AREA_CASE) $(AREA_GOOD) --defs tests/cases/area_small.def tests/cases/area_unknown_cell.def)
 	$(call check_refuses,area breakdown,FAIL tests/cases/area_absent.def cannot be read,\
 		$(AREA_CASE) $(AREA_GOOD) --defs tests/cases/area_absent.def)
 	@echo "area: the small inputs without their faults, which must pass"
-	@$(AREA_CASE) $(AREA_GOOD) --defs tests/cases/area_small.def > $(BUILD)/area_small.log 2>&1 \
+	@$(AREA_CASE) $(AREA_GOOD) --defs tests/cases/area_small.def tests/cases/area_small_spares.def \
+		> $(BUILD)/area_small.log 2>&1 \
 		|| (cat $(BUILD)/area_small.log; echo "area: the breakdown refused the small inputs"; exit 1)
+	@grep "^placed .* + spare cells 2$$" $(BUILD)/area_small.log \
+		|| (cat $(BUILD)/area_small.log; echo "area: the two spare cells are not counted apart"; exit 1)
 	@echo "area: the small inputs pass"
 
 # Both levels synthesized again with the module hierarchy kept, read by

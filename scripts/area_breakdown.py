@@ -6,7 +6,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-STAGES = ("3_scan", "4_global", "5_stitch", "6_detail", "7_clock", "8_route", "9_eco", "final")
+STAGES = ("3_scan", "4_global", "4_spare", "5_stitch", "6_detail", "7_clock", "8_route", "9_eco", "final")
 CELL_MASTER = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(R|L|SL)$")
 SRAM_MASTER = re.compile(r"^fakeram7?_\d+x\d+$")
 CELL_OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
@@ -17,9 +17,11 @@ SHARED = "(shared by units)"
 TO_PORTS = "(to ports only)"
 TO_SLICES = "(to slices only)"
 UNLOADED = "(unloaded)"
+SPARES = "(spare cells)"
 
 # Kinds of the cells that layout stages add, by instance name
 ADDED_KINDS = (
+    ("spare cell", re.compile(r"^spare_")),
     ("port buffer", re.compile(r"^(input|output)\d+$|^scan_(in|out)_buffer_\d+$")),
     ("scan port gate", re.compile(r"^scan_(in|out)_gate_\d+$")),
     ("planned tree buffer", re.compile(r"^scan_en_tree_\d+_\d+$")),
@@ -29,7 +31,7 @@ ADDED_KINDS = (
     ("rebuilt logic", re.compile(r"^remap\d+$")),
 )
 KIND_ORDER = ("port buffer", "scan port gate", "planned tree buffer", "clock buffer", "hold cell", "repair buffer",
-              "rebuilt logic",
+              "rebuilt logic", "spare cell",
               "tie cell", "resized, drive", "resized, threshold", "resized, function", "removed")
 PHYSICAL = ("tap", "fill", "decap")
 SLICE_REGIONS = ("pin band", "macro channels", "rest", "not placed")
@@ -334,7 +336,9 @@ def synthesis(arguments, units):
     loads = defaultdict(list)
     for index, (master, name, pins) in enumerate(instances):
         where = f"{arguments.netlist} instance {name}"
-        if REGISTER_MASTER.match(master):
+        if name.startswith("spare_"):
+            unit_of[index] = SPARES
+        elif REGISTER_MASTER.match(master):
             if name not in kept:
                 fail(f"{where}: register without a row in {arguments.registers}")
             unit_of[index] = units.of(kept[name], where)
@@ -449,7 +453,7 @@ def synthesis(arguments, units):
     return {
         "module": module, "table": table, "groups": groups, "macros": macros, "macro_area": macro_area,
         "total": total, "removed": removed, "shared": shared, "instances": instances,
-        "registers": len(kept),
+        "registers": sum(1 for master, _, _ in instances if REGISTER_MASTER.match(master)),
     }
 
 
@@ -788,7 +792,11 @@ def report(arguments, result, placement):
                      + ("" if standard + added - removed == placement["placed"] else " (does not add up)"))
         if standard + added - removed != placement["placed"]:
             fail(f"{level}: synthesized, added and removed cells do not give the placed count")
+        spares = sum(placement["net"].get("spare cell", Counter()).values())
+        lines.append(f"placed {placement['placed']:,} = design cells {placement['placed'] - spares:,}"
+                     f" + spare cells {spares:,}")
         rows.append((level, "layout", "placed", "total", placement["placed"]))
+        rows.append((level, "layout", "design cells", "total", placement["placed"] - spares))
         lines.append("taps, fill and decap: " + ", ".join(f"{kind} {placement['physical'][kind]:,}" for kind in PHYSICAL))
         for kind in PHYSICAL:
             rows.append((level, "physical", kind, "total", placement["physical"][kind]))

@@ -71,6 +71,7 @@ check top8-early make top8-early
 
 # the floorplan and scan targets, and the project's checks on bad inputs
 check check-floorplan make check-floorplan
+check spare-report-slice make spare-report-slice
 check check-floorplan-fails make check-floorplan-fails
 check check-design-fails make check-design-fails
 check check-slvt-fails make check-slvt-fails
@@ -82,6 +83,7 @@ check flat-timing-fails make flat-timing-fails
 check def-compare-fails make def-compare-fails
 check verdict-fails make verdict-fails
 check area-fails make area-fails
+check spare-report-fails make spare-report-fails
 
 # collect the sign-off checks
 for level in bfd_slice bfd_top bfd_top8; do

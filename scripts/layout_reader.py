@@ -17,6 +17,8 @@ STAGE_LABELS = dict(PLACED_STAGES + [("3_scan", "scan swapped"), ("2_pdn", "powe
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 ROTATED = ("E", "W", "FE", "FW")
+NET_HEAD = re.compile(r"\s*-\s+(\S+)((?:\s*\([^()]*\))*)\s*[+;]")
+NET_CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)[^()]*\)")
 
 
 class LayoutError(Exception):
@@ -168,6 +170,99 @@ def read_lef(paths):
                     table = masters if kind == "MACRO" else sites
                     table[name] = (float(words[1]), float(words[3].rstrip(";")))
     return masters, sites
+
+
+def read_lef_pins(paths):
+    """Direction and use of every pin of the LEF macros."""
+    macros = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) == 2:
+                    macro = words[1]
+                    macros[macro] = {}
+                elif macro is None:
+                    continue
+                elif words[0] == "PIN" and len(words) == 2:
+                    pin = words[1]
+                    macros[macro][pin] = {"direction": None, "use": "SIGNAL"}
+                elif pin and words[0] in ("DIRECTION", "USE") and len(words) >= 2:
+                    macros[macro][pin][words[0].lower()] = words[1].rstrip(";")
+                elif words[0] == "END" and words[1:2] == [pin]:
+                    pin = None
+                elif words[0] == "END" and words[1:2] == [macro]:
+                    macro = pin = None
+    return macros
+
+
+def read_nets(path):
+    """Port directions and the connections of every net, routing left out.
+
+    Each net maps to its (instance, pin) pairs, with ("PIN", port) for a
+    port of the design.
+    """
+    ports = {}
+    nets = {}
+    section = None
+    statement = ""
+    head = None
+    found = set()
+    declared = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            stripped = line.strip()
+            if section is None:
+                words = stripped.split()
+                if words[:1] in (["PINS"], ["NETS"]) and len(words) >= 2:
+                    section = words[0]
+                    found.add(section)
+                    if section == "NETS":
+                        if not words[1].isdigit():
+                            raise LayoutError(f"{path}:{number}: unreadable NETS line")
+                        declared = int(words[1])
+                continue
+            if stripped in ("END PINS", "END NETS"):
+                if statement.strip():
+                    raise LayoutError(f"{path}:{number}: the {section} section ends inside a statement")
+                found.add("END " + section)
+                if section == "NETS":
+                    break
+                section = None
+                continue
+            if section == "PINS":
+                statement += " " + stripped
+                if stripped.endswith(";"):
+                    match = re.match(r"\s*-\s+(\S+)\s.*?\+\s+DIRECTION\s+(\w+)", statement)
+                    if match:
+                        ports[unescape(match.group(1))] = match.group(2)
+                    statement = ""
+                continue
+
+            # Keep a net's head up to its first option and skip its routing
+            if head is None:
+                statement += " " + stripped
+                head = NET_HEAD.match(statement)
+                if head:
+                    name = unescape(head.group(1))
+                    nets[name] = [(unescape(instance), unescape(pin))
+                                  for instance, pin in NET_CONNECTION.findall(head.group(2))]
+                elif stripped.endswith(";"):
+                    raise LayoutError(f"{path}:{number}: unreadable net '{statement.strip()[:80]}'")
+            if stripped.endswith(";"):
+                statement = ""
+                head = None
+    if "NETS" not in found:
+        raise LayoutError(f"{path}: no NETS section")
+    if "END NETS" not in found:
+        raise LayoutError(f"{path}: the NETS section ends early")
+    if len(nets) != declared:
+        raise LayoutError(f"{path}: read {len(nets)} nets, the DEF declares {declared}")
+    return ports, nets
 
 
 def kit_lef_files(directory=None):

@@ -11,7 +11,7 @@ COMPONENTS 8 ;
     - _3_ INVx1_ASAP7_75t_L + PLACED ( 100548 140130 ) N ;
     - u_cfg.cfg_done$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 100872 140130 ) N ;
     - input1 BUFx4_ASAP7_75t_R + PLACED ( 108000 144450 ) N ;
-    - spare_buffer_1 BUFx2_ASAP7_75t_R + PLACED ( 50000 60000 ) N ;
+    - extra_buffer_1 BUFx2_ASAP7_75t_R + PLACED ( 50000 60000 ) N ;
     - FILLER_0_1 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 40000 2160 ) N ;
 END COMPONENTS
 END DESIGN
