@@ -695,12 +695,13 @@ proc flow::enable_leaves {port} {
 }
 
 # Add one cluster of spare cells centred on x y (um), named
-# spare_<cluster>_<kind>, with _1, _2 for more cells of one kind. The
-# cluster's tie cell holds every gate input and flop D low, and gate
-# outputs stay open. Gates and the tie keep dont_touch. Flops stay free of
-# it, since the tree builder stops at a dont_touch sink: they take the
-# clock net and the nearest scan enable leaf, and their outputs get a net
-# of their own for the chain that is stitched through them. The cells stand in two rows about the centre, for the
+# spare_<cluster>_<kind>, with _1, _2 for more cells of one kind. A tie
+# cell in each of the cluster's two rows holds every gate input and flop
+# D of its row low, and gate outputs stay open. Gates and ties keep
+# dont_touch. Flops stay free of it, since the tree builder stops at a
+# dont_touch sink: they take the clock net and the nearest scan enable
+# leaf, and their outputs get a net of their own for the chain that is
+# stitched through them. The rows stand about the centre, for the
 # detailed placer to legalize, inside region if one is given.
 proc flow::add_spare_cluster {cluster x y kinds clock leaves {region NULL}} {
     global kit_spare_masters
@@ -721,60 +722,65 @@ proc flow::add_spare_cluster {cluster x y kinds clock leaves {region NULL}} {
         }
     }
 
-    # Tie cell and its net
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $kit_spare_masters tielo]] spare_${cluster}_tielo]
-    set tie_net [odb::dbNet_create $block spare_${cluster}_tie]
-    [$tie findITerm L] connect $tie_net
-    set cells [list $tie]
-
-    # Cells of each kind
+    # Two rows about the centre, each with a tie cell of its own at its
+    # west end, which keeps each tie net short and low in the stack
+    set half [expr {([llength $kinds] + 1) / 2}]
+    set rows [list [lrange $kinds 0 $half-1] [lrange $kinds $half end]]
     set seen [dict create]
-    foreach kind $kinds {
-        set name spare_${cluster}_$kind
-        if {[dict exists $seen $kind]} {
-            append name _[dict get $seen $kind]
-        }
-        dict incr seen $kind
-        set master [[ord::get_db] findMaster [dict get $kit_spare_masters $kind]]
-        if {$master eq "NULL"} {
-            error "no master for spare kind $kind"
-        }
-        set inst [odb::dbInst_create $block $master $name]
-        if {$kind eq "flop"} {
-            [$inst findITerm QN] connect [odb::dbNet_create $block ${name}_q]
-        }
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set pin [[$iterm getMTerm] getName]
-            if {$kind ne "flop" || $pin eq "D"} {
-                $iterm connect $tie_net
-            } elseif {$pin eq "CLK"} {
-                $iterm connect $clock
-            } elseif {$pin eq "SE"} {
-                set held [$enable isDoNotTouch]
-                $enable setDoNotTouch 0
-                $iterm connect $enable
-                $enable setDoNotTouch $held
+    set cells {}
+    foreach row_kinds $rows offset {0 1} {
+        set tie_name spare_${cluster}_tielo[expr {$offset ? "_$offset" : ""}]
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $kit_spare_masters tielo]] $tie_name]
+        set tie_net [odb::dbNet_create $block spare_${cluster}_tie[expr {$offset ? "_$offset" : ""}]]
+        [$tie findITerm L] connect $tie_net
+        set row [list $tie]
+
+        # Cells of each kind
+        foreach kind $row_kinds {
+            set name spare_${cluster}_$kind
+            if {[dict exists $seen $kind]} {
+                append name _[dict get $seen $kind]
             }
+            dict incr seen $kind
+            set master [[ord::get_db] findMaster [dict get $kit_spare_masters $kind]]
+            if {$master eq "NULL"} {
+                error "no master for spare kind $kind"
+            }
+            set inst [odb::dbInst_create $block $master $name]
+            if {$kind eq "flop"} {
+                [$inst findITerm QN] connect [odb::dbNet_create $block ${name}_q]
+            }
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                if {$kind ne "flop" || $pin eq "D"} {
+                    $iterm connect $tie_net
+                } elseif {$pin eq "CLK"} {
+                    $iterm connect $clock
+                } elseif {$pin eq "SE"} {
+                    set held [$enable isDoNotTouch]
+                    $enable setDoNotTouch 0
+                    $iterm connect $enable
+                    $enable setDoNotTouch $held
+                }
+            }
+            lappend row $inst
         }
-        lappend cells $inst
-    }
+        $tie_net setDoNotTouch 1
 
-    $tie_net setDoNotTouch 1
-
-    # Two rows about the centre
-    set half [expr {([llength $cells] + 1) / 2}]
-    set row_height [[[lindex $cells 0] getMaster] getHeight]
-    foreach row [list [lrange $cells 0 $half-1] [lrange $cells $half end]] offset {0 1} {
+        # Place the row, two sites between cells, so that a used spare's
+        # pins can be reached beside a used neighbour's
+        set row_height [[[lindex $row 0] getMaster] getHeight]
+        set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
         set width 0
         foreach inst $row {
-            incr width [[$inst getMaster] getWidth]
+            incr width [expr {[[$inst getMaster] getWidth] + $gap}]
         }
         set left [expr {$x - $width / 2}]
         foreach inst $row {
             $inst setLocation $left [expr {$y + ($offset - 1) * $row_height}]
             $inst setPlacementStatus PLACED
-            incr left [[$inst getMaster] getWidth]
+            incr left [expr {[[$inst getMaster] getWidth] + $gap}]
             if {$region ne "NULL"} {
                 $region addInst $inst
             }
@@ -782,6 +788,7 @@ proc flow::add_spare_cluster {cluster x y kinds clock leaves {region NULL}} {
                 $inst setDoNotTouch 1
             }
         }
+        lappend cells {*}$row
     }
     return [llength $cells]
 }

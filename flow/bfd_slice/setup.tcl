@@ -81,16 +81,20 @@ set enable_trunk_size 12
 # Spare cells. Clusters stand on a grid over the standard-cell rows, its
 # top row closer in the band of the pin registers, and down the centre of each
 # macro channel, closer in channels A and B, whose units change most.
-# Two more stand beside the event FIFO, with the AND-OR gates that a
-# change of its entries' next state takes. Grid points inside a macro,
+# Two more stand just south and north of the event FIFO, with the AND-OR
+# gates that a change of its entries' next state takes. Its entries load
+# on evs_ready, whose input budget leaves them few tens of ps, so these
+# spares must lie within a few um of them. The kinds that a patch uses
+# most alternate with others, so that used cells seldom stand side by
+# side and their pins stay reachable. Grid points inside a macro,
 # its halo or the strip in front of its pins are left out.
 set spare_kinds {nand2 nor2 inv ao21 aoi21 aoi22 oai22 xor2 xnor2 buf2 buf4 hold flop}
-set spare_dense_kinds {nand2 nand2 nor2 nor2 inv inv ao21 ao21 aoi21 aoi22 oai22 xor2 xnor2 buf2 buf4 hold flop flop}
-set spare_fifo_kinds {nand2 nand2 nor2 nor2 inv inv ao21 ao21 ao21 ao21 ao21 aoi21 aoi22 oai22 xor2 xnor2 buf2 buf4 hold hold flop}
+set spare_dense_kinds {nand2 ao21 nor2 inv flop xor2 nand2 ao21 nor2 inv flop aoi21 aoi22 oai22 xnor2 buf2 buf4 hold}
+set spare_fifo_kinds {ao21 nand2 ao21 nor2 ao21 inv flop ao21 nand2 ao21 nor2 inv aoi21 aoi22 oai22 xor2 xnor2 buf2 buf4 hold hold}
 set spare_row_pitch {40.0 32.0}
 set spare_pin_pitch 30.0
 set spare_pin_band 4.0
 set spare_channel_pitch {A 18.0 B 15.0 C 30.0}
 set spare_dense_channels {A B}
 set spare_pin_strip 4.0
-set spare_fifo_offset 9.0
+set spare_fifo_offset 1.5

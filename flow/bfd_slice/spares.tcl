@@ -103,11 +103,11 @@ foreach inst [$block getInsts] {
 if {![llength $fifo_x]} {
     error "no event FIFO cell found"
 }
-set fifo_x1 [tcl::mathfunc::min {*}$fifo_x]
-set fifo_x2 [tcl::mathfunc::max {*}$fifo_x]
-set fifo_y [expr {[tcl::mathop::+ {*}$fifo_y] / [llength $fifo_y]}]
-lappend centres evt [expr {$fifo_x1 - $spare_fifo_offset}] $fifo_y $spare_fifo_kinds
-lappend centres evt [expr {$fifo_x2 + $spare_fifo_offset}] $fifo_y $spare_fifo_kinds
+set fifo_x [expr {[tcl::mathop::+ {*}$fifo_x] / [llength $fifo_x]}]
+set fifo_y1 [tcl::mathfunc::min {*}$fifo_y]
+set fifo_y2 [tcl::mathfunc::max {*}$fifo_y]
+lappend centres evt $fifo_x [expr {$fifo_y1 - $spare_fifo_offset}] $spare_fifo_kinds
+lappend centres evt $fifo_x [expr {$fifo_y2 + $spare_fifo_offset}] $spare_fifo_kinds
 
 # Add the clusters
 set clock [[$block findBTerm clk] getNet]
