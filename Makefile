@@ -240,3 +240,5 @@ include scripts/checks.mk
 include scripts/area.mk
 include scripts/spare.mk
 include scripts/ir.mk
+include eco/eco_route.mk
+include eco/layout.mk

@@ -33,12 +33,20 @@ def main():
     parser.add_argument("patch_nets", help="file of the patch nets' names, one a line")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then any LEF with vias")
     parser.add_argument("--floor", default="M5", help="lowest layer whose shapes must all stay as in the base")
+    parser.add_argument("--cut", help="file of nets cut back from a pin they lose: net instance pin, a line")
     args = parser.parse_args()
 
     try:
         base = Def(args.base)
         changed = Def(args.changed)
         patch = set(read_patch_list(args.patch_nets))
+        cuts = {}
+        if args.cut:
+            with open(args.cut) as handle:
+                for line in handle:
+                    if line.strip():
+                        net, instance, pin = line.split()
+                        cuts.setdefault(net, set()).add(f"{instance} {pin}")
         technology = technology_for(base, args.lef)
         technology.add_def_vias(changed.body("VIAS"))
         base_rules = base.rules()
@@ -88,11 +96,25 @@ def main():
                 same_text += 1
                 continue
             before, after = Net(lines), Net(changed_nets[name])
-            if sorted(before.pins) != sorted(after.pins):
-                net_faults.append(f"held net {name} has other pins")
             shapes_before = Counter(before.shapes(technology, base_rules))
             shapes_after = Counter(after.shapes(technology, changed_rules))
-            if shapes_before != shapes_after:
+            if name in cuts:
+                # A cut net loses the pins it names and some shapes below
+                # the floor, and gains nothing
+                left = sorted(pin for pin in before.pins if pin not in cuts[name])
+                if left != sorted(after.pins) or len(before.pins) - len(left) != len(cuts[name]):
+                    net_faults.append(f"cut net {name} has other pins than the base's less {sorted(cuts[name])}")
+                gained = shapes_after - shapes_before
+                if upper(list(gained.elements()), technology, args.floor) or sum(gained.values()) > len(cuts[name]):
+                    net_faults.append(f"cut net {name} gained {sum(gained.values())} shapes, more than a "
+                                      f"patch below {args.floor} at each cut")
+                if upper(list((shapes_before - shapes_after).elements()), technology, args.floor):
+                    net_faults.append(f"cut net {name} lost shapes on {args.floor} or above")
+                say("compare", f"cut net {name}: {sum((shapes_before - shapes_after).values())} shapes below "
+                    f"{args.floor} taken off and {sum(gained.values())} patch added towards {sorted(cuts[name])}")
+            elif sorted(before.pins) != sorted(after.pins):
+                net_faults.append(f"held net {name} has other pins")
+            if shapes_before != shapes_after and name not in cuts:
                 lost = sum((shapes_before - shapes_after).values())
                 gained = sum((shapes_after - shapes_before).values())
                 net_faults.append(f"held net {name} changed its wiring: {lost} shapes lost, {gained} gained")

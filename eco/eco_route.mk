@@ -9,7 +9,8 @@ ECO_ROUTE_SCRIPTS = eco/def_wiring.py eco/hold_nets.py eco/splice_def.py eco/com
 # Route the patch nets of a patched DEF on M2 to M4 in a scratch design in
 # which every other net is special, splice their wiring into the patched
 # DEF, check it with the router's rule check and compare it with the base:
-# $(1) patched DEF, $(2) file of patch nets, $(3) base DEF, $(4) output DEF.
+# $(1) patched DEF, $(2) file of patch nets, $(3) base DEF, $(4) output DEF,
+# $(5) the file of nets cut back from a pin they lose, if any.
 # The scratch files and logs go beside the output.
 define eco_route
 	python3 eco/hold_nets.py $(1) $(2) --lef $(ECO_TECH_LEF) --rule-spacing-layers M4 --out $(basename $(4)).scratch.def
@@ -23,7 +24,7 @@ define eco_route
 	$(PNR) eco/check_route.tcl -log $(basename $(4)).check.log > /dev/null 2>&1 \
 		|| (grep -E "^(eco check|Error)" $(basename $(4)).check.log; tail -5 $(basename $(4)).check.log; exit 1)
 	grep -E "^eco check:" $(basename $(4)).check.log
-	python3 eco/compare_held.py $(3) $(basename $(4)).spliced.def $(2) --lef $(ECO_TECH_LEF) --floor M5
+	python3 eco/compare_held.py $(3) $(basename $(4)).spliced.def $(2) --lef $(ECO_TECH_LEF) --floor M5 $(if $(5),--cut $(5))
 	mv $(basename $(4)).spliced.def $(4)
 endef
 

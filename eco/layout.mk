@@ -1,0 +1,89 @@
+# Metal-only change of the slice on its base layout, and the engines on
+# their base layouts with the changed slice
+
+ECO_SOURCE ?= build/eco/source
+ECO_SLICE = $(BUILD)/bfd_slice_eco
+ECO_TOP = $(BUILD)/$(TOP_CONFIG)_eco
+ECO_SLICE_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(SLICE_RTL))
+ECO_CELL_LEFS = $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: eco-patch-script eco-patch-check eco-slice eco-slice-equiv top-eco
+
+# The patched sources, made again when a patch or a frozen source changes
+$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(SLICE_RTL) $(wildcard model/*.sv tb/*.sv tb/engine/*.sv rtl/top/*.sv)
+	$(MAKE) --no-print-directory eco-source
+	touch $@
+
+# The patched RTL synthesized as the base was
+$(ECO_SLICE)/synth/synth.v: $(ECO_SOURCE)/applied constraints/bfd_slice.sdc tools/synth.tcl
+	$(call synthesize,$(ECO_SLICE),bfd_slice,$(ECO_SLICE_RTL),$(SRAM_LIBS),)
+
+# The patch's connections, generated from the base slice's final netlist
+# and DEF into eco/bfd_slice/patch.tcl; the check fails when the committed
+# script differs from what the base gives
+eco-patch-script: $(SLICE)/final.def
+	python3 eco/bfd_slice/find_patch.py --netlist $(SLICE)/final.v --def $< --out eco/bfd_slice/patch.tcl
+
+$(ECO_SLICE)/patch.tcl: $(SLICE)/final.def eco/bfd_slice/find_patch.py
+	mkdir -p $(@D)
+	python3 eco/bfd_slice/find_patch.py --netlist $(SLICE)/final.v --def $< --out $@
+
+eco-patch-check: $(ECO_SLICE)/patch.tcl
+	@diff -u eco/bfd_slice/patch.tcl $< && echo "eco: the committed patch script is the base's"
+
+# Connections made and broken on the base's final DEF, the touched nets'
+# wires taken off, and the nets that keep wires above M4 cut back from
+# the pins they lose
+$(ECO_SLICE)/patched.def: $(SLICE)/final.def eco/bfd_slice/patch.tcl eco/bfd_slice/apply.tcl eco/cut_wires.py \
+		$(ECO_SLICE)/patch.tcl
+	$(MAKE) --no-print-directory eco-patch-check
+	ECO_BASE_DEF=$(SLICE)/final.def ECO_PATCHED=$(ECO_SLICE) ECO_SCRIPT=eco/bfd_slice/patch.tcl FLOW_RESULTS=$(ECO_SLICE) \
+	$(PNR) eco/bfd_slice/apply.tcl -log $(ECO_SLICE)/apply.log > /dev/null 2>&1 || (tail -20 $(ECO_SLICE)/apply.log; exit 1)
+	grep -E "^eco:" $(ECO_SLICE)/apply.log
+	python3 eco/cut_wires.py --def $(ECO_SLICE)/applied.def --cuts $(ECO_SLICE)/cuts.txt --lef $(ECO_CELL_LEFS) --out $@
+
+# The patch nets routed on M2 to M4 with every other net held
+$(ECO_SLICE)/final.def: $(ECO_SLICE)/patched.def $(ECO_ROUTE_SCRIPTS)
+	$(call eco_route,$<,$(ECO_SLICE)/patch_nets.txt,$(SLICE)/final.def,$@,$(ECO_SLICE)/cuts.txt)
+
+# Netlist, parasitics and timing of the changed slice
+$(ECO_SLICE)/eco.odb: $(ECO_SLICE)/final.def eco/bfd_slice/final.tcl
+	FLOW_RESULTS=$(ECO_SLICE) $(PNR) eco/bfd_slice/final.tcl -log $(ECO_SLICE)/final.log > /dev/null 2>&1 \
+		|| (tail -20 $(ECO_SLICE)/final.log; exit 1)
+	grep -E "^(flow:|worst|tns|hold:)" $(ECO_SLICE)/final.log
+
+$(ECO_SLICE)/views/bfd_slice_%.lib: $(ECO_SLICE)/eco.odb flow/bfd_slice/views.tcl
+	FLOW_CORNER=$* FLOW_VIEW_STAGE=eco FLOW_RESULTS=$(ECO_SLICE) \
+	$(PNR) flow/bfd_slice/views.tcl -log $(ECO_SLICE)/views_$*.log > /dev/null 2>&1 \
+		|| (tail -30 $(ECO_SLICE)/views_$*.log; exit 1)
+	grep -E "^flow:" $(ECO_SLICE)/views_$*.log
+
+$(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(KIT_DIR)/KLayout/asap7.lyt \
+		--lef $(KIT_LEFS) $(SRAM_LEFS) --gds $(KIT_GDS) --black-box fakeram
+
+eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE)/views/bfd_slice_ss.lib $(ECO_SLICE)/views/bfd_slice_ff.lib \
+	$(ECO_SLICE)/views/bfd_slice_tt.lib
+
+# Equivalence of the changed slice's netlist with the patched RTL
+$(ECO_SLICE)/equiv/report.json: $(ECO_SLICE)/eco.odb $(ECO_SLICE)/synth/synth.v
+	$(EQUIV) bfd_slice $(ECO_SLICE)/final.v $(ECO_SLICE)/synth/stages $(ECO_SLICE)/equiv "$(KIT_CELL_LIBS) $(SRAM_LIBS)" \
+		$(ECO_SLICE_RTL)
+
+eco-slice-equiv: $(ECO_SLICE)/equiv/report.json
+
+# Each engine's base database read again with the changed slice's views:
+# its final DEF, netlist and parasitics, and its GDS with the changed
+# slice's
+$(ECO_TOP)/final.def: $(TOP)/$(TOP_FINAL_STAGE).odb $(ECO_SLICE)/views/bfd_slice_ss.lib \
+		$(ECO_SLICE)/views/bfd_slice_ff.lib eco/bfd_top/final.tcl
+	mkdir -p $(ECO_TOP)
+	FLOW_RESULTS=$(ECO_TOP) FLOW_SLICE_VIEWS=$(ECO_SLICE)/views ECO_BASE_DB=$(TOP)/$(TOP_FINAL_STAGE).odb \
+	$(PNR) eco/bfd_top/final.tcl -log $(ECO_TOP)/final.log > /dev/null 2>&1 || (tail -20 $(ECO_TOP)/final.log; exit 1)
+	grep -E "^(flow:|worst|tns|hold:)|ANT-000" $(ECO_TOP)/final.log
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SLICE)/final.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --out $@ --tech $(KIT_DIR)/KLayout/asap7.lyt \
+		--lef $(KIT_LEFS) $(ECO_SLICE)/views/bfd_slice.lef --gds $(KIT_GDS) $(ECO_SLICE)/final.gds --black-box fakeram
+
+top-eco: $(ECO_TOP)/final.gds
