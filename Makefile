@@ -9,6 +9,7 @@ include tools/tools.mk
 include tests/tests.mk
 include tests/scan/scan.mk
 include tests/assertions/assertions.mk
+include eco/eco.mk
 
 .DELETE_ON_ERROR:
 

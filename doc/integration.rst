@@ -384,6 +384,40 @@ treat the engine's ``clk`` pin as a sink with this insertion delay, as the engin
 Skew over the engine's registers is 42.8 ps, its 908 port registers lie within 14.2 ps of the mean at SS,
 and the worst clock slew is 25.1 ps (TT).
 
+Events to protection switching
+------------------------------
+
+The engine reports every change of a session's state on ``evt_data`` as {slice, session, new state, cause}
+and never drops one, because a receive is issued only while an event entry is free for it. The cause
+tells protection switching whether the session's path has failed. The full rules are in the interface
+specification, sections Events and Receive update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Change
+     - What it means for protection switching
+   * - 0
+     - a received packet took the session to Init or Up
+     - the path carries BFD again, and it is usable once the new state is Up
+   * - 1
+     - the detect time expired in Init or Up
+     - the path has failed, so traffic should move to the protecting path
+   * - 2
+     - a full STATE write from the control plane
+     - a local change that the control plane made itself
+   * - 3
+     - the remote signalled Down while the session was Up
+     - the remote lost the session, which is taken as a failure of the path
+   * - 4
+     - the remote signalled AdminDown while the session was Init or Up
+     - the remote's operator shut the session down and the path has not failed, so this is no reason to
+       switch. The path has no BFD protection until the session is Up again
+
+Causes 5 to 7 are never sent. Cause 4 came with release 1.4. An engine built from the base layout of the tag
+``release-1.4-base`` sends cause 3 for a received AdminDown too, so you must not rely on cause 4 with it.
+
 Resets
 ------
 

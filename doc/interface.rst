@@ -702,10 +702,16 @@ Cause  Change
 0      a received packet moved the session up (Down to Init, Down to Up, Init to Up)
 1      the detect time expired (Init or Up to Down)
 2      a full STATE write changed the state
-3      the remote signalled Down or AdminDown (Init or Up to Down)
+3      the remote signalled Down (Up to Down)
+4      the remote signalled AdminDown (Init or Up to Down)
 ====== ==================================================================================
 
-Causes 4 to 7 are not used.
+Causes 5 to 7 are not used. Cause 4 came with release 1.4, as a metal-only change of the
+slice. A remote in AdminDown was shut down by its operator and its path has not failed, so
+protection switching must be able to tell it from a remote that lost the session (RFC 5882,
+Generic Application of Bidirectional Forwarding Detection, on a received AdminDown). Both
+changes set ``diag`` to 3 (see `Receive update`_). Note that the base layout of the tag
+``release-1.4-base`` still raises cause 3 for a received AdminDown as well.
 
 Behaviour
 =========
@@ -786,10 +792,10 @@ Down           AdminDown        Down        kept     none
 Down           Down             Init        kept     cause 0
 Down           Init             Up          kept     cause 0
 Down           Up               Down        kept     none
-Init           AdminDown        Down        3        cause 3
+Init           AdminDown        Down        3        cause 4
 Init           Down             Init        kept     none
 Init           Init or Up       Up          kept     cause 0
-Up             AdminDown        Down        3        cause 3
+Up             AdminDown        Down        3        cause 4
 Up             Down             Down        3        cause 3
 Up             Init or Up       Up          kept     none
 ============== ================ =========== ======== =======

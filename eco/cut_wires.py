@@ -105,6 +105,9 @@ def cut(body, rects, keep_from):
     items = [parse(statement) for statement in statements(body)]
     if not items:
         fail("the net has no wiring to cut")
+    for statement, (kind, layer, points, name) in zip(statements(body), items):
+        if kind == "other" or not points:
+            fail(f"cannot read the wiring statement '{statement}'")
 
     # Graph of nodes (metal, x, y); each item's ends and the points of other
     # items that lie on a wire
@@ -195,7 +198,9 @@ def main():
         if orient not in ORIENTED or master not in cells or pin not in cells[master]["pins"]:
             fail(f"{instance}: unknown orientation {orient}, master {master} or pin {pin}")
         rects = [place_rect(rect, (x, y), cells[master]["size"], orient, units) for rect in cells[master]["pins"][pin]]
-        entry = re.search(r"(^\s*- " + re.escape(net) + r" .*?)(\+ ROUTED.*?)(\s*;)", text, re.M | re.S)
+        nets = re.search(r"^NETS \d+ ;", text, re.M)
+        entry = nets and re.compile(r"(^\s*- " + re.escape(net) + r" [^;]*?)(\+ ROUTED[^;]*?)(\s*;)", re.M).search(
+            text, nets.end())
         if not entry:
             fail(f"net {net} has no routed entry")
         kept, removed = cut(entry.group(2), rects, args.keep_from)

@@ -65,9 +65,13 @@ $(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.def flow/gds.py
 eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE)/views/bfd_slice_ss.lib $(ECO_SLICE)/views/bfd_slice_ff.lib \
 	$(ECO_SLICE)/views/bfd_slice_tt.lib
 
-# Equivalence of the changed slice's netlist with the patched RTL
+# Equivalence of the changed slice's netlist with the patched RTL. The
+# routed netlist also holds the SLVT cells of timing repair.
+ECO_EQUIV_LIBS = $(KIT_CELL_LIBS) $(foreach group,AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz \
+	OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib,$(KIT_LIB)/asap7sc7p5t_$(group))
+
 $(ECO_SLICE)/equiv/report.json: $(ECO_SLICE)/eco.odb $(ECO_SLICE)/synth/synth.v
-	$(EQUIV) bfd_slice $(ECO_SLICE)/final.v $(ECO_SLICE)/synth/stages $(ECO_SLICE)/equiv "$(KIT_CELL_LIBS) $(SRAM_LIBS)" \
+	$(EQUIV) bfd_slice $(ECO_SLICE)/final.v $(ECO_SLICE)/synth/stages $(ECO_SLICE)/equiv "$(ECO_EQUIV_LIBS) $(SRAM_LIBS)" \
 		$(ECO_SLICE_RTL)
 
 eco-slice-equiv: $(ECO_SLICE)/equiv/report.json
@@ -87,3 +91,40 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_SLICE)/final.gds flow/gds.py
 		--lef $(KIT_LEFS) $(ECO_SLICE)/views/bfd_slice.lef --gds $(KIT_GDS) $(ECO_SLICE)/final.gds --black-box fakeram
 
 top-eco: $(ECO_TOP)/final.gds
+
+# The changed slice's abstract and clock latency against the base's, to
+# which the engines were balanced
+$(ECO_SLICE)/latency_base.log: $(SLICE)/final.def eco/clock_latency.tcl
+	mkdir -p $(@D)
+	FLOW_RESULTS=$(SLICE) LATENCY_DB=$(SLICE)/$(SLICE_FINAL_STAGE).odb LATENCY_SPEF=$(SLICE)/final.spef \
+	$(PNR) eco/clock_latency.tcl -log $@ > /dev/null 2>&1 || (tail -20 $@; exit 1)
+
+$(ECO_SLICE)/latency.log: $(ECO_SLICE)/eco.odb eco/clock_latency.tcl
+	FLOW_RESULTS=$(ECO_SLICE) LATENCY_DB=$(ECO_SLICE)/eco.odb LATENCY_SPEF=$(ECO_SLICE)/final.spef \
+	$(PNR) eco/clock_latency.tcl -log $@ > /dev/null 2>&1 || (tail -20 $@; exit 1)
+
+eco-compare-views: $(ECO_SLICE)/latency_base.log $(ECO_SLICE)/latency.log $(ECO_SLICE)/views/bfd_slice_ss.lib
+	python3 eco/compare_views.py --lef $(SLICE)/views/bfd_slice.lef $(ECO_SLICE)/views/bfd_slice.lef \
+		--latency $(ECO_SLICE)/latency_base.log $(ECO_SLICE)/latency.log
+
+.PHONY: eco-compare-views
+
+# The ECO's own checks, each on a bad input: a cut towards a pin that
+# the net does not reach, a moved pin and clock latency, and a base
+# netlist without the registers that the patch changes
+ECO_CASES = $(BUILD)/eco_cases
+eco-checks-fails:
+	mkdir -p $(ECO_CASES)
+	python3 eco/cut_wires.py --def tests/cases/eco_route_base.def --cuts tests/cases/eco_cut_good.txt \
+		--lef $(ECO_CELL_LEFS) --out $(ECO_CASES)/cut.def
+	$(call check_refuses,cut,cut: FAIL expected one wire end on the pin,\
+		python3 eco/cut_wires.py --def tests/cases/eco_route_base.def --cuts tests/cases/eco_cut_wrong_pin.txt \
+		--lef $(ECO_CELL_LEFS) --out $(ECO_CASES)/cut_wrong.def)
+	$(call check_refuses,view comparison,views: FAIL clock latency,\
+		python3 eco/compare_views.py --lef tests/cases/eco_view_base.lef tests/cases/eco_view_moved.lef \
+		--latency tests/cases/eco_latency_base.log tests/cases/eco_latency_moved.log)
+	$(call check_refuses,patch search,patch: FAIL no cell,\
+		python3 eco/bfd_slice/find_patch.py --netlist tests/cases/eco_patch_small.v \
+		--def tests/cases/eco_route_base.def --out $(ECO_CASES)/patch.tcl)
+
+.PHONY: eco-checks-fails
