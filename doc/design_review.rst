@@ -8,7 +8,8 @@ same review before its RTL, and its findings form the third set. The eight-slice
 release 1.1 had a review of its own, and its findings form the fourth set. Release 1.1 was then read as a
 block owner's hand-off would be, and those findings form the fifth set. The area recovery of release 1.3
 had a review of its own before its RTL, and its findings, with one more from the hand-off reading of
-release 1.2, form the sixth set. The last column names the test or run that covers each fix; a fix whose
+release 1.2, form the sixth set. The spare cells and the metal-only change of release 1.4 were reviewed
+before the spare plan was fixed, and their findings form the seventh set. The last column names the test or run that covers each fix; a fix whose
 test does not pass yet is listed under "Open" at the end.
 
 Ordinary operation
@@ -533,6 +534,68 @@ worked out from the RTL and the interface specification, not simulated.
        output folder, and a marker found is fixed at its cause.
      - DRC runs H1-1 and H1-2 on the slice, both passing (``runs/release.rst``). The engines' runs H1-3
        to H1-6 were not run to their end, and stay open.
+
+Spare cells and the metal-only change (release 1.4)
+---------------------------------------------------
+
+The seventh set came from reading the plan for the spare cells and the cause 4 change against the
+released RTL of the receive update, event FIFO and expiry, the interface specification, the flow's set-up
+and ECO stages, the sign-off configurations and the Makefile. Patch sizes and delays in the review were
+estimated by hand; the fixes were then built and measured in the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The engines' netlists depend on the slice's slow Liberty, so a changed slice would synthesize and lay
+       out both engines again, and the engine signed off would not be the frozen base.
+     - high
+     - The base slice and engines build from the base views. The changed slice builds in
+       ``bfd_slice_eco``, and each engine's ECO stage only reads its base database with the changed
+       slice's views, writes its final DEF and merges the changed slice's GDS.
+     - Each engine's ``[frozen]`` against its base DEF in runs E2 and E3, and the base DEF digests at the
+       base tag and the release (``runs/eco.rst``), which are equal.
+   * - S2
+     - Editing ``model/`` and ``tb/`` in place fails the locked bench, and a base rebuilt from a reversed
+       patch changes the base's own make rules after the tag.
+     - high
+     - RTL, model and bench changes are patches in ``eco/`` applied to ``build/eco/source``; a patch that
+       does not apply exactly stops the build. ECO configurations include the locked ECO limits and hold
+       ``[frozen]``.
+     - The lock check and the ECO configurations' lock, design and bench in CI, ``make eco-source-fails``,
+       and the clean ``make signoff`` run C5.
+   * - S3
+     - A cone copy of each FIFO entry's next state is 100 to 125 gates, far more than the spares near the
+       FIFO, and a chain of small spares on the ``evs_ready`` path misses setup. A one-bit patch gives
+       cause 7, since cause 4 is 100 and cause 3 is 011.
+     - medium
+     - The patch reuses each entry's port a select and the receive update's record and to_down terms: 18
+       gates and one flop, all three cause bits changed. The FIFO's spare clusters stand 1.5 um from its
+       cells; at 9 um the first trial missed setup by 30 ps.
+     - The patch list in ``runs/eco.rst``, and setup at SS in run E1 (+16.1 ps, on the FIFO entries'
+       ``evs_ready`` paths).
+   * - S4
+     - The router's incremental route moves neighbouring wires and clock trunks on M5 and M6, which would
+       change the slice's clock insertion delay that the engines were balanced to.
+     - medium
+     - The patch nets are routed on M2 to M4 in a scratch design in which every other net is special and
+       spliced back. Two base nets on M5 and M6 that lose a register's pin are cut back on M2 and M3 and
+       keep their upper wires.
+     - ``[frozen]`` in run E1 holding V4, M5, V5 and M6, the comparison of every held net, and
+       ``make eco-compare-views`` (clock latency at both corners as the base's).
+   * - S5
+     - Clusters kept out of the macro channels leave the units that most need spares without them, and a
+       cell at the south end of channel B 43 um from the nearest cluster.
+     - low
+     - Only the SRAMs' pin-access strips stay clear; clusters run down each channel's centre, closer in
+       channels A and B and beside the event FIFO.
+     - ``make spare-report`` on the placed base slice: every cell within 29.2 um of a cluster.
 
 Not checked in the review
 -------------------------

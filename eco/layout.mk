@@ -128,3 +128,11 @@ eco-checks-fails:
 		--def tests/cases/eco_route_base.def --out $(ECO_CASES)/patch.tcl)
 
 .PHONY: eco-checks-fails
+
+# Flat timing of the engine on the changed slice, by the same method and
+# with both budget versions' tables
+eco-flat-timing:
+	$(MAKE) --no-print-directory FLAT_SLICE=$(ECO_SLICE) FLAT_TOP=$(ECO_TOP) FLAT_DIR=$(BUILD)/flat/$(TOP_CONFIG)_eco \
+		flat-timing flat-timing-budget1
+
+.PHONY: eco-flat-timing

@@ -82,7 +82,9 @@ check-channels-fails:
 # project's constraints instead, whose reference moves to the mean of
 # every register in the flat design, slices' included.
 FLAT_REFERENCE ?= handoff
-FLAT_DIR = $(BUILD)/flat/$(TOP_CONFIG)$(if $(filter flat_mean,$(FLAT_REFERENCE)),_flat_mean)
+FLAT_SLICE ?= $(SLICE)
+FLAT_TOP ?= $(TOP)
+FLAT_DIR ?= $(BUILD)/flat/$(TOP_CONFIG)$(if $(filter flat_mean,$(FLAT_REFERENCE)),_flat_mean)
 FLAT_MODES = func shift
 FLAT_CORNERS = ss ff
 FLAT_CASES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
@@ -98,17 +100,17 @@ endif
 # name, $(5) more of its environment
 define flat_session
 	@mkdir -p $(FLAT_DIR)
-	FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SLICE_DIR=$(SLICE) FLAT_TOP_DIR=$(TOP) FLAT_OUT=$@ $(5) \
+	FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SLICE_DIR=$(FLAT_SLICE) FLAT_TOP_DIR=$(FLAT_TOP) FLAT_OUT=$@ $(5) \
 	$(PNR) flow/flat_timing.tcl -log $(FLAT_DIR)/$(4).log > /dev/null 2>&1 || (tail -20 $(FLAT_DIR)/$(4).log; exit 1)
 	grep -E "^flat: (reference|flat bfd_top|slice|[0-9]+ ends)" $(FLAT_DIR)/$(4).log
 endef
 
-$(FLAT_DIR)/slice-%.tsv: $(SLICE)/final.def flow/flat_timing.tcl constraints/bfd_slice.sdc
+$(FLAT_DIR)/slice-%.tsv: $(FLAT_SLICE)/final.def flow/flat_timing.tcl constraints/bfd_slice.sdc
 	$(call flat_session,slice,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),slice-$*)
 
 # The flat sessions of each mode depend on that mode's constraints
 define flat_rule
-$$(FLAT_DIR)/flat-$(1)-%.tsv: $$(SLICE)/final.def $$(TOP)/final.def flow/flat_timing.tcl $(call flat_constraints,$(1))
+$$(FLAT_DIR)/flat-$(1)-%.tsv: $$(FLAT_SLICE)/final.def $$(FLAT_TOP)/final.def flow/flat_timing.tcl $(call flat_constraints,$(1))
 	$$(call flat_session,flat,$(1),$$*,flat-$(1)-$$*,FLAT_SDC=$(call flat_constraints,$(1)))
 endef
 $(foreach mode,$(FLAT_MODES),$(eval $(call flat_rule,$(mode))))
@@ -122,7 +124,7 @@ flat-timing: $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice-$(case).tsv $(FLAT_D
 
 # The same flat runs against the slice alone under budget version 1, the
 # plan's, for the hand-off's table of both versions
-$(FLAT_DIR)/slice1-%.tsv: $(SLICE)/final.def flow/flat_timing.tcl constraints/bfd_slice.sdc
+$(FLAT_DIR)/slice1-%.tsv: $(FLAT_SLICE)/final.def flow/flat_timing.tcl constraints/bfd_slice.sdc
 	$(call flat_session,slice,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),slice1-$*,SLICE_BUDGET=1)
 
 flat-timing-budget1: $(foreach case,$(FLAT_CASES),$(FLAT_DIR)/slice1-$(case).tsv $(FLAT_DIR)/flat-$(case).tsv)
