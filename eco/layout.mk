@@ -5,6 +5,9 @@ ECO_SOURCE ?= build/eco/source
 ECO_SLICE = $(BUILD)/bfd_slice_eco
 ECO_TOP = $(BUILD)/$(TOP_CONFIG)_eco
 ECO_SLICE_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(SLICE_RTL))
+# Cell Liberty at SS, SLVT too, which the routed netlist holds from timing repair
+ECO_EQUIV_LIBS = $(KIT_CELL_LIBS) $(foreach group,AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz \
+	OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib,$(KIT_LIB)/asap7sc7p5t_$(group))
 ECO_CELL_LEFS = $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: eco-patch-script eco-patch-check eco-slice eco-slice-equiv top-eco
@@ -22,11 +25,12 @@ $(ECO_SLICE)/synth/synth.v: $(ECO_SOURCE)/applied constraints/bfd_slice.sdc tool
 # and DEF into eco/bfd_slice/patch.tcl; the check fails when the committed
 # script differs from what the base gives
 eco-patch-script: $(SLICE)/final.def
-	python3 eco/bfd_slice/find_patch.py --netlist $(SLICE)/final.v --def $< --out eco/bfd_slice/patch.tcl
+	python3 eco/bfd_slice/find_patch.py --netlist $(SLICE)/final.v --def $< --liberty $(ECO_EQUIV_LIBS) \
+		--out eco/bfd_slice/patch.tcl
 
 $(ECO_SLICE)/patch.tcl: $(SLICE)/final.def eco/bfd_slice/find_patch.py
 	mkdir -p $(@D)
-	python3 eco/bfd_slice/find_patch.py --netlist $(SLICE)/final.v --def $< --out $@
+	python3 eco/bfd_slice/find_patch.py --netlist $(SLICE)/final.v --def $< --liberty $(ECO_EQUIV_LIBS) --out $@
 
 eco-patch-check: $(ECO_SLICE)/patch.tcl
 	@diff -u eco/bfd_slice/patch.tcl $< && echo "eco: the committed patch script is the base's"
@@ -65,11 +69,7 @@ $(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.def flow/gds.py
 eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE)/views/bfd_slice_ss.lib $(ECO_SLICE)/views/bfd_slice_ff.lib \
 	$(ECO_SLICE)/views/bfd_slice_tt.lib
 
-# Equivalence of the changed slice's netlist with the patched RTL. The
-# routed netlist also holds the SLVT cells of timing repair.
-ECO_EQUIV_LIBS = $(KIT_CELL_LIBS) $(foreach group,AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz \
-	OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib,$(KIT_LIB)/asap7sc7p5t_$(group))
-
+# Equivalence of the changed slice's netlist with the patched RTL
 $(ECO_SLICE)/equiv/report.json: $(ECO_SLICE)/eco.odb $(ECO_SLICE)/synth/synth.v
 	$(EQUIV) bfd_slice $(ECO_SLICE)/final.v $(ECO_SLICE)/synth/stages $(ECO_SLICE)/equiv "$(ECO_EQUIV_LIBS) $(SRAM_LIBS)" \
 		$(ECO_SLICE_RTL)
@@ -125,7 +125,7 @@ eco-checks-fails:
 		--latency tests/cases/eco_latency_base.log tests/cases/eco_latency_moved.log)
 	$(call check_refuses,patch search,patch: FAIL no cell,\
 		python3 eco/bfd_slice/find_patch.py --netlist tests/cases/eco_patch_small.v \
-		--def tests/cases/eco_route_base.def --out $(ECO_CASES)/patch.tcl)
+		--def tests/cases/eco_route_base.def --liberty $(ECO_EQUIV_LIBS) --out $(ECO_CASES)/patch.tcl)
 
 .PHONY: eco-checks-fails
 

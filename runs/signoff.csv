@@ -1,16 +1,16 @@
 name,figure,value
-bfd_slice,cell_area_um2,6430.6
+bfd_slice,cell_area_um2,6512.3
 bfd_slice,core_area_um2,28747.6
 bfd_slice,die_area_um2,29953.9
 bfd_slice,excepted_endpoints,0
 bfd_slice,exceptions,2
-bfd_slice,hold_slack_ns,0.004663
+bfd_slice,hold_slack_ns,0.005086
 bfd_slice,period_ns,1
-bfd_slice,power_mw,40.551
-bfd_slice,setup_slack_ns,0.039423
+bfd_slice,power_mw,40.745
+bfd_slice,setup_slack_ns,0.025682
 bfd_slice,synth_cells,32992
-bfd_slice,timed_endpoints,41590
-bfd_slice,wire_length_um,470235
+bfd_slice,timed_endpoints,41662
+bfd_slice,wire_length_um,471177
 bfd_top,bench_slice_expiry_per_kcycle,247
 bfd_top,bench_slice_rx_per_kcycle,250
 bfd_top,bench_tx_beats_per_kcycle,1000

@@ -15,6 +15,11 @@ METAL = re.compile(r"(?:ROUTED|NEW) M(\d)")
 TOP_METAL = 4
 # Spares in one row nearer than this, in um, count as neighbours
 NEIGHBOUR = 0.8
+# Depth and random samples of the cones in which each FIFO entry's port a
+# select is searched and checked
+SELECT_DEPTH = 14
+SELECT_SAMPLES = 4096
+SELECT_MARGIN = 2
 OUTPUTS = {"Y", "QN", "Q", "L", "H", "CON", "SN"}
 BUFFERS = re.compile(r"^(BUF|HB)")
 
@@ -110,10 +115,164 @@ def equivalents(net, cells, drivers, loads):
     return found
 
 
+def read_functions(paths):
+    """Each combinational cell's output function by master and pin, from Liberty."""
+    import gzip
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            master = pin = None
+            for line in handle:
+                match = re.match(r"\s*cell \((\S+)\)", line)
+                if match:
+                    master = match.group(1)
+                    continue
+                match = re.match(r"\s*pin \((\w+)\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function : "(.*)";', line)
+                if match and master and pin and "IQ" not in match.group(1):
+                    functions[(master, pin)] = match.group(1)
+    if not functions:
+        fail("no cell function read from the Liberty files")
+    return functions
+
+
+def evaluate(expression, values, full):
+    """A Liberty function (! not, * and, + or, ^ xor) of sample vectors, each
+    an integer that holds one bit a sample."""
+    text = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: f"v[{match.group(1)!r}]", expression)
+    text = text.replace("!", " full ^ ").replace("*", "&").replace("+", "|")
+    return eval(text, {"v": values, "full": full})
+
+
+def cone(net, cells, drivers, functions, depth):
+    """The leaves of a net's combinational cone: register outputs, ports,
+    or cells beyond depth. Buffers and inverters do not count towards the
+    depth, so that the buffered copies of one register are not taken as
+    leaves of their own."""
+    leaves = set()
+    def walk(current, level):
+        if current not in drivers or level > depth:
+            leaves.add(current)
+            return
+        master, pins = cells[drivers[current][0]]
+        if (master, drivers[current][1]) not in functions:
+            leaves.add(current)
+            return
+        step = 0 if re.match(r"^(BUF|INV|HB)", master) else 1
+        for pin, pin_net in pins.items():
+            if pin not in OUTPUTS:
+                walk(pin_net, level + step)
+    walk(net, 0)
+    return leaves
+
+
+def simulate(net, assignment, cells, drivers, functions, full, memo):
+    """A net's sample vector from its leaves' vectors."""
+    if net in assignment:
+        return assignment[net]
+    if net not in memo:
+        master, pins = cells[drivers[net][0]]
+        inputs = {pin: simulate(pin_net, assignment, cells, drivers, functions, full, memo)
+                  for pin, pin_net in pins.items() if pin not in OUTPUTS}
+        memo[net] = evaluate(functions[(master, drivers[net][1])], inputs, full)
+    return memo[net]
+
+
 def cell(cells, name):
     if name not in cells:
         fail(f"no cell {name} in the base netlist")
     return cells[name]
+
+
+def select_net(entry, cause_out, cells, drivers, loads, functions):
+    """Port a's write select of one FIFO entry, as one term or an AND of two.
+
+    Bit 0 of an entry takes cause bit 0 only through port a's write. In the
+    gate of bit 0's next state where cause bit 0 enters a product term, the
+    term's other input is the select, and where that gate also has an OR
+    input of its own (an AO21's B), the select may hold only while that
+    input is low. Both readings are simulated on random values of the
+    cone's leaves against where bit 0's next state depends on cause bit 0,
+    and the product term alone is taken unless the other differs far less.
+    Random values also reach states that no FIFO state gives, so neither
+    need agree everywhere; the patch is proved by equivalence with the
+    patched RTL.
+    Returns a list of (net, polarity) terms to AND.
+    """
+    import random
+    flop = ENTRY_REGISTER.format(bit=entry * WIDTH)
+    next_state = cell(cells, flop)[1]["D"]
+    cause_nets = aliases(cause_out, cells, drivers, loads)
+
+    # The gate where cause bit 0 enters a product term
+    readings = []
+    queue = [(next_state, 0)]
+    seen = set()
+    while queue:
+        net, depth = queue.pop(0)
+        if net in seen or net not in drivers or depth > 4:
+            continue
+        seen.add(net)
+        master, pins = cells[drivers[net][0]]
+        if master.startswith(("SDFH", "DFF")):
+            continue
+        for pin, pin_net in pins.items():
+            if pin_net not in cause_nets or pin in OUTPUTS:
+                continue
+            group = pin.rstrip("0123456789")
+            if re.match(r"^(AND|NAND)\d", master):
+                partners = [other for other in pins if other not in OUTPUTS and other != pin]
+                others = []
+            else:
+                partners = [other for other in pins if other not in OUTPUTS and other != pin
+                            and other.rstrip("0123456789") == group and len(group) == 1]
+                others = [other for other in pins if other not in OUTPUTS
+                          and other.rstrip("0123456789") != group and not other[-1].isdigit()]
+            partners = [other for other in partners if pins[other] not in cause_nets]
+            if len(partners) != 1:
+                continue
+            readings.append([(pins[partners[0]], 0)])
+            if len(others) == 1:
+                readings.append([(pins[partners[0]], 0), (pins[others[0]], 1)])
+        for pin, pin_net in pins.items():
+            if pin not in OUTPUTS:
+                queue.append((pin_net, depth + 1))
+    if not readings:
+        fail(f"entry {entry}: cause bit 0 enters no product term of bit 0's next state")
+
+    # Simulate each reading against the dependence on cause bit 0
+    leaves = cone(next_state, cells, drivers, functions, SELECT_DEPTH)
+    full = (1 << SELECT_SAMPLES) - 1
+    generator = random.Random(entry)
+    assignment = {leaf: generator.getrandbits(SELECT_SAMPLES) for leaf in sorted(leaves)}
+    forced = [simulate(next_state, dict(assignment, **{cause_out: value}), cells, drivers, functions, full, {})
+              for value in (0, full)]
+    selected = forced[0] ^ forced[1]
+    memo = {}
+    scored = []
+    for reading in readings:
+        vector = full
+        for net, polarity in reading:
+            if not cone(net, cells, drivers, functions, SELECT_DEPTH) <= leaves:
+                break
+            vector &= simulate(net, assignment, cells, drivers, functions, full, memo) ^ (full if polarity else 0)
+        else:
+            scored.append((bin(vector ^ selected).count("1"), len(reading), reading))
+    if not scored:
+        fail(f"entry {entry}: no reading of the select could be simulated")
+    # The plain product term stands unless the other reading differs far
+    # less, by more than SELECT_MARGIN times
+    differ, _, reading = min(scored, key=lambda item: (item[0], item[1]))
+    single = [item for item in scored if item[1] == 1]
+    if single and single[0][0] <= SELECT_MARGIN * max(differ, 1):
+        differ, _, reading = single[0]
+    say(f"entry {entry}: select read as {reading}, against the dependence on cause bit 0 in "
+        f"{differ} of {SELECT_SAMPLES} random values (readings: {[item[0] for item in scored]})")
+    return reading
 
 
 def aliases(net, cells, drivers, loads):
@@ -130,46 +289,11 @@ def aliases(net, cells, drivers, loads):
     return found
 
 
-def select_net(entry, cause_nets, cells, drivers, loads):
-    """The net that selects port a's data into one FIFO entry.
-
-    Bit 0 of an entry takes cause bit 0 only through port a's write, so
-    the gate input paired with cause bit 0 in one product term of the
-    entry's next-state cone is that entry's write select for port a.
-    """
-    flop = ENTRY_REGISTER.format(bit=entry * WIDTH)
-    queue = [(cell(cells, flop)[1]["D"], 0)]
-    seen = set()
-    found = set()
-    while queue:
-        net, depth = queue.pop(0)
-        if net in seen or net not in drivers or depth > 4:
-            continue
-        seen.add(net)
-        name, _ = drivers[net]
-        master, pins = cells[name]
-        if master.startswith(("SDFH", "DFF")):
-            continue
-        for pin, pin_net in pins.items():
-            if pin_net in cause_nets and pin not in OUTPUTS:
-                group = pin.rstrip("0123456789")
-                partners = [other for other in pins if other != pin and other not in OUTPUTS
-                            and other.rstrip("0123456789") == group and len(group) == 1 and group != "C"]
-                if re.match(r"^(AND|NAND)\d", master):
-                    partners = [other for other in pins if other != pin and other not in OUTPUTS]
-                found.update(pins[other] for other in partners if pins[other] not in cause_nets)
-        for pin, pin_net in pins.items():
-            if pin not in OUTPUTS:
-                queue.append((pin_net, depth + 1))
-    if len(found) != 1:
-        fail(f"entry {entry}: expected one port a select beside cause bit 0, found {sorted(found)}")
-    return found.pop()
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="base slice final netlist")
     parser.add_argument("--def", dest="def_file", required=True, help="base slice final DEF")
+    parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty files, for the cells' functions")
     parser.add_argument("--out", required=True, help="patch script to write")
     args = parser.parse_args()
 
@@ -219,9 +343,18 @@ def main():
     state = [signal(net, 1, f"state_{bit}") for net, bit in zip(state_out, RECORD_STATE)]
 
     # Port a's select and cause bit 2's next state of each FIFO entry
-    cause0_nets = aliases(cause_out[0], cells, drivers, loads)
-    selects = [signal(select_net(entry, cause0_nets, cells, drivers, loads), 0, f"select_{entry}")
-               for entry in range(DEPTH)]
+    functions = read_functions(args.liberty)
+    selects = []
+    for entry in range(DEPTH):
+        terms = select_net(entry, cause_out[0], cells, drivers, loads, functions)
+        if len(terms) == 1:
+            selects.append(signal(terms[0][0], terms[0][1], f"select_{entry}"))
+        else:
+            # The AND of two terms, as a NOR of their complements
+            inputs = [signal(net, 1 - polarity, f"select_{entry}_{index}") for index, (net, polarity) in enumerate(terms)]
+            gates.append((f"select_{entry}", "nor2", {"A": inputs[0], "B": inputs[1]}, f"eco_select_{entry}",
+                          [ENTRY_REGISTER.format(bit=entry * WIDTH + 2)]))
+            selects.append(f"eco_select_{entry}")
     entry_next = [cell(cells, ENTRY_REGISTER.format(bit=entry * WIDTH + 2))[1]["D"] for entry in range(DEPTH)]
     say(f"record {record_net}, not record {record_n}, to_down from {down_inputs}, received state {state}")
     for entry in range(DEPTH):
