@@ -15,6 +15,7 @@ METAL = re.compile(r"(?:ROUTED|NEW) M(\d)")
 TOP_METAL = 4
 # Spares in one row nearer than this, in um, count as neighbours
 NEIGHBOUR = 0.8
+NEIGHBOUR_PENALTY = 3.0
 # Depth and random samples of the cones in which each FIFO entry's port a
 # select is searched and checked
 SELECT_DEPTH = 14
@@ -403,9 +404,10 @@ def main():
 
     # Each gate on the nearest free spare of its kind: a gate that reads
     # only base nets near their drivers, so that the base's paths carry
-    # little more wire, and any other near the registers it serves
+    # little more wire, and any other near the registers it serves. The
+    # FIFO entries' gates, on the evs_ready paths, choose first.
     used = {}
-    for gate, kind, inputs, output, anchors in gates:
+    for gate, kind, inputs, output, anchors in sorted(gates, key=lambda item: not item[0].startswith("entry")):
         sources = [drivers[net][0] for net in inputs.values() if net in drivers and drivers[net][0] in places]
         if sources and len(sources) == len(inputs):
             anchors = sources
@@ -414,15 +416,17 @@ def main():
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
         free = [spare for spare in spares.get(kind, []) if spare[0] not in used.values()]
-        # Keep used spares apart, where the cluster allows, so that their
-        # pins stay reachable
-        taken = [places[name][:2] for name in used.values()]
-        apart = [spare for spare in free
-                 if not any(abs(spare[1] - x0) < NEIGHBOUR and abs(spare[2] - y0) < 0.1 for x0, y0 in taken)]
-        free = apart or free
         if not free:
             fail(f"no free spare of kind {kind} for {gate}")
-        name, spare_x, spare_y = min(free, key=lambda spare: math.hypot(spare[1] - x, spare[2] - y))
+
+        # A spare beside a used one counts NEIGHBOUR_PENALTY um farther, so
+        # that used spares stand apart where the cluster allows and their
+        # pins stay reachable
+        taken = [places[name][:2] for name in used.values()]
+        def cost(spare):
+            beside = any(abs(spare[1] - x0) < NEIGHBOUR and abs(spare[2] - y0) < 0.1 for x0, y0 in taken)
+            return math.hypot(spare[1] - x, spare[2] - y) + (NEIGHBOUR_PENALTY if beside else 0.0)
+        name, spare_x, spare_y = min(free, key=cost)
         used[gate] = name
         say(f"{gate}: {kind} on {name} at {spare_x:.1f} {spare_y:.1f}, "
             f"{math.hypot(spare_x - x, spare_y - y):.1f} um from its registers")
