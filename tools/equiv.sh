@@ -28,6 +28,13 @@ gatesyn ref --top "$top" "${lib_words[@]}" --remove-port scan_out --ignore-asser
 python3 "$(dirname "$0")/drop_ports.py" scan_out < "$netlist" > "$work/in/net.v"
 
 lib_list=$(printf "'%s', " $libs)
+
+# A reset to start both designs from, as NAME=VALUE, where asked for
+reset_lines=""
+if [ -n "${EQUIV_RESET:-}" ]; then
+    reset_lines="reset: {${EQUIV_RESET%%=*}: ${EQUIV_RESET#*=}}
+reset_cycles: 2"
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -40,6 +47,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
+${reset_lines}
 hints: ['in/stages']
 threads: ${FLOW_THREADS:-8}
 budget_wall_s: 1800
