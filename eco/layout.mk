@@ -69,9 +69,10 @@ $(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.def flow/gds.py
 eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE)/views/bfd_slice_ss.lib $(ECO_SLICE)/views/bfd_slice_ff.lib \
 	$(ECO_SLICE)/views/bfd_slice_tt.lib
 
-# Equivalence of the changed slice's netlist with the patched RTL
+# Equivalence of the changed slice's netlist with the patched RTL, from
+# reset, since the routed netlist is proved from it (tools/README.rst)
 $(ECO_SLICE)/equiv/report.json: $(ECO_SLICE)/eco.odb $(ECO_SLICE)/synth/synth.v
-	$(EQUIV) bfd_slice $(ECO_SLICE)/final.v $(ECO_SLICE)/synth/stages $(ECO_SLICE)/equiv "$(ECO_EQUIV_LIBS) $(SRAM_LIBS)" \
+	EQUIV_RESET=rst_n=0 $(EQUIV) bfd_slice $(ECO_SLICE)/final.v $(ECO_SLICE)/synth/stages $(ECO_SLICE)/equiv "$(ECO_EQUIV_LIBS) $(SRAM_LIBS)" \
 		$(ECO_SLICE_RTL)
 
 eco-slice-equiv: $(ECO_SLICE)/equiv/report.json
