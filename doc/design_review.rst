@@ -559,7 +559,7 @@ estimated by hand; the fixes were then built and measured in the runs named.
      - The base slice and engines build from the base views. The changed slice builds in
        ``bfd_slice_eco``, and each engine's ECO stage only reads its base database with the changed
        slice's views, writes its final DEF and merges the changed slice's GDS.
-     - Each engine's ``[frozen]`` against its base DEF in runs E2 and E3, and the base DEF digests at the
+     - Each engine's ``[frozen]`` against its base DEF in runs R26 and R27, and the base DEF digests at the
        base tag and the release (``runs/eco.rst``), which are equal.
    * - S2
      - Editing ``model/`` and ``tb/`` in place fails the locked bench, and a base rebuilt from a reversed
@@ -578,7 +578,7 @@ estimated by hand; the fixes were then built and measured in the runs named.
      - The patch reuses each entry's port a select and the receive update's record and to_down terms: 18
        gates and one flop, all three cause bits changed. The FIFO's spare clusters stand 1.5 um from its
        cells; at 9 um the first trial missed setup by 30 ps.
-     - The patch list in ``runs/eco.rst``, and setup at SS in run E1 (+16.1 ps, on the FIFO entries'
+     - The patch list in ``runs/eco.rst``, and setup at SS in run R25 (+15.8 ps, on the FIFO entries'
        ``evs_ready`` paths).
    * - S4
      - The router's incremental route moves neighbouring wires and clock trunks on M5 and M6, which would
@@ -587,7 +587,7 @@ estimated by hand; the fixes were then built and measured in the runs named.
      - The patch nets are routed on M2 to M4 in a scratch design in which every other net is special and
        spliced back. Two base nets on M5 and M6 that lose a register's pin are cut back on M2 and M3 and
        keep their upper wires.
-     - ``[frozen]`` in run E1 holding V4, M5, V5 and M6, the comparison of every held net, and
+     - ``[frozen]`` in run R25 holding V4, M5, V5 and M6, the comparison of every held net, and
        ``make eco-compare-views`` (clock latency at both corners as the base's).
    * - S5
      - Clusters kept out of the macro channels leave the units that most need spares without them, and a

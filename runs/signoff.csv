@@ -11,6 +11,18 @@ bfd_slice,setup_slack_ns,0.025682
 bfd_slice,synth_cells,32992
 bfd_slice,timed_endpoints,41662
 bfd_slice,wire_length_um,471177
+bfd_slice_eco,cell_area_um2,6512.32
+bfd_slice_eco,core_area_um2,28747.6
+bfd_slice_eco,die_area_um2,29953.9
+bfd_slice_eco,excepted_endpoints,0
+bfd_slice_eco,exceptions,2
+bfd_slice_eco,hold_slack_ns,0.005002
+bfd_slice_eco,period_ns,1
+bfd_slice_eco,power_mw,40.6687
+bfd_slice_eco,setup_slack_ns,0.015772
+bfd_slice_eco,synth_cells,33215
+bfd_slice_eco,timed_endpoints,41664
+bfd_slice_eco,wire_length_um,471764
 bfd_top,bench_slice_expiry_per_kcycle,247
 bfd_top,bench_slice_rx_per_kcycle,250
 bfd_top,bench_tx_beats_per_kcycle,1000
