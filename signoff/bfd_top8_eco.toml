@@ -24,6 +24,7 @@ name = "bfd_slice"
 lef = "$build/bfd_slice_eco/views/bfd_slice.lef"
 gds = "$build/bfd_slice_eco/final.gds"
 lib = { slow = "$build/bfd_slice_eco/views/bfd_slice_ss.lib", typical = "$build/bfd_slice_eco/views/bfd_slice_tt.lib", fast = "$build/bfd_slice_eco/views/bfd_slice_ff.lib" }
+report = "build/signoff/bfd_slice_eco/report.json"
 
 # SRAMs inside the slices, with the project's own models
 [[macro]]
