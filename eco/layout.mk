@@ -137,3 +137,15 @@ eco-flat-timing:
 		flat-timing flat-timing-budget1
 
 .PHONY: eco-flat-timing
+
+# Each engine's final DEF after the change against its base's. It stands
+# in for sign-off's frozen check, which refuses a start that equals the
+# final layout (signoff/pending).
+eco-engine-same: $(ECO_TOP)/final.def
+	python3 eco/same_layout.py $(TOP)/final.def $(ECO_TOP)/final.def
+
+eco-engine-same-fails:
+	$(call check_refuses,layout comparison,same layout: FAIL the final DEF differs,\
+		python3 eco/same_layout.py tests/cases/eco_route_base.def tests/cases/eco_route_moved.def)
+
+.PHONY: eco-engine-same eco-engine-same-fails

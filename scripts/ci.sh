@@ -91,6 +91,7 @@ check eco-source-fails make eco-source-fails
 check eco-mutant-check make eco-mutant-check
 check eco-checks-fails make eco-checks-fails
 check eco-route-fails make eco-route-fails
+check eco-engine-same-fails make eco-engine-same-fails
 check eco-engine-bench make eco-engine-bench
 for level in bfd_slice bfd_top bfd_top8; do
   check "${level}_eco-function" signoff_check "$out/${level}_eco-function" signoff/${level}_eco.toml \

@@ -70,6 +70,7 @@ step eco-spare-left make spare-left
 step eco-slice-signoff signoff_closed signoff/bfd_slice_eco.toml -j "$jobs"
 for config in bfd_top bfd_top8; do
   step "$config-eco-layout" make TOP_CONFIG="$config" top-eco
+  step "$config-eco-same" make TOP_CONFIG="$config" eco-engine-same
   step "$config-eco-signoff" signoff_closed "signoff/${config}_eco.toml" -j "$jobs"
   step "$config-eco-flat-timing" make TOP_CONFIG="$config" eco-flat-timing
 done
