@@ -149,3 +149,14 @@ eco-engine-same-fails:
 		python3 eco/same_layout.py tests/cases/eco_route_base.def tests/cases/eco_route_moved.def)
 
 .PHONY: eco-engine-same eco-engine-same-fails
+
+# Hand-off views of every level after the change, with the patch script
+# and its run record, into build/handoff_eco
+ECO_HANDOFF ?= build/handoff_eco
+eco-handoff:
+	$(MAKE) --no-print-directory handoff SLICE=$(ECO_SLICE) TOP=$(ECO_TOP) SLICE_FINAL_STAGE=eco TOP_FINAL_STAGE=eco \
+		HANDOFF=$(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)/eco
+	cp eco/bfd_slice/patch.tcl runs/eco.rst $(ECO_HANDOFF)/eco/
+
+.PHONY: eco-handoff

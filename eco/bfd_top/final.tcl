@@ -3,6 +3,7 @@
 source [file dirname [info script]]/../../flow/bfd_top/setup.tcl
 flow::read_timing $block_libs
 read_db $::env(ECO_BASE_DB)
+write_db $flow::results/eco.odb
 set ::clock_tree_built 1
 flow::read_constraints $constraints
 source $kit_dir/setRC.tcl
