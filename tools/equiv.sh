@@ -50,7 +50,7 @@ constants: {scan_en: 0}
 ${reset_lines}
 hints: ['in/stages']
 threads: ${FLOW_THREADS:-8}
-budget_wall_s: 1800
+budget_wall_s: ${EQUIV_BUDGET:-1800}
 report_json: 'report.json'
 log_file: 'equiv.log'
 JOB
