@@ -26,18 +26,18 @@ bfd_slice_eco,wire_length_um,471764
 bfd_top,bench_slice_expiry_per_kcycle,247
 bfd_top,bench_slice_rx_per_kcycle,250
 bfd_top,bench_tx_beats_per_kcycle,1000
-bfd_top,cell_area_um2,5258.71
+bfd_top,cell_area_um2,5310.11
 bfd_top,core_area_um2,243408
 bfd_top,die_area_um2,243408
 bfd_top,excepted_endpoints,0
 bfd_top,exceptions,2
-bfd_top,hold_slack_ns,0.003794
+bfd_top,hold_slack_ns,0.004331
 bfd_top,period_ns,1
-bfd_top,power_mw,257.457
-bfd_top,setup_slack_ns,0.016354
-bfd_top,synth_cells,25556
-bfd_top,timed_endpoints,32760
-bfd_top,wire_length_um,727476
+bfd_top,power_mw,258.786
+bfd_top,setup_slack_ns,0.028158
+bfd_top,synth_cells,25699
+bfd_top,timed_endpoints,32812
+bfd_top,wire_length_um,728525
 bfd_top8,bench_slice_expiry_per_kcycle,247
 bfd_top8,bench_slice_rx_per_kcycle,250
 bfd_top8,bench_tx_beats_per_kcycle,1000
