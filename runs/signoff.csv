@@ -41,15 +41,15 @@ bfd_top,wire_length_um,728525
 bfd_top8,bench_slice_expiry_per_kcycle,247
 bfd_top8,bench_slice_rx_per_kcycle,250
 bfd_top8,bench_tx_beats_per_kcycle,1000
-bfd_top8,cell_area_um2,6114.23
+bfd_top8,cell_area_um2,6202
 bfd_top8,core_area_um2,319638
 bfd_top8,die_area_um2,319638
 bfd_top8,excepted_endpoints,0
 bfd_top8,exceptions,2
-bfd_top8,hold_slack_ns,0.005119
+bfd_top8,hold_slack_ns,0.000856
 bfd_top8,period_ns,1
-bfd_top8,power_mw,340.913
-bfd_top8,setup_slack_ns,0.014419
-bfd_top8,synth_cells,28866
-bfd_top8,timed_endpoints,37910
-bfd_top8,wire_length_um,1.02234e+06
+bfd_top8,power_mw,342.718
+bfd_top8,setup_slack_ns,0.008948
+bfd_top8,synth_cells,29099
+bfd_top8,timed_endpoints,37968
+bfd_top8,wire_length_um,995598
