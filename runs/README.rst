@@ -562,6 +562,37 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - \-
      - ``release.rst``
+   * - R22
+     - slice, base of release 1.4
+     - whole sign-off with ``--record``: SIGNOFF PASS, 28 passed
+     - +25.7
+     - 0
+     - +5.1
+     - none
+     - none judged
+     - 32,992 synthesized, 37,546 placed (476 spare)
+     - ``release.rst``
+   * - R23, R24
+     - top, 6 and 8 slices, base of release 1.4
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 passed each (R24a failed on ``levels`` alone,
+       R23a stopped)
+     - +28.2 / +8.9
+     - 0
+     - +4.3 / +0.9
+     - none
+     - none judged
+     - 25,699 / 29,099 synthesized, 35,574 / 40,880 placed (380 / 415 spare)
+     - ``release.rst``
+   * - F12
+     - flat, 6 and 8 slices, base of release 1.4
+     - F11's method; no negative slack; six slices within 20 ps, eight slices three paths over it
+     - +17.26 / +7.24 (every path)
+     - 0
+     - +5.76 / +5.39
+     - \-
+     - \-
+     - least slice port margin -6.5 / -31.4
+     - ``flat_timing.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from the routed databases;

@@ -702,3 +702,90 @@ registers, against F10's +4.74 and +5.46 ps. The per-instance tables, over both 
 
 Under budget version 1 the record and credit margins of the slices nearest the bank are the same, and
 those of the far slices are larger. Not checked in F11: as in F9, and the TT corner.
+
+F12 and F13: the release 1.4 base and the change
+------------------------------------------------
+
+F12 ran F11's method on the base layouts of release 1.4 (the slice of R22, the engines of R23 and R24),
+and F13 on the engines after the change (the changed slice of R25 in each engine's base layout, ``make
+eco-flat-timing``). At six slices both tables pass in both runs; at eight slices both runs have no
+negative slack, but three slice port paths miss the 20 ps rule under budget version 2, and one of them,
+``g_slice[2]``'s event hold, also under version 1:
+
+.. code-block:: text
+
+   F12 bfd_top8, version 2:
+   FAIL g_slice[0].u_slice credit func ss setup: 31.4 ps worse flat than alone
+   FAIL g_slice[2].u_slice event func ss hold: 23.6 ps worse flat than alone
+   FAIL g_slice[6].u_slice credit func ss setup: 27.8 ps worse flat than alone
+   FAIL g_slice[2].u_slice event shift ss hold: 23.6 ps worse flat than alone
+   F13 bfd_top8, version 2:
+   FAIL g_slice[0].u_slice credit func ss setup: 32.1 ps worse flat than alone
+   FAIL g_slice[2].u_slice event func ss hold: 24.4 ps worse flat than alone
+   FAIL g_slice[6].u_slice credit func ss setup: 28.5 ps worse flat than alone
+   FAIL g_slice[2].u_slice event shift ss hold: 24.4 ps worse flat than alone
+
+The cause was not traced. The base differs from release 1.3's layouts, which met the rule (F11), by the
+spare clusters, among them one in each record bank fence, where the credit registers stand. The changed
+slice moves the eight-slice figures by under 1 ps and the six-slice ones by under 0.1 ps.
+
+.. list-table:: Worst slack by class over both modes and corners, ps
+   :header-rows: 1
+
+   * - Class
+     - F12, eight / six slices, setup and hold
+     - F13, eight / six slices, setup and hold
+   * - Engine ports
+     - +7.24 and +21.53 / +30.80 and +22.92
+     - +7.24 and +21.53 / +30.80 and +22.92
+   * - Engine registers
+     - +57.73 and +5.39 / +78.17 and +6.74
+     - +57.73 and +5.39 / +78.17 and +6.74
+   * - Every path
+     - +7.24 and +5.39 / +17.26 and +5.76
+     - +7.24 and +5.39 / +17.25 and +5.77
+
+The worst hold at FF over every path is +5.39 ps at eight slices and +5.77 ps at six in F13 (F12:
++5.39 and +5.76 ps; F11: +5.33 and +5.22 ps). Per instance, the margin of each port group over the slice
+alone, the least over both modes and corners (F13):
+
+.. code-block:: text
+
+   bfd_top8, version 2
+   instance | record margin | credit margin | transmit margin | event margin | scan margin
+   g_slice[0].u_slice | +72.6 | -32.1 | +17.3 | +8.8 | +6.5
+   g_slice[1].u_slice | +68.0 | +63.1 | +5.1 | -0.7 | +24.4
+   g_slice[2].u_slice | +3.5 | +22.4 | +8.4 | -24.4 | +5.3
+   g_slice[3].u_slice | +7.9 | +31.8 | +11.3 | -11.4 | +5.2
+   g_slice[4].u_slice | +11.9 | +36.7 | -2.5 | +17.4 | +6.0
+   g_slice[5].u_slice | +9.7 | +56.8 | +6.1 | -4.9 | +2.8
+   g_slice[6].u_slice | +103.7 | -28.5 | +10.0 | +6.4 | +2.2
+   g_slice[7].u_slice | +53.6 | +28.4 | +7.2 | +1.5 | +3.6
+   bfd_top8, version 1
+   instance | record margin | credit margin | transmit margin | event margin | scan margin
+   g_slice[0].u_slice | +118.2 | +163.0 | +17.3 | +8.8 | +6.5
+   g_slice[1].u_slice | +115.1 | +123.1 | +5.1 | -0.7 | +24.4
+   g_slice[2].u_slice | +3.5 | +22.4 | +8.4 | -24.4 | +5.3
+   g_slice[3].u_slice | +7.9 | +31.8 | +11.3 | -11.4 | +5.2
+   g_slice[4].u_slice | +11.9 | +36.7 | -2.5 | +17.4 | +6.0
+   g_slice[5].u_slice | +9.7 | +56.8 | +6.1 | -4.9 | +2.8
+   g_slice[6].u_slice | +103.7 | +182.8 | +10.0 | +6.4 | +2.2
+   g_slice[7].u_slice | +53.6 | +153.7 | +7.2 | +1.5 | +3.6
+   bfd_top, version 2
+   instance | record margin | credit margin | transmit margin | event margin | scan margin
+   g_slice[0].u_slice | +36.6 | +86.4 | +29.5 | +33.6 | +89.8
+   g_slice[1].u_slice | +33.4 | +108.8 | +20.9 | +29.7 | +96.4
+   g_slice[2].u_slice | +19.9 | +32.3 | +16.3 | +17.1 | +75.8
+   g_slice[3].u_slice | +17.6 | +38.3 | +4.5 | +5.2 | +83.4
+   g_slice[4].u_slice | +45.8 | +106.8 | -7.2 | +12.5 | +18.4
+   g_slice[5].u_slice | +43.4 | +35.3 | -6.0 | +13.9 | +19.1
+   bfd_top, version 1
+   instance | record margin | credit margin | transmit margin | event margin | scan margin
+   g_slice[0].u_slice | +127.9 | +86.4 | +29.5 | +33.6 | +89.8
+   g_slice[1].u_slice | +126.5 | +108.8 | +20.9 | +29.7 | +96.4
+   g_slice[2].u_slice | +19.9 | +32.3 | +16.3 | +17.1 | +75.8
+   g_slice[3].u_slice | +17.6 | +38.3 | +4.5 | +5.2 | +83.4
+   g_slice[4].u_slice | +104.2 | +113.8 | -7.2 | +12.5 | +18.4
+   g_slice[5].u_slice | +104.2 | +156.0 | -6.0 | +13.9 | +19.1
+
+F12's tables are within 1 ps of these.

@@ -1,6 +1,65 @@
 Release runs
 ============
 
+Release 1.4: the base with spare cells, runs R22 to R24
+--------------------------------------------------------
+
+The base of release 1.4 adds spare cells at every level (implementation plan, Spare cells) and changes
+nothing else. Its layouts come from the flow and RTL of commit ``bec033f``. Run R22 ran ``signoff run
+signoff/bfd_slice.toml --record -j 6`` whole on the slice, and runs R23 and R24 ran ``--record -j 4``
+whole on ``bfd_top`` and ``bfd_top8``:
+
+.. code-block:: text
+
+   SIGNOFF PASS bfd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bfd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS bfd_top8: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Figures of R22 to R24 against release 1.3 (R16 to R18)
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Eight-slice engine
+     - Six-slice engine
+   * - Setup at SS
+     - +25.7 ps (+39.4)
+     - +8.9 ps (+14.4)
+     - +28.2 ps (+16.4)
+   * - Hold at FF
+     - +5.1 ps (+4.7)
+     - +0.9 ps (+5.1)
+     - +4.3 ps (+3.8)
+   * - Power on the workload
+     - 40.75 mW (40.55)
+     - 342.72 mW (340.91)
+     - 258.79 mW (257.46)
+   * - Static IR drop
+     - 0.45% (0.64%)
+     - 1.83% (1.74%)
+     - 1.91% (1.90%)
+   * - Mutants, all and control
+     - 29/30, 20/20
+     - 30/30, 19/20
+     - 29/30, 19/20
+   * - Synthesized cells
+     - 32,992
+     - 29,099
+     - 25,699
+
+Earlier runs stopped on the way. A first slice run and a first eight-slice run on the first spare plan
+(its FIFO clusters 9 um from the FIFO) were stopped when that plan was changed. On the final layouts the
+first eight-slice run, R24a, ended in SIGNOFF FAIL on ``levels`` alone ("no run of its own has judged
+this GDS") with 28 checks passed, because R22 had written its reports to a folder of another name, and
+R23a was stopped once that was seen. R22's reports were then moved to ``build/signoff/bfd_slice``, where
+``levels`` looks. R22's record rows in ``runs/signoff.csv`` were written again from its own report after
+a checkout had reverted them.
+
+Flat timing F12 ran by F11's method on these layouts (``runs/flat_timing.rst``). Both engines have no
+negative slack in any class, mode or corner. At six slices every slice port is within 20 ps of the slice
+alone under budget versions 2 and 1 (least -6.5 ps); at eight slices three paths miss under version 2,
+one of them also under version 1, which stays open.
+
 Release 1.3: sign-off runs R16 to R21 and the DRC draws H1
 -----------------------------------------------------------
 
