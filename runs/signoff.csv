@@ -53,3 +53,18 @@ bfd_top8,setup_slack_ns,0.008948
 bfd_top8,synth_cells,29099
 bfd_top8,timed_endpoints,37968
 bfd_top8,wire_length_um,995598
+bfd_top_eco,bench_slice_expiry_per_kcycle,247
+bfd_top_eco,bench_slice_rx_per_kcycle,250
+bfd_top_eco,bench_tx_beats_per_kcycle,1000
+bfd_top_eco,cell_area_um2,5310.11
+bfd_top_eco,core_area_um2,243408
+bfd_top_eco,die_area_um2,243408
+bfd_top_eco,excepted_endpoints,0
+bfd_top_eco,exceptions,2
+bfd_top_eco,hold_slack_ns,0.004331
+bfd_top_eco,period_ns,1
+bfd_top_eco,power_mw,258.327
+bfd_top_eco,setup_slack_ns,0.028158
+bfd_top_eco,synth_cells,25699
+bfd_top_eco,timed_endpoints,32812
+bfd_top_eco,wire_length_um,728525
