@@ -610,11 +610,16 @@ Open
 * L3-3: MPLS frames whose packet ends in beat 3 reach 200 receives per 1,000 cycles under a flood, below
   the 240 that the workload's frames reach. This is a stated limit of the specification and was not
   measured.
-* The six-slice engine's end columns take their records 18.3 ps later flat than the slice's budget
-  allows (F11), within the 20 ps rule with 1.7 ps in hand.
 * The top's 32-entry event queue keeps its depth (A1): no bound from the slices limits it while
   ``evt_ready`` is low.
-* H1 at the engines: ``drc`` with two further seeds on each engine was not run to its end.
+* S1: sign-off's ``frozen`` check cannot compare an engine after the change with its base, because the
+  final DEF is the base's byte for byte; ``make eco-engine-same`` stands in under a ``tool:`` row.
+* At eight slices, flat timing of the base and of the change (F12, F13) misses the 20 ps rule on three
+  slice port paths, with every flat slack positive.
+* H1 at the engines: one further draw at six slices passes (H1-3); the others were not run to their end.
+
+Closed at release 1.4: S1 to S5 as the table gives (S1's frozen check aside), and the six-slice end
+columns' record margin (-18.3 ps in F11, within 6.5 ps in F12).
 
 Closed at release 1.3: A1 to A5, H1 at the slice, and the eight-slice engine's hold margin at FF, +1.1 ps at
 release 1.2 and +4.8 ps now (R18).

@@ -594,6 +594,80 @@ fill. A dash is a figure that the stage does not give.
      - least slice port margin -6.5 / -31.4
      - ``flat_timing.rst``
 
+   * - R25
+     - slice after the change
+     - whole sign-off of ``bfd_slice_eco`` with ``--record``: SIGNOFF PASS, 29 passed; ``frozen`` passes
+       with no cell added, removed, resized or moved (R25a stopped on ``rtl``)
+     - +15.8
+     - 0
+     - +5.0
+     - none
+     - none judged
+     - 33,215 synthesized (the changed RTL), 37,546 placed, 19 gates and one flop of them spares used
+     - ``eco.rst``, ``release.rst``
+   * - R26
+     - top, 6 slices, after the change
+     - whole sign-off of ``bfd_top_eco`` with ``--record``: SIGNOFF OPEN, 29 passed, ``frozen`` open under
+       its ``tool:`` row
+     - +28.2
+     - 0
+     - +4.3
+     - none
+     - none judged
+     - as R23
+     - ``release.rst``
+   * - R27
+     - top, 8 slices, after the change
+     - whole sign-off of ``bfd_top8_eco`` with ``--record``: R27a killed by the kernel for memory, R27 not ended when this table was written
+     - \-
+     - \-
+     - \-
+     - none
+     - \-
+     - as R24
+     - ``release.rst``
+   * - R28
+     - slice after the change
+     - ``--release`` after R25's record rows: SIGNOFF PASS, 30 passed
+     - as R25
+     - 0
+     - as R25
+     - none
+     - none judged
+     - as R25
+     - ``release.rst``
+   * - F13
+     - flat, 6 and 8 slices, after the change
+     - F11's method with the changed slice; as F12 within 1 ps
+     - +17.25 / +7.24 (every path)
+     - 0
+     - +5.77 / +5.39
+     - \-
+     - \-
+     - least slice port margin -6.5 / -32.1
+     - ``flat_timing.rst``
+   * - H1-3, H1-4
+     - top, 6 slices, after the change
+     - ``drc`` with ``--seed 2`` and ``--seed 3``; the eight-slice draws not run
+     - \-
+     - \-
+     - \-
+     - \-
+     - H1-3: none judged in 495 more windows; H1-4 running
+     - \-
+     - ``release.rst``
+   * - C5
+     - all
+     - ``make signoff`` from a clean checkout: slice and six-slice engine signed off, eight-slice layout
+       built, stopped in the eight-slice sign-off; the change not reached. Base DEFs equal R22 to R24's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release.rst``
+
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from the routed databases;
 ``bfd_top8_placed.png`` and ``bfd_top8_routed.png`` by ``make TOP_CONFIG=bfd_top8 run-images``. They were

@@ -1,6 +1,111 @@
 Release runs
 ============
 
+Release 1.4: the change, runs R25 to R28, the DRC draws H1 and run C5
+----------------------------------------------------------------------
+
+The change raises cause 4 for a received AdminDown on the base of ``release-1.4-base``, with spare cells
+and metal alone (``runs/eco.rst``). Its layouts come from the patch script of commit ``76e6cd8``. Run R25
+ran ``signoff run signoff/bfd_slice_eco.toml --record -j 5`` whole on the changed slice, and runs R26 and
+R27 ran ``--record -j 3`` whole on each engine's base layout with the changed slice:
+
+.. code-block:: text
+
+   SIGNOFF PASS bfd_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN bfd_top_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: Figures of R25 to R27 against the base (R22 to R24)
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Eight-slice engine
+     - Six-slice engine
+   * - Setup at SS
+     - +15.8 ps (+25.7)
+     - not run to its end (+8.9)
+     - +28.2 ps (+28.2)
+   * - Hold at FF
+     - +5.0 ps (+5.1)
+     - \- (+0.9)
+     - +4.3 ps (+4.3)
+   * - Power on the workload
+     - 40.67 mW (40.75)
+     - \- (342.72)
+     - 258.33 mW (258.79)
+   * - ``[frozen]``
+     - pass: no cell added, removed, resized or moved, 53 nets rerouted
+     - open under a ``tool:`` row; final DEF equal to the base's
+     - open under a ``tool:`` row; final DEF equal to the base's
+
+A first run of the changed slice, R25a, was stopped after its ``rtl`` check had found
+``u_evt.entry_data[93]``'s next state different from the patched RTL: the first patch had taken entry 7's
+port a select without its hold term (``runs/eco.rst``). Its ``equiv``, ``frozen`` and every other check
+that had ended had passed. The first eight-slice run, R27a, was killed by the kernel for memory about 12 minutes in, while five runs
+and CI shared the machine; R27 ran again with ``-j 8`` after the other runs had been stopped. It had not
+ended when this record was written, so the eight-slice engine after the change has no sign-off verdict in
+this release.
+A first six-slice run was stopped when its slice macro pointed at no report of
+the changed slice; the configurations now name it.
+
+Run R28 ran ``signoff run signoff/bfd_slice_eco.toml --release -j 3`` after R25's record rows and ended
+in SIGNOFF PASS with 30 checks passed. The engines' release runs were not run: with the ``frozen`` item
+open under its ``tool:`` row, the release bars, which let nothing stay open, cannot pass.
+
+eqcheck proves the stitched base slice in CI, but not the changed slice's routed netlist against the
+patched RTL: it ended INCONCLUSIVE without a reset after 13 minutes, and from reset after 23 and 59
+minutes (budgets of 1,800 and 5,400 s). Sign-off's ``equiv`` and ``rtl`` prove it in R25 and R28.
+
+DRC windows (H1) at the engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``drc`` judges 495 of the six-slice engine's 2,475 windows and 641 of the eight-slice engine's
+3,201, and the same draw each run. H1 adds draws with ``--seed`` on each engine after the change, each
+run with its own output folder (``signoff run signoff/NAME_eco.toml --only drc --seed N``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Engine, seed
+     - Windows
+     - Result
+   * - H1-3
+     - six slices, 2
+     - 495 more
+     - PASS (3,936 s), no marker outside the rules that stock blocks break
+   * - H1-4
+     - six slices, 3
+     - 495 more
+     - running when this record was written
+   * - H1-5
+     - eight slices, 2
+     - 641 more
+     - started and stopped, to give R27 the machine's cores; not run
+   * - H1-6
+     - eight slices, 3
+     - 641 more
+     - not run
+
+Run C5, make signoff from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run C5 ran ``SIGNOFF_JOBS=4 make signoff`` in a clean clone of commit ``a887a0b`` from 04:31, beside the
+runs above. In 3 h 14 min it passed the slice's layout (207 s) and sign-off (SIGNOFF PASS, 28 passed,
+1,879 s), the six-slice engine's layout (95 s) and sign-off (SIGNOFF PASS, 29 passed, 4,852 s) with its
+flat timing, every project check of its layout and its hand-off views, and the eight-slice engine's layout
+(193 s). It was stopped during the eight-slice sign-off, to give R27's second run the machine's memory
+and cores, and did not reach the change. Its three base layouts have R22 to R24's final DEF digests, so a
+clean checkout rebuilds the base byte for byte:
+
+.. code-block:: text
+
+   d07eb1da5dd19396...  bfd_slice/final.def
+   64beaf6fd72784d8...  bfd_top/final.def
+   d7ce1bd89696846e...  bfd_top8/final.def
+
+``make signoff`` from a clean checkout has therefore still not run to its end, base and change.
+
 Release 1.4: the base with spare cells, runs R22 to R24
 --------------------------------------------------------
 
