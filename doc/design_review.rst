@@ -616,7 +616,7 @@ Open
   final DEF is the base's byte for byte; ``make eco-engine-same`` stands in under a ``tool:`` row.
 * At eight slices, flat timing of the base and of the change (F12, F13) misses the 20 ps rule on three
   slice port paths, with every flat slack positive.
-* H1 at the engines: one further draw at six slices passes (H1-3); the others were not run to their end.
+* H1 at the engines: the two further draws at six slices pass (H1-3, H1-4), and the eight-slice engine's (H1-5, H1-6) were not run.
 
 Closed at release 1.4: S1 to S5 as the table gives (S1's frozen check aside), and the six-slice end
 columns' record margin (-18.3 ps in F11, within 6.5 ps in F12).

@@ -618,12 +618,12 @@ fill. A dash is a figure that the stage does not give.
      - ``release.rst``
    * - R27
      - top, 8 slices, after the change
-     - whole sign-off of ``bfd_top8_eco`` with ``--record``: R27a killed by the kernel for memory, R27 not ended when this table was written
-     - \-
-     - \-
-     - \-
+     - whole sign-off of ``bfd_top8_eco`` with ``--record``: SIGNOFF OPEN, 29 passed, ``frozen`` open under its ``tool:`` row (R27a killed by the kernel for memory)
+     - +8.9
+     - 0
+     - +0.9
      - none
-     - \-
+     - none judged
      - as R24
      - ``release.rst``
    * - R28
@@ -648,12 +648,12 @@ fill. A dash is a figure that the stage does not give.
      - ``flat_timing.rst``
    * - H1-3, H1-4
      - top, 6 slices, after the change
-     - ``drc`` with ``--seed 2`` and ``--seed 3``; the eight-slice draws not run
+     - ``drc`` with ``--seed 2`` and ``--seed 3``: pass; the eight-slice draws not run
      - \-
      - \-
      - \-
      - \-
-     - H1-3: none judged in 495 more windows; H1-4 running
+     - none judged in 495 more windows each
      - \-
      - ``release.rst``
    * - C5

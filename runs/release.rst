@@ -7,12 +7,13 @@ Release 1.4: the change, runs R25 to R28, the DRC draws H1 and run C5
 The change raises cause 4 for a received AdminDown on the base of ``release-1.4-base``, with spare cells
 and metal alone (``runs/eco.rst``). Its layouts come from the patch script of commit ``76e6cd8``. Run R25
 ran ``signoff run signoff/bfd_slice_eco.toml --record -j 5`` whole on the changed slice, and runs R26 and
-R27 ran ``--record -j 3`` whole on each engine's base layout with the changed slice:
+R27 ran ``--record`` whole (``-j 3`` and ``-j 8``) on each engine's base layout with the changed slice:
 
 .. code-block:: text
 
    SIGNOFF PASS bfd_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN bfd_top_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF OPEN bfd_top8_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
 
 .. list-table:: Figures of R25 to R27 against the base (R22 to R24)
    :header-rows: 1
@@ -23,15 +24,15 @@ R27 ran ``--record -j 3`` whole on each engine's base layout with the changed sl
      - Six-slice engine
    * - Setup at SS
      - +15.8 ps (+25.7)
-     - not run to its end (+8.9)
+     - +8.9 ps (+8.9)
      - +28.2 ps (+28.2)
    * - Hold at FF
      - +5.0 ps (+5.1)
-     - \- (+0.9)
+     - +0.9 ps (+0.9)
      - +4.3 ps (+4.3)
    * - Power on the workload
      - 40.67 mW (40.75)
-     - \- (342.72)
+     - 342.11 mW (342.72)
      - 258.33 mW (258.79)
    * - ``[frozen]``
      - pass: no cell added, removed, resized or moved, 53 nets rerouted
@@ -41,10 +42,8 @@ R27 ran ``--record -j 3`` whole on each engine's base layout with the changed sl
 A first run of the changed slice, R25a, was stopped after its ``rtl`` check had found
 ``u_evt.entry_data[93]``'s next state different from the patched RTL: the first patch had taken entry 7's
 port a select without its hold term (``runs/eco.rst``). Its ``equiv``, ``frozen`` and every other check
-that had ended had passed. The first eight-slice run, R27a, was killed by the kernel for memory about 12 minutes in, while five runs
-and CI shared the machine; R27 ran again with ``-j 8`` after the other runs had been stopped. It had not
-ended when this record was written, so the eight-slice engine after the change has no sign-off verdict in
-this release.
+that had ended had passed. The first eight-slice run, R27a, was killed by the kernel for memory about 15 minutes in, while five runs
+and CI shared the machine; R27 ran again with ``-j 8`` after the other runs had been stopped.
 A first six-slice run was stopped when its slice macro pointed at no report of
 the changed slice; the configurations now name it.
 
@@ -77,7 +76,7 @@ run with its own output folder (``signoff run signoff/NAME_eco.toml --only drc -
    * - H1-4
      - six slices, 3
      - 495 more
-     - running when this record was written
+     - PASS (4,323 s), no marker outside the rules that stock blocks break
    * - H1-5
      - eight slices, 2
      - 641 more

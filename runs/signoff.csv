@@ -53,6 +53,21 @@ bfd_top8,setup_slack_ns,0.008948
 bfd_top8,synth_cells,29099
 bfd_top8,timed_endpoints,37968
 bfd_top8,wire_length_um,995598
+bfd_top8_eco,bench_slice_expiry_per_kcycle,247
+bfd_top8_eco,bench_slice_rx_per_kcycle,250
+bfd_top8_eco,bench_tx_beats_per_kcycle,1000
+bfd_top8_eco,cell_area_um2,6202
+bfd_top8_eco,core_area_um2,319638
+bfd_top8_eco,die_area_um2,319638
+bfd_top8_eco,excepted_endpoints,0
+bfd_top8_eco,exceptions,2
+bfd_top8_eco,hold_slack_ns,0.000856
+bfd_top8_eco,period_ns,1
+bfd_top8_eco,power_mw,342.106
+bfd_top8_eco,setup_slack_ns,0.008948
+bfd_top8_eco,synth_cells,29099
+bfd_top8_eco,timed_endpoints,37968
+bfd_top8_eco,wire_length_um,995598
 bfd_top_eco,bench_slice_expiry_per_kcycle,247
 bfd_top_eco,bench_slice_rx_per_kcycle,250
 bfd_top_eco,bench_tx_beats_per_kcycle,1000
