@@ -105,6 +105,15 @@ clean checkout rebuilds the base byte for byte:
 
 ``make signoff`` from a clean checkout has therefore still not run to its end, base and change.
 
+CI
+~~
+
+CI (``.ci/run`` with an empty ``HOME``) ran on a clean clone of commit ``dec76a2``, whose code is the
+tag ``release-1.4``'s (the tag's commit adds an open item to the README), on an otherwise idle machine and
+ended with ``48 passed, 0 failed`` in 13 minutes 39 seconds. A run on the tag ``release-1.4-base``
+(commit ``b297f69``) gave the same in 36 minutes 31 seconds on a machine that five sign-off runs shared.
+The commits after the tag change this record and nothing else.
+
 Release 1.4: the base with spare cells, runs R22 to R24
 --------------------------------------------------------
 
