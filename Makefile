@@ -9,7 +9,6 @@ include tools/tools.mk
 include tests/tests.mk
 include tests/scan/scan.mk
 include tests/assertions/assertions.mk
-include eco/eco.mk
 
 .DELETE_ON_ERROR:
 
@@ -241,5 +240,3 @@ include scripts/checks.mk
 include scripts/area.mk
 include scripts/spare.mk
 include scripts/ir.mk
-include eco/eco_route.mk
-include eco/layout.mk

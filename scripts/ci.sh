@@ -85,19 +85,8 @@ check verdict-fails make verdict-fails
 check area-fails make area-fails
 check spare-report-fails make spare-report-fails
 
-# the function change of release 1.4 on the patched copy of the sources
-check eco-source make eco-source
-check eco-source-fails make eco-source-fails
-check eco-mutant-check make eco-mutant-check
-check eco-checks-fails make eco-checks-fails
-check eco-route-fails make eco-route-fails
-check eco-engine-same-fails make eco-engine-same-fails
-check eco-engine-bench make eco-engine-bench
-for level in bfd_slice bfd_top bfd_top8; do
-  check "${level}_eco-function" signoff_check "$out/${level}_eco-function" signoff/${level}_eco.toml \
-    --only lock,design,bench --out "build/signoff/ci-${level}_eco-function" -j 5
-  grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(fail|error|open)" "$out/${level}_eco-function.log"
-done
+# the cause 4 mutant of the receive update
+check cause-mutant-check make cause-mutant-check
 
 # collect the sign-off checks
 for level in bfd_slice bfd_top bfd_top8; do

@@ -6,8 +6,8 @@ cd "$(dirname "$0")/.."
 
 out=build/signoff-run
 jobs=${SIGNOFF_JOBS:-8}
-rm -rf build/flow/bfd_slice build/flow/bfd_top build/flow/bfd_top8 build/flow/bfd_slice_eco build/flow/bfd_top_eco \
-  build/flow/bfd_top8_eco build/flow/flat build/flow/ir build/eco "$out"
+rm -rf build/flow/bfd_slice build/flow/bfd_top build/flow/bfd_top8 build/flow/flat build/flow/ir \
+  "$out"
 mkdir -p "$out"
 passed=0
 failed=0
@@ -55,24 +55,6 @@ for config in bfd_top bfd_top8; do
       handoff-views-fails; do
     step "$config-$target" make TOP_CONFIG="$config" "$target"
   done
-done
-
-# The cause 4 change on the base: the patched sources and their
-# synthesis, the slice's metal-only change, its equivalence with the
-# patched RTL, its views against the base's and its spares left, its
-# sign-off, then each engine read again with the changed slice, its
-# sign-off and flat timing
-step eco-source make eco-source
-step eco-slice-layout make eco-slice build/flow/bfd_slice_eco/synth/synth.v
-step eco-slice-equiv make eco-slice-equiv
-step eco-compare-views make eco-compare-views
-step eco-spare-left make spare-left
-step eco-slice-signoff signoff_closed signoff/bfd_slice_eco.toml -j "$jobs"
-for config in bfd_top bfd_top8; do
-  step "$config-eco-layout" make TOP_CONFIG="$config" top-eco
-  step "$config-eco-same" make TOP_CONFIG="$config" eco-engine-same
-  step "$config-eco-signoff" signoff_closed "signoff/${config}_eco.toml" -j "$jobs"
-  step "$config-eco-flat-timing" make TOP_CONFIG="$config" eco-flat-timing
 done
 
 # the slice's own checks and the simulations of the RTL

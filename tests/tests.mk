@@ -142,3 +142,37 @@ survivor-lookup-check:
 		tail -n 8 $(SURVIVOR_BUILD)/lookup_check/hash.log; \
 		echo "tests: the lookup mutant was not caught (exit $$status)"; exit 1; \
 	fi
+
+# Bit 2 of the receive cause taken from the local Init state in place of the
+# received AdminDown: the admin tests of the slice and engine benches must
+# fail on a copy of the RTL with that change
+ENGINE_BENCH = tb/engine/bfd_engine_pkg.sv tb/engine/bfd_scoreboard_pkg.sv tb/engine/bfd_engine_tb.sv
+
+.PHONY: cause-mutant-check
+
+cause-mutant-check:
+	@rm -rf $(SURVIVOR_BUILD)/cause && mkdir -p $(SURVIVOR_BUILD)/cause
+	@cp --parents $(TESTS_TOP_RTL) $(SURVIVOR_BUILD)/cause
+	@patch -d $(SURVIVOR_BUILD)/cause -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch --quiet \
+		< tests/cases/eco_cause_mutant.patch || { echo "tests: the cause mutant does not apply"; exit 1; }
+	@echo "tests: running the slice bench's admin test on the cause mutant, which must fail"
+	@timeout $(TESTS_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(SIM_TOP) bfd_slice_tb \
+		$(addprefix $(SURVIVOR_BUILD)/cause/,$(TESTS_SLICE_RTL)) $(SURVIVOR_SLICE_BENCH) +test=admin \
+		> $(SURVIVOR_BUILD)/cause/admin.log 2>&1; status=$$?; \
+	if [ $$status -ne 124 ] && grep -q "^BENCH FAIL" $(SURVIVOR_BUILD)/cause/admin.log \
+		&& grep -q "^ERROR.*cause 3, expected .*cause 4" $(SURVIVOR_BUILD)/cause/admin.log; then \
+		grep -m 3 "^ERROR" $(SURVIVOR_BUILD)/cause/admin.log; echo "tests: the cause mutant was caught"; \
+	else \
+		tail -n 8 $(SURVIVOR_BUILD)/cause/admin.log; echo "tests: the cause mutant was not caught (exit $$status)"; exit 1; \
+	fi
+	@echo "tests: running the engine bench's admin test on the cause mutant, which must fail"
+	@timeout $(TESTS_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(SIM_TOP) bfd_engine_tb \
+		$(addprefix $(SURVIVOR_BUILD)/cause/,$(TESTS_TOP_RTL)) $(ENGINE_BENCH) +test=admin \
+		> $(SURVIVOR_BUILD)/cause/engine_admin.log 2>&1; status=$$?; \
+	if [ $$status -ne 124 ] && grep -qx "BENCH FAIL" $(SURVIVOR_BUILD)/cause/engine_admin.log \
+		&& grep -q "ERROR admin: evt_data .*cause 3), expected .*cause 4)" $(SURVIVOR_BUILD)/cause/engine_admin.log; then \
+		grep -m 2 "ERROR" $(SURVIVOR_BUILD)/cause/engine_admin.log; echo "tests: the cause mutant was caught on evt_data"; \
+	else \
+		tail -n 8 $(SURVIVOR_BUILD)/cause/engine_admin.log; \
+		echo "tests: the cause mutant was not caught on evt_data (exit $$status)"; exit 1; \
+	fi
