@@ -45,6 +45,7 @@
     ],
     "inc": [],
     "plusargs": [
+      "+test=basic +admin",
       "+test=basic",
       "+test=hazard",
       "+test=fields",

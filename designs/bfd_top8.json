@@ -62,6 +62,7 @@
       "+test=malformed",
       "+test=config",
       "+test=punt",
+      "+test=bringup +admin",
       "+test=bringup",
       "+test=backpressure",
       "+test=latency",
