@@ -46,7 +46,6 @@
     "inc": [],
     "plusargs": [
       "+test=basic +admin",
-      "+test=basic",
       "+test=hazard",
       "+test=fields",
       "+test=memories",

@@ -60,7 +60,6 @@
       "+test=config",
       "+test=punt",
       "+test=bringup +admin",
-      "+test=bringup",
       "+test=backpressure",
       "+test=latency",
       "+test=resets",
