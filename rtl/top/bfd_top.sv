@@ -87,10 +87,13 @@ module bfd_top
   logic         count_check;
   logic         count_zero_disc;
   logic         count_slice;
+  logic         cf_to_slice;
+  logic         cf_launch;
   logic         command_busy;
   logic         credit_one;
   logic         credit_two;
-  logic         credit_full;
+  logic [NUM_SLICES-1:0] slice_full;
+  logic [NUM_SLICES-1:0] slice_regains;
 
   rx_parse #(
     .NUM_SLICES (NUM_SLICES)
@@ -115,10 +118,13 @@ module bfd_top
     .cf_valid          (cf_valid),
     .cf_ready          (cf_ready),
     .cf_command        (cf_command),
+    .cf_to_slice       (cf_to_slice),
+    .cf_launch         (cf_launch),
     .command_busy      (command_busy),
     .credit_one        (credit_one),
     .credit_two        (credit_two),
-    .credit_full       (credit_full),
+    .slice_full        (slice_full),
+    .slice_regains     (slice_regains),
     .count_frame       (count_frame),
     .count_record      (count_record),
     .count_config      (count_config),
@@ -156,6 +162,8 @@ module bfd_top
     .cf_valid          (cf_valid),
     .cf_ready          (cf_ready),
     .cf_command        (cf_command),
+    .cf_to_slice       (cf_to_slice),
+    .cf_launch         (cf_launch),
     .pt_valid          (pt_valid),
     .pt_ready          (pt_ready),
     .pt_record         (pt_record),
@@ -280,7 +288,8 @@ module bfd_top
     .credit_count (credit_count),
     .credit_one   (credit_one),
     .credit_two   (credit_two),
-    .credit_full  (credit_full)
+    .slice_full   (slice_full),
+    .slice_regains (slice_regains)
   );
 
   // slices

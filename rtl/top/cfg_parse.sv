@@ -12,6 +12,8 @@ module cfg_parse
   input  logic         cf_valid,
   output logic         cf_ready,
   input  logic [215:0] cf_command,
+  input  logic         cf_to_slice,
+  input  logic         cf_launch,
 
   // punts from rx_parse
   input  logic         pt_valid,
@@ -78,17 +80,12 @@ module cfg_parse
   logic         command_valid;
   logic [215:0] command;
 
-  // Take a top command only while the local frame output is empty, so that a top
-  // register write completes in the next cycle even while tx_tready is low. A slice
-  // command never waits for that output, because the spine lets no item wait on its
-  // way to the slice.
-  logic incoming_slice;
+  // Take every command while the register is free. A top command then waits for
+  // the local frame output, and a slice command for its launch from rx_parse.
+  logic command_take;
 
-  assign incoming_slice = 32'(cf_command[215:208]) < NUM_SLICES
-                       && (cf_command[207:200] == OP_WRITE || cf_command[207:200] == OP_READ)
-                       && cf_command[199:196] == 4'd0
-                       && cf_command[191:188] == 4'd0;
-  assign cf_ready = !command_valid && (!lf_valid || incoming_slice);
+  assign cf_ready = !command_valid;
+  assign command_take = cf_valid && cf_ready;
   assign command_busy = command_valid;
 
   logic [7:0]   command_target;
@@ -112,29 +109,57 @@ module cfg_parse
   logic command_leaves;
   logic local_free;
 
-  assign command_leaves = command_valid && (route_slice ? ci_ready : local_free);
+  assign command_leaves = command_valid && (route_slice ? ci_valid && ci_ready : local_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       command_valid <= 1'b0;
-    else if (cf_valid && cf_ready)
+    else if (command_take)
       command_valid <= 1'b1;
     else if (command_leaves)
       command_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (cf_valid && cf_ready) begin
+    if (command_take) begin
       command <= cf_command;
-      route_slice <= incoming_slice;
+      route_slice <= cf_to_slice;
     end
   end
 
-  // pass slice commands on as configuration items
-  assign ci_valid = command_valid && route_slice;
+  // pass slice commands on as configuration items at their launch
+  assign ci_valid = command_valid && route_slice && cf_launch;
   assign ci_op = command_op[1:0];
   assign ci_slice = command_target[2:0];
   assign ci_data = {command_table[3:0], command_index[11:0], command_tag, command_aux, command_data};
+
+  // find the status of a top register access from its command
+  // The command fields are {target, op, table, index}, and data holds the low word
+  // of the command data.
+  function automatic logic [7:0] access_status(input logic [39:0] fields, input logic [31:0] data);
+    logic [7:0]   target;
+    logic [7:0]   op;
+    logic [7:0]   table_id;
+    logic [15:0]  index;
+    logic         write;
+    {target, op, table_id, index} = fields;
+    write = op == OP_WRITE;
+    access_status = STATUS_ERROR;
+    if (target == TARGET_TOP && (write || op == OP_READ) && table_id == {4'd0, TABLE_REGISTER}) begin
+      if (index == REG_TICK_SHIFT)
+        access_status = (!write || data <= 32'd6) ? STATUS_OK_WAY0 : STATUS_INVALID;
+      else if (index == REG_CP_MAC || index == REG_ENGINE_MAC)
+        access_status = STATUS_OK_WAY0;
+      else if (index == REG_PUNT_INTERVAL)
+        access_status = (!write || data != 32'd0 && data[31:16] == 16'd0) ? STATUS_OK_WAY0 : STATUS_INVALID;
+      else if (index == REG_NUM_SLICES)
+        access_status = write ? STATUS_ERROR : STATUS_OK_WAY0;
+      else if (index[15:4] == REG_COUNTERS[15:4] && 32'(index[3:0]) < COUNTERS)
+        access_status = STATUS_OK_WAY0;
+      else if (index[15:3] == REG_CREDITS[15:3] && 32'(index[2:0]) < NUM_SLICES)
+        access_status = write ? STATUS_ERROR : STATUS_OK_WAY0;
+    end
+  endfunction
 
   // top registers
 
@@ -143,11 +168,6 @@ module cfg_parse
   logic         execute;
   logic [7:0]   status;
   logic [127:0] read_value;
-  logic         write_tick_shift;
-  logic         write_cp_mac;
-  logic         write_engine_mac;
-  logic         write_punt_interval;
-  logic [COUNTERS-1:0] clear_counter;
   logic [31:0]  counter [COUNTERS];
   logic         counter_index;
   logic         credit_index;
@@ -157,65 +177,60 @@ module cfg_parse
                     && command_table == {4'd0, TABLE_REGISTER};
   assign top_write = command_op == OP_WRITE;
   assign execute = command_leaves && !route_slice;
+  assign status = access_status(command[215:176], command_data[31:0]);
   assign counter_index = command_index[15:4] == REG_COUNTERS[15:4] && 32'(command_index[3:0]) < COUNTERS;
   assign credit_index = command_index[15:3] == REG_CREDITS[15:3] && 32'(command_index[2:0]) < NUM_SLICES;
 
-  // decode the register access
+  // read the register when the response is built
   always_comb begin
-    status = STATUS_ERROR;
     read_value = 128'd0;
-    write_tick_shift = 1'b0;
-    write_cp_mac = 1'b0;
-    write_engine_mac = 1'b0;
-    write_punt_interval = 1'b0;
-    clear_counter = '0;
-
     if (top_command) begin
-      if (command_index == REG_TICK_SHIFT) begin
+      if (command_index == REG_TICK_SHIFT)
         read_value = {125'd0, tick_shift};
-        if (!top_write)
-          status = STATUS_OK_WAY0;
-        else if (command_data[31:0] <= 32'd6) begin
-          status = STATUS_OK_WAY0;
-          write_tick_shift = 1'b1;
-        end else
-          status = STATUS_INVALID;
-      end else if (command_index == REG_CP_MAC) begin
+      else if (command_index == REG_CP_MAC)
         read_value = {80'd0, cp_mac};
-        status = STATUS_OK_WAY0;
-        write_cp_mac = top_write;
-      end else if (command_index == REG_ENGINE_MAC) begin
+      else if (command_index == REG_ENGINE_MAC)
         read_value = {80'd0, engine_mac};
-        status = STATUS_OK_WAY0;
-        write_engine_mac = top_write;
-      end else if (command_index == REG_PUNT_INTERVAL) begin
+      else if (command_index == REG_PUNT_INTERVAL)
         read_value = {112'd0, punt_interval};
-        if (!top_write)
-          status = STATUS_OK_WAY0;
-        else if (command_data[31:0] != 32'd0 && command_data[31:16] == 16'd0) begin
-          status = STATUS_OK_WAY0;
-          write_punt_interval = 1'b1;
-        end else
-          status = STATUS_INVALID;
-      end else if (command_index == REG_NUM_SLICES) begin
+      else if (command_index == REG_NUM_SLICES)
         read_value = 128'(NUM_SLICES);
-        status = top_write ? STATUS_ERROR : STATUS_OK_WAY0;
-      end else if (counter_index) begin
+      else if (counter_index) begin
         for (int c = 0; c < COUNTERS; c++) begin
           if (command_index[3:0] == 4'(c))
             read_value = {96'd0, counter[c]};
         end
-        status = STATUS_OK_WAY0;
-        clear_counter = top_write ? COUNTERS'(1) << command_index[3:0] : '0;
       end else if (credit_index) begin
         for (int s = 0; s < NUM_SLICES; s++) begin
           if (command_index[2:0] == 3'(s))
             read_value = {125'd0, slice_credits[3 * s +: 3]};
         end
-        status = top_write ? STATUS_ERROR : STATUS_OK_WAY0;
       end
     end
   end
+
+  // decode a register write as the command is taken
+  // A write takes effect on the edge that takes its command, so that records behind
+  // a top command waiting for the local frame output see the new value.
+  logic         write_take;
+  logic [15:0]  write_index;
+  logic [47:0]  write_data;
+  logic         write_tick_shift;
+  logic         write_cp_mac;
+  logic         write_engine_mac;
+  logic         write_punt_interval;
+  logic [COUNTERS-1:0] clear_counter;
+
+  assign write_take = command_take && !cf_to_slice && cf_command[207:200] == OP_WRITE
+                   && access_status(cf_command[215:176], cf_command[31:0]) == STATUS_OK_WAY0;
+  assign write_index = cf_command[191:176];
+  assign write_data = cf_command[47:0];
+  assign write_tick_shift = write_take && write_index == REG_TICK_SHIFT;
+  assign write_cp_mac = write_take && write_index == REG_CP_MAC;
+  assign write_engine_mac = write_take && write_index == REG_ENGINE_MAC;
+  assign write_punt_interval = write_take && write_index == REG_PUNT_INTERVAL;
+  assign clear_counter = (write_take && write_index[15:4] == REG_COUNTERS[15:4]) ? COUNTERS'(1) << write_index[3:0]
+                                                                                 : '0;
 
   // write the registers
   always_ff @(posedge clk) begin
@@ -224,15 +239,15 @@ module cfg_parse
       cp_mac <= 48'd0;
       engine_mac <= 48'd0;
       punt_interval <= 16'd1024;
-    end else if (execute && status == STATUS_OK_WAY0) begin
+    end else begin
       if (write_tick_shift)
-        tick_shift <= command_data[2:0];
+        tick_shift <= write_data[2:0];
       if (write_cp_mac)
-        cp_mac <= command_data[47:0];
+        cp_mac <= write_data[47:0];
       if (write_engine_mac)
-        engine_mac <= command_data[47:0];
+        engine_mac <= write_data[47:0];
       if (write_punt_interval)
-        punt_interval <= command_data[15:0];
+        punt_interval <= write_data[15:0];
     end
   end
 
@@ -247,7 +262,7 @@ module cfg_parse
     for (int c = 0; c < COUNTERS; c++) begin
       if (!rst_n)
         counter[c] <= 32'd0;
-      else if (execute && clear_counter[c])
+      else if (clear_counter[c])
         counter[c] <= {31'd0, pulse[c]};
       else
         counter[c] <= counter[c] + {31'd0, pulse[c]};
@@ -301,6 +316,25 @@ module cfg_parse
     end else if (take_punt) begin
       lf_kind <= KIND_PUNT;
       lf_payload <= lane_order({pt_record, 4'd0, pt_meta});
+    end
+  end
+
+  // design checks
+  // A random start state can hold any value in the staged reset, so the
+  // checks wait for a mark that only the reset writes.
+  logic [15:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_mark <= 16'hA5C3;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_mark == 16'hA5C3) begin
+      assert (!(cf_launch && !(command_valid && route_slice && ci_ready)))
+        else $error("cfg_parse: command launched without a slice command or a free item path");
+      assert (!(command_valid && route_slice && !cf_launch && ci_valid))
+        else $error("cfg_parse: configuration item offered before its launch");
     end
   end
 

@@ -42,7 +42,8 @@ module rec_bank
   output logic [NUM_SLICES-1:0][2:0] credit_count,
   output logic                  credit_one,
   output logic                  credit_two,
-  output logic                  credit_full
+  output logic [NUM_SLICES-1:0] slice_full,
+  output logic [NUM_SLICES-1:0] slice_regains
 );
 
   // enable the checks after a reset
@@ -254,16 +255,13 @@ module rec_bank
   // reads the credits after edge b - 2 for a beat at edge b.
   logic all_one;
   logic all_two;
-  logic all_full;
 
   always_comb begin
     all_one = 1'b1;
     all_two = 1'b1;
-    all_full = 1'b1;
     for (int s = 0; s < NUM_SLICES; s++) begin
       all_one = all_one && count_next[s] != 3'd0;
       all_two = all_two && count_next[s] >= 3'd2;
-      all_full = all_full && count_next[s] == 3'(RECORD_CREDITS);
     end
   end
 
@@ -271,13 +269,49 @@ module rec_bank
     if (!rst_n) begin
       credit_one <= 1'b0;
       credit_two <= 1'b0;
-      credit_full <= 1'b0;
     end else begin
       credit_one <= all_one;
       credit_two <= all_two;
-      credit_full <= all_full;
     end
   end
+
+  // flag the credits of each slice for waiting configuration commands
+  // A slice returns the credit of a record sent at edge e into the count at e + 5
+  // unless its event FIFO holds it back, so a slice regains all its credits on its
+  // own when the missing ones were taken by records at the last 5 edges.
+  logic [NUM_SLICES-1:0][3:0] taken_q;
+  logic                       record_sent;
+
+  assign record_sent = main_item.op == OP_RECORD;
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_flags
+    logic record_taken;
+    logic in_flight;
+
+    assign record_taken = credit_taken[s] && record_sent;
+    assign in_flight = |{taken_q[s], record_taken};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        taken_q[s] <= 4'd0;
+        slice_full[s] <= 1'b0;
+        slice_regains[s] <= 1'b0;
+      end else begin
+        taken_q[s] <= {taken_q[s][2:0], record_taken};
+        slice_full[s] <= count_next[s] == 3'(RECORD_CREDITS);
+        slice_regains[s] <= count_next[s] == 3'(RECORD_CREDITS)
+                         || count_next[s] == 3'(RECORD_CREDITS - 1) && in_flight;
+      end
+    end
+  end
+
+  // The flag of all slices full has no load in the design. The testbenches wait
+  // on it before they send a burst of configuration items.
+  // verilator lint_off UNUSEDSIGNAL
+  logic credit_full;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign credit_full = &slice_full;
 
   // distribute tick and reset
   always_ff @(posedge clk) begin

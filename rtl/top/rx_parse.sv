@@ -35,12 +35,17 @@ module rx_parse
   output logic         cf_valid,
   input  logic         cf_ready,
   output logic [215:0] cf_command,
+  output logic         cf_to_slice,
+  output logic         cf_launch,
   input  logic         command_busy,
 
   // record credits of all slices
   input  logic         credit_one,
   input  logic         credit_two,
-  input  logic         credit_full,
+
+  // record credits of each slice
+  input  logic [NUM_SLICES-1:0] slice_full,
+  input  logic [NUM_SLICES-1:0] slice_regains,
 
   // counter pulses
   output logic         count_frame,
@@ -597,6 +602,21 @@ module rx_parse
     end
   end
 
+  // mark commands that go to a slice, the others are answered by the top
+  assign cf_to_slice = 32'(cf_command[215:208]) < NUM_SLICES
+                    && (cf_command[207:200] == 8'd1 || cf_command[207:200] == 8'd2)
+                    && cf_command[199:196] == 4'd0
+                    && cf_command[191:188] == 4'd0;
+
+  // note whether the target slice holds all its credits one edge after the completing beat
+  // The rules of that beat leave no item to be sent at the next 3 edges, so a full
+  // slice stays full until the command takes its credit.
+  logic [7:0] full_padded;
+  logic       direct;
+
+  assign full_padded = 8'(slice_full);
+  assign direct = full_padded[cf_command[210:208]];
+
   // T3: record checks and conversion
 
   logic [191:0] record;
@@ -667,7 +687,8 @@ module rx_parse
   // queue forwarded records and punts
   // One entry is enough. A beat that may complete an item is taken at edge b
   // only while the queue is empty after edge b - 1, no other beat from b - 3
-  // to b + 3 completes one, and its item enters at b + 2.
+  // to b + 3 completes one, and its item enters at b + 2. A punt leaves on the
+  // next edge, and cfg_parse drops it when its local frame register is taken.
   logic         forward;
   logic         queue_write_valid;
   logic [220:0] queue;
@@ -677,7 +698,7 @@ module rx_parse
 
   assign forward = candidate && record_ok && !zero_your && slice_ok;
   assign queue_write_valid = forward || punt_take;
-  assign queue_read = rp_valid && rp_ready || pt_valid && pt_ready;
+  assign queue_read = rp_valid && rp_ready || pt_valid;
   assign queue_valid_next = queue_write_valid || queue_valid && !queue_read;
 
   always_ff @(posedge clk) begin
@@ -748,6 +769,8 @@ module rx_parse
   // A truncated frame counts as if it completed, which only holds the next beat longer.
   logic       completes_now;
   logic [4:0] completed_q;
+  logic       launch_q;
+  logic [4:0] launched_q;
   logic       spacing_block;
   logic       uncharged;
 
@@ -761,21 +784,80 @@ module rx_parse
     endcase
   end
 
+  // A configuration frame whose command waits takes no credit at its completing beat,
+  // so that beat is dropped from the history when the command starts to wait.
+  logic command_parks;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       completed_q <= 5'd0;
     else
-      completed_q <= {completed_q[3:0], completes_now};
+      completed_q <= {completed_q[3:2], completed_q[1] && !command_parks, completed_q[0], completes_now};
   end
 
-  assign spacing_block = completes_now || completed_q[0] || completed_q[1];
-  assign uncharged = completed_q[2] || completed_q[3] || completed_q[4];
+  // count the launch of a waiting command as a completing beat
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      launched_q <= 5'd0;
+    else
+      launched_q <= {launched_q[3:0], launch_q};
+  end
+
+  assign spacing_block = completes_now || launch_q || completed_q[0] || launched_q[0]
+                      || completed_q[1] || launched_q[1];
+  assign uncharged = completed_q[2] || completed_q[3] || completed_q[4]
+                  || launched_q[2] || launched_q[3] || launched_q[4];
+
+  // hold slice commands until their slice holds all its credits
+  // A command that finds its slice full after its completing beat goes at once. Any
+  // other waits and launches on an edge that the receive rules treat as a completing
+  // beat, so its item reaches the slice 6 edges later like a record.
+  logic [7:0] regains_padded;
+  logic       command_take;
+  logic       command_waiting;
+  logic       launch_next;
+  logic       launch_stage1;
+  logic       launch_stage2;
+  logic       hold_records;
+  logic       held_q;
+
+  assign regains_padded = 8'(slice_regains);
+  assign command_take = cf_valid && cf_ready;
+  assign command_parks = command_take && cf_to_slice && !direct;
+
+  // Launch only after a cycle of held records, so that no beat completes on the
+  // edge before the launch and the decision needs no term from the pins.
+  assign launch_next = command_waiting && held_q && full_padded[cf_command[210:208]] && !uncharged
+                    && !completed_q[0] && !launched_q[0] && !completed_q[1] && !launched_q[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_waiting <= 1'b0;
+      launch_q <= 1'b0;
+      launch_stage1 <= 1'b0;
+      launch_stage2 <= 1'b0;
+      cf_launch <= 1'b0;
+      held_q <= 1'b0;
+    end else begin
+      command_waiting <= command_parks || command_waiting && !launch_next;
+      launch_q <= launch_next;
+      launch_stage1 <= launch_q;
+      launch_stage2 <= launch_stage1;
+      cf_launch <= launch_stage2 || command_take && cf_to_slice && direct;
+      held_q <= hold_records;
+    end
+  end
+
+  // Hold records while every credit that the waiting command's slice lacks was taken
+  // by an item in the last 4 edges, because those credits come back without help and
+  // a stream of records could otherwise keep the command waiting for ever.
+  assign hold_records = command_waiting && regains_padded[cf_command[210:208]];
 
   // hold a beat that may complete an item until every slice can carry it
   // The item then reaches its state write-back in 6 + 7 cycles without waiting. Completing
   // beats stay 4 cycles apart, every slice must hold a credit for it beyond the one an
-  // uncharged item will take, and a configuration frame needs all credits and an idle
-  // command path.
+  // uncharged item will take, and a configuration frame needs no uncharged item and an
+  // idle command path.
   logic gate;
   logic queue_free;
   logic config_idle;
@@ -783,15 +865,14 @@ module rx_parse
   assign queue_free = !queue_valid_next;
   assign config_idle = !cf_pending && !command_busy;
   assign gate = !spacing_block && queue_free
-             && (upcoming == 3'd1 ? credit_full && !uncharged && config_idle
-                                  : (uncharged ? credit_two : credit_one));
+             && (upcoming == 3'd1 ? credit_one && !uncharged && config_idle
+                                  : !hold_records && (uncharged ? credit_two : credit_one));
 
-  // lower rx_tready also while the command register is taken
   always_ff @(posedge clk) begin
     if (!rst_n)
       ready_q <= 1'b0;
     else
-      ready_q <= !cf_pending_next && (!may_complete || gate);
+      ready_q <= !may_complete || gate;
   end
 
   // counter pulses
@@ -810,8 +891,8 @@ module rx_parse
       count_frame <= beat_valid && beat_last;
       count_record <= forward;
       count_config <= decide_config;
-      count_punt <= punt_take;
-      count_punt_drop <= punt_wanted && !punt_take;
+      count_punt <= pt_valid && pt_ready;
+      count_punt_drop <= punt_wanted && !punt_take || pt_valid && !pt_ready;
       count_check <= candidate && !record_ok;
       count_zero_disc <= candidate && record_ok && zero_your && !peer_down;
       count_slice <= candidate && record_ok && !zero_your && !slice_ok;
@@ -829,6 +910,14 @@ module rx_parse
         else $error("rx_parse: record queue overflow");
       assert (!(decide_config && cf_pending && !(cf_valid && cf_ready)))
         else $error("rx_parse: configuration command overwritten");
+      assert (!(cf_pending && !(cf_valid && cf_ready)))
+        else $error("rx_parse: configuration command not taken after its completing beat");
+      assert (!(rp_valid && !rp_ready))
+        else $error("rx_parse: record waits in the record queue");
+      assert (!(launch_q && completes_now))
+        else $error("rx_parse: beat completes on the edge of a command launch");
+      assert (!(command_waiting && !command_busy))
+        else $error("rx_parse: waiting command without its command register");
     end
   end
 
