@@ -56,6 +56,7 @@ module latency_tb;
     bit [31:0] write_key;
     bit        lost;
     int        t1;
+    int        launch;
     int        r1;
     int        r7;
   } item_t;
@@ -305,7 +306,7 @@ module latency_tb;
   function automatic int new_item(int slice, bit record, bit [31:0] key, int session);
     item_t item;
     item = '{phase: phase, slice: slice, record: record, key: key, session: session, write_due: record,
-             write_key: key, lost: 1'b0, t1: -1, r1: -1, r7: -1};
+             write_key: key, lost: 1'b0, t1: -1, launch: -1, r1: -1, r7: -1};
     items.push_back(item);
     if (slice >= 0) arrival_open[arrival_key(slice, record, key)] = items.size() - 1;
     return items.size() - 1;
@@ -459,6 +460,20 @@ module latency_tb;
 
   read_t state_reads[$];
 
+  // Launch edges of configuration commands that waited in the top
+  // A waiting command counts from its launch, the edge L at which the spine
+  // treats it as a completing beat.
+  int last_launch = -1;
+  int launches = 0;
+  int launch_wait_max = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_rx_parse.launch_q === 1'b1) begin
+      last_launch = cycle;
+      launches++;
+    end
+  end
+
   function automatic void note_arrival(int slice, logic [1:0] op, logic [191:0] data);
     bit        record;
     bit [31:0] key;
@@ -475,6 +490,7 @@ module latency_tb;
     index = arrival_open[lookup];
     arrival_open.delete(lookup);
     items[index].r1 = cycle;
+    if (!record && last_launch > items[index].t1) items[index].launch = last_launch;
     if (items[index].write_due) write_open[write_key(slice, items[index].write_key)] = index;
   endfunction
 
@@ -916,11 +932,16 @@ module latency_tb;
           found.push_back($sformatf("top_latency_cycles unknown for %s, T1 %0d, R1 did not fire", name,
                                     items[i].t1));
         end else begin
-          if (items[i].r1 - items[i].t1 > top_worst[items[i].phase])
-            top_worst[items[i].phase] = items[i].r1 - items[i].t1;
-          if (items[i].r1 - items[i].t1 != TOP_STAGES)
-            found.push_back($sformatf("top_latency_cycles %0d for %s, T1 %0d, R1 %0d",
-                                      items[i].r1 - items[i].t1, name, items[i].t1, items[i].r1));
+          int start;
+          start = (items[i].launch >= 0) ? items[i].launch : items[i].t1;
+          if (items[i].launch >= 0 && items[i].launch - items[i].t1 > launch_wait_max)
+            launch_wait_max = items[i].launch - items[i].t1;
+          if (items[i].r1 - start > top_worst[items[i].phase])
+            top_worst[items[i].phase] = items[i].r1 - start;
+          if (items[i].r1 - start != TOP_STAGES)
+            found.push_back($sformatf("top_latency_cycles %0d for %s, %s %0d, R1 %0d",
+                                      items[i].r1 - start, name, (items[i].launch >= 0) ? "launch" : "T1",
+                                      start, items[i].r1));
         end
       end
 
@@ -956,6 +977,8 @@ module latency_tb;
 
     $display("latency: %0d items measured, %0d lost in the reset, %0d other frames on tx_", measured, lost,
              tx_frames);
+    $display("latency: %0d commands waited in the top and were counted from their launch, longest wait %0d edges",
+             launches, launch_wait_max);
     begin
       int top_all;
       int slice_all;
