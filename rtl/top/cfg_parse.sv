@@ -220,6 +220,7 @@ module cfg_parse
   logic         write_engine_mac;
   logic         write_punt_interval;
   logic [COUNTERS-1:0] clear_counter;
+  logic [COUNTERS-1:0] clear_counter_q;
 
   assign write_take = command_take && !cf_to_slice && cf_command[207:200] == OP_WRITE
                    && access_status(cf_command[215:176], cf_command[31:0]) == STATUS_OK_WAY0;
@@ -252,7 +253,16 @@ module cfg_parse
   end
 
   // count events, a clear keeps the pulse of its own cycle
+  // Clear one edge after the take, so that a clear also drops the count of its own
+  // frame when that frame ends with its completing beat.
   logic [COUNTERS-1:0] pulse;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      clear_counter_q <= '0;
+    else
+      clear_counter_q <= clear_counter;
+  end
 
   assign pulse = {count_event, count_tx_frame, count_slice, count_punt_drop, count_punt,
                   count_zero_disc, count_check, count_unsupported, count_malformed,
@@ -262,7 +272,7 @@ module cfg_parse
     for (int c = 0; c < COUNTERS; c++) begin
       if (!rst_n)
         counter[c] <= 32'd0;
-      else if (clear_counter[c])
+      else if (clear_counter_q[c])
         counter[c] <= {31'd0, pulse[c]};
       else
         counter[c] <= counter[c] + {31'd0, pulse[c]};
