@@ -460,18 +460,17 @@ module latency_tb;
 
   read_t state_reads[$];
 
-  // Launch edges of configuration commands that waited in the top
-  // A waiting command counts from its launch, the edge L at which the spine
-  // treats it as a completing beat.
+  // Launch edges of configuration commands
+  // A command counts from its launch, the edge L at which the spine treats it as
+  // a completing beat. Its item enters the hash stage at L + 3, like a record
+  // whose completing beat was accepted at L, and L is T1 for a command that did
+  // not wait in the top.
   int last_launch = -1;
   int launches = 0;
   int launch_wait_max = 0;
 
   always @(posedge clk) begin
-    if (dut.u_rx_parse.launch_q === 1'b1) begin
-      last_launch = cycle;
-      launches++;
-    end
+    if (dut.u_cfg_parse.ci_valid === 1'b1 && dut.u_cfg_parse.ci_ready === 1'b1) last_launch = cycle - 3;
   end
 
   function automatic void note_arrival(int slice, logic [1:0] op, logic [191:0] data);
@@ -490,7 +489,10 @@ module latency_tb;
     index = arrival_open[lookup];
     arrival_open.delete(lookup);
     items[index].r1 = cycle;
-    if (!record && last_launch > items[index].t1) items[index].launch = last_launch;
+    if (!record && last_launch > items[index].t1) begin
+      items[index].launch = last_launch;
+      launches++;
+    end
     if (items[index].write_due) write_open[write_key(slice, items[index].write_key)] = index;
   endfunction
 
