@@ -256,6 +256,8 @@ module cfg_parse
   // Clear one edge after the take, so that a clear also drops the count of its own
   // frame when that frame ends with its completing beat.
   logic [COUNTERS-1:0] pulse;
+  logic                punt_counted;
+  logic                punt_dropped;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -264,7 +266,11 @@ module cfg_parse
       clear_counter_q <= clear_counter;
   end
 
-  assign pulse = {count_event, count_tx_frame, count_slice, count_punt_drop, count_punt,
+  // A punt that finds no room is counted as a drop, and rx_parse's pulse for it
+  // comes on the same edge.
+  assign punt_counted = count_punt && !punt_lost;
+  assign punt_dropped = count_punt_drop || punt_lost;
+  assign pulse = {count_event, count_tx_frame, count_slice, punt_dropped, punt_counted,
                   count_zero_disc, count_check, count_unsupported, count_malformed,
                   count_config, count_record, count_frame};
 
@@ -296,12 +302,18 @@ module cfg_parse
   // local frames
 
   // Responses go ahead of punts. Every local frame takes two beats on the
-  // transmit stream, so the output takes a new frame only while empty.
+  // transmit stream, so the output takes a new frame only while empty. A punt
+  // is taken on the edge after it enters the record queue, and dropped when it
+  // finds no room, so that it never holds a completing beat.
+  logic punt_room;
   logic take_punt;
+  logic punt_lost;
 
   assign local_free = !lf_valid;
-  assign pt_ready = !lf_valid && !(command_valid && !route_slice);
-  assign take_punt = pt_valid && pt_ready;
+  assign punt_room = !lf_valid && !(command_valid && !route_slice);
+  assign pt_ready = 1'b1;
+  assign take_punt = pt_valid && punt_room;
+  assign punt_lost = pt_valid && !punt_room;
   assign lf_source = SOURCE_TOP;
 
   always_ff @(posedge clk) begin
@@ -345,6 +357,8 @@ module cfg_parse
         else $error("cfg_parse: command launched without a slice command or a free item path");
       assert (!(command_valid && route_slice && !cf_launch && ci_valid))
         else $error("cfg_parse: configuration item offered before its launch");
+      assert (count_punt == pt_valid)
+        else $error("cfg_parse: punt count out of step with the punt");
     end
   end
 

@@ -687,8 +687,8 @@ module rx_parse
   // queue forwarded records and punts
   // One entry is enough. A beat that may complete an item is taken at edge b
   // only while the queue is empty after edge b - 1, no other beat from b - 3
-  // to b + 3 completes one, and its item enters at b + 2. A punt leaves on the
-  // next edge, and cfg_parse drops it when its local frame register is taken.
+  // to b + 3 completes one, and its item enters at b + 2. cfg_parse takes a punt
+  // on the next edge, into a local frame or as a drop.
   logic         forward;
   logic         queue_write_valid;
   logic [220:0] queue;
@@ -698,7 +698,7 @@ module rx_parse
 
   assign forward = candidate && record_ok && !zero_your && slice_ok;
   assign queue_write_valid = forward || punt_take;
-  assign queue_read = rp_valid && rp_ready || pt_valid;
+  assign queue_read = rp_valid && rp_ready || pt_valid && pt_ready;
   assign queue_valid_next = queue_write_valid || queue_valid && !queue_read;
 
   always_ff @(posedge clk) begin
@@ -891,8 +891,8 @@ module rx_parse
       count_frame <= beat_valid && beat_last;
       count_record <= forward;
       count_config <= decide_config;
-      count_punt <= pt_valid && pt_ready;
-      count_punt_drop <= punt_wanted && !punt_take || pt_valid && !pt_ready;
+      count_punt <= punt_take;
+      count_punt_drop <= punt_wanted && !punt_take;
       count_check <= candidate && !record_ok;
       count_zero_disc <= candidate && record_ok && zero_your && !peer_down;
       count_slice <= candidate && record_ok && !zero_your && !slice_ok;
@@ -914,6 +914,8 @@ module rx_parse
         else $error("rx_parse: configuration command not taken after its completing beat");
       assert (!(rp_valid && !rp_ready))
         else $error("rx_parse: record waits in the record queue");
+      assert (!(pt_valid && !pt_ready))
+        else $error("rx_parse: punt waits in the record queue");
       assert (!(launch_q && completes_now))
         else $error("rx_parse: beat completes on the edge of a command launch");
       assert (!(command_waiting && !command_busy))

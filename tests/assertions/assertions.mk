@@ -183,10 +183,12 @@ assert-item-never-waits:
 		tests/latency/latency_tb.sv)
 
 # The spine's receive gate without its record queue term, with a record behind
-# punts that wait for the stopped transmit output
+# punts that wait for the stopped transmit output, which they do only in this copy
 assert-record-queue:
 	$(call assert_variant,$(ASSERT_BUILD)/record_queue,rtl/top/rx_parse.sv,\
 		s@gate = !spacing_block \&\& queue_free@gate = !spacing_block@)
+	$(call assert_change,$(ASSERT_BUILD)/record_queue,rtl/top/cfg_parse.sv,\
+		s@assign pt_ready = 1'b1;@assign pt_ready = punt_room;@)
 	$(call assert_fires,$(ASSERT_BUILD)/record_queue/record_queue.log,rx_parse\.sv.*record queue overflow,\
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) assert_punt_wait $(addprefix $(ASSERT_BUILD)/record_queue/,$(TESTS_TOP_RTL)) \
 		model/bfd_layout_pkg.sv model/bfd_frame_pkg.sv tests/cases/assert_punt_wait.sv)
