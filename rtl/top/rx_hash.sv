@@ -47,10 +47,10 @@ module rx_hash
   logic        take_record;
   logic [31:0] key;
 
-  // Serve a waiting configuration item first. It can only be younger than the
-  // records already passed on and older than every record still to come.
-  // The output takes a new item only while empty, which is enough because
-  // completing beats are at least four beats apart.
+  // Serve a configuration item first. It arrives only at its launch, which the
+  // receive rules space from every record like a completing beat, so it never
+  // meets a record here. The output takes a new item only while empty, which is
+  // enough because completing beats and launches are at least four edges apart.
   assign ci_ready = !hs_valid;
   assign rp_ready = !hs_valid && !ci_valid;
   assign take_config = ci_valid && ci_ready;
