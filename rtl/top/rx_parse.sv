@@ -849,7 +849,7 @@ module rx_parse
   end
 
   // Hold records while every credit that the waiting command's slice lacks was taken
-  // by an item in the last 4 edges, because those credits come back without help and
+  // by a record at the last 5 edges, because those credits come back without help and
   // a stream of records could otherwise keep the command waiting for ever.
   assign hold_records = command_waiting && regains_padded[cf_command[210:208]];
 
