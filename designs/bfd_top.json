@@ -66,7 +66,12 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
       "+test=workload",
       "+test=order",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=rx_ready_config",
+      "+test=rx_ready_top",
+      "+test=stall_punt",
+      "+test=stall_config",
+      "+test=stall_event"
     ]
   },
   "spec": "doc/interface.rst",

@@ -69,7 +69,12 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
       "+test=workload",
       "+test=order",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=rx_ready_config",
+      "+test=rx_ready_top",
+      "+test=stall_punt",
+      "+test=stall_config",
+      "+test=stall_event"
     ],
     "defines": {
       "NUM_SLICES": "8"
