@@ -418,6 +418,7 @@ Table   Name              Index    Ops          Effect
 Tables 10 to 15 give status 5. An index outside the table's range gives status 5. A
 write response returns the command's data as written, and a read response returns the
 value read, both in the response's data field, except where the table says otherwise.
+A HASH_ENTRY write returns the entry stored, in data[63:0], with the bits above zero.
 
 **STATE.** A write takes its mode from aux[1:0]:
 
@@ -571,13 +572,15 @@ The control plane must keep each ticks field consistent with its microsecond fie
 with ``tick_shift``. Reset does not change the profile table.
 
 **REGISTER.** The slice registers. Each counter has 32 bits, wraps, resets to 0 and is
-cleared by a write whatever the data. A read returns the value in data[31:0].
+cleared by a write whatever the data. A register takes data[31:0] and ignores the bits
+above, and a read returns the value in data[31:0].
 
 ====== ======================== ====== ======================================================
 Index  Name                     Reset  Meaning
 ====== ======================== ====== ======================================================
 0      ``down_tx_ticks``        125000 transmit interval in ticks while not Up, 1 to
-                                       2^23 - 1 (status 4 otherwise)
+                                       2^23 - 1 (status 4 otherwise). The control
+                                       plane must keep it at one second or more
 1      ``wheel_error``          0      1 once the wheel backlog has reached 32. A write
                                        clears it
 2      ``rx_records``           0      records that hit in the lookup
@@ -634,7 +637,10 @@ The ``credits`` registers are the only top registers kept for each slice. They o
 indexes 32 to 37 at six slices and 32 to 39 at eight. The counters count the frames and
 events of all slices together. Counters follow the slice's rules. A write outside a
 register's range gives status 4. Other indexes, including 38 and 39 at six slices, give
-status 5, and so does a write to a read-only register.
+status 5, and so does a write to a read-only register. A register takes data[31:0]
+(data[47:0] for ``cp_mac`` and ``engine_mac``), and ignores the bits above. A read of
+``rx_frames`` may or may not count the frame that carries it, and a read of
+``config_frames`` counts it.
 
 Local frames
 ------------
@@ -686,7 +692,8 @@ Bytes     Payload of a punt
 ========= ====================================================================
 
 Punts have source 0xFF. A token bucket limits them. It holds at most 4 tokens and is
-full after reset, it gains one token every ``punt_interval`` cycles, and a punt that
+full after reset, it gains one token every ``punt_interval`` cycles, counted from reset
+whatever the bucket holds, and a token that finds the bucket full is lost. A punt that
 finds no token is dropped and counted in ``punt_drops``.
 
 Events
@@ -864,7 +871,8 @@ The wheel has 64 slots, each a 256-bit due mask with one bit per session. It kee
 B = now - W counts the slots that have come but are not yet loaded.
 
 When the scan register is empty, B is above 0 and the memory clear after reset is done,
-the wheel increments W and moves the due mask of slot W[5:0] into the scan register,
+the wheel increments W on the first edge at which these hold and the wheel memory is free,
+and moves the due mask of slot W[5:0] into the scan register,
 leaving that slot's mask zero. It then wakes the sessions whose bits are set, lowest
 session first, at most one every 4 cycles, and each wake clears its bit in the scan
 register. Ticks that arrive during a scan only increase B. Each tick after which B is 32
@@ -1030,7 +1038,7 @@ write buffer completes ``next_tx`` on the edge after E3 and ``armed_slot`` on th
 after that, so the word is complete at E3 + 2. The buffer then writes the word back, and
 issues the expiry's re-arm, on the first edge that no issue owns.
 
-An expiry reads at edge E1 only when all of these hold:
+An expiry reads at the first edge E1 at which all of these hold:
 
 * no issue owns E1, and the write buffer does not write at E1,
 * no issue comes at E1 + 1 or E1 + 2, so no item reached the pins at E1 - 2 or E1 - 1
@@ -1154,7 +1162,9 @@ A ``tick_shift`` write applies to the records whose completing beat is accepted 
 least 8 cycles after the completing beat of the write. For records closer to the write
 the order is free. A change of ``cp_mac`` or ``engine_mac`` applies to the local frames
 whose beat 0 is sent after the write's response, and a change of
-``punt_interval`` applies from the next token on.
+``punt_interval`` applies from the next token on. A top register read returns the value on
+the edge at which the top builds its response, which can come after its completing beat
+while local frames wait for ``tx_``.
 
 Transmit merge
 --------------
@@ -1341,8 +1351,8 @@ after E + 1, and one taken at position 0 or 1 counts as position 2. As in the tr
 merge, the stage chooses while an event leaves, the input that sent it counts as waiting,
 and the choice is made again on the next edge if that input has no event. With an odd
 count the east column has no north slice, so at its position 1 the stage takes its south
-slice. When every slice has events waiting and every stage is at position 0, as after
-reset, the events leave in slice order 0 to ``NUM_SLICES`` - 1, and that order repeats.
+slice. When every input of every stage has an event waiting at each of its choices, and
+every stage is at position 0, as after reset, the events leave in slice order 0 to ``NUM_SLICES`` - 1, and that order repeats.
 At eight slices that is 0 to 7, each slice taking one event in eight.
 
 Backpressure
@@ -1371,10 +1381,10 @@ credits             The spine holds the next completing beat on ``rx_``, whateve
 ``rx_tvalid`` low   Nothing waits. The engine accepts any gap between beats.
 =================== ====================================================================================
 
-Punts and the top's own responses wait in the top while ``tx_tready`` is low. A punt
-that waits in the record queue holds the next completing beat, and a top command that
-waits for the output of local frames holds the completing beat of the next configuration
-frame. When a ready rises again, the queued items leave in
+While ``tx_tready`` is low, up to [[N_LOCAL]] local frames (punts and the top's own
+responses) wait in the top. A punt that finds them full is dropped and counted in
+``punt_drops``, and a top command whose response finds them full waits in the top and holds
+the completing beat of the next configuration frame. When a ready rises again, the queued items leave in
 their order. ``rx_tready`` also falls on the beats that the rules in `Latency`_ hold, and
 during reset.
 
