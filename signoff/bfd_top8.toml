@@ -49,9 +49,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # view gives them no arc from the clock
 [[crossing]]
 scheme = "static"
-from = ["g_slice[*].u_slice.txs_keep"]
+from = ["g_slice[*].u_slice.txs_keep[0]", "g_slice[*].u_slice.txs_keep[1]"]
 to = ["u_tx_merge.g_column[*].u_node.main_beat", "u_tx_merge.g_column[*].u_node.skid_beat"]
-reason = "txs_keep[1:0] of every slice are tied to 1 (every frame that a slice sends has an even length, interface specification, Transmit frames), so the view has no clock arc for them; the other bits are timed"
+reason = "txs_keep[1:0] of every slice are tied to 1 (every frame that a slice sends has an even length, interface specification, Transmit frames), so the view has no clock arc for them; the other 30 bits are timed"
 
 # Second engine bench, written apart from the first
 [[extra_bench]]
