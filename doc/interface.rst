@@ -244,7 +244,8 @@ Counter                     Frames
 ``records_forwarded``       the record was sent to its slice
 ``config_frames``           a valid configuration frame (its command is answered)
 ``punts``                   punted with Your Discriminator 0
-``punt_drops``              a punt refused by the rate limit
+``punt_drops``              a punt refused by the rate limit or for want of room in
+                            the local frames
 ``drop_malformed``          the frame ends before its completing byte, a label stack
                             has no S bit in 8 entries, or a configuration frame has a
                             version other than 1
@@ -425,7 +426,8 @@ A HASH_ENTRY write returns the entry stored, in data[63:0], with the bits above 
 ======== =================== ==============================================================
 aux[1:0] Mode                Effect
 ======== =================== ==============================================================
-0        full                the data replaces the state word
+0        full                the data replaces the state word, except ``next_tx`` and
+                             ``armed_slot``
 1        profile change      only the profile is taken from the data (see `Profiles`_)
 2        remote              only ``remote_disc`` is taken from the data
 3        none                status 4
@@ -433,7 +435,9 @@ aux[1:0] Mode                Effect
 
 A STATE write that leaves ``enable`` at 1 arms the session in the next wheel slot
 (see `Timer wheel`_) and sets ``armed_slot`` to that slot, so the value of
-``armed_slot`` in a full write is replaced. A STATE read returns the word.
+``armed_slot`` in a full write is replaced. A full write also sets ``next_tx`` to now, so
+a session transmits at its first wake after the write and then every interval, and it
+takes ``deadline`` as written. A STATE read returns the word.
 
 The state word has 128 bits. The engine does not change the reserved bit.
 
@@ -448,7 +452,8 @@ Bits        Width   Field                   Meaning
 [9]         1       ``final``               send F on the next transmit
 [41:10]     32      ``remote_disc``         bfd.RemoteDiscr
 [64:42]     23      ``remote_min_rx``       remote Required Min RX Interval, ticks
-[88:65]     24      ``deadline``            detect deadline, tick time, used in Init and Up
+[88:65]     24      ``deadline``            detect deadline, tick time, used in Init and Up,
+                                            and in Down while ``remote_disc`` is not 0
 [112:89]    24      ``next_tx``             next transmit time, tick time
 [118:113]   6       ``armed_slot``          wheel slot that holds the session's live bit
 [122:119]   4       ``profile``             profile in use
@@ -588,7 +593,8 @@ Index  Name                     Reset  Meaning
                                        dropped at a full record buffer (see `Record
                                        credits`_)
 4      ``rx_ignored``           0      records of a session with ``enable`` 0 or in
-                                       AdminDown
+                                       AdminDown, and records without an event
+                                       reservation that would change ``state``
 5      ``tx_frames``            0      control frames sent on ``txs_``
 6      ``events``               0      events queued
 7      ``room_rearms``          0      expiries re-armed one slot later for lack of event
@@ -694,7 +700,8 @@ Bytes     Payload of a punt
 Punts have source 0xFF. A token bucket limits them. It holds at most 4 tokens and is
 full after reset, it gains one token every ``punt_interval`` cycles, counted from reset
 whatever the bucket holds, and a token that finds the bucket full is lost. A punt that
-finds no token is dropped and counted in ``punt_drops``.
+finds no token is dropped and counted in ``punt_drops``, as is a punt that finds no room
+in the local frames (see `Backpressure`_).
 
 Events
 ------
@@ -748,9 +755,11 @@ commands, in this order:
 The session then transmits Down packets every ``down_tx_ticks`` with Your Discriminator
 0. When the remote's packets arrive with Your Discriminator 0, they are punted, and the
 control plane writes the remote discriminator with a STATE write in remote mode. The
-session's packets then carry it, the remote can look the session up, and the first
-packet from the remote that names this session also sets ``remote_disc`` here. From
-then on the state machine below brings the session Up without the control plane. A
+session's packets then carry it, the remote can look the session up, and the first packet
+from the remote that names this session also sets ``remote_disc`` here. From then on the
+state machine below brings the session Up without the control plane. Once a detection
+time passes without a packet from the remote, ``remote_disc`` returns to 0 in Down, Init
+and Up (see `Expiry`_), and the session's packets carry Your Discriminator 0 again. A
 session is removed with a HASH_DELETE write and a full STATE write with ``enable`` = 0.
 
 Lookup
@@ -774,9 +783,10 @@ Receive update
 --------------
 
 A record of session s is applied to s's state word w. The values of ``now`` and the
-wheel are those sampled at R7. When ``enable`` is 0 or ``state`` is AdminDown, nothing
-is written, no event is raised and the record is counted in ``rx_ignored``. Otherwise
-the update follows RFC 5880, section 6.8.6:
+wheel are those sampled at R7. When ``enable`` is 0 or ``state`` is AdminDown, or when
+the record holds no event reservation (see `Record credits`_) and would change ``state``,
+nothing is written, no event is raised and the record is counted in ``rx_ignored``.
+Otherwise the update follows RFC 5880, section 6.8.6:
 
 1. ``remote_disc`` takes My Discriminator, and ``remote_min_rx`` takes bits [22:0] of
    the Required Min RX Interval in ticks.
@@ -904,11 +914,13 @@ taken at E1, the next wake is offered from E1 + 1, and its read comes at E1 + 4 
 earliest.
 
 The slot of a re-arm is c = (W + offset) mod 64 with offset = clamp(D + B, 1, 63), where
-D = target - now is the signed wake distance in ticks. W, B and now are taken at the
-edge that decides the re-arm, R7 of an issue or E3 of an expiry. The target is ``next_tx`` in Down and AdminDown, and whichever of ``next_tx`` and
-``deadline`` comes first in Init and Up. Because the offset is at least 1, a session is
-never re-armed into the slot that is being scanned, and because it is at most 63 a
-session is woken at least once in 63 slots.
+D = target - now is the signed wake distance in ticks. W, B and now are taken at the edge
+that decides the re-arm, R7 of an issue or E3 of an expiry. The target is whichever of
+``next_tx`` and ``deadline`` comes first in Init and Up, and in Down while
+``remote_disc`` is not 0. In AdminDown, and in Down while ``remote_disc`` is 0, the
+target is ``next_tx``. Because the offset is at least 1, a session is never re-armed into
+the slot that is being scanned, and because it is at most 63 a session is woken at least
+once in 63 slots.
 
 A STATE write with ``enable`` = 1 re-arms with offset 1. A receive re-arms only when the
 new slot is nearer than ``armed_slot``, measured as (x - W) mod 64, and the distance 0
@@ -929,8 +941,12 @@ decision (E3, see `Ordering`_), in this order:
    transmit that is due with it waits too. Otherwise ``state`` becomes Down, ``diag`` 1,
    ``remote_disc`` 0 (RFC 5880, section 6.8.1), ``poll`` and ``final`` 0, and
    ``next_tx`` now, an event with cause 1 is raised and ``detect_expiries`` counts.
-2. Transmit, when ``next_tx`` has come on the word after step 1. If ``remote_min_rx`` is 0,
-   no frame is sent and ``next_tx`` becomes now + interval (RFC 5880, section 6.8.7). If
+   In Down, when the ``deadline`` has come and ``remote_disc`` is not 0, ``remote_disc``
+   becomes 0 (RFC 5880, section 6.8.1). This needs no reservation, raises no event and is
+   not counted in ``detect_expiries``.
+2. Transmit, when ``next_tx`` has come on the word after step 1. If ``remote_min_rx`` and
+   ``final`` are both 0, no frame is sent and ``next_tx`` becomes now + interval (RFC 5880,
+   section 6.8.7). A frame with ``final`` = 1 is sent whatever ``remote_min_rx``. If
    the transmit request queue is full, ``next_tx`` is kept, the re-arm offset is 1 and
    ``room_rearms`` counts. Otherwise a frame is requested, ``final`` becomes 0 and
    ``next_tx`` becomes now + interval - jitter.
@@ -943,10 +959,12 @@ of ``profile``, or while ``poll`` is 1 the smaller ``tx_ticks`` of ``profile`` a
 ``prev_profile``. In the other states tx is ``down_tx_ticks``.
 
 The jitter follows RFC 5880, section 6.8.7. With v = interval and L = bits [22:0] of the
-slice's LFSR, the jitter is (v >> 2) & L, or (v >> 3) + ((v >> 3) & L) when
-``detect_mult`` of ``profile`` is 1. The LFSR has 24 bits, resets to 0xA5A5A5 and steps
-once for each frame requested, after its value is used, as
-lfsr = {lfsr[22:0], lfsr[23] ^ lfsr[22] ^ lfsr[21] ^ lfsr[16]}.
+slice's LFSR, the jitter is (v >> 2) & L, or ceil(v / 8) + ((v >> 4) & L) when
+``detect_mult`` of ``profile`` is 1. Every gap v - jitter then lies between 0.75 v and
+0.9 v for v of 4 or more. For v of 1 to 3 no whole number of ticks meets both bounds, and
+the gap is v - 1 ticks. A gap of 0 (v = 1) sends at the next wake, one tick later. The
+LFSR has 24 bits, resets to 0xA5A5A5 and steps once for each frame requested, after its
+value is used, as lfsr = {lfsr[22:0], lfsr[23] ^ lfsr[22] ^ lfsr[21] ^ lfsr[16]}.
 
 Transmit frames
 ---------------
@@ -1027,9 +1045,9 @@ of the port, R4 to read the state word and R7 = R4 + 3 to write it. All items is
 way, including configuration items that do not touch the state memory. Only an item that
 is dropped at R3 (a lookup miss, ``rec_op`` 3, or an item that finds the record buffer full
 after a rule break of its sender) does not issue. An issue never waits.
-The sender's rules in `Record credits`_ keep the items at least 4 edges apart, bring an
-event entry with each item and keep the response path free for a configuration item, and
-the expiries yield to the issues.
+The sender's rules in `Record credits`_ keep the items at least 4 edges apart, give a
+configuration item an event entry and a free response path, and the expiries yield to
+the issues.
 
 An expiry has three stages. E1 is the edge that reads the state word, E2 = E1 + 1
 registers it, and E3 decides and loads the result into a one-entry write buffer. E3 is
@@ -1158,13 +1176,15 @@ and does not include the scan register. For that read the order is free.
 Top registers against traffic
 -----------------------------
 
-A ``tick_shift`` write applies to the records whose completing beat is accepted at
-least 8 cycles after the completing beat of the write. For records closer to the write
-the order is free. A change of ``cp_mac`` or ``engine_mac`` applies to the local frames
-whose beat 0 is sent after the write's response, and a change of
-``punt_interval`` applies from the next token on. A top register read returns the value on
-the edge at which the top builds its response, which can come after its completing beat
-while local frames wait for ``tx_``.
+A command to the top takes effect, as a register write or a counter clear, on the edge at
+which the top takes it, also when its response must wait for room in the local frames. A
+``tick_shift`` write applies to the records whose completing beat is accepted at least 8
+cycles after the completing beat of the write, including records accepted while its
+response waits. For records closer to the write the order is free. A change of ``cp_mac``
+or ``engine_mac`` applies to the local frames whose beat 0 is sent after the write's
+response, and a change of ``punt_interval`` applies from the next token on. A top
+register read returns the value on the edge at which the top builds its response, which
+can come after its completing beat while local frames wait for ``tx_``.
 
 Transmit merge
 --------------
@@ -1261,16 +1281,20 @@ a re-arm and a wake of the same session         ordered by the state reads, the 
 Record credits
 --------------
 
-The spine holds up to 4 credits for each slice, and a credit stands for an entry of the
-slice's event FIFO that the slice has reserved. The spine sends an item to a slice only
-while it holds a credit for that slice. The item carries the reservation of its credit
-to its R7, where an event uses it or it is released, or, when the item is dropped at R3,
-to the edge after R3, where it is released.
+The spine holds up to 4 credits for each slice, and it sends an item to a slice only
+while it holds a credit for that slice. A credit at the spine may carry the reservation
+of an entry of the slice's event FIFO. An item takes one of these reservations at its R1
+when there is one, and carries it to its R7, where an event uses it or it is released,
+or, when the item is dropped at R3, to the edge after R3, where it is released.
 
 A slice frees the credit of an item as the table shows, and returns each freed credit on
-``crd_return`` as soon as it can reserve an event entry for it. For a free at edge f,
-``crd_return`` is sampled high at edge f + 2 when an entry is free. Credits that are
-freed together, or that find no free entry, wait in the slice and leave one per cycle.
+``crd_return``. For a free at edge f, ``crd_return`` is sampled high at edge f + 2.
+Credits that are freed together wait in the slice and leave one per cycle. A credit is
+returned with a reservation when an event entry is free for it, and otherwise without
+one, except the credit that would give the spine all 4 credits of the slice. That credit
+waits in the slice until an entry can be reserved for it. While entries are free, the
+slice also reserves one for a credit at the spine that has none, at most one per cycle.
+A returned credit reserves first, a credit at the spine next, and an expiry last.
 
 ======================================== ==================================================
 Item                                     Its credit is freed at
@@ -1295,8 +1319,11 @@ A slice relies on three rules of the sender of its record bus, which the spine k
 3. A configuration item is sent only while the sender holds all 4 credits of the slice.
 
 With these rules each item issues at R1 + 3 (see `The state port`_). The spacing gives
-it the issue slot, and its credit gives it an event entry. Rule 3 keeps the response path
-free, because a configuration item keeps its credit until its response has been taken.
+it the issue slot. Rule 3 keeps the response path free, because a configuration item keeps
+its credit until its response has been taken, and it gives a configuration item an event
+reservation, because the fourth credit comes back only with one. A record may hold no
+reservation, and it is then applied only when it leaves ``state`` unchanged (see `Receive
+update`_).
 Room in the timer wheel's re-arm queue needs no credit, because the expiries yield to
 the issues. The record buffer holds one item from its R3 up to and including the edge of
 its issue, and under these rules it holds each item only from R3 to R4.
@@ -1311,24 +1338,29 @@ and R3, and an item of any other table changes nothing. A dropped record's credi
 already freed at its R1. A rule break therefore never keeps a credit, and the spine gets
 all 4 credits of the slice back.
 
-The spine keeps rule 2 for all slices together, and rules 1 and 3 through the beats that
-it accepts (see `Latency`_). Because it accepts a configuration frame only while it holds
-every credit, a read of the top register ``credits`` returns 4.
+The spine keeps rules 1 and 2 for all slices together through the beats that it accepts
+and the commands that it launches (see `Latency`_). A slice command waits in the top until
+the spine holds all 4 credits of its own slice, which keeps rule 3, while records to every
+slice pass it. A read of the top register ``credits`` returns the credits held for the
+slice on the edge at which the response is built.
 
 Items to one slice reach it in the order in which their completing beats were accepted
-on ``rx_``, records and configuration items alike. For items to different slices the
-order is free.
+on ``rx_``, records and configuration items alike, except that records can pass a slice
+command that waits in the top. A waiting command reaches its slice after the records
+whose completing beats were accepted before its launch, and ahead of the items whose
+completing beats come after it. For items to different slices the order is free.
 
 Event path
 ----------
 
 No event is ever dropped. Each slice has an 8-entry event FIFO, and the top has a
-32-entry event queue. An entry of the slice FIFO is reserved for each credit that the
-slice returns (see `Record credits`_), and for each expiry at its read when an entry is
-still free after the credit reservation of that edge. A reservation is used at R7 or E3
-when the operation raises an event, and released otherwise. At most 6 entries are
-reserved for items at one time, 4 for the credits and 2 for the items between R1 and R7.
-An expiry that detects without a reservation re-arms one slot later, as `Expiry`_
+32-entry event queue. An entry of the slice FIFO is reserved for a credit as `Record
+credits`_ describes, and for each expiry at its read when an entry is still free after
+the credit reservations of that edge. A reservation is used at R7 or E3 when the
+operation raises an event, and released otherwise. At most 6 entries are reserved for
+items at one time, 4 for the credits and 2 for the items between R1 and R7. An expiry
+that detects without a reservation re-arms one slot later, as `Expiry`_ describes, and a
+record without one that would change ``state`` is ignored, as `Receive update`_
 describes.
 
 A slice queues its events in the order of the edges that raise them (R7 of an issue, E3
@@ -1358,35 +1390,44 @@ At eight slices that is 0 to 7, each slice taking one event in eight.
 Backpressure
 ------------
 
-Any ready may be held low for any time, and nothing is lost.
+Any ready may be held low for any time, and nothing is lost, except the punts that find
+the local frames full and the records without an event reservation that would change
+``state``. Both are counted. A held output delays transmits, responses and events, and
+never the records that refresh detect deadlines.
 
 =================== ====================================================================================
 Port held low       Effect
 =================== ====================================================================================
 ``tx_tready``       The slices' 8-beat output FIFOs fill, then their 4-entry transmit request queues.
                     Due transmits are postponed by one slot at a time and counted in ``room_rearms``.
-                    Detects go on. A configuration response waits in its slice, which keeps that
-                    item's credit, so ``rx_tready`` falls on the completing beat of the next
-                    configuration frame. Records ahead of that frame go on.
+                    Detects go on, and so do records. A configuration response waits in its slice,
+                    which keeps that item's credit, so the next command to that slice waits in the
+                    top and ``rx_tready`` falls on the completing beat of the configuration frame
+                    after it.
 ``txs_ready``       As ``tx_tready``, for one slice.
-``evt_ready``       The top queue fills, then the slices' FIFOs. A slice returns no credit while its
-                    FIFO has no free entry, so once the spine runs out of credits for a slice,
-                    ``rx_tready`` falls on all completing beats. Items already accepted are written
-                    back on time and queue their events in the entries reserved for them. An expiry
-                    that finds no free entry at its read postpones a due detect by one slot, and the
-                    due transmit of that session with it. Other transmits go on.
-``evs_ready``       As ``evt_ready``, for one slice. The completing beats of items to all slices wait.
-credits             The spine holds the next completing beat on ``rx_``, whatever its slice, until
-                    each slice has a credit for it. No item waits inside the engine.
+``evt_ready``       The top queue fills, then the slices' FIFOs. A slice then returns its credits
+                    without a reservation, except the fourth, which it keeps until an entry is free.
+                    Records go on, and a record without a reservation that would change ``state`` is
+                    ignored and counted in ``rx_ignored``. Items already holding a reservation queue
+                    their events in it. An expiry that finds no free entry at its read postpones a
+                    due detect by one slot, and the due transmit of that session with it. Other
+                    transmits go on. A command to a slice whose fourth credit is kept waits in the
+                    top.
+``evs_ready``       As ``evt_ready``, for one slice.
+credits             The spine holds the completing beat of a record frame on ``rx_``, whatever its
+                    slice, until each slice has a credit for it. A slice command waits in the top
+                    until the spine holds all 4 credits of its slice. No item waits inside a slice.
 ``rx_tvalid`` low   Nothing waits. The engine accepts any gap between beats.
 =================== ====================================================================================
 
 While ``tx_tready`` is low, up to [[N_LOCAL]] local frames (punts and the top's own
-responses) wait in the top. A punt that finds them full is dropped and counted in
-``punt_drops``, and a top command whose response finds them full waits in the top and holds
-the completing beat of the next configuration frame. When a ready rises again, the queued items leave in
-their order. ``rx_tready`` also falls on the beats that the rules in `Latency`_ hold, and
-during reset.
+responses) wait in the top. A punt never waits for room. A punt that finds the local
+frames full at edge T1 + [[PUNT_EDGE]] of its completing beat, or a top command waiting
+for them, spends its token, is dropped and is counted in ``punt_drops``. A top command
+whose response finds the local frames full waits in the top, so the completing beat of
+the next configuration frame waits, and records go on. When a ready rises again, the
+queued items leave in their order. ``rx_tready`` also falls on the beats that the rules
+in `Latency`_ hold, and during reset.
 
 Latency
 =======
@@ -1412,17 +1453,19 @@ R6        registers the detect-time product and the next state
 R7        writes the state word, R1 + 6
 ========= ==================================================================
 
-Every item that the spine sends to a slice, record or configuration item, has the same
-latency. An item whose completing beat transfers on ``rx_`` at edge T1 is sampled at the
-slice pins at R1 = T1 + 6, which is the top latency of 6. It issues at R4 = R1 + 3 and is
-written back at R7 = R1 + 6, which is the slice latency of 7. An access at R1 + 7 or later
-reads the new word. Once its completing beat has been accepted, no queue, credit, event,
-response or expiry delays an item.
+A record whose completing beat transfers on ``rx_`` at edge T1 is sampled at the slice
+pins at R1 = T1 + 6, which is the top latency of 6. It issues at R4 = R1 + 3 and is written
+back at R7 = R1 + 6, which is the slice latency of 7. An access at R1 + 7 or later reads
+the new word. Once its completing beat has been accepted, no queue, credit, event,
+response or expiry delays a record. A slice command that does not wait in the top (see
+below) has the same latency. One that waits is launched at a later edge L and sampled at
+the slice pins at R1 = L + [[LAUNCH_R1]], and from R1 on it is handled like any other item.
 
 The spine keeps this bound by holding ``rx_tready`` low on a beat that may complete an
-item until all slices can take the item. The beats below may complete an item, and the
-frame is known from its earlier beats. The EtherType is the one after at most one VLAN
-tag.
+item until the item can go on: a record until every slice can take it, and a
+configuration frame until no other command waits in the top. The beats below may complete
+an item, and the frame is known from its earlier beats. The EtherType is the one after at
+most one VLAN tag.
 
 ====== ===========================================================================
 Beat   Frame
@@ -1434,24 +1477,40 @@ Beat   Frame
 ====== ===========================================================================
 
 Such a beat transfers at edge b only when the rules below hold. In them, u is 1 when a
-completing beat was accepted at edge b - 6, b - 5 or b - 4, because that item has not yet
-taken its credit at edge b - 2, and u is 0 otherwise.
+completing beat was accepted, or a slice command was launched, at edge b - 6, b - 5 or
+b - 4, because that item has not yet taken its credit at edge b - 2, and u is 0 otherwise.
 
 ============================================================ ================ =================
 Rule                                                         Record frames    Configuration
                                                                               frames
 ============================================================ ================ =================
-no completing beat was accepted at edges b - 3 to b - 1      yes              yes
-credits held for each slice after edge b - 2                 at least 1 + u   4, and u is 0
-no punt waits in the top's record queue after edge b - 1     yes              yes
+no completing beat and no launch at edges b - 3 to b - 1     yes              yes
+credits held for each slice after edge b - 2                 at least 1 + u   no
 no configuration command waits in the top after edge b - 2   no               yes
+no slice command has launch priority after edge b - [[PRIO]]  yes              no
 ============================================================ ================ =================
 
 A beat that may complete an item but does not (beat 2 of an MPLS frame whose packet ends
 in beat 3, or beat 3 of a VXLAN frame whose packet ends in beat 4) waits as if it did, and
-counts neither for the first rule nor for u. Other beats are not held by these rules.
+counts neither for the first rule nor for u. Other beats are never held, except in reset.
 After a reset the spine holds no credit until the slices return theirs, so the first
-completing beat transfers at edge 265 at the earliest (see `Reset`_).
+completing beat of a record frame transfers at edge 265 at the earliest (see `Reset`_).
+
+A slice command is launched with its completing beat, at T1, when the spine holds all 4
+credits of its slice after edge T1 - 2 and u is 0. Otherwise it waits in the top and is
+launched at the first later edge L at which these hold:
+
+* no completing beat is accepted at L, and none was accepted and no other command was
+  launched at edges L - 3 to L - 1,
+* the spine holds all 4 credits of the command's slice after edge L - 2, and u is 0 at L.
+
+A record whose completing beat comes first therefore passes a waiting command. To keep a
+stream of records from holding it back, the command has launch priority while every
+credit of its slice that the spine lacks is held by a record whose completing beat was
+accepted in the last [[D]] edges, because those credits come back without delay. The
+records' completing beats then wait until the command is launched. While its slice keeps
+a credit for a response that waits in it, or keeps back its fourth credit for want of an
+event entry, the command has no priority and records go on.
 
 Completing beats are therefore at least 4 cycles apart, and the engine takes at most 250
 items per 1,000 cycles. A stream of 3-beat frames (MPLS with one label over IPv4) reaches
@@ -1530,27 +1589,29 @@ First accepted transfers
 Edges are counted from edge 0, the first edge that samples ``rst_n`` high after the
 reset. No port accepts a transfer while the logic behind it is in reset.
 
-================================== ===================== =========================
-Event                              At the top port       At a slice port
-================================== ===================== =========================
-first edge the logic runs          2                     2
-first ``rx_`` transfer             3                     (none)
-first completing beat on ``rx_``   265                   (none)
-first tick counted                 sampled at 3          sampled at 2
-slices' ``rst_n`` sampled high     3                     0
-memory clear writes                (not visible)         2 to 257
-``crd_return`` sampled high        (not visible)         259, 260, 261, 262
-first item at the slice pins       (not visible)         260 (R1), 268 in the engine
-================================== ===================== =========================
+====================================== ===================== ===========================
+Event                                  At the top port       At a slice port
+====================================== ===================== ===========================
+first edge the logic runs              2                     2
+first ``rx_`` transfer                 3                     (none)
+first completing beat, record          265                   (none)
+first completing beat, configuration   [[CFG_FIRST]]         (none)
+first tick counted                     sampled at 3          sampled at 2
+slices' ``rst_n`` sampled high         3                     0
+memory clear writes                    (not visible)         2 to 257
+``crd_return`` sampled high            (not visible)         259, 260, 261, 262
+first item at the slice pins           (not visible)         260 (R1), 268 in the engine
+====================================== ===================== ===========================
 
 At the top level the slices' clear runs on edges 5 to 260, and their first credits are
-counted by the spine at edge 263. The spine accepts no completing beat before then (see
-`Latency`_), so a frame that starts in the first accepted cycle (edge 3) has its
-completing beat accepted at edge 265 at the earliest and is then handled like any other.
-Its item reaches the slice pins at top edge 271, which is edge 268 of the slices' count.
-A configuration frame waits for all four credits of every slice, which the spine has
-counted at edge 266, so its completing beat transfers at edge 268 at the earliest. The
-next configuration frame follows at least 7 edges later, because u must be 0.
+counted by the spine at edge 263. The spine accepts no completing beat of a record frame
+before then (see `Latency`_), so a record frame that starts in the first accepted cycle
+(edge 3) has its completing beat accepted at edge 265 at the earliest and is then handled
+like any other. Its item reaches the slice pins at top edge 271, which is edge 268 of the
+slices' count. A configuration frame needs no credit, so its completing beat can transfer
+at edge [[CFG_FIRST]]. A slice command then waits in the top for all four credits of its
+slice, which the spine has counted at edge 266, and is launched at edge [[LAUNCH_FIRST]] at
+the earliest.
 A slice driven alone can take its first record at 260, on the first credit, and its
 first configuration item at 263, once it has returned all four.
 With rst_n first sampled low at edge a (a negative count), ``rx_tready``, ``tx_tvalid``
