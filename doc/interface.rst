@@ -1487,7 +1487,7 @@ Rule                                                         Record frames    Co
 no completing beat and no launch at edges b - 3 to b - 1     yes              yes
 credits held for each slice after edge b - 2                 at least 1 + u   no
 no configuration command waits in the top after edge b - 2   no               yes
-no slice command has launch priority after edge b - [[PRIO]]  yes              no
+no slice command has launch priority after edge b - [[PRIO]] yes              no
 ============================================================ ================ =================
 
 A beat that may complete an item but does not (beat 2 of an MPLS frame whose packet ends
