@@ -80,18 +80,22 @@ Top units
 
 The receive path from the top port to the slice pins is six register stages. T1 captures the beat at the
 west pins, T2 and T3 shift the record out of a two-beat window, T4 hashes, T5 is the transport stage into
-the bank, and T6 is the bank itself. No item waits on this path or in a slice. ``rx_parse`` holds
-``rx_tready`` low on a beat that may complete a record or configuration item until the item can reach its
-state write-back in 6 + 7 cycles, whatever slice it hashes to. Completing beats stay at least 4 cycles
-apart, the bank must hold a credit for the item at each slice (all four, for a configuration frame),
-and no punt or top command may be waiting. ``cfg_parse`` passes a slice command on without waiting for
-the output of local frames, so a configuration item is not held either. A credit stands for an event
-entry that the slice has reserved,
-and ``rec_bank`` passes three registered flags (all slices with at least one credit, with at least two,
-with all four) to ``rx_parse`` for the rule. The interface specification states the rule in its Latency
-section. It replaced queueing in the slice, because on the frozen RTL the latency probe measured 15
-cycles from the slice pins to write-back with the record buffer filled, and a record whose session had an
-expiry in flight could wait 5 cycles more, against the 7 cycles that the requirements allow.
+the bank, and T6 is the bank itself. No record waits on this path or in a slice. ``rx_parse`` holds
+``rx_tready`` low only on a beat that may complete a record or configuration frame. A record's completing
+beat waits until the record can reach its state write-back in 6 + 7 cycles, whatever slice it hashes to.
+Completing beats stay at least 4 cycles apart, the bank must hold a credit for the record at each slice,
+and no slice command may be waiting with launch priority. A configuration frame's completing beat needs
+the same spacing and no configuration command waiting in the top, and no credit. ``cfg_parse`` takes a top
+command into its command register at once and makes its write on that edge, and builds the response when
+the local-frame output is free. A slice command waits in the top until the bank holds all 4 credits of its
+own slice, and records pass it. It gains launch priority, which holds the records back, while every credit
+that its slice lacks belongs to a record sent in the last [[D]] cycles, because those credits return on
+their own. A punt never waits. One that the local-frame output cannot take when it leaves the record queue
+is dropped and counted in ``punt_drops``. ``rec_bank`` passes registered credit flags to ``rx_parse`` and
+``cfg_parse`` for these rules, which the interface specification states in its Latency section. The rule
+replaced queueing in the slice, because on the frozen RTL the latency probe measured 15 cycles from the
+slice pins to write-back with the record buffer filled, and a record whose session had an expiry in flight
+could wait 5 cycles more, against the 7 cycles that the requirements allow.
 
 Event queue
 ~~~~~~~~~~~
@@ -100,15 +104,16 @@ The top's event queue in ``evt_queue`` holds 32 events of 16 bits. Its size is n
 the slices' events. While ``evt_ready`` is high, the stage of column 0 delivers at most one event per
 cycle and the queue passes one per cycle to ``evt_``, so it holds at most one event, and 2 entries would
 keep the rate. While ``evt_ready`` is low, the queue fills to its depth whatever the slices do, because a
-slice frees an entry of its 8-entry FIFO as each event moves into the top and can then return a credit.
+slice frees an entry of its 8-entry FIFO as each event moves into the top and can then reserve it.
 The slices' own bound (4 credits, 2 items in flight and the expiries that find a free entry) limits only
 what waits in each slice.
 
-The depth is therefore the number of state changes that the engine absorbs with ``evt_ready`` low
-before the slices' FIFOs fill and ``rx_tready`` falls, and the engine bench's ``order`` test depends on
-it. That test fills the queue with 32 events of slices 2 to 7 and then gives every slice 8 more, which
-wait in the slices. Runs of it with 16, 24, 28, 29 and 30 entries ended with events out of order or a
-receive stream that never drained, and with 31 it passed. The queue keeps its 32 entries.
+The depth is therefore the number of state changes that the engine absorbs with ``evt_ready`` low before
+the slices' FIFOs fill and records that would change a state are ignored, and the engine bench's
+``order`` test depends on it. That test fills the queue with 32 events of slices 2 to 7 and then gives
+every slice 8 more, which wait in the slices. Runs of it with 16, 24, 28, 29 and 30 entries ended with
+events out of order or a receive stream that never drained, and with 31 it passed. The queue keeps its 32
+entries.
 
 Slice units
 -----------
@@ -130,13 +135,13 @@ Slice units
    * - ``sl_wheel``
      - 64-slot timer wheel of 256-bit due masks, slot scan and re-arm
    * - ``sl_expiry``
-     - Transmit or detect decision for each woken session
+     - Transmit or detect decision for each woken session, and the clear of ``remote_disc`` in Down
    * - ``sl_tx_build``
      - Template fill, appended UDP header and control packet, lengths and checksums, 8-beat output FIFO
    * - ``sl_cfg``
      - Configuration access to every memory and counter, the profile table, the memory clear after reset
    * - ``sl_evt``
-     - 8-entry event FIFO with reservations
+     - 8-entry event FIFO, with the reservations that credits and expiries carry
 
 The receive pipeline in the slice counts edges from R1, the edge that captures the record at the slice
 pins. R2 reads both hash ways, R3 registers the hit and the session index, R4 reads the state word, R5
@@ -151,6 +156,15 @@ that reads while the buffer holds the expiry's word takes it at R5, with ``next_
 released without a write. The wheel loads no slot from an expiry's read until that expiry's re-arm has
 reached its re-arm queue, so W stays at the woken slot while the expiry is in flight and its re-arm cannot
 miss its slot. One receive and one expiry complete every 4 cycles.
+
+``sl_evt`` reserves an event entry for each credit that the slice returns while an entry is free, and
+otherwise the credit goes back without one, except the credit that would give the spine all four, which
+waits for an entry. The slice counts the reservations that its credits at the spine carry and gives one
+to each item at R1 while the count is above 0. While entries are free it tops the count up, one a cycle,
+after the returns and ahead of the expiries. A record without a reservation that would change the
+session's state is ignored at R7 and counted in ``rx_ignored``, so receives still refresh deadlines while
+``evt_`` is held. A configuration item always holds a reservation, because the spine launches it only
+with all four credits, and an assertion checks this.
 
 Record buffer
 ~~~~~~~~~~~~~
