@@ -388,9 +388,11 @@ Events to protection switching
 ------------------------------
 
 The engine reports every change of a session's state on ``evt_data`` as {slice, session, new state, cause}
-and never drops one, because a receive is issued only while an event entry is free for it. The cause
-tells protection switching whether the session's path has failed. The full rules are in the interface
-specification, sections Events and Receive update.
+and never drops one. While a slice has no event entry free, a received packet that would change a session's
+state is ignored and counted in the slice register ``rx_ignored``, and a due detect waits one wheel slot.
+Other packets are still applied, so the sessions keep their detect deadlines while you hold ``evt_ready``
+low. The cause tells protection switching whether the session's path has failed. The full rules are in the
+interface specification, sections Events and Receive update.
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +419,21 @@ specification, sections Events and Receive update.
 
 Causes 5 to 7 are never sent. Cause 4 came with release 1.4. An engine built from the base layout of the tag
 ``release-1.4-base`` sends cause 3 for a received AdminDown too, so you must not rely on cause 4 with it.
+
+Holding the outputs
+-------------------
+
+You may hold ``tx_tready`` or ``evt_ready`` low for any time. The engine keeps taking received packets
+meanwhile and refreshes the sessions' detect deadlines from them, so no session is detected Down because the
+engine's own outputs are held. Transmits, responses and events wait, and due transmits are postponed one
+wheel slot at a time. While ``tx_`` is held, up to [[N_LOCAL]] local frames wait in the engine, and further
+punts are dropped and counted in ``punt_drops``, so the control plane learns of new remotes once ``tx_`` runs
+again and their next packets arrive. A command to a slice whose previous response is still waiting in it
+waits in the engine, and so does a top command that finds the local frames full. Only the completing beat of
+the next configuration frame waits behind such a command, and record frames go on. A top command takes effect
+at once, and a top register read returns the value at the time its response is built. The responses of one
+slice keep the order of its commands, and you should match responses by their tag. The full rules are in the
+interface specification, sections Backpressure and Latency.
 
 Resets
 ------
@@ -449,7 +466,7 @@ Edges below count from edge 0, the first edge that samples ``rst_n`` high.
      - 265
      - none
    * - First completing beat of a configuration frame
-     - 268
+     - [[CFG_FIRST]], its slice command launched at [[LAUNCH_FIRST]] at the earliest
      - none
    * - First item accepted at the slice pins
      - not visible
