@@ -1496,22 +1496,6 @@ counts neither for the first rule nor for u. Other beats are never held, except 
 After a reset the spine holds no credit until the slices return theirs, so the first
 completing beat of a record frame transfers at edge 265 at the earliest (see `Reset`_).
 
-A slice command is launched with its completing beat, at T1, when the spine holds all 4
-credits of its slice after edge T1 - 2 and u is 0. Otherwise it waits in the top and is
-launched at the first later edge L at which these hold:
-
-* no completing beat is accepted at L, and none was accepted and no other command was
-  launched at edges L - 3 to L - 1,
-* the spine holds all 4 credits of the command's slice after edge L - 2, and u is 0 at L.
-
-A record whose completing beat comes first therefore passes a waiting command. To keep a
-stream of records from holding it back, the command has launch priority while every
-credit of its slice that the spine lacks is held by a record whose completing beat was
-accepted in the last [[D]] edges, because those credits come back without delay. The
-records' completing beats then wait until the command is launched. While its slice keeps
-a credit for a response that waits in it, or keeps back its fourth credit for want of an
-event entry, the command has no priority and records go on.
-
 Completing beats are therefore at least 4 cycles apart, and the engine takes at most 250
 items per 1,000 cycles. A stream of 3-beat frames (MPLS with one label over IPv4) reaches
 that rate, because beats 0 and 1 of each frame follow the completing beat of the frame
@@ -1527,6 +1511,22 @@ Frames whose completing beat cannot be known before beat 2 reach only 200 receiv
 1,000 cycles. These are the 4-beat MPLS frames whose packet ends in beat 3, which
 include SR-MPLS stacks of 3 to 7 labels over IPv6 and of 8 labels over IPv4. This is a
 known limit of the engine. The workload's frames reach 250.
+
+A slice command is launched with its completing beat, at T1, when the spine holds all 4
+credits of its slice after edge T1 - 2 and u is 0. Otherwise it waits in the top and is
+launched at the first later edge L at which these hold:
+
+* no completing beat is accepted at L, and none was accepted and no other command was
+  launched at edges L - 3 to L - 1,
+* the spine holds all 4 credits of the command's slice after edge L - 2, and u is 0 at L.
+
+A record whose completing beat comes first therefore passes a waiting command. To keep a
+stream of records from holding it back, the command has launch priority while every
+credit of its slice that the spine lacks is held by a record whose completing beat was
+accepted in the last [[D]] edges, because those credits come back without delay. The
+records' completing beats then wait until the command is launched. While its slice keeps
+a credit for a response that waits in it, or keeps back its fourth credit for want of an
+event entry, the command has no priority and records go on.
 
 A latency test measures these edges at the following points, for slice n:
 
