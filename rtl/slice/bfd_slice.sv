@@ -65,6 +65,7 @@ module bfd_slice
   logic [1:0]   head_op;
   logic [7:0]   head_session;
   logic [191:0] head_data;
+  logic         head_reserved;
   logic         head_take;
   logic         lookup_hit;
   logic         lookup_miss;
@@ -205,6 +206,7 @@ module bfd_slice
     .head_op         (head_op),
     .head_session    (head_session),
     .head_data       (head_data),
+    .head_reserved   (head_reserved),
     .head_take       (head_take),
     .item_r1         (item_r1),
     .item_r2         (item_r2),
@@ -225,6 +227,7 @@ module bfd_slice
     .head_op          (head_op),
     .head_session     (head_session),
     .head_data        (head_data),
+    .head_reserved    (head_reserved),
     .head_take        (head_take),
     .item_r1          (item_r1),
     .item_r2          (item_r2),

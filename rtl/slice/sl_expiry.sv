@@ -163,6 +163,9 @@ module sl_expiry
   logic        detect_due;
   logic        detect_go;
   logic        detect_blocked;
+  logic        remote_known;
+  logic        remote_clear;
+  logic        tx_allowed;
   logic        tx_due;
   logic        tx_go;
   logic        tx_blocked;
@@ -175,10 +178,12 @@ module sl_expiry
   assign detect_due     = (word_state == STATE_INIT || word_state == STATE_UP) && deadline_come;
   assign detect_go      = detect_due && e2_reserved;
   assign detect_blocked = detect_due && !e2_reserved;
+  assign remote_known   = e2_word[W_REMOTE_LO +: 32] != 32'd0;
+  assign remote_clear   = word_state == STATE_DOWN && remote_known && deadline_come;
   assign tx_due         = !detect_blocked && (detect_go || next_tx_come);
-  assign tx_go          = tx_due && word_min_rx != 23'd0 && txq_ready;
-  assign tx_blocked     = tx_due && word_min_rx != 23'd0 && !txq_ready;
-  assign no_send        = tx_due && word_min_rx == 23'd0;
+  assign tx_go          = tx_due && tx_allowed && txq_ready;
+  assign tx_blocked     = tx_due && tx_allowed && !txq_ready;
+  assign no_send        = tx_due && !tx_allowed;
   assign room_rearm     = detect_blocked || tx_blocked;
 
   // apply the detect to the early fields
@@ -191,7 +196,11 @@ module sl_expiry
   assign new_state  = detect_go ? STATE_DOWN : word_state;
   assign new_poll   = word_poll && !detect_go;
   assign sent_final = word_final && !detect_go;
-  assign new_remote = detect_go ? 32'd0 : e2_word[W_REMOTE_LO +: 32];
+  assign new_remote = detect_go || remote_clear ? 32'd0 : e2_word[W_REMOTE_LO +: 32];
+
+  // send a Final whatever the remote's min RX
+  // Only periodic frames stop while remote_min_rx is 0.
+  assign tx_allowed = word_min_rx != 23'd0 || sent_final;
 
   always_comb begin
     early_word                     = e2_word;
@@ -370,7 +379,8 @@ module sl_expiry
       buffer_tx_go           <= tx_go;
       buffer_no_send         <= no_send;
       buffer_room            <= room_rearm;
-      buffer_deadline_used   <= new_state == STATE_INIT || new_state == STATE_UP;
+      buffer_deadline_used   <= new_state == STATE_INIT || new_state == STATE_UP
+                             || (word_state == STATE_DOWN && remote_known && !deadline_come);
       buffer_mult_one        <= profile_mult[word_profile] == 8'd1;
       buffer_interval        <= interval;
       buffer_base_sign       <= decide_sign;
@@ -379,23 +389,31 @@ module sl_expiry
 
   // take the jitter off the interval
   // Both jitter forms are subtracted as inverted operands of one four-operand sum, so no
-  // carry chain runs before the final one. The constant 2 completes both negations.
+  // carry chain runs before the final one. The constant completes both negations, and at
+  // multiplier 1 it is one less when the interval is not a multiple of 8, which rounds the
+  // eighth up.
   logic [23:0] eighth;
+  logic [23:0] sixteenth;
   logic [23:0] quarter;
   logic [23:0] lfsr_mask;
   logic [23:0] operand_c;
   logic [23:0] operand_d;
+  logic        eighth_rounded;
+  logic [1:0]  negate_carry;
   logic [23:0] next_tx;
 
-  assign eighth    = buffer_interval >> 3;
-  assign quarter   = buffer_interval >> 2;
-  assign lfsr_mask = {1'b0, buffer_lfsr};
-  assign operand_c = buffer_mult_one ? ~eighth : ~(quarter & lfsr_mask);
-  assign operand_d = buffer_mult_one ? ~(eighth & lfsr_mask) : 24'hFFFFFF;
+  assign eighth         = buffer_interval >> 3;
+  assign sixteenth      = buffer_interval >> 4;
+  assign quarter        = buffer_interval >> 2;
+  assign lfsr_mask      = {1'b0, buffer_lfsr};
+  assign operand_c      = buffer_mult_one ? ~eighth : ~(quarter & lfsr_mask);
+  assign operand_d      = buffer_mult_one ? ~(sixteenth & lfsr_mask) : 24'hFFFFFF;
+  assign eighth_rounded = buffer_mult_one && buffer_interval[2:0] != 3'd0;
+  assign negate_carry   = {!eighth_rounded, eighth_rounded};
 
   always_comb begin
     if (buffer_tx_go) begin
-      next_tx = buffer_now + buffer_interval + operand_c + operand_d + 24'd2;
+      next_tx = buffer_now + buffer_interval + operand_c + operand_d + {22'd0, negate_carry};
     end else if (buffer_no_send) begin
       next_tx = buffer_now + buffer_interval;
     end else begin

@@ -24,6 +24,7 @@ module sl_rx_in
   output logic [1:0]   head_op,
   output logic [7:0]   head_session,
   output logic [191:0] head_data,
+  output logic         head_reserved,
   input  logic         head_take,
 
   output logic         item_r1,
@@ -124,6 +125,7 @@ module sl_rx_in
   );
 
   logic result_drop;
+  logic result_reserved;
 
   assign result_drop = result_valid && !result_keep;
   assign item_r1     = pin_valid;
@@ -182,29 +184,64 @@ module sl_rx_in
     if (!rst_n) begin
       evt_cancel_drop <= 1'b0;
     end else begin
-      evt_cancel_drop <= result_drop || overflow;
+      evt_cancel_drop <= (result_drop || overflow) && result_reserved;
     end
   end
 
   // return credits one per cycle
   // A record's credit is freed at R1 and a configuration item's when its response has been
-  // taken. Each credit goes back only with an event entry reserved for it, so it waits here
-  // while the event FIFO is full. Four credits wait from reset until the clear has finished.
+  // taken. A credit goes back with an event entry reserved for it when one is free, and without
+  // one otherwise, except the credit that would give the spine all 4: that one waits here for
+  // an entry, so a configuration item always finds a reservation. Four credits wait from reset
+  // until the clear has finished.
   logic       free_item;
   logic [2:0] held;
   logic [2:0] held_total;
+  logic       credit_free;
+  logic       credit_last;
+  logic       credit_return;
+  logic       credit_topup;
+  logic       item_reserved;
+  logic [2:0] spine_credits;
+  logic [2:0] spine_reserved;
 
   assign free_item      = pin_valid && pin_op != OP_CFG_WRITE && pin_op != OP_CFG_READ;
   assign held_total     = held + {2'd0, free_item} + {2'd0, free_cfg} + {2'd0, overflow_config};
-  assign credit_reserve = clear_done && held_total != 3'd0 && evt_free;
+  assign credit_free    = clear_done && held_total != 3'd0;
+  assign credit_last    = spine_credits == 3'(RECORD_CREDITS - 1) && !pin_valid;
+  assign credit_return  = credit_free && (evt_free || !credit_last);
+
+  // reserve for a credit at the spine that went back without an entry
+  // The top-up waits for an edge without an arrival, so the count of reservations never
+  // passes the count of credits.
+  assign credit_topup   = !credit_free && !pin_valid && spine_reserved != spine_credits;
+  assign credit_reserve = evt_free && (credit_free || credit_topup);
+
+  // take a reservation with each item at R1
+  assign item_reserved  = pin_valid && spine_reserved != 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held       <= 3'(RECORD_CREDITS);
-      crd_return <= 1'b0;
+      held           <= 3'(RECORD_CREDITS);
+      crd_return     <= 1'b0;
+      spine_credits  <= 3'd0;
+      spine_reserved <= 3'd0;
     end else begin
-      held       <= held_total - {2'd0, credit_reserve};
-      crd_return <= credit_reserve;
+      held           <= held_total - {2'd0, credit_return};
+      crd_return     <= credit_return;
+      spine_credits  <= spine_credits + {2'd0, credit_return} - {2'd0, pin_valid};
+      spine_reserved <= spine_reserved + {2'd0, credit_reserve} - {2'd0, item_reserved};
+    end
+  end
+
+  // carry the reservation to the buffer head
+  always_ff @(posedge clk) begin
+    result_reserved <= item_reserved;
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid && !head_valid) begin
+      head_reserved <= result_reserved;
     end
   end
 
@@ -246,6 +283,14 @@ module sl_rx_in
         else $error("configuration item sent while another one is outstanding");
       assert (held_total <= 3'(RECORD_CREDITS))
         else $error("more credits held than the sender has");
+      assert (spine_reserved <= spine_credits)
+        else $error("more reservations at the sender than credits");
+      assert (spine_credits != 3'(RECORD_CREDITS) || spine_reserved != 3'd0)
+        else $error("sender holds every credit without a reservation");
+      assert ({1'b0, spine_credits} + {1'b0, held_total} <= 4'(RECORD_CREDITS) + {3'd0, pin_valid})
+        else $error("more credits at the sender than it was given");
+      assert (!(item_config && !item_reserved))
+        else $error("configuration item arrived without an event reservation");
     end
   end
 

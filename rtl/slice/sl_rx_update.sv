@@ -179,6 +179,7 @@ module sl_rx_update
   logic       rx_to_down;
   logic       rx_applies;
   logic       rx_poll;
+  logic       rx_kept;
 
   always_comb begin
     rx_state = word_state;
@@ -214,6 +215,9 @@ module sl_rx_update
   assign rx_changed = rx_state != word_state;
   assign rx_to_down = rx_changed && rx_state == STATE_DOWN;
   assign rx_poll    = word_poll && !record_final;
+
+  // leave the word alone for a state change that has no event entry
+  assign rx_kept    = rx_applies && (r5_reserved || !rx_changed);
 
   // select the agreed interval
   logic [23:0] r5_remote_tx;
@@ -262,7 +266,8 @@ module sl_rx_update
     config_word = r5_word;
     case (config_mode)
       2'd0: begin
-        config_word = config_data;
+        config_word                     = config_data;
+        config_word[W_NEXT_TX_LO +: 24] = now_next;
       end
       2'd1: begin
         if (config_profile != word_profile) begin
@@ -415,12 +420,12 @@ module sl_rx_update
     r6_offset_tx      <= offset_tx;
     r6_slot_tx        <= slot_tx;
     r6_armed          <= armed_next;
-    r6_deadline_used  <= rx_state == STATE_INIT || rx_state == STATE_UP;
+    r6_deadline_used  <= rx_state != STATE_DOWN || r5_data[REC_MY_DISC_HI:REC_MY_DISC_LO] != 32'd0;
     r6_base_sign      <= r5_base_sign;
     if (r5_kind == KIND_RECORD) begin
-      r6_write       <= rx_applies;
-      r6_ignored     <= !rx_applies;
-      r6_event       <= rx_applies && rx_changed;
+      r6_write       <= rx_kept;
+      r6_ignored     <= !rx_kept;
+      r6_event       <= rx_kept && rx_changed;
       r6_event_state <= rx_state;
       if (!rx_to_down) begin
         r6_event_cause <= CAUSE_RECEIVE;
@@ -430,7 +435,7 @@ module sl_rx_update
         r6_event_cause <= CAUSE_REMOTE;
       end
       r6_arm_config  <= 1'b0;
-      r6_word        <= rx_applies ? record_word : r5_word;
+      r6_word        <= rx_kept ? record_word : r5_word;
     end else begin
       r6_write       <= r5_kind == KIND_STATE && config_write && config_index_ok && config_mode != 2'd3;
       r6_ignored     <= 1'b0;
@@ -561,6 +566,8 @@ module sl_rx_update
         else $error("event raised without a reservation");
       assert (!(r6_valid && r6_record && r6_write) || r6_word[W_ENABLE])
         else $error("record applied to a disabled session");
+      assert (!(r6_valid && !r6_record) || r6_reserved)
+        else $error("configuration item without an event reservation");
     end
   end
 

@@ -13,6 +13,7 @@ module sl_state_port
   input  logic [1:0]   head_op,
   input  logic [7:0]   head_session,
   input  logic [191:0] head_data,
+  input  logic         head_reserved,
   output logic         head_take,
 
   input  logic         item_r1,
@@ -89,8 +90,8 @@ module sl_state_port
   assign head_state_access = head_kind != KIND_OTHER;
 
   // space the issues 4 edges apart
-  // An item issues at R1 + 3 without waiting. The sender keeps the items 4 edges apart and
-  // brings an event entry with each one, so the remaining terms only guard a broken sender.
+  // An item issues at R1 + 3 without waiting. The sender keeps the items 4 edges apart, so the
+  // remaining terms only guard a broken sender.
   logic [1:0] issue_age;
   logic       issue;
 
@@ -201,7 +202,7 @@ module sl_state_port
       r4_late     <= buffer_take && take_load;
       r4_sign     <= take_load ? decide_sign : buffer_base_sign;
       r4_kind     <= head_kind;
-      r4_reserved <= 1'b1;
+      r4_reserved <= head_reserved;
     end
   end
 
