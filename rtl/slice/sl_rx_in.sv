@@ -208,7 +208,7 @@ module sl_rx_in
   assign free_item      = pin_valid && pin_op != OP_CFG_WRITE && pin_op != OP_CFG_READ;
   assign held_total     = held + {2'd0, free_item} + {2'd0, free_cfg} + {2'd0, overflow_config};
   assign credit_free    = clear_done && held_total != 3'd0;
-  assign credit_last    = spine_credits == 3'(RECORD_CREDITS - 1) && !pin_valid;
+  assign credit_last    = pin_valid ? spine_credits == 3'(RECORD_CREDITS) : spine_credits == 3'(RECORD_CREDITS - 1);
   assign credit_return  = credit_free && (evt_free || !credit_last);
 
   // reserve for a credit at the spine that went back without an entry
