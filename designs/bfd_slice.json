@@ -56,7 +56,12 @@
       "+test=wheel",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=create_uptime",
+      "+test=remote_clear",
+      "+test=poll_zero",
+      "+test=jitter_one",
+      "+test=event_stall"
     ]
   },
   "spec": "doc/interface.rst",
