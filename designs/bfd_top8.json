@@ -60,21 +60,16 @@
     "plusargs": [
       "+test=encaps",
       "+test=malformed",
-      "+test=config",
+      "+test=config +rx_ready",
       "+test=punt",
       "+test=bringup +admin",
-      "+test=backpressure",
+      "+test=backpressure +stall",
       "+test=latency",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
       "+test=workload",
       "+test=order",
-      "+test=backlog",
-      "+test=rx_ready_config",
-      "+test=rx_ready_top",
-      "+test=stall_punt",
-      "+test=stall_config",
-      "+test=stall_event"
+      "+test=backlog"
     ],
     "defines": {
       "NUM_SLICES": "8"
