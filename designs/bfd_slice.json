@@ -46,22 +46,17 @@
     "inc": [],
     "plusargs": [
       "+test=basic +admin",
-      "+test=hazard",
+      "+test=hazard +remote_clear",
       "+test=fields",
       "+test=memories",
-      "+test=buffer",
-      "+test=poll",
-      "+test=hash",
-      "+test=flood",
+      "+test=buffer +event_stall",
+      "+test=poll +poll_zero",
+      "+test=hash +create_uptime",
+      "+test=flood +jitter_one",
       "+test=wheel",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=backpressure",
-      "+test=create_uptime",
-      "+test=remote_clear",
-      "+test=poll_zero",
-      "+test=jitter_one",
-      "+test=event_stall"
+      "+test=backpressure"
     ]
   },
   "spec": "doc/interface.rst",
