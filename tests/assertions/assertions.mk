@@ -293,7 +293,7 @@ assert-close-leak:
 	$(call assert_variant,$(ASSERT_BUILD)/close_leak,rtl/top/rx_parse.sv,\
 		/assign gate = /s@!spacing_block && queue_free@!completes_now \&\& !completed_q[0]@)
 	$(call assert_change,$(ASSERT_BUILD)/close_leak,rtl/slice/sl_rx_in.sv,\
-		s@evt_cancel_drop <= result_drop || overflow;@evt_cancel_drop <= result_drop;@)
+		s@evt_cancel_drop <= (result_drop || overflow) && result_reserved;@evt_cancel_drop <= result_drop \&\& result_reserved;@)
 	$(call assert_fires,$(ASSERT_BUILD)/close_leak/close_leak.log,CLOSE FAIL credits not back at 4,\
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(SIM_TOP) engine_close_items \
 		$(addprefix $(ASSERT_BUILD)/close_leak/,$(TESTS_TOP_RTL)) tests/latency/latency_tb.sv tests/cases/engine_close_items.sv)
