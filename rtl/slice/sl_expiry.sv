@@ -212,6 +212,14 @@ module sl_expiry
       early_word[W_DIAG_LO +: 5]      = DIAG_DETECT_EXPIRY;
       early_word[W_NEXT_TX_LO +: 24]  = now;
     end
+    // Bring a postponed time up to now, so that it cannot fall 2^23 ticks behind
+    // during a long stall and then read as ahead.
+    if (detect_blocked) begin
+      early_word[W_DEADLINE_LO +: 24] = now;
+    end
+    if (room_rearm && next_tx_come) begin
+      early_word[W_NEXT_TX_LO +: 24] = now;
+    end
   end
 
   // select the transmit interval
