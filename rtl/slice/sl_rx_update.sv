@@ -265,9 +265,11 @@ module sl_rx_update
   always_comb begin
     config_word = r5_word;
     case (config_mode)
+      // The control plane cannot read now, so a write gives both times as offsets from it
       2'd0: begin
-        config_word                     = config_data;
-        config_word[W_NEXT_TX_LO +: 24] = now_next;
+        config_word                      = config_data;
+        config_word[W_NEXT_TX_LO +: 24]  = now_next + config_data[W_NEXT_TX_LO +: 24];
+        config_word[W_DEADLINE_LO +: 24] = now_next + config_data[W_DEADLINE_LO +: 24];
       end
       2'd1: begin
         if (config_profile != word_profile) begin
@@ -283,7 +285,8 @@ module sl_rx_update
         end
       end
       2'd2: begin
-        config_word[W_REMOTE_LO +: 32] = config_data[W_REMOTE_LO +: 32];
+        config_word[W_REMOTE_LO +: 32]   = config_data[W_REMOTE_LO +: 32];
+        config_word[W_DEADLINE_LO +: 24] = now_next + config_data[W_DEADLINE_LO +: 24];
       end
       default: begin
       end
