@@ -62,6 +62,7 @@ check tx-burst-fails make tx-burst-fails
 check assert-bound make assert-bound
 check assert-fails make assert-fails
 check assert-close make assert-close
+check long-stall make long-stall
 
 # the slice flow through placement, equivalence, early sign-off
 check slice-equiv make slice-equiv
