@@ -19,6 +19,7 @@ module sl_rx_in (
   output logic [1:0]   head_op,
   output logic [7:0]   head_session,
   output logic [191:0] head_data,
+  output logic         head_reserved,
   input  logic         head_take,
 
   output logic         item_r1,
@@ -68,6 +69,7 @@ module sl_rx_in (
     .head_op         (head_op),
     .head_session    (head_session),
     .head_data       (head_data),
+    .head_reserved   (head_reserved),
     .head_take       (head_take),
     .item_r1         (item_r1),
     .item_r2         (item_r2),
