@@ -55,6 +55,7 @@ module latency_tb;
     bit        write_due;
     bit [31:0] write_key;
     bit        lost;
+    bit        ignored;
     int        t1;
     int        launch;
     int        r1;
@@ -306,14 +307,15 @@ module latency_tb;
   function automatic int new_item(int slice, bit record, bit [31:0] key, int session);
     item_t item;
     item = '{phase: phase, slice: slice, record: record, key: key, session: session, write_due: record,
-             write_key: key, lost: 1'b0, t1: -1, launch: -1, r1: -1, r7: -1};
+             write_key: key, lost: 1'b0, ignored: 1'b0, t1: -1, launch: -1, r1: -1, r7: -1};
     items.push_back(item);
     if (slice >= 0) arrival_open[arrival_key(slice, record, key)] = items.size() - 1;
     return items.size() - 1;
   endfunction
 
   // Configuration responses by tag
-  bit [7:0] response_status[int];
+  bit [7:0]   response_status[int];
+  bit [127:0] response_data[int];
 
   // Queue one command and return its item. A STATE write with a nonzero
   // remote_disc is also expected to write at R7.
@@ -356,6 +358,17 @@ module latency_tb;
     item = queue_command(slice, op, table_id, index, aux, data);
     wait_accepted();
     wait_response(item, $sformatf("%s for slice %0d", name, slice), timeout);
+  endtask
+
+  // Read one register of a slice, or -1 without an answer
+  task automatic read_register(input int slice, input int index, output int value);
+    int item;
+    int tag;
+    item = queue_command(slice, 8'd2, 8'd8, 16'(index), 32'd0, 128'd0);
+    tag = int'(items[item].key[15:0]);
+    wait_accepted();
+    wait_response(item, $sformatf("REGISTER read %0d of slice %0d", index, slice));
+    value = (response_status.exists(tag) && response_status[tag] <= 8'd1) ? int'(response_data[tag][31:0]) : -1;
   endtask
 
   // State word of a full STATE write
@@ -427,7 +440,7 @@ module latency_tb;
   endfunction
 
   function automatic bit item_done(int index);
-    if (items[index].lost) return 1'b1;
+    if (items[index].lost || items[index].ignored) return 1'b1;
     if (items[index].slice >= 0 && items[index].r1 < 0) return 1'b0;
     return !items[index].write_due || items[index].r7 >= 0;
   endfunction
@@ -538,7 +551,10 @@ module latency_tb;
       tx_beats.push_back(tx_tdata);
       if (tx_tlast === 1'b1) begin
         if (tx_beats.size() == 2 && tx_beats[0][8*12 +: 16] === 16'hB588 && tx_beats[0][8*15 +: 8] === 8'd1) begin
-          response_status[int'({tx_beats[1][7:0], tx_beats[1][15:8]})] = tx_beats[1][8*3 +: 8];
+          int tag;
+          tag = int'({tx_beats[1][7:0], tx_beats[1][15:8]});
+          response_status[tag] = tx_beats[1][8*3 +: 8];
+          for (int i = 0; i < 16; i++) response_data[tag][127 - 8*i -: 8] = tx_beats[1][8*(12 + i) +: 8];
         end else begin
           tx_frames++;
         end
@@ -644,11 +660,15 @@ module latency_tb;
     idle(20);
   endtask
 
+  // Longest wait of a completing beat in the flood across slices
+  int across_wait_max = -1;
+
   task automatic run_floods();
     phase = FLOOD;
     flood("to one session", 40, FLOOD_SLICE, 1, 1);
     flood("to one slice", 40, FLOOD_SLICE, 1, 4);
     flood("across slices", 60, 0, SLICES, 2);
+    across_wait_max = completing_wait_max;
   endtask
 
   // Configuration items between records, to the same slice, another slice and the top
@@ -812,14 +832,26 @@ module latency_tb;
     idle(200);
   endtask
 
-  // Hold evt_ready low until the event FIFOs are full
-  // Every record toggles its session between Down and Init, so each one
-  // raises an event.
+  // Hold evt_ready low through 240 records that change their sessions
+  // The records are sent as if each one moved its session between Down and
+  // Init. Once the event FIFOs are full, a record that would change its session
+  // finds no reservation, is ignored and leaves the session as it was, so a
+  // later record of that session may change nothing. The sessions are followed
+  // here in the order of the records to know which ones must raise an event.
+  localparam int REG_RX_IGNORED = 4;
+
   task automatic run_events();
     bit in_init[int];
+    bit [1:0] sent_state[int];
+    int ignored_before[SLICES];
+    int ignored_after[SLICES];
     int first;
     int events_before;
-    int held;
+    int applied;
+    int ignored;
+    int unchanged;
+    int changes;
+    int counted;
     int released;
     phase = EVENTS;
 
@@ -830,36 +862,103 @@ module latency_tb;
         command(slice, 8'd1, 8'd0, 16'(session), 32'd0,
                 state_word(DOWN, 32'd0, 24'(now_ticks), 24'(now_ticks + 1000), profile_of(slice)), "STATE write");
       end
+    for (int slice = 0; slice < SLICES; slice++) read_register(slice, REG_RX_IGNORED, ignored_before[slice]);
     idle(100);
 
     events_before = events_seen;
     first = items.size();
+    completing_wait_max = 0;
     evt_ready <= 1'b0;
     for (int i = 0; i < 240; i++) begin
       int slice;
       int session;
+      int index;
       slice = i % SLICES;
       session = (i / SLICES) % sessions_in(slice);
-      void'(queue_record(slice, session, in_init[16 * slice + session] ? ADMIN_DOWN : DOWN));
+      index = queue_record(slice, session, in_init[16 * slice + session] ? ADMIN_DOWN : DOWN);
+      sent_state[index] = in_init[16 * slice + session] ? ADMIN_DOWN : DOWN;
       in_init[16 * slice + session] = !in_init[16 * slice + session];
     end
 
-    // release once a completing beat has waited long enough
+    // take every record with evt_ready still low
     while (completing_wait < STALL_EDGES && frames_accepted < frames_queued) @(posedge clk);
-    if (frames_accepted == frames_queued) fail("evt_ready held low never stopped a completing beat");
+    if (frames_accepted < frames_queued)
+      fail($sformatf("evt_ready held low stopped a completing beat for %0d edges, %0d of 240 records taken",
+                     completing_wait, frames_accepted - (frames_queued - 240)));
+    else if (completing_wait_max > across_wait_max)
+      fail($sformatf("a completing beat waited %0d edges while evt_ready was low, %0d in the flood across slices",
+                     completing_wait_max, across_wait_max));
     idle(32);
-    held = 0;
-    for (int i = first; i < items.size(); i++) if (items[i].r7 >= 0) held++;
+
+    // a record not written back by now was ignored
+    applied = 0;
+    ignored = 0;
+    for (int i = first; i < items.size(); i++) begin
+      if (items[i].r1 < 0) continue;
+      if (items[i].r7 >= 0) begin
+        applied++;
+      end else begin
+        items[i].ignored = 1'b1;
+        ignored++;
+      end
+    end
     released = cycle;
     evt_ready <= 1'b1;
-    $display("latency: %0d events raised while evt_ready was low, released at edge %0d", held, released);
+    $display("latency: %0d records written back and %0d ignored while evt_ready was low, longest wait %0d, released at edge %0d",
+             applied, ignored, completing_wait_max, released);
+    if (ignored == 0) fail("no record was ignored while evt_ready was low, so the event FIFOs never filled");
 
     wait_accepted();
     wait_items(first);
     idle(100);
-    if (events_seen - events_before != items.size() - first)
-      fail($sformatf("%0d events on evt_ for %0d records that each change their session", events_seen - events_before,
-                     items.size() - first));
+
+    // follow each session through its records
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int session = 0; session < sessions_in(slice); session++) in_init[16 * slice + session] = 1'b0;
+    changes = 0;
+    unchanged = 0;
+    for (int i = first; i < items.size(); i++) begin
+      int key;
+      bit change;
+      key = 16 * items[i].slice + items[i].session;
+      change = in_init[key] ? sent_state[i] == ADMIN_DOWN : sent_state[i] == DOWN;
+      if (items[i].ignored) begin
+        if (!change)
+          fail($sformatf("record 0x%08x, slice %0d, ignored although it leaves its session unchanged",
+                         items[i].key, items[i].slice));
+      end else if (change) begin
+        changes++;
+        in_init[key] = !in_init[key];
+      end else begin
+        unchanged++;
+      end
+    end
+    $display("latency: %0d records changed their session, %0d were ignored and %0d changed nothing", changes,
+             ignored, unchanged);
+
+    // let the queued events drain, at most one per cycle
+    begin
+      int waited;
+      waited = 0;
+      while (events_seen - events_before < changes && waited < PROBE_TIMEOUT) begin
+        @(posedge clk);
+        waited++;
+      end
+      idle(20);
+    end
+    if (events_seen - events_before != changes)
+      fail($sformatf("%0d events on evt_ for %0d records that changed their session", events_seen - events_before,
+                     changes));
+
+    // every ignored record counted once in rx_ignored
+    counted = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      read_register(slice, REG_RX_IGNORED, ignored_after[slice]);
+      counted += ignored_after[slice] - ignored_before[slice];
+    end
+    $display("latency: the slices counted %0d records in rx_ignored", counted);
+    if (counted != ignored)
+      fail($sformatf("%0d records counted in rx_ignored for %0d ignored records", counted, ignored));
   endtask
 
   // Reset in the middle of traffic, then an access in the first cycle
@@ -948,7 +1047,10 @@ module latency_tb;
       end
 
       // slice latency, counted as R7 - R1 + 1
-      if (items[i].write_due && items[i].r1 >= 0) begin
+      if (items[i].ignored && items[i].r7 >= 0) begin
+        found.push_back($sformatf("slice_latency_cycles %0d for %s, taken as ignored, R1 %0d, written at %0d",
+                                  items[i].r7 - items[i].r1 + 1, name, items[i].r1, items[i].r7));
+      end else if (items[i].write_due && !items[i].ignored && items[i].r1 >= 0) begin
         if (items[i].r7 < 0) begin
           found.push_back($sformatf("slice_latency_cycles unknown for %s, R1 %0d, never written back", name,
                                     items[i].r1));
