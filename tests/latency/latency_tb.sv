@@ -964,6 +964,7 @@ module latency_tb;
   // Reset in the middle of traffic, then an access in the first cycle
   task automatic run_reset();
     int first;
+    int record;
     int item;
     phase = RESET;
     for (int i = 0; i < 60; i++) void'(queue_record(i % SLICES, 0));
@@ -971,15 +972,23 @@ module latency_tb;
     idle(97);
     reset_engine();
 
-    // the first command is offered at once and held until the credits return
+    // offer a record and a command at once, both held until the credits return
+    // The reset cleared the hash ways, so the record misses in its slice and is
+    // timed only to R1.
     first = items.size();
+    record = queue_record(0, 0);
+    items[record].write_due = 1'b0;
     item = queue_command(0, 8'd1, 8'd4, 16'd0, local_disc(0, 0), {96'd0, 8'd0, 24'(check_label(0, 0))});
     wait_accepted();
     wait_response(item, "HASH_INSERT write after reset", 2 * FIRST_COMPLETING_EDGE);
+    if (items[record].t1 >= 0 && items[record].t1 - release_edge < FIRST_COMPLETING_EDGE)
+      fail($sformatf("first record after reset accepted at edge %0d, earliest %0d", items[record].t1 - release_edge,
+                     FIRST_COMPLETING_EDGE));
     if (items[item].t1 >= 0 && items[item].t1 - release_edge < FIRST_COMPLETING_EDGE)
-      fail($sformatf("first completing beat after reset accepted at edge %0d, earliest %0d",
-                     items[item].t1 - release_edge, FIRST_COMPLETING_EDGE));
-    $display("latency: first completing beat after reset at edge %0d", items[item].t1 - release_edge);
+      fail($sformatf("first command after reset accepted at edge %0d, earliest %0d", items[item].t1 - release_edge,
+                     FIRST_COMPLETING_EDGE));
+    $display("latency: first completing beats after reset at edge %0d (record) and %0d (command)",
+             items[record].t1 - release_edge, items[item].t1 - release_edge);
     command(0, 8'd1, 8'd0, 16'd0, 32'd0, state_word(DOWN, 32'd0, 24'd0, 24'd0, 0), "STATE write");
     for (int slice = 1; slice < SLICES; slice++) insert_session(slice, 0);
 
