@@ -90,7 +90,7 @@ assert-item-waits:
 # Copies of the RTL with one change, each run on the slice traffic bench
 assert-reservation-count:
 	$(call assert_variant,$(ASSERT_BUILD)/reservation_count,rtl/slice/sl_rx_in.sv,\
-		/assign credit_reserve /s@ && evt_free;@;@)
+		/assign credit_reserve /s@= evt_free && (credit_free || credit_topup);@= (credit_free || credit_topup);@)
 	$(call assert_fires,$(ASSERT_BUILD)/reservation_count/reservation_count.log,\
 		sl_evt\.sv.*event reserved without a free entry,\
 		$(call assert_bench,$(ASSERT_BUILD)/reservation_count/))
