@@ -276,7 +276,9 @@ module assert_slice_tb;
     $display("assert: 300 mixed items done by edge %0d", edge_number);
     start = edge_number;
 
-    // events held for 600 edges, so the credits run out and wait in the slice
+    // hold events for 600 edges
+    // Once the event FIFO is full the slice returns its credits without reservations, except the
+    // fourth, which waits for a free entry. Records go on, and configuration items wait for it.
     hold_events = 1'b1;
     fork
       begin
