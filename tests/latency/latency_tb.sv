@@ -890,7 +890,7 @@ module latency_tb;
                      completing_wait_max, across_wait_max));
     idle(32);
 
-    // a record not written back by now was ignored
+    // count a record not written back by now as ignored
     applied = 0;
     ignored = 0;
     for (int i = first; i < items.size(); i++) begin
@@ -904,7 +904,7 @@ module latency_tb;
     end
     released = cycle;
     evt_ready <= 1'b1;
-    $display("latency: %0d records written back and %0d ignored while evt_ready was low, longest wait %0d, released at edge %0d",
+    $display("latency: %0d records written back and %0d ignored with evt_ready low, longest wait %0d, release at %0d",
              applied, ignored, completing_wait_max, released);
     if (ignored == 0) fail("no record was ignored while evt_ready was low, so the event FIFOs never filled");
 
@@ -950,7 +950,7 @@ module latency_tb;
       fail($sformatf("%0d events on evt_ for %0d records that changed their session", events_seen - events_before,
                      changes));
 
-    // every ignored record counted once in rx_ignored
+    // compare the ignored records with rx_ignored
     counted = 0;
     for (int slice = 0; slice < SLICES; slice++) begin
       read_register(slice, REG_RX_IGNORED, ignored_after[slice]);
