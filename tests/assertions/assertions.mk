@@ -299,7 +299,7 @@ assert-close-leak:
 		$(addprefix $(ASSERT_BUILD)/close_leak/,$(TESTS_TOP_RTL)) tests/latency/latency_tb.sv tests/cases/engine_close_items.sv)
 
 # The same engine run with every dropped item freeing a configuration credit, the mutant that the
-# locked benches leave alive (the drop path needs a sender that breaks a rule)
+# slice, top and engine benches leave alive (the drop path needs a sender that breaks a rule)
 assert-close-config:
 	$(call assert_variant,$(ASSERT_BUILD)/close_config,rtl/top/rx_parse.sv,\
 		/assign gate = /s@!spacing_block && queue_free@!completes_now \&\& !completed_q[0]@)
