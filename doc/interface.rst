@@ -426,18 +426,24 @@ A HASH_ENTRY write returns the entry stored, in data[63:0], with the bits above 
 ======== =================== ==============================================================
 aux[1:0] Mode                Effect
 ======== =================== ==============================================================
-0        full                the data replaces the state word, except ``next_tx`` and
-                             ``armed_slot``
+0        full                the data replaces the state word, with ``next_tx`` and
+                             ``deadline`` taken as offsets from now
 1        profile change      only the profile is taken from the data (see `Profiles`_)
-2        remote              only ``remote_disc`` is taken from the data
+2        remote              ``remote_disc`` is taken from the data, and ``deadline``
+                             becomes now + the data's ``deadline`` field
 3        none                status 4
 ======== =================== ==============================================================
 
-A STATE write that leaves ``enable`` at 1 arms the session in the next wheel slot
-(see `Timer wheel`_) and sets ``armed_slot`` to that slot, so the value of
-``armed_slot`` in a full write is replaced. A full write also sets ``next_tx`` to now, so
-a session transmits at its first wake after the write and then every interval, and it
-takes ``deadline`` as written. A STATE read returns the word.
+Because the control plane cannot read now, a write gives times as offsets. A full write
+stores ``next_tx`` = now + the written ``next_tx`` and ``deadline`` = now + the written
+``deadline``, modulo 2^24, with now as sampled at the write's R7. An offset of 2^23 or
+more reads as a time already come. A full write with both fields 0 therefore transmits
+at its first wake after the write and then every interval. In a remote write the
+``deadline`` field is a detection time in ticks, and ``remote_disc`` is kept for that
+time unless a packet from the remote arrives (see `Session set-up`_). A STATE write that
+leaves ``enable`` at 1 arms the session in the next wheel slot (see `Timer wheel`_) and
+sets ``armed_slot`` to that slot, so the value of ``armed_slot`` in a full write is
+replaced. A STATE read returns the word, with ``next_tx`` and ``deadline`` as tick times.
 
 The state word has 128 bits. The engine does not change the reserved bit.
 
@@ -464,8 +470,9 @@ Bits        Width   Field                   Meaning
 
 The fields add up to 1 + 2 + 5 + 1 + 1 + 32 + 23 + 24 + 24 + 6 + 4 + 4 + 1 = 128 bits.
 States are 0 AdminDown, 1 Down, 2 Init and 3 Up, as in RFC 5880, section 4.1. You create
-a session with a full write of ``enable`` = 1, ``state`` = Down, ``remote_disc`` = 0 and
-``remote_min_rx`` = 1 (the initial bfd.RemoteMinRxInterval of RFC 5880, section 6.8.1).
+a session with a full write of ``enable`` = 1, ``state`` = Down, ``remote_disc`` = 0,
+``remote_min_rx`` = 1 (the initial bfd.RemoteMinRxInterval of RFC 5880, section 6.8.1)
+and the other fields 0.
 
 **TUNNEL.** The tunnel word holds the per-session fields of the transmit frame. Its
 layout depends on ``kind``. The word has 128 bits, and the reserved bits are stored and
@@ -753,14 +760,18 @@ commands, in this order:
 5. A full STATE write that enables the session in Down, as described under STATE.
 
 The session then transmits Down packets every ``down_tx_ticks`` with Your Discriminator
-0. When the remote's packets arrive with Your Discriminator 0, they are punted, and the
-control plane writes the remote discriminator with a STATE write in remote mode. The
-session's packets then carry it, the remote can look the session up, and the first packet
-from the remote that names this session also sets ``remote_disc`` here. From then on the
+0, from its first wake after the write on. When the remote's packets arrive with Your
+Discriminator 0, they are punted, and the control plane writes the remote discriminator
+with a STATE write in remote mode. Its ``deadline`` field holds the detection time taken
+from the punted packet, its Detect Mult times the larger of its Desired Min TX Interval
+and our ``rx_us``, in ticks. The session's packets then carry the remote
+discriminator, the remote can look the session up, and the first packet from the remote
+that names this session also sets ``remote_disc`` and the deadline here. From then on the
 state machine below brings the session Up without the control plane. Once a detection
 time passes without a packet from the remote, ``remote_disc`` returns to 0 in Down, Init
-and Up (see `Expiry`_), and the session's packets carry Your Discriminator 0 again. A
-session is removed with a HASH_DELETE write and a full STATE write with ``enable`` = 0.
+and Up (see `Expiry`_), and the session's packets carry Your Discriminator 0 again. In
+Down, a remote write whose ``deadline`` field is 0 is undone at the session's next wake.
+A session is removed with a HASH_DELETE write and a full STATE write with ``enable`` = 0.
 
 Lookup
 ------
