@@ -600,8 +600,9 @@ Index  Name                     Reset  Meaning
                                        dropped at a full record buffer (see `Record
                                        credits`_)
 4      ``rx_ignored``           0      records of a session with ``enable`` 0 or in
-                                       AdminDown, and records without an event
-                                       reservation that would change ``state``
+                                       AdminDown, and records that hit an enabled
+                                       session, hold no event reservation and would
+                                       change its ``state``
 5      ``tx_frames``            0      control frames sent on ``txs_``
 6      ``events``               0      events queued
 7      ``room_rearms``          0      expiries re-armed one slot later for lack of event
@@ -947,33 +948,38 @@ A live wake of session s is decided on s's word with the ``now`` and W sampled a
 decision (E3, see `Ordering`_), in this order:
 
 1. Detect, when the session is Init or Up and its ``deadline`` has come. If the expiry
-   holds no event reservation (see `Event path`_), it writes only ``armed_slot``,
-   re-armed with offset 1, counts in ``room_rearms`` and does nothing else, so a
-   transmit that is due with it waits too. Otherwise ``state`` becomes Down, ``diag`` 1,
-   ``remote_disc`` 0 (RFC 5880, section 6.8.1), ``poll`` and ``final`` 0, and
-   ``next_tx`` now, an event with cause 1 is raised and ``detect_expiries`` counts.
-   In Down, when the ``deadline`` has come and ``remote_disc`` is not 0, ``remote_disc``
-   becomes 0 (RFC 5880, section 6.8.1). This needs no reservation, raises no event and is
-   not counted in ``detect_expiries``.
-2. Transmit, when ``next_tx`` has come on the word after step 1. If ``remote_min_rx`` and
-   ``final`` are both 0, no frame is sent and ``next_tx`` becomes now + interval (RFC 5880,
-   section 6.8.7). A frame with ``final`` = 1 is sent whatever ``remote_min_rx``. If
-   the transmit request queue is full, ``next_tx`` is kept, the re-arm offset is 1 and
-   ``room_rearms`` counts. Otherwise a frame is requested, ``final`` becomes 0 and
-   ``next_tx`` becomes now + interval - jitter.
+   holds no event reservation (see `Event path`_), it sets ``deadline`` to now, and
+   ``next_tx`` to now when it has come, re-arms with offset 1, counts in ``room_rearms``
+   and does nothing else, so a transmit that is due with it waits too. Otherwise
+   ``state`` becomes Down, ``diag`` 1, ``remote_disc`` 0 (RFC 5880, section 6.8.1),
+   ``poll`` and ``final`` 0, and ``next_tx`` now, an event with cause 1 is raised and
+   ``detect_expiries`` counts. In Down, when the ``deadline`` has come and
+   ``remote_disc`` is not 0, ``remote_disc`` becomes 0 (RFC 5880, section 6.8.1). This
+   needs no reservation, raises no event and is not counted in ``detect_expiries``.
+2. Transmit, when ``next_tx`` has come on the word after step 1. If ``remote_min_rx``
+   and ``final`` are both 0, no frame is sent and ``next_tx`` becomes now + interval
+   (RFC 5880, section 6.8.7). A frame with ``final`` = 1 is sent whatever
+   ``remote_min_rx``, so a Final goes with F = 1 and P = 0 at the first wake after the
+   Poll, unless a detect at that wake has cleared ``final``. If the transmit request
+   queue is full, ``next_tx`` is set to now, the re-arm offset is 1 and ``room_rearms``
+   counts. Otherwise a frame is requested, ``final`` becomes 0 and ``next_tx`` becomes
+   now + interval - jitter.
 3. Re-arm as `Timer wheel`_ describes, and write the word.
 
 A detect does not wait for transmit room, so a blocked transmit stream cannot delay it.
+A postponed time is brought up to now, so a stall of 2^23 ticks or more never leaves a
+time that reads as ahead.
 
 The interval is max(tx, ``remote_min_rx``). While the session is Up, tx is ``tx_ticks``
 of ``profile``, or while ``poll`` is 1 the smaller ``tx_ticks`` of ``profile`` and
 ``prev_profile``. In the other states tx is ``down_tx_ticks``.
 
 The jitter follows RFC 5880, section 6.8.7. With v = interval and L = bits [22:0] of the
-slice's LFSR, the jitter is (v >> 2) & L, or ceil(v / 8) + ((v >> 4) & L) when
-``detect_mult`` of ``profile`` is 1. Every gap v - jitter then lies between 0.75 v and
-0.9 v for v of 4 or more. For v of 1 to 3 no whole number of ticks meets both bounds, and
-the gap is v - 1 ticks. A gap of 0 (v = 1) sends at the next wake, one tick later. The
+slice's LFSR, the jitter is (v >> 2) & L, so every gap v - jitter lies between 0.75 v and
+v. When ``detect_mult`` of ``profile`` is 1, the jitter is ceil(v / 8) + ((v >> 4) & L),
+and every gap lies between 0.75 v and 0.9 v for every v from 4 to 2^23 - 1. For v of 1 to
+3 no whole number of ticks meets both bounds, and this jitter gives gaps of v - 1 ticks
+(0, 1 and 2). A gap of 0 (v = 1) sends at the next wake, one tick later. The
 LFSR has 24 bits, resets to 0xA5A5A5 and steps once for each frame requested, after its
 value is used, as lfsr = {lfsr[22:0], lfsr[23] ^ lfsr[22] ^ lfsr[21] ^ lfsr[16]}.
 
@@ -1304,8 +1310,10 @@ Credits that are freed together wait in the slice and leave one per cycle. A cre
 returned with a reservation when an event entry is free for it, and otherwise without
 one, except the credit that would give the spine all 4 credits of the slice. That credit
 waits in the slice until an entry can be reserved for it. While entries are free, the
-slice also reserves one for a credit at the spine that has none, at most one per cycle.
-A returned credit reserves first, a credit at the spine next, and an expiry last.
+slice also reserves one for a credit at the spine that has none, at most one per cycle,
+on a cycle with no credit waiting in the slice and no item at R1. A returned credit
+reserves first, a credit at the spine next, and an expiry last. A lookup miss or a
+dropped item releases only a reservation that it holds.
 
 ======================================== ==================================================
 Item                                     Its credit is freed at
