@@ -1176,7 +1176,7 @@ A full write replaces the word in either order. An expiry that was applied first
 the frame and event it produced, and the bit it re-armed becomes stale, because the
 write re-arms the session. An expiry that reads after the write's R4 decides on the
 written word. Issues of one slice, records and configuration items alike, take effect
-in bus order.
+in the order of the record bus.
 
 A PROFILE write or a ``down_tx_ticks`` write takes effect at its R7. Later issues
 use the new values, and an expiry that reads after that R7 does too. For an expiry that
@@ -1193,15 +1193,18 @@ and does not include the scan register. For that read the order is free.
 Top registers against traffic
 -----------------------------
 
-A command to the top takes effect, as a register write or a counter clear, on the edge at
-which the top takes it, also when its response must wait for room in the local frames. A
+The top takes a command to 0xFF, and any command that it answers itself with an error,
+at edge c + 2 for its completing beat at edge c. A register write takes effect at c + 2
+and a counter clear at c + 3, also when the response must wait for room in the local
+frames, so a cleared ``rx_frames`` does not count the command's own frame. A
 ``tick_shift`` write applies to the records whose completing beat is accepted at least 8
 cycles after the completing beat of the write, including records accepted while its
 response waits. For records closer to the write the order is free. A change of ``cp_mac``
 or ``engine_mac`` applies to the local frames whose beat 0 is sent after the write's
-response, and a change of ``punt_interval`` applies from the next token on. A top
-register read returns the value on the edge at which the top builds its response, which
-can come after its completing beat while local frames wait for ``tx_``.
+response, and a change of ``punt_interval`` applies from the next token on. The response
+is built on the first edge e from c + 3 on at which the configuration parser's
+local-frame register is free, and a read returns the value held after edge e - 1. While
+local frames wait for ``tx_``, e can come long after the completing beat.
 
 Transmit merge
 --------------
@@ -1272,7 +1275,9 @@ Hash items against records
 
 Hash items do their read at R2 and their write at R3, and the spine leaves the cycle
 after a configuration item to a slice empty for that slice. A record that follows a hash
-item on the bus therefore sees its write, and a record ahead of it does not. A record
+item on the record bus therefore sees its write, and a record ahead of it does not,
+including a record that passed the hash item while it waited in the top (see `Record
+credits`_). A record
 that has already hit and waits in the buffer is applied even when a HASH_DELETE of its
 discriminator follows it.
 
@@ -1410,28 +1415,28 @@ Backpressure
 ------------
 
 Any ready may be held low for any time, and nothing is lost, except the punts that find
-the local frames full and the records without an event reservation that would change
-``state``. Both are counted. A held output delays transmits, responses and events, and
-never the records that refresh detect deadlines.
+no room in the local frames and the records without an event reservation that would
+change ``state``. Both are counted. A held output delays transmits, responses and events,
+and not the records that refresh detect deadlines, with the one exception given at the
+end of this section.
 
 =================== ====================================================================================
 Port held low       Effect
 =================== ====================================================================================
 ``tx_tready``       The slices' 8-beat output FIFOs fill, then their 4-entry transmit request queues.
-                    Due transmits are postponed by one slot at a time and counted in ``room_rearms``.
-                    Detects go on, and so do records. A configuration response waits in its slice,
-                    which keeps that item's credit, so the next command to that slice waits in the
-                    top and ``rx_tready`` falls on the completing beat of the configuration frame
-                    after it.
+                    Due transmits are postponed by one slot at a time, with ``next_tx`` set to now,
+                    and counted in ``room_rearms``. Detects go on, and so do records. A configuration
+                    response waits in its slice, which keeps that item's credit, so the next command
+                    to that slice waits in the top.
 ``txs_ready``       As ``tx_tready``, for one slice.
 ``evt_ready``       The top queue fills, then the slices' FIFOs. A slice then returns its credits
                     without a reservation, except the fourth, which it keeps until an entry is free.
                     Records go on, and a record without a reservation that would change ``state`` is
                     ignored and counted in ``rx_ignored``. Items already holding a reservation queue
                     their events in it. An expiry that finds no free entry at its read postpones a
-                    due detect by one slot, and the due transmit of that session with it. Other
-                    transmits go on. A command to a slice whose fourth credit is kept waits in the
-                    top.
+                    due detect by one slot, with ``deadline`` set to now, and the due transmit of that
+                    session with it. Other transmits go on. A command to a slice whose fourth credit
+                    is kept waits in the top.
 ``evs_ready``       As ``evt_ready``, for one slice.
 credits             The spine holds the completing beat of a record frame on ``rx_``, whatever its
                     slice, until each slice has a credit for it. A slice command waits in the top
@@ -1439,14 +1444,21 @@ credits             The spine holds the completing beat of a record frame on ``r
 ``rx_tvalid`` low   Nothing waits. The engine accepts any gap between beats.
 =================== ====================================================================================
 
-While ``tx_tready`` is low, up to [[N_LOCAL]] local frames (punts and the top's own
-responses) wait in the top. A punt never waits for room. A punt that finds the local
-frames full at edge T1 + [[PUNT_EDGE]] of its completing beat, or a top command waiting
-for them, spends its token, is dropped and is counted in ``punt_drops``. A top command
-whose response finds the local frames full waits in the top, so the completing beat of
-the next configuration frame waits, and records go on. When a ready rises again, the
-queued items leave in their order. ``rx_tready`` also falls on the beats that the rules
-in `Latency`_ hold, and during reset.
+While ``tx_tready`` is low, up to 3 local frames (punts and the top's own responses) wait
+in the top: one being sent, one in the output stage and one in the configuration
+parser's local-frame register. A punt never waits for room. A punt with a token is taken
+at edge b + 3, where b is the edge of its completing beat, when the local-frame register
+is free and no top command waits. Otherwise it spends its token, is dropped and is
+counted in ``punt_drops``. A top command whose response finds the register full waits in
+the top. When a ready rises again, the queued items leave in their order. ``rx_tready``
+also falls on the beats that the rules in `Latency`_ hold, and during reset.
+
+At most one configuration command waits in the top. Records whose completing beats come
+after it go on, but the completing beat of the next configuration frame waits until that
+command goes, and so does every frame behind it on the in-order ``rx_`` stream. This is
+a known limit during a ``tx_`` stall. A third command to a slice whose response waits in
+it, or any configuration frame behind a waiting top command, then holds ``rx_tready`` low
+at its completing beat until ``tx_tready`` rises, and the records behind it wait as long.
 
 Latency
 =======
@@ -1478,11 +1490,12 @@ back at R7 = R1 + 6, which is the slice latency of 7. An access at R1 + 7 or lat
 the new word. Once its completing beat has been accepted, no queue, credit, event,
 response or expiry delays a record. A slice command that does not wait in the top (see
 below) has the same latency. One that waits is launched at a later edge L and sampled at
-the slice pins at R1 = L + [[LAUNCH_R1]], and from R1 on it is handled like any other item.
+the slice pins at R1 = L + 6, and from R1 on it is handled like any other item.
 
 The spine keeps this bound by holding ``rx_tready`` low on a beat that may complete an
 item until the item can go on: a record until every slice can take it, and a
-configuration frame until no other command waits in the top. The beats below may complete
+configuration frame until every slice holds a credit and no other command waits in the
+top. The beats below may complete
 an item, and the frame is known from its earlier beats. The EtherType is the one after at
 most one VLAN tag.
 
@@ -1498,22 +1511,32 @@ Beat   Frame
 Such a beat transfers at edge b only when the rules below hold. In them, u is 1 when a
 completing beat was accepted, or a slice command was launched, at edge b - 6, b - 5 or
 b - 4, because that item has not yet taken its credit at edge b - 2, and u is 0 otherwise.
+The completing beat of a configuration frame whose command waits in the top does not
+count for u, and its command counts at its launch.
 
-============================================================ ================ =================
-Rule                                                         Record frames    Configuration
-                                                                              frames
-============================================================ ================ =================
-no completing beat and no launch at edges b - 3 to b - 1     yes              yes
-credits held for each slice after edge b - 2                 at least 1 + u   no
-no configuration command waits in the top after edge b - 2   no               yes
-no slice command has launch priority after edge b - [[PRIO]] yes              no
-============================================================ ================ =================
++-----------------------------------------------------+----------------+----------------------+
+| Rule                                                | Record frames  | Configuration frames |
++=====================================================+================+======================+
+| No completing beat or launch at edges b - 3 to      | yes            | yes                  |
+| b - 1                                               |                |                      |
++-----------------------------------------------------+----------------+----------------------+
+| Credits held for each slice after edge b - 2        | at least 1 + u | at least 1, and u is |
+|                                                     |                | 0                    |
++-----------------------------------------------------+----------------+----------------------+
+| No configuration command waits in the top after     | no             | yes                  |
+| edge b - 2                                          |                |                      |
++-----------------------------------------------------+----------------+----------------------+
+| No slice command waits whose slice, after edge      | yes            | (covered by the row  |
+| b - 2, holds 4 credits, or 3 credits and a record   |                | above)               |
+| reached its R1 at edges b - 5 to b - 1              |                |                      |
++-----------------------------------------------------+----------------+----------------------+
 
 A beat that may complete an item but does not (beat 2 of an MPLS frame whose packet ends
 in beat 3, or beat 3 of a VXLAN frame whose packet ends in beat 4) waits as if it did, and
-counts neither for the first rule nor for u. Other beats are never held, except in reset.
-After a reset the spine holds no credit until the slices return theirs, so the first
-completing beat of a record frame transfers at edge 265 at the earliest (see `Reset`_).
+counts neither for the first rule nor for u. Other beats are never held, also while a
+command waits in the top, except in reset. After a reset the spine holds no credit until
+the slices return theirs, so the first completing beat of any frame transfers at edge 265
+at the earliest (see `Reset`_).
 
 Completing beats are therefore at least 4 cycles apart, and the engine takes at most 250
 items per 1,000 cycles. A stream of 3-beat frames (MPLS with one label over IPv4) reaches
@@ -1531,21 +1554,26 @@ Frames whose completing beat cannot be known before beat 2 reach only 200 receiv
 include SR-MPLS stacks of 3 to 7 labels over IPv6 and of 8 labels over IPv4. This is a
 known limit of the engine. The workload's frames reach 250.
 
-A slice command is launched with its completing beat, at T1, when the spine holds all 4
-credits of its slice after edge T1 - 2 and u is 0. Otherwise it waits in the top and is
-launched at the first later edge L at which these hold:
+A slice command whose completing beat transfers at edge c goes at once, with R1 = c + 6,
+when the spine holds all 4 credits of its slice after edge c + 1. Otherwise it waits in
+the top and is launched at the first edge L at which all of these hold:
 
-* no completing beat is accepted at L, and none was accepted and no other command was
-  launched at edges L - 3 to L - 1,
-* the spine holds all 4 credits of the command's slice after edge L - 2, and u is 0 at L.
+* the spine holds all 4 credits of the command's slice after edge L - 2,
+* no completing beat was accepted and no command was launched at edges L - 6 to L - 2,
+* record completing beats were held by the last rule of the table at edge L - 1, so no
+  beat completes at L - 1.
+
+No beat completes at L, and the earliest launch is L = c + 5 (R1 = c + 11). A slice
+command waits in the top from edge c + 2 until edge L + 3, and a top command from edge
+c + 2 until its response is built (see `Top registers against traffic`_).
 
 A record whose completing beat comes first therefore passes a waiting command. To keep a
-stream of records from holding it back, the command has launch priority while every
-credit of its slice that the spine lacks is held by a record whose completing beat was
-accepted in the last [[D]] edges, because those credits come back without delay. The
-records' completing beats then wait until the command is launched. While its slice keeps
-a credit for a response that waits in it, or keeps back its fourth credit for want of an
-event entry, the command has no priority and records go on.
+stream of records from holding it back, the last rule of the table gives the command
+launch priority while its slice holds all 4 credits, or holds 3 and the fourth belongs to
+a record that reached its R1 in the last 5 edges (D = 5), because that credit comes back
+without help. The records' completing beats then wait until the command is launched.
+While its slice keeps a credit for a response that waits in it, or keeps back its fourth
+credit for want of an event entry, the command has no priority and records go on.
 
 A latency test measures these edges at the following points, for slice n:
 
@@ -1614,7 +1642,7 @@ Event                                  At the top port       At a slice port
 first edge the logic runs              2                     2
 first ``rx_`` transfer                 3                     (none)
 first completing beat, record          265                   (none)
-first completing beat, configuration   [[CFG_FIRST]]         (none)
+first completing beat, configuration   265                   (none)
 first tick counted                     sampled at 3          sampled at 2
 slices' ``rst_n`` sampled high         3                     0
 memory clear writes                    (not visible)         2 to 257
@@ -1627,10 +1655,10 @@ counted by the spine at edge 263. The spine accepts no completing beat of a reco
 before then (see `Latency`_), so a record frame that starts in the first accepted cycle
 (edge 3) has its completing beat accepted at edge 265 at the earliest and is then handled
 like any other. Its item reaches the slice pins at top edge 271, which is edge 268 of the
-slices' count. A configuration frame needs no credit, so its completing beat can transfer
-at edge [[CFG_FIRST]]. A slice command then waits in the top for all four credits of its
-slice, which the spine has counted at edge 266, and is launched at edge [[LAUNCH_FIRST]] at
-the earliest.
+slices' count. A configuration frame needs a credit at each slice as well, so its
+completing beat is also accepted at edge 265 at the earliest. The spine has counted all
+four credits of every slice at edge 266, so a slice command in that frame goes at once
+and reaches the slice pins at top edge 271.
 A slice driven alone can take its first record at 260, on the first credit, and its
 first configuration item at 263, once it has returned all four.
 With rst_n first sampled low at edge a (a negative count), ``rx_tready``, ``tx_tvalid``
