@@ -1317,8 +1317,7 @@ one, except the credit that would give the spine all 4 credits of the slice. Tha
 waits in the slice until an entry can be reserved for it. While entries are free, the
 slice also reserves one for a credit at the spine that has none, at most one per cycle,
 on a cycle with no credit waiting in the slice and no item at R1. A returned credit
-reserves first, a credit at the spine next, and an expiry last. A lookup miss or a
-dropped item releases only a reservation that it holds.
+reserves first, a credit at the spine next, and an expiry last.
 
 ======================================== ==================================================
 Item                                     Its credit is freed at
@@ -1438,7 +1437,7 @@ Port held low       Effect
                     session with it. Other transmits go on. A command to a slice whose fourth credit
                     is kept waits in the top.
 ``evs_ready``       As ``evt_ready``, for one slice.
-credits             The spine holds the completing beat of a record frame on ``rx_``, whatever its
+credits             The spine holds the completing beat of any frame on ``rx_``, whatever its
                     slice, until each slice has a credit for it. A slice command waits in the top
                     until the spine holds all 4 credits of its slice. No item waits inside a slice.
 ``rx_tvalid`` low   Nothing waits. The engine accepts any gap between beats.
