@@ -797,8 +797,9 @@ Receive update
 A record of session s is applied to s's state word w. The values of ``now`` and the
 wheel are those sampled at R7. When ``enable`` is 0 or ``state`` is AdminDown, or when
 the record holds no event reservation (see `Record credits`_) and would change ``state``,
-nothing is written, no event is raised and the record is counted in ``rx_ignored``.
-Otherwise the update follows RFC 5880, section 6.8.6:
+nothing is written, no event is raised, no transmit follows and the record is counted in
+``rx_ignored``. Otherwise, also without a reservation, the update follows RFC 5880,
+section 6.8.6:
 
 1. ``remote_disc`` takes My Discriminator, and ``remote_min_rx`` takes bits [22:0] of
    the Required Min RX Interval in ticks.
