@@ -81,21 +81,25 @@ Top units
 The receive path from the top port to the slice pins is six register stages. T1 captures the beat at the
 west pins, T2 and T3 shift the record out of a two-beat window, T4 hashes, T5 is the transport stage into
 the bank, and T6 is the bank itself. No record waits on this path or in a slice. ``rx_parse`` holds
-``rx_tready`` low only on a beat that may complete a record or configuration frame. A record's completing
-beat waits until the record can reach its state write-back in 6 + 7 cycles, whatever slice it hashes to.
-Completing beats stay at least 4 cycles apart, the bank must hold a credit for the record at each slice,
-and no slice command may be waiting with launch priority. A configuration frame's completing beat needs
-the same spacing and no configuration command waiting in the top, and no credit. ``cfg_parse`` takes a top
-command into its command register at once and makes its write on that edge, and builds the response when
-the local-frame output is free. A slice command waits in the top until the bank holds all 4 credits of its
-own slice, and records pass it. It gains launch priority, which holds the records back, while every credit
-that its slice lacks belongs to a record sent in the last [[D]] cycles, because those credits return on
-their own. A punt never waits. One that the local-frame output cannot take when it leaves the record queue
-is dropped and counted in ``punt_drops``. ``rec_bank`` passes registered credit flags to ``rx_parse`` and
-``cfg_parse`` for these rules, which the interface specification states in its Latency section. The rule
-replaced queueing in the slice, because on the frozen RTL the latency probe measured 15 cycles from the
-slice pins to write-back with the record buffer filled, and a record whose session had an expiry in flight
-could wait 5 cycles more, against the 7 cycles that the requirements allow.
+``rx_tready`` low only on a beat that may complete a record or configuration frame, also while a command
+waits in the top. A record's completing beat waits until the record can reach its state write-back in
+6 + 7 cycles, whatever slice it hashes to. Completing beats and launches stay at least 4 cycles apart, the
+bank must hold a credit for the record at each slice beyond the one that an item still uncharged will
+take, and no slice command may be waiting with launch priority. A configuration frame's completing beat
+needs the same spacing, a credit at each slice with no item uncharged, and no configuration command
+waiting in the top. ``cfg_parse`` takes a top command into its command register two cycles after its
+completing beat, makes its register write on that edge, and builds the response when the local-frame
+output is free. A slice command goes at once when its slice holds all 4 credits. Otherwise it waits in
+the top until the bank holds all 4 credits of its own slice, and records pass it. It gains launch priority,
+which holds the records back, while every credit that its slice lacks belongs to a record sent in the last
+5 cycles, because those credits return on their own. At most one command waits, and the next
+configuration frame's completing beat waits for it. A punt never waits. One that the local-frame output
+cannot take three cycles after its completing beat is dropped and counted in ``punt_drops``. ``rec_bank``
+passes registered credit flags to ``rx_parse`` and ``cfg_parse`` for these rules, which the interface
+specification states in its Latency section. The rule replaced queueing in the slice, because on the
+frozen RTL the latency probe measured 15 cycles from the slice pins to write-back with the record buffer
+filled, and a record whose session had an expiry in flight could wait 5 cycles more, against the 7 cycles
+that the requirements allow.
 
 Event queue
 ~~~~~~~~~~~
