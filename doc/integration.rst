@@ -384,6 +384,20 @@ treat the engine's ``clk`` pin as a sink with this insertion delay, as the engin
 Skew over the engine's registers is 42.8 ps, its 908 port registers lie within 14.2 ps of the mean at SS,
 and the worst clock slew is 25.1 ps (TT).
 
+Bringing up sessions
+--------------------
+
+The control plane creates a session with the writes of the interface specification, section Session set-up,
+the last of them a full STATE write. The engine takes the write's ``next_tx`` and ``deadline`` as offsets
+from its own tick count, which the control plane cannot read, so the documented write with both fields 0
+starts Down packets at the session's first wake, whatever the engine's uptime. When the remote's first
+packets are punted, the control plane writes the remote discriminator with a STATE write in remote mode,
+whose ``deadline`` field must hold the detection time taken from the punted packet: its Detect Mult times
+the larger of its Desired Min TX Interval and the profile's ``rx_us``, in ticks. The session keeps the
+remote discriminator for that time, and with a field of 0 it drops it again at its next wake. Whenever a
+detection time passes without a packet from the remote, the session sets the discriminator back to 0 in
+every state, so a remote that restarts is never sent a stale one.
+
 Events to protection switching
 ------------------------------
 
@@ -391,8 +405,9 @@ The engine reports every change of a session's state on ``evt_data`` as {slice, 
 and never drops one. While a slice has no event entry free, a received packet that would change a session's
 state is ignored and counted in the slice register ``rx_ignored``, and a due detect waits one wheel slot.
 Other packets are still applied, so the sessions keep their detect deadlines while you hold ``evt_ready``
-low. The cause tells protection switching whether the session's path has failed. The full rules are in the
-interface specification, sections Events and Receive update.
+low. A session in Down that drops a silent remote's discriminator raises no event. The cause tells
+protection switching whether the session's path has failed. The full rules are in the interface
+specification, sections Events and Receive update.
 
 .. list-table::
    :header-rows: 1
@@ -424,16 +439,24 @@ Holding the outputs
 -------------------
 
 You may hold ``tx_tready`` or ``evt_ready`` low for any time. The engine keeps taking received packets
-meanwhile and refreshes the sessions' detect deadlines from them, so no session is detected Down because the
-engine's own outputs are held. Transmits, responses and events wait, and due transmits are postponed one
-wheel slot at a time. While ``tx_`` is held, up to [[N_LOCAL]] local frames wait in the engine, and further
-punts are dropped and counted in ``punt_drops``, so the control plane learns of new remotes once ``tx_`` runs
-again and their next packets arrive. A command to a slice whose previous response is still waiting in it
-waits in the engine, and so does a top command that finds the local frames full. Only the completing beat of
-the next configuration frame waits behind such a command, and record frames go on. A top command takes effect
-at once, and a top register read returns the value at the time its response is built. The responses of one
-slice keep the order of its commands, and you should match responses by their tag. The full rules are in the
-interface specification, sections Backpressure and Latency.
+meanwhile and refreshes the sessions' detect deadlines from them, so, apart from the case below, no session
+is detected Down because the engine's own outputs are held. Transmits, responses and events wait, and due
+transmits are postponed one wheel slot at a time, with their times brought up to now, so even a stall of
+2^23 ticks leaves no session silent or undetected afterwards. While ``tx_`` is held, up to 3 local frames
+wait in the engine, and further punts are dropped and counted in ``punt_drops``, so the control plane
+learns of new remotes once ``tx_`` runs again and their next packets arrive. A command waits in the engine
+when its slice still holds the previous response or keeps its fourth credit for want of an event entry, and
+a top command waits when it finds the local frames full. Only the completing beat of the next
+configuration frame waits behind such a command, and record frames go on. A top command takes effect at
+once, and a top register read returns the value at the time its response is built. The responses of one
+slice keep the order of its commands, and you should match responses by their tag.
+
+One case stops the receive stream. While one command waits in the engine during a ``tx_`` stall, the next
+configuration frame, such as a third command to a slice whose response waits or any command behind a
+waiting top command, holds ``rx_tready`` low at its completing beat, and every frame behind it waits until
+``tx_tready`` rises, so sessions can be detected Down meanwhile. To avoid it, send no further command while
+``tx_`` is held and one waits. The full rules are in the interface specification, sections Backpressure
+and Latency.
 
 Resets
 ------
@@ -466,7 +489,7 @@ Edges below count from edge 0, the first edge that samples ``rst_n`` high.
      - 265
      - none
    * - First completing beat of a configuration frame
-     - [[CFG_FIRST]], its slice command launched at [[LAUNCH_FIRST]] at the earliest
+     - 265, and its slice command goes at once
      - none
    * - First item accepted at the slice pins
      - not visible
