@@ -444,10 +444,10 @@ is detected Down because the engine's own outputs are held. Transmits, responses
 transmits are postponed one wheel slot at a time, with their times brought up to now, so even a stall of
 2^23 ticks leaves no session silent or undetected afterwards. While ``tx_`` is held, up to 3 local frames
 wait in the engine, and further punts are dropped and counted in ``punt_drops``, so the control plane
-learns of new remotes once ``tx_`` runs again and their next packets arrive. A command waits in the engine
-when its slice still holds the previous response or keeps its fourth credit for want of an event entry, and
-a top command waits when it finds the local frames full. Only the completing beat of the next
-configuration frame waits behind such a command, and record frames go on. A top command takes effect at
+learns of new remotes once ``tx_`` runs again and their next packets arrive. A slice command waits in the
+engine while its slice still holds the previous response or keeps its fourth credit for want of an event
+entry, and a top command waits while it finds the local frames full. Record frames pass such a command, and
+only the next configuration frame waits for it. A top command takes effect at
 once, and a top register read returns the value at the time its response is built. The responses of one
 slice keep the order of its commands, and you should match responses by their tag.
 
