@@ -440,7 +440,8 @@ stores ``next_tx`` = now + the written ``next_tx`` and ``deadline`` = now + the 
 more reads as a time already come. A full write with both fields 0 therefore transmits
 at its first wake after the write and then every interval. In a remote write the
 ``deadline`` field is a detection time in ticks, and ``remote_disc`` is kept for that
-time unless a packet from the remote arrives (see `Session set-up`_). A STATE write that
+time, or longer when packets from the remote refresh the deadline (see `Session
+set-up`_). A STATE write that
 leaves ``enable`` at 1 arms the session in the next wheel slot (see `Timer wheel`_) and
 sets ``armed_slot`` to that slot, so the value of ``armed_slot`` in a full write is
 replaced. A STATE read returns the word, with ``next_tx`` and ``deadline`` as tick times.
