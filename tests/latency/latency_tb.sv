@@ -119,7 +119,6 @@ module latency_tb;
   bit [31:0] next_remote = 32'hC000_0001;
   int        release_edge = 0;
   int        reset_start = -1;
-  int        now_ticks = 0;
 
   // Open items by slice and key, until their probe point fires
   int arrival_open[bit [39:0]];
@@ -301,7 +300,6 @@ module latency_tb;
 
   always @(posedge clk) begin
     tick <= tick_edges.exists(cycle + 1);
-    if (tick === 1'b1 && rst_n === 1'b1) now_ticks++;
   end
 
   function automatic int new_item(int slice, bit record, bit [31:0] key, int session);
@@ -585,7 +583,6 @@ module latency_tb;
     rst_n = 1'b1;
     @(posedge clk);
     release_edge = cycle;
-    now_ticks = 0;
     foreach (items[i]) if (!item_done(i)) items[i].lost = 1'b1;
     arrival_open.delete();
     write_open.delete();
@@ -690,7 +687,7 @@ module latency_tb;
           remote = next_remote;
           next_remote++;
           void'(queue_command(slice, 8'd1, 8'd0, 16'd0, 32'd0,
-                              state_word(DOWN, remote, 24'(now_ticks), 24'(now_ticks), profile_of(slice))));
+                              state_word(DOWN, remote, 24'd0, 24'd0, profile_of(slice))));
         end
         3: void'(queue_command(TOP_TARGET, 8'd2, 8'd8, 16'(32 + slice), 32'd0, 128'd0));
         4: void'(queue_command(other, 8'd2, 8'd8, 16'd2, 32'd0, 128'd0));
@@ -742,7 +739,7 @@ module latency_tb;
     remote = next_remote;
     next_remote++;
     item = queue_command(EXPIRY_SLICE, 8'd1, 8'd0, 16'd0, 32'd0,
-                         state_word(UP, remote, 24'(now_ticks), 24'(now_ticks + 1000), FAST_PROFILE));
+                         state_word(UP, remote, 24'd0, 24'd1000, FAST_PROFILE));
     wait_accepted();
     wait_response(item, "STATE write of the expiry session");
     idle(20);
@@ -860,7 +857,7 @@ module latency_tb;
       for (int session = 0; session < sessions_in(slice); session++) begin
         in_init[16 * slice + session] = 1'b0;
         command(slice, 8'd1, 8'd0, 16'(session), 32'd0,
-                state_word(DOWN, 32'd0, 24'(now_ticks), 24'(now_ticks + 1000), profile_of(slice)), "STATE write");
+                state_word(DOWN, 32'd0, 24'd0, 24'd1000, profile_of(slice)), "STATE write");
       end
     for (int slice = 0; slice < SLICES; slice++) read_register(slice, REG_RX_IGNORED, ignored_before[slice]);
     idle(100);
