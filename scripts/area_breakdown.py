@@ -27,7 +27,7 @@ ADDED_KINDS = (
     ("planned tree buffer", re.compile(r"^scan_en_tree_\d+_\d+$")),
     ("clock buffer", re.compile(r"^clkbuf_|^clkload\d+$|_clock_buffer$|_clock_delay_\d+$")),
     ("hold cell", re.compile(r"^hold\d+$")),
-    ("repair buffer", re.compile(r"^(rebuffer|load_slew|max_length|split|wire|fanout)\d+$")),
+    ("repair buffer", re.compile(r"^(rebuffer|load_slew|max_length|max_cap|split|wire|fanout)\d+$")),
     ("rebuilt logic", re.compile(r"^remap\d+$")),
 )
 KIND_ORDER = ("port buffer", "scan port gate", "planned tree buffer", "clock buffer", "hold cell", "repair buffer",
