@@ -17,13 +17,13 @@ foreach {lef lib} [kit_sram_views] {
 set block_libs [dict create ss $sram_libs ff $sram_libs]
 
 # Outline at a starting utilization of 52%, from make slice-outline on the
-# release 1.3 netlist: 5,274 um2 of cells by their LEF sizes, scan flops
-# add 701 um2 (9,613 flops), taps and end caps 89 um2 and the seven
-# SRAMs 8,882 um2. At 1.5:1 the core is 207.954 x 138.24 um (3851 sites
+# netlist of release 1.5: 5,318 um2 of cells by their LEF sizes, scan flops
+# add 701 um2 (9,622 flops), taps and end caps 89 um2 and the seven
+# SRAMs 8,882 um2. At 1.5:1 the core is 208.548 x 138.24 um (3862 sites
 # by 512 rows), and the die adds 1.08 um at the west and east edges and
 # 2.16 um (eight rows, a whole number of M4 tracks) at the south and north
-# edges: 210.114 x 142.56 um. A new netlist gets its outline the same way.
-set die_width 210.114
+# edges: 210.708 x 142.56 um. A new netlist gets its outline the same way.
+set die_width 210.708
 set die_height 142.56
 set core_margin {2.16 2.16 1.08 1.08}
 
