@@ -33,10 +33,12 @@ if {$slice_clock_buffers} {
     puts "flow: $slice_clock_buffers buffers ahead of each slice clock pin"
 }
 
-# Port budgets now count from the built tree
+# Port budgets now count from the built tree. Estimate the wires first,
+# because the budgets' reference register is chosen by its clock arrival,
+# and one chosen on unloaded clock wires sat 80 ps from sign-off's choice.
 set ::clock_tree_built 1
-flow::read_constraints $constraints
 estimate_parasitics -placement
+flow::read_constraints $constraints
 flow::report_hold_misses 7_clock
 repair_timing -setup -hold -hold_margin 5 {*}$flow::hold_options
 detailed_placement

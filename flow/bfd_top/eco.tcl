@@ -4,7 +4,6 @@ source [file dirname [info script]]/setup.tcl
 flow::read_timing $block_libs
 flow::open_stage 8_route
 set ::clock_tree_built 1
-flow::read_constraints $constraints
 source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 unset_dont_use $kit_hold_cells
@@ -16,6 +15,9 @@ write_spef $flow::results/9_eco_before.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $flow::results/9_eco_before.spef
 }
+
+# Choose the budgets' reference register on the extracted wires, as sign-off does
+flow::read_constraints $constraints
 report_worst_slack -max
 report_worst_slack -min
 flow::report_hold_misses 9_eco

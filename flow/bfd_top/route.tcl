@@ -4,7 +4,6 @@ source [file dirname [info script]]/setup.tcl
 flow::read_timing $block_libs
 flow::open_stage 7_clock
 set ::clock_tree_built 1
-flow::read_constraints $constraints
 source $kit_dir/setRC.tcl
 set_dont_use $kit_dont_use
 unset_dont_use $kit_hold_cells
@@ -19,6 +18,9 @@ set_global_routing_layer_adjustment M4-M7 0.2
 
 global_route -congestion_report_file $flow::results/8_route_congestion.rpt
 estimate_parasitics -global_routing
+
+# Choose the budgets' reference register on the routed estimate
+flow::read_constraints $constraints
 flow::report_hold_misses 8_route
 
 # Repair setup only. Hold is repaired once, in the ECO on extracted wires,
