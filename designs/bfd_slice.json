@@ -51,7 +51,7 @@
       "+test=memories",
       "+test=buffer +event_stall",
       "+test=poll +poll_zero",
-      "+test=hash +create_uptime",
+      "+test=hash",
       "+test=flood +jitter_one",
       "+test=wheel",
       "+test=resets",

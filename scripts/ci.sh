@@ -62,6 +62,7 @@ check tx-burst-fails make tx-burst-fails
 check assert-bound make assert-bound
 check assert-fails make assert-fails
 check assert-close make assert-close
+check create-uptime make create-uptime
 check long-stall make long-stall
 
 # the slice flow through placement, equivalence, early sign-off

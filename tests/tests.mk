@@ -111,13 +111,22 @@ xcheck-fault:
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) xcheck_slice_tb $(SIM_TOP) xcheck_unknown_ready \
 		$(TESTS_SLICE_RTL) tests/xcheck/xcheck_slice_tb.sv tests/cases/xcheck_unknown_ready.sv)
 
+LONG_STALL_BENCH = model/bfd_layout_pkg.sv model/bfd_frame_pkg.sv model/bfd_slice_model_pkg.sv \
+	tb/bfd_tb_pkg.sv tb/bfd_slice_tb.sv
+
+# A session created after 2^23 ticks of uptime, on one slice: the ramp takes about 25 million
+# cycles, too long for the gate-level runs of sign-off's bench list
+.PHONY: create-uptime
+
+create-uptime: TESTS_TIMEOUT = 900
+create-uptime:
+	$(call bench_pass,$(TESTS_BUILD)/create-uptime/create_uptime.log,BENCH,\
+		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) bfd_slice_tb $(LONG_STALL_BENCH) $(TESTS_SLICE_RTL) +test=create_uptime)
+
 # A transmit and a detect postponed through a stall of more than 2^23 ticks, on one slice. Every
 # slot of each stall holds the postponed session, so a tick comes only every 12 cycles and the
 # run takes about 200 million cycles.
 .PHONY: long-stall
-
-LONG_STALL_BENCH = model/bfd_layout_pkg.sv model/bfd_frame_pkg.sv model/bfd_slice_model_pkg.sv \
-	tb/bfd_tb_pkg.sv tb/bfd_slice_tb.sv
 
 long-stall: TESTS_TIMEOUT = 2400
 long-stall:
