@@ -7,41 +7,29 @@ dispatch spine, and serves 1,536 sessions. The kit is ASAP7 and the core clock r
 at the ports is specified in the *Syros-BFD interface specification*, and the floorplan, clocking and budgets
 are derived in the *Syros-BFD implementation plan*.
 
-The figures in these notes come from the runs below. Release 1.2 changed the slice's metal over its SRAM
-supply bars and the engine's M8 straps over the slices, and nothing else in either layout: the slice's
-netlist, placement, routing and views are release 1.1's, and the engine's timing figures came out the same.
-Runs R10 to R12 and F10 are on the release 1.2 layouts; the older runs give figures that these did not
-change.
+The layouts of this release are built from commit ``84a0339``. Their timing, clock, scan and cell
+figures in these notes come from flat timing run F14 and from the make targets that read the routed
+layouts: ``make handoff``, ``make clock-report``, ``make scan-slice``, ``make scan-top`` and ``make area``.
+The power and drop figures come from the older runs named beside them, on the layouts of release 1.2.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - What it is
-   * - R5
-     - the slice's whole sign-off run
-   * - R6
-     - the engine's whole sign-off run
-   * - F4
-     - flat timing of the engine with every slice (``make flat-timing``)
-   * - F9
-     - flat timing of both engines against the reference of their hand-off constraints, every path searched
+   * - F14
+     - flat timing of both engines on the released layouts against the reference of their hand-off
+       constraints, every path searched (``make flat-timing``)
+   * - R5, R6
+     - the slice's and the engine's whole sign-off runs of release 1.0
    * - I1
-     - the engine's own static drop check (``make check-ir``)
+     - the engine's own static drop check (``make check-ir``) of release 1.0
    * - R10, R12
      - the slice's and the six-slice engine's whole sign-off runs at release 1.2
    * - R11
      - the eight-slice engine's whole sign-off run at release 1.2
-   * - F10
-     - the flat timing of F9 on the release 1.2 layouts
    * - I2
      - the engine's own static drop check on the layout of R12
-
-The clock figures of the slice come from ``make clock-report`` on the same routed slice.
-
-The slice and the engine are signed off. The slice's run R10 ends in SIGNOFF PASS, with +5.0 ps of setup
-slack at SS and +6.0 ps of hold slack at FF. The engine's run R12 ends in SIGNOFF PASS, with +28.0 ps of
-setup slack at SS and +4.2 ps of hold slack at FF *(estimate)*.
 
 Figures marked *(estimate)* rest on the SRAMs' typical-only views or on the slice abstract. The kit's SRAMs
 have a typical view only, which serves the slow and fast corners with a 10% derate, and the engine's own
@@ -97,39 +85,46 @@ slice's own Liberty view of the same corner. The constraints are those of functi
 path reaches a slice pin, because the spine's register bank stands between the ports and the slices. Every
 arc of the Liberty cell ``bfd_top`` therefore starts or ends at a register of the engine's own logic.
 
-.. list-table:: Engine views (``make handoff`` on the release 1.0 layout)
+.. list-table:: Engine views (``make handoff`` on the released layouts)
    :header-rows: 1
 
    * - View
      - Holds
    * - ``bfd_top.lef``
-     - outline 765.72 x 334.26 um, 860 signal pins (M4 on the west and east edges, M5 on the north
-       edge), ``VDD`` and ``VSS`` on the 127 and 128 M9 straps, obstructions on M1 to M9 over the whole
-       outline
+     - outline 747.522 x 325.62 um (969.57 x 329.67 um at eight slices), 860 signal pins (938 at eight
+       slices), M4 on the west and east edges and M5 on the north edge, ``VDD`` and ``VSS`` on the 124
+       and 125 M9 straps (161 and 162 at eight slices), obstructions on M1 to M9 over the whole outline
    * - ``bfd_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - setup and hold against ``clk`` on the 294 functional inputs, clock-to-output arcs with early and
        late delays on the 308 functional outputs, the clock tree path of ``clk``, its minimum period and
        pulse width
 
-.. list-table:: Clock figures of the engine's timing views (``make handoff`` on the release 1.0 layout)
+The clock tree path of each view is a table over the input slew at ``clk``. The table below reads it at
+20 ps, taking the earlier of the rise and fall edges for the minimum and the later for the maximum.
+
+.. list-table:: Clock figures of the engine's timing views (``make handoff`` on the released layouts)
    :header-rows: 1
 
-   * - View
-     - Corner
-     - Clock tree path, min / max (ps)
-     - Minimum period (ps)
-   * - ``bfd_top_ss.lib``
-     - 0.63 V, 100 C
-     - 523.1 / 742.2
-     - 914.1
-   * - ``bfd_top_tt.lib``
-     - 0.70 V, 25 C
-     - 386.5 / 538.4
-     - 648.9
-   * - ``bfd_top_ff.lib``
-     - 0.77 V, 0 C
-     - 306.3 / 424.0
-     - 520.3
+   * - Corner
+     - Six slices, clock tree path min / max (ps)
+     - Six slices, minimum period (ps)
+     - Eight slices, clock tree path min / max (ps)
+     - Eight slices, minimum period (ps)
+   * - SS, 0.63 V, 100 C
+     - 516.2 / 710.7
+     - 904.6
+     - 680.6 / 872.3
+     - 915.1
+   * - TT, 0.70 V, 25 C
+     - 377.1 / 532.3
+     - 633.5
+     - 502.2 / 650.5
+     - 637.5
+   * - FF, 0.77 V, 0 C
+     - 294.7 / 426.6
+     - 504.1
+     - 396.8 / 518.6
+     - 488.3
 
 You place the engine by its abstract and time it with the Liberty view of each corner. Treat ``clk`` as a
 sink whose insertion delay is the clock tree path of the view, as the engine does with each slice. The
@@ -142,15 +137,16 @@ stacks lie on the die edge, so keep the chip's shapes at least that far from tho
 The views leave out the following:
 
 * paths inside the slices and between the slices and the engine's registers, which the engine's own runs
-  and flat timing (F4) cover and which reach the views only through the minimum period
+  and flat timing (F14) cover and which reach the views only through the minimum period
 * scan shift timing. Functional mode holds ``scan_en`` at 0, so ``scan_en`` and ``scan_in`` have no arcs and
-  ``scan_out`` is constant 0 (reading a view warns that these 128 outputs have no timing group). Time the
+  ``scan_out`` is constant 0 (reading a view warns that these 128 outputs, 167 at eight slices, have no
+  timing group). Time the
   scan paths with the netlist, the parasitics and ``bfd_top_shift.sdc``.
 * power, leakage and noise views
 * corner parasitics, because the kit's extraction rules hold a single model, so the three views see the
   same wires and differ only in their cells
-* the outline's area. The cell's ``area`` of 102,021 um2 is the area of the engine's cells, not of its
-  outline.
+* the outline's area. The cell's ``area`` of 96,577 um2 (127,992 um2 at eight slices) is the area of the
+  engine's cells, not of its outline.
 
 The eight-slice engine's views are named after its configuration (``bfd_top8/bfd_top8.lef``,
 ``bfd_top8_ss.lib`` and so on) and listed in ``MANIFEST_bfd_top8.txt``. The module, the LEF macro and the
@@ -348,41 +344,59 @@ registers, so that the SRAM inputs meet their hold and the read paths gain the l
 routed slice, timed in functional mode with its extracted parasitics. Each arrival is taken midway between
 early and late, so the on-chip variation is not counted as skew.
 
-.. list-table:: Slice clock arrivals (``make clock-report``, routed slice of R5)
+.. list-table:: Slice clock arrivals (``make clock-report`` on the released slice)
    :header-rows: 1
 
    * - Corner
      - Insertion delay, min / mean / max (ps)
+     - Spread over all registers (ps)
      - Port registers, mean / spread (ps)
      - SRAM clock lead (ps)
    * - SS
-     - 311.0 / 349.9 / 398.0
-     - 336.1 / 84.8
-     - 91.7 to 130.6 *(estimate)*
+     - 290.8 / 308.9 / 339.8
+     - 49.1
+     - 300.5 / 34.3
+     - 81.9 to 92.9 *(estimate)*
    * - TT
-     - 220.9 / 245.6 / 279.1
-     - 237.6 / 57.0
-     - 63.7 to 87.1 *(estimate)*
+     - 200.3 / 215.5 / 238.2
+     - 37.9
+     - 209.7 / 26.2
+     - 54.8 to 63.2 *(estimate)*
    * - FF
-     - 169.4 / 186.7 / 213.0
-     - 181.9 / 42.4
-     - 47.9 to 63.2 *(estimate)*
+     - 150.7 / 163.6 / 182.6
+     - 31.9
+     - 159.3 / 23.5
+     - 39.9 to 48.4 *(estimate)*
 
-The mean is over the 10,757 register clock pins, without clock gates and SRAMs, and the port registers are
-the 680 registers that the ports reach. The SRAM lead is the mean register arrival less the arrival at each
-SRAM clock pin, and it is least for the hash ways and most for the wheel. It rests on the SRAMs' clock pin
-load from their typical view. The report in ``build/handoff/clock_report.txt`` lists each SRAM. R5 reads the
-same mean arrival within 1 ps (349.6, 246.0 and 187.4 ps).
+The mean is over the 9,658 register clock pins, without clock gates and SRAMs, and the port registers are
+the 680 registers that the ports reach. They lie within 24.6 ps of their mean at SS. The SRAM lead is the
+mean register arrival less the arrival at each SRAM clock pin. It rests on the SRAMs' clock pin load from
+their typical view. The report in ``build/handoff/clock_report.txt`` lists each SRAM.
 
-Skew in R5 is 86.9 ps over all registers at SS. The port registers lie within 48.1 ps of the mean at SS,
-34.3 ps at TT and 26.7 ps at FF, against the sign-off limit of 50 ps, and the worst clock slew is 27.7 ps
-(TT) against 60 ps.
+The engine's own tree reaches its registers at the means below, from its ``clk`` pin, in the flat
+sessions of F14. The engine's hand-off constraints count every port budget from the clock pin of one
+register (``-reference_pin``), the one nearest that mean. The clock tree path of the engine's timing views,
+which is the insertion delay that you give the engine's ``clk`` pin (see The engine and its hand-off views),
+spans these means at both corners. F14 times SS and FF only.
 
-The engine's own tree reaches its registers at a mean of 712.6 ps at SS, 525.2 ps at TT and 416.6 ps at
-FF from its ``clk`` pin (R6, *estimate*). The engine's port budgets count from that mean, so you should
-treat the engine's ``clk`` pin as a sink with this insertion delay, as the engine does with each slice.
-Skew over the engine's registers is 42.8 ps, its 908 port registers lie within 14.2 ps of the mean at SS,
-and the worst clock slew is 25.1 ps (TT).
+.. list-table:: Engine clock arrivals (F14)
+   :header-rows: 1
+
+   * - Engine
+     - Own registers
+     - Mean at SS / FF (ps)
+     - Reference register
+     - Reference at SS / FF (ps)
+   * - Six slices
+     - 7,347
+     - 598.8 / 340.0
+     - ``u_rx_hash.hs_data[84]``
+     - 598.9 / 340.1
+   * - Eight slices
+     - 8,582
+     - 723.7 / 425.1
+     - ``u_tx_merge.g_column[3].u_node.skid_beat[80]``
+     - 724.6 / 424.1
 
 Bringing up sessions
 --------------------
