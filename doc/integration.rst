@@ -530,12 +530,30 @@ Scan uses muxed-D flops stitched by clock-gate group in chains of at most 600 fl
      - Lengths
    * - ``bfd_slice``
      - 19
-     - 10,757
-     - 18 of 567, one of 551
+     - 9,658
+     - 18 of 509, one of 496
    * - ``bfd_top``, own logic
      - 14
-     - 7,593
-     - 13 of 543, one of 534
+     - 7,347
+     - 13 of 525, one of 522
+   * - ``bfd_top``, whole engine
+     - 128
+     - 65,295
+     - 525 at most
+   * - ``bfd_top8``, own logic
+     - 15
+     - 8,278
+     - 14 of 552, one of 550
+   * - ``bfd_top8``, whole engine
+     - 167
+     - 85,846
+     - 552 at most
+
+The lengths are those that the stitch stage writes in its log, and the totals those of ``make scan-slice``
+and ``make scan-top``, which shift a pattern through every chain of the released slice and of each engine.
+The eight-slice engine puts a plain top register at each end of every slice chain (see The eight-slice
+engine), so its 152 slice chains hold 511 or 498 flops, and its total counts 304 top registers beside the
+slices' 77,264 and the 8,278 of its own chains.
 
 Hold ``scan_en`` at 0 in functional mode. Clock gates pass the clock while ``scan_en`` is 1. Every
 ``scan_in`` and ``scan_out`` port of the engine is gated by ``scan_en``, so in functional mode the outputs
@@ -828,7 +846,7 @@ Its views are named after the configuration, ``build/handoff/bfd_top8/bfd_top8.g
 ``_ss.lib`` and so on, listed in ``MANIFEST_bfd_top8.txt``, and the macro and cell inside them are
 ``bfd_top``.
 
-.. list-table:: Eight-slice engine, as laid out in O8-2
+.. list-table:: Eight-slice engine
    :header-rows: 1
 
    * - Item
@@ -843,87 +861,89 @@ Its views are named after the configuration, ``build/handoff/bfd_top8/bfd_top8.g
        are clocked close together
    * - Scan
      - every slice chain starts and ends on a plain top register beside its column; chains of at most
-       569 flops (run S8)
+       552 flops (``make scan-top``)
    * - Grid
      - as at six slices: 2.0 um M8 straps over the slices between their pin pairs, the M8 and M9 mesh
        elsewhere
 
-Flat slack per instance. Flat timing (F8, ``runs/flat_timing.rst``) of the routed eight-slice engine with
-the slice's parasitics in every instance finds every slice port path at least 24.2 ps better than the
-slice alone, in both modes and at both corners, against budget version 2 and against version 1. The least
-margin per instance and port group, over setup, hold, modes and corners (ps):
+Flat slack per instance. Flat timing (F14) of the routed eight-slice engine with the slice's parasitics
+in every instance finds every slice port path at least as good as the slice alone, in both modes and at
+both corners, against budget version 2. The least margin per instance and port group, over setup, hold,
+modes and corners (ps):
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
-     - record v2 / v1
-     - credit v2 / v1
+     - record
+     - credit
      - transmit
      - event
      - scan
    * - ``g_slice[0]``
-     - +42.4 / +156.3
-     - +77.9 / +140.0
-     - +38.5
-     - +36.2
-     - +61.4
-   * - ``g_slice[1]``
-     - +37.1 / +161.8
-     - +100.4 / +114.3
-     - +24.2
-     - +31.9
+     - +42.8
      - +53.7
+     - +19.7
+     - +20.2
+     - +34.8
+   * - ``g_slice[1]``
+     - +37.5
+     - +115.7
+     - +8.3
+     - +16.6
+     - +35.7
    * - ``g_slice[2]``
-     - +41.3 / +41.3
-     - +31.6 / +31.6
-     - +36.1
-     - +45.3
-     - +43.9
+     - +5.2
+     - +34.5
+     - +30.9
+     - +18.1
+     - +7.2
    * - ``g_slice[3]``
-     - +43.0 / +43.0
-     - +25.2 / +25.2
-     - +28.5
-     - +30.4
-     - +45.6
+     - +32.7
+     - +34.3
+     - +21.4
+     - +19.1
+     - +49.9
    * - ``g_slice[4]``
-     - +38.1 / +38.1
-     - +35.8 / +35.8
-     - +25.2
-     - +33.4
-     - +39.2
+     - +22.1
+     - +22.3
+     - +17.5
+     - +20.9
+     - +20.3
    * - ``g_slice[5]``
-     - +38.6 / +38.6
-     - +39.5 / +39.5
-     - +24.5
-     - +25.9
-     - +57.5
+     - +27.6
+     - +36.8
+     - +7.9
+     - +15.0
+     - +31.9
    * - ``g_slice[6]``
-     - +64.7 / +125.1
-     - +110.8 / +125.6
-     - +42.9
-     - +49.6
-     - +47.1
+     - +59.5
+     - +25.2
+     - +25.1
+     - +14.9
+     - +21.7
    * - ``g_slice[7]``
-     - +65.1 / +129.6
-     - +26.0 / +170.7
-     - +42.6
-     - +43.4
-     - +49.4
+     - +55.1
+     - +36.1
+     - +38.1
+     - +11.5
+     - +17.2
 
-Timed flat against the reference of its hand-off constraints (F9), the engine's own ports keep +38.69 ps
-of setup at SS and +4.74 ps of hold at FF (shift mode), the figures of the engine timed alone, and every
-class of path in the flat design has positive slack. F8 had read these ports up to 22.05 ps short of setup
-and 14.61 ps short of hold, because it counted their budgets from the mean clock arrival of all registers,
-the slices' included.
+The least margin is +5.2 ps, the record hold of ``g_slice[2]`` at FF. Unlike the six-slice engine, the
+scan group has figures in functional mode too, because its paths start and end at the chain-end registers
+beside each column. Timed flat against the reference of its hand-off constraints, the engine's own ports
+keep +5.01 ps of setup at SS (into ``u_rx_parse.completed_q[0]``) and +21.09 ps of hold at FF (on
+``evt_data[13]``). The worst hold of any path is +5.09 ps at FF, inside the slices, and every class of
+path in the flat design has positive slack.
 
 The drop. Sign-off's ``ir`` (R11) reads 1.825% (VDD) and 1.800% (VSS) against 2.0%, and the project's drop
 check, on the routed engine with each slice's current at its pins, reads a top share of 0.640% (VDD) and
 1.230% (VSS), and totals of 1.079% and 1.711% against 3.0%. The feed points are the chip's 50 um pads from
 the south-west corner, as at six slices, written from the routed grid into ``signoff/bfd_top8_power.toml``.
 
-Known limits. The eight-slice engine has 8 x 32,992 + 28,866 = 292,802 cells at synthesis (release 1.2:
-332,789), against the requirement's estimate of about 206,000. The slice's receive figure for MPLS frames completing in beat 3
+Known limits. The eight-slice engine has 8 x 33,220 + 29,223 = 294,983 cells at synthesis and
+8 x 37,818 + 41,423 = 343,967 placed, of which 8 x 476 + 415 are spare cells (``make area``), against the
+requirement's estimate of about 206,000. The slice's receive figure for MPLS frames completing in beat 3
 (200 per 1,000 cycles under a flood of one slice) holds at eight slices too, since the admission rule does
 not depend on the slice count.
 
@@ -940,9 +960,9 @@ The items below are known and stay open in this hand-off.
 * The kit's SRAM views put some signal pins 24 nm from the end of a supply bar, under the deck's 40 nm
   (``M4.S.2``). The slice's strips keep 40 nm from them, but a slice run whose DRC windows fall on the
   views' own bars there would flag them.
-* The engine has more cells than the requirement's estimate, and a flatter outline. R16 and R17 count
-  6 x 32,992 + 25,556 = 223,508 cells at synthesis and 6 x 36,872 + 34,772 = 255,004 placed, against about
-  206,000. Six slices come nearest that total, and they give three columns with the spine between two rows,
+* The engine has more cells than the requirement's estimate, and a flatter outline. ``make area`` counts
+  6 x 33,220 + 25,916 = 225,236 cells at synthesis and 6 x 37,818 + 35,082 = 261,990 placed, of which
+  6 x 476 + 380 are spare cells, against about 206,000. Six slices come nearest that total, and they give three columns with the spine between two rows,
   so the outline is 747.522 x 325.62 um (2.30:1) against about 3:1. Both stand in ``signoff/pending`` as the
   rows ``total_cells`` and ``top_outline``.
 * The kit's SRAMs have typical timing views only, which serve the slow and fast corners with a 10% derate
