@@ -660,7 +660,7 @@ The run record *Flat timing of the engine* (sections F1 and F2) gives the figure
 Flat slack per instance
 -----------------------
 
-Flat timing (``make flat-timing``, run F4) links the routed engine and the routed slice as one hierarchy,
+Flat timing (``make flat-timing``, run F14) links the routed engine and the routed slice as one hierarchy,
 with one copy of the slice's parasitics for each instance, and times each mode at SS and FF in a session of
 its own. The slice alone is timed the same way with its own constraints (version 2). For each instance,
 port group, mode and corner it compares the worst slack of the paths through the instance's pins with the
@@ -672,13 +672,13 @@ The flat session times the engine's own ports with the engine's hand-off constra
 named register of the engine (``-reference_pin``). These are the budgets that you receive and time the
 engine against, so the flat check holds the engine to the same contract. The project's own constraints
 instead pick the register nearest the mean clock arrival of every register in the session. Timed flat, that
-mean takes in the slices' registers, and at eight slices it lies 51 ps later than the mean of the engine's
-own registers at SS, so the engine's inputs read short of setup and its outputs short of hold against a
-reference that the engine you place does not have (run F9). The flat check also searches every path of the
+mean takes in the slices' registers, and at SS it lies 36.5 ps (six slices) and 63.7 ps (eight) later than
+the mean of the engine's own registers in F14, so the engine's inputs would read short of setup and its
+outputs short of hold against a reference that the engine you place does not have. The flat check also searches every path of the
 design in four classes (the engine's ports, the slice ports, paths inside each slice and paths between the
 engine's own registers) and fails on negative slack in any of them.
 
-.. list-table:: Worst instance per port group, mode and corner (F4), slack in ps
+.. list-table:: Worst instance per port group, mode and corner (F14), slack in ps
    :header-rows: 1
 
    * - Port group
@@ -689,77 +689,125 @@ engine's own registers) and fails on negative slack in any of them.
      - Hold: flat / alone
    * - record
      - func, SS
-     - ``g_slice[4]``
-     - 223.0 / 142.8
+     - ``g_slice[1]``
+     - 184.7 / 150.9
      - ``g_slice[3]``
-     - 158.5 / 37.3
+     - 129.6 / 35.5
    * - record
      - func, FF
      - ``g_slice[0]``
-     - 567.8 / 300.4
+     - 550.7 / 291.1
      - ``g_slice[3]``
-     - 87.3 / 11.8
+     - 50.7 / 15.2
    * - credit
      - func, SS
      - ``g_slice[5]``
-     - 460.4 / 332.2
+     - 353.6 / 323.0
      - ``g_slice[3]``
-     - 110.5 / 90.9
+     - 163.2 / 105.2
    * - credit
      - func, FF
      - ``g_slice[5]``
-     - 712.0 / 441.4
+     - 641.3 / 431.2
      - ``g_slice[3]``
-     - 36.5 / 39.1
+     - 76.6 / 47.6
    * - transmit
      - func, SS
-     - ``g_slice[5]``
-     - 86.9 / 32.4
-     - ``g_slice[4]``
-     - 70.9 / 47.0
+     - ``g_slice[3]``
+     - 97.6 / 63.5
+     - ``g_slice[3]``
+     - 122.2 / 46.4
    * - transmit
      - func, FF
-     - ``g_slice[5]``
-     - 500.0 / 243.2
+     - ``g_slice[3]``
+     - 514.5 / 254.2
+     - ``g_slice[3]``
+     - 42.2 / 16.3
+   * - event
+     - func, SS
      - ``g_slice[2]``
-     - 22.0 / 23.8
-   * - event
-     - func, SS
-     - ``g_slice[4]``
-     - 283.1 / 3.0
-     - ``g_slice[5]``
-     - 88.9 / 56.7
+     - 244.2 / 41.7
+     - ``g_slice[3]``
+     - 97.8 / 51.5
    * - event
      - func, FF
-     - ``g_slice[4]``
-     - 612.6 / 220.7
+     - ``g_slice[3]``
+     - 595.6 / 228.1
      - ``g_slice[5]``
-     - 27.3 / 23.2
+     - 33.0 / 20.0
    * - scan
      - shift, SS
      - ``g_slice[0]``
-     - 5,939.1 / 5,829.6
+     - 5,849.2 / 5,795.9
      - ``g_slice[4]``
-     - 103.8 / 39.5
+     - 84.4 / 28.8
    * - scan
      - shift, FF
-     - ``g_slice[0]``
-     - 6,422.0 / 6,037.7
-     - ``g_slice[4]``
-     - 33.8 / 13.0
+     - ``g_slice[1]``
+     - 6,401.4 / 6,042.1
+     - ``g_slice[5]``
+     - 25.2 / 17.3
 
-In shift mode the other port groups have the same hold slack as in functional mode and more than 5.8 ns of
+In shift mode the other port groups have the same hold slack as in functional mode and more than 9.0 ns of
 setup slack. The scan group has no figure in functional mode, because the engine's gates hold those paths
 constant.
 
-Every slice port path in every instance is within 20 ps of the slice's own slack, at both corners and in
-both modes. Flat slack is below the slice's own in two places only, both hold at FF: ``crd_return`` of
-``g_slice[3]`` by 2.6 ps and the transmit stream of ``g_slice[2]`` by 1.8 ps. The clock arrivals at the two
-ends of the worst port paths differ by -50.3 to +55.1 ps. Against the hand-off reference (F9) the worst flat
-slack of any path, SRAM paths included, is +22.4 ps setup at SS, on the engine's ``rx_tvalid`` input, and
-+5.5 ps hold at FF inside a slice *(estimate)*. The slice port figures above do not depend on the reference,
-except the scan group in shift mode, which the engine's scan ports reach, and which F9 reads between 4.8 ps
-worse and 6.1 ps better.
+The least margin of each instance and port group, over setup, hold, modes and corners (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - record
+     - credit
+     - transmit
+     - event
+     - scan
+   * - ``g_slice[0]``
+     - +42.4
+     - +80.9
+     - +28.9
+     - +34.3
+     - +53.3
+   * - ``g_slice[1]``
+     - +33.7
+     - +103.2
+     - +26.7
+     - +29.8
+     - +75.2
+   * - ``g_slice[2]``
+     - +38.2
+     - +31.5
+     - +40.0
+     - +36.1
+     - +97.6
+   * - ``g_slice[3]``
+     - +35.5
+     - +29.0
+     - +25.9
+     - +20.8
+     - +90.0
+   * - ``g_slice[4]``
+     - +54.3
+     - +85.8
+     - +40.3
+     - +15.6
+     - +11.9
+   * - ``g_slice[5]``
+     - +49.8
+     - +30.6
+     - +29.7
+     - +13.1
+     - +7.9
+
+Every slice port path in every instance is at least as good flat as the slice alone, at both corners and
+in both modes, and the least margin is +7.9 ps, the scan hold of ``g_slice[5]`` at FF. The clock arrivals
+at the two ends of the worst port paths differ by -51.7 to +63.7 ps (-69.0 to +72.7 ps at eight slices).
+The worst flat slack of any path, SRAM paths included, is +24.67 ps setup at SS, inside a slice
+(``u_tx_build.u_sum``), and +5.11 ps hold at FF, inside a slice and on the engine's own registers
+*(estimate)*. The engine's own ports keep +24.97 ps of setup at SS and +25.23 ps of hold at FF. The slice
+port figures above do not depend on the reference, except the scan group in shift mode, which the
+engine's scan ports reach.
 
 Layout checks
 -------------
