@@ -789,3 +789,62 @@ alone, the least over both modes and corners (F13):
    g_slice[5].u_slice | +104.2 | +156.0 | -6.0 | +13.9 | +19.1
 
 F12's tables are within 1 ps of these.
+
+F14: the layouts of commit ``84a0339``
+--------------------------------------
+
+F14 ran F11's method, ``make flat-timing`` with ``TOP_CONFIG=bfd_top`` and ``bfd_top8``, on the released
+layouts of commit ``84a0339``. They lay out every level again from ``rtl/``, with the cause 4 change and
+the RTL repairs of this release built in, so the slice and both engines are new layouts. Both tables pass
+at both engines:
+
+.. code-block:: text
+
+   flat: every slice port path within 20 ps of the slice's own slack
+   flat: no negative slack in any class of 6 instances, in 4 cases of mode and corner
+   flat: every slice port path within 20 ps of the slice's own slack
+   flat: no negative slack in any class of 8 instances, in 4 cases of mode and corner
+
+The three eight-slice misses of F12 and F13 are gone. The credit margins of ``g_slice[0]`` and
+``g_slice[6]`` are +53.7 and +25.2 ps (F13: -32.1 and -28.5 ps), and the event margin of ``g_slice[2]``
+is +18.1 ps (F13: -24.4 ps). No slice port path in either engine is worse flat than the slice alone.
+Every level was laid out again, so the change has no single cause, and none was traced.
+
+.. code-block:: text
+
+   bfd_top8, version 2
+   instance | record margin | credit margin | transmit margin | event margin | scan margin
+   g_slice[0].u_slice | +42.8 | +53.7 | +19.7 | +20.2 | +34.8
+   g_slice[2].u_slice | +5.2 | +34.5 | +30.9 | +18.1 | +7.2
+   g_slice[6].u_slice | +59.5 | +25.2 | +25.1 | +14.9 | +21.7
+   bfd_top, version 2
+   g_slice[4].u_slice | +54.3 | +85.8 | +40.3 | +15.6 | +11.9
+   g_slice[5].u_slice | +49.8 | +30.6 | +29.7 | +13.1 | +7.9
+
+.. list-table:: Worst slack by class over both modes and corners, ps
+   :header-rows: 1
+
+   * - Class
+     - F13, eight / six slices, setup and hold
+     - F14, eight / six slices, setup and hold
+   * - Engine ports
+     - +7.24 and +21.53 / +30.80 and +22.92
+     - +5.01 and +21.09 / +24.97 and +25.23
+   * - Engine registers
+     - +57.73 and +5.39 / +78.17 and +6.74
+     - +92.83 and +5.18 / +96.98 and +5.11
+   * - Every path
+     - +7.24 and +5.39 / +17.25 and +5.77
+     - +5.01 and +5.09 / +24.67 and +5.11
+   * - Least slice port margin over the slice alone
+     - -32.1 / -7.2
+     - +5.2 / +7.9
+
+The worst setup at eight slices is on the engine's ports, +5.01 ps at SS from the receive stream into
+``u_rx_parse.completed_q[0]``, the figure that the hand-off session writing ``bfd_top8_func.sdc`` also
+reads. The worst hold at FF is +5.09 ps at eight slices, on the scan input of a slice register, and +5.11 ps at
+six, on the scan input of a spine bank register and inside every slice. The slice alone reads -4.06 ps of setup at its scan group in functional mode at SS, a
+path that the six-slice engine holds constant and that the eight-slice engine's chain-end registers reach
+with +462.2 ps flat. The table script compares against that figure and does not check it.
+
+Not run in F14: ``make flat-timing-budget1`` (budget version 1), and the rest as in F11.
