@@ -270,9 +270,10 @@ Third set of cases
      - The outcome of configuration writes in flight at a reset was not given, and the first item at
        the slice pins was given as 262 for a slice alone only.
      - medium
-     - A write in flight is made whole or not at all. The first record can reach a slice alone at 260 and
-       the engine's slices at 268 (top edge 271), and a configuration frame transfers at 268 at the earliest.
-     - Slice bench ``+test=resets``; top bench ``+test=resets``.
+     - A write in flight is made whole or not at all. The first record can reach a slice alone at 260. In
+       the engine the first completing beat of any frame, record or configuration, transfers at 265 at the
+       earliest, and its item reaches the slices at 268 of their count (top edge 271).
+     - Slice bench ``+test=resets``; top and engine bench ``+test=resets``.
    * - L3-6
      - With a backlog of slots and loads on every cycle, 3 issue re-arms and 1 expiry re-arm join a queued
        one, and a 4-entry queue loses one.
@@ -612,11 +613,17 @@ Open
   measured.
 * The top's 32-entry event queue keeps its depth (A1): no bound from the slices limits it while
   ``evt_ready`` is low.
-* S1: sign-off's ``frozen`` check cannot compare an engine after the change with its base, because the
-  final DEF is the base's byte for byte; ``make eco-engine-same`` stands in under a ``tool:`` row.
-* At eight slices, flat timing of the base and of the change (F12, F13) misses the 20 ps rule on three
-  slice port paths, with every flat slack positive.
 * H1 at the engines: the two further draws at six slices pass (H1-3, H1-4), and the eight-slice engine's (H1-5, H1-6) were not run.
+
+Closed by the layouts of commit ``84a0339``: the eight-slice flat misses of F12 and F13, three slice port
+paths 23.6 to 32.1 ps worse flat than alone. In F14 every slice port path of both engines is at least as
+good flat as the slice alone (least margin +5.2 ps at eight slices and +7.9 ps at six).
+
+S1's ``frozen`` item is no longer open. It concerns the release 1.4 change, whose ECO configurations and
+scripts in ``eco/`` run only on the code of commit ``eaeb4ce``, since the layouts of ``84a0339`` build the
+change from ``rtl/`` and lay out every level again. On that code sign-off's ``frozen`` check cannot compare
+an engine after the change with its base, because the final DEF is the base's byte for byte, and
+``make eco-engine-same`` stands in under a ``tool:`` row.
 
 Closed at release 1.4: S1 to S5 as the table gives (S1's frozen check aside), and the six-slice end
 columns' record margin (-18.3 ps in F11, within 6.5 ps in F12).
@@ -629,5 +636,5 @@ nested ``M4.W.3`` markers (G3), so both engines' ``tool:`` rows are gone.
 
 Closed since the first full pass: B1's hold buffers (389 hold cells a slice in run R5, chains stitched in
 clock-gate groups), L5 (engine bench ``+test=basic``), the spine height (40.50 um, runs SP1 to SP3), S4
-(plan's clocking corrected) and L3-5 (the engine benches expect 265 for a record and 268 for a
-configuration frame, and both pass in run R6).
+(plan's clocking corrected) and L3-5 (the top bench expects the first completing beat after a
+reset at 265 for a record frame, and the engine bench at 265 for a configuration frame).
