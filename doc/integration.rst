@@ -10,7 +10,8 @@ are derived in the *Syros-BFD implementation plan*.
 The layouts of this release are built from commit ``84a0339``. Their timing, clock, scan and cell
 figures in these notes come from flat timing run F14 and from the make targets that read the routed
 layouts: ``make handoff``, ``make clock-report``, ``make scan-slice``, ``make scan-top`` and ``make area``.
-The power and drop figures come from the older runs named beside them, on the layouts of release 1.2.
+The power and drop figures come from the older runs named beside them, on the layouts of releases 1.0
+and 1.2.
 
 .. list-table::
    :header-rows: 1
