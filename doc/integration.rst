@@ -92,7 +92,7 @@ arc of the Liberty cell ``bfd_top`` therefore starts or ends at a register of th
    * - View
      - Holds
    * - ``bfd_top.lef``
-     - outline 747.522 x 325.62 um (969.57 x 329.67 um at eight slices), 860 signal pins (938 at eight
+     - outline 748.98 x 325.62 um (971.46 x 329.67 um at eight slices), 860 signal pins (938 at eight
        slices), M4 on the west and east edges and M5 on the north edge, ``VDD`` and ``VSS`` on the 124
        and 125 M9 straps (161 and 162 at eight slices), obstructions on M1 to M9 over the whole outline
    * - ``bfd_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
@@ -178,11 +178,11 @@ Placing the slice
      - Signal layers
      - Supply pins
    * - ``bfd_slice``
-     - 210.114 x 142.56
+     - 210.708 x 142.56
      - M1 to M6
      - M6 straps
    * - ``bfd_top``
-     - 747.522 x 325.62 (six slices), 969.57 x 329.67 (``bfd_top8``)
+     - 748.98 x 325.62 (six slices), 971.46 x 329.67 (``bfd_top8``)
      - M1 to M7
      - M9 straps, fed under the chip's pads
 
@@ -201,26 +201,26 @@ die's south and north edges.
      - 93.312, 0.000
      - R0
    * - ``g_slice[1].u_slice``
-     - 93.312, 187.380
+     - 93.312, 183.060
      - MX
    * - ``g_slice[2].u_slice``
-     - 321.408, 0.000
+     - 315.792, 0.000
      - R0
    * - ``g_slice[3].u_slice``
-     - 321.408, 187.380
+     - 315.792, 183.060
      - MX
    * - ``g_slice[4].u_slice``
-     - 549.504, 0.000
+     - 538.272, 0.000
      - R0
    * - ``g_slice[5].u_slice``
-     - 549.504, 187.380
+     - 538.272, 183.060
      - MX
 
 The sizes follow from the slice and the channel limit. The slice origins sit on 0.432 um, the least common
 grid of the sites and the M5 tracks, which puts every slice pin on a track of the engine. The widest column
-pitch on that grid within the 12 um limit is 222.048 um for the 210.114 um slice of release 1.3, which
-leaves channels of 11.934 um. The west region is 93.312 um wide, and the spine is 40.50 um (150 rows) high.
-The die is therefore 93.312 + 2 x 222.048 + 210.114 = 747.522 um wide and 2 x 142.56 + 40.50 = 325.62 um
+pitch on that grid within the 12 um limit is 515 x 0.432 = 222.480 um for the 210.708 um slice, which
+leaves channels of 11.772 um. The west region is 93.312 um wide, and the spine is 40.50 um (150 rows) high.
+The die is therefore 93.312 + 2 x 222.480 + 210.708 = 748.98 um wide and 2 x 142.56 + 40.50 = 325.62 um
 high (765.72 x 334.26 um with the 216.216 x 146.88 um slice of releases 1.0 to 1.2).
 
 Every slice pin lies on the slice's north edge on M5, in this order from west to east:
@@ -235,7 +235,7 @@ Every slice pin lies on the slice's north edge on M5, in this order from west to
    * - Transmit stream
      - ``txs_data``, ``txs_keep``, ``txs_last``, ``txs_user``, ``txs_valid``, ``txs_ready``
      - 292
-     - 0.280
+     - 0.270
    * - Record bus, centred on the edge
      - ``rec_valid``, ``rec_op``, ``rec_bucket0``, ``rec_bucket1``, ``rec_data``, ``rec_meta``
      - 239
@@ -244,7 +244,7 @@ Every slice pin lies on the slice's north edge on M5, in this order from west to
      - ``crd_return``, ``clk``, ``rst_n``, ``tick``, ``evs_data``, ``evs_valid``, ``evs_ready``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - 58
-     - 1.428
+     - 1.380
 
 Buses run by index within each group. The engine's own pins are on three edges. The receive and transmit
 streams, ``clk`` and ``rst_n`` lie on the west edge on M4. The events and ``tick`` lie on the north edge on
@@ -258,7 +258,7 @@ Powering it
 -----------
 
 The supplies are ``VDD`` and ``VSS``. The slice's supply pins are its M6 straps, 27 for each net, 0.288 um
-wide and 5.4 um apart, running east to west across the core (x = 1.08 to 215.136 um). Below them the slice
+wide and 5.4 um apart, running east to west across the core (x = 1.08 to 209.628 um). Below them the slice
 has M5 straps every 2.7 um and M1 rails, and M5 straps over its SRAMs that reach the SRAMs' M4 supply bars.
 
 The engine carries the supply on M8 and M9. Its M9 straps run north to south over the whole die, 2.0 um
@@ -901,7 +901,7 @@ Its views are named after the configuration, ``build/handoff/bfd_top8/bfd_top8.g
    * - Item
      - Value
    * - Outline
-     - 969.57 x 329.67 um (319,638 um2, 2.94:1), spine 44.55 um; 993.816 x 338.31 um up to release 1.2
+     - 971.46 x 329.67 um (320,261 um2, 2.95:1), spine 44.55 um; 993.816 x 338.31 um up to release 1.2
    * - Record bank
      - T6 in two halves of the same stage: slices 0 to 3 from the west copy under column 1's ``rec_``
        group, slices 4 to 7 from the east copy under column 2's
@@ -1012,7 +1012,7 @@ The items below are known and stay open in this hand-off.
 * The engine has more cells than the requirement's estimate, and a flatter outline. ``make area`` counts
   6 x 33,220 + 25,916 = 225,236 cells at synthesis and 6 x 37,818 + 35,082 = 261,990 placed, of which
   6 x 476 + 380 are spare cells, against about 206,000. Six slices come nearest that total, and they give three columns with the spine between two rows,
-  so the outline is 747.522 x 325.62 um (2.30:1) against about 3:1. Both stand in ``signoff/pending`` as the
+  so the outline is 748.98 x 325.62 um (2.30:1) against about 3:1. Both stand in ``signoff/pending`` as the
   rows ``total_cells`` and ``top_outline``.
 * The kit's SRAMs have typical timing views only, which serve the slow and fast corners with a 10% derate
   on delay and on setup and hold. Their power is what their view and the 2.0 mW per SRAM of the slice's
