@@ -7,8 +7,8 @@ dispatch spine, and serves 1,536 sessions. The kit is ASAP7 and the core clock r
 at the ports is specified in the *Syros-BFD interface specification*, and the floorplan, clocking and budgets
 are derived in the *Syros-BFD implementation plan*.
 
-The layouts of this release are built from commit ``84a0339``. Their timing, clock, scan and cell
-figures in these notes come from flat timing run F14 and from the make targets that read the routed
+The layouts of this release are built from commit ``ec66ca5``. Their timing, clock, scan and cell
+figures in these notes come from flat timing run F15 and from the make targets that read the routed
 layouts: ``make handoff``, ``make clock-report``, ``make scan-slice``, ``make scan-top`` and ``make area``.
 The power and drop figures come from the older runs named beside them, on the layouts of releases 1.0
 and 1.2.
@@ -18,7 +18,7 @@ and 1.2.
 
    * - Run
      - What it is
-   * - F14
+   * - F15
      - flat timing of both engines on the released layouts against the reference of their hand-off
        constraints, every path searched (``make flat-timing``)
    * - R5, R6
@@ -112,20 +112,20 @@ The clock tree path of each view is a table over the input slew at ``clk``. The 
      - Eight slices, clock tree path min / max (ps)
      - Eight slices, minimum period (ps)
    * - SS, 0.63 V, 100 C
-     - 516.2 / 710.7
-     - 904.6
-     - 680.6 / 872.3
-     - 915.1
+     - 524.1 / 723.0
+     - 970.1
+     - 707.2 / 954.9
+     - 966.3
    * - TT, 0.70 V, 25 C
-     - 377.1 / 532.3
-     - 633.5
-     - 502.2 / 650.5
-     - 637.5
+     - 380.3 / 537.6
+     - 671.1
+     - 517.6 / 691.6
+     - 667.3
    * - FF, 0.77 V, 0 C
-     - 294.7 / 426.6
-     - 504.1
-     - 396.8 / 518.6
-     - 488.3
+     - 297.1 / 428.3
+     - 522.1
+     - 405.4 / 545.4
+     - 506.9
 
 You place the engine by its abstract and time it with the Liberty view of each corner. Treat ``clk`` as a
 sink whose insertion delay is the clock tree path of the view, as the engine does with each slice. The
@@ -138,7 +138,7 @@ stacks lie on the die edge, so keep the chip's shapes at least that far from tho
 The views leave out the following:
 
 * paths inside the slices and between the slices and the engine's registers, which the engine's own runs
-  and flat timing (F14) cover and which reach the views only through the minimum period
+  and flat timing (F15) cover and which reach the views only through the minimum period
 * scan shift timing. Functional mode holds ``scan_en`` at 0, so ``scan_en`` and ``scan_in`` have no arcs and
   ``scan_out`` is constant 0 (reading a view warns that these 128 outputs, 167 at eight slices, have no
   timing group). Time the
@@ -146,7 +146,7 @@ The views leave out the following:
 * power, leakage and noise views
 * corner parasitics, because the kit's extraction rules hold a single model, so the three views see the
   same wires and differ only in their cells
-* the outline's area. The cell's ``area`` of 96,577 um2 (127,992 um2 at eight slices) is the area of the
+* the outline's area. The cell's ``area`` of 96,857 um2 (128,456 um2 at eight slices) is the area of the
   engine's cells, not of its outline.
 
 The eight-slice engine's views are named after its configuration (``bfd_top8/bfd_top8.lef``,
