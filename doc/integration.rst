@@ -354,33 +354,34 @@ early and late, so the on-chip variation is not counted as skew.
      - Port registers, mean / spread (ps)
      - SRAM clock lead (ps)
    * - SS
-     - 290.8 / 308.9 / 339.8
-     - 49.1
-     - 300.5 / 34.3
-     - 81.9 to 92.9 *(estimate)*
+     - 306.0 / 320.6 / 350.5
+     - 44.5
+     - 312.5 / 37.6
+     - 80.9 to 97.8 *(estimate)*
    * - TT
-     - 200.3 / 215.5 / 238.2
-     - 37.9
-     - 209.7 / 26.2
-     - 54.8 to 63.2 *(estimate)*
+     - 212.8 / 223.8 / 248.4
+     - 35.5
+     - 218.4 / 29.7
+     - 57.2 to 66.4 *(estimate)*
    * - FF
-     - 150.7 / 163.6 / 182.6
-     - 31.9
-     - 159.3 / 23.5
-     - 39.9 to 48.4 *(estimate)*
+     - 160.7 / 169.9 / 190.5
+     - 29.7
+     - 165.7 / 24.7
+     - 42.4 to 49.1 *(estimate)*
 
 The mean is over the 9,658 register clock pins, without clock gates and SRAMs, and the port registers are
-the 680 registers that the ports reach. They lie within 24.6 ps of their mean at SS. The SRAM lead is the
+the 680 registers that the ports reach. They lie within 31.1 ps of their mean at SS. The SRAM lead is the
 mean register arrival less the arrival at each SRAM clock pin. It rests on the SRAMs' clock pin load from
 their typical view. The report in ``build/handoff/clock_report.txt`` lists each SRAM.
 
 The engine's own tree reaches its registers at the means below, from its ``clk`` pin, in the flat
-sessions of F14. The engine's hand-off constraints count every port budget from the clock pin of one
-register (``-reference_pin``), the one nearest that mean. The clock tree path of the engine's timing views,
+sessions of F15. The engine's hand-off constraints count every port budget from the clock pin of one
+register (``-reference_pin``), the one nearest the mean in the engine's own session on its extracted
+wires, and it lies within 1.5 ps of the flat mean. The clock tree path of the engine's timing views,
 which is the insertion delay that you give the engine's ``clk`` pin (see The engine and its hand-off views),
-spans these means at both corners. F14 times SS and FF only.
+spans these means at both corners. F15 times SS and FF only.
 
-.. list-table:: Engine clock arrivals (F14)
+.. list-table:: Engine clock arrivals (F15)
    :header-rows: 1
 
    * - Engine
@@ -390,14 +391,14 @@ spans these means at both corners. F14 times SS and FF only.
      - Reference at SS / FF (ps)
    * - Six slices
      - 7,347
-     - 598.8 / 340.0
-     - ``u_rx_hash.hs_data[84]``
-     - 598.9 / 340.1
+     - 621.1 / 348.6
+     - ``u_tx_merge.g_column[0].u_node.skid_beat[207]``
+     - 620.9 / 348.7
    * - Eight slices
      - 8,582
-     - 723.7 / 425.1
-     - ``u_tx_merge.g_column[3].u_node.skid_beat[80]``
-     - 724.6 / 424.1
+     - 737.1 / 427.2
+     - ``u_rx_parse.queue[174]``
+     - 735.6 / 428.7
 
 Bringing up sessions
 --------------------
