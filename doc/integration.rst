@@ -662,7 +662,7 @@ The run record *Flat timing of the engine* (sections F1 and F2) gives the figure
 Flat slack per instance
 -----------------------
 
-Flat timing (``make flat-timing``, run F14) links the routed engine and the routed slice as one hierarchy,
+Flat timing (``make flat-timing``, run F15) links the routed engine and the routed slice as one hierarchy,
 with one copy of the slice's parasitics for each instance, and times each mode at SS and FF in a session of
 its own. The slice alone is timed the same way with its own constraints (version 2). For each instance,
 port group, mode and corner it compares the worst slack of the paths through the instance's pins with the
@@ -674,13 +674,13 @@ The flat session times the engine's own ports with the engine's hand-off constra
 named register of the engine (``-reference_pin``). These are the budgets that you receive and time the
 engine against, so the flat check holds the engine to the same contract. The project's own constraints
 instead pick the register nearest the mean clock arrival of every register in the session. Timed flat, that
-mean takes in the slices' registers, and at SS it lies 36.5 ps (six slices) and 63.7 ps (eight) later than
-the mean of the engine's own registers in F14, so the engine's inputs would read short of setup and its
+mean takes in the slices' registers, and at SS it lies 22.3 ps (six slices) and 104.7 ps (eight) later
+than the mean of the engine's own registers in F15, so the engine's inputs would read short of setup and its
 outputs short of hold against a reference that the engine you place does not have. The flat check also searches every path of the
 design in four classes (the engine's ports, the slice ports, paths inside each slice and paths between the
 engine's own registers) and fails on negative slack in any of them.
 
-.. list-table:: Worst instance per port group, mode and corner (F14), slack in ps
+.. list-table:: Worst instance per port group, mode and corner (F15), slack in ps
    :header-rows: 1
 
    * - Port group
@@ -691,64 +691,64 @@ engine's own registers) and fails on negative slack in any of them.
      - Hold: flat / alone
    * - record
      - func, SS
-     - ``g_slice[1]``
-     - 184.7 / 150.9
-     - ``g_slice[3]``
-     - 129.6 / 35.5
+     - ``g_slice[0]``
+     - 166.3 / 119.1
+     - ``g_slice[2]``
+     - 152.8 / 22.7
    * - record
      - func, FF
+     - ``g_slice[1]``
+     - 550.9 / 291.9
+     - ``g_slice[2]``
+     - 62.1 / 11.8
+   * - credit
+     - func, SS
+     - ``g_slice[5]``
+     - 453.5 / 348.5
+     - ``g_slice[3]``
+     - 115.7 / 96.0
+   * - credit
+     - func, FF
+     - ``g_slice[5]``
+     - 690.3 / 454.7
+     - ``g_slice[2]``
+     - 51.6 / 44.5
+   * - transmit
+     - func, SS
      - ``g_slice[0]``
-     - 550.7 / 291.1
-     - ``g_slice[3]``
-     - 50.7 / 15.2
-   * - credit
-     - func, SS
+     - 92.8 / 53.2
      - ``g_slice[5]``
-     - 353.6 / 323.0
-     - ``g_slice[3]``
-     - 163.2 / 105.2
-   * - credit
-     - func, FF
-     - ``g_slice[5]``
-     - 641.3 / 431.2
-     - ``g_slice[3]``
-     - 76.6 / 47.6
-   * - transmit
-     - func, SS
-     - ``g_slice[3]``
-     - 97.6 / 63.5
-     - ``g_slice[3]``
-     - 122.2 / 46.4
+     - 115.8 / 30.2
    * - transmit
      - func, FF
-     - ``g_slice[3]``
-     - 514.5 / 254.2
-     - ``g_slice[3]``
-     - 42.2 / 16.3
+     - ``g_slice[5]``
+     - 504.0 / 259.1
+     - ``g_slice[5]``
+     - 39.8 / 12.1
    * - event
      - func, SS
      - ``g_slice[2]``
-     - 244.2 / 41.7
+     - 131.9 / 29.1
      - ``g_slice[3]``
-     - 97.8 / 51.5
+     - 118.7 / 53.0
    * - event
      - func, FF
-     - ``g_slice[3]``
-     - 595.6 / 228.1
-     - ``g_slice[5]``
-     - 33.0 / 20.0
+     - ``g_slice[2]``
+     - 543.4 / 228.5
+     - ``g_slice[1]``
+     - 47.6 / 30.7
    * - scan
      - shift, SS
-     - ``g_slice[0]``
-     - 5,849.2 / 5,795.9
+     - ``g_slice[1]``
+     - 5,897.0 / 5,796.2
      - ``g_slice[4]``
-     - 84.4 / 28.8
+     - 93.1 / 16.7
    * - scan
      - shift, FF
      - ``g_slice[1]``
-     - 6,401.4 / 6,042.1
-     - ``g_slice[5]``
-     - 25.2 / 17.3
+     - 6,429.9 / 6,053.3
+     - ``g_slice[4]``
+     - 26.2 / 10.2
 
 In shift mode the other port groups have the same hold slack as in functional mode and more than 9.0 ns of
 setup slack. The scan group has no figure in functional mode, because the engine's gates hold those paths
@@ -766,48 +766,49 @@ The least margin of each instance and port group, over setup, hold, modes and co
      - event
      - scan
    * - ``g_slice[0]``
-     - +42.4
-     - +80.9
-     - +28.9
-     - +34.3
-     - +53.3
+     - +47.1
+     - +75.3
+     - +39.6
+     - +29.9
+     - +115.4
    * - ``g_slice[1]``
-     - +33.7
-     - +103.2
-     - +26.7
-     - +29.8
-     - +75.2
+     - +47.4
+     - +70.3
+     - +32.4
+     - +16.9
+     - +100.8
    * - ``g_slice[2]``
-     - +38.2
-     - +31.5
-     - +40.0
-     - +36.1
-     - +97.6
+     - +50.3
+     - +7.1
+     - +46.1
+     - +37.9
+     - +95.5
    * - ``g_slice[3]``
-     - +35.5
-     - +29.0
-     - +25.9
-     - +20.8
-     - +90.0
+     - +56.8
+     - +13.9
+     - +44.8
+     - +19.9
+     - +117.0
    * - ``g_slice[4]``
-     - +54.3
-     - +85.8
-     - +40.3
-     - +15.6
-     - +11.9
+     - +90.8
+     - +107.2
+     - +29.3
+     - +31.1
+     - +16.0
    * - ``g_slice[5]``
-     - +49.8
-     - +30.6
-     - +29.7
-     - +13.1
-     - +7.9
+     - +95.2
+     - +105.0
+     - +27.7
+     - +28.9
+     - +19.2
 
 Every slice port path in every instance is at least as good flat as the slice alone, at both corners and
-in both modes, and the least margin is +7.9 ps, the scan hold of ``g_slice[5]`` at FF. The clock arrivals
-at the two ends of the worst port paths differ by -51.7 to +63.7 ps (-69.0 to +72.7 ps at eight slices).
-The worst flat slack of any path, SRAM paths included, is +24.67 ps setup at SS, inside a slice
-(``u_tx_build.u_sum``), and +5.11 ps hold at FF, inside a slice and on the engine's own registers
-*(estimate)*. The engine's own ports keep +24.97 ps of setup at SS and +25.23 ps of hold at FF. The slice
+in both modes, and the least margin is +7.1 ps, the credit hold of ``g_slice[2]`` at FF. The clock arrivals
+at the two ends of the worst port paths differ by -27.2 to +24.0 ps (-123.3 to +119.4 ps at eight slices).
+The worst flat slack of any path, SRAM paths included, is +14.69 ps setup at SS, on the engine's own ports
+(into ``u_evt_queue.queue_count[3]``), and +5.21 ps hold at FF, on the scan input of a spine bank register
+(``u_rec_bank.main_item[99]``). Inside the slices the worst are +32.79 ps setup at SS and +6.86 ps hold at
+FF *(estimate)*. The engine's own ports keep +14.69 ps of setup at SS and +26.21 ps of hold at FF. The slice
 port figures above do not depend on the reference, except the scan group in shift mode, which the
 engine's scan ports reach.
 
