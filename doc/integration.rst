@@ -766,234 +766,72 @@ The least margin of each instance and port group, over setup, hold, modes and co
      - event
      - scan
    * - ``g_slice[0]``
-     - +47.1
-     - +75.3
-     - +39.6
-     - +29.9
-     - +115.4
+     - +98.5
+     - +65.0
+     - +6.5
+     - +3.5
+     - +0.5
    * - ``g_slice[1]``
-     - +47.4
-     - +70.3
-     - +32.4
-     - +16.9
-     - +100.8
+     - +96.4
+     - +92.7
+     - -11.1
+     - -12.3
+     - +2.1
    * - ``g_slice[2]``
-     - +50.3
-     - +7.1
-     - +46.1
-     - +37.9
-     - +95.5
+     - +6.1
+     - +49.6
+     - +3.8
+     - +2.6
+     - +6.1
    * - ``g_slice[3]``
-     - +56.8
-     - +13.9
-     - +44.8
-     - +19.9
-     - +117.0
-   * - ``g_slice[4]``
-     - +90.8
-     - +107.2
-     - +29.3
-     - +31.1
-     - +16.0
-   * - ``g_slice[5]``
-     - +95.2
-     - +105.0
-     - +27.7
-     - +28.9
-     - +19.2
-
-Every slice port path in every instance is at least as good flat as the slice alone, at both corners and
-in both modes, and the least margin is +7.1 ps, the credit hold of ``g_slice[2]`` at FF. The clock arrivals
-at the two ends of the worst port paths differ by -27.2 to +24.0 ps (-123.3 to +119.4 ps at eight slices).
-The worst flat slack of any path, SRAM paths included, is +14.69 ps setup at SS, on the engine's own ports
-(into ``u_evt_queue.queue_count[3]``), and +5.21 ps hold at FF, on the scan input of a spine bank register
-(``u_rec_bank.main_item[99]``). Inside the slices the worst are +32.79 ps setup at SS and +6.86 ps hold at
-FF *(estimate)*. The engine's own ports keep +14.69 ps of setup at SS and +26.21 ps of hold at FF. The slice
-port figures above do not depend on the reference, except the scan group in shift mode, which the
-engine's scan ports reach.
-
-Layout checks
--------------
-
-These scripts hold the placed and routed levels to the targets that the sign-off command does not measure.
-Each one prints its figures as it runs and fails on an input that it can't read. Each has a ``-fails``
-target that runs it on a bad input in ``tests/cases/`` and passes only when the script refuses that input
-with the expected fault.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Reads
-     - Passes when
-   * - ``make check-slvt``
-     - each level's routed DEF, or else its last placed one
-     - SLVT cells are at most 32% of the standard cells in the slice, in the top's own logic and in the
-       whole engine
-   * - ``make check-utilization``
-     - each level's ``3_scan.def``
-     - the slice starts at 52% utilization within 2 points, and at neither level do the cells fill more of
-       the free core than the level's ``place_density``
-   * - ``make check-channels``
-     - the top's last placed DEF and the slice abstract
-     - every channel between two slice columns is at most 12 um wide
-   * - ``make check-ir``
-     - both routed DEFs, the slice abstract, both levels' sign-off power and the engine's feed points
-     - on each rail, the engine's drop from the feed points to every slice pin is within 2.0%, and the total
-       with the slice's own drop and the drop at the engine's own cells are within 3.0%
-   * - ``make check-drc-nested``
-     - the engine's sign-off DRC report, both routed DEFs and the SRAM and slice LEFs
-     - every marker of the rules that it is given (``M4.W.3``) lies inside the footprint of an SRAM nested
-       in a slice
-   * - ``make handoff``
-     - the routed levels and their views
-     - every view is written and not empty, and every SDC stands alone as described above
-
-The bad inputs are these. ``check-slvt-fails``, ``check-utilization-fails`` and ``check-channels-fails``
-read an SLVT-heavy DEF, a small outline and wide channels. ``check-ir-fails`` removes the via stacks over
-``g_slice[0].u_slice`` from a copy of the routed engine. ``check-drc-nested-fails`` reads markers placed
-outside the SRAMs. ``handoff-sdc-fails`` reads an SDC that names a missing port.
-
-The SLVT count leaves out taps, fillers and decaps, and the engine figure counts the slice once for every
-slice instance in the top's DEF. A stage DEF that is older than the DEF of an earlier stage in the same
-folder is skipped, because a rebuild has not reached that stage yet. The output names the stage that was
-read.
-
-Starting utilization is taken as the plan defines it: standard cells with taps plus macros, over the core,
-which is the extent of the rows. The plan gives no tolerance, so the check allows 2 points either way.
-That is about 600 um2 in the slice, roughly a tenth of its cell area, and a netlist that moves further
-needs a new outline. The plan sets no utilization for the top, because its outline follows from the
-slices, so only the top's cell density is checked. The cell density is the standard-cell area over the
-core left free by the macros and their keep-outs (``macro_halo`` or ``slice_halo`` in the level's
-settings). It must stay below ``place_density``, or global placement can't spread the cells to its target.
-
-The channel check groups the slices into columns by their x extent. It reports the channel between each
-pair of neighbouring columns and, for every column, the spine between its south and north slices. Only
-the channels between columns have a limit, which is the specification's 12 um. Two slices that overlap
-also fail the check.
-
-The drop check solves both levels' supply wires and vias as a resistor network. The slice is solved alone
-first, with its pins held at the supply, and the current that each pin then carries is placed on that pin
-in every copy of the slice at the top. A node that carries current but reaches no feed point fails the
-check. The method and its inputs are given in the run record *Top IR drop with the slices' current at their
-pins*.
-
-The eight-slice engine
-----------------------
-
-The eight-slice engine ``bfd_top8`` is the same module ``bfd_top`` built with the define ``NUM_SLICES``
-= 8. It serves 2,048 sessions (session n in slice n[10:8] at index n[7:0]) in the instances
-``g_slice[0].u_slice`` to ``g_slice[7].u_slice``, four columns on each side of the spine, with 56 SRAMs.
-Its ports, clock, modes and budgets are the six-slice engine's, and its scan ports are 8 x 19 + 15 = 167
-chains wide. Every slice is the released slice, with the same GDS, abstract, Liberty views and
-constraints (budget version 2). You build and hand it off with ``TOP_CONFIG=bfd_top8``:
-
-.. code-block:: text
-
-   make slice-final slice-views top8-final top8-power
-   make TOP_CONFIG=bfd_top8 flat-timing check-ir handoff
-
-Its views are named after the configuration, ``build/handoff/bfd_top8/bfd_top8.gds``, ``.lef``, ``.v``,
-``_ss.lib`` and so on, listed in ``MANIFEST_bfd_top8.txt``, and the macro and cell inside them are
-``bfd_top``.
-
-.. list-table:: Eight-slice engine
-   :header-rows: 1
-
-   * - Item
-     - Value
-   * - Outline
-     - 971.46 x 329.67 um (320,261 um2, 2.95:1), spine 44.55 um; 993.816 x 338.31 um up to release 1.2
-   * - Record bank
-     - T6 in two halves of the same stage: slices 0 to 3 from the west copy under column 1's ``rec_``
-       group, slices 4 to 7 from the east copy under column 2's
-   * - Clock
-     - two BUFx4 ahead of each slice clock pin, so that the spine registers and the slices' port registers
-       are clocked close together
-   * - Scan
-     - every slice chain starts and ends on a plain top register beside its column; chains of at most
-       552 flops (``make scan-top``)
-   * - Grid
-     - as at six slices: 2.0 um M8 straps over the slices between their pin pairs, the M8 and M9 mesh
-       elsewhere
-
-Flat slack per instance. Flat timing (F14) of the routed eight-slice engine with the slice's parasitics
-in every instance finds every slice port path at least as good as the slice alone, in both modes and at
-both corners, against budget version 2. The least margin per instance and port group, over setup, hold,
-modes and corners (ps):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Instance
-     - record
-     - credit
-     - transmit
-     - event
-     - scan
-   * - ``g_slice[0]``
-     - +42.8
-     - +53.7
-     - +19.7
-     - +20.2
-     - +34.8
-   * - ``g_slice[1]``
-     - +37.5
-     - +115.7
-     - +8.3
-     - +16.6
-     - +35.7
-   * - ``g_slice[2]``
-     - +5.2
-     - +34.5
-     - +30.9
-     - +18.1
-     - +7.2
-   * - ``g_slice[3]``
-     - +32.7
-     - +34.3
-     - +21.4
-     - +19.1
-     - +49.9
-   * - ``g_slice[4]``
-     - +22.1
-     - +22.3
      - +17.5
-     - +20.9
-     - +20.3
+     - +53.4
+     - +8.4
+     - +13.0
+     - +32.1
+   * - ``g_slice[4]``
+     - +8.2
+     - +69.9
+     - +8.6
+     - +17.8
+     - +16.1
    * - ``g_slice[5]``
-     - +27.6
-     - +36.8
-     - +7.9
-     - +15.0
-     - +31.9
+     - +20.7
+     - +58.2
+     - +8.7
+     - +13.6
+     - +31.6
    * - ``g_slice[6]``
-     - +59.5
-     - +25.2
-     - +25.1
-     - +14.9
-     - +21.7
+     - +72.5
+     - -1.5
+     - +37.3
+     - -13.4
+     - -3.4
    * - ``g_slice[7]``
-     - +55.1
-     - +36.1
-     - +38.1
-     - +11.5
-     - +17.2
+     - +86.2
+     - +12.6
+     - +5.7
+     - -11.3
+     - -1.3
 
-The least margin is +5.2 ps, the record hold of ``g_slice[2]`` at FF. Unlike the six-slice engine, the
-scan group has figures in functional mode too, because its paths start and end at the chain-end registers
-beside each column. Timed flat against the reference of its hand-off constraints, the engine's own ports
-keep +5.01 ps of setup at SS (into ``u_rx_parse.completed_q[0]``) and +21.09 ps of hold at FF (on
-``evt_data[13]``). The worst hold of any path is +5.09 ps at FF, inside the slices, and every class of
-path in the flat design has positive slack.
+The least margin is -13.4 ps, the event hold of ``g_slice[6]`` at FF. Seven figures of the table fall
+below zero, at ``g_slice[1]``, ``g_slice[6]`` and ``g_slice[7]``, and all of them are within the 20 ps
+rule. The clock arrivals at the two ends of those paths differ by 46 to 115 ps either way. Unlike the six-slice
+engine, the scan group has figures in functional mode too, because its paths start and end at the
+chain-end registers beside each column. Timed flat against the reference of its hand-off constraints, the
+engine's own ports keep +9.08 ps of setup at SS (into ``u_tx_merge.u_out.main_beat[192]``) and +13.52 ps
+of hold at FF in shift mode (on ``scan_out[148]``), +25.57 ps in functional mode. The worst hold of any
+path is +5.09 ps at FF, on the scan input of a spine register
+(``u_tx_merge.g_column[2].u_node.skid_beat[152]``), and every class of path in the flat design has
+positive slack.
 
 The drop. Sign-off's ``ir`` (R11) reads 1.825% (VDD) and 1.800% (VSS) against 2.0%, and the project's drop
 check, on the routed engine with each slice's current at its pins, reads a top share of 0.640% (VDD) and
 1.230% (VSS), and totals of 1.079% and 1.711% against 3.0%. The feed points are the chip's 50 um pads from
 the south-west corner, as at six slices, written from the routed grid into ``signoff/bfd_top8_power.toml``.
 
-Known limits. The eight-slice engine has 8 x 33,220 + 29,223 = 294,983 cells at synthesis and
-8 x 37,818 + 41,423 = 343,967 placed, of which 8 x 476 + 415 are spare cells (``make area``), against the
+Known limits. The eight-slice engine has 8 x 33,220 + 29,334 = 295,094 cells at synthesis and
+8 x 38,002 + 39,649 = 343,665 placed, of which 8 x 476 + 415 are spare cells (``make area``), against the
 requirement's estimate of about 206,000. The slice's receive figure for MPLS frames completing in beat 3
 (200 per 1,000 cycles under a flood of one slice) holds at eight slices too, since the admission rule does
 not depend on the slice count.
@@ -1012,7 +850,7 @@ The items below are known and stay open in this hand-off.
   (``M4.S.2``). The slice's strips keep 40 nm from them, but a slice run whose DRC windows fall on the
   views' own bars there would flag them.
 * The engine has more cells than the requirement's estimate, and a flatter outline. ``make area`` counts
-  6 x 33,220 + 25,916 = 225,236 cells at synthesis and 6 x 37,818 + 35,082 = 261,990 placed, of which
+  6 x 33,220 + 25,728 = 225,048 cells at synthesis and 6 x 38,002 + 35,846 = 263,858 placed, of which
   6 x 476 + 380 are spare cells, against about 206,000. Six slices come nearest that total, and they give three columns with the spine between two rows,
   so the outline is 748.98 x 325.62 um (2.30:1) against about 3:1. Both stand in ``signoff/pending`` as the
   rows ``total_cells`` and ``top_outline``.
