@@ -793,10 +793,10 @@ F12's tables are within 1 ps of these.
 F14: the layouts of commit ``84a0339``
 --------------------------------------
 
-F14 ran F11's method, ``make flat-timing`` with ``TOP_CONFIG=bfd_top`` and ``bfd_top8``, on the released
-layouts of commit ``84a0339``. They lay out every level again from ``rtl/``, with the cause 4 change and
-the RTL repairs of this release built in, so the slice and both engines are new layouts. Both tables pass
-at both engines:
+F14 ran F11's method, ``make flat-timing`` with ``TOP_CONFIG=bfd_top`` and ``bfd_top8``, on the layouts
+of commit ``84a0339``. They lay out every level again from ``rtl/``, with the cause 4 change and the RTL
+repairs of this release built in, so the slice and both engines are new layouts. They were superseded
+before release by the layouts of commit ``ec66ca5`` (F15). Both tables pass at both engines:
 
 .. code-block:: text
 
