@@ -848,3 +848,81 @@ path that the six-slice engine holds constant and that the eight-slice engine's 
 with +462.2 ps flat. The table script compares against that figure and does not check it.
 
 Not run in F14: ``make flat-timing-budget1`` (budget version 1), and the rest as in F11.
+
+F15: the released layouts of commit ``ec66ca5``
+-----------------------------------------------
+
+F15 ran F11's method, ``make flat-timing`` with ``TOP_CONFIG=bfd_top`` and ``bfd_top8``, on the released
+layouts of commit ``ec66ca5``. The slice is the layout of the 210.708 x 142.56 um outline (commit
+``f1145e1``), and ``ec66ca5`` changes only the top flow, which now chooses the port budgets' reference
+register after the wires are estimated or extracted. Before that change the first eight-slice layout with
+the wider slice failed sign-off's setup by 14 ps on ``rx_tdata[202]``, because its reference register sat
+80 ps from sign-off's and the hold cells put in for that cost setup. The hand-off session that writes
+each engine's functional SDC reads the same worst setup as the flat sessions:
+
+.. code-block:: text
+
+   handoff: bfd_top_func.sdc ss setup 14.69 ps, hold 19.00 ps
+   flat: reference u_tx_merge.g_column[0].u_node.skid_beat[207]$_DFFE_PP_/CLK at 620.9 ps, mean of the engine's own 7347 registers 621.1 ps, of all 65295 registers 643.4 ps
+   flat: every slice port path within 20 ps of the slice's own slack
+   flat: no negative slack in any class of 6 instances, in 4 cases of mode and corner
+   handoff: bfd_top8_func.sdc ss setup 9.08 ps, hold 16.84 ps
+   flat: reference u_rx_parse.queue[174]$_DFFE_PP_/CLK at 735.6 ps, mean of the engine's own 8582 registers 737.1 ps, of all 85846 registers 841.8 ps
+   flat: every slice port path within 20 ps of the slice's own slack
+   flat: no negative slack in any class of 8 instances, in 4 cases of mode and corner
+
+Both tables pass at both engines. At six slices every slice port path is at least as good flat as alone,
+with a least margin of +7.1 ps, the credit hold of ``g_slice[2]`` at FF (F14: +7.9 ps). At eight slices
+seven figures fall below zero, at ``g_slice[1]``, ``g_slice[6]`` and ``g_slice[7]``, the least -13.4 ps
+at the event hold of ``g_slice[6]`` at FF (F14: +5.2 ps, F13: -32.1 ps). All of them are within the 20 ps
+rule. Every level was laid out again on the wider slice, so the change against F14 has no single cause,
+and none was traced.
+
+.. code-block:: text
+
+   bfd_top8, version 2
+   instance | record margin | credit margin | transmit margin | event margin | scan margin
+   g_slice[0].u_slice | +98.5 | +65.0 | +6.5 | +3.5 | +0.5
+   g_slice[1].u_slice | +96.4 | +92.7 | -11.1 | -12.3 | +2.1
+   g_slice[2].u_slice | +6.1 | +49.6 | +3.8 | +2.6 | +6.1
+   g_slice[6].u_slice | +72.5 | -1.5 | +37.3 | -13.4 | -3.4
+   g_slice[7].u_slice | +86.2 | +12.6 | +5.7 | -11.3 | -1.3
+   bfd_top, version 2
+   g_slice[2].u_slice | +50.3 | +7.1 | +46.1 | +37.9 | +95.5
+   g_slice[3].u_slice | +56.8 | +13.9 | +44.8 | +19.9 | +117.0
+
+.. list-table:: Worst slack by class over both modes and corners, ps
+   :header-rows: 1
+
+   * - Class
+     - F13, eight / six slices, setup and hold
+     - F14, eight / six slices, setup and hold
+     - F15, eight / six slices, setup and hold
+   * - Engine ports
+     - +7.24 and +21.53 / +30.80 and +22.92
+     - +5.01 and +21.09 / +24.97 and +25.23
+     - +9.08 and +13.52 / +14.69 and +26.21
+   * - Engine registers
+     - +57.73 and +5.39 / +78.17 and +6.74
+     - +92.83 and +5.18 / +96.98 and +5.11
+     - +33.73 and +5.09 / +29.88 and +5.21
+   * - Every path
+     - +7.24 and +5.39 / +17.25 and +5.77
+     - +5.01 and +5.09 / +24.67 and +5.11
+     - +9.08 and +5.09 / +14.69 and +5.21
+   * - Least slice port margin over the slice alone
+     - -32.1 / -7.2
+     - +5.2 / +7.9
+     - -13.4 / +7.1
+
+The worst setup at both engines is on the engine's ports at SS, +9.08 ps into
+``u_tx_merge.u_out.main_beat[192]`` at eight slices and +14.69 ps into ``u_evt_queue.queue_count[3]`` at
+six. The worst hold at FF is on the scan input of a spine register at both, +5.09 ps at
+``u_tx_merge.g_column[2].u_node.skid_beat[152]`` and +5.21 ps at ``u_rec_bank.main_item[99]``. Inside the
+slices the worst are +32.79 ps of setup at SS and +6.86 ps of hold at FF. The eight-slice engine's ports
+keep +13.52 ps of hold at FF in shift mode, on ``scan_out[148]``, and +25.57 ps in functional mode. The
+slice alone reads -3.80 ps of setup at its scan group in functional mode at SS (F14: -4.06 ps), a path
+that the six-slice engine holds constant and that the eight-slice engine's chain-end registers reach with
++534.8 ps flat. The table script compares against that figure and does not check it.
+
+Not run in F15: ``make flat-timing-budget1`` (budget version 1), and the rest as in F11.
