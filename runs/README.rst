@@ -669,13 +669,23 @@ fill. A dash is a figure that the stage does not give.
      - ``release.rst``
    * - F14
      - flat, 6 and 8 slices, layouts of ``84a0339``
-     - F11's method on the released layouts; no negative slack; both engines within 20 ps
+     - F11's method on layouts superseded before release; no negative slack; both engines within 20 ps
      - +24.67 / +5.01 (every path)
      - 0
      - +5.11 / +5.09
      - \-
      - \-
      - least slice port margin +7.9 / +5.2
+     - ``flat_timing.rst``
+   * - F15
+     - flat, 6 and 8 slices, released layouts of ``ec66ca5``
+     - F11's method on the released layouts; no negative slack; both engines within 20 ps
+     - +14.69 / +9.08 (every path)
+     - 0
+     - +5.21 / +5.09
+     - \-
+     - \-
+     - least slice port margin +7.1 / -13.4
      - ``flat_timing.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
