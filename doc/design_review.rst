@@ -615,12 +615,13 @@ Open
   ``evt_ready`` is low.
 * H1 at the engines: the two further draws at six slices pass (H1-3, H1-4), and the eight-slice engine's (H1-5, H1-6) were not run.
 
-Closed by the layouts of commit ``84a0339``: the eight-slice flat misses of F12 and F13, three slice port
-paths 23.6 to 32.1 ps worse flat than alone. In F14 every slice port path of both engines is at least as
-good flat as the slice alone (least margin +5.2 ps at eight slices and +7.9 ps at six).
+Closed by the released layouts of commit ``ec66ca5``: the eight-slice flat misses of F12 and F13, three
+slice port paths 23.6 to 32.1 ps worse flat than alone. In F15 every slice port path of both engines is
+within 20 ps of the slice alone, and at six slices at least as good (least margin -13.4 ps at eight slices
+and +7.1 ps at six).
 
 S1's ``frozen`` item is no longer open. It concerns the release 1.4 change, whose ECO configurations and
-scripts in ``eco/`` run only on the code of commit ``eaeb4ce``, since the layouts of ``84a0339`` build the
+scripts in ``eco/`` run only on the code of commit ``eaeb4ce``, since the layouts of ``ec66ca5`` build the
 change from ``rtl/`` and lay out every level again. On that code sign-off's ``frozen`` check cannot compare
 an engine after the change with its base, because the final DEF is the base's byte for byte, and
 ``make eco-engine-same`` stands in under a ``tool:`` row.
