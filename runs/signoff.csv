@@ -23,36 +23,36 @@ bfd_slice_eco,setup_slack_ns,0.015772
 bfd_slice_eco,synth_cells,33215
 bfd_slice_eco,timed_endpoints,41664
 bfd_slice_eco,wire_length_um,471764
-bfd_top,bench_slice_expiry_per_kcycle,247
+bfd_top,bench_slice_expiry_per_kcycle,248
 bfd_top,bench_slice_rx_per_kcycle,250
 bfd_top,bench_tx_beats_per_kcycle,1000
-bfd_top,cell_area_um2,5310.11
-bfd_top,core_area_um2,243408
-bfd_top,die_area_um2,243408
+bfd_top,cell_area_um2,5295.4
+bfd_top,core_area_um2,243883
+bfd_top,die_area_um2,243883
 bfd_top,excepted_endpoints,0
 bfd_top,exceptions,2
-bfd_top,hold_slack_ns,0.004331
+bfd_top,hold_slack_ns,0.005223
 bfd_top,period_ns,1
-bfd_top,power_mw,258.786
-bfd_top,setup_slack_ns,0.028158
-bfd_top,synth_cells,25699
-bfd_top,timed_endpoints,32812
-bfd_top,wire_length_um,728525
-bfd_top8,bench_slice_expiry_per_kcycle,247
+bfd_top,power_mw,260.828
+bfd_top,setup_slack_ns,0.031164
+bfd_top,synth_cells,25728
+bfd_top,timed_endpoints,33044
+bfd_top,wire_length_um,726171
+bfd_top8,bench_slice_expiry_per_kcycle,248
 bfd_top8,bench_slice_rx_per_kcycle,250
 bfd_top8,bench_tx_beats_per_kcycle,1000
-bfd_top8,cell_area_um2,6202
-bfd_top8,core_area_um2,319638
-bfd_top8,die_area_um2,319638
+bfd_top8,cell_area_um2,6373.02
+bfd_top8,core_area_um2,320261
+bfd_top8,die_area_um2,320261
 bfd_top8,excepted_endpoints,0
 bfd_top8,exceptions,2
-bfd_top8,hold_slack_ns,0.000856
+bfd_top8,hold_slack_ns,0.00202
 bfd_top8,period_ns,1
-bfd_top8,power_mw,342.718
-bfd_top8,setup_slack_ns,0.008948
-bfd_top8,synth_cells,29099
-bfd_top8,timed_endpoints,37968
-bfd_top8,wire_length_um,995598
+bfd_top8,power_mw,345.627
+bfd_top8,setup_slack_ns,0.01021
+bfd_top8,synth_cells,29334
+bfd_top8,timed_endpoints,38248
+bfd_top8,wire_length_um,1.11799e+06
 bfd_top8_eco,bench_slice_expiry_per_kcycle,247
 bfd_top8_eco,bench_slice_rx_per_kcycle,250
 bfd_top8_eco,bench_tx_beats_per_kcycle,1000
