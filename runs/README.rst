@@ -667,6 +667,86 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - \-
      - ``release.rst``
+   * - Q1
+     - all, first layouts of this release (``84a0339``)
+     - ``--only slack,electrical``: pass at every level; superseded by the slice outline of ``f1145e1``
+     - +32.0 / +25.8 / +12.6
+     - 0
+     - +4.6 / +5.3 / +3.7
+     - \-
+     - \-
+     - \-
+     - ``release.rst``
+   * - Q2
+     - top, 8 slices, wider slice (``f1145e1``)
+     - ``--only slack,electrical``: fail, rx_tdata[202] setup and a scan head's hold
+     - -14.3
+     - \-
+     - -1.2
+     - \-
+     - \-
+     - \-
+     - ``release.rst``
+   * - Q3
+     - top, 6 and 8 slices (``ec66ca5``)
+     - ``--only slack,electrical``: pass, reference register chosen after the wires
+     - +31.2 / +10.2
+     - 0
+     - +5.2 / +2.0
+     - \-
+     - \-
+     - \-
+     - ``release.rst``
+   * - R29a
+     - slice
+     - whole sign-off with ``--record``: SIGNOFF FAIL, ``gatesim`` (``create_uptime`` past 20 minutes)
+     - +32.5
+     - 0
+     - +6.3
+     - none
+     - none judged
+     - 33,220
+     - ``release.rst``
+   * - R29
+     - slice
+     - whole sign-off with ``--record``: SIGNOFF PASS, 28 passed
+     - +32.5
+     - 0
+     - +6.3
+     - none
+     - none judged
+     - 33,220
+     - ``release.rst``
+   * - R30a, R31a
+     - top, 6 and 8 slices
+     - whole sign-off with ``--record``: SIGNOFF FAIL, ``levels`` alone (started before R29 had passed)
+     - +31.2 / +10.2
+     - 0
+     - +5.2 / +2.0
+     - none
+     - none judged
+     - 25,728 / 29,334
+     - ``release.rst``
+   * - R30
+     - top, 6 slices
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 passed
+     - +31.2
+     - 0
+     - +5.2
+     - none
+     - none judged
+     - 25,728
+     - ``release.rst``
+   * - R31
+     - top, 8 slices
+     - whole sign-off with ``--record``: @R31V@
+     - @R31S@
+     - 0
+     - @R31H@
+     - none
+     - none judged
+     - 29,334
+     - ``release.rst``
    * - F14
      - flat, 6 and 8 slices, layouts of ``84a0339``
      - F11's method on layouts superseded before release; no negative slack; both engines within 20 ps
