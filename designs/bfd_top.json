@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=encaps",
       "+test=malformed",
-      "+test=config +rx_ready",
+      "+test=config +rx_ready +launch",
       "+test=punt",
       "+test=bringup +admin",
       "+test=backpressure +stall",
