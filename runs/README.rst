@@ -739,10 +739,10 @@ fill. A dash is a figure that the stage does not give.
      - ``release.rst``
    * - R31
      - top, 8 slices
-     - whole sign-off with ``--record``: @R31V@
-     - @R31S@
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 passed
+     - +10.2
      - 0
-     - @R31H@
+     - +2.0
      - none
      - none judged
      - 29,334

@@ -15,7 +15,9 @@ memory stayed below 31 GB of its 47 GB.
 
 .. code-block:: text
 
-@VERDICTS@
+   SIGNOFF PASS bfd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bfd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS bfd_top8: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table:: Figures of R29 to R31 against release 1.4 (R25 to R27)
    :header-rows: 1
@@ -26,15 +28,15 @@ memory stayed below 31 GB of its 47 GB.
      - Six-slice engine
    * - Setup at SS
      - +32.5 ps (+15.8)
-     - @E_SETUP@ (+8.9)
+     - +10.2 ps (+8.9)
      - +31.2 ps (+28.2)
    * - Hold at FF
      - +6.3 ps (+5.0)
-     - @E_HOLD@ (+0.9)
+     - +2.0 ps (+0.9)
      - +5.2 ps (+4.3)
    * - Power on the workload
      - 41.08 mW (40.67 mW)
-     - @E_POWER@ (342.11 mW)
+     - 345.6 mW (342.11 mW)
      - 260.8 mW (258.33 mW)
 
 The first whole runs failed one check each. R29a failed ``gatesim``: the slice bench's ``create_uptime``
