@@ -89,7 +89,10 @@ module bfd_top
   logic         count_slice;
   logic         cf_to_slice;
   logic         cf_launch;
-  logic         command_busy;
+  logic         command_full;
+  logic         command_empty;
+  logic         head_waits;
+  logic [2:0]   head_slice;
   logic         credit_one;
   logic         credit_two;
   logic [NUM_SLICES-1:0] slice_full;
@@ -120,7 +123,10 @@ module bfd_top
     .cf_command        (cf_command),
     .cf_to_slice       (cf_to_slice),
     .cf_launch         (cf_launch),
-    .command_busy      (command_busy),
+    .command_full      (command_full),
+    .command_empty     (command_empty),
+    .head_waits        (head_waits),
+    .head_slice        (head_slice),
     .credit_one        (credit_one),
     .credit_two        (credit_two),
     .slice_full        (slice_full),
@@ -173,7 +179,10 @@ module bfd_top
     .ci_op             (ci_op),
     .ci_slice          (ci_slice),
     .ci_data           (ci_data),
-    .command_busy      (command_busy),
+    .command_full      (command_full),
+    .command_empty     (command_empty),
+    .head_waits        (head_waits),
+    .head_slice        (head_slice),
     .lf_valid          (lf_valid),
     .lf_ready          (lf_ready),
     .lf_source         (lf_source),

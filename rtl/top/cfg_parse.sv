@@ -27,7 +27,10 @@ module cfg_parse
   output logic [1:0]   ci_op,
   output logic [2:0]   ci_slice,
   output logic [191:0] ci_data,
-  output logic         command_busy,
+  output logic         command_full,
+  output logic         command_empty,
+  output logic         head_waits,
+  output logic [2:0]   head_slice,
 
   // local frames toward tx_out
   output logic         lf_valid,
@@ -75,26 +78,57 @@ module cfg_parse
   localparam logic [15:0] REG_CREDITS       = 16'd32;
   localparam int          COUNTERS          = 12;
 
-  // command register
+  // command queue
+  // The queue holds every command that a control plane may have outstanding, so a
+  // command that must wait for its slice or for the local-frame output never holds
+  // the receive stream. A top command's entry holds its built response from c + 3 on.
+  localparam int DEPTH = 4;
 
-  logic         command_valid;
-  logic [215:0] command;
+  logic [223:0]     entry [DEPTH];
+  logic [DEPTH-1:0] entry_slice;
+  logic [1:0]       head;
+  logic [1:0]       tail;
+  logic [2:0]       count;
+  logic             command_take;
+  logic             command_leaves;
 
-  // Take every command while the register is free. A top command then waits for
-  // the local frame output, and a slice command for its launch from rx_parse.
-  logic command_take;
-
-  assign cf_ready = !command_valid;
+  assign cf_ready = count != 3'(DEPTH);
   assign command_take = cf_valid && cf_ready;
-  assign command_busy = command_valid;
+  assign command_full = count == 3'(DEPTH);
+  assign command_empty = count == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 2'd0;
+      tail <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      if (command_take)
+        tail <= tail + 2'd1;
+      if (command_leaves)
+        head <= head + 2'd1;
+      count <= count + {2'd0, command_take} - {2'd0, command_leaves};
+    end
+  end
+
+  // the head command
+  logic [215:0] command;
+  logic         head_valid;
+  logic         route_slice;
+
+  assign head_valid = count != 3'd0;
+  assign command = entry[head][215:0];
+  assign route_slice = entry_slice[head];
+  assign head_waits = head_valid && route_slice;
+  assign head_slice = command[210:208];
 
   logic [7:0]   command_target;
   logic [7:0]   command_op;
-  logic [7:0]   command_table;
   logic [15:0]  command_index;
   logic [15:0]  command_tag;
   logic [31:0]  command_aux;
   logic [127:0] command_data;
+  logic [7:0]   command_table;
 
   assign command_target = command[215:208];
   assign command_op = command[207:200];
@@ -104,34 +138,40 @@ module cfg_parse
   assign command_aux = command[159:128];
   assign command_data = command[127:0];
 
-  // route the command to a slice or to the top
-  logic route_slice;
-  logic command_leaves;
-  logic local_free;
-
-  assign command_leaves = command_valid && (route_slice ? ci_valid && ci_ready : local_free);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      command_valid <= 1'b0;
-    else if (command_take)
-      command_valid <= 1'b1;
-    else if (command_leaves)
-      command_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (command_take) begin
-      command <= cf_command;
-      route_slice <= cf_to_slice;
-    end
-  end
-
   // pass slice commands on as configuration items at their launch
-  assign ci_valid = command_valid && route_slice && cf_launch;
+  assign ci_valid = head_waits && cf_launch;
   assign ci_op = command_op[1:0];
   assign ci_slice = command_target[2:0];
   assign ci_data = {command_table[3:0], command_index[11:0], command_tag, command_aux, command_data};
+
+  // build a top command's response one edge after its take
+  logic         build;
+  logic [1:0]   build_entry;
+  logic [215:0] built_command;
+  logic         local_free;
+  logic         execute;
+  logic         execute_built;
+  logic         built_leaves;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      build <= 1'b0;
+    else
+      build <= command_take && !cf_to_slice;
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_take)
+      build_entry <= tail;
+  end
+
+  assign built_command = entry[build_entry][215:0];
+
+  // A response built at the head goes straight to the local-frame register when it is free.
+  assign execute = build && build_entry == head && local_free;
+  assign built_leaves = head_valid && !route_slice && !(build && build_entry == head) && local_free;
+  assign execute_built = built_leaves;
+  assign command_leaves = head_valid && (route_slice ? ci_valid && ci_ready : execute || built_leaves);
 
   // find the status of a top register access from its command
   // The command fields are {target, op, table, index}, and data holds the low word
@@ -165,44 +205,54 @@ module cfg_parse
 
   logic         top_command;
   logic         top_write;
-  logic         execute;
   logic [7:0]   status;
   logic [127:0] read_value;
   logic [31:0]  counter [COUNTERS];
   logic         counter_index;
   logic         credit_index;
 
-  assign top_command = command_target == TARGET_TOP
-                    && (command_op == OP_WRITE || command_op == OP_READ)
-                    && command_table == {4'd0, TABLE_REGISTER};
-  assign top_write = command_op == OP_WRITE;
-  assign execute = command_leaves && !route_slice;
-  assign status = access_status(command[215:176], command_data[31:0]);
-  assign counter_index = command_index[15:4] == REG_COUNTERS[15:4] && 32'(command_index[3:0]) < COUNTERS;
-  assign credit_index = command_index[15:3] == REG_CREDITS[15:3] && 32'(command_index[2:0]) < NUM_SLICES;
+  logic [7:0]   build_target;
+  logic [7:0]   build_op;
+  logic [7:0]   build_table;
+  logic [15:0]  build_index;
+  logic [127:0] build_data;
+
+  assign build_target = built_command[215:208];
+  assign build_op = built_command[207:200];
+  assign build_table = built_command[199:192];
+  assign build_index = built_command[191:176];
+  assign build_data = built_command[127:0];
+
+  assign top_command = build_target == TARGET_TOP
+                    && (build_op == OP_WRITE || build_op == OP_READ)
+                    && build_table == {4'd0, TABLE_REGISTER};
+  assign top_write = build_op == OP_WRITE;
+  assign status = access_status(built_command[215:176], build_data[31:0]);
+  assign counter_index = build_index[15:4] == REG_COUNTERS[15:4] && 32'(build_index[3:0]) < COUNTERS;
+  assign credit_index = build_index[15:3] == REG_CREDITS[15:3] && 32'(build_index[2:0]) < NUM_SLICES;
 
   // read the register when the response is built
   always_comb begin
     read_value = 128'd0;
     if (top_command) begin
-      if (command_index == REG_TICK_SHIFT)
+      if (build_index == REG_TICK_SHIFT)
         read_value = {125'd0, tick_shift};
-      else if (command_index == REG_CP_MAC)
+      else if (build_index == REG_CP_MAC)
         read_value = {80'd0, cp_mac};
-      else if (command_index == REG_ENGINE_MAC)
+      else if (build_index == REG_ENGINE_MAC)
         read_value = {80'd0, engine_mac};
-      else if (command_index == REG_PUNT_INTERVAL)
+      else if (build_index == REG_PUNT_INTERVAL)
         read_value = {112'd0, punt_interval};
-      else if (command_index == REG_NUM_SLICES)
+      else if (build_index == REG_NUM_SLICES)
         read_value = 128'(NUM_SLICES);
       else if (counter_index) begin
         for (int c = 0; c < COUNTERS; c++) begin
-          if (command_index[3:0] == 4'(c))
+          if (build_index[3:0] == 4'(c))
             read_value = {96'd0, counter[c]};
         end
       end else if (credit_index) begin
         for (int s = 0; s < NUM_SLICES; s++) begin
-          if (command_index[2:0] == 3'(s))
+          if (build_index[2:0] == 3'(s))
             read_value = {125'd0, slice_credits[3 * s +: 3]};
         end
       end
@@ -293,10 +343,11 @@ module cfg_parse
 
   always_comb begin
     if (status == STATUS_OK_WAY0)
-      response_data = top_write ? command_data : read_value;
+      response_data = top_write ? build_data : read_value;
     else
       response_data = 128'd0;
-    response = {command_tag, command_table, status, command_index, 16'd0, command_aux, response_data};
+    response = {built_command[175:160], build_table, status, build_index, 16'd0, built_command[159:128],
+                response_data};
   end
 
   // local frames
@@ -310,7 +361,7 @@ module cfg_parse
   logic punt_lost;
 
   assign local_free = !lf_valid;
-  assign punt_room = !lf_valid && !(command_valid && !route_slice);
+  assign punt_room = !lf_valid && !(head_valid && !route_slice);
   assign pt_ready = 1'b1;
   assign take_punt = pt_valid && punt_room;
   assign punt_lost = pt_valid && !punt_room;
@@ -319,7 +370,7 @@ module cfg_parse
   always_ff @(posedge clk) begin
     if (!rst_n)
       lf_valid <= 1'b0;
-    else if (execute || take_punt)
+    else if (execute || execute_built || take_punt)
       lf_valid <= 1'b1;
     else if (lf_ready)
       lf_valid <= 1'b0;
@@ -331,10 +382,25 @@ module cfg_parse
       lane_order[8*i +: 8] = value[223 - 8*i -: 8];
   endfunction
 
+  // write commands at the tail and built responses in place
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (command_take && tail == 2'(e)) begin
+        entry[e] <= {8'd0, cf_command};
+        entry_slice[e] <= cf_to_slice;
+      end else if (build && !execute && build_entry == 2'(e)) begin
+        entry[e] <= lane_order(response);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (execute) begin
       lf_kind <= KIND_RESPONSE;
       lf_payload <= lane_order(response);
+    end else if (execute_built) begin
+      lf_kind <= KIND_RESPONSE;
+      lf_payload <= entry[head];
     end else if (take_punt) begin
       lf_kind <= KIND_PUNT;
       lf_payload <= lane_order({pt_record, 4'd0, pt_meta});
@@ -353,10 +419,10 @@ module cfg_parse
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_mark == 16'hA5C3) begin
-      assert (!(cf_launch && !(command_valid && route_slice && ci_ready)))
+      assert (!(cf_launch && !(head_waits && ci_ready)))
         else $error("cfg_parse: command launched without a slice command or a free item path");
-      assert (!(command_valid && route_slice && !cf_launch && ci_valid))
-        else $error("cfg_parse: configuration item offered before its launch");
+      assert (!(cf_valid && !cf_ready))
+        else $error("cfg_parse: command offered to a full queue");
       assert (count_punt == pt_valid)
         else $error("cfg_parse: punt count out of step with the punt");
     end

@@ -37,7 +37,10 @@ module rx_parse
   output logic [215:0] cf_command,
   output logic         cf_to_slice,
   output logic         cf_launch,
-  input  logic         command_busy,
+  input  logic         command_full,
+  input  logic         command_empty,
+  input  logic         head_waits,
+  input  logic [2:0]   head_slice,
 
   // record credits of all slices
   input  logic         credit_one,
@@ -809,12 +812,15 @@ module rx_parse
                   || launched_q[2] || launched_q[3] || launched_q[4];
 
   // hold slice commands until their slice holds all its credits
-  // A command that finds its slice full after its completing beat goes at once. Any
-  // other waits and launches on an edge that the receive rules treat as a completing
-  // beat, so its item reaches the slice 6 edges later like a record.
+  // A command that finds the queue empty and its slice full after its completing beat
+  // goes at once. Any other waits at the head of the queue and launches on an edge that
+  // the receive rules treat as a completing beat, so its item reaches the slice 6 edges
+  // later like a record.
   logic [7:0] regains_padded;
   logic       command_take;
+  logic       command_direct;
   logic       command_waiting;
+  logic       launching;
   logic       launch_next;
   logic       launch_stage1;
   logic       launch_stage2;
@@ -823,27 +829,30 @@ module rx_parse
 
   assign regains_padded = 8'(slice_regains);
   assign command_take = cf_valid && cf_ready;
-  assign command_parks = command_take && cf_to_slice && !direct;
+  assign command_direct = command_take && cf_to_slice && direct && command_empty;
+  assign command_parks = command_take && cf_to_slice && !command_direct;
+
+  // The head waits from the edge after it enters the head until its launch starts.
+  assign launching = launch_q || launch_stage1 || launch_stage2 || cf_launch;
+  assign command_waiting = head_waits && !launching;
 
   // Launch only after a cycle of held records, so that no beat completes on the
   // edge before the launch and the decision needs no term from the pins.
-  assign launch_next = command_waiting && held_q && full_padded[cf_command[210:208]] && !uncharged
+  assign launch_next = command_waiting && held_q && full_padded[head_slice] && !uncharged
                     && !completed_q[0] && !launched_q[0] && !completed_q[1] && !launched_q[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      command_waiting <= 1'b0;
       launch_q <= 1'b0;
       launch_stage1 <= 1'b0;
       launch_stage2 <= 1'b0;
       cf_launch <= 1'b0;
       held_q <= 1'b0;
     end else begin
-      command_waiting <= command_parks || command_waiting && !launch_next;
       launch_q <= launch_next;
       launch_stage1 <= launch_q;
       launch_stage2 <= launch_stage1;
-      cf_launch <= launch_stage2 || command_take && cf_to_slice && direct;
+      cf_launch <= launch_stage2 || command_direct;
       held_q <= hold_records;
     end
   end
@@ -851,22 +860,23 @@ module rx_parse
   // Hold records while every credit that the waiting command's slice lacks was taken
   // by a record at the last 5 edges, because those credits come back without help and
   // a stream of records could otherwise keep the command waiting for ever.
-  assign hold_records = command_waiting && regains_padded[cf_command[210:208]];
+  assign hold_records = command_waiting && regains_padded[head_slice];
 
   // hold a beat that may complete an item until every slice can carry it
   // The item then reaches its state write-back in 6 + 7 cycles without waiting. Completing
   // beats stay 4 cycles apart, every slice must hold a credit for it beyond the one an
-  // uncharged item will take, and a configuration frame needs no uncharged item and an
-  // idle command path.
+  // uncharged item will take, and a configuration frame needs no uncharged item and a
+  // free place in the command queue.
   logic gate;
   logic queue_free;
   logic config_idle;
 
   assign queue_free = !queue_valid_next;
-  assign config_idle = !cf_pending && !command_busy;
+  assign config_idle = !cf_pending && !command_full;
   assign gate = !spacing_block && queue_free
+             && !hold_records
              && (upcoming == 3'd1 ? credit_one && !uncharged && config_idle
-                                  : !hold_records && (uncharged ? credit_two : credit_one));
+                                  : uncharged ? credit_two : credit_one);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -918,8 +928,8 @@ module rx_parse
         else $error("rx_parse: punt waits in the record queue");
       assert (!(launch_q && completes_now))
         else $error("rx_parse: beat completes on the edge of a command launch");
-      assert (!(command_waiting && !command_busy))
-        else $error("rx_parse: waiting command without its command register");
+      assert (!(command_direct && launching))
+        else $error("rx_parse: direct command during a launch");
     end
   end
 
