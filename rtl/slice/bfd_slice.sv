@@ -107,6 +107,8 @@ module bfd_slice
   logic         expiry_busy;
   logic [7:0]   expiry_session;
   logic         expiry_decide;
+  logic [1:0]   expiry_note;
+  logic         note_clear;
   logic         expiry_read;
   logic         expiry_grant;
   logic         buffer_valid;
@@ -319,6 +321,9 @@ module bfd_slice
     .arm_a_session    (arm_a_session),
     .arm_a_slot       (arm_a_slot),
     .arm_a_base       (arm_a_base),
+    .expiry_session   (expiry_session),
+    .expiry_note      (expiry_note),
+    .note_clear       (note_clear),
     .count_ignored    (count_ignored)
   );
 
@@ -345,6 +350,8 @@ module bfd_slice
     .expiry_busy      (expiry_busy),
     .expiry_session   (expiry_session),
     .expiry_decide    (expiry_decide),
+    .expiry_note      (expiry_note),
+    .note_clear       (note_clear),
     .buffer_valid     (buffer_valid),
     .buffer_ready     (buffer_ready),
     .buffer_stage     (buffer_stage),

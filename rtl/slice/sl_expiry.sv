@@ -29,6 +29,8 @@ module sl_expiry
   output logic              expiry_busy,
   output logic [7:0]        expiry_session,
   output logic              expiry_decide,
+  input  logic [1:0]        expiry_note,
+  output logic              note_clear,
 
   output logic              buffer_valid,
   output logic              buffer_ready,
@@ -78,6 +80,10 @@ module sl_expiry
   localparam int W_PREV_LO     = 123;
 
   localparam logic [2:0]  CAUSE_DETECT = 3'd1;
+  localparam logic [2:0]  CAUSE_REMOTE = 3'd3;
+  localparam logic [2:0]  CAUSE_ADMIN  = 3'd4;
+  localparam logic [1:0]  NOTE_NONE    = 2'd0;
+  localparam logic [1:0]  NOTE_ADMIN   = 2'd2;
   localparam logic [23:0] LFSR_SEED    = 24'hA5A5A5;
   localparam logic [31:0] DOWN_TX_US   = 32'd1000000;
 
@@ -161,6 +167,7 @@ module sl_expiry
   logic        next_tx_come;
   logic        live;
   logic        detect_due;
+  logic        noted;
   logic        detect_go;
   logic        detect_blocked;
   logic        remote_known;
@@ -175,7 +182,9 @@ module sl_expiry
   assign deadline_come  = 24'(now - word_deadline) < 24'h800000;
   assign next_tx_come   = 24'(now - word_next_tx) < 24'h800000;
   assign live           = word_enable && word_armed == e2_slot;
-  assign detect_due     = (word_state == STATE_INIT || word_state == STATE_UP) && deadline_come;
+  // A noted remote signal takes the session Down like a detect, with the signal's cause.
+  assign noted          = (word_state == STATE_INIT || word_state == STATE_UP) && expiry_note != NOTE_NONE;
+  assign detect_due     = (word_state == STATE_INIT || word_state == STATE_UP) && deadline_come || noted;
   assign detect_go      = detect_due && e2_reserved;
   assign detect_blocked = detect_due && !e2_reserved;
   assign remote_known   = e2_word[W_REMOTE_LO +: 32] != 32'd0;
@@ -196,7 +205,7 @@ module sl_expiry
   assign new_state  = detect_go ? STATE_DOWN : word_state;
   assign new_poll   = word_poll && !detect_go;
   assign sent_final = word_final && !detect_go;
-  assign new_remote = detect_go || remote_clear ? 32'd0 : e2_word[W_REMOTE_LO +: 32];
+  assign new_remote = detect_go && !noted || remote_clear ? 32'd0 : e2_word[W_REMOTE_LO +: 32];
 
   // send a Final whatever the remote's min RX
   // Only periodic frames stop while remote_min_rx is 0.
@@ -209,12 +218,12 @@ module sl_expiry
     early_word[W_FINAL]            = sent_final && !tx_go;
     early_word[W_REMOTE_LO +: 32]  = new_remote;
     if (detect_go) begin
-      early_word[W_DIAG_LO +: 5]      = DIAG_DETECT_EXPIRY;
+      early_word[W_DIAG_LO +: 5]      = noted ? DIAG_NEIGHBOR_DOWN : DIAG_DETECT_EXPIRY;
       early_word[W_NEXT_TX_LO +: 24]  = now;
     end
     // Bring a postponed time up to now, so that it cannot fall 2^23 ticks behind
     // during a long stall and then read as ahead.
-    if (detect_blocked) begin
+    if (detect_blocked && deadline_come) begin
       early_word[W_DEADLINE_LO +: 24] = now;
     end
     if (room_rearm && next_tx_come) begin
@@ -258,7 +267,7 @@ module sl_expiry
   logic                                   up_after;
 
   assign up_after      = new_state == STATE_UP;
-  assign packet_flags  = {detect_go ? DIAG_DETECT_EXPIRY : e2_word[W_DIAG_LO +: 5], new_state,
+  assign packet_flags  = {detect_go ? (noted ? DIAG_NEIGHBOR_DOWN : DIAG_DETECT_EXPIRY) : e2_word[W_DIAG_LO +: 5], new_state,
                           new_poll && !sent_final, sent_final};
   assign packet_fields = {new_remote, up_after ? profile_tx_us[word_profile] : DOWN_TX_US,
                           profile_rx_us[word_profile]};
@@ -275,21 +284,31 @@ module sl_expiry
   end
 
   // register the frame request and the event
+  logic [2:0] event_cause;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       txq_valid    <= 1'b0;
       evt_push_b   <= 1'b0;
       evt_cancel_b <= 1'b0;
       count_room   <= 1'b0;
+      count_detect <= 1'b0;
     end else begin
       txq_valid    <= decide && live && tx_go;
       evt_push_b   <= decide && live && detect_go;
       evt_cancel_b <= decide && e2_reserved && !(live && detect_go);
       count_room   <= decide && live && room_rearm;
+      count_detect <= decide && live && detect_go && !noted;
     end
   end
 
-  assign count_detect = evt_push_b;
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      event_cause <= !noted ? CAUSE_DETECT : expiry_note == NOTE_ADMIN ? CAUSE_ADMIN : CAUSE_REMOTE;
+    end
+  end
+
+  assign note_clear = decide && live && detect_go;
 
   // Only the varying packet fields are registered, and the constant ones are driven here.
   logic [REC_DIAG_HI:REC_FINAL]          request_flags;
@@ -315,7 +334,7 @@ module sl_expiry
     txq_packet[REC_YOUR_DISC_HI:REC_MIN_RX_LO] = request_fields;
   end
 
-  assign evt_data_b = {txq_session, STATE_DOWN, CAUSE_DETECT};
+  assign evt_data_b = {txq_session, STATE_DOWN, event_cause};
 
   // load the write buffer at E3
   // The buffer finishes next_tx and the re-arm slot in the two cycles after E3 and drains
@@ -388,7 +407,7 @@ module sl_expiry
       buffer_no_send         <= no_send;
       buffer_room            <= room_rearm;
       buffer_deadline_used   <= new_state == STATE_INIT || new_state == STATE_UP
-                             || (word_state == STATE_DOWN && remote_known && !deadline_come);
+                             || (new_state == STATE_DOWN && new_remote != 32'd0 && !deadline_come);
       buffer_mult_one        <= profile_mult[word_profile] == 8'd1;
       buffer_interval        <= interval;
       buffer_base_sign       <= decide_sign;

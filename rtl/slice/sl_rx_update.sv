@@ -51,6 +51,10 @@ module sl_rx_update
   output logic [5:0]        arm_a_slot,
   output logic [5:0]        arm_a_base,
 
+  input  logic [7:0]        expiry_session,
+  output logic [1:0]        expiry_note,
+  input  logic              note_clear,
+
   output logic              count_ignored
 );
 
@@ -77,6 +81,11 @@ module sl_rx_update
   localparam logic [2:0] CAUSE_CONFIG  = 3'd2;
   localparam logic [2:0] CAUSE_REMOTE  = 3'd3;
   localparam logic [2:0] CAUSE_ADMIN   = 3'd4;
+
+  // remote signals noted while no event entry was free
+  localparam logic [1:0] NOTE_NONE  = 2'd0;
+  localparam logic [1:0] NOTE_DOWN  = 2'd1;
+  localparam logic [1:0] NOTE_ADMIN = 2'd2;
 
   // compare the local and remote intervals
   // The profile fields come from the memory even when the word is forwarded from the
@@ -109,7 +118,9 @@ module sl_rx_update
   logic [15:0]  r5_base_sign;
   logic         r5_late;
   logic         r5_taken;
+  logic [1:0]   r5_note;
   logic [15:0]  read_sign;
+  logic [1:0]   note [256];
 
   always_comb begin
     read_sign = 16'd0;
@@ -136,6 +147,7 @@ module sl_rx_update
     r5_session           <= r4_session;
     r5_data              <= r4_data;
     r5_reserved          <= r4_reserved;
+    r5_note              <= note[r4_session];
     r5_word              <= read_word;
     r5_rx_profile        <= rx_profile;
     r5_rx_prev           <= rx_prev;
@@ -167,7 +179,12 @@ module sl_rx_update
   assign word_final   = r5_word[W_FINAL];
   assign word_next_tx = r5_word[W_NEXT_TX_LO +: 24];
   assign word_profile = r5_word[W_PROFILE_LO +: 4];
-  assign record_state = r5_data[REC_STATE_HI:REC_STATE_LO];
+  // A noted session takes its records as if they carried the noted state.
+  logic noted;
+
+  assign noted        = r5_note != NOTE_NONE && (word_state == STATE_INIT || word_state == STATE_UP);
+  assign record_state = !noted ? r5_data[REC_STATE_HI:REC_STATE_LO]
+                      : r5_note == NOTE_ADMIN ? STATE_ADMIN_DOWN : STATE_DOWN;
   assign record_poll  = r5_data[REC_POLL];
   assign record_final = r5_data[REC_FINAL];
   assign record_mult  = r5_data[REC_MULT_HI:REC_MULT_LO];
@@ -180,6 +197,8 @@ module sl_rx_update
   logic       rx_applies;
   logic       rx_poll;
   logic       rx_kept;
+  logic       rx_defer;
+  logic [1:0] rx_note;
 
   always_comb begin
     rx_state = word_state;
@@ -216,8 +235,20 @@ module sl_rx_update
   assign rx_to_down = rx_changed && rx_state == STATE_DOWN;
   assign rx_poll    = word_poll && !record_final;
 
-  // leave the word alone for a state change that has no event entry
+  // apply a state change that has no event entry without the change
+  // The packet still counts for the deadline, and a change to Down is noted, because the
+  // remote can fall silent after it.
   assign rx_kept    = rx_applies && (r5_reserved || !rx_changed);
+  assign rx_defer   = rx_applies && !r5_reserved && rx_changed;
+
+  always_comb begin
+    rx_note = r5_note;
+    if (rx_kept && rx_changed) begin
+      rx_note = NOTE_NONE;
+    end else if (rx_defer && r5_note == NOTE_NONE && rx_to_down) begin
+      rx_note = record_state == STATE_ADMIN_DOWN ? NOTE_ADMIN : NOTE_DOWN;
+    end
+  end
 
   // select the agreed interval
   logic [23:0] r5_remote_tx;
@@ -297,13 +328,13 @@ module sl_rx_update
   logic [127:0] record_word;
   logic         record_next_now;
 
-  assign record_next_now = rx_changed || record_poll;
+  assign record_next_now = rx_changed && !rx_defer || record_poll;
 
   always_comb begin
     record_word                     = r5_word;
-    record_word[W_STATE_LO +: 2]    = rx_state;
-    record_word[W_DIAG_LO +: 5]     = rx_diag;
-    record_word[W_POLL]             = rx_poll && !rx_to_down;
+    record_word[W_STATE_LO +: 2]    = rx_defer ? word_state : rx_state;
+    record_word[W_DIAG_LO +: 5]     = rx_defer ? word_diag : rx_diag;
+    record_word[W_POLL]             = rx_poll && !(rx_to_down && !rx_defer);
     record_word[W_FINAL]            = word_final || record_poll;
     record_word[W_REMOTE_LO +: 32]  = r5_data[REC_MY_DISC_HI:REC_MY_DISC_LO];
     record_word[W_MIN_RX_LO +: 23]  = r5_data[REC_MIN_RX_LO +: 23];
@@ -385,6 +416,8 @@ module sl_rx_update
   logic         r6_deadline_used;
   logic [15:0]  r6_base_sign;
   logic         r6_state_kind;
+  logic         r6_arm_soon;
+  logic [1:0]   r6_note;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -423,11 +456,14 @@ module sl_rx_update
     r6_offset_tx      <= offset_tx;
     r6_slot_tx        <= slot_tx;
     r6_armed          <= armed_next;
-    r6_deadline_used  <= rx_state != STATE_DOWN || r5_data[REC_MY_DISC_HI:REC_MY_DISC_LO] != 32'd0;
+    r6_deadline_used  <= (rx_defer ? word_state : rx_state) != STATE_DOWN
+                      || r5_data[REC_MY_DISC_HI:REC_MY_DISC_LO] != 32'd0;
     r6_base_sign      <= r5_base_sign;
     if (r5_kind == KIND_RECORD) begin
-      r6_write       <= rx_kept;
+      r6_write       <= rx_applies;
       r6_ignored     <= !rx_kept;
+      r6_arm_soon    <= rx_defer && rx_note != NOTE_NONE;
+      r6_note        <= rx_note;
       r6_event       <= rx_kept && rx_changed;
       r6_event_state <= rx_state;
       if (!rx_to_down) begin
@@ -438,8 +474,11 @@ module sl_rx_update
         r6_event_cause <= CAUSE_REMOTE;
       end
       r6_arm_config  <= 1'b0;
-      r6_word        <= rx_kept ? record_word : r5_word;
+      r6_word        <= rx_applies ? record_word : r5_word;
     end else begin
+      r6_arm_soon    <= 1'b0;
+      r6_note        <= r5_kind == KIND_STATE && config_write && config_index_ok && config_mode == 2'd0
+                      ? NOTE_NONE : r5_note;
       r6_write       <= r5_kind == KIND_STATE && config_write && config_index_ok && config_mode != 2'd3;
       r6_ignored     <= 1'b0;
       r6_event       <= r5_kind == KIND_STATE && config_write && config_index_ok && config_event;
@@ -509,7 +548,9 @@ module sl_rx_update
     write_word[W_ARMED_LO +: 6] = r6_armed;
     if (r6_record && r6_write) begin
       write_word[W_DEADLINE_LO +: 24] = deadline;
-      if (rearm) begin
+      if (r6_arm_soon) begin
+        write_word[W_ARMED_LO +: 6] = config_slot;
+      end else if (rearm) begin
         write_word[W_ARMED_LO +: 6] = record_slot;
       end
     end else if (r6_arm_config) begin
@@ -524,9 +565,9 @@ module sl_rx_update
   assign write_base_sign = r6_base_sign;
 
   // issue the re-arm on the write edge
-  assign arm_a_valid   = r6_valid && r6_write && (r6_record ? rearm : r6_arm_config);
+  assign arm_a_valid   = r6_valid && r6_write && (r6_record ? rearm || r6_arm_soon : r6_arm_config);
   assign arm_a_session = r6_session;
-  assign arm_a_slot    = r6_record ? record_slot : config_slot;
+  assign arm_a_slot    = r6_record && !r6_arm_soon ? record_slot : config_slot;
   assign arm_a_base    = wheel_base[5:0];
 
   // use or release the event reservation
@@ -534,6 +575,23 @@ module sl_rx_update
   assign evt_data_a    = {r6_session, r6_event_state, r6_event_cause};
   assign evt_cancel_a  = r6_valid && r6_reserved && !r6_event;
   assign count_ignored = r6_valid && r6_record && r6_ignored;
+
+  // keep the notes
+  // An item writes its session's note on its R7 edge, and an expiry that takes its session
+  // Down clears it on its decision edge. Both never fall on one session at one edge.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 256; n++) begin
+      if (!rst_n) begin
+        note[n] <= NOTE_NONE;
+      end else if (note_clear && expiry_session == 8'(n)) begin
+        note[n] <= NOTE_NONE;
+      end else if (r6_valid && r6_state_kind && r6_session == 8'(n)) begin
+        note[n] <= r6_note;
+      end
+    end
+  end
+
+  assign expiry_note = note[expiry_session];
 
   // keep the word left by R7
   always_ff @(posedge clk) begin
@@ -571,6 +629,8 @@ module sl_rx_update
         else $error("record applied to a disabled session");
       assert (!(r6_valid && !r6_record) || r6_reserved)
         else $error("configuration item without an event reservation");
+      assert (!(note_clear && r6_valid && r6_state_kind && r6_session == expiry_session))
+        else $error("note written by an item and an expiry on one edge");
     end
   end
 
