@@ -553,9 +553,12 @@ Scan uses muxed-D flops stitched by clock-gate group in chains of at most 600 fl
 
 The lengths are those that the stitch stage writes in its log, and the totals those of ``make scan-slice``
 and ``make scan-top``, which shift a pattern through every chain of the released slice and of each engine.
-The eight-slice engine puts a plain top register at each end of every slice chain (see The eight-slice
-engine), so its 152 slice chains hold 511 or 498 flops, and its total counts 304 top registers beside the
-slices' 77,264 and the 8,278 of its own chains.
+At eight slices, column 0 lies about 710 um from the engine's east-edge scan ports, so the engine puts a
+plain top register at each end of every slice chain, placed under its column's ``scan_`` pins. The long
+wire then runs between an engine scan port and a top register at the 10 ns shift period, and the slice's
+scan pins see only the short wire from those registers. Its 152 slice chains therefore hold 511 or 498
+flops, and its total counts 304 top registers beside the slices' 77,264 and the 8,278 of its own chains.
+The six-slice engine has no such registers.
 
 Hold ``scan_en`` at 0 in functional mode. Clock gates pass the clock while ``scan_en`` is 1. Every
 ``scan_in`` and ``scan_out`` port of the engine is gated by ``scan_en``, so in functional mode the outputs
