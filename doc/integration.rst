@@ -419,9 +419,11 @@ Events to protection switching
 
 The engine reports every change of a session's state on ``evt_data`` as {slice, session, new state, cause}
 and never drops one. While a slice has no event entry free, a received packet that would change a session's
-state is ignored and counted in the slice register ``rx_ignored``, and a due detect waits one wheel slot.
-Other packets are still applied, so the sessions keep their detect deadlines while you hold ``evt_ready``
-low. A session in Down that drops a silent remote's discriminator raises no event. The cause tells
+state is applied without the change and counted in the slice register ``rx_ignored``, and a due detect
+waits one wheel slot. Every packet still counts for its session's detect deadline while you hold
+``evt_ready`` low. A received Down or AdminDown that could not take a session Down is noted, and the
+session goes Down with cause 3 or 4 as soon as an event entry is free, also when the remote has fallen
+silent meanwhile. A held ``evt_ready`` therefore delays events and does not change their cause. A session in Down that drops a silent remote's discriminator raises no event. The cause tells
 protection switching whether the session's path has failed. The full rules are in the interface
 specification, sections Events and Receive update.
 
@@ -455,24 +457,23 @@ Holding the outputs
 -------------------
 
 You may hold ``tx_tready`` or ``evt_ready`` low for any time. The engine keeps taking received packets
-meanwhile and refreshes the sessions' detect deadlines from them, so, apart from the case below, no session
-is detected Down because the engine's own outputs are held. Transmits, responses and events wait, and due
+meanwhile and refreshes the sessions' detect deadlines from them, so no session is detected Down because
+the engine's own outputs are held. Transmits, responses and events wait, and due
 transmits are postponed one wheel slot at a time, with their times brought up to now, so even a stall of
 2^23 ticks leaves no session silent or undetected afterwards. While ``tx_`` is held, up to 3 local frames
 wait in the engine, and further punts are dropped and counted in ``punt_drops``, so the control plane
-learns of new remotes once ``tx_`` runs again and their next packets arrive. A slice command waits in the
-engine while its slice still holds the previous response or keeps its fourth credit for want of an event
-entry, and a top command waits while it finds the local frames full. Record frames pass such a command, and
-only the next configuration frame waits for it. A top command takes effect at
-once, and a top register read returns the value at the time its response is built. The responses of one
-slice keep the order of its commands, and you should match responses by their tag.
+learns of new remotes once ``tx_`` runs again and their next packets arrive.
 
-One case stops the receive stream. While one command waits in the engine during a ``tx_`` stall, the next
-configuration frame, such as a third command to a slice whose response waits or any command behind a
-waiting top command, holds ``rx_tready`` low at its completing beat, and every frame behind it waits until
-``tx_tready`` rises, so sessions can be detected Down meanwhile. To avoid it, send no further command while
-``tx_`` is held and one waits. The full rules are in the interface specification, sections Backpressure
-and Latency.
+Commands wait in the engine's 4-entry command queue, in order: a slice command while its slice still holds
+the previous response or keeps its fourth credit for want of an event entry, a top command's response while
+it finds the local frames full, and any command behind one that waits. Record frames and further
+configuration frames pass them. You must keep at most 4 commands outstanding, counted from the first beat
+of a command's frame until its response arrives, because a fifth finds the queue full and holds
+``rx_tready`` low at its completing beat, with every frame behind it. A top command takes effect at once,
+and a top register read returns the value held two cycles after its completing beat, however long its
+response waits. The responses of one slice keep the order of its commands, and you should match
+responses by their tag. The full rules are in the interface specification, sections Configuration frames,
+Backpressure and Latency.
 
 Resets
 ------

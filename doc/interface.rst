@@ -380,6 +380,15 @@ other slice commands to their slices as a configuration item with the op, table,
 tag, aux and data of the command, and with the bucket hash of aux. Commands to 0xFF
 address the top registers. Each command produces one response.
 
+The top holds up to 4 commands in its command queue. A command is outstanding from the
+first beat of its frame on ``rx_`` until the last beat of its response on ``tx_``. The
+control plane must keep at most 4 commands outstanding, which it can count from the frames
+that it sends and the responses that it receives. Within this rule no configuration frame
+waits for an earlier command, whatever output is held (see `Backpressure`_). A frame that
+the top counts in ``drop_malformed`` is no command. It takes no place in the queue and
+gets no response. Responses carry the command's tag and can leave in another order than
+their commands.
+
 Response status
 ~~~~~~~~~~~~~~~
 
@@ -796,11 +805,9 @@ Receive update
 --------------
 
 A record of session s is applied to s's state word w. The values of ``now`` and the
-wheel are those sampled at R7. When ``enable`` is 0 or ``state`` is AdminDown, or when
-the record holds no event reservation (see `Record credits`_) and would change ``state``,
-nothing is written, no event is raised, no transmit follows and the record is counted in
-``rx_ignored``. Otherwise, also without a reservation, the update follows RFC 5880,
-section 6.8.6:
+wheel are those sampled at R7. When ``enable`` is 0 or ``state`` is AdminDown, nothing is
+written, no event is raised, no transmit follows and the record is counted in
+``rx_ignored``. Otherwise the update follows RFC 5880, section 6.8.6:
 
 1. ``remote_disc`` takes My Discriminator, and ``remote_min_rx`` takes bits [22:0] of
    the Required Min RX Interval in ticks.
@@ -816,6 +823,13 @@ section 6.8.6:
 The D bit and the Required Min Echo RX Interval are ignored, because demand mode and the
 echo function are not supported.
 
+A record that holds no event reservation (see `Record credits`_) and would change
+``state`` is applied without the change. Steps 1, 2, 4 and 6 apply, ``state``, ``diag`` and
+``poll`` keep their values apart from step 2, ``next_tx`` becomes now only when P is 1, no
+event is raised, and the record is counted in ``rx_ignored``. The packet therefore still
+counts for the session's deadline. When the change would take the session to Down, the
+slice also notes the received state, as the next section describes.
+
 ============== ================ =========== ======== =======
 Local state    Received state   New state   diag     Event
 ============== ================ =========== ======== =======
@@ -830,6 +844,21 @@ Up             AdminDown        Down        3        cause 4
 Up             Down             Down        3        cause 3
 Up             Init or Up       Up          kept     none
 ============== ================ =========== ======== =======
+
+Remote notes
+~~~~~~~~~~~~
+
+The slice keeps a note for each session, which is empty, Down or AdminDown. A record without
+a reservation that would take an Init or Up session to Down sets the note to its received
+state, unless the note is already set, and re-arms the session with offset 1. While a
+session in Init or Up holds a note, its records are applied as if their received state were
+the noted one. The first of them that holds a reservation therefore takes the session Down
+with ``diag`` 3 and cause 3 (Down) or 4 (AdminDown), as the table above shows, and clears
+the note. Without one, the record is applied without the change and the note stays. An
+expiry also acts on the note (see `Expiry`_), so a remote that sends AdminDown while no
+event entry is free and then falls silent is reported with cause 4 once an entry is free,
+and not by a detect. A note is cleared when its session goes Down in any way and by a full
+STATE write, and reset clears every note.
 
 Detect time
 ~~~~~~~~~~~
@@ -949,13 +978,16 @@ Expiry
 A live wake of session s is decided on s's word with the ``now`` and W sampled at its
 decision (E3, see `Ordering`_), in this order:
 
-1. Detect, when the session is Init or Up and its ``deadline`` has come. If the expiry
-   holds no event reservation (see `Event path`_), it sets ``deadline`` to now, and
-   ``next_tx`` to now when it has come, re-arms with offset 1, counts in ``room_rearms``
-   and does nothing else, so a transmit that is due with it waits too. Otherwise
-   ``state`` becomes Down, ``diag`` 1, ``remote_disc`` 0 (RFC 5880, section 6.8.1),
-   ``poll`` and ``final`` 0, and ``next_tx`` now, an event with cause 1 is raised and
-   ``detect_expiries`` counts. In Down, when the ``deadline`` has come and
+1. Detect, when the session is Init or Up and its ``deadline`` has come or it holds a
+   note (see `Remote notes`_). If the expiry holds no event reservation (see `Event
+   path`_), it sets ``deadline`` to now when it has come, and ``next_tx`` to now when it
+   has come, re-arms with offset 1, counts in ``room_rearms`` and does nothing else, so a
+   transmit that is due with it waits too. Otherwise ``state`` becomes Down, ``poll`` and
+   ``final`` 0 and ``next_tx`` now, and an event is raised. Without a note, ``diag``
+   becomes 1 and ``remote_disc`` 0 (RFC 5880, section 6.8.1), the event has cause 1 and
+   ``detect_expiries`` counts. With a note, ``diag`` becomes 3, ``remote_disc`` is kept,
+   the event has cause 3 for Down or 4 for AdminDown, the note is cleared and
+   ``detect_expiries`` does not count. In Down, when the ``deadline`` has come and
    ``remote_disc`` is not 0, ``remote_disc`` becomes 0 (RFC 5880, section 6.8.1). This
    needs no reservation, raises no event and is not counted in ``detect_expiries``.
 2. Transmit, when ``next_tx`` has come on the word after step 1. If ``remote_min_rx``
@@ -1204,9 +1236,10 @@ cycles after the completing beat of the write, including records accepted while 
 response waits. For records closer to the write the order is free. A change of ``cp_mac``
 or ``engine_mac`` applies to the local frames whose beat 0 is sent after the write's
 response, and a change of ``punt_interval`` applies from the next token on. The response
-is built on the first edge e from c + 3 on at which the configuration parser's
-local-frame register is free, and a read returns the value held after edge e - 1. While
-local frames wait for ``tx_``, e can come long after the completing beat.
+is built at c + 3, and a read returns the value held after edge c + 2. The response then
+waits in the command queue until the commands ahead of it have gone and the configuration
+parser's local-frame register is free. While local frames wait for ``tx_``, it can leave
+long after the completing beat, and it still returns the value held after c + 2.
 
 Transmit merge
 --------------
@@ -1347,9 +1380,8 @@ With these rules each item issues at R1 + 3 (see `The state port`_). The spacing
 it the issue slot. Rule 3 keeps the response path free, because a configuration item keeps
 its credit until its response has been taken, and it gives a configuration item an event
 reservation, because the fourth credit comes back only with one. A record may hold no
-reservation, and it is then applied only when it leaves ``state`` unchanged (see `Receive
-update`_).
-Room in the timer wheel's re-arm queue needs no credit, because the expiries yield to
+reservation, and it is then applied without a change of ``state`` (see `Receive
+update`_). Room in the timer wheel's re-arm queue needs no credit, because the expiries yield to
 the issues. The record buffer holds one item from its R3 up to and including the edge of
 its issue, and under these rules it holds each item only from R3 to R4.
 
@@ -1364,14 +1396,16 @@ already freed at its R1. A rule break therefore never keeps a credit, and the sp
 all 4 credits of the slice back.
 
 The spine keeps rules 1 and 2 for all slices together through the beats that it accepts
-and the commands that it launches (see `Latency`_). A slice command waits in the top until
-the spine holds all 4 credits of its own slice, which keeps rule 3, while records to every
-slice pass it. A read of the top register ``credits`` returns the credits held for the
-slice on the edge at which the response is built.
+and the commands that it launches (see `Latency`_). A slice command waits in the top's
+command queue until it is at the head and the spine holds all 4 credits of its own slice,
+which keeps rule 3, while records to every slice pass it. A read of the top register
+``credits`` returns the credits held for the slice after edge c + 2 (see `Top registers
+against traffic`_).
 
 Items to one slice reach it in the order in which their completing beats were accepted
 on ``rx_``, records and configuration items alike, except that records can pass a slice
-command that waits in the top. A waiting command reaches its slice after the records
+command that waits in the top. Commands leave the command queue in order. A waiting
+command reaches its slice after the records
 whose completing beats were accepted before its launch, and ahead of the items whose
 completing beats come after it. For items to different slices the order is free.
 
@@ -1385,8 +1419,8 @@ the credit reservations of that edge. A reservation is used at R7 or E3 when the
 operation raises an event, and released otherwise. At most 6 entries are reserved for
 items at one time, 4 for the credits and 2 for the items between R1 and R7. An expiry
 that detects without a reservation re-arms one slot later, as `Expiry`_ describes, and a
-record without one that would change ``state`` is ignored, as `Receive update`_
-describes.
+record without one that would change ``state`` is applied without the change, as `Receive
+update`_ describes.
 
 A slice queues its events in the order of the edges that raise them (R7 of an issue, E3
 of an expiry), and when both fall on one edge, the issue's event comes first. The events
@@ -1416,10 +1450,10 @@ Backpressure
 ------------
 
 Any ready may be held low for any time, and nothing is lost, except the punts that find
-no room in the local frames and the records without an event reservation that would
-change ``state``. Both are counted. A held output delays transmits, responses and events,
-and not the records that refresh detect deadlines, with the one exception given at the
-end of this section.
+no room in the local frames, which are counted. A held output delays transmits, responses
+and events, and not the records that refresh detect deadlines. A state change that a
+record cannot make for want of an event entry waits for a later record, or for the
+session's next wake when it is a change to Down (see `Remote notes`_).
 
 =================== ====================================================================================
 Port held low       Effect
@@ -1428,20 +1462,22 @@ Port held low       Effect
                     Due transmits are postponed by one slot at a time, with ``next_tx`` set to now,
                     and counted in ``room_rearms``. Detects go on, and so do records. A configuration
                     response waits in its slice, which keeps that item's credit, so the next command
-                    to that slice waits in the top.
+                    to that slice waits in the top's command queue.
 ``txs_ready``       As ``tx_tready``, for one slice.
 ``evt_ready``       The top queue fills, then the slices' FIFOs. A slice then returns its credits
                     without a reservation, except the fourth, which it keeps until an entry is free.
                     Records go on, and a record without a reservation that would change ``state`` is
-                    ignored and counted in ``rx_ignored``. Items already holding a reservation queue
+                    applied without the change and counted in ``rx_ignored``, and a change to Down is
+                    noted for the session's next wake. Items already holding a reservation queue
                     their events in it. An expiry that finds no free entry at its read postpones a
                     due detect by one slot, with ``deadline`` set to now, and the due transmit of that
                     session with it. Other transmits go on. A command to a slice whose fourth credit
-                    is kept waits in the top.
+                    is kept waits in the top's command queue.
 ``evs_ready``       As ``evt_ready``, for one slice.
 credits             The spine holds the completing beat of any frame on ``rx_``, whatever its
-                    slice, until each slice has a credit for it. A slice command waits in the top
-                    until the spine holds all 4 credits of its slice. No item waits inside a slice.
+                    slice, until each slice has a credit for it. A slice command waits in the
+                    command queue until the spine holds all 4 credits of its slice. No item waits
+                    inside a slice.
 ``rx_tvalid`` low   Nothing waits. The engine accepts any gap between beats.
 =================== ====================================================================================
 
@@ -1449,17 +1485,18 @@ While ``tx_tready`` is low, up to 3 local frames (punts and the top's own respon
 in the top: one being sent, one in the output stage and one in the configuration
 parser's local-frame register. A punt never waits for room. A punt with a token is taken
 at edge b + 3, where b is the edge of its completing beat, when the local-frame register
-is free and no top command waits. Otherwise it spends its token, is dropped and is
-counted in ``punt_drops``. A top command whose response finds the register full waits in
-the top. When a ready rises again, the queued items leave in their order. ``rx_tready``
+is free and no top response waits at the head of the command queue. Otherwise it spends
+its token, is dropped and is counted in ``punt_drops``. A top response that finds the
+register full waits at the head of the command queue, and the commands behind it wait
+for it. When a ready rises again, the queued items leave in their order. ``rx_tready``
 also falls on the beats that the rules in `Latency`_ hold, and during reset.
 
-At most one configuration command waits in the top. Records whose completing beats come
-after it go on, but the completing beat of the next configuration frame waits until that
-command goes, and so does every frame behind it on the in-order ``rx_`` stream. This is
-a known limit during a ``tx_`` stall. A third command to a slice whose response waits in
-it, or any configuration frame behind a waiting top command, then holds ``rx_tready`` low
-at its completing beat until ``tx_tready`` rises, and the records behind it wait as long.
+Up to 4 configuration commands wait in the top's command queue, whatever output holds
+them. Records and punts behind them go on, and so do the configuration frames of a control
+plane that keeps the rule of `Configuration frames`_, at most 4 commands outstanding. A
+frame that breaks the rule, and finds 4 commands in the queue, holds ``rx_tready`` low at
+its completing beat until a place is free, and every frame behind it on the in-order
+``rx_`` stream waits as long.
 
 Latency
 =======
@@ -1495,8 +1532,8 @@ the slice pins at R1 = L + 6, and from R1 on it is handled like any other item.
 
 The spine keeps this bound by holding ``rx_tready`` low on a beat that may complete an
 item until the item can go on: a record until every slice can take it, and a
-configuration frame until every slice holds a credit and no other command waits in the
-top. The beats below may complete
+configuration frame until every slice holds a credit and the command queue has a free
+place. The beats below may complete
 an item, and the frame is known from its earlier beats. The EtherType is the one after at
 most one VLAN tag.
 
@@ -1524,12 +1561,14 @@ count for u, and its command counts at its launch.
 | Credits held for each slice after edge b - 2        | at least 1 + u | at least 1, and u is |
 |                                                     |                | 0                    |
 +-----------------------------------------------------+----------------+----------------------+
-| No configuration command waits in the top after     | no             | yes                  |
-| edge b - 2                                          |                |                      |
+| Fewer than 4 commands in the command queue after    | no             | yes                  |
+| edge b - 2, and no earlier configuration frame's    |                |                      |
+| command still to be taken                           |                |                      |
 +-----------------------------------------------------+----------------+----------------------+
-| No slice command waits whose slice, after edge      | yes            | (covered by the row  |
-| b - 2, holds 4 credits, or 3 credits and a record   |                | above)               |
-| reached its R1 at edges b - 5 to b - 1              |                |                      |
+| No slice command waits at the head of the queue     | yes            | yes                  |
+| whose slice, after edge b - 2, holds 4 credits, or  |                |                      |
+| 3 credits and a record reached its R1 at edges      |                |                      |
+| b - 5 to b - 1                                      |                |                      |
 +-----------------------------------------------------+----------------+----------------------+
 
 A beat that may complete an item but does not (beat 2 of an MPLS frame whose packet ends
@@ -1556,9 +1595,11 @@ include SR-MPLS stacks of 3 to 7 labels over IPv6 and of 8 labels over IPv4. Thi
 known limit of the engine. The workload's frames reach 250.
 
 A slice command whose completing beat transfers at edge c goes at once, with R1 = c + 6,
-when the spine holds all 4 credits of its slice after edge c + 1. Otherwise it waits in
-the top and is launched at the first edge L at which all of these hold:
+when the command queue is empty and the spine holds all 4 credits of its slice after edge
+c + 1. Otherwise it waits in the queue and is launched at the first edge L at which all of
+these hold:
 
+* the command is at the head of the queue,
 * the spine holds all 4 credits of the command's slice after edge L - 2,
 * no completing beat was accepted and no command was launched at edges L - 6 to L - 2,
 * record completing beats were held by the last rule of the table at edge L - 1, so no
@@ -1566,7 +1607,8 @@ the top and is launched at the first edge L at which all of these hold:
 
 No beat completes at L, and the earliest launch is L = c + 5 (R1 = c + 11). A slice
 command waits in the top from edge c + 2 until edge L + 3, and a top command from edge
-c + 2 until its response is built (see `Top registers against traffic`_).
+c + 2 until its response moves to the local-frame register (see `Top registers against
+traffic`_).
 
 A record whose completing beat comes first therefore passes a waiting command. To keep a
 stream of records from holding it back, the last rule of the table gives the command

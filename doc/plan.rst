@@ -86,14 +86,18 @@ waits in the top. A record's completing beat waits until the record can reach it
 6 + 7 cycles, whatever slice it hashes to. Completing beats and launches stay at least 4 cycles apart, the
 bank must hold a credit for the record at each slice beyond the one that an item still uncharged will
 take, and no slice command may be waiting with launch priority. A configuration frame's completing beat
-needs the same spacing, a credit at each slice with no item uncharged, and no configuration command
-waiting in the top. ``cfg_parse`` takes a top command into its command register two cycles after its
-completing beat, makes its register write on that edge, and builds the response when the local-frame
-output is free. A slice command goes at once when its slice holds all 4 credits. Otherwise it waits in
-the top until the bank holds all 4 credits of its own slice, and records pass it. It gains launch priority,
-which holds the records back, while every credit that its slice lacks belongs to a record sent in the last
-5 cycles, because those credits return on their own. At most one command waits, and the next
-configuration frame's completing beat waits for it. A punt never waits. One that the local-frame output
+needs the same spacing and priority rule, a credit at each slice with no item uncharged, and a free place
+in the command queue. ``cfg_parse`` takes every command into its 4-entry command queue two cycles after its
+completing beat. A top command makes its register write on that edge, and its response is built on the
+next and waits at the head of the queue for the local-frame output. A slice command goes at once when the
+queue is empty and its slice holds all 4 credits. Otherwise it waits until it is at the head and the bank
+holds all 4 credits of its own slice, and records pass it. It gains launch priority, which holds the
+records back, while every credit that its slice lacks belongs to a record sent in the last 5 cycles,
+because those credits return on their own. The queue holds as many commands as the control plane may
+have outstanding (4, a rule of the interface specification), so within that rule no configuration frame
+waits for an earlier command, whichever output holds it. A single command register would make the next
+configuration frame's completing beat, and every frame behind it, wait for a command that waits on a held
+output. A punt never waits. One that the local-frame output
 cannot take three cycles after its completing beat is dropped and counted in ``punt_drops``. ``rec_bank``
 passes registered credit flags to ``rx_parse`` and ``cfg_parse`` for these rules, which the interface
 specification states in its Latency section. The rule replaced queueing in the slice, because on the
@@ -113,7 +117,7 @@ The slices' own bound (4 credits, 2 items in flight and the expiries that find a
 what waits in each slice.
 
 The depth is therefore the number of state changes that the engine absorbs with ``evt_ready`` low before
-the slices' FIFOs fill and records that would change a state are ignored, and the engine bench's
+the slices' FIFOs fill and records that would change a state are applied without the change, and the engine bench's
 ``order`` test depends on it. That test fills the queue with 32 events of slices 2 to 7 and then gives
 every slice 8 more, which wait in the slices. Runs of it with 16, 24, 28, 29 and 30 entries ended with
 events out of order or a receive stream that never drained, and with 31 it passed. The queue keeps its 32
@@ -166,9 +170,13 @@ otherwise the credit goes back without one, except the credit that would give th
 waits for an entry. The slice counts the reservations that its credits at the spine carry and gives one
 to each item at R1 while the count is above 0. While entries are free it tops the count up, one a cycle,
 after the returns and ahead of the expiries. A record without a reservation that would change the
-session's state is ignored at R7 and counted in ``rx_ignored``, so receives still refresh deadlines while
-``evt_`` is held. A configuration item always holds a reservation, because the spine launches it only
-with all four credits, and an assertion checks this.
+session's state is applied at R7 without the change and counted in ``rx_ignored``, so receives still
+refresh deadlines while ``evt_`` is held. A change to Down that it cannot make is kept in a per-session
+note, 256 x 2 flops in ``sl_rx_update``, because a remote can fall silent after signalling Down or
+AdminDown. The note makes later records of the session carry the noted state, and ``sl_expiry`` takes the
+session Down with the note's cause at its next wake with a reservation, so a held ``evt_`` delays the
+event and does not change it. A configuration item always holds a reservation, because the spine
+launches it only with all four credits, and an assertion checks this.
 
 Record buffer
 ~~~~~~~~~~~~~
