@@ -407,7 +407,7 @@ module sl_expiry
       buffer_no_send         <= no_send;
       buffer_room            <= room_rearm;
       buffer_deadline_used   <= new_state == STATE_INIT || new_state == STATE_UP
-                             || (new_state == STATE_DOWN && new_remote != 32'd0 && !deadline_come);
+                             || (new_state == STATE_DOWN && new_remote != 32'd0);
       buffer_mult_one        <= profile_mult[word_profile] == 8'd1;
       buffer_interval        <= interval;
       buffer_base_sign       <= decide_sign;
