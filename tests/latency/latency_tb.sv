@@ -40,6 +40,7 @@ module latency_tb;
   // states of RFC 5880
   localparam bit [1:0] ADMIN_DOWN = 2'd0;
   localparam bit [1:0] DOWN = 2'd1;
+  localparam bit [1:0] INIT = 2'd2;
   localparam bit [1:0] UP = 2'd3;
 
   typedef enum int {ISOLATED, FLOOD, CONFIG, EXPIRY, EVENTS, RESET, CASES} case_t;
@@ -60,6 +61,7 @@ module latency_tb;
     int        launch;
     int        r1;
     int        r7;
+    bit [1:0]  written_state;
   } item_t;
 
   // Ports
@@ -305,7 +307,7 @@ module latency_tb;
   function automatic int new_item(int slice, bit record, bit [31:0] key, int session);
     item_t item;
     item = '{phase: phase, slice: slice, record: record, key: key, session: session, write_due: record,
-             write_key: key, lost: 1'b0, ignored: 1'b0, t1: -1, launch: -1, r1: -1, r7: -1};
+             write_key: key, lost: 1'b0, ignored: 1'b0, t1: -1, launch: -1, r1: -1, r7: -1, written_state: 2'd0};
     items.push_back(item);
     if (slice >= 0) arrival_open[arrival_key(slice, record, key)] = items.size() - 1;
     return items.size() - 1;
@@ -516,6 +518,7 @@ module latency_tb;
     if (items[index].session != int'(address)) return;
     write_open.delete(lookup);
     items[index].r7 = cycle;
+    items[index].written_state = word[2:1];
     if (word[0] !== 1'b1)
       fail($sformatf("item 0x%08x wrote its session disabled", items[index].key));
   endfunction
@@ -829,22 +832,31 @@ module latency_tb;
     idle(200);
   endtask
 
-  // Hold evt_ready low through 240 records that change their sessions
-  // The records are sent as if each one moved its session between Down and
-  // Init. Once the event FIFOs are full, a record that would change its session
-  // finds no reservation, is ignored and leaves the session as it was, so a
-  // later record of that session may change nothing. The sessions are followed
-  // here in the order of the records to know which ones must raise an event.
+  // Hold evt_ready low through 240 records that move their sessions up
+  // Each of 20 sessions in every slice is sent Down and then Init, which would take it
+  // from Down to Init and then to Up. Once the event FIFOs are full, a record that would change its
+  // session finds no reservation and is written back without the change, so a later
+  // record of that session may make it instead. No record takes a session Down, so no
+  // remote is noted. The sessions are followed here through the RFC 5880 state machine,
+  // in the order of the records, and each written state tells whether the change was made.
   localparam int REG_RX_IGNORED = 4;
+  localparam int EVENT_SESSIONS = 20;
+
+  function automatic bit [1:0] received_next(bit [1:0] local_state, bit [1:0] received);
+    if (local_state == DOWN && received == DOWN) return INIT;
+    if (local_state == DOWN && received == INIT) return UP;
+    if (local_state == INIT && (received == INIT || received == UP)) return UP;
+    return local_state;
+  endfunction
 
   task automatic run_events();
-    bit in_init[int];
+    int sent_count[int];
+    bit [1:0] model_state[int];
     bit [1:0] sent_state[int];
     int ignored_before[SLICES];
     int ignored_after[SLICES];
     int first;
     int events_before;
-    int applied;
     int ignored;
     int unchanged;
     int changes;
@@ -852,10 +864,12 @@ module latency_tb;
     int released;
     phase = EVENTS;
 
-    // start every session in Down
+    // start 20 sessions of every slice in Down
     for (int slice = 0; slice < SLICES; slice++)
-      for (int session = 0; session < sessions_in(slice); session++) begin
-        in_init[16 * slice + session] = 1'b0;
+      for (int session = sessions_in(slice); session < EVENT_SESSIONS; session++) create_session(slice, session);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int session = 0; session < EVENT_SESSIONS; session++) begin
+        sent_count[64 * slice + session] = 0;
         command(slice, 8'd1, 8'd0, 16'(session), 32'd0,
                 state_word(DOWN, 32'd0, 24'd0, 24'd1000, profile_of(slice)), "STATE write");
       end
@@ -870,11 +884,15 @@ module latency_tb;
       int slice;
       int session;
       int index;
+      int key;
+      bit [1:0] state;
       slice = i % SLICES;
-      session = (i / SLICES) % sessions_in(slice);
-      index = queue_record(slice, session, in_init[16 * slice + session] ? ADMIN_DOWN : DOWN);
-      sent_state[index] = in_init[16 * slice + session] ? ADMIN_DOWN : DOWN;
-      in_init[16 * slice + session] = !in_init[16 * slice + session];
+      session = (i / SLICES) % EVENT_SESSIONS;
+      key = 64 * slice + session;
+      state = sent_count[key] == 0 ? DOWN : sent_count[key] == 1 ? INIT : UP;
+      index = queue_record(slice, session, state);
+      sent_state[index] = state;
+      sent_count[key]++;
     end
 
     // take every record with evt_ready still low
@@ -886,24 +904,8 @@ module latency_tb;
       fail($sformatf("a completing beat waited %0d edges while evt_ready was low, %0d in the flood across slices",
                      completing_wait_max, across_wait_max));
     idle(32);
-
-    // count a record not written back by now as ignored
-    applied = 0;
-    ignored = 0;
-    for (int i = first; i < items.size(); i++) begin
-      if (items[i].r1 < 0) continue;
-      if (items[i].r7 >= 0) begin
-        applied++;
-      end else begin
-        items[i].ignored = 1'b1;
-        ignored++;
-      end
-    end
     released = cycle;
     evt_ready <= 1'b1;
-    $display("latency: %0d records written back and %0d ignored with evt_ready low, longest wait %0d, release at %0d",
-             applied, ignored, completing_wait_max, released);
-    if (ignored == 0) fail("no record was ignored while evt_ready was low, so the event FIFOs never filled");
 
     wait_accepted();
     wait_items(first);
@@ -911,27 +913,39 @@ module latency_tb;
 
     // follow each session through its records
     for (int slice = 0; slice < SLICES; slice++)
-      for (int session = 0; session < sessions_in(slice); session++) in_init[16 * slice + session] = 1'b0;
+      for (int session = 0; session < EVENT_SESSIONS; session++) model_state[64 * slice + session] = DOWN;
     changes = 0;
     unchanged = 0;
+    ignored = 0;
     for (int i = first; i < items.size(); i++) begin
       int key;
-      bit change;
-      key = 16 * items[i].slice + items[i].session;
-      change = in_init[key] ? sent_state[i] == ADMIN_DOWN : sent_state[i] == DOWN;
-      if (items[i].ignored) begin
-        if (!change)
-          fail($sformatf("record 0x%08x, slice %0d, ignored although it leaves its session unchanged",
-                         items[i].key, items[i].slice));
-      end else if (change) begin
-        changes++;
-        in_init[key] = !in_init[key];
-      end else begin
+      bit [1:0] state_before;
+      bit [1:0] state_after;
+      if (items[i].r1 < 0) continue;
+      key = 64 * items[i].slice + items[i].session;
+      state_before = model_state[key];
+      state_after = received_next(state_before, sent_state[i]);
+      if (items[i].r7 < 0) begin
+        fail($sformatf("record 0x%08x, slice %0d, not written back", items[i].key, items[i].slice));
+      end else if (state_after == state_before) begin
         unchanged++;
+        if (items[i].written_state != state_before)
+          fail($sformatf("record 0x%08x, slice %0d, wrote state %0d where it changes nothing",
+                         items[i].key, items[i].slice, items[i].written_state));
+      end else if (items[i].written_state == state_after) begin
+        changes++;
+        model_state[key] = state_after;
+      end else if (items[i].written_state == state_before) begin
+        ignored++;
+      end else begin
+        fail($sformatf("record 0x%08x, slice %0d, wrote state %0d, neither %0d nor %0d",
+                       items[i].key, items[i].slice, items[i].written_state, state_before, state_after));
       end
     end
-    $display("latency: %0d records changed their session, %0d were ignored and %0d changed nothing", changes,
-             ignored, unchanged);
+    $display("latency: %0d records changed their session, %0d were written back without their change and %0d changed nothing, release at %0d",
+             changes, ignored, unchanged, released);
+    if (ignored == 0)
+      fail("no record was written back without its change while evt_ready was low, so the event FIFOs never filled");
 
     // let the queued events drain, at most one per cycle
     begin
@@ -947,7 +961,7 @@ module latency_tb;
       fail($sformatf("%0d events on evt_ for %0d records that changed their session", events_seen - events_before,
                      changes));
 
-    // compare the ignored records with rx_ignored
+    // compare the records written back without their change with rx_ignored
     counted = 0;
     for (int slice = 0; slice < SLICES; slice++) begin
       read_register(slice, REG_RX_IGNORED, ignored_after[slice]);
@@ -955,7 +969,16 @@ module latency_tb;
     end
     $display("latency: the slices counted %0d records in rx_ignored", counted);
     if (counted != ignored)
-      fail($sformatf("%0d records counted in rx_ignored for %0d ignored records", counted, ignored));
+      fail($sformatf("%0d records counted in rx_ignored for %0d written back without their change", counted,
+                     ignored));
+
+    // disable the added sessions in the state they reached, which raises no event
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int session = sessions_in(slice); session < EVENT_SESSIONS; session++)
+        command(slice, 8'd1, 8'd0, 16'(session), 32'd0,
+                state_word(model_state[64 * slice + session], 32'd0, 24'd0, 24'd1000, profile_of(slice)) & ~128'd1,
+                "STATE write");
+    idle(100);
   endtask
 
   // Reset in the middle of traffic, then an access in the first cycle
