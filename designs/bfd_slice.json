@@ -49,14 +49,14 @@
       "+test=hazard +remote_clear",
       "+test=fields",
       "+test=memories",
-      "+test=buffer +event_stall",
+      "+test=buffer +event_stall +note_admin +note_down",
       "+test=poll +poll_zero",
       "+test=hash",
       "+test=flood +jitter_one",
       "+test=wheel",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=backpressure"
+      "+test=backpressure +note_up +note_write"
     ]
   },
   "spec": "doc/interface.rst",
