@@ -726,18 +726,14 @@ module rx_parse
   assign cf_valid = cf_pending && !queue_valid;
 
   // find the index of the beat at the pins after this edge
-  logic [2:0] upcoming;
+  // Both cases are formed ahead of the pins' valid and last, which then only select
+  // between them, because their paths start late in the cycle. A last beat taken leaves
+  // beat 0 at the pins, which never completes an item.
+  logic [2:0] index_held;
+  logic [2:0] index_taken;
 
-  always_comb begin
-    if (!accept)
-      upcoming = next_index;
-    else if (rx_tlast)
-      upcoming = 3'd0;
-    else if (next_index != 3'd7)
-      upcoming = next_index + 3'd1;
-    else
-      upcoming = 3'd7;
-  end
+  assign index_held = next_index;
+  assign index_taken = next_index != 3'd7 ? next_index + 3'd1 : 3'd7;
 
   // classify the frame from the beats before it
   // The walk of the last accepted beat is still combinational while beat_valid is high.
@@ -756,21 +752,30 @@ module rx_parse
   // mark the next beat when it may complete an item
   // MPLS beat 2 and VXLAN beat 3 are held even when the packet ends one beat later,
   // because the end is only located by then.
-  logic may_complete;
+  logic may_complete_held;
+  logic may_complete_taken;
 
   always_comb begin
-    case (upcoming)
-      3'd1: may_complete = (accept && next_index == 3'd0) ? pin_config : frame_config;
-      3'd2: may_complete = frame_mpls;
-      3'd3: may_complete = frame_mpls && frame_last == 3'd3 || frame_vxlan;
-      3'd4: may_complete = frame_vxlan && frame_last == 3'd4;
-      default: may_complete = 1'b0;
+    case (index_held)
+      3'd1: may_complete_held = frame_config;
+      3'd2: may_complete_held = frame_mpls;
+      3'd3: may_complete_held = frame_mpls && frame_last == 3'd3 || frame_vxlan;
+      3'd4: may_complete_held = frame_vxlan && frame_last == 3'd4;
+      default: may_complete_held = 1'b0;
+    endcase
+    case (index_taken)
+      3'd1: may_complete_taken = pin_config;
+      3'd2: may_complete_taken = frame_mpls;
+      3'd3: may_complete_taken = frame_mpls && frame_last == 3'd3 || frame_vxlan;
+      3'd4: may_complete_taken = frame_vxlan && frame_last == 3'd4;
+      default: may_complete_taken = 1'b0;
     endcase
   end
 
   // note the completing beats accepted
   // A truncated frame counts as if it completed, which only holds the next beat longer.
   logic       completes_now;
+  logic       completes_taken;
   logic [4:0] completed_q;
   logic       launch_q;
   logic [4:0] launched_q;
@@ -779,11 +784,11 @@ module rx_parse
 
   always_comb begin
     case (next_index)
-      3'd1: completes_now = accept && frame_config;
-      3'd2: completes_now = accept && frame_mpls && frame_last == 3'd2;
-      3'd3: completes_now = accept && (frame_mpls || frame_vxlan) && frame_last == 3'd3;
-      3'd4: completes_now = accept && frame_vxlan && frame_last == 3'd4;
-      default: completes_now = 1'b0;
+      3'd1: completes_taken = frame_config;
+      3'd2: completes_taken = frame_mpls && frame_last == 3'd2;
+      3'd3: completes_taken = (frame_mpls || frame_vxlan) && frame_last == 3'd3;
+      3'd4: completes_taken = frame_vxlan && frame_last == 3'd4;
+      default: completes_taken = 1'b0;
     endcase
   end
 
@@ -806,8 +811,8 @@ module rx_parse
       launched_q <= {launched_q[3:0], launch_q};
   end
 
-  assign spacing_block = completes_now || launch_q || completed_q[0] || launched_q[0]
-                      || completed_q[1] || launched_q[1];
+  assign completes_now = accept && completes_taken;
+  assign spacing_block = launch_q || completed_q[0] || launched_q[0] || completed_q[1] || launched_q[1];
   assign uncharged = completed_q[2] || completed_q[3] || completed_q[4]
                   || launched_q[2] || launched_q[3] || launched_q[4];
 
@@ -867,22 +872,29 @@ module rx_parse
   // beats stay 4 cycles apart, every slice must hold a credit for it beyond the one an
   // uncharged item will take, and a configuration frame needs no uncharged item and a
   // free place in the command queue.
-  logic gate;
+  logic gate_common;
+  logic gate_config;
+  logic gate_record;
+  logic ready_held;
+  logic ready_taken;
   logic queue_free;
   logic config_idle;
 
   assign queue_free = !queue_valid_next;
   assign config_idle = !cf_pending && !command_full;
-  assign gate = !spacing_block && queue_free
-             && !hold_records
-             && (upcoming == 3'd1 ? credit_one && !uncharged && config_idle
-                                  : uncharged ? credit_two : credit_one);
+  assign gate_common = !spacing_block && queue_free && !hold_records;
+  assign gate_config = credit_one && !uncharged && config_idle;
+  assign gate_record = uncharged ? credit_two : credit_one;
+  assign ready_held = !may_complete_held
+                   || gate_common && (index_held == 3'd1 ? gate_config : gate_record);
+  assign ready_taken = !may_complete_taken
+                    || !completes_taken && gate_common && (index_taken == 3'd1 ? gate_config : gate_record);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       ready_q <= 1'b0;
     else
-      ready_q <= !may_complete || gate;
+      ready_q <= accept ? rx_tlast || ready_taken : ready_held;
   end
 
   // counter pulses
