@@ -59,8 +59,8 @@
       "+test=malformed",
       "+test=config +rx_ready +launch",
       "+test=punt",
-      "+test=bringup +admin",
-      "+test=backpressure +stall",
+      "+test=bringup +admin +hold_events",
+      "+test=backpressure +stall +hold_commands",
       "+test=latency",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
