@@ -17,6 +17,9 @@ export FLOW_ECO_OPTIONS = -few_cells
 # Settings of the router's own that every stage reads with its database
 export FLOW_STAGE_SETTINGS = tools/repair_settings.tcl
 
+# The router's own repair on extracted wires, run by the top's ECO stage
+export FLOW_ROUTED_REPAIR = tools/routed_repair.tcl
+
 # Simulation and equivalence
 SIM = poppy sim
 EQUIV = tools/equiv.sh
