@@ -29,6 +29,11 @@ repair_timing -hold -hold_margin 5 {*}$flow::hold_options {*}$flow::eco_options
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $flow::results/9_eco_drc.rpt
+
+# Repair again on the extracted wires where the tools give a step for it
+if {[info exists ::env(FLOW_ROUTED_REPAIR)]} {
+    source $flow::root/$::env(FLOW_ROUTED_REPAIR)
+}
 filler_placement $kit_fillers
 global_connect
 check_placement
