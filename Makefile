@@ -95,6 +95,9 @@ $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),7_clock,$$(LEVEL_
 $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),8_route,$$(LEVEL_DIR_$(level))/7_clock.odb,route)))
 $(foreach level,bfd_slice bfd_top,$(eval $(call stage,$(level),9_eco,$$(LEVEL_DIR_$(level))/8_route.odb,eco)))
 
+# The top's ECO stage also runs the tools' repair on extracted wires
+$(TOP)/9_eco.odb: $(FLOW_ROUTED_REPAIR)
+
 # Stage targets by name: slice-floorplan, top-global and so on
 STAGE_NAMES = floorplan:1_floorplan pdn:2_pdn scan:3_scan global:4_global spare:4_spare stitch:5_stitch detail:6_detail \
 	clock:7_clock route:8_route eco:9_eco
