@@ -56,7 +56,7 @@
       "+test=wheel",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=backpressure +note_up +note_write"
+      "+test=backpressure +note_up +note_write +note_many"
     ]
   },
   "spec": "doc/interface.rst",
