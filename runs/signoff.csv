@@ -1,16 +1,16 @@
 name,figure,value
-bfd_slice,cell_area_um2,6580.26
+bfd_slice,cell_area_um2,7144.68
 bfd_slice,core_area_um2,28829.7
 bfd_slice,die_area_um2,30038.5
 bfd_slice,excepted_endpoints,0
 bfd_slice,exceptions,2
-bfd_slice,hold_slack_ns,0.006335
+bfd_slice,hold_slack_ns,0.005122
 bfd_slice,period_ns,1
-bfd_slice,power_mw,41.0772
-bfd_slice,setup_slack_ns,0.032459
-bfd_slice,synth_cells,33220
-bfd_slice,timed_endpoints,41698
-bfd_slice,wire_length_um,464499
+bfd_slice,power_mw,41.8569
+bfd_slice,setup_slack_ns,0.039582
+bfd_slice,synth_cells,37875
+bfd_slice,timed_endpoints,43782
+bfd_slice,wire_length_um,467963
 bfd_slice_eco,cell_area_um2,6512.32
 bfd_slice_eco,core_area_um2,28747.6
 bfd_slice_eco,die_area_um2,29953.9
