@@ -7,18 +7,19 @@ dispatch spine, and serves 1,536 sessions. The kit is ASAP7 and the core clock r
 at the ports is specified in the *Syros-BFD interface specification*, and the floorplan, clocking and budgets
 are derived in the *Syros-BFD implementation plan*.
 
-The layouts of this release are built from commit ``ec66ca5``. Their timing, clock, scan and cell
-figures in these notes come from flat timing run F15 and from the make targets that read the routed
-layouts: ``make handoff``, ``make clock-report``, ``make scan-slice``, ``make scan-top`` and ``make area``.
-The power and drop figures come from the older runs named beside them, on the layouts of releases 1.0
-and 1.2.
+The layouts of this release are built from commit ``2d126d3``. Their timing, clock, scan and cell
+figures in these notes come from flat timing run F16 and from the make targets that read the routed
+layouts: ``make clock-report``, ``make scan-slice`` and ``make area``. The figures of the engine's hand-off
+views (``make handoff``) are still those of the layouts of commit ``ec66ca5``, and ``make scan-top`` has not
+been run on the new layouts. The power and drop figures come from the older runs named beside them, on the
+layouts of releases 1.0 and 1.2.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - What it is
-   * - F15
+   * - F16
      - flat timing of both engines on the released layouts against the reference of their hand-off
        constraints, every path searched (``make flat-timing``)
    * - R5, R6
@@ -86,7 +87,7 @@ slice's own Liberty view of the same corner. The constraints are those of functi
 path reaches a slice pin, because the spine's register bank stands between the ports and the slices. Every
 arc of the Liberty cell ``bfd_top`` therefore starts or ends at a register of the engine's own logic.
 
-.. list-table:: Engine views (``make handoff`` on the released layouts)
+.. list-table:: Engine views (``make handoff`` on the layouts of ``ec66ca5``)
    :header-rows: 1
 
    * - View
@@ -103,7 +104,7 @@ arc of the Liberty cell ``bfd_top`` therefore starts or ends at a register of th
 The clock tree path of each view is a table over the input slew at ``clk``. The table below reads it at
 20 ps, taking the earlier of the rise and fall edges for the minimum and the later for the maximum.
 
-.. list-table:: Clock figures of the engine's timing views (``make handoff`` on the released layouts)
+.. list-table:: Clock figures of the engine's timing views (``make handoff`` on the layouts of ``ec66ca5``)
    :header-rows: 1
 
    * - Corner
@@ -138,7 +139,7 @@ stacks lie on the die edge, so keep the chip's shapes at least that far from tho
 The views leave out the following:
 
 * paths inside the slices and between the slices and the engine's registers, which the engine's own runs
-  and flat timing (F15) cover and which reach the views only through the minimum period
+  and flat timing (F16) cover and which reach the views only through the minimum period
 * scan shift timing. Functional mode holds ``scan_en`` at 0, so ``scan_en`` and ``scan_in`` have no arcs and
   ``scan_out`` is constant 0 (reading a view warns that these 128 outputs, 167 at eight slices, have no
   timing group). Time the
@@ -354,34 +355,34 @@ early and late, so the on-chip variation is not counted as skew.
      - Port registers, mean / spread (ps)
      - SRAM clock lead (ps)
    * - SS
-     - 306.0 / 320.6 / 350.5
-     - 44.5
-     - 312.5 / 37.6
-     - 80.9 to 97.8 *(estimate)*
+     - 313.8 / 327.2 / 353.8
+     - 40.0
+     - 321.4 / 38.6
+     - 71.0 to 88.2 *(estimate)*
    * - TT
-     - 212.8 / 223.8 / 248.4
-     - 35.5
-     - 218.4 / 29.7
-     - 57.2 to 66.4 *(estimate)*
+     - 217.5 / 228.8 / 249.7
+     - 32.2
+     - 225.5 / 29.5
+     - 49.0 to 62.3 *(estimate)*
    * - FF
-     - 160.7 / 169.9 / 190.5
-     - 29.7
-     - 165.7 / 24.7
-     - 42.4 to 49.1 *(estimate)*
+     - 163.3 / 173.9 / 194.9
+     - 31.7
+     - 171.9 / 24.3
+     - 36.6 to 48.2 *(estimate)*
 
-The mean is over the 9,658 register clock pins, without clock gates and SRAMs, and the port registers are
-the 680 registers that the ports reach. They lie within 31.1 ps of their mean at SS. The SRAM lead is the
+The mean is over the 10,179 register clock pins, without clock gates and SRAMs, and the port registers are
+the 677 registers that the ports reach. They lie within 31.0 ps of their mean at SS. The SRAM lead is the
 mean register arrival less the arrival at each SRAM clock pin. It rests on the SRAMs' clock pin load from
 their typical view. The report in ``build/handoff/clock_report.txt`` lists each SRAM.
 
 The engine's own tree reaches its registers at the means below, from its ``clk`` pin, in the flat
-sessions of F15. The engine's hand-off constraints count every port budget from the clock pin of one
+sessions of F16. The engine's hand-off constraints count every port budget from the clock pin of one
 register (``-reference_pin``), the one nearest the mean in the engine's own session on its extracted
-wires, and it lies within 1.5 ps of the flat mean. The clock tree path of the engine's timing views,
+wires, and it lies within 0.1 ps of the flat mean. The clock tree path of the engine's timing views,
 which is the insertion delay that you give the engine's ``clk`` pin (see The engine and its hand-off views),
-spans these means at both corners. F15 times SS and FF only.
+spans these means at both corners. F16 times SS and FF only.
 
-.. list-table:: Engine clock arrivals (F15)
+.. list-table:: Engine clock arrivals (F16)
    :header-rows: 1
 
    * - Engine
@@ -390,15 +391,15 @@ spans these means at both corners. F15 times SS and FF only.
      - Reference register
      - Reference at SS / FF (ps)
    * - Six slices
-     - 7,347
-     - 621.1 / 348.6
-     - ``u_tx_merge.g_column[0].u_node.skid_beat[207]``
-     - 620.9 / 348.7
+     - 8,038
+     - 620.9 / 357.7
+     - ``u_tx_merge.g_column[0].u_node.skid_beat[263]``
+     - 620.8 / 357.7
    * - Eight slices
-     - 8,582
-     - 737.1 / 427.2
-     - ``u_rx_parse.queue[174]``
-     - 735.6 / 428.7
+     - 9,273
+     - 728.0 / 418.8
+     - ``u_rx_parse.queue[185]``
+     - 727.9 / 418.8
 
 Bringing up sessions
 --------------------
@@ -533,32 +534,34 @@ Scan uses muxed-D flops stitched by clock-gate group in chains of at most 600 fl
      - Lengths
    * - ``bfd_slice``
      - 19
-     - 9,658
-     - 18 of 509, one of 496
+     - 10,179
+     - 18 of 536, one of 531
    * - ``bfd_top``, own logic
      - 14
-     - 7,347
-     - 13 of 525, one of 522
+     - 8,038
+     - 13 of 575, one of 563
    * - ``bfd_top``, whole engine
      - 128
-     - 65,295
-     - 525 at most
+     - 69,112
+     - 575 at most
    * - ``bfd_top8``, own logic
      - 15
-     - 8,278
-     - 14 of 552, one of 550
+     - 8,969
+     - 14 of 598, one of 597
    * - ``bfd_top8``, whole engine
      - 167
-     - 85,846
-     - 552 at most
+     - 90,705
+     - 598 at most
 
-The lengths are those that the stitch stage writes in its log, and the totals those of ``make scan-slice``
-and ``make scan-top``, which shift a pattern through every chain of the released slice and of each engine.
+The lengths are those that the stitch stage writes in its log. The slice's total is that of
+``make scan-slice``, which shifts a pattern through every chain of the released slice. ``make scan-top``
+has not been run on this release's engines, so their whole-engine totals are summed from the stitch logs:
+6 x 10,179 + 8,038 at six slices, and 8 x 10,179 + 304 + 8,969 at eight.
 At eight slices, column 0 lies about 710 um from the engine's east-edge scan ports, so the engine puts a
 plain top register at each end of every slice chain, placed under its column's ``scan_`` pins. The long
 wire then runs between an engine scan port and a top register at the 10 ns shift period, and the slice's
-scan pins see only the short wire from those registers. Its 152 slice chains therefore hold 511 or 498
-flops, and its total counts 304 top registers beside the slices' 77,264 and the 8,278 of its own chains.
+scan pins see only the short wire from those registers. Its 152 slice chains therefore hold 538 or 533
+flops, and its total counts 304 top registers beside the slices' 81,432 and the 8,969 of its own chains.
 The six-slice engine has no such registers.
 
 Hold ``scan_en`` at 0 in functional mode. Clock gates pass the clock while ``scan_en`` is 1. Every
@@ -666,7 +669,7 @@ The run record *Flat timing of the engine* (sections F1 and F2) gives the figure
 Flat slack per instance
 -----------------------
 
-Flat timing (``make flat-timing``, run F15) links the routed engine and the routed slice as one hierarchy,
+Flat timing (``make flat-timing``, run F16) links the routed engine and the routed slice as one hierarchy,
 with one copy of the slice's parasitics for each instance, and times each mode at SS and FF in a session of
 its own. The slice alone is timed the same way with its own constraints (version 2). For each instance,
 port group, mode and corner it compares the worst slack of the paths through the instance's pins with the
@@ -678,13 +681,13 @@ The flat session times the engine's own ports with the engine's hand-off constra
 named register of the engine (``-reference_pin``). These are the budgets that you receive and time the
 engine against, so the flat check holds the engine to the same contract. The project's own constraints
 instead pick the register nearest the mean clock arrival of every register in the session. Timed flat, that
-mean takes in the slices' registers, and at SS it lies 22.3 ps (six slices) and 104.7 ps (eight) later
-than the mean of the engine's own registers in F15, so the engine's inputs would read short of setup and its
+mean takes in the slices' registers, and at SS it lies 24.0 ps (six slices) and 104.4 ps (eight) later
+than the mean of the engine's own registers in F16, so the engine's inputs would read short of setup and its
 outputs short of hold against a reference that the engine you place does not have. The flat check also searches every path of the
 design in four classes (the engine's ports, the slice ports, paths inside each slice and paths between the
 engine's own registers) and fails on negative slack in any of them.
 
-.. list-table:: Worst instance per port group, mode and corner (F15), slack in ps
+.. list-table:: Worst instance per port group, mode and corner (F16), slack in ps
    :header-rows: 1
 
    * - Port group
@@ -695,70 +698,75 @@ engine's own registers) and fails on negative slack in any of them.
      - Hold: flat / alone
    * - record
      - func, SS
-     - ``g_slice[0]``
-     - 166.3 / 119.1
+     - ``g_slice[1]``
+     - 195.0 / 160.1
      - ``g_slice[2]``
-     - 152.8 / 22.7
+     - 122.3 / 14.5
    * - record
      - func, FF
      - ``g_slice[1]``
-     - 550.9 / 291.9
+     - 583.3 / 305.2
      - ``g_slice[2]``
-     - 62.1 / 11.8
+     - 64.8 / 7.8
    * - credit
      - func, SS
      - ``g_slice[5]``
-     - 453.5 / 348.5
+     - 379.6 / 315.8
      - ``g_slice[3]``
-     - 115.7 / 96.0
+     - 127.5 / 101.5
    * - credit
      - func, FF
      - ``g_slice[5]``
-     - 690.3 / 454.7
+     - 670.2 / 438.8
      - ``g_slice[2]``
-     - 51.6 / 44.5
+     - 46.5 / 40.2
    * - transmit
      - func, SS
-     - ``g_slice[0]``
-     - 92.8 / 53.2
      - ``g_slice[5]``
-     - 115.8 / 30.2
-   * - transmit
-     - func, FF
-     - ``g_slice[5]``
-     - 504.0 / 259.1
-     - ``g_slice[5]``
-     - 39.8 / 12.1
-   * - event
-     - func, SS
-     - ``g_slice[2]``
-     - 131.9 / 29.1
-     - ``g_slice[3]``
-     - 118.7 / 53.0
-   * - event
-     - func, FF
-     - ``g_slice[2]``
-     - 543.4 / 228.5
+     - 107.8 / 46.5
      - ``g_slice[1]``
-     - 47.6 / 30.7
+     - 99.6 / 31.8
+   * - transmit
+     - func, FF
+     - ``g_slice[5]``
+     - 503.1 / 251.0
+     - ``g_slice[2]``
+     - 36.4 / 9.9
+   * - event
+     - func, SS
+     - ``g_slice[2]``
+     - 203.5 / 55.6
+     - ``g_slice[1]``
+     - 107.1 / 39.8
+   * - event
+     - func, FF
+     - ``g_slice[2]``
+     - 589.6 / 235.0
+     - ``g_slice[1]``
+     - 50.9 / 25.6
    * - scan
      - shift, SS
-     - ``g_slice[1]``
-     - 5,897.0 / 5,796.2
-     - ``g_slice[4]``
-     - 93.1 / 16.7
+     - ``g_slice[0]``
+     - 5,823.2 / 5,803.6
+     - ``g_slice[5]``
+     - 56.1 / 14.2
    * - scan
      - shift, FF
      - ``g_slice[1]``
-     - 6,429.9 / 6,053.3
-     - ``g_slice[4]``
-     - 26.2 / 10.2
+     - 6,383.1 / 6,038.1
+     - ``g_slice[5]``
+     - 27.4 / 8.6
 
 In shift mode the other port groups have the same hold slack as in functional mode and more than 9.0 ns of
 setup slack. The scan group has no figure in functional mode, because the engine's gates hold those paths
-constant.
+constant. The least margin at six slices is +6.3 ps, the credit hold of ``g_slice[2]`` at FF, and the clock
+arrivals at the two ends of the worst port paths differ by -43.5 to +39.8 ps. The engine's own ports keep
++8.33 ps of setup at SS (into ``u_rx_parse.beat_data[229]``) and +25.22 ps of hold at FF in both modes. The
+worst hold of any path is +5.19 ps at FF, on the scan input of an engine register
+(``u_tx_merge.u_out.chain_skid[56]``).
 
-The least margin of each instance and port group, over setup, hold, modes and corners (ps):
+The least margin of each instance and port group of the eight-slice engine, over setup, hold, modes and
+corners (ps):
 
 .. list-table::
    :header-rows: 1
@@ -770,63 +778,62 @@ The least margin of each instance and port group, over setup, hold, modes and co
      - event
      - scan
    * - ``g_slice[0]``
-     - +98.5
-     - +65.0
-     - +6.5
-     - +3.5
-     - +0.5
+     - +31.4
+     - +7.9
+     - +14.6
+     - +2.5
+     - +19.7
    * - ``g_slice[1]``
-     - +96.4
-     - +92.7
-     - -11.1
-     - -12.3
-     - +2.1
+     - +30.7
+     - +99.6
+     - +14.1
+     - +13.3
+     - +26.0
    * - ``g_slice[2]``
-     - +6.1
-     - +49.6
-     - +3.8
-     - +2.6
-     - +6.1
+     - +16.9
+     - +49.2
+     - +27.0
+     - +5.0
+     - +24.2
    * - ``g_slice[3]``
-     - +17.5
-     - +53.4
-     - +8.4
-     - +13.0
-     - +32.1
+     - +20.9
+     - +52.6
+     - +17.4
+     - +2.7
+     - +24.1
    * - ``g_slice[4]``
-     - +8.2
-     - +69.9
-     - +8.6
-     - +17.8
-     - +16.1
+     - +16.3
+     - +71.4
+     - +20.9
+     - +0.6
+     - +23.2
    * - ``g_slice[5]``
-     - +20.7
-     - +58.2
-     - +8.7
-     - +13.6
-     - +31.6
+     - +16.7
+     - +68.9
+     - +17.9
+     - +0.6
+     - +17.8
    * - ``g_slice[6]``
-     - +72.5
-     - -1.5
-     - +37.3
-     - -13.4
-     - -3.4
+     - +101.6
+     - +18.4
+     - +18.6
+     - +6.4
+     - +16.0
    * - ``g_slice[7]``
-     - +86.2
-     - +12.6
-     - +5.7
-     - -11.3
-     - -1.3
+     - +86.5
+     - +41.0
+     - +18.9
+     - +6.1
+     - +15.2
 
-The least margin is -13.4 ps, the event hold of ``g_slice[6]`` at FF. Seven figures of the table fall
-below zero, at ``g_slice[1]``, ``g_slice[6]`` and ``g_slice[7]``, and all of them are within the 20 ps
-rule. The clock arrivals at the two ends of those paths differ by 46 to 115 ps either way. Unlike the six-slice
+The least margin is +0.6 ps, the event hold of ``g_slice[4]`` and ``g_slice[5]`` at FF. No figure of the
+table falls below zero, so every slice port path is at least as good flat as the slice alone. The clock
+arrivals at the two ends of the worst port paths differ by -153.6 to +150.8 ps. Unlike the six-slice
 engine, the scan group has figures in functional mode too, because its paths start and end at the
 chain-end registers beside each column. Timed flat against the reference of its hand-off constraints, the
-engine's own ports keep +9.08 ps of setup at SS (into ``u_tx_merge.u_out.main_beat[192]``) and +13.52 ps
-of hold at FF in shift mode (on ``scan_out[148]``), +25.57 ps in functional mode. The worst hold of any
-path is +5.09 ps at FF, on the scan input of a spine register
-(``u_tx_merge.g_column[2].u_node.skid_beat[152]``), and every class of path in the flat design has
+engine's own ports keep +9.94 ps of setup at SS and +26.83 ps of hold at FF in both modes, both into
+``u_rx_parse.ready_q``. The worst hold of any path is +5.72 ps at FF, on the scan input of a slice
+register (``u_wheel.now[19]``, the same in every instance), and every class of path in the flat design has
 positive slack.
 
 The drop. Sign-off's ``ir`` (R11) reads 1.825% (VDD) and 1.800% (VSS) against 2.0%, and the project's drop
@@ -834,8 +841,8 @@ check, on the routed engine with each slice's current at its pins, reads a top s
 1.230% (VSS), and totals of 1.079% and 1.711% against 3.0%. The feed points are the chip's 50 um pads from
 the south-west corner, as at six slices, written from the routed grid into ``signoff/bfd_top8_power.toml``.
 
-Known limits. The eight-slice engine has 8 x 33,220 + 29,334 = 295,094 cells at synthesis and
-8 x 38,002 + 39,649 = 343,665 placed, of which 8 x 476 + 415 are spare cells (``make area``), against the
+Known limits. The eight-slice engine has 8 x 37,875 + 33,486 = 336,486 cells at synthesis and
+8 x 42,783 + 46,291 = 388,555 placed, of which 8 x 476 + 415 are spare cells (``make area``), against the
 requirement's estimate of about 206,000. The slice's receive figure for MPLS frames completing in beat 3
 (200 per 1,000 cycles under a flood of one slice) holds at eight slices too, since the admission rule does
 not depend on the slice count.
@@ -854,7 +861,7 @@ The items below are known and stay open in this hand-off.
   (``M4.S.2``). The slice's strips keep 40 nm from them, but a slice run whose DRC windows fall on the
   views' own bars there would flag them.
 * The engine has more cells than the requirement's estimate, and a flatter outline. ``make area`` counts
-  6 x 33,220 + 25,728 = 225,048 cells at synthesis and 6 x 38,002 + 35,846 = 263,858 placed, of which
+  6 x 37,875 + 29,736 = 256,986 cells at synthesis and 6 x 42,783 + 39,549 = 296,247 placed, of which
   6 x 476 + 380 are spare cells, against about 206,000. Six slices come nearest that total, and they give three columns with the spine between two rows,
   so the outline is 748.98 x 325.62 um (2.30:1) against about 3:1. Both stand in ``signoff/pending`` as the
   rows ``total_cells`` and ``top_outline``.
