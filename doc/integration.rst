@@ -836,6 +836,25 @@ engine's own ports keep +9.94 ps of setup at SS and +26.83 ps of hold at FF in b
 register (``u_wheel.now[19]``, the same in every instance), and every class of path in the flat design has
 positive slack.
 
+The eight-slice engine
+----------------------
+
+The eight-slice engine ``bfd_top8`` is the same module ``bfd_top`` built with the define ``NUM_SLICES``
+= 8. It serves 2,048 sessions (session n in slice n[10:8] at index n[7:0]) in the instances
+``g_slice[0].u_slice`` to ``g_slice[7].u_slice``, four columns on each side of the spine, with 56 SRAMs.
+Its ports, clock, modes and budgets are the six-slice engine's, and its scan ports are 8 x 19 + 15 = 167
+chains wide. Every slice is the same slice, with the same GDS, abstract, Liberty views and constraints. You
+build and hand it off with ``TOP_CONFIG=bfd_top8``:
+
+.. code-block:: text
+
+   make slice-final slice-views top8-final top8-power
+   make TOP_CONFIG=bfd_top8 flat-timing check-ir handoff
+
+Its views are named after the configuration, ``build/handoff/bfd_top8/bfd_top8.gds``, ``.lef``, ``.v``,
+``_ss.lib`` and so on, listed in ``MANIFEST_bfd_top8.txt``, and the macro and cell inside them are
+``bfd_top``. Its flat figures are in `Flat slack per instance`_ and its scan chain ends in `Scan`_.
+
 The drop. Sign-off's ``ir`` (R11) reads 1.825% (VDD) and 1.800% (VSS) against 2.0%, and the project's drop
 check, on the routed engine with each slice's current at its pins, reads a top share of 0.640% (VDD) and
 1.230% (VSS), and totals of 1.079% and 1.711% against 3.0%. The feed points are the chip's 50 um pads from
