@@ -40,7 +40,12 @@ set pin_groups_east {scan_en scan_in* scan_out*}
 set slice_m8_width 2.0
 set slice_m8_space 1.0
 set slice_m8_via via8_9_2000_1600_14_18_114_114
-set slice_stack_columns 4
+
+# Via stacks from M9 to each slice's supply pins. Six slices take 16
+# columns (grid B of runs/top_grid.rst), because with the command queue and
+# the remote notes their drop read 2.0011% on VDD with four. Eight slices
+# keep four, since 16 there moved the tree and cost 45.7 ps of setup.
+set slice_stack_columns [dict get {6 16 8 4} $::env(FLOW_SLICES)]
 
 # Clock. With four columns each slice clock pin waits behind two buffers
 # (runs/top8_outline.rst).
