@@ -926,3 +926,64 @@ that the six-slice engine holds constant and that the eight-slice engine's chain
 +534.8 ps flat. The table script compares against that figure and does not check it.
 
 Not run in F15: ``make flat-timing-budget1`` (budget version 1), and the rest as in F11.
+
+F16: the released layouts of release 1.6
+----------------------------------------
+
+F16 ran F11's method, ``make flat-timing`` with ``TOP_CONFIG=bfd_top`` and ``bfd_top8``, on the released
+layouts of release 1.6: the slice and the eight-slice engine of commit ``2d126d3``, and the six-slice
+engine of commit ``5cc5bac``, whose grid takes 16 via columns into each slice's supply pins. Every level
+was laid out again from the RTL of the command queue and the remote notes, and the top's ECO stage now
+ends with the router's repair on extracted wires. The hand-off sessions read the same worst setup as the
+flat sessions:
+
+.. code-block:: text
+
+   handoff: bfd_top_func.sdc ss setup 11.16 ps, hold 25.39 ps
+   flat: reference u_tx_merge.g_column[0].u_node.main_beat[255]$_DFFE_PP_/CLK at 690.9 ps, mean of the engine's own 8038 registers 690.9 ps, of all 69112 registers 685.8 ps
+   flat: every slice port path within 20 ps of the slice's own slack
+   flat: no negative slack in any class of 6 instances, in 4 cases of mode and corner
+   handoff: bfd_top8_func.sdc ss setup 9.94 ps, hold 32.09 ps
+   flat: reference u_rx_parse.queue[185]$_DFFE_PP_/CLK at 727.9 ps, mean of the engine's own 9273 registers 728.0 ps, of all 90705 registers 832.4 ps
+   flat: every slice port path within 20 ps of the slice's own slack
+   flat: no negative slack in any class of 8 instances, in 4 cases of mode and corner
+
+Both tables pass at both engines, and no slice port path of either engine is worse flat than the slice
+alone. The least margin is +1.1 ps at six slices, the credit hold of ``g_slice[3]`` at FF, and +0.6 ps at
+eight, the event hold of ``g_slice[5]`` at FF (F15: +7.1 and -13.4 ps). Every level was laid out again, so
+the change against F15 has no single cause, and none was traced.
+
+.. code-block:: text
+
+   bfd_top8, version 2
+   instance | record margin | credit margin | transmit margin | event margin | scan margin
+   g_slice[0].u_slice | +31.4 | +7.9 | +14.6 | +2.5 | +19.7
+   g_slice[4].u_slice | +16.3 | +71.4 | +20.9 | +0.7 | +23.2
+   g_slice[5].u_slice | +16.7 | +68.9 | +17.9 | +0.6 | +17.9
+   bfd_top, version 2
+   g_slice[2].u_slice | +56.0 | +4.1 | +17.8 | +26.4 | +104.4
+   g_slice[3].u_slice | +58.4 | +1.1 | +28.4 | +11.2 | +125.0
+
+.. list-table:: Worst slack by class over both modes and corners, ps
+   :header-rows: 1
+
+   * - Class
+     - F15, eight / six slices, setup and hold
+     - F16, eight / six slices, setup and hold
+   * - Engine ports
+     - +9.08 and +13.52 / +14.69 and +26.21
+     - +9.94 and +26.83 / +11.16 and +25.16
+   * - Engine registers
+     - +33.73 and +5.09 / +29.88 and +5.21
+     - +38.69 and +12.44 / +14.56 and +5.23
+   * - Every path
+     - +9.08 and +5.09 / +14.69 and +5.21
+     - +9.94 and +5.72 / +11.16 and +5.23
+   * - Least slice port margin over the slice alone
+     - -13.4 / +7.1
+     - +0.6 / +1.1
+
+The worst setup at both engines is on the engine's ports at SS, +9.94 ps into ``u_rx_parse.ready_q`` at
+eight slices and +11.16 ps into ``u_tx_merge.u_out.main_beat[214]`` at six. The worst hold at FF is +5.72
+ps on the scan input of a slice register (``u_wheel.now[19]``, the same in every instance) at eight slices
+and +5.23 ps on the scan input of a spine register (``u_tx_merge.u_out.chain_head[178]``) at six.

@@ -17,14 +17,14 @@ foreach {lef lib} [kit_sram_views] {
 set block_libs [dict create ss $sram_libs ff $sram_libs]
 
 # Outline at a starting utilization of 52%, from make slice-outline on the
-# netlist of release 1.5: 5,318 um2 of cells by their LEF sizes, scan flops
-# add 701 um2 (9,622 flops), taps and end caps 89 um2 and the seven
-# SRAMs 8,882 um2. At 1.5:1 the core is 208.548 x 138.24 um (3862 sites
-# by 512 rows), and the die adds 1.08 um at the west and east edges and
+# netlist of release 1.6: 5,832 um2 of cells by their LEF sizes, scan flops
+# add 739 um2 (10,143 flops), taps and end caps 91 um2 and the seven
+# SRAMs 8,882 um2. At 1.52:1 the core is 212.922 x 140.4 um (3943 sites
+# by 520 rows), and the die adds 1.08 um at the west and east edges and
 # 2.16 um (eight rows, a whole number of M4 tracks) at the south and north
-# edges: 210.708 x 142.56 um. A new netlist gets its outline the same way.
-set die_width 210.708
-set die_height 142.56
+# edges: 215.082 x 144.72 um. A new netlist gets its outline the same way.
+set die_width 215.082
+set die_height 144.72
 set core_margin {2.16 2.16 1.08 1.08}
 
 # Macro columns along the south edge, west to east. Each column gives its
