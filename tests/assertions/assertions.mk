@@ -177,7 +177,7 @@ assert-rearm-queue:
 # The spine's receive gate without its credit term, run in the latency probe
 assert-item-never-waits:
 	$(call assert_variant,$(ASSERT_BUILD)/spine_gate,rtl/top/rx_parse.sv,\
-		s@(uncharged ? credit_two : credit_one)@1'b1@)
+		s@assign gate_record = uncharged ? credit_two : credit_one;@assign gate_record = 1'b1;@)
 	$(call assert_fires,$(ASSERT_BUILD)/spine_gate/spine_gate.log,u_rec_bank\.item_never_waits,\
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(addprefix $(ASSERT_BUILD)/spine_gate/,$(TESTS_TOP_RTL)) \
 		tests/latency/latency_tb.sv)
@@ -186,7 +186,7 @@ assert-item-never-waits:
 # punts that wait for the stopped transmit output, which they do only in this copy
 assert-record-queue:
 	$(call assert_variant,$(ASSERT_BUILD)/record_queue,rtl/top/rx_parse.sv,\
-		s@gate = !spacing_block \&\& queue_free@gate = !spacing_block@)
+		s@gate_common = !spacing_block \&\& queue_free@gate_common = !spacing_block@)
 	$(call assert_change,$(ASSERT_BUILD)/record_queue,rtl/top/cfg_parse.sv,\
 		s@assign pt_ready = 1'b1;@assign pt_ready = punt_room;@)
 	$(call assert_fires,$(ASSERT_BUILD)/record_queue/record_queue.log,rx_parse\.sv.*record queue overflow,\
@@ -283,7 +283,7 @@ assert-close-items:
 # first command after the floods
 assert-close-engine:
 	$(call assert_variant,$(ASSERT_BUILD)/close_engine,rtl/top/rx_parse.sv,\
-		/assign gate = /s@!spacing_block && queue_free@!completes_now \&\& !completed_q[0]@)
+		/assign gate_common = /s@!spacing_block \&\& queue_free@!completed_q[0]@)
 	$(call close_holds,$(ASSERT_BUILD)/close_engine/close_engine.log,,\
 		$(SIM) $(SIM_OPTIONS) $(SIM_TOP) latency_tb $(SIM_TOP) engine_close_items \
 		$(addprefix $(ASSERT_BUILD)/close_engine/,$(TESTS_TOP_RTL)) tests/latency/latency_tb.sv tests/cases/engine_close_items.sv)
@@ -291,7 +291,7 @@ assert-close-engine:
 # The same engine run with dropped items that keep their event reservation, which must strand a credit
 assert-close-leak:
 	$(call assert_variant,$(ASSERT_BUILD)/close_leak,rtl/top/rx_parse.sv,\
-		/assign gate = /s@!spacing_block && queue_free@!completes_now \&\& !completed_q[0]@)
+		/assign gate_common = /s@!spacing_block \&\& queue_free@!completed_q[0]@)
 	$(call assert_change,$(ASSERT_BUILD)/close_leak,rtl/slice/sl_rx_in.sv,\
 		s@evt_cancel_drop <= (result_drop || overflow) && result_reserved;@evt_cancel_drop <= result_drop \&\& result_reserved;@)
 	$(call assert_fires,$(ASSERT_BUILD)/close_leak/close_leak.log,CLOSE FAIL credits not back at 4,\
@@ -302,7 +302,7 @@ assert-close-leak:
 # slice, top and engine benches leave alive (the drop path needs a sender that breaks a rule)
 assert-close-config:
 	$(call assert_variant,$(ASSERT_BUILD)/close_config,rtl/top/rx_parse.sv,\
-		/assign gate = /s@!spacing_block && queue_free@!completes_now \&\& !completed_q[0]@)
+		/assign gate_common = /s@!spacing_block \&\& queue_free@!completed_q[0]@)
 	$(call assert_change,$(ASSERT_BUILD)/close_config,rtl/slice/sl_rx_in.sv,\
 		s@overflow_config <= overflow && result_op != OP_RECORD;@overflow_config <= overflow;@)
 	$(call assert_fires,$(ASSERT_BUILD)/close_config/close_config.log,CLOSE FAIL|more credits held than the sender has,\
