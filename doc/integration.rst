@@ -7,12 +7,12 @@ dispatch spine, and serves 1,536 sessions. The kit is ASAP7 and the core clock r
 at the ports is specified in the *Syros-BFD interface specification*, and the floorplan, clocking and budgets
 are derived in the *Syros-BFD implementation plan*.
 
-The layouts of this release are built from commit ``2d126d3``. Their timing, clock, scan and cell
-figures in these notes come from flat timing run F16 and from the make targets that read the routed
-layouts: ``make clock-report``, ``make scan-slice`` and ``make area``. The figures of the engine's hand-off
-views (``make handoff``) are still those of the layouts of commit ``ec66ca5``, and ``make scan-top`` has not
-been run on the new layouts. The power and drop figures come from the older runs named beside them, on the
-layouts of releases 1.0 and 1.2.
+The slice and the eight-slice engine of this release are built from commit ``2d126d3``, and the six-slice
+engine from commit ``5cc5bac``, which gives its slices more via columns from M9. Their timing, clock, scan,
+cell and hand-off view figures in these notes come from flat timing run F16 and from the make targets that
+read the routed layouts: ``make clock-report``, ``make scan-slice``, ``make scan-top``, ``make area`` and
+``make handoff``. The power and drop figures come from the older runs named beside them, on the layouts of
+releases 1.0 and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ slice's own Liberty view of the same corner. The constraints are those of functi
 path reaches a slice pin, because the spine's register bank stands between the ports and the slices. Every
 arc of the Liberty cell ``bfd_top`` therefore starts or ends at a register of the engine's own logic.
 
-.. list-table:: Engine views (``make handoff`` on the layouts of ``ec66ca5``)
+.. list-table:: Engine views (``make handoff`` on the layouts of ``5cc5bac`` and ``2d126d3``)
    :header-rows: 1
 
    * - View
@@ -104,7 +104,7 @@ arc of the Liberty cell ``bfd_top`` therefore starts or ends at a register of th
 The clock tree path of each view is a table over the input slew at ``clk``. The table below reads it at
 20 ps, taking the earlier of the rise and fall edges for the minimum and the later for the maximum.
 
-.. list-table:: Clock figures of the engine's timing views (``make handoff`` on the layouts of ``ec66ca5``)
+.. list-table:: Clock figures of the engine's timing views (``make handoff`` on the layouts of ``5cc5bac`` and ``2d126d3``)
    :header-rows: 1
 
    * - Corner
@@ -113,20 +113,20 @@ The clock tree path of each view is a table over the input slew at ``clk``. The 
      - Eight slices, clock tree path min / max (ps)
      - Eight slices, minimum period (ps)
    * - SS, 0.63 V, 100 C
-     - 524.1 / 723.0
-     - 970.1
-     - 707.2 / 954.9
-     - 966.3
+     - 572.8 / 769.5
+     - 985.4
+     - 692.9 / 920.5
+     - 961.3
    * - TT, 0.70 V, 25 C
-     - 380.3 / 537.6
-     - 671.1
-     - 517.6 / 691.6
-     - 667.3
+     - 423.7 / 551.5
+     - 684.7
+     - 508.8 / 678.0
+     - 671.6
    * - FF, 0.77 V, 0 C
-     - 297.1 / 428.3
-     - 522.1
-     - 405.4 / 545.4
-     - 506.9
+     - 335.9 / 441.8
+     - 528.2
+     - 400.9 / 542.7
+     - 527.9
 
 You place the engine by its abstract and time it with the Liberty view of each corner. Treat ``clk`` as a
 sink whose insertion delay is the clock tree path of the view, as the engine does with each slice. The
@@ -147,7 +147,7 @@ The views leave out the following:
 * power, leakage and noise views
 * corner parasitics, because the kit's extraction rules hold a single model, so the three views see the
   same wires and differ only in their cells
-* the outline's area. The cell's ``area`` of 96,857 um2 (128,456 um2 at eight slices) is the area of the
+* the outline's area. The cell's ``area`` of 100,896 um2 (133,603 um2 at eight slices) is the area of the
   engine's cells, not of its outline.
 
 The eight-slice engine's views are named after its configuration (``bfd_top8/bfd_top8.lef``,
@@ -266,9 +266,9 @@ The engine carries the supply on M8 and M9. Its M9 straps run north to south ove
 wide, every 6.0 um for each net. Its M8 straps run east to west, 1.6 um wide every 10 um over the west
 region and the spine, and 2.0 um wide over the slices, one in each free band between two pairs of slice
 pins, of alternate nets, with a via array at every M9 strap of the same net. Where an M9 strap crosses a
-slice pin of the same net, a via stack of up to four cut columns reaches down through M7 to M6. You must feed the engine where the chip's
-grid meets its M9 straps, under 16 um pads 50 um apart for each rail. The feed points of the sign-off run
-are generated from the routed engine (``make top-power``).
+slice pin of the same net, a via stack of up to 16 cut columns (four at eight slices) reaches down through
+M7 to M6. You must feed the engine where the chip's grid meets its M9 straps, under 16 um pads 50 um apart
+for each rail. The feed points of the sign-off run are generated from the routed engine (``make top-power``).
 
 .. list-table:: Power and current at the typical corner
    :header-rows: 1
@@ -392,9 +392,9 @@ spans these means at both corners. F16 times SS and FF only.
      - Reference at SS / FF (ps)
    * - Six slices
      - 8,038
-     - 620.9 / 357.7
-     - ``u_tx_merge.g_column[0].u_node.skid_beat[263]``
-     - 620.8 / 357.7
+     - 690.9 / 398.8
+     - ``u_tx_merge.g_column[0].u_node.main_beat[255]``
+     - 690.9 / 398.8
    * - Eight slices
      - 9,273
      - 728.0 / 418.8
@@ -554,9 +554,10 @@ Scan uses muxed-D flops stitched by clock-gate group in chains of at most 600 fl
      - 598 at most
 
 The lengths are those that the stitch stage writes in its log. The slice's total is that of
-``make scan-slice``, which shifts a pattern through every chain of the released slice. ``make scan-top``
-has not been run on this release's engines, so their whole-engine totals are summed from the stitch logs:
-6 x 10,179 + 8,038 at six slices, and 8 x 10,179 + 304 + 8,969 at eight.
+``make scan-slice``, which shifts a pattern through every chain of the released slice, and the engines'
+totals are those of ``make scan-top``, which does the same through every chain of the whole engine. It
+finds 128 chains and 69,112 flops, the longest 575, at six slices, and 167 chains and 90,705 flops, the
+longest 598, at eight. Both runs end in SCAN PASS.
 At eight slices, column 0 lies about 710 um from the engine's east-edge scan ports, so the engine puts a
 plain top register at each end of every slice chain, placed under its column's ``scan_`` pins. The long
 wire then runs between an engine scan port and a top register at the 10 ns shift period, and the slice's
@@ -681,9 +682,10 @@ The flat session times the engine's own ports with the engine's hand-off constra
 named register of the engine (``-reference_pin``). These are the budgets that you receive and time the
 engine against, so the flat check holds the engine to the same contract. The project's own constraints
 instead pick the register nearest the mean clock arrival of every register in the session. Timed flat, that
-mean takes in the slices' registers, and at SS it lies 24.0 ps (six slices) and 104.4 ps (eight) later
-than the mean of the engine's own registers in F16, so the engine's inputs would read short of setup and its
-outputs short of hold against a reference that the engine you place does not have. The flat check also searches every path of the
+mean takes in the slices' registers, and at SS it lies 5.1 ps earlier (six slices) and 104.4 ps later
+(eight) than the mean of the engine's own registers in F16. The engine's ports would then be timed against a
+reference that the engine you place does not have, and at eight slices its inputs would read short of setup
+and its outputs short of hold. The flat check also searches every path of the
 design in four classes (the engine's ports, the slice ports, paths inside each slice and paths between the
 engine's own registers) and fails on negative slack in any of them.
 
@@ -699,71 +701,71 @@ engine's own registers) and fails on negative slack in any of them.
    * - record
      - func, SS
      - ``g_slice[1]``
-     - 195.0 / 160.1
+     - 182.4 / 160.1
      - ``g_slice[2]``
-     - 122.3 / 14.5
+     - 126.8 / 14.5
    * - record
      - func, FF
      - ``g_slice[1]``
-     - 583.3 / 305.2
+     - 564.9 / 305.2
      - ``g_slice[2]``
-     - 64.8 / 7.8
+     - 63.8 / 7.8
    * - credit
      - func, SS
-     - ``g_slice[5]``
-     - 379.6 / 315.8
+     - ``g_slice[4]``
+     - 432.9 / 315.8
      - ``g_slice[3]``
-     - 127.5 / 101.5
+     - 110.1 / 101.5
    * - credit
      - func, FF
-     - ``g_slice[5]``
-     - 670.2 / 438.8
-     - ``g_slice[2]``
-     - 46.5 / 40.2
+     - ``g_slice[4]``
+     - 709.7 / 438.8
+     - ``g_slice[3]``
+     - 41.3 / 40.2
    * - transmit
      - func, SS
-     - ``g_slice[5]``
-     - 107.8 / 46.5
-     - ``g_slice[1]``
-     - 99.6 / 31.8
+     - ``g_slice[2]``
+     - 99.9 / 46.5
+     - ``g_slice[2]``
+     - 83.0 / 31.8
    * - transmit
      - func, FF
-     - ``g_slice[5]``
-     - 503.1 / 251.0
      - ``g_slice[2]``
-     - 36.4 / 9.9
+     - 516.3 / 251.0
+     - ``g_slice[2]``
+     - 27.7 / 9.9
    * - event
      - func, SS
      - ``g_slice[2]``
-     - 203.5 / 55.6
+     - 218.7 / 55.6
      - ``g_slice[1]``
-     - 107.1 / 39.8
+     - 85.6 / 39.8
    * - event
      - func, FF
      - ``g_slice[2]``
-     - 589.6 / 235.0
+     - 590.5 / 235.0
      - ``g_slice[1]``
-     - 50.9 / 25.6
+     - 32.7 / 25.6
    * - scan
      - shift, SS
      - ``g_slice[0]``
-     - 5,823.2 / 5,803.6
-     - ``g_slice[5]``
-     - 56.1 / 14.2
+     - 5,890.5 / 5,803.6
+     - ``g_slice[4]``
+     - 57.3 / 14.2
    * - scan
      - shift, FF
-     - ``g_slice[1]``
-     - 6,383.1 / 6,038.1
-     - ``g_slice[5]``
-     - 27.4 / 8.6
+     - ``g_slice[0]``
+     - 6,429.3 / 6,038.1
+     - ``g_slice[4]``
+     - 26.4 / 8.6
 
 In shift mode the other port groups have the same hold slack as in functional mode and more than 9.0 ns of
 setup slack. The scan group has no figure in functional mode, because the engine's gates hold those paths
-constant. The least margin at six slices is +6.3 ps, the credit hold of ``g_slice[2]`` at FF, and the clock
-arrivals at the two ends of the worst port paths differ by -43.5 to +39.8 ps. The engine's own ports keep
-+8.33 ps of setup at SS (into ``u_rx_parse.beat_data[229]``) and +25.22 ps of hold at FF in both modes. The
-worst hold of any path is +5.19 ps at FF, on the scan input of an engine register
-(``u_tx_merge.u_out.chain_skid[56]``).
+constant. The least margin at six slices is +1.1 ps, the credit hold of ``g_slice[3]`` at FF, and the clock
+arrivals at the two ends of the worst port paths differ by -26.2 to +39.6 ps. The engine's own ports keep
++11.16 ps of setup at SS (into ``u_tx_merge.u_out.main_beat[214]``) and +25.16 ps of hold at FF in both
+modes. The worst hold of any path is +5.23 ps at FF, on the scan input of an engine register
+(``u_tx_merge.u_out.chain_head[178]``).
 
 The least margin of each instance and port group of the eight-slice engine, over setup, hold, modes and
 corners (ps):
@@ -880,7 +882,7 @@ The items below are known and stay open in this hand-off.
   (``M4.S.2``). The slice's strips keep 40 nm from them, but a slice run whose DRC windows fall on the
   views' own bars there would flag them.
 * The engine has more cells than the requirement's estimate, and a flatter outline. ``make area`` counts
-  6 x 37,875 + 29,736 = 256,986 cells at synthesis and 6 x 42,783 + 39,549 = 296,247 placed, of which
+  6 x 37,875 + 29,736 = 256,986 cells at synthesis and 6 x 42,783 + 39,504 = 296,202 placed, of which
   6 x 476 + 380 are spare cells, against about 206,000. Six slices come nearest that total, and they give three columns with the spine between two rows,
   so the outline is 748.98 x 325.62 um (2.30:1) against about 3:1. Both stand in ``signoff/pending`` as the
   rows ``total_cells`` and ``top_outline``.
