@@ -117,5 +117,11 @@ if {$mode eq "shift"} {
         set_multicycle_path -hold 9 -from $scan_in
         set_multicycle_path -setup 10 -to $scan_out
         set_multicycle_path -hold 9 -to $scan_out
+
+        # Keep 15 ps of hold in hand on the scan inputs, which drive chain
+        # heads through a buffer or two. Sign-off's reference register sat
+        # about 15 ps from the flow's on the slice of release 1.6, and read
+        # -9.7 ps there.
+        set_input_delay {*}$outside -min -15 $scan_in
     }
 }

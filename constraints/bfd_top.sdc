@@ -83,11 +83,13 @@ if {$mode eq "shift"} {
 }
 
 # Hold guard on the inputs in flow mode
-# The flow takes its reference register from its own extraction, and on
-# rx_tdata sign-off read about 15 ps less hold than the flow's last
-# repair left, so that repair keeps 20 ps in hand on every input path.
-# Sign-off's modes keep the budgets above. The outputs get no guard, since
-# hold cells there cost the north edge's event outputs their setup.
+# The flow takes its reference register from its own extraction, after the
+# wires are estimated or extracted, and on the eight-slice layout its setup
+# read 1.6 ps from sign-off's. Its repair keeps 5 ps in hand on every input
+# path. With 20 ps the hold cells on rx_tdata cost the eight-slice engine
+# 6 ps of setup. Sign-off's modes keep the budgets above. The outputs get
+# no guard, since hold cells there cost the north edge's event outputs
+# their setup.
 if {$mode eq "flow"} {
-    set_input_delay {*}$outside -min -20 [all_inputs -no_clocks]
+    set_input_delay {*}$outside -min -5 [all_inputs -no_clocks]
 }
