@@ -93,7 +93,7 @@ arc of the Liberty cell ``bfd_top`` therefore starts or ends at a register of th
    * - View
      - Holds
    * - ``bfd_top.lef``
-     - outline 748.98 x 325.62 um (971.46 x 329.67 um at eight slices), 860 signal pins (938 at eight
+     - outline 761.994 x 329.94 um (988.794 x 333.99 um at eight slices), 860 signal pins (938 at eight
        slices), M4 on the west and east edges and M5 on the north edge, ``VDD`` and ``VSS`` on the 124
        and 125 M9 straps (161 and 162 at eight slices), obstructions on M1 to M9 over the whole outline
    * - ``bfd_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
@@ -179,11 +179,11 @@ Placing the slice
      - Signal layers
      - Supply pins
    * - ``bfd_slice``
-     - 210.708 x 142.56
+     - 215.082 x 144.72
      - M1 to M6
      - M6 straps
    * - ``bfd_top``
-     - 748.98 x 325.62 (six slices), 971.46 x 329.67 (``bfd_top8``)
+     - 761.994 x 329.94 (six slices), 988.794 x 333.99 (``bfd_top8``)
      - M1 to M7
      - M9 straps, fed under the chip's pads
 
@@ -202,26 +202,26 @@ die's south and north edges.
      - 93.312, 0.000
      - R0
    * - ``g_slice[1].u_slice``
-     - 93.312, 183.060
+     - 93.312, 185.220
      - MX
    * - ``g_slice[2].u_slice``
-     - 315.792, 0.000
+     - 320.112, 0.000
      - R0
    * - ``g_slice[3].u_slice``
-     - 315.792, 183.060
+     - 320.112, 185.220
      - MX
    * - ``g_slice[4].u_slice``
-     - 538.272, 0.000
+     - 546.912, 0.000
      - R0
    * - ``g_slice[5].u_slice``
-     - 538.272, 183.060
+     - 546.912, 185.220
      - MX
 
 The sizes follow from the slice and the channel limit. The slice origins sit on 0.432 um, the least common
 grid of the sites and the M5 tracks, which puts every slice pin on a track of the engine. The widest column
-pitch on that grid within the 12 um limit is 515 x 0.432 = 222.480 um for the 210.708 um slice, which
-leaves channels of 11.772 um. The west region is 93.312 um wide, and the spine is 40.50 um (150 rows) high.
-The die is therefore 93.312 + 2 x 222.480 + 210.708 = 748.98 um wide and 2 x 142.56 + 40.50 = 325.62 um
+pitch on that grid within the 12 um limit is 525 x 0.432 = 226.800 um for the 215.082 um slice, which
+leaves channels of 11.718 um. The west region is 93.312 um wide, and the spine is 40.50 um (150 rows) high.
+The die is therefore 93.312 + 2 x 226.800 + 215.082 = 761.994 um wide and 2 x 144.72 + 40.50 = 329.94 um
 high (765.72 x 334.26 um with the 216.216 x 146.88 um slice of releases 1.0 to 1.2).
 
 Every slice pin lies on the slice's north edge on M5, in this order from west to east:
@@ -884,7 +884,7 @@ The items below are known and stay open in this hand-off.
 * The engine has more cells than the requirement's estimate, and a flatter outline. ``make area`` counts
   6 x 37,875 + 29,736 = 256,986 cells at synthesis and 6 x 42,783 + 39,504 = 296,202 placed, of which
   6 x 476 + 380 are spare cells, against about 206,000. Six slices come nearest that total, and they give three columns with the spine between two rows,
-  so the outline is 748.98 x 325.62 um (2.30:1) against about 3:1. Both stand in ``signoff/pending`` as the
+  so the outline is 761.994 x 329.94 um (2.31:1) against about 3:1. Both stand in ``signoff/pending`` as the
   rows ``total_cells`` and ``top_outline``.
 * The kit's SRAMs have typical timing views only, which serve the slow and fast corners with a 10% derate
   on delay and on setup and hold. Their power is what their view and the 2.0 mW per SRAM of the slice's

@@ -318,10 +318,10 @@ Slice
 The slice was planned at about 192 x 127 um (1.5:1). At the first synthesis 6,006 um2 of cells, 805 um2
 more for the scan flops, about 170 um2 of taps and 8,882 um2 of SRAMs need a core of 30,512 um2 at 52%,
 so the slice was 216.216 x 146.88 um (1.47:1) up to release 1.2. This release takes the outline from its
-own netlist with the same rule (``make slice-outline``). Its 33,220 cells take 5,318 um2, the scan flops
-(9,622) add 701 um2, and with 89 um2 of taps and end caps and the SRAMs they need a core of 208.548 x
-138.24 um (3862 sites by 512 rows) at 52%. The die adds 1.08 um at the west and east edges and 2.16 um
-at the south and north edges, so the slice is 210.708 x 142.56 um (30,039 um2, 1.48:1). Its ports lie
+own netlist with the same rule (``make slice-outline``). Its 37,875 cells take 5,832 um2, the scan flops
+(10,143) add 739 um2, and with 91 um2 of taps and end caps and the SRAMs they need a core of 212.922 x
+140.4 um (3943 sites by 520 rows) at 52%. The die adds 1.08 um at the west and east edges and 2.16 um
+at the south and north edges, so the slice is 215.082 x 144.72 um (31,127 um2, 1.49:1). Its ports lie
 on the north edge and the SRAMs stand along the south edge in four columns, each macro's pin edge (west
 in R0) facing a channel.
 
@@ -357,8 +357,8 @@ Top
 The top was planned at about 897 x 299 um (3:1) for four slice columns. A west region of about 93 um
 holds the receive and transmit pin registers, ``rx_parse``, ``cfg_parse``, ``rx_hash`` and the transmit
 output stage. East of it, three columns of slices sit on each side of a 40.5 um spine. On the grids of the
-sites and the M5 tracks that gives 93.312 + 2 x 222.480 + 210.708 = 748.98 um by 2 x 142.56 + 40.50 =
-325.62 um, about 2.30:1, with 11.772 um channels. The plan's 3:1 held only for four columns.
+sites and the M5 tracks that gives 93.312 + 2 x 226.800 + 215.082 = 761.994 um by 2 x 144.72 + 40.50 =
+329.94 um, about 2.31:1, with 11.718 um channels. The plan's 3:1 held only for four columns.
 The south row is placed R0 and the north row MX, so that both face the spine with one pin order.
 The channels between columns are at most 12 um, and the slices are flush with the die's north and south
 edges.
@@ -466,14 +466,14 @@ release 1.0 signed off, with its GDS, abstract, Liberty views and constraint set
      - 42
      - 56
    * - Outline (um)
-     - 748.98 x 325.62, three columns a side (2.30:1); 765.72 x 334.26 up to release 1.2
-     - 971.46 x 329.67, four columns a side (2.95:1); 993.816 x 338.31 up to release 1.2
+     - 761.994 x 329.94, three columns a side (2.31:1); 765.72 x 334.26 up to release 1.2
+     - 988.794 x 333.99, four columns a side (2.96:1); 993.816 x 338.31 up to release 1.2
    * - Spine
      - 40.50 um (150 rows)
      - 44.55 um (165 rows, see `Spine height for four columns`_)
    * - Die area and goal
-     - 243,883 um2 (255,950 up to release 1.2), at most 259,500 um2
-     - 320,261 um2 (336,218 up to release 1.2), at most 337,000 um2
+     - 251,412 um2 (255,950 up to release 1.2), at most 259,500 um2
+     - 330,247 um2 (336,218 up to release 1.2), at most 337,000 um2
    * - Scan width
      - 6 x 19 + 14 = 128
      - 8 x 19 + 15 = 167
@@ -491,12 +491,12 @@ event order between slices follow the rules of the interface specification for a
 Transmit merge and Event path).
 
 The outline follows from the slice and the channel limit as it does at six slices. Slice origins sit on
-the 0.432 um grid of the sites and the M5 tracks. A column pitch of at most 210.708 + 12 = 222.708 um is
-515.5 steps of that grid, so the widest pitch on it is 515 x 0.432 = 222.480 um, and the channels are
-11.772 um. With the west region of 93.312 um and four columns the die is 93.312 + 3 x 222.480 + 210.708
-= 971.46 um wide. Its height is 2 x 142.56 um plus the spine, 329.67 um with the 44.55 um spine. Slice
-2c is placed R0 at (93.312 + 222.480 c, 0) and slice 2c + 1 MX at the same x, flush with the north edge
-(y = 187.11 um). The die is then 320,261 um2 at 2.95:1, within its goal and near the requirements' 3:1,
+the 0.432 um grid of the sites and the M5 tracks. A column pitch of at most 215.082 + 12 = 227.082 um is
+525.7 steps of that grid, so the widest pitch on it is 525 x 0.432 = 226.800 um, and the channels are
+11.718 um. With the west region of 93.312 um and four columns the die is 93.312 + 3 x 226.800 + 215.082
+= 988.794 um wide. Its height is 2 x 144.72 um plus the spine, 333.99 um with the 44.55 um spine. Slice
+2c is placed R0 at (93.312 + 226.800 c, 0) and slice 2c + 1 MX at the same x, flush with the north edge
+(y = 189.27 um). The die is then 330,247 um2 at 2.96:1, within its goal and near the requirements' 3:1,
 which the six-slice top missed. The spine heights do not depend on the slice's size, because they follow
 from the spine's wire count.
 
