@@ -7,8 +7,7 @@ dispatch spine, and serves 1,536 sessions. The kit is ASAP7 and the core clock r
 at the ports is specified in the *Syros-BFD interface specification*, and the floorplan, clocking and budgets
 are derived in the *Syros-BFD implementation plan*.
 
-The slice and the eight-slice engine of this release are built from commit ``2d126d3``, and the six-slice
-engine from commit ``5cc5bac``, which gives its slices more via columns from M9. Their timing, clock, scan,
+The slice and both engines of this release are built from commit ``c02a983``. Their timing, clock, scan,
 cell and hand-off view figures in these notes come from flat timing run F16 and from the make targets that
 read the routed layouts: ``make clock-report``, ``make scan-slice``, ``make scan-top``, ``make area`` and
 ``make handoff``. The power and drop figures come from the older runs named beside them, on the layouts of
@@ -87,15 +86,15 @@ slice's own Liberty view of the same corner. The constraints are those of functi
 path reaches a slice pin, because the spine's register bank stands between the ports and the slices. Every
 arc of the Liberty cell ``bfd_top`` therefore starts or ends at a register of the engine's own logic.
 
-.. list-table:: Engine views (``make handoff`` on the layouts of ``5cc5bac`` and ``2d126d3``)
+.. list-table:: Engine views (``make handoff`` on the layouts of ``c02a983``)
    :header-rows: 1
 
    * - View
      - Holds
    * - ``bfd_top.lef``
      - outline 761.994 x 329.94 um (988.794 x 333.99 um at eight slices), 860 signal pins (938 at eight
-       slices), M4 on the west and east edges and M5 on the north edge, ``VDD`` and ``VSS`` on the 124
-       and 125 M9 straps (161 and 162 at eight slices), obstructions on M1 to M9 over the whole outline
+       slices), M4 on the west and east edges and M5 on the north edge, ``VDD`` and ``VSS`` on the 126
+       and 127 M9 straps (164 and 165 at eight slices), obstructions on M1 to M9 over the whole outline
    * - ``bfd_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - setup and hold against ``clk`` on the 294 functional inputs, clock-to-output arcs with early and
        late delays on the 308 functional outputs, the clock tree path of ``clk``, its minimum period and
@@ -104,7 +103,7 @@ arc of the Liberty cell ``bfd_top`` therefore starts or ends at a register of th
 The clock tree path of each view is a table over the input slew at ``clk``. The table below reads it at
 20 ps, taking the earlier of the rise and fall edges for the minimum and the later for the maximum.
 
-.. list-table:: Clock figures of the engine's timing views (``make handoff`` on the layouts of ``5cc5bac`` and ``2d126d3``)
+.. list-table:: Clock figures of the engine's timing views (``make handoff`` on the layouts of ``c02a983``)
    :header-rows: 1
 
    * - Corner
@@ -113,20 +112,20 @@ The clock tree path of each view is a table over the input slew at ``clk``. The 
      - Eight slices, clock tree path min / max (ps)
      - Eight slices, minimum period (ps)
    * - SS, 0.63 V, 100 C
-     - 572.8 / 769.5
-     - 985.4
-     - 692.9 / 920.5
-     - 961.3
+     - 480.1 / 685.4
+     - 971.7
+     - 680.8 / 918.0
+     - 978.7
    * - TT, 0.70 V, 25 C
-     - 423.7 / 551.5
-     - 684.7
-     - 508.8 / 678.0
-     - 671.6
+     - 357.1 / 511.1
+     - 670.7
+     - 506.8 / 679.8
+     - 682.4
    * - FF, 0.77 V, 0 C
-     - 335.9 / 441.8
-     - 528.2
-     - 400.9 / 542.7
-     - 527.9
+     - 285.0 / 411.8
+     - 506.4
+     - 404.2 / 543.2
+     - 520.0
 
 You place the engine by its abstract and time it with the Liberty view of each corner. Treat ``clk`` as a
 sink whose insertion delay is the clock tree path of the view, as the engine does with each slice. The
@@ -147,7 +146,7 @@ The views leave out the following:
 * power, leakage and noise views
 * corner parasitics, because the kit's extraction rules hold a single model, so the three views see the
   same wires and differ only in their cells
-* the outline's area. The cell's ``area`` of 100,896 um2 (133,603 um2 at eight slices) is the area of the
+* the outline's area. The cell's ``area`` of 100,671 um2 (133,240 um2 at eight slices) is the area of the
   engine's cells, not of its outline.
 
 The eight-slice engine's views are named after its configuration (``bfd_top8/bfd_top8.lef``,
@@ -236,7 +235,7 @@ Every slice pin lies on the slice's north edge on M5, in this order from west to
    * - Transmit stream
      - ``txs_data``, ``txs_keep``, ``txs_last``, ``txs_user``, ``txs_valid``, ``txs_ready``
      - 292
-     - 0.270
+     - 0.278
    * - Record bus, centred on the edge
      - ``rec_valid``, ``rec_op``, ``rec_bucket0``, ``rec_bucket1``, ``rec_data``, ``rec_meta``
      - 239
@@ -245,7 +244,7 @@ Every slice pin lies on the slice's north edge on M5, in this order from west to
      - ``crd_return``, ``clk``, ``rst_n``, ``tick``, ``evs_data``, ``evs_valid``, ``evs_ready``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - 58
-     - 1.380
+     - 1.418
 
 Buses run by index within each group. The engine's own pins are on three edges. The receive and transmit
 streams, ``clk`` and ``rst_n`` lie on the west edge on M4. The events and ``tick`` lie on the north edge on
@@ -258,8 +257,8 @@ a slice, and the engine routes over the slices only on M7 and above.
 Powering it
 -----------
 
-The supplies are ``VDD`` and ``VSS``. The slice's supply pins are its M6 straps, 27 for each net, 0.288 um
-wide and 5.4 um apart, running east to west across the core (x = 1.08 to 209.628 um). Below them the slice
+The supplies are ``VDD`` and ``VSS``. The slice's supply pins are its M6 straps, 26 for each net, 0.288 um
+wide and 5.4 um apart, running east to west across the core (x = 1.08 to 214.002 um). Below them the slice
 has M5 straps every 2.7 um and M1 rails, and M5 straps over its SRAMs that reach the SRAMs' M4 supply bars.
 
 The engine carries the supply on M8 and M9. Its M9 straps run north to south over the whole die, 2.0 um
@@ -355,30 +354,30 @@ early and late, so the on-chip variation is not counted as skew.
      - Port registers, mean / spread (ps)
      - SRAM clock lead (ps)
    * - SS
-     - 313.8 / 327.2 / 353.8
-     - 40.0
-     - 321.4 / 38.6
-     - 71.0 to 88.2 *(estimate)*
+     - 297.6 / 312.2 / 340.2
+     - 42.6
+     - 307.9 / 26.5
+     - 73.9 to 108.3 *(estimate)*
    * - TT
-     - 217.5 / 228.8 / 249.7
-     - 32.2
-     - 225.5 / 29.5
-     - 49.0 to 62.3 *(estimate)*
+     - 206.3 / 217.7 / 238.8
+     - 32.5
+     - 215.3 / 17.7
+     - 53.2 to 73.5 *(estimate)*
    * - FF
-     - 163.3 / 173.9 / 194.9
-     - 31.7
-     - 171.9 / 24.3
-     - 36.6 to 48.2 *(estimate)*
+     - 155.5 / 165.1 / 182.2
+     - 26.7
+     - 163.6 / 16.8
+     - 41.8 to 54.4 *(estimate)*
 
-The mean is over the 10,179 register clock pins, without clock gates and SRAMs, and the port registers are
-the 677 registers that the ports reach. They lie within 31.0 ps of their mean at SS. The SRAM lead is the
+The mean is over the 10,180 register clock pins, without clock gates and SRAMs, and the port registers are
+the 679 registers that the ports reach. They lie within 18.4 ps of their mean at SS. The SRAM lead is the
 mean register arrival less the arrival at each SRAM clock pin. It rests on the SRAMs' clock pin load from
 their typical view. The report in ``build/handoff/clock_report.txt`` lists each SRAM.
 
 The engine's own tree reaches its registers at the means below, from its ``clk`` pin, in the flat
 sessions of F16. The engine's hand-off constraints count every port budget from the clock pin of one
 register (``-reference_pin``), the one nearest the mean in the engine's own session on its extracted
-wires, and it lies within 0.1 ps of the flat mean. The clock tree path of the engine's timing views,
+wires, and it lies within 0.6 ps of the flat mean. The clock tree path of the engine's timing views,
 which is the insertion delay that you give the engine's ``clk`` pin (see The engine and its hand-off views),
 spans these means at both corners. F16 times SS and FF only.
 
@@ -392,14 +391,14 @@ spans these means at both corners. F16 times SS and FF only.
      - Reference at SS / FF (ps)
    * - Six slices
      - 8,038
-     - 690.9 / 398.8
-     - ``u_tx_merge.g_column[0].u_node.main_beat[255]``
-     - 690.9 / 398.8
+     - 614.0 / 351.1
+     - ``u_tx_merge.g_column[0].u_node.main_beat[7]``
+     - 613.4 / 351.7
    * - Eight slices
      - 9,273
-     - 728.0 / 418.8
-     - ``u_rx_parse.queue[185]``
-     - 727.9 / 418.8
+     - 757.3 / 444.1
+     - ``u_tx_merge.g_column[0].u_node.main_beat[113]``
+     - 757.3 / 444.1
 
 Bringing up sessions
 --------------------
@@ -534,15 +533,15 @@ Scan uses muxed-D flops stitched by clock-gate group in chains of at most 600 fl
      - Lengths
    * - ``bfd_slice``
      - 19
-     - 10,179
-     - 18 of 536, one of 531
+     - 10,180
+     - 18 of 536, one of 532
    * - ``bfd_top``, own logic
      - 14
      - 8,038
      - 13 of 575, one of 563
    * - ``bfd_top``, whole engine
      - 128
-     - 69,112
+     - 69,118
      - 575 at most
    * - ``bfd_top8``, own logic
      - 15
@@ -550,19 +549,19 @@ Scan uses muxed-D flops stitched by clock-gate group in chains of at most 600 fl
      - 14 of 598, one of 597
    * - ``bfd_top8``, whole engine
      - 167
-     - 90,705
+     - 90,713
      - 598 at most
 
 The lengths are those that the stitch stage writes in its log. The slice's total is that of
 ``make scan-slice``, which shifts a pattern through every chain of the released slice, and the engines'
 totals are those of ``make scan-top``, which does the same through every chain of the whole engine. It
-finds 128 chains and 69,112 flops, the longest 575, at six slices, and 167 chains and 90,705 flops, the
+finds 128 chains and 69,118 flops, the longest 575, at six slices, and 167 chains and 90,713 flops, the
 longest 598, at eight. Both runs end in SCAN PASS.
 At eight slices, column 0 lies about 710 um from the engine's east-edge scan ports, so the engine puts a
 plain top register at each end of every slice chain, placed under its column's ``scan_`` pins. The long
 wire then runs between an engine scan port and a top register at the 10 ns shift period, and the slice's
-scan pins see only the short wire from those registers. Its 152 slice chains therefore hold 538 or 533
-flops, and its total counts 304 top registers beside the slices' 81,432 and the 8,969 of its own chains.
+scan pins see only the short wire from those registers. Its 152 slice chains therefore hold 538 or 534
+flops, and its total counts 304 top registers beside the slices' 81,440 and the 8,969 of its own chains.
 The six-slice engine has no such registers.
 
 Hold ``scan_en`` at 0 in functional mode. Clock gates pass the clock while ``scan_en`` is 1. Every
@@ -679,15 +678,14 @@ least margin of flat slack over the slice's own slack.
 
 The flat session times the engine's own ports with the engine's hand-off constraints of each mode
 (``bfd_top_func.sdc`` and ``bfd_top_shift.sdc``, written by ``make handoff``), whose budgets count from one
-named register of the engine (``-reference_pin``). These are the budgets that you receive and time the
-engine against, so the flat check holds the engine to the same contract. The project's own constraints
-instead pick the register nearest the mean clock arrival of every register in the session. Timed flat, that
-mean takes in the slices' registers, and at SS it lies 5.1 ps earlier (six slices) and 104.4 ps later
-(eight) than the mean of the engine's own registers in F16. The engine's ports would then be timed against a
-reference that the engine you place does not have, and at eight slices its inputs would read short of setup
-and its outputs short of hold. The flat check also searches every path of the
-design in four classes (the engine's ports, the slice ports, paths inside each slice and paths between the
-engine's own registers) and fails on negative slack in any of them.
+named register of the engine (``-reference_pin``). These are the budgets that you receive and time the engine
+against, so the flat check holds the engine to the same contract. The project's own constraints instead pick
+the register nearest the mean clock arrival of every register in the session. Timed flat, that mean takes in
+the slices' registers, and at SS it lies 2.6 ps (six slices) and 60.6 ps (eight) later than the mean of the
+engine's own registers in F16. The engine's ports would then be timed against a reference that the engine you
+place does not have, and at eight slices its inputs would read short of setup. The flat check also searches
+every path of the design in four classes (the engine's ports, the slice ports, paths inside each slice and
+paths between the engine's own registers) and fails on negative slack in any of them.
 
 .. list-table:: Worst instance per port group, mode and corner (F16), slack in ps
    :header-rows: 1
@@ -700,72 +698,72 @@ engine's own registers) and fails on negative slack in any of them.
      - Hold: flat / alone
    * - record
      - func, SS
-     - ``g_slice[1]``
-     - 182.4 / 160.1
-     - ``g_slice[2]``
-     - 126.8 / 14.5
+     - ``g_slice[4]``
+     - 161.8 / 145.3
+     - ``g_slice[3]``
+     - 129.2 / 22.0
    * - record
      - func, FF
      - ``g_slice[1]``
-     - 564.9 / 305.2
+     - 547.3 / 291.2
      - ``g_slice[2]``
-     - 63.8 / 7.8
+     - 51.7 / 11.4
    * - credit
      - func, SS
      - ``g_slice[4]``
-     - 432.9 / 315.8
+     - 347.9 / 285.0
      - ``g_slice[3]``
-     - 110.1 / 101.5
+     - 154.8 / 127.8
    * - credit
      - func, FF
      - ``g_slice[4]``
-     - 709.7 / 438.8
+     - 657.8 / 420.0
      - ``g_slice[3]``
-     - 41.3 / 40.2
+     - 69.1 / 57.2
    * - transmit
      - func, SS
-     - ``g_slice[2]``
-     - 99.9 / 46.5
-     - ``g_slice[2]``
-     - 83.0 / 31.8
+     - ``g_slice[3]``
+     - 113.7 / 27.8
+     - ``g_slice[1]``
+     - 86.7 / 38.1
    * - transmit
      - func, FF
-     - ``g_slice[2]``
-     - 516.3 / 251.0
-     - ``g_slice[2]``
-     - 27.7 / 9.9
+     - ``g_slice[3]``
+     - 528.0 / 241.7
+     - ``g_slice[1]``
+     - 28.2 / 12.9
    * - event
      - func, SS
      - ``g_slice[2]``
-     - 218.7 / 55.6
+     - 189.3 / 30.8
      - ``g_slice[1]``
-     - 85.6 / 39.8
+     - 106.6 / 63.2
    * - event
      - func, FF
      - ``g_slice[2]``
-     - 590.5 / 235.0
+     - 568.8 / 234.6
      - ``g_slice[1]``
-     - 32.7 / 25.6
+     - 43.9 / 27.1
    * - scan
      - shift, SS
      - ``g_slice[0]``
-     - 5,890.5 / 5,803.6
-     - ``g_slice[4]``
-     - 57.3 / 14.2
+     - 5,878.4 / 5,865.1
+     - ``g_slice[5]``
+     - 111.5 / 49.1
    * - scan
      - shift, FF
      - ``g_slice[0]``
-     - 6,429.3 / 6,038.1
-     - ``g_slice[4]``
-     - 26.4 / 8.6
+     - 6,403.3 / 6,077.5
+     - ``g_slice[5]``
+     - 37.6 / 29.2
 
 In shift mode the other port groups have the same hold slack as in functional mode and more than 9.0 ns of
 setup slack. The scan group has no figure in functional mode, because the engine's gates hold those paths
-constant. The least margin at six slices is +1.1 ps, the credit hold of ``g_slice[3]`` at FF, and the clock
-arrivals at the two ends of the worst port paths differ by -26.2 to +39.6 ps. The engine's own ports keep
-+11.16 ps of setup at SS (into ``u_tx_merge.u_out.main_beat[214]``) and +25.16 ps of hold at FF in both
-modes. The worst hold of any path is +5.23 ps at FF, on the scan input of an engine register
-(``u_tx_merge.u_out.chain_head[178]``).
+constant. The least margin at six slices is +8.4 ps, the scan hold of ``g_slice[5]`` at FF in shift mode, and
+the clock arrivals at the two ends of the worst port paths differ by -38.6 to +34.9 ps. The engine's own ports
+keep +48.12 ps of setup at SS (into ``u_tx_merge.u_out.main_beat[228]``) and +16.45 ps of hold at FF in both
+modes. The worst hold of any path is +5.31 ps at FF, on the scan input of an engine register
+(``u_cfg_parse.cp_mac[46]``).
 
 The least margin of each instance and port group of the eight-slice engine, over setup, hold, modes and
 corners (ps):
@@ -780,63 +778,64 @@ corners (ps):
      - event
      - scan
    * - ``g_slice[0]``
-     - +31.4
-     - +7.9
-     - +14.6
-     - +2.5
-     - +19.7
+     - +43.9
+     - -12.8
+     - +30.9
+     - +22.8
+     - +40.5
    * - ``g_slice[1]``
-     - +30.7
-     - +99.6
-     - +14.1
-     - +13.3
-     - +26.0
-   * - ``g_slice[2]``
-     - +16.9
-     - +49.2
-     - +27.0
-     - +5.0
-     - +24.2
-   * - ``g_slice[3]``
-     - +20.9
-     - +52.6
-     - +17.4
-     - +2.7
+     - +48.9
+     - +67.9
      - +24.1
+     - +10.3
+     - +21.6
+   * - ``g_slice[2]``
+     - +23.4
+     - +32.7
+     - +24.5
+     - +29.3
+     - +1.4
+   * - ``g_slice[3]``
+     - +20.4
+     - +38.8
+     - +25.0
+     - +14.6
+     - +1.2
    * - ``g_slice[4]``
-     - +16.3
-     - +71.4
-     - +20.9
-     - +0.6
-     - +23.2
+     - +25.1
+     - +46.5
+     - +29.6
+     - +15.3
+     - +19.2
    * - ``g_slice[5]``
-     - +16.7
-     - +68.9
-     - +17.9
-     - +0.6
-     - +17.8
+     - +39.5
+     - +50.3
+     - +19.0
+     - +22.0
+     - +36.8
    * - ``g_slice[6]``
-     - +101.6
-     - +18.4
-     - +18.6
-     - +6.4
-     - +16.0
+     - +89.6
+     - +28.0
+     - +29.5
+     - +10.0
+     - +18.7
    * - ``g_slice[7]``
-     - +86.5
-     - +41.0
-     - +18.9
-     - +6.1
-     - +15.2
+     - +87.5
+     - +83.7
+     - +31.0
+     - +11.1
+     - +18.0
 
-The least margin is +0.6 ps, the event hold of ``g_slice[4]`` and ``g_slice[5]`` at FF. No figure of the
-table falls below zero, so every slice port path is at least as good flat as the slice alone. The clock
-arrivals at the two ends of the worst port paths differ by -153.6 to +150.8 ps. Unlike the six-slice
-engine, the scan group has figures in functional mode too, because its paths start and end at the
-chain-end registers beside each column. Timed flat against the reference of its hand-off constraints, the
-engine's own ports keep +9.94 ps of setup at SS and +26.83 ps of hold at FF in both modes, both into
-``u_rx_parse.ready_q``. The worst hold of any path is +5.72 ps at FF, on the scan input of a slice
-register (``u_wheel.now[19]``, the same in every instance), and every class of path in the flat design has
-positive slack.
+The least margin is -12.8 ps, the credit setup of ``g_slice[0]`` at SS in functional mode (272.2 ps flat
+against 285.0 ps alone). It is the only figure of the table below zero, and it stays within the 20 ps by which
+the requirements let a slice port path fall short of the slice's own slack. The clock arrivals at the two ends
+of the worst port paths differ by -105.1 to +85.3 ps. Unlike the six-slice engine, the scan group has figures
+in functional mode too, because its paths start and end at the chain-end registers beside each column. Timed
+flat against the reference of its hand-off constraints, the engine's own ports keep +18.53 ps of setup at SS
+(into ``u_evt_queue.queue_ready``) and +24.96 ps of hold at FF in both modes (into
+``u_rx_parse.beat_keep[25]``). The worst hold of any path is +5.44 ps at FF, on the scan input of a slice
+register (``u_cfg.response_data[88]``, the same in every instance), and every class of path in the flat design
+has positive slack.
 
 The eight-slice engine
 ----------------------
@@ -862,8 +861,8 @@ check, on the routed engine with each slice's current at its pins, reads a top s
 1.230% (VSS), and totals of 1.079% and 1.711% against 3.0%. The feed points are the chip's 50 um pads from
 the south-west corner, as at six slices, written from the routed grid into ``signoff/bfd_top8_power.toml``.
 
-Known limits. The eight-slice engine has 8 x 37,875 + 33,486 = 336,486 cells at synthesis and
-8 x 42,783 + 46,291 = 388,555 placed, of which 8 x 476 + 415 are spare cells (``make area``), against the
+Known limits. The eight-slice engine has 8 x 37,875 + 32,823 = 335,823 cells at synthesis and
+8 x 42,388 + 45,718 = 384,822 placed, of which 8 x 491 + 415 are spare cells (``make area``), against the
 requirement's estimate of about 206,000. The slice's receive figure for MPLS frames completing in beat 3
 (200 per 1,000 cycles under a flood of one slice) holds at eight slices too, since the admission rule does
 not depend on the slice count.
@@ -882,8 +881,8 @@ The items below are known and stay open in this hand-off.
   (``M4.S.2``). The slice's strips keep 40 nm from them, but a slice run whose DRC windows fall on the
   views' own bars there would flag them.
 * The engine has more cells than the requirement's estimate, and a flatter outline. ``make area`` counts
-  6 x 37,875 + 29,736 = 256,986 cells at synthesis and 6 x 42,783 + 39,504 = 296,202 placed, of which
-  6 x 476 + 380 are spare cells, against about 206,000. Six slices come nearest that total, and they give three columns with the spine between two rows,
+  6 x 37,875 + 29,711 = 256,961 cells at synthesis and 6 x 42,388 + 39,531 = 293,859 placed, of which
+  6 x 491 + 380 are spare cells, against about 206,000. Six slices come nearest that total, and they give three columns with the spine between two rows,
   so the outline is 761.994 x 329.94 um (2.31:1) against about 3:1. Both stand in ``signoff/pending`` as the
   rows ``total_cells`` and ``top_outline``.
 * The kit's SRAMs have typical timing views only, which serve the slow and fast corners with a 10% derate
