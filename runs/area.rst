@@ -840,14 +840,14 @@ period across the die.
 Release 1.6
 -----------
 
-``make area`` on the released layouts of release 1.6 (the slice and the eight-slice engine of commit
-``2d126d3``, the six-slice engine of ``5cc5bac``) counts 37,875 cells in the slice at synthesis (release
-1.5: 33,220) and 42,783 placed, of which 476 are spare; 33,486 in the eight-slice top (29,334) and 46,291
-placed; 29,736 in the six-slice top (25,728) and 39,504 placed. The engines total 336,486 and 256,986 at
+``make area`` on the released layouts of release 1.6 (every level from commit ``c02a983``, the slice on
+its outline of 215.082 x 144.72 um) counts 37,875 cells in the slice at synthesis (release 1.5: 33,220)
+and 42,388 placed, of which 491 are spare; 32,823 in the eight-slice top (29,334) and 45,718 placed;
+29,711 in the six-slice top (25,728) and 39,531 placed. The engines total 335,823 and 256,961 at
 synthesis. Two units account for most of the growth. ``u_rx_update`` holds the remote notes, 256 x 2
 flops with two write and two read ports (6,694 cells against 3,295), and ``u_cfg_parse`` the 4-entry
-command queue, 896 flops (7,400 against 3,589 at eight slices). At the eight-slice top the layout adds
-8,698 repair buffers and 1,709 hold cells (the README gives the units beside release 1.5's).
+command queue, 896 flops (6,853 against 3,589 at eight slices). At the eight-slice top the layout adds
+9,021 repair buffers and 1,718 hold cells (the README gives the units beside release 1.5's).
 
 What the breakdown leaves out
 -----------------------------

@@ -931,38 +931,39 @@ F16: the released layouts of release 1.6
 ----------------------------------------
 
 F16 ran F11's method, ``make flat-timing`` with ``TOP_CONFIG=bfd_top`` and ``bfd_top8``, on the released
-layouts of release 1.6: the slice and the eight-slice engine of commit ``2d126d3``, and the six-slice
-engine of commit ``5cc5bac``, whose grid takes 16 via columns into each slice's supply pins. Every level
-was laid out again from the RTL of the command queue and the remote notes, and the top's ECO stage now
-ends with the router's repair on extracted wires. The hand-off sessions read the same worst setup as the
-flat sessions:
+layouts of release 1.6, every level from commit ``c02a983``. The slice stands on its new outline of
+215.082 x 144.72 um, every level was laid out again from the RTL of the command queue and the remote
+notes, the six-slice grid takes 16 via columns into each slice's supply pins, and the top's ECO stage ends
+with the router's repair on extracted wires. The hand-off sessions read the same worst setup as the flat
+sessions:
 
 .. code-block:: text
 
-   handoff: bfd_top_func.sdc ss setup 11.16 ps, hold 25.39 ps
-   flat: reference u_tx_merge.g_column[0].u_node.main_beat[255]$_DFFE_PP_/CLK at 690.9 ps, mean of the engine's own 8038 registers 690.9 ps, of all 69112 registers 685.8 ps
+   handoff: bfd_top_func.sdc ss setup 28.31 ps, hold 23.70 ps
+   flat: reference u_tx_merge.g_column[0].u_node.main_beat[7]$_DFFE_PP_/CLK at 613.4 ps, mean of the engine's own 8038 registers 614.0 ps, of all 69118 registers 616.6 ps
    flat: every slice port path within 20 ps of the slice's own slack
    flat: no negative slack in any class of 6 instances, in 4 cases of mode and corner
-   handoff: bfd_top8_func.sdc ss setup 9.94 ps, hold 32.09 ps
-   flat: reference u_rx_parse.queue[185]$_DFFE_PP_/CLK at 727.9 ps, mean of the engine's own 9273 registers 728.0 ps, of all 90705 registers 832.4 ps
+   handoff: bfd_top8_func.sdc ss setup 18.53 ps, hold 41.85 ps
+   flat: reference u_tx_merge.g_column[0].u_node.main_beat[113]$_DFFE_PP_/CLK at 757.3 ps, mean of the engine's own 9273 registers 757.3 ps, of all 90713 registers 817.9 ps
    flat: every slice port path within 20 ps of the slice's own slack
    flat: no negative slack in any class of 8 instances, in 4 cases of mode and corner
 
-Both tables pass at both engines, and no slice port path of either engine is worse flat than the slice
-alone. The least margin is +1.1 ps at six slices, the credit hold of ``g_slice[3]`` at FF, and +0.6 ps at
-eight, the event hold of ``g_slice[5]`` at FF (F15: +7.1 and -13.4 ps). Every level was laid out again, so
-the change against F15 has no single cause, and none was traced.
+Both tables pass at both engines. At six slices every slice port path is at least as good flat as alone,
+with a least margin of +8.4 ps, the scan hold of ``g_slice[5]`` at FF (F15: +7.1 ps). At eight slices one
+figure falls below zero, the credit setup of ``g_slice[0]`` at SS, -12.8 ps, within the 20 ps rule (F15:
+-13.4 ps at the event hold of ``g_slice[6]``). Every level was laid out again, so the change against F15
+has no single cause, and none was traced.
 
 .. code-block:: text
 
    bfd_top8, version 2
    instance | record margin | credit margin | transmit margin | event margin | scan margin
-   g_slice[0].u_slice | +31.4 | +7.9 | +14.6 | +2.5 | +19.7
-   g_slice[4].u_slice | +16.3 | +71.4 | +20.9 | +0.7 | +23.2
-   g_slice[5].u_slice | +16.7 | +68.9 | +17.9 | +0.6 | +17.9
+   g_slice[0].u_slice | +44.0 | -12.8 | +30.8 | +22.8 | +40.5
+   g_slice[2].u_slice | +23.4 | +32.6 | +24.5 | +29.3 | +1.4
+   g_slice[3].u_slice | +20.5 | +38.8 | +24.9 | +14.6 | +1.2
    bfd_top, version 2
-   g_slice[2].u_slice | +56.0 | +4.1 | +17.8 | +26.4 | +104.4
-   g_slice[3].u_slice | +58.4 | +1.1 | +28.4 | +11.2 | +125.0
+   g_slice[4].u_slice | +16.5 | +62.9 | +50.0 | +43.1 | +8.5
+   g_slice[5].u_slice | +20.8 | +100.6 | +46.4 | +40.3 | +8.4
 
 .. list-table:: Worst slack by class over both modes and corners, ps
    :header-rows: 1
@@ -972,18 +973,20 @@ the change against F15 has no single cause, and none was traced.
      - F16, eight / six slices, setup and hold
    * - Engine ports
      - +9.08 and +13.52 / +14.69 and +26.21
-     - +9.94 and +26.83 / +11.16 and +25.16
+     - +18.53 and +24.96 / +48.12 and +16.45
    * - Engine registers
      - +33.73 and +5.09 / +29.88 and +5.21
-     - +38.69 and +12.44 / +14.56 and +5.23
+     - +21.29 and +13.08 / +28.31 and +5.31
    * - Every path
      - +9.08 and +5.09 / +14.69 and +5.21
-     - +9.94 and +5.72 / +11.16 and +5.23
+     - +18.53 and +5.44 / +28.31 and +5.31
    * - Least slice port margin over the slice alone
      - -13.4 / +7.1
-     - +0.6 / +1.1
+     - -12.8 / +8.4
 
-The worst setup at both engines is on the engine's ports at SS, +9.94 ps into ``u_rx_parse.ready_q`` at
-eight slices and +11.16 ps into ``u_tx_merge.u_out.main_beat[214]`` at six. The worst hold at FF is +5.72
-ps on the scan input of a slice register (``u_wheel.now[19]``, the same in every instance) at eight slices
-and +5.23 ps on the scan input of a spine register (``u_tx_merge.u_out.chain_head[178]``) at six.
+The worst setup is +18.53 ps at eight slices, on the engine's ports at SS into
+``u_evt_queue.queue_ready``, and +28.31 ps at six, between the engine's own registers into
+``u_rx_parse.queue[51]``. The worst hold at FF is +5.44 ps on the scan input of a slice register
+(``g_slice[1]``, ``u_cfg.response_data[88]``) at eight slices and +5.31 ps on the scan input of a spine
+register (``u_cfg_parse.cp_mac[46]``) at six. Earlier layouts of this release, superseded before it (the
+slice on release 1.5's outline), had passed the same tables.
