@@ -41,11 +41,12 @@ set slice_m8_width 2.0
 set slice_m8_space 1.0
 set slice_m8_via via8_9_2000_1600_14_18_114_114
 
-# Via stacks from M9 to each slice's supply pins. Six slices take 16
-# columns (grid B of runs/top_grid.rst), because with the command queue and
-# the remote notes their drop read 2.0011% on VDD with four. Eight slices
-# keep four, since 16 there moved the tree and cost 45.7 ps of setup.
-set slice_stack_columns [dict get {6 16 8 4} $::env(FLOW_SLICES)]
+# Via stacks from M9 to each slice's supply pins. Six slices take 6
+# columns, because with the command queue and the remote notes their drop
+# read 2.0011% on VDD with four, and the M7 pad of a wider stack breaks the
+# deck's 640 nm width limit (M7.W.2; 16 columns gave 1,742 nm). Eight
+# slices keep four, since 16 there moved the tree and cost 45.7 ps of setup.
+set slice_stack_columns [dict get {6 6 8 4} $::env(FLOW_SLICES)]
 
 # Clock. With four columns each slice clock pin waits behind two buffers
 # (runs/top8_outline.rst).
