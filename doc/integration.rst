@@ -265,7 +265,7 @@ The engine carries the supply on M8 and M9. Its M9 straps run north to south ove
 wide, every 6.0 um for each net. Its M8 straps run east to west, 1.6 um wide every 10 um over the west
 region and the spine, and 2.0 um wide over the slices, one in each free band between two pairs of slice
 pins, of alternate nets, with a via array at every M9 strap of the same net. Where an M9 strap crosses a
-slice pin of the same net, a via stack of up to 16 cut columns (four at eight slices) reaches down through
+slice pin of the same net, a via stack of up to 6 cut columns (four at eight slices) reaches down through
 M7 to M6. You must feed the engine where the chip's grid meets its M9 straps, under 16 um pads 50 um apart
 for each rail. The feed points of the sign-off run are generated from the routed engine (``make top-power``).
 

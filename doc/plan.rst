@@ -602,7 +602,9 @@ On the floorplan's grid, with the slices' current alone, the own check reads 0.6
 (VSS) to the slice pins at eight slices and 0.656% and 1.195% at six, and sign-off's ``ir``, with each
 slice on its centre line, reads 1.825% and 1.805% (run GA in ``runs/top_grid.rst``), against 2.36% and
 4.45% on the grids of release 1.1. A grid with 16 cut columns in each via stack read 1.50% in sign-off but
-moved the eight-slice layout's timing 86 ps, and was not taken (run GB). The own check refuses the grid
+moved the eight-slice layout's timing 86 ps, and was not taken (run GB), and its M7 pads, 1,742 nm wide,
+break the deck's 640 nm limit (M7.W.2). Release 1.6's six-slice engine, whose slices draw more, takes 6
+columns (602 nm), and the eight-slice engine keeps four. The own check refuses the grid
 without the stacks over one slice. Pads that straddle the die's east and north edges were tried as extra
 feed points at release 1.1 and moved the worst VSS pin only from ``g_slice[6]`` to ``g_slice[0]`` (run G8
 in ``runs/top8_grid.rst``), so the feed points stay on the chip's 50 um pad grid from the south-west
