@@ -7,7 +7,7 @@ dispatch spine, and serves 1,536 sessions. The kit is ASAP7 and the core clock r
 at the ports is specified in the *Syros-BFD interface specification*, and the floorplan, clocking and budgets
 are derived in the *Syros-BFD implementation plan*.
 
-The slice and both engines of this release are built from commit ``c02a983``. Their timing, clock, scan,
+The slice and both engines of this release are built from commit ``5c3a3e5``. Their timing, clock, scan,
 cell and hand-off view figures in these notes come from flat timing run F16 and from the make targets that
 read the routed layouts: ``make clock-report``, ``make scan-slice``, ``make scan-top``, ``make area`` and
 ``make handoff``. The power and drop figures come from the older runs named beside them, on the layouts of
@@ -86,7 +86,7 @@ slice's own Liberty view of the same corner. The constraints are those of functi
 path reaches a slice pin, because the spine's register bank stands between the ports and the slices. Every
 arc of the Liberty cell ``bfd_top`` therefore starts or ends at a register of the engine's own logic.
 
-.. list-table:: Engine views (``make handoff`` on the layouts of ``c02a983``)
+.. list-table:: Engine views (``make handoff`` on the layouts of ``5c3a3e5``)
    :header-rows: 1
 
    * - View
@@ -103,7 +103,7 @@ arc of the Liberty cell ``bfd_top`` therefore starts or ends at a register of th
 The clock tree path of each view is a table over the input slew at ``clk``. The table below reads it at
 20 ps, taking the earlier of the rise and fall edges for the minimum and the later for the maximum.
 
-.. list-table:: Clock figures of the engine's timing views (``make handoff`` on the layouts of ``c02a983``)
+.. list-table:: Clock figures of the engine's timing views (``make handoff`` on the layouts of ``5c3a3e5``)
    :header-rows: 1
 
    * - Corner

@@ -840,7 +840,7 @@ period across the die.
 Release 1.6
 -----------
 
-``make area`` on the released layouts of release 1.6 (every level from commit ``c02a983``, the slice on
+``make area`` on the released layouts of release 1.6 (every level from commit ``5c3a3e5``, the slice on
 its outline of 215.082 x 144.72 um) counts 37,875 cells in the slice at synthesis (release 1.5: 33,220)
 and 42,388 placed, of which 491 are spare; 32,823 in the eight-slice top (29,334) and 45,718 placed;
 29,711 in the six-slice top (25,728) and 39,531 placed. The engines total 335,823 and 256,961 at

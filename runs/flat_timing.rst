@@ -931,9 +931,9 @@ F16: the released layouts of release 1.6
 ----------------------------------------
 
 F16 ran F11's method, ``make flat-timing`` with ``TOP_CONFIG=bfd_top`` and ``bfd_top8``, on the released
-layouts of release 1.6, every level from commit ``c02a983``. The slice stands on its new outline of
+layouts of release 1.6, every level from commit ``5c3a3e5``. The slice stands on its new outline of
 215.082 x 144.72 um, every level was laid out again from the RTL of the command queue and the remote
-notes, the six-slice grid takes 16 via columns into each slice's supply pins, and the top's ECO stage ends
+notes, the six-slice grid takes 6 via columns into each slice's supply pins, and the top's ECO stage ends
 with the router's repair on extracted wires. The hand-off sessions read the same worst setup as the flat
 sessions:
 
