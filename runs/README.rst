@@ -767,6 +767,160 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - least slice port margin +7.1 / -13.4
      - ``flat_timing.rst``
+   * - Q4
+     - top, 6 and 8 slices (``7c374b2``, ``f42dee1``)
+     - first layouts of the command queue and remote notes, to the final views (own extraction)
+     - +22.3 / -10.4 (``rx_tlast`` into ``ready_q``)
+     - 0 / -10.4
+     - +5.1 / +5.1
+     - \-
+     - \-
+     - 29,352 / 33,693
+     - ``release.rst``
+   * - Q5
+     - top, 6 and 8 slices (``d93d42b``)
+     - ``rx_parse``'s ready formed ahead of the pins, to the final views (own extraction)
+     - +7.9 / -17.3 (``rx_tlast`` into ``next_index``)
+     - 0 / -37.1
+     - +2.0 / +5.1
+     - \-
+     - \-
+     - 29,742 / 33,494
+     - ``release.rst``
+   * - Q6
+     - top, 6 and 8 slices (``c6a3eb7``)
+     - the ECO stage ends with the repair on extracted wires (own extraction); at eight slices sign-off's
+       layout checks without ``drc`` pass
+     - +7.9 / +6.0
+     - 0
+     - +2.0 / +10.5
+     - \-
+     - \-
+     - 29,742 / 33,494
+     - ``release.rst``
+   * - R32
+     - slice, outline of release 1.5
+     - whole sign-off with ``--record``: SIGNOFF PASS, 28 passed; superseded by R35 (CI's ``slice-outline``
+       refused the outline)
+     - +39.6
+     - 0
+     - +5.1
+     - none
+     - none judged
+     - 37,875
+     - ``release.rst``
+   * - R33a
+     - top, 6 slices, outline of release 1.5
+     - whole sign-off with ``--record``, stopped after ``ir`` failed (VDD 2.0011% against 2%)
+     - pass
+     - 0
+     - pass
+     - none
+     - not run
+     - 29,736
+     - ``release.rst``
+   * - Q7
+     - top, 6 slices (``5cc5bac``)
+     - grid B, 16 via columns into the slices' supply pins; ``--only power,ir,slack``: pass, drop 1.61% (VDD)
+     - +10.5
+     - 0
+     - +5.1
+     - \-
+     - \-
+     - 29,736
+     - ``release.rst``
+   * - R34a
+     - top, 8 slices, outline of release 1.5
+     - whole sign-off with ``--record``, stopped after ``equiv`` when the outline changed
+     - pass
+     - 0
+     - pass
+     - none
+     - not run
+     - 33,486
+     - ``release.rst``
+   * - Q8
+     - top, 6 and 8 slices, wider slice (``5c1c137``)
+     - the slice on 215.082 x 144.72 um, to the final views (own extraction); 20 ps hold guard on the
+       top's inputs
+     - +30.3 / -6.0 (``rx_tdata`` into ``beat_data``)
+     - 0 / -57.7
+     - +12.1 / +10.4
+     - \-
+     - \-
+     - 29,402 / 33,683
+     - ``release.rst``
+   * - R35a
+     - slice, 215.082 x 144.72 um
+     - whole sign-off with ``--record``: SIGNOFF FAIL, ``slack`` (hold -9.7 ps at SS on ``scan_in[9]``)
+     - +46.4 (own)
+     - 0
+     - -9.7
+     - none
+     - none judged
+     - 37,875
+     - ``release.rst``
+   * - R35
+     - slice (``5c3a3e5``)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 28 passed
+     - +31.6
+     - 0
+     - +4.6
+     - none
+     - none judged
+     - 37,875
+     - ``release.rst``
+   * - R36a
+     - top, 8 slices (``af18e75``, the same layout)
+     - whole sign-off with ``--record``, stopped by the out-of-memory killer 60% into ``drc``; every other
+       check passed
+     - +20.9
+     - 0
+     - +12.8
+     - none
+     - not finished
+     - 32,823
+     - ``release.rst``
+   * - R36
+     - top, 8 slices (``5c3a3e5``)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 passed
+     - +20.9
+     - 0
+     - +12.8
+     - none
+     - none judged
+     - 32,823
+     - ``release.rst``
+   * - R37a
+     - top, 6 slices, 16 via columns (``af18e75``)
+     - whole sign-off with ``--record``: SIGNOFF FAIL, ``drc`` alone (M7.W.2, the stacks' M7 pads)
+     - +46.9
+     - 0
+     - +4.9
+     - none
+     - 1,576 M7.W.2
+     - 29,711
+     - ``release.rst``
+   * - R37
+     - top, 6 slices (``5c3a3e5``)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 passed
+     - +46.9
+     - 0
+     - +4.9
+     - none
+     - none judged
+     - 29,711
+     - ``release.rst``
+   * - F16
+     - flat, 6 and 8 slices, released layouts of ``5c3a3e5``
+     - F11's method on the released layouts; no negative slack; both engines within 20 ps
+     - +28.31 / +18.53 (every path)
+     - 0
+     - +5.31 / +5.44
+     - \-
+     - \-
+     - least slice port margin +8.4 / -12.8
+     - ``flat_timing.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from the routed databases;
