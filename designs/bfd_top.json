@@ -61,7 +61,7 @@
       "+test=punt",
       "+test=bringup +admin +hold_events",
       "+test=backpressure +stall +hold_commands",
-      "+test=latency",
+      "+test=latency +queue",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+9",
       "+test=workload",

@@ -198,3 +198,5 @@ cause-mutant-check:
 		tail -n 8 $(SURVIVOR_BUILD)/cause/engine_admin.log; \
 		echo "tests: the cause mutant was not caught on evt_data (exit $$status)"; exit 1; \
 	fi
+
+include tests/mutants_queue.mk

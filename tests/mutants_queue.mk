@@ -1,0 +1,40 @@
+# Command queue mutants
+
+QUEUE_BENCH = model/bfd_layout_pkg.sv model/bfd_frame_pkg.sv model/bfd_slice_model_pkg.sv \
+	model/bfd_top_model_pkg.sv tb/bfd_tb_pkg.sv tb/bfd_top_tb.sv
+
+# Run an engine test on a mutant copy at six and at eight slices, and pass only when both runs
+# fail with the expected error: $(1) copy folder, $(2) test, $(3) start of the expected error
+define queue_mutant_fails
+	@for slices in 6 8; do \
+		log=$(1)/$(2)_$$slices.log; \
+		echo "tests: running the engine test $(2) at $$slices slices on $(notdir $(1)), which must fail"; \
+		timeout $(TESTS_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(call SIM_DEFINE,NUM_SLICES,$$slices) $(SIM_TOP) bfd_top_tb \
+			$(addprefix $(1)/,$(TESTS_TOP_RTL)) $(QUEUE_BENCH) +test=$(2) > $$log 2>&1; status=$$?; \
+		if [ $$status -ne 124 ] && grep -qx "BENCH FAIL.*" $$log && grep -q "^ERROR.*$(3)" $$log; then \
+			grep -m 1 "^ERROR.*$(3)" $$log; \
+		else \
+			tail -n 8 $$log; echo "tests: $(notdir $(1)) was not caught at $$slices slices (exit $$status)"; exit 1; \
+		fi; \
+	done
+	@echo "tests: $(notdir $(1)) was caught at six and eight slices"
+endef
+
+# Copy the RTL and change lines of one file: $(1) copy folder, $(2) file, $(3) sed arguments,
+# $(4) number of lines that they must change
+define queue_mutant_copy
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp --parents $(TESTS_TOP_RTL) $(1)
+	@sed -i $(3) $(1)/$(2)
+	@changed=$$(diff $(2) $(1)/$(2) | grep -c '^>'); \
+	if [ "$$changed" != $(4) ]; then echo "tests: the mutant touched $$changed lines of $(2), not $(4)"; exit 1; fi
+endef
+
+.PHONY: survivor-held-check
+
+# u_rx_parse.held_q stuck at 1 (engine runs R36 and R37): a waiting slice command may launch on the
+# first edge at which its slice holds all its credits, without the cycle of held records before it,
+# so a frame completes on the edge before the launch
+survivor-held-check:
+	$(call queue_mutant_copy,$(SURVIVOR_BUILD)/held,rtl/top/rx_parse.sv,'s/held_q <= hold_records;/held_q <= 1'"'"'b1;/',1)
+	$(call queue_mutant_fails,$(SURVIVOR_BUILD)/held,launch_gap,launch_gap: trial .* no gap of 11)
