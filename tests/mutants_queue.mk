@@ -30,7 +30,7 @@ define queue_mutant_copy
 	if [ "$$changed" != $(4) ]; then echo "tests: the mutant touched $$changed lines of $(2), not $(4)"; exit 1; fi
 endef
 
-.PHONY: survivor-held-check
+.PHONY: survivor-held-check queue-full-check
 
 # u_rx_parse.held_q stuck at 1 (engine runs R36 and R37): a waiting slice command may launch on the
 # first edge at which its slice holds all its credits, without the cycle of held records before it,
@@ -38,3 +38,9 @@ endef
 survivor-held-check:
 	$(call queue_mutant_copy,$(SURVIVOR_BUILD)/held,rtl/top/rx_parse.sv,'s/held_q <= hold_records;/held_q <= 1'"'"'b1;/',1)
 	$(call queue_mutant_fails,$(SURVIVOR_BUILD)/held,launch_gap,launch_gap: trial .* no gap of 11)
+
+# A configuration frame that finds the command queue full is taken all the same: its completing
+# beat transfers while four commands wait, and the command waits outside the queue
+queue-full-check:
+	$(call queue_mutant_copy,$(SURVIVOR_BUILD)/queue_full,rtl/top/rx_parse.sv,'s/assign config_idle = !cf_pending && !command_full;/assign config_idle = !cf_pending;/',1)
+	$(call queue_mutant_fails,$(SURVIVOR_BUILD)/queue_full,fifth_command,fifth_command: .* frames completed during the stall)
