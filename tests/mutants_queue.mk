@@ -30,7 +30,7 @@ define queue_mutant_copy
 	if [ "$$changed" != $(4) ]; then echo "tests: the mutant touched $$changed lines of $(2), not $(4)"; exit 1; fi
 endef
 
-.PHONY: survivor-held-check queue-full-check
+.PHONY: survivor-held-check queue-full-check queue-read-check
 
 # u_rx_parse.held_q stuck at 1 (engine runs R36 and R37): a waiting slice command may launch on the
 # first edge at which its slice holds all its credits, without the cycle of held records before it,
@@ -44,3 +44,12 @@ survivor-held-check:
 queue-full-check:
 	$(call queue_mutant_copy,$(SURVIVOR_BUILD)/queue_full,rtl/top/rx_parse.sv,'s/assign config_idle = !cf_pending && !command_full;/assign config_idle = !cf_pending;/',1)
 	$(call queue_mutant_fails,$(SURVIVOR_BUILD)/queue_full,fifth_command,fifth_command: .* frames completed during the stall)
+
+# A top command that waits at the head of the queue keeps its command in place of its response and
+# is answered with the register values of the edge on which it leaves
+queue-read-check:
+	$(call queue_mutant_copy,$(SURVIVOR_BUILD)/read_late,rtl/top/cfg_parse.sv,\
+		-e 's/assign built_command = entry\[build_entry\]\[215:0\];/assign built_command = entry[build ? build_entry : head][215:0];/' \
+		-e 's/end else if (build && !execute && build_entry == 2'"'"'(e)) begin/end else if (1'"'"'b0) begin/' \
+		-e 's/lf_payload <= entry\[head\];/lf_payload <= lane_order(response);/',3)
+	$(call queue_mutant_fails,$(SURVIVOR_BUILD)/read_late,queue_read,queue_read: read 0 of records_forwarded returned)
