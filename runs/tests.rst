@@ -151,6 +151,45 @@ at six). Three mutants survive the whole runs R16 to R18; R18 caught 30 of 30 an
        releases 1.1 and 1.2, which writes the same data half a cycle early and which no port shows
      - none; it stays listed
 
+Release 1.6
+-----------
+
+The command queue of release 1.6 left ``u_rx_parse.held_q`` stuck at 1 alive in both engines' mutant
+runs (R36 and R37). With that change a waiting slice command launches on the first edge at which its
+slice holds its fourth credit, without the cycle of held records before it, so a frame may complete on
+the edge before the launch. A record that does so meets the command at the hash stage, the command is
+launched again later, and the ports show nothing that the specification forbids. Only the assertion
+in ``cfg_parse`` on a launch without a free item path fires, and this is all that the ``launch`` test
+reaches. A
+dropped frame or a top command that does so lets the command go between two completing beats fewer
+than 11 edges apart. Two more cases had no test: a command beyond the input rule of 4 outstanding, and
+a top read whose value changes while its response waits in the command queue. All three tests run in
+the engine bench's ``+test=latency +queue`` at both engines, in the simulator and in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Test
+     - Bad input, which must fail at six and eight slices
+   * - ``held_q`` stuck at 1 (R36, R37)
+     - ``launch_gap``: an ``rx_records`` read waits behind a response held in its slice, the output is
+       released at 42 phases of a stream of one record and five dropped frames, and the read's count
+       must place it in a gap of 11 edges or more between completing beats
+     - ``make survivor-held-check``; caught in 3 of the 42 trials at six slices and 4 at eight, while
+       the RTL's narrowest gap is exactly 11
+   * - a fifth outstanding command
+     - ``fifth_command``: three punts and four top reads wait with ``tx_tready`` low, the fifth command
+       and the records behind it wait for 400 cycles, and the completing beat transfers after the first
+       punt's last beat and no later than the first read's response
+     - ``make queue-full-check``: the receive gate without ``command_full``
+   * - a waiting top read whose value changes
+     - ``queue_read``: two ``records_forwarded`` reads and a ``punt_interval`` read wait at the head of
+       the queue while records pass them and a write behind them takes effect, and each returns the
+       value of its c + 2
+     - ``make queue-read-check``: a waiting top command answered with the values of the edge on which it
+       leaves
+
 Weaknesses
 ----------
 
@@ -170,3 +209,11 @@ Weaknesses
   wait for a response that the slice never sends.
 * The engine close-items case reads ``u_rec_bank.credit_count`` and the slice's ``lookup_misses`` counter by
   their internal names.
+* ``launch_gap`` catches ``held_q`` only in the trials whose fourth credit comes back on the edge before
+  a dropped frame. Those phases follow the slice's response timing, so a change there can leave the
+  mutant uncaught, and ``make survivor-held-check`` then fails.
+* The specification gives no exact edge for a place in the command queue to come free, so
+  ``fifth_command`` bounds the completing beat of the fifth command from both sides (it transfers 6 edges
+  after the release, between 1 and 8).
+* The specification gives no edge at which a record is counted, so ``queue_read`` spaces the records 30
+  edges or more ahead of each read to make its count exact.
