@@ -56,6 +56,9 @@ check scan-slice make scan-slice
 check scan-fault make scan-fault
 check latency-queued-fails make latency-queued-fails
 check survivor-lookup-check make survivor-lookup-check
+check survivor-held-check make survivor-held-check
+check queue-full-check make queue-full-check
+check queue-read-check make queue-read-check
 check scan-assert-fails make scan-assert-fails
 check tx-burst make tx-burst
 check tx-burst-fails make tx-burst-fails
