@@ -164,7 +164,7 @@ reaches. A
 dropped frame or a top command that does so lets the command go between two completing beats fewer
 than 11 edges apart. Two more cases had no test: a command beyond the input rule of 4 outstanding, and
 a top read whose value changes while its response waits in the command queue. All three tests run in
-the engine bench's ``+test=latency +queue`` at both engines, in the simulator and in Verilator.
+the top bench's ``+test=latency +queue`` at both engines, in the simulator and in Verilator.
 
 .. list-table::
    :header-rows: 1

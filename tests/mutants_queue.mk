@@ -3,12 +3,12 @@
 QUEUE_BENCH = model/bfd_layout_pkg.sv model/bfd_frame_pkg.sv model/bfd_slice_model_pkg.sv \
 	model/bfd_top_model_pkg.sv tb/bfd_tb_pkg.sv tb/bfd_top_tb.sv
 
-# Run an engine test on a mutant copy at six and at eight slices, and pass only when both runs
+# Run a top bench test on a mutant copy at six and at eight slices, and pass only when both runs
 # fail with the expected error: $(1) copy folder, $(2) test, $(3) start of the expected error
 define queue_mutant_fails
 	@for slices in 6 8; do \
 		log=$(1)/$(2)_$$slices.log; \
-		echo "tests: running the engine test $(2) at $$slices slices on $(notdir $(1)), which must fail"; \
+		echo "tests: running the top bench test $(2) at $$slices slices on $(notdir $(1)), which must fail"; \
 		timeout $(TESTS_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(call SIM_DEFINE,NUM_SLICES,$$slices) $(SIM_TOP) bfd_top_tb \
 			$(addprefix $(1)/,$(TESTS_TOP_RTL)) $(QUEUE_BENCH) +test=$(2) > $$log 2>&1; status=$$?; \
 		if [ $$status -ne 124 ] && grep -qx "BENCH FAIL.*" $$log && grep -q "^ERROR.*$(3)" $$log; then \
