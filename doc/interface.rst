@@ -1601,7 +1601,8 @@ these hold:
 
 * the command is at the head of the queue,
 * the spine holds all 4 credits of the command's slice after edge L - 2,
-* no completing beat was accepted and no command was launched at edges L - 6 to L - 2,
+* no completing beat other than the command's own was accepted and no command was launched
+  at edges L - 6 to L - 2,
 * record completing beats were held by the last rule of the table at edge L - 1, so no
   beat completes at L - 1.
 
