@@ -921,10 +921,21 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - least slice port margin +8.4 / -12.8
      - ``flat_timing.rst``
+   * - E1
+     - change configurations of release 1.4, 6 and 8 slices (``eaeb4ce``)
+     - the slice, both engines and the change built again from a clean checkout at four threads, then
+       ``--only frozen`` of ``bfd_top_eco`` and ``bfd_top8_eco`` with sign-off 1.6d: SIGNOFF PARTIAL, frozen
+       open ("frozen.start is the final layout itself"); every final DEF's digest equal to ``eco.rst``'s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``eco.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from the routed databases;
-``bfd_top8_placed.png`` and ``bfd_top8_routed.png`` by ``make TOP_CONFIG=bfd_top8 run-images``. They were
-made again from the layouts of release 1.2 and came out byte for byte equal to those of release 1.1, since
-they draw cells and signal wires and not the supply grid, which is all that release 1.2 changed. Figures marked "own extraction" come from the flow's extraction with the
+``bfd_top8_placed.png`` and ``bfd_top8_routed.png`` by ``make TOP_CONFIG=bfd_top8 run-images``. They show the
+released layouts of commit ``5c3a3e5``. Figures marked "own extraction" come from the flow's extraction with the
 kit's rules; the others are sign-off's.

@@ -269,6 +269,17 @@ another path. The check stays open in ``signoff/pending`` under a ``tool:`` row,
 eco-engine-same`` stands in: it passes on equal digests and refuses the small routing case's base
 against its moved copy.
 
+Run E1 tried the check again on another machine with sign-off 1.6d. At commit ``eaeb4ce`` the slice, both
+engines and the change were built again from a clean checkout with four threads, and each final DEF came
+out with the digest in `Final DEF digests`_ (the base slice, the changed slice, and each engine before and
+after the change). ``signoff run signoff/bfd_top_eco.toml --only frozen`` and the same for
+``bfd_top8_eco`` stopped as before:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 10 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+
 Clock latency and abstract
 --------------------------
 
