@@ -49,7 +49,7 @@
       "+test=hazard +remote_clear",
       "+test=fields",
       "+test=memories",
-      "+test=buffer +event_stall +note_admin +note_down",
+      "+test=buffer +event_stall +note_admin +note_down +note_order",
       "+test=poll +poll_zero",
       "+test=hash",
       "+test=flood +jitter_one",
