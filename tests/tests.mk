@@ -200,3 +200,4 @@ cause-mutant-check:
 	fi
 
 include tests/mutants_queue.mk
+include tests/mutants_notes.mk
