@@ -93,6 +93,12 @@ check spare-report-fails make spare-report-fails
 # the cause 4 mutant of the receive update
 check cause-mutant-check make cause-mutant-check
 
+# the mutants of the remote notes
+check survivor-note-clear-check make survivor-note-clear-check
+check survivor-note-session-check make survivor-note-session-check
+check survivor-note-reset-equivalent make survivor-note-reset-equivalent
+check survivor-note-reset-probe-fails make survivor-note-reset-probe-fails
+
 # collect the sign-off checks
 for level in bfd_slice bfd_top bfd_top8; do
   eval "job=\$function_$level"
