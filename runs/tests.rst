@@ -151,8 +151,8 @@ at six). Three mutants survive the whole runs R16 to R18; R18 caught 30 of 30 an
        releases 1.1 and 1.2, which writes the same data half a cycle early and which no port shows
      - none; it stays listed
 
-Release 1.6
------------
+Survivors of release 1.6: the command queue
+-------------------------------------------
 
 The command queue of release 1.6 left ``u_rx_parse.held_q`` stuck at 1 alive in both engines' mutant
 runs (R36 and R37). With that change a waiting slice command launches on the first edge at which its
@@ -190,6 +190,54 @@ the top bench's ``+test=latency +queue`` at both engines, in the simulator and i
      - ``make queue-read-check``: a waiting top command answered with the values of the edge on which it
        leaves
 
+Survivors of release 1.6: the remote notes
+------------------------------------------
+
+The engines' draws of release 1.6 left two mutants of the notes in ``sl_rx_update`` alive, and the slice
+bench's ``note_many`` missed two more of the notes' clear. Each now has a make target that runs the
+benches on a copy of the RTL with the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Survivor
+     - Better test
+   * - R36 and R37, ``g_slice[2]``
+     - the note clear's session compare inverted: an expiry that takes its session Down keeps that
+       session's note and clears every other note of the slice
+     - the engine bench's ``notes`` test notes three sessions in every slice in one ``evt_ready`` stall.
+       The lowest goes Down first, and the two above it then find no note and raise no event.
+       ``make survivor-note-clear-check`` puts the change in each slice in turn and sees the test fail
+       14 times (six and eight slices), and the slice entry fail on ``note_order``
+   * - the slice bench's ``note_many``
+     - the clear compare as ``expiry_session >= n`` (a Down also clears every lower session's note), and
+       a clear that skips session 0
+     - ``note_order`` ends a stall in the middle of a scan, so the upper sessions go Down while the lower
+       ones still hold their notes, and then holds a Down record of every Down session, which a note left
+       after its Down would re-arm in the next slot. ``make survivor-note-session-check`` sees both fail
+   * - R36 (``g_slice[7]``)
+     - the notes' reset value inverted (2'd3 in place of empty)
+     - none, since no port can show it (see below)
+
+The reset value can act only on an enabled session. A note changes a decision only where the session is
+Init or Up (the received state that ``noted`` replaces in ``sl_rx_update``, and the detect in
+``sl_expiry``), and where a record without a reservation is applied to an enabled session that is not
+AdminDown (the re-arm with offset 1). After reset the slice clears its state memory, so every session is
+disabled in AdminDown. Only a full STATE write sets ``enable`` or moves a disabled session out of
+AdminDown: remote and profile writes keep both fields, a receive needs an enabled session, and an expiry
+only sets Down. The full write clears the note on its own R7 edge. From then on a note only takes values
+that the items and the expiry write (empty, Down or AdminDown), so the value 3 never meets an enabled
+session. No sequence of the specification's commands brings a session up without the write that clears
+its note.
+
+``make survivor-note-reset-equivalent`` backs this with runs. It applies the mutant with a probe that
+reports a note of 3 read by an item or an expiry of an enabled session, and passes when five slice
+entries (``resets``, ``basic``, ``hazard``, both note entries) and the engine tests ``notes``,
+``resets``, ``backpressure`` and ``admin`` at eight slices pass with the probe silent. ``make
+survivor-note-reset-probe-fails`` shows the probe firing on a copy whose full STATE write keeps the note.
+The runs show no more than the traffic of these tests, and no proof was attempted.
+
 Weaknesses
 ----------
 
@@ -217,3 +265,12 @@ Weaknesses
   after the release, between 1 and 8).
 * The specification gives no edge at which a record is counted, so ``queue_read`` spaces the records 30
   edges or more ahead of each read to make its count exact.
+* The ``note_order`` split falls 60 cycles into a scan of 33 wakes. The test fails when no session or
+  every session goes Down in the split's slot, so a change of the scan's timing shows as a failure and
+  not as a silent pass. It checks the outputs itself, because the model decides a slot at once, and
+  reads the state words without the model.
+* In both note tests the first session to go Down is itself noted. A first Down by a detect clears the
+  notes through the same compare, but no test runs that order.
+* The note clear mutant reaches one engine slice through a parameter that its patch adds to three
+  modules, and not by the one-line change of sign-off's draw. The patched copy with no slice changed
+  passes the ``notes`` test.
