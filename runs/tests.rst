@@ -206,8 +206,9 @@ benches on a copy of the RTL with the change.
    * - R36 and R37, ``g_slice[2]``
      - the note clear's session compare inverted: an expiry that takes its session Down keeps that
        session's note and clears every other note of the slice
-     - the engine bench's ``notes`` test notes three sessions in every slice in one ``evt_ready`` stall.
-       The lowest goes Down first, and the two above it then find no note and raise no event.
+     - the engine bench's ``notes`` test notes three sessions in every slice in one ``evt_ready`` stall
+       (in odd slices the lowest goes Down by a detect instead). The lowest goes Down first, and the two
+       above it then find no note and raise no event.
        ``make survivor-note-clear-check`` puts the change in each slice in turn and sees the test fail
        14 times (six and eight slices), and the slice entry fail on ``note_order``
    * - the slice bench's ``note_many``
@@ -269,8 +270,8 @@ Weaknesses
   every session goes Down in the split's slot, so a change of the scan's timing shows as a failure and
   not as a silent pass. It checks the outputs itself, because the model decides a slot at once, and
   reads the state words without the model.
-* In both note tests the first session to go Down is itself noted. A first Down by a detect clears the
-  notes through the same compare, but no test runs that order.
+* Only the engine's ``notes`` test has a detect go Down ahead of noted sessions (in its odd slices). In
+  the slice bench's note tests the first session to go Down is itself noted.
 * The note clear mutant reaches one engine slice through a parameter that its patch adds to three
   modules, and not by the one-line change of sign-off's draw. The patched copy with no slice changed
   passes the ``notes`` test.
