@@ -239,6 +239,11 @@ entries (``resets``, ``basic``, ``hazard``, both note entries) and the engine te
 survivor-note-reset-probe-fails`` shows the probe firing on a copy whose full STATE write keeps the note.
 The runs show no more than the traffic of these tests, and no proof was attempted.
 
+The make targets use the simulator only. Built by hand in Verilator, the slice's note entries and the
+engine's ``notes`` test at six and eight slices pass on the RTL, and the clear mutant fails them (the slice
+entry, ``g_slice[2]`` at six slices and ``g_slice[7]`` at eight). The gate-level runs of sign-off were
+not made for the new tests.
+
 Weaknesses
 ----------
 
