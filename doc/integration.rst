@@ -10,8 +10,8 @@ are derived in the *Syros-BFD implementation plan*.
 The slice and both engines of this release are built from commit ``5c3a3e5``. Their timing, clock, scan,
 cell and hand-off view figures in these notes come from flat timing run F16 and from the make targets that
 read the routed layouts: ``make clock-report``, ``make scan-slice``, ``make scan-top``, ``make area`` and
-``make handoff``. The power and drop figures come from the older runs named beside them, on the layouts of
-releases 1.0 and 1.2.
+``make handoff``. The power, drop and sign-off figures come from run C6, ``make signoff`` from a clean
+checkout, which built the same layouts again and read the figures of the release's own sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -21,16 +21,10 @@ releases 1.0 and 1.2.
    * - F16
      - flat timing of both engines on the released layouts against the reference of their hand-off
        constraints, every path searched (``make flat-timing``)
-   * - R5, R6
-     - the slice's and the engine's whole sign-off runs of release 1.0
-   * - I1
-     - the engine's own static drop check (``make check-ir``) of release 1.0
-   * - R10, R12
-     - the slice's and the six-slice engine's whole sign-off runs at release 1.2
-   * - R11
-     - the eight-slice engine's whole sign-off run at release 1.2
-   * - I2
-     - the engine's own static drop check on the layout of R12
+   * - C6
+     - ``make signoff`` from a clean checkout: every level to GDS, the whole sign-off of the slice and of
+       both engines, and the project's checks on each engine's layout, the static drop check (``make
+       check-ir``) among them
 
 Figures marked *(estimate)* rest on the SRAMs' typical-only views or on the slice abstract. The kit's SRAMs
 have a typical view only, which serves the slow and fast corners with a 10% derate, and the engine's own
@@ -275,61 +269,60 @@ for each rail. The feed points of the sign-off run are generated from the routed
    * - Figure
      - Value
      - Run
-   * - Slice power on its bench's activity run (``+test=basic``)
-     - 42.41 mW *(estimate)*, of which 33.79 mW in the seven SRAMs
-     - R5
+   * - Slice power on its bench's activity run (``+test=basic +admin``)
+     - 41.83 mW *(estimate)*, of which 33.76 mW in the seven SRAMs
+     - C6
    * - Slice current at 0.70 V, for each rail
-     - 60.58 mA *(estimate)*
-     - R5, I1
+     - 59.76 mA *(estimate)*
+     - C6
    * - Engine power on the workload (``+test=workload``)
-     - 269.16 mW *(estimate)*, six slices at 42.41 mW and 14.70 mW in the engine's own cells
-     - R12
+     - 266.57 mW *(estimate)*, six slices at 41.83 mW and 15.60 mW in the engine's own cells
+     - C6
    * - Engine current at 0.70 V, for each rail
-     - 384.50 mA *(estimate)*, of which 20.99 mA in the engine's own cells
-     - I1
+     - 380.82 mA *(estimate)*, of which 22.28 mA in the engine's own cells
+     - C6
 
-The SRAMs' share is their typical view's 19.79 mW plus the 2.0 mW for each SRAM that the slice's limits
-add. The engine's run counts every slice with the 42.41 mW of the slice's own run.
+The SRAMs' share is their typical view's 19.76 mW plus the 2.0 mW for each SRAM that the slice's limits
+add. The engine's run counts every slice with the 41.83 mW of the slice's own run.
 
 The static drop limit is 3% of the supply. It is shared as 1.0% inside the slice, from its pins to its cells
 and SRAMs, and 2.0% in the engine, from the feed points to the slice pins, because the drops of the two
 levels add.
 
-.. list-table:: Static drop, as a share of 0.70 V
+.. list-table:: Static drop in C6, as a share of 0.70 V
    :header-rows: 1
 
    * - Rail
-     - Slice's own, R10 (limit 1.0%)
-     - Feed points to slice pins, R12 (limit 2.0%)
-     - Feed points to slice pins, I2 (limit 2.0%)
-     - Slice's own, I2
-     - Total, I2 (limit 3.0%)
+     - Slice's own, sign-off (limit 1.0%)
+     - Feed points to slice pins, sign-off (limit 2.0%)
+     - Feed points to slice pins, ``make check-ir`` (limit 2.0%)
+     - Slice's own, ``make check-ir``
+     - Total, ``make check-ir`` (limit 3.0%)
    * - VDD
-     - 0.416%
-     - 1.805% at ``g_slice[1]``
-     - 0.656% at ``g_slice[5]``
-     - 0.439%
-     - 1.096%
+     - 0.517%
+     - 1.802% at ``g_slice[1]``
+     - 0.578% at ``g_slice[0]``
+     - 0.526%
+     - 1.104%
    * - VSS
-     - 0.459%
-     - 1.801% at ``g_slice[2]``
-     - 1.195% at ``g_slice[2]``
-     - 0.481%
-     - 1.676%
+     - 0.479%
+     - 1.572% at ``g_slice[2]``
+     - 1.165% at ``g_slice[2]``
+     - 0.488%
+     - 1.653%
 
 Every figure in the table is an estimate, because the SRAMs' power comes from their typical view and the
-engine sees each slice by its abstract. I2 is ``make check-ir`` on the layout of R12. The drop at the
-engine's own cells is 1.066% (VDD) and 1.385% (VSS) in I2.
+engine sees each slice by its abstract. The drop at the engine's own cells is 1.055% (VDD) and 1.484% (VSS)
+in ``make check-ir``.
 
-The two engine figures differ in how each slice draws its current. R12 loads each slice on its centre line
-and reads one terminal at mid-height, so its 60.58 mA enters the engine's grid along one line of nodes. I2
-first solves the slice alone with its M6 pins held at the supply, and then draws each slice's current from
-the engine's grid at the 2,166 pin points of each rail, as the slice's own grid draws it. Both read the same
-grid, the same feed points (1,561 for VDD and 1,350 for VSS) and the same sheet resistances, with M8 and
-M9 taken at M7's 0.401 ohm a square. The project's solver with the centre-line load
-(``make check-ir-floorplan IR_LOAD=centre``) reads within 0.2 points of sign-off at each slice's middle (run
-record *Top grid under both drop models*). Release 1.1 read 4.45% in sign-off on a grid without M8 over the
-slices. Both pass in release 1.2.
+The two engine figures differ in how each slice draws its current. Sign-off loads each slice on its centre
+line and reads one terminal at mid-height, so its 59.76 mA enters the engine's grid along one line of nodes.
+``make check-ir`` first solves the slice alone with its M6 pins held at the supply, and then draws each
+slice's current from the engine's grid at the slice's pin points (2,058 for VDD and 2,059 for VSS), as the
+slice's own grid draws it. Both read the same grid, the same feed points (1,485 for VDD and 1,350 for VSS)
+and the same sheet resistances. The project's solver with the centre-line load (``make check-ir-floorplan
+IR_LOAD=centre``) reads within 0.2 points of sign-off at each slice's middle (run record *Top grid under
+both drop models*).
 
 Clocking
 --------
@@ -856,10 +849,13 @@ Its views are named after the configuration, ``build/handoff/bfd_top8/bfd_top8.g
 ``_ss.lib`` and so on, listed in ``MANIFEST_bfd_top8.txt``, and the macro and cell inside them are
 ``bfd_top``. Its flat figures are in `Flat slack per instance`_ and its scan chain ends in `Scan`_.
 
-The drop. Sign-off's ``ir`` (R11) reads 1.825% (VDD) and 1.800% (VSS) against 2.0%, and the project's drop
-check, on the routed engine with each slice's current at its pins, reads a top share of 0.640% (VDD) and
-1.230% (VSS), and totals of 1.079% and 1.711% against 3.0%. The feed points are the chip's 50 um pads from
-the south-west corner, as at six slices, written from the routed grid into ``signoff/bfd_top8_power.toml``.
+The drop. Sign-off's ``ir`` in C6 reads 1.846% (VDD, at ``g_slice[1]``) and 1.919% (VSS, at ``g_slice[7]``)
+against 2.0%, and the project's drop check, on the routed engine with each slice's current at its pins,
+reads a top share of 0.595% (VDD) and 1.206% (VSS), and totals of 1.121% and 1.694% against 3.0%. The
+engine draws 503.85 mA on each rail, of which 25.80 mA in its own cells, and its power on the workload is
+352.70 mW (eight slices at 41.83 mW and 18.06 mW in its own cells). The feed points are the chip's 50 um
+pads from the south-west corner, as at six slices, written from the routed grid into
+``signoff/bfd_top8_power.toml`` (2,082 for VDD and 1,710 for VSS).
 
 Known limits. The eight-slice engine has 8 x 37,875 + 32,823 = 335,823 cells at synthesis and
 8 x 42,388 + 45,718 = 384,822 placed, of which 8 x 491 + 415 are spare cells (``make area``), against the
@@ -872,11 +868,6 @@ Known limits and open items
 
 The items below are known and stay open in this hand-off.
 
-* Release 1.1 had two misses of the engine's sign-off, ``M4.W.3`` markers on the via pads of the slice
-  grid over the nested SRAMs' supply bars, and the drop with each slice loaded on its centre line (4.45%).
-  Release 1.2 closes both: the slice draws each bar as an M4 strip of its own, and the engine has M8 straps
-  over the slices. R12 reads 1.805% (VDD) and 1.801% (VSS) against 2.0%, and ``make check-ir``, with each
-  slice's current at its pins, reads a top share of 0.656% and 1.195%.
 * The kit's SRAM views put some signal pins 24 nm from the end of a supply bar, under the deck's 40 nm
   (``M4.S.2``). The slice's strips keep 40 nm from them, but a slice run whose DRC windows fall on the
   views' own bars there would flag them.
@@ -906,8 +897,7 @@ The items below are known and stay open in this hand-off.
   plan, Record buffer).
 * The power figures are the typical corner's, from activity without cell delays, so glitch power is left
   out. Electromigration was not checked.
-* The sign-off DRC deck runs on a sample of windows, 66 of the slice's 330 in R5 and 524 of the engine's
-  2,618 in R6.
-* ``make signoff`` ran from a clean checkout in one piece in C2 (``runs/release.rst``). Its eight-slice
-  sign-off failed ``record`` only, for want of the configuration's recorded figures, which run R8 then
-  wrote, and the whole run R9 after it ended in SIGNOFF OPEN on the two ``tool:`` rows alone.
+* The sign-off DRC deck runs on a sample of windows: in C6, 66 of the slice's 330, 509 of the six-slice
+  engine's 2,541 and 674 of the eight-slice engine's 3,366.
+* ``make signoff`` ran from a clean checkout in one piece in C6 (``runs/release.rst``): 44 of 44 steps
+  passed in 163 minutes, each level's sign-off with SIGNOFF PASS.

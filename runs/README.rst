@@ -933,6 +933,38 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - \-
      - ``eco.rst``
+   * - C6
+     - all (``a348742``)
+     - ``make signoff`` from a clean checkout on another machine: 44 of 44 steps passed in 163 minutes, each
+       sign-off SIGNOFF PASS with its ``record`` check (figures equal to R35 to R37)
+     - as R35 to R37
+     - 0
+     - as R35 to R37
+     - none
+     - none judged
+     - as R35 to R37
+     - ``release.rst``
+   * - M3
+     - slice, C6's layout, bench of ``e4c2a5f``
+     - ``--only bench,coverage,mutants,gatesim`` with the new note tests: pass, 28 of 30 and 20 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release.rst``
+   * - M4
+     - top, 6 slices, C6's layout, benches of ``e4c2a5f``
+     - the same: pass, 29 of 30 and 18 of 20; ``held_q`` caught, the note clear of session 66 of
+       ``g_slice[2]`` not
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from the routed databases;
