@@ -57,4 +57,4 @@ reason = "txs_keep[1:0] of every slice are tied to 1 (every frame that a slice s
 [[extra_bench]]
 top = "bfd_engine_tb"
 files = ["tb/engine/bfd_engine_pkg.sv", "tb/engine/bfd_scoreboard_pkg.sv", "tb/engine/bfd_engine_tb.sv"]
-plusargs = ["+test=config", "+test=encaps", "+test=malformed", "+test=bringup", "+test=recovery", "+test=backpressure", "+test=resets", "+test=workload", "+test=order", "+test=basic", "+test=notes"]
+plusargs = ["+test=config", "+test=encaps", "+test=malformed", "+test=bringup", "+test=recovery", "+test=backpressure", "+test=resets", "+test=workload", "+test=order", "+test=basic", "+test=notes +every_session"]
