@@ -1,7 +1,7 @@
 # Mutants of the remote notes
 
-.PHONY: survivor-note-clear-check survivor-note-session-check survivor-note-reset-equivalent \
-	survivor-note-reset-probe-fails
+.PHONY: survivor-note-clear-check survivor-note-one-check survivor-note-session-check \
+	survivor-note-reset-equivalent survivor-note-reset-probe-fails
 
 NOTE_SURVIVORS = $(SURVIVOR_BUILD)/notes
 NOTE_SLICE_ENTRY = +test=buffer +event_stall +note_admin +note_down +note_order
@@ -44,6 +44,49 @@ survivor-note-clear-check:
 		$(SIM) $(SIM_OPTIONS) $(call SIM_DEFINE,NOTE_MUTANT_SLICE,8) $(SIM_TOP) bfd_engine_tb \
 		$(addprefix $(NOTE_SURVIVORS)/clear/,$(TESTS_TOP_RTL)) $(ENGINE_BENCH) +test=notes)
 	@echo "tests: the note clear mutant was caught in every slice of both engines"
+
+# One unrolled compare of the note clear inverted, as sign-off draws it (R36 and R37, session 66 of
+# g_slice[2]): session n keeps its note when its own expiry takes it Down, and loses it whenever another
+# session's expiry does. The clear mutant's patch picks the slice, and a define picks the session.
+# Each run is size:slice:session, the first from NOTE_ONE_SLICES, NOTE_ONE_SLICE and NOTE_ONE_SESSION.
+NOTE_ONE_SLICES ?= 6
+NOTE_ONE_SLICE ?= 2
+NOTE_ONE_SESSION ?= 66
+NOTE_ONE_MORE = 6:0:0 6:5:255 6:1:240 6:3:25 8:7:137 8:4:0
+NOTE_ENGINE_ENTRY = +test=notes +every_session
+
+survivor-note-one-check:
+	@rm -rf $(NOTE_SURVIVORS)/one && mkdir -p $(NOTE_SURVIVORS)/one
+	@cp --parents $(TESTS_TOP_RTL) $(NOTE_SURVIVORS)/one
+	@patch -d $(NOTE_SURVIVORS)/one -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch --quiet \
+		< tests/cases/note_clear_mutant.patch || { echo "tests: the note clear mutant does not apply"; exit 1; }
+	@sed -i "s/(NOTE_MUTANT ? expiry_session != 8'(n)/(NOTE_MUTANT \&\& n == \`NOTE_MUTANT_SESSION ? expiry_session != 8'(n)/" \
+		$(NOTE_SURVIVORS)/one/rtl/slice/sl_rx_update.sv
+	@changed=$$(grep -c "NOTE_MUTANT && n == \`NOTE_MUTANT_SESSION ? expiry_session != 8'(n) : expiry_session == 8'(n)" \
+		$(NOTE_SURVIVORS)/one/rtl/slice/sl_rx_update.sv); \
+	if [ "$$changed" != 1 ]; then echo "tests: the one-session change matched $$changed lines, not 1"; exit 1; fi
+	@for run in $(NOTE_ONE_SLICES):$(NOTE_ONE_SLICE):$(NOTE_ONE_SESSION) $(NOTE_ONE_MORE); do \
+		size=$${run%%:*}; slice=$${run#*:}; slice=$${slice%%:*}; session=$${run##*:}; \
+		log=$(NOTE_SURVIVORS)/one/engine$${size}_slice$${slice}_session$$session.log; \
+		echo "tests: running $(NOTE_ENGINE_ENTRY) at $$size slices, session $$session of g_slice[$$slice] changed"; \
+		timeout $(TESTS_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(call SIM_DEFINE,NUM_SLICES,$$size) \
+			$(call SIM_DEFINE,NOTE_MUTANT_SLICE,$$slice) $(call SIM_DEFINE,NOTE_MUTANT_SESSION,$$session) \
+			$(SIM_TOP) bfd_engine_tb $(addprefix $(NOTE_SURVIVORS)/one/,$(TESTS_TOP_RTL)) $(ENGINE_BENCH) \
+			$(NOTE_ENGINE_ENTRY) > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -ne 124 ] && grep -qx "BENCH FAIL" $$log \
+			&& grep -q "ERROR note_sessions: slice $$slice session $$session:" $$log; then \
+			grep -m 1 "ERROR note_sessions" $$log; \
+		else \
+			tail -n 8 $$log; echo "tests: session $$session of g_slice[$$slice] was not caught (exit $$status)"; exit 1; \
+		fi; \
+	done
+	@echo "tests: running the entry at eight slices on the copy with no slice changed, which must pass"
+	$(call bench_pass,$(NOTE_SURVIVORS)/one/engine8_none.log,BENCH,\
+		$(SIM) $(SIM_OPTIONS) $(TESTS_EIGHT_SLICES) $(call SIM_DEFINE,NOTE_MUTANT_SLICE,8) \
+		$(call SIM_DEFINE,NOTE_MUTANT_SESSION,0) $(SIM_TOP) bfd_engine_tb \
+		$(addprefix $(NOTE_SURVIVORS)/one/,$(TESTS_TOP_RTL)) $(ENGINE_BENCH) $(NOTE_ENGINE_ENTRY))
+	@echo "tests: the one-session note clear mutant was caught in every run"
 
 # Two clear mutants that note_many missed, since it takes session 0 Down first and every other
 # session in one slot after it: an expiry's Down that also clears the notes of every lower session,
