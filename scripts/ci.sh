@@ -95,6 +95,7 @@ check cause-mutant-check make cause-mutant-check
 
 # the mutants of the remote notes
 check survivor-note-clear-check make survivor-note-clear-check
+check survivor-note-one-check make survivor-note-one-check
 check survivor-note-session-check make survivor-note-session-check
 check survivor-note-reset-equivalent make survivor-note-reset-equivalent
 check survivor-note-reset-probe-fails make survivor-note-reset-probe-fails
