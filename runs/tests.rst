@@ -197,15 +197,29 @@ The engines' draws of release 1.6 left two mutants of the notes in ``sl_rx_updat
 bench's ``note_many`` missed two more of the notes' clear. Each now has a make target that runs the
 benches on a copy of the RTL with the change.
 
+The clear survivor of R36 and R37 sits on one unrolled compare of the clear loop (line 586), for session
+66 of ``g_slice[2]`` alone. Session 66 keeps its note when its own expiry takes it Down, and loses it
+whenever another session's expiry takes that session Down. The ``notes`` test never noted session 66,
+so it passed, and another draw can pick any session of any slice.
+
 .. list-table::
    :header-rows: 1
 
    * - Runs
      - Survivor
      - Better test
-   * - R36 and R37, ``g_slice[2]``
-     - the note clear's session compare inverted: an expiry that takes its session Down keeps that
-       session's note and clears every other note of the slice
+   * - R36 and R37, ``g_slice[2]``, session 66
+     - the note clear's session compare inverted for one session: its own Down keeps its note, and any
+       other session's Down by an expiry clears it
+     - ``note_sessions``, which the engine entry ``+test=notes +every_session`` runs after a reset, notes
+       every session of every slice in one of two rounds (below). A lost note shows as a missing Down.
+       ``make survivor-note-one-check`` makes the change for one session of one slice and sees the entry
+       fail for session 66 of ``g_slice[2]``, 0 of ``g_slice[0]``, 255 of ``g_slice[5]``, 240 of
+       ``g_slice[1]`` and 25 of ``g_slice[3]`` at six slices, and 137 of ``g_slice[7]`` and 0 of
+       ``g_slice[4]`` at eight
+   * - the same compare inverted for every session of one slice
+     - an expiry that takes its session Down keeps that session's note and clears every other note of
+       the slice
      - the engine bench's ``notes`` test notes three sessions in every slice in one ``evt_ready`` stall
        (in odd slices the lowest goes Down by a detect instead). The lowest goes Down first, and the two
        above it then find no note and raise no event.
@@ -239,10 +253,45 @@ entries (``resets``, ``basic``, ``hazard``, both note entries) and the engine te
 survivor-note-reset-probe-fails`` shows the probe firing on a copy whose full STATE write keeps the note.
 The runs show no more than the traffic of these tests, and no proof was attempted.
 
+``note_sessions`` creates all 256 sessions of every slice, with sessions 0 to 235 written straight into
+Up with a silent remote and 236 to 255 in Down. In the first round it fills the event path with 236 to
+255 while ``evt_ready`` is low, notes 1 to 235 by one Down or AdminDown record each, and gives session 0
+a detect time of 2 ticks. Three ticks in the stall put all of them in one slot, and after the release
+session 0 is woken first and goes Down by its detect, ahead of every noted session. The second round
+brings 0, 40 to 139 and 236 to 255 Up again by records, fills the path with 20 to 39, and notes 40 to 139
+and 236 to 255. One tick then loads their slot, session 0 is noted into the next slot, and ``evt_ready``
+rises. The lower sessions of the slot find no entry and wait one slot, and those woken after the drain go
+Down (the first at session 45 or 46 in every slice at six slices, 50 to 53 at eight), ahead of 236 to 255
+and of session 0. Each round takes the Downs in any order and checks their causes, and fails when the
+first Down of a slice is a session that the round must cover, so a change of the drain's timing shows as
+a failure. The first round covers 1 to 235 and the second 0 and 236 to 255. No session of the test
+transmits, so it does not write the tunnel words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+test=notes +every_session`` on the RTL
+     - Six slices
+     - Eight slices
+   * - edges simulated (the ``notes`` part alone: about 21,700 at eight)
+     - 72,943
+     - 94,517
+   * - simulator, wall time
+     - 3.6 s
+     - 5.3 s
+   * - Verilator, wall time of the run (build)
+     - 13.0 s (410 s)
+     - 22.2 s (392 s)
+
+Most of the edges go to the 2 configuration commands of each session, about 7 edges each.
+
 The make targets use the simulator only. Built by hand in Verilator, the slice's note entries and the
 engine's ``notes`` test at six and eight slices pass on the RTL, and the clear mutant fails them (the slice
-entry, ``g_slice[2]`` at six slices and ``g_slice[7]`` at eight). The gate-level runs of sign-off were
-not made for the new tests.
+entry, ``g_slice[2]`` at six slices and ``g_slice[7]`` at eight). The entry ``+test=notes
++every_session`` passes in Verilator at six and eight slices on the RTL with the same edge counts as in
+the simulator, and fails on the one-session mutant for session 66 of ``g_slice[2]`` at six slices and
+137 of ``g_slice[7]`` at eight, with the same errors. The gate-level runs of sign-off were not made for
+the new tests, and sign-off's mutants check has not run with the new entry.
 
 Weaknesses
 ----------
@@ -275,8 +324,14 @@ Weaknesses
   every session goes Down in the split's slot, so a change of the scan's timing shows as a failure and
   not as a silent pass. It checks the outputs itself, because the model decides a slot at once, and
   reads the state words without the model.
-* Only the engine's ``notes`` test has a detect go Down ahead of noted sessions (in its odd slices). In
-  the slice bench's note tests the first session to go Down is itself noted.
-* The note clear mutant reaches one engine slice through a parameter that its patch adds to three
-  modules, and not by the one-line change of sign-off's draw. The patched copy with no slice changed
-  passes the ``notes`` test.
+* Only the engine's ``notes`` and ``note_sessions`` tests have another session go Down ahead of noted
+  sessions. In the slice bench's note tests the first session to go Down is itself noted.
+* The note clear mutants reach one engine slice through a parameter that the patch adds to three
+  modules, and the one-session mutant adds a define to that. The patched copy with no slice changed
+  passes the engine entry.
+* ``note_sessions`` shows only the half of the one-session mutant that loses a note. The other half, a
+  note kept after its session's own Down, shows at no port: a record that takes a Down session to Init
+  or Up with an event entry clears the note, one without an entry changes no state, and a noted Down
+  session is not woken into a detect.
+* The second round of ``note_sessions`` depends on the drain after the release ending before the wake
+  of session 236, about 400 edges later. Its first-Down check fails when it does not.
