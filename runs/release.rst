@@ -1,6 +1,41 @@
 Release runs
 ============
 
+Release 1.6.1: tests of the surviving mutants and a clean sign-off, runs C6, E1 and M3 to M6
+---------------------------------------------------------------------------------------------
+
+This release changes no RTL, constraint or flow file, so the layouts of release 1.6 stand. It adds tests for
+the mutants that survived R36 and R37 and for two queue cases that had none, corrects the documents, and
+runs the whole sign-off from a clean checkout on another machine.
+
+Run C6 is ``make signoff`` on a clean checkout of commit ``a348742`` (``SIGNOFF_JOBS=6``, eight flow
+threads): every level built to GDS, signed off whole, and checked by the project's own targets. All 44
+steps passed in 163 minutes. Each sign-off passed its ``record`` check, so its figures equal those recorded
+for R35 to R37, and the flat timing and drop checks read the figures of F16 and of release 1.6's
+``make check-ir``. In its flat timing the slice alone reads +65.05 ps of setup at SS in functional mode on
+its scan port group, where release 1.5's F15 read -3.8 ps.
+
+.. code-block:: text
+
+   SIGNOFF PASS bfd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bfd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bfd_top8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   44 passed, 0 failed
+
+Run E1 tried the ``tool:`` rows of release 1.4's change configurations again (``runs/eco.rst``): at commit
+``eaeb4ce`` the slice, both engines and the change were built again from a clean checkout with four
+threads, each final DEF with its recorded digest, and the frozen check stopped as before.
+
+The new tests run in the benches' existing entries (``runs/tests.rst``): the top bench's ``launch_gap``,
+``fifth_command`` and ``queue_read`` in ``+test=latency +queue``, the slice bench's ``note_order`` in the
+buffer entry, and the engine bench's ``notes`` and ``note_sessions`` in a new entry ``+test=notes
++every_session``. Runs M3 to M6 are ``--only bench,coverage,mutants,gatesim`` on C6's layouts with the new
+benches.
+
+MUTANT_TABLE
+
+DRC_DRAWS
+
 Release 1.6: the command queue and remote notes, runs R32 to R37
 ----------------------------------------------------------------
 
