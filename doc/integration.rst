@@ -889,12 +889,11 @@ The items below are known and stay open in this hand-off.
 * The slice bench does not check issue edges while the timer wheel's re-arm queue may be full, because the
   queue is not visible at the ports. Frames, events and state words are still checked there. Whether the
   slice bench's ``+test=basic`` sends the 128-byte template itself was not checked (review finding L5).
-* Two of the six-slice engine's 30 mutants survive its benches in C2 (28 of 30 caught): a session index
-  bit in the record buffer of ``g_slice[4].u_slice`` stuck at 1, and an inverted clock at the gate of one
-  transmit FIFO entry in a slice. At eight slices the one survivor of the control draw is ``head_take`` of
-  a record buffer stuck at 0 (19 of 20). These draws are of release 1.2, whose record buffer had entries 1
-  to 3 that no item reached under the sender's rules. Release 1.3 keeps only the head (implementation
-  plan, Record buffer).
+* On the released layouts with this release's benches (runs V3 and V4), the six-slice engine's draw
+  leaves one mutant of 30 and one of 20 in control logic: an inverted clock at the gate of one transmit
+  FIFO entry in a slice, which no port shows, and the lookup's check compare stuck at 1 in
+  ``g_slice[1]``, which the slice bench catches on the slice (``make survivor-lookup-check``). The
+  eight-slice draw leaves the same lookup compare (30 of 30, 19 of 20).
 * The power figures are the typical corner's, from activity without cell delays, so glitch power is left
   out. Electromigration was not checked.
 * The sign-off DRC deck runs on a sample of windows: in C6, 66 of the slice's 330, 509 of the six-slice

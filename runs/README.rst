@@ -944,7 +944,7 @@ fill. A dash is a figure that the stage does not give.
      - none judged
      - as R35 to R37
      - ``release.rst``
-   * - M3
+   * - V1
      - slice, C6's layout, bench of ``e4c2a5f``
      - ``--only bench,coverage,mutants,gatesim`` with the new note tests: pass, 28 of 30 and 20 of 20
      - \-
@@ -954,10 +954,31 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - \-
      - ``release.rst``
-   * - M4
+   * - V2
      - top, 6 slices, C6's layout, benches of ``e4c2a5f``
      - the same: pass, 29 of 30 and 18 of 20; ``held_q`` caught, the note clear of session 66 of
        ``g_slice[2]`` not
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release.rst``
+   * - V3
+     - top, 6 slices, C6's layout, benches of ``8482f6d``
+     - ``--only bench,coverage,mutants,gatesim``: pass, 29 of 30 and 19 of 20; the note clear of session
+       66 caught by ``note_sessions``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release.rst``
+   * - V4
+     - top, 8 slices, C6's layout, benches of ``8482f6d``
+     - the same: pass, 30 of 30 and 19 of 20
      - \-
      - \-
      - \-

@@ -1,7 +1,7 @@
 Release runs
 ============
 
-Release 1.6.1: tests of the surviving mutants and a clean sign-off, runs C6, E1 and M3 to M6
+Release 1.6.1: tests of the surviving mutants and a clean sign-off, runs C6, E1 and V1 to V4
 ---------------------------------------------------------------------------------------------
 
 This release changes no RTL, constraint or flow file, so the layouts of release 1.6 stand. It adds tests for
@@ -29,10 +29,42 @@ threads, each final DEF with its recorded digest, and the frozen check stopped a
 The new tests run in the benches' existing entries (``runs/tests.rst``): the top bench's ``launch_gap``,
 ``fifth_command`` and ``queue_read`` in ``+test=latency +queue``, the slice bench's ``note_order`` in the
 buffer entry, and the engine bench's ``notes`` and ``note_sessions`` in a new entry ``+test=notes
-+every_session``. Runs M3 to M6 are ``--only bench,coverage,mutants,gatesim`` on C6's layouts with the new
++every_session``. Runs V1 to V4 are ``--only bench,coverage,mutants,gatesim`` on C6's layouts with the new
 benches.
 
-MUTANT_TABLE
+.. list-table:: Benches of release 1.6.1 on C6's layouts, against release 1.6's sign-off runs
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Bench entries
+     - Mutants caught, all and control
+     - Lines and branches
+     - Survivors
+   * - V1 (R35)
+     - slice
+     - 15 of 15, gate level 24 of 24
+     - 28 of 30, 20 of 20 (28 of 30, 20 of 20)
+     - 100%, 99.7%
+     - the transmit FIFO's patch compare bit, ``overflow_config`` (as in R35)
+   * - V3 (R37)
+     - six slices
+     - 15 of 15, gate level 24 of 24
+     - 29 of 30, 19 of 20 (29 of 30, 17 of 20)
+     - 99.8%, 99.6%
+     - a transmit FIFO entry's gate clock inverted, the lookup's check compare in ``g_slice[1]``
+   * - V4 (R36)
+     - eight slices
+     - 15 of 15, gate level 24 of 24
+     - 30 of 30, 19 of 20 (30 of 30, 16 of 20)
+     - 99.8%, 99.6%
+     - the lookup's check compare in ``g_slice[1]``
+
+V1 ran with the slice bench of commit ``e4c2a5f`` (``note_order``), V3 and V4 with the benches of
+``8482f6d``. V2 ran the six-slice engine with the benches of ``e4c2a5f``, whose ``notes`` test noted
+three sessions of each slice: it caught ``held_q`` (29 of 30, 18 of 20) but not the note clear of session
+66 of ``g_slice[2]``, which sign-off's draw changes for that one session alone. The test
+``note_sessions``, which notes every session of every slice, was written for it and caught it in V3.
 
 DRC_DRAWS
 

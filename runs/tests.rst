@@ -233,7 +233,9 @@ so it passed, and another draw can pick any session of any slice.
        after its Down would re-arm in the next slot. ``make survivor-note-session-check`` sees both fail
    * - R36 (``g_slice[7]``)
      - the notes' reset value inverted (2'd3 in place of empty)
-     - none, since no port can show it (see below)
+     - caught in V4 by ``+test=notes +every_session``. Sign-off's change sits in the netlist's logic
+       after ``note[n] <= NOTE_NONE``, which the reset and the clear share, so a clear then writes 3. The
+       reset value changed alone in the RTL is not visible at the ports (below)
 
 The reset value can act only on an enabled session. A note changes a decision only where the session is
 Init or Up (the received state that ``noted`` replaces in ``sl_rx_update``, and the detect in
@@ -290,8 +292,12 @@ engine's ``notes`` test at six and eight slices pass on the RTL, and the clear m
 entry, ``g_slice[2]`` at six slices and ``g_slice[7]`` at eight). The entry ``+test=notes
 +every_session`` passes in Verilator at six and eight slices on the RTL with the same edge counts as in
 the simulator, and fails on the one-session mutant for session 66 of ``g_slice[2]`` at six slices and
-137 of ``g_slice[7]`` at eight, with the same errors. The gate-level runs of sign-off were not made for
-the new tests, and sign-off's mutants check has not run with the new entry.
+137 of ``g_slice[7]`` at eight, with the same errors. Sign-off's ``bench``, ``coverage``,
+``gatesim`` and ``mutants`` ran with the new entries on C6's layouts in runs V3 (six slices) and V4
+(eight): every run passed, and the draws caught 29 of 30 and 19 of 20 (six) and 30 of 30 and 19 of 20
+(eight). The survivors of R36 and R37 in the notes (session 66 of ``g_slice[2]`` at both engines, and
+the reset and clear value of ``g_slice[7]`` at eight) and ``u_rx_parse.held_q`` are caught there. The
+engine bench runs in sign-off under ``coverage`` and ``mutants`` only, not at gate level.
 
 Weaknesses
 ----------
