@@ -897,6 +897,7 @@ The items below are known and stay open in this hand-off.
 * The power figures are the typical corner's, from activity without cell delays, so glitch power is left
   out. Electromigration was not checked.
 * The sign-off DRC deck runs on a sample of windows: in C6, 66 of the slice's 330, 509 of the six-slice
-  engine's 2,541 and 674 of the eight-slice engine's 3,366.
+  engine's 2,541 and 674 of the eight-slice engine's 3,366. Further draws on other windows passed (two more
+  of the slice, one more of the six-slice engine and two more of the eight-slice engine).
 * ``make signoff`` ran from a clean checkout in one piece in C6 (``runs/release.rst``): 44 of 44 steps
   passed in 163 minutes, each level's sign-off with SIGNOFF PASS.

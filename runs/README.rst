@@ -986,6 +986,36 @@ fill. A dash is a figure that the stage does not give.
      - \-
      - \-
      - ``release.rst``
+   * - H1-5, H1-6
+     - slice, C6's layout
+     - ``drc`` with ``--seed 2`` and ``--seed 3``: pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - none judged in 66 more windows each
+     - \-
+     - ``release.rst``
+   * - H1-7
+     - top, 6 slices, C6's layout
+     - ``drc`` with ``--seed 2``: pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - none judged in 509 more windows
+     - \-
+     - ``release.rst``
+   * - H1-8, H1-9
+     - top, 8 slices, C6's layout
+     - ``drc`` with ``--seed 2`` and ``--seed 3``: pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - none judged in 674 more windows each
+     - \-
+     - ``release.rst``
 
 The pictures ``bfd_slice_placed.png`` and ``bfd_top_placed.png`` are made by ``make run-images`` from the
 placed databases, and ``bfd_slice_routed.png`` and ``bfd_top_routed.png`` from the routed databases;

@@ -1,12 +1,16 @@
 Release runs
 ============
 
-Release 1.6.1: tests of the surviving mutants and a clean sign-off, runs C6, E1 and V1 to V4
----------------------------------------------------------------------------------------------
+Release 1.6.1: tests of the surviving mutants and a clean sign-off, runs C6, E1, V1 to V4 and H1-5 to H1-9
+----------------------------------------------------------------------------------------------------------
 
 This release changes no RTL, constraint or flow file, so the layouts of release 1.6 stand. It adds tests for
 the mutants that survived R36 and R37 and for two queue cases that had none, corrects the documents, and
-runs the whole sign-off from a clean checkout on another machine.
+runs the whole sign-off from a clean checkout on another machine. The document corrections are: the
+README's open item on the flow's hold guard gives the guards of the released layouts (5 ps on the engine's
+inputs, 15 ps on the slice's scan inputs), the README's slice column gives R35's figures in place of R32's,
+the interface specification's launch rule (section Latency) excepts the waiting command's own completing
+beat, as the earliest launch at c + 5 already implies, and the integration notes give C6's power and drop.
 
 Run C6 is ``make signoff`` on a clean checkout of commit ``a348742`` (``SIGNOFF_JOBS=6``, eight flow
 threads): every level built to GDS, signed off whole, and checked by the project's own targets. All 44
@@ -66,7 +70,15 @@ three sessions of each slice: it caught ``held_q`` (29 of 30, 18 of 20) but not 
 66 of ``g_slice[2]``, which sign-off's draw changes for that one session alone. The test
 ``note_sessions``, which notes every session of every slice, was written for it and caught it in V3.
 
-DRC_DRAWS
+CI: a full ``.ci/run`` on a clean clone of commit ``12bd5d5`` (all code and tests of the release; the
+later commits change documents and run records only) passed 49 of 49 checks in about 31 minutes.
+
+Further ``drc`` draws ran on C6's layouts with ``--only drc --seed N`` (H1-5 to H1-9), each on as many
+other windows as the default draw: the slice with seeds 2 and 3 (66 windows each), the six-slice engine
+with seed 2 (509) and the eight-slice engine with seeds 2 and 3 (674 each). All five passed with no
+judged marker. A first six-slice draw was stopped while CI's mutant proofs took most of the memory, and
+ran again. Not run: the engines' ``--release`` runs, which the pending rows of the cell totals and the
+outline would keep open, and a six-slice draw with seed 3.
 
 Release 1.6: the command queue and remote notes, runs R32 to R37
 ----------------------------------------------------------------
