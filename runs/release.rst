@@ -390,7 +390,7 @@ Run R28 ran ``signoff run signoff/bfd_slice_eco.toml --release -j 3`` after R25'
 in SIGNOFF PASS with 30 checks passed. The engines' release runs were not run: with the ``frozen`` item
 open under its ``tool:`` row, the release bars, which let nothing stay open, cannot pass.
 
-eqcheck proves the stitched base slice in CI, but not the changed slice's routed netlist against the
+The equivalence checker proves the stitched base slice in CI, but not the changed slice's routed netlist against the
 patched RTL: it ended INCONCLUSIVE without a reset after 13 minutes, and from reset after 23 and 59
 minutes (budgets of 1,800 and 5,400 s). Sign-off's ``equiv`` and ``rtl`` prove it in R25 and R28.
 
